@@ -1,0 +1,185 @@
+Ontario-CE interface
+====================
+
+This document gives what is seen at the ports and registers of the estimator
+(``oce_top``) and of its hardened partition (``oce_part``). Behaviour behind
+the ports is in the specification (doc/specification.rst).
+
+Top ports
+---------
+
+``T`` is one of ``xi``, ``xq``, ``yi``, ``yq``. All detector ports are timed on
+``clk``.
+
+=====================  =====  ====================================================
+port                   dir    meaning
+=====================  =====  ====================================================
+clk                    in     core clock, 943 ps
+rst_n                  in     core reset, active low, at least 16 cycles
+T_smp_valid            in     a sample beat is presented this cycle
+T_smp_tag[5:0]         in     the detector's beat tag
+T_smp_data[31:0]       in     four signed 8-bit samples, sample i in bits 8i+7:8i
+T_dec_valid            in     a decision beat is presented this cycle
+T_dec_tag[5:0]         in     tag of the sample beat that the decisions belong to
+T_dec_symbols[7:0]     in     four decided symbols, symbol i in bits 2i+1:2i
+T_dec_context[11:0]    in     the six symbols before symbol 0, oldest in bits 1:0
+T_ref_valid            out    a reference pair is presented this cycle
+T_ref_pair[4:0]        out    pair index k
+T_ref_data[63:0]       out    reference 2k in bits 31:0, 2k+1 in bits 63:32
+reg_clk                in     register port clock, 4 ns
+reg_rst_n              in     register port reset, active low, at least 4 cycles
+reg_req                in     request, four-phase
+reg_we                 in     write (1) or read (0), stable while reg_req is high
+reg_addr[11:0]         in     word address, stable while reg_req is high
+reg_wdata[31:0]        in     write data, stable while reg_req is high
+reg_ack                out    acknowledge
+reg_rdata[31:0]        out    read data, valid while reg_ack is high
+scan_en                in     scan shift enable
+scan_in[31:0]          in     scan chain inputs
+scan_out[31:0]         out    scan chain outputs
+tck                    in     TAP clock, 20 ns
+tms                    in     TAP mode select
+tdi                    in     TAP data in
+tdo                    out    TAP data out, changes on the falling edge of tck
+trst_n                 in     TAP reset, active low
+=====================  =====  ====================================================
+
+Detector links
+~~~~~~~~~~~~~~
+
+Both links are valid-only and never stalled. A beat is taken in every cycle in
+which its valid is high, except before epoch 0 begins after a reset (edge
+``E2 + 8`` of the specification's reset section), when beats are ignored. A decision beat must follow its
+sample beat by 1 to 56 cycles, and a tag must not be reused within 64 beats.
+
+Register port
+~~~~~~~~~~~~~
+
+A transfer is four-phase on ``reg_clk``: the host raises ``reg_req`` with
+``reg_we``, ``reg_addr`` and ``reg_wdata`` stable; the port raises ``reg_ack``
+(with ``reg_rdata`` for a read) when the access is done; the host drops
+``reg_req``; the port drops ``reg_ack``. ``reg_rdata`` is zero while
+``reg_ack`` is low. The host must not raise ``reg_req`` again before
+``reg_ack`` has fallen. While the core is in reset a request waits. A write to
+a read-only address or an unmapped address is acknowledged and ignored; a read
+of an unmapped address returns zero.
+
+Register map
+~~~~~~~~~~~~
+
+Word addresses. Configuration registers reset to the value shown with
+``rst_n``, and reach the partitions at the next epoch start.
+
+======  ================  ====  ==========  ==========================================
+addr    name              rw    reset       contents
+======  ================  ====  ==========  ==========================================
+0x000   ID                ro    0x0CE0_0005 bits 3:0 TAPS, bits 31:4 0x0CE000
+0x001   FORGET            rw    2           bits 1:0 F (1 or 2; 0 and 3 read back as
+                                            written and act as 2)
+0x002   MIN_COUNT         rw    16          bits 15:0, least count for a measured
+                                            mean
+0x003   DEFAULT_VAR       rw    0x0040      bits 15:0, variance used below MIN_COUNT
+0x004   PIVOT_MIN         rw    64          bits 31:0, least pivot
+0x005   DRIFT_MAX         rw    0x0800      bits 15:0, largest tap change once
+                                            acquired (Q7.8)
+0x006   DIVERGE_LIMIT     rw    3           bits 3:0, diverged fits in a row that
+                                            clear acquired (0 acts as 1)
+0x008   STATUS            ro    0           bits 3:0 acquired, bits 7:4 stored set
+                                            valid, bit 8 MBIST done, bit 9 MBIST
+                                            fail (any macro)
+0x009   EPOCH             ro    0           bits 31:0, epochs since reset
+0x010+t DROPPED_t         ro    0           bits 15:0, dropped beats of the last
+                                            finished epoch of tributary t
+0x014+t SKIPPED_t         ro    0           bits 15:0, skipped beats of that epoch
+0x018+t DIVERGED_t        ro    0           bits 15:0, diverged fits since reset
+                                            (saturating)
+0x020+  TAPS_t_i          ro    0           address 0x020 + 8t + i: last accepted
+                                            tap i of tributary t, sign-extended
+0x400+  TAP_HISTORY       ro    undefined   address 0x400 + 2a + h: half h (0 low,
+                                            1 high) of tap history word a
+0x800+  REF_STORE         ro    undefined   address 0x800 + 2a + h: half h of
+                                            reference store word a
+======  ================  ====  ==========  ==========================================
+
+Tributaries are numbered XI 0, XQ 1, YI 2, YQ 3.
+
+A read of a memory window competes with the estimator's own use of that macro.
+The estimator has priority, and the read completes in a later cycle. A read of
+a reference store word that a fresh stream writes at the same time returns the
+old or the new word; which one is free.
+
+TAP
+~~~
+
+The instructions and registers are listed in the specification's TAP section.
+A typical MBIST run: select BIST_CTRL and write 01 (bist_mode on), write 11
+(start), wait at least 1,600 ``clk`` cycles, select BIST_STATUS and shift out
+199 bits, bit 0 (done) first.
+
+Partition ports
+---------------
+
+The partition has the detector ports without the tributary prefix
+(``smp_``, ``dec_``, ``ref_``) on its north edge and these on its south edge.
+Every input is registered in the partition and every output comes straight
+from a register.
+
+=====================  =====  ====================================================
+port                   dir    meaning
+=====================  =====  ====================================================
+clk                    in     core clock
+rst_n                  in     core reset from the top, already synchronous
+epoch_start            in     one-cycle pulse at each epoch start
+fit_up_valid           out    word on fit_up_data
+fit_up_last            out    last word of a packet
+fit_up_data[15:0]      out    packet word
+fit_dn_valid           in     word on fit_dn_data
+fit_dn_last            in     last word of a packet
+fit_dn_data[15:0]      in     packet word
+bist_mode              in     collars own the macros
+bist_cmd_valid         in     an MBIST operation this cycle
+bist_cmd_write         in     write (1) or read and compare (0)
+bist_cmd_addr[7:0]     in     address; collars ignore addresses from 64
+bist_cmd_data          in     data background, replicated to every bit
+bist_fail[4:0]         out    fail flag of macro j (0 history, 1 to 4 banks)
+bist_fail_addr[29:0]   out    first failing address of macro j in bits 6j+5:6j
+scan_en                in     scan shift enable
+scan_in[7:0]           in     chain inputs
+scan_out[7:0]          out    chain outputs
+=====================  =====  ====================================================
+
+Fit links
+~~~~~~~~~
+
+``fit_up`` (partition to top) and ``fit_dn`` (top to partition) carry packets
+of 16-bit words, one word per cycle while valid is high, with last on the
+final word. A packet's first word is its header, with the packet type in bits
+15:12. Words of one packet are sent in consecutive cycles. 32-bit values go as
+two words, low half first.
+
+=========  ====  ==========  ======================================================
+link       type  name        words after the header
+=========  ====  ==========  ======================================================
+fit_dn     1     FETCH       none; asks for the last snapshot
+fit_dn     2     FIT         header bit 0 accepted; then TAPS taps (Q7.8)
+fit_dn     3     PLAYBACK    header bits 4:0 pair k; then 4 words, pair k's 64 bits
+fit_dn     4     CONFIG      F, MIN_COUNT, DEFAULT_VAR (3 words)
+fit_up     1     SNAPSHOT    R terms (row by row, i <= j), then p terms, then
+                             dropped and skipped counts: each a 32-bit value
+fit_up     2     REFPAIR     header bits 4:0 pair k; then 4 words, pair k's 64 bits
+=========  ====  ==========  ======================================================
+
+A FIT packet for fit ``E`` arrives during epoch ``E+1``. PLAYBACK packets for
+the set of epoch ``E+2`` arrive during ``E+2``, each at least 8 cycles before
+its pair's output cycle. A REFPAIR packet is sent for every pair of a fresh set,
+starting within 8 cycles after the pair goes out on ``ref_data``. The partition
+answers a FETCH with a SNAPSHOT packet; it sends one packet at a time, and a
+SNAPSHOT may wait behind a REFPAIR.
+
+MBIST pins
+~~~~~~~~~~
+
+The operation pins are a broadcast: a collar applies an operation in the
+cycle after it has been registered at the partition's port, in the order given.
+``bist_fail`` and ``bist_fail_addr`` are static once the controller has
+finished and are cleared by a new start.

@@ -1,0 +1,366 @@
+Ontario-CE specification
+========================
+
+Ontario-CE estimates the channel for the four MLSE detectors of an 800G
+coherent receiver, one per DP-16QAM tributary (XI, XQ, YI, YQ). It pairs the
+received samples with the detector's delayed decisions, keeps per-branch
+statistics and a least-squares fit of a ``TAPS``-tap ISI model, and once every
+4,096-cycle epoch sends each detector a fresh set of 64 branch references. The
+design is four copies of one hardened partition (``oce_part``) and a shared top
+(``oce_top``), in ASAP7 at 1.06 GHz.
+
+This document is the specification that the RTL, the reference model
+(``model/``) and the testbench are written from. The ports and registers as
+seen from outside are in the interface document (doc/interface.rst), the
+floorplan and clocking in the integration notes (doc/integration.rst).
+
+.. contents::
+   :local:
+   :depth: 1
+
+Parameters
+----------
+
+======================  ======  ==============================================
+name                    value   meaning
+======================  ======  ==============================================
+``TAPS``                5       fitted taps (range 3 to 7), set in ``oce_pkg``
+``EPOCH_CYCLES``        4,096   epoch length in ``clk`` cycles
+``HISTORY_DEPTH``       64      sample history entries (tag width 6)
+``BRANCHES``            64      branch references per tributary
+``LANES``               4       samples per beat
+======================  ======  ==============================================
+
+Every width below that depends on ``TAPS`` is derived in ``oce_pkg``.
+
+Number formats
+--------------
+
+* A received sample is a signed 8-bit integer.
+* A decided symbol is a 2-bit code ``s``; its level is ``2*s - 3``, so codes
+  0, 1, 2, 3 are the levels -3, -1, +1, +3.
+* A tap is signed Q7.8 (16 bits, 1/256 of a sample step).
+* A reference is 32 bits: bits 15:0 are the mean in signed Q7.8, bits 31:16
+  the variance in unsigned Q10.6.
+* ``round(x * 2^-F)`` is ``(x + 2^(F-1)) >> F`` with an arithmetic shift.
+* Saturation clamps to the field's range; every field saturates.
+
+Partition
+---------
+
+A partition serves one tributary. Each beat carries four samples, and lane
+``n`` (0 to 3) takes sample ``n``. All partition ports are registered inside
+the partition in the cycle after they are presented (the input stage).
+
+Beat and symbol order
+~~~~~~~~~~~~~~~~~~~~~
+
+A sample beat carries ``smp_tag`` and four samples, sample ``i`` in
+``smp_data[8i+7:8i]``, sample 0 the oldest.
+
+A decision beat carries ``dec_tag`` (the tag of the sample beat it belongs to),
+four symbols ``dec_symbols[2i+1:2i]`` (symbol ``i`` decided for sample ``i``)
+and six earlier symbols ``dec_context[2j+1:2j]``, ``j = 0`` the oldest and
+``j = 5`` the one just before symbol 0. Write the ten symbols of a beat in time
+order as ``x[0..9]`` (context 0 to 5, then symbols 0 to 3). For lane ``n`` the
+current symbol is ``a[0] = x[6+n]`` and ``a[k] = x[6+n-k]`` is the symbol ``k``
+steps earlier, for ``k`` up to 6.
+
+Sample history
+~~~~~~~~~~~~~~
+
+A sample beat is written to the history macro at address ``smp_tag``, and its
+written flag is set. Reset clears all 64 flags. A decision beat reads the entry
+at ``dec_tag``. If its flag is clear, the beat is dropped, its four lanes update
+nothing, and the partition's dropped counter (16 bits, saturating) counts it.
+A sample beat and a decision beat with the same tag in the same cycle: the
+decision reads the entry as it was before the write (the history gives old data
+on a read and write of one address in one cycle, and the written flag is taken
+from before the write too).
+
+Lane update
+~~~~~~~~~~~
+
+A decision beat that is not dropped makes four lane updates. Lane ``n``'s
+update has
+
+* the branch index ``b = {a[2], a[1], a[0]}`` (6 bits, ``a[0]`` in bits 1:0),
+* the sample ``y`` (sample ``n`` of the paired beat),
+* the regression vector ``v[k] = level(a[k])`` for ``k = 0 .. TAPS-1``.
+
+Pipeline timing
+~~~~~~~~~~~~~~~
+
+Cycles are counted from the cycle in which the decision beat is held in the
+input stage's registers (d0, the cycle after it was on the ports). The history
+is read in d0 to d1, the bank in d2 to d3, and the read-modify-write of the
+bank takes place in d4, from read data registered at the start of d4. The
+bank's entry holds the new value from the end of d4 on. So decision in to
+statistics written is 5 cycles (limit 8).
+
+The partition keeps an epoch cycle count ``c`` (0 to 4,095). ``c`` is 0 in the
+cycle in which the registered ``epoch_start`` is high and counts up by one
+each cycle after it. The epoch of a lane update, and its merge slot, are those
+of its d4 cycle.
+
+Branch statistics
+~~~~~~~~~~~~~~~~~
+
+Each lane has its own bank (a 64x64 1R1W macro, 64 entries). An entry holds
+
+=========  ======  =========  =====================================
+field      bits    type       update
+=========  ======  =========  =====================================
+count      13:0    unsigned   ``count + 1``
+sum        35:14   signed     ``sum + y``
+sumsq      63:36   unsigned   ``sumsq + y*y``
+=========  ======  =========  =====================================
+
+each saturating. In every d4 cycle the lane reads its entry for branch ``b``,
+adds, and writes the result back. The value read is the newest: a write to the
+same entry in either of the two cycles before is forwarded in place of the
+macro's data, the newer one first.
+
+Each lane also keeps 64 written flags, cleared by reset and set by any write
+to the entry. An entry whose flag is clear reads as zero, in updates and in
+the merge.
+
+Merge slots and forgetting
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The epoch merge owns every bank in the cycles with ``c mod 64 = 63``. In such a
+cycle (the slot of entry ``p = c / 64``) each lane's d4 stage takes entry
+``p`` in place of its own update:
+
+* it reads entry ``p`` (with the same forwarding and written-flag rule), hands
+  that value to the merge, and writes back the forgotten value;
+* the lane update that would have used this d4 cycle is not applied to the
+  bank. It still enters the least-squares sums. The partition's skipped
+  counter (16 bits, saturating) counts each beat that lost its updates so.
+
+The forgotten value of an entry with ``count >= 64`` is, for each of the three
+fields, ``x - round(x * 2^-F)``. An entry with ``count < 64`` is written back
+unchanged, so that rounding cannot change the ratio of its fields. ``F`` is 1
+or 2 (configuration).
+
+Least-squares sums
+~~~~~~~~~~~~~~~~~~
+
+Each lane update (dropped beats aside, skipped ones included) adds
+``v[i]*v[j]`` to ``R[i][j]`` for ``0 <= i <= j < TAPS`` and ``v[i]*y`` to
+``p[i]``. ``R`` terms are 20-bit signed and ``p`` terms 24-bit signed
+accumulators, each saturating. At the end of each epoch (after the d4 cycle with
+``c = 4095``) the sums of the epoch are copied to the snapshot registers and the
+accumulators restart from zero with the updates of ``c = 0``. The snapshot also
+holds the dropped and skipped counts of the epoch.
+
+Reference build
+~~~~~~~~~~~~~~~
+
+In the slot of entry ``p`` the merge adds the four lanes' values into
+
+* ``N = sum of count`` (16 bits), ``S = sum of sum`` (24 bits signed),
+  ``Q = sum of sumsq`` (30 bits).
+
+It computes reference ``p`` with the taps in use for this epoch
+(``h[0..TAPS-1]``, see epoch timing) and the configuration:
+
+* ``pred = sat16(h[0]*level(p[1:0]) + h[1]*level(p[3:2]) + h[2]*level(p[5:4]))``
+* If ``N >= MIN_COUNT``: ``mean = sat16s(trunc(S * 256 / N))`` and
+  ``var = sat16u(trunc(Q * 64 / N) - ((mean * mean) >> 10))``, clamped at zero,
+  where ``trunc`` divides and rounds toward zero.
+* Otherwise ``mean = pred`` and ``var = DEFAULT_VAR``.
+
+Reference ``p`` is ``{var, mean}``. References go out in pairs: pair ``k``
+holds reference ``2k`` in bits 31:0 and ``2k+1`` in bits 63:32.
+
+Output schedule
+~~~~~~~~~~~~~~~
+
+Pair ``k`` of an epoch's set is on ``ref_data`` with ``ref_valid`` high and
+``ref_pair = k`` for exactly one cycle, 64 cycles after the slot of reference
+``2k+1`` (``c = 128k + 191``; the last pair falls in cycle 63 of the next
+epoch). In an epoch with no set to send, ``ref_valid`` stays low.
+
+Epoch timing
+------------
+
+Epoch ``E`` accumulates its least-squares sums and ends in a snapshot. During
+``E+1`` the top fetches the snapshot of each tributary in turn, solves it, and
+sends the verdict and taps of fit ``E`` back to the partition before ``E+1``
+ends. During ``E+2`` the partition streams one set:
+
+* fit ``E`` accepted: a fresh set, built in the slots of ``E+2`` with the taps
+  of fit ``E``. The partition also sends it up to the top, which stores it.
+* fit ``E`` diverged and the tributary's stored set valid: a playback of the
+  stored set, which the top sends down ahead of the schedule.
+* otherwise (no fit yet, or diverged with no stored set): nothing.
+
+The verdict of fit ``E`` is latched at the start of ``E+2``.
+
+Top
+---
+
+Epoch timer
+~~~~~~~~~~~
+
+One 4,096-cycle counter. Epoch 0 starts when the core leaves reset (see
+resets). ``epoch_start`` goes to each partition as a registered pulse, one
+clock cycle long, in the first cycle of each epoch as the partition counts it.
+
+Solver
+~~~~~~
+
+The solver solves ``R h = p`` for each tributary in turn, time-shared, with a
+double-buffered input so that the fetch of the next snapshot overlaps the
+solve of the current one. Each solve takes at most 950 cycles. The algorithm
+is exact integer arithmetic, the same in the model and the RTL; see the solver
+section below. A fit diverges when
+
+* a pivot falls below ``PIVOT_MIN`` (pivot),
+* a tap or an intermediate leaves its range (overflow),
+* or, once the tributary is acquired, a tap differs from the last accepted
+  tap by more than ``DRIFT_MAX`` (drift).
+
+Each tributary has an acquired flag, cleared by reset. An accepted fit sets
+it, stores its taps as the last accepted taps, and clears the run of diverged
+fits. A diverged fit adds one to the run; when the run reaches
+``DIVERGE_LIMIT``, the flag is cleared and the run restarts from zero.
+
+Tap history
+~~~~~~~~~~~
+
+A 256x64 single-port macro. When the fit of epoch ``E`` of tributary ``t``
+completes, the word at ``4*(E mod 64) + t`` is written: bit 63 is the
+accepted flag, and tap ``i`` is rounded to ``W = floor(63 / TAPS)`` bits
+(``round(h * 2^-(16-W))``, saturated) in bits ``W*(i+1)-1 : W*i``. Unused bits
+are zero.
+
+Reference store
+~~~~~~~~~~~~~~~
+
+A 128x64 single-port macro, the last accepted set of each tributary, pair
+``k`` of tributary ``t`` at address ``32*t + k``. A fresh set is stored as it
+streams; a playback reads it and writes nothing. A stored-set-valid flag per
+tributary, cleared by reset, is set when all 32 pairs of a fresh set have been
+stored.
+
+Configuration
+~~~~~~~~~~~~~
+
+The configuration registers (register map in the interface document) are held
+in the core domain. Changes reach the partitions at the next epoch start.
+
+Resets and clocks
+-----------------
+
+Three asynchronous clocks: ``clk`` (943 ps), ``reg_clk`` (4 ns) and ``tck``
+(20 ns). Every register has a synchronous reset, taken from a two-flop reset
+synchronizer in its own domain, except the one trst_n flag described under
+TAP.
+
+=============  ========  ==================  ==================================
+reset          domain    minimum length      what it clears alone
+=============  ========  ==================  ==================================
+``rst_n``      clk       16 clk cycles       all of the core and the partitions:
+                                             history and bank written flags,
+                                             sums, solver, acquired and
+                                             stored-set-valid flags, counters,
+                                             configuration, MBIST controller and
+                                             collars. A register access that is
+                                             pending waits and completes after
+                                             the core leaves reset.
+``reg_rst_n``  reg_clk   4 reg_clk cycles    the register port's front end. A
+                                             pending access is abandoned; the
+                                             core finishes its half of the
+                                             handshake on its own.
+``trst_n``     tck       2 tck cycles, or    the TAP: Test-Logic-Reset,
+                         none (asynchronous  IDCODE selected, test_mode and
+                         gate)               bist_mode low.
+=============  ========  ==================  ==================================
+
+Let ``E2`` be the second rising ``clk`` edge at which ``rst_n`` is sampled
+high; the core leaves reset there. Epoch 0 begins at edge ``E2 + 8``: the cycle
+that begins there has epoch cycle 0 in every partition, and every later epoch
+begins 4,096 cycles after the one before. A detector beat sampled at the ports
+at edge ``E`` is in the input stage (d0) in the cycle that begins at ``E``, and
+in d4 in the cycle that begins at ``E + 4``. Beats sampled before ``E2 + 8``
+are ignored, so the first four cycles of epoch 0 carry no lane update. The
+same holds after a reset in mid-traffic: the detector's tags run on, and the
+history's written flags make sure that no decision pairs with a sample from
+before the reset.
+
+Test
+----
+
+Modes
+~~~~~
+
+===========  ===========================  =====================================
+mode         set by                       clocks
+===========  ===========================  =====================================
+func         test_mode 0, bist_mode 0     clk, reg_clk, tck
+shift        test_mode 1, scan_en 1       clk at 5 ns on every tree but the TAP
+capture      test_mode 1, scan_en 0       clk at 943 ps on every tree but the
+                                          TAP
+mbist        bist_mode 1                  clk, reg_clk, tck
+===========  ===========================  =====================================
+
+``test_mode`` and ``bist_mode`` are TAP registers. In test mode the clock
+muxes (``oce_clock_mux``) feed ``clk`` to the register-port tree and to the
+TCK data tree (the TAP's data registers other than TEST_CTRL and BIST_CTRL).
+The TAP controller, the instruction register, TEST_CTRL and BIST_CTRL stay on
+the raw ``tck`` tree and off the scan chains.
+
+Scan
+~~~~
+
+32 chains at the top. Chain ``k`` runs from ``scan_in[k]`` into chain
+``k mod 8`` of partition ``k / 8`` (XI, XQ, YI, YQ), then through a lockup
+latch into a segment of top flops, and ends on a top flop that drives
+``scan_out[k]``. Flops are swapped to scan flops after the floorplan and
+stitched by placement after a first global placement. The RTL declares the
+scan ports, with the outputs tied low until stitching.
+
+MBIST
+~~~~~
+
+One March C- controller at the top runs
+``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)`` over
+addresses 0 to 255, one operation per cycle. Each operation is broadcast over
+registered pipelines to a collar in each memory wrapper (20 in the partitions,
+2 at the top). A collar applies only operations whose address is below its
+macro's depth, compares every read with the expected background (all zeros or
+all ones), and keeps a fail flag and the first failing address. The test runs
+only while bist_mode is 1 and is started from BIST_CTRL; while bist_mode is 1
+the collars own the macros. The results are read from BIST_STATUS.
+
+TAP
+~~~
+
+IEEE 1149.1 controller with a 4-bit instruction register.
+
+===========  =====  ======  =====================================================
+instruction  code   length  register
+===========  =====  ======  =====================================================
+IDCODE       0001   32      0x0CE0_1F0F (reset instruction)
+TEST_CTRL    0010   1       test_mode
+BIST_CTRL    0011   2       bit 0 bist_mode, bit 1 start (a rising edge starts a run)
+BIST_STATUS  0100   199     bit 0 done, then for macro ``m`` (0 to 21) bit
+                            ``1+9m`` fail and bits ``2+9m .. 9+9m`` first failing
+                            address
+BYPASS       1111   1
+===========  =====  ======  =====================================================
+
+Other codes select BYPASS. ``tdo`` changes on the falling edge of ``tck``.
+
+Macro numbering for BIST_STATUS: ``m = 5*t + j`` for partition ``t`` (XI 0,
+XQ 1, YI 2, YQ 3) and ``j`` = 0 for the history and 1 to 4 for banks of lanes
+0 to 3; ``m = 20`` is the reference store and ``m = 21`` the tap history.
+
+test_mode and bist_mode are the registers' outputs gated low by the raw
+``trst_n``, and also held low from an assertion of ``trst_n`` until ``tck``
+has clocked the TAP's synchronous reset into the registers. A flag set
+asynchronously by ``trst_n`` low and cleared by the first ``tck`` edge after
+``trst_n`` rises does this; it is the one register with an asynchronous input,
+because a power-up with ``tck`` parked must not come up in test mode.
