@@ -113,7 +113,7 @@ TAP
 
 The instructions and registers are listed in the specification's TAP section.
 A typical MBIST run: select BIST_CTRL and write 01 (bist_mode on), write 11
-(start), wait at least 1,600 ``clk`` cycles, select BIST_STATUS and shift out
+(start), wait at least 2,600 ``clk`` cycles, select BIST_STATUS and shift out
 199 bits, bit 0 (done) first.
 
 Partition ports

@@ -363,4 +363,9 @@ test_mode and bist_mode are the registers' outputs gated low by the raw
 has clocked the TAP's synchronous reset into the registers. A flag set
 asynchronously by ``trst_n`` low and cleared by the first ``tck`` edge after
 ``trst_n`` rises does this; it is the one register with an asynchronous input,
-because a power-up with ``tck`` parked must not come up in test mode.
+because a power-up with ``tck`` parked must not come up in test mode. The flag
+also resets the TAP synchronously at the edge where it clears, since the
+``trst_n`` synchronizer never samples a reset while ``tck`` is parked.
+Test-Logic-Reset reached through ``tms`` clears TEST_CTRL and BIST_CTRL too.
+``tdo`` is driven low outside the shift states (the block has no pads, so
+there is no tri-state).

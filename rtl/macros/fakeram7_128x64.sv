@@ -1,0 +1,61 @@
+// Model of the kit's 128x64 single-port RAM; +oce_fault=<instance path suffix>:<address>:<bit>:<value> holds one bit stuck
+module fakeram7_128x64 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [6:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  localparam int WIDTH = 64;
+  localparam int ADDR_WIDTH = 7;
+
+  logic [WIDTH-1:0] memory [2**ADDR_WIDTH];
+
+  // Fault hook
+  int fault_address = -1;
+  logic [WIDTH-1:0] fault_mask = '0;
+  logic [WIDTH-1:0] fault_value = '0;
+  string instance_path = $sformatf("%m");
+
+  initial begin
+    string text;
+    int colon;
+    int address;
+    logic [5:0] position;
+    int value;
+
+    if ($value$plusargs("oce_fault=%s", text)) begin
+      colon = 0;
+      while (colon < text.len() && text.getc(colon) != ":") begin
+        colon++;
+      end
+      if (colon > 0 && colon <= instance_path.len()
+          && instance_path.substr(instance_path.len() - colon, instance_path.len() - 1) == text.substr(0, colon - 1)
+          && $sscanf(text.substr(colon + 1, text.len() - 1), "%d:%d:%d", address, position, value) == 3) begin
+        fault_address = address;
+        fault_mask[position] = 1'b1;
+        fault_value[position] = value != 0;
+      end
+    end
+  end
+
+  function automatic logic [WIDTH-1:0] faulty(input logic [WIDTH-1:0] word, input logic [ADDR_WIDTH-1:0] address);
+    if (int'(address) == fault_address) begin
+      return (word & ~fault_mask) | (fault_value & fault_mask);
+    end
+    return word;
+  endfunction
+
+  // A write replaces the word and leaves rd_out as it was
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= faulty(wd_in, addr_in);
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= faulty(memory[addr_in], addr_in);
+    end
+  end
+
+endmodule
