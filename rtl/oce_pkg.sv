@@ -38,7 +38,7 @@ package oce_pkg;
 
   // Symbol code to level: 0, 1, 2, 3 are -3, -1, +1, +3
   function automatic logic signed [2:0] symbol_level(input logic [1:0] code);
-    return $signed({1'b0, code, 1'b0}) - 3'sd3;
+    return 3'($signed({1'b0, code, 1'b0}) - 4'sd3);
   endfunction
 
 endpackage
