@@ -10,18 +10,43 @@
     "rtl/oce_history.sv",
     "rtl/oce_branch_stats.sv",
     "rtl/oce_ls_accum.sv",
+    "rtl/oce_divider.sv",
     "rtl/oce_epoch_merge.sv",
+    "rtl/oce_fit_link.sv",
     "rtl/oce_part.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.943, "target_ns": 0.943}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": null,
   "spec": "doc/specification.rst",
   "model": "model/oce_model.py",
-  "macros": ["fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/oce_part.mk", "sdc": ["flow/sdc/oce_part_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/oce_part.mk",
+    "sdc": [
+      "flow/sdc/oce_part_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -72,7 +72,8 @@ Sample history
 A sample beat is written to the history macro at address ``smp_tag``, and its
 written flag is set. Reset clears all 64 flags. A decision beat reads the entry
 at ``dec_tag``. If its flag is clear, the beat is dropped, its four lanes update
-nothing, and the partition's dropped counter (16 bits, saturating) counts it.
+nothing, and the partition's dropped counter (16 bits, saturating) counts it
+in the epoch of the d4 cycle that the beat would have had.
 A sample beat and a decision beat with the same tag in the same cycle: the
 decision reads the entry as it was before the write (the history gives old data
 on a read and write of one address in one cycle, and the written flag is taken
@@ -169,7 +170,8 @@ It computes reference ``p`` with the taps in use for this epoch
 * If ``N >= MIN_COUNT``: ``mean = sat16s(trunc(S * 256 / N))`` and
   ``var = sat16u(trunc(Q * 64 / N) - ((mean * mean) >> 10))``, clamped at zero,
   where ``trunc`` divides and rounds toward zero.
-* Otherwise ``mean = pred`` and ``var = DEFAULT_VAR``.
+* Otherwise, and always when ``N = 0``, ``mean = pred`` and
+  ``var = DEFAULT_VAR``.
 
 Reference ``p`` is ``{var, mean}``. References go out in pairs: pair ``k``
 holds reference ``2k`` in bits 31:0 and ``2k+1`` in bits 63:32.
@@ -196,7 +198,27 @@ ends. During ``E+2`` the partition streams one set:
   stored set, which the top sends down ahead of the schedule.
 * otherwise (no fit yet, or diverged with no stored set): nothing.
 
-The verdict of fit ``E`` is latched at the start of ``E+2``.
+The verdict of fit ``E`` is latched at the start of ``E+2``. A FIT packet
+whose last word reaches the partition in the cycle with ``c = 0`` counts for
+the following epoch start, and of two FIT packets in one epoch the later one
+counts. Only ``h[0..2]`` are kept by the partition, since the prediction uses
+no more.
+
+A PLAYBACK packet for pair ``k`` must reach the partition after pair ``k-1``
+has gone out (after ``c = 63`` for ``k = 0``) and at least 8 cycles before its
+own output cycle, because the partition holds one pair.
+
+The partition starts a SNAPSHOT packet only while ``c mod 128`` lies in 69 to
+127 or 0 to 23, and never from ``c = 4032`` on, so that every REFPAIR leaves
+within 8 cycles and no packet straddles the copy at the epoch's end. A FETCH
+that arrives late in an epoch is answered after the copy, with the newer
+snapshot. Before the first epoch end the snapshot reads as zero.
+
+CONFIG words take effect field by field from the cycle after they are
+registered in the partition: ``F`` is used in d4 and ``MIN_COUNT`` and
+``DEFAULT_VAR`` in the merge slot. The top sends CONFIG before ``c = 63`` so
+that it covers a whole epoch. Until the first CONFIG after reset the partition
+uses the register reset values.
 
 Top
 ---
