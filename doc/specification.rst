@@ -236,8 +236,8 @@ Solver
 The solver solves ``R h = p`` for each tributary in turn, time-shared, with a
 double-buffered input so that the fetch of the next snapshot overlaps the
 solve of the current one. Each solve takes at most 950 cycles. The algorithm
-is exact integer arithmetic, the same in the model and the RTL; see the solver
-section below. A fit diverges when
+is exact integer arithmetic, the same in the model and the RTL, and is given
+in the document Solver arithmetic. ``PIVOT_MIN`` is in the units of ``R``. A fit diverges when
 
 * a pivot falls below ``PIVOT_MIN`` (pivot),
 * a tap or an intermediate leaves its range (overflow),
