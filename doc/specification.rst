@@ -342,7 +342,9 @@ Scan
 latch into a segment of top flops, and ends on a top flop that drives
 ``scan_out[k]``. Flops are swapped to scan flops after the floorplan and
 stitched by placement after a first global placement. The RTL declares the
-scan ports, with the outputs tied low until stitching.
+scan ports, with the outputs tied low until stitching. Once stitched,
+``scan_out[k]`` shows the state of chain ``k``'s last flop, and is defined in
+shift mode only.
 
 MBIST
 ~~~~~
@@ -374,7 +376,9 @@ BIST_STATUS  0100   199     bit 0 done, then for macro ``m`` (0 to 21) bit
 BYPASS       1111   1
 ===========  =====  ======  =====================================================
 
-Other codes select BYPASS. ``tdo`` changes on the falling edge of ``tck``.
+Other codes select BYPASS. ``tdo`` changes on the falling edge of ``tck``,
+and is defined from the first falling edge of ``tck`` after ``trst_n`` has
+been released (a parked ``tck`` leaves it unknown).
 
 Macro numbering for BIST_STATUS: ``m = 5*t + j`` for partition ``t`` (XI 0,
 XQ 1, YI 2, YQ 3) and ``j`` = 0 for the history and 1 to 4 for banks of lanes

@@ -1,0 +1,377 @@
+// MBIST of all 22 macros of oce_top, started and read through the TAP and the top ports alone
+module oce_mbist_tb;
+
+  localparam realtime CLK_HIGH = 0.471ns;
+  localparam realtime CLK_LOW = 0.472ns;
+  localparam realtime REG_CLK_HALF = 2ns;
+  localparam realtime TCK_HALF = 10ns;
+
+  localparam int RST_CYCLES = 16;
+  localparam int REG_RST_CYCLES = 4;
+  localparam int TRST_CYCLES = 2;
+
+  localparam int MACROS = 22;
+  localparam int STATUS_LENGTH = 1 + 9 * MACROS;
+  localparam int RUN_CYCLES = 2700;
+  localparam int POLL_LIMIT = 8;
+  localparam int ACCESS_LIMIT = 400;
+  localparam logic [3:0] BIST_CTRL = 4'b0011;
+  localparam logic [3:0] BIST_STATUS = 4'b0100;
+  localparam logic [11:0] ADDRESS_STATUS = 12'h008;
+
+  // Ports, named as the design's
+  logic        clk;
+  logic        rst_n;
+  logic        xi_smp_valid;
+  logic [5:0]  xi_smp_tag;
+  logic [31:0] xi_smp_data;
+  logic        xi_dec_valid;
+  logic [5:0]  xi_dec_tag;
+  logic [7:0]  xi_dec_symbols;
+  logic [11:0] xi_dec_context;
+  logic        xi_ref_valid;
+  logic [4:0]  xi_ref_pair;
+  logic [63:0] xi_ref_data;
+  logic        xq_smp_valid;
+  logic [5:0]  xq_smp_tag;
+  logic [31:0] xq_smp_data;
+  logic        xq_dec_valid;
+  logic [5:0]  xq_dec_tag;
+  logic [7:0]  xq_dec_symbols;
+  logic [11:0] xq_dec_context;
+  logic        xq_ref_valid;
+  logic [4:0]  xq_ref_pair;
+  logic [63:0] xq_ref_data;
+  logic        yi_smp_valid;
+  logic [5:0]  yi_smp_tag;
+  logic [31:0] yi_smp_data;
+  logic        yi_dec_valid;
+  logic [5:0]  yi_dec_tag;
+  logic [7:0]  yi_dec_symbols;
+  logic [11:0] yi_dec_context;
+  logic        yi_ref_valid;
+  logic [4:0]  yi_ref_pair;
+  logic [63:0] yi_ref_data;
+  logic        yq_smp_valid;
+  logic [5:0]  yq_smp_tag;
+  logic [31:0] yq_smp_data;
+  logic        yq_dec_valid;
+  logic [5:0]  yq_dec_tag;
+  logic [7:0]  yq_dec_symbols;
+  logic [11:0] yq_dec_context;
+  logic        yq_ref_valid;
+  logic [4:0]  yq_ref_pair;
+  logic [63:0] yq_ref_data;
+  logic        reg_clk;
+  logic        reg_rst_n;
+  logic        reg_req;
+  logic        reg_we;
+  logic [11:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic        scan_en;
+  logic [31:0] scan_in;
+  logic [31:0] scan_out;
+  logic        tck;
+  logic        tms;
+  logic        tdi;
+  logic        tdo;
+  logic        trst_n;
+
+  oce_top dut (.*);
+
+  // Clocks
+  initial begin
+    clk = 1'b0;
+    #0.313ns;
+    forever begin
+      clk = 1'b1;
+      #CLK_HIGH;
+      clk = 1'b0;
+      #CLK_LOW;
+    end
+  end
+
+  initial begin
+    reg_clk = 1'b0;
+    #1.171ns;
+    forever begin
+      #REG_CLK_HALF;
+      reg_clk = !reg_clk;
+    end
+  end
+
+  initial begin
+    tck = 1'b0;
+    #3.777ns;
+    forever begin
+      #TCK_HALF;
+      tck = !tck;
+    end
+  end
+
+  // Macro m of BIST_STATUS: 5t + j in partition t (history, then the banks
+  // of lanes 0 to 3), then the reference store and the tap history
+  string partitions [4] = '{"u_part_xi", "u_part_xq", "u_part_yi", "u_part_yq"};
+  string macro_path [MACROS];
+  int    macro_depth [MACROS];
+
+  initial begin
+    for (int t = 0; t < 4; t++) begin
+      macro_path[5 * t] = {partitions[t], ".u_history.u_history_ram.u_macro"};
+      macro_depth[5 * t] = 64;
+      for (int lane = 0; lane < 4; lane++) begin
+        macro_path[5 * t + 1 + lane] = $sformatf("%s.g_lane[%0d].u_branch_stats.u_bank_ram.u_macro", partitions[t], lane);
+        macro_depth[5 * t + 1 + lane] = 64;
+      end
+    end
+    macro_path[20] = "u_ref_store.u_ram.u_macro";
+    macro_depth[20] = 128;
+    macro_path[21] = "u_tap_history.u_ram.u_macro";
+    macro_depth[21] = 256;
+  end
+
+  int errors = 0;
+
+  // The design's assertions are judged only once the core reset has acted,
+  // because a disable on !rst_n does not hold them off while rst_n is unknown.
+  initial begin
+    $assertoff(0, dut);
+    wait (rst_n === 1'b1);
+    $asserton(0, dut);
+  end
+
+  task automatic check(input bit condition, input string message);
+    if (!condition) begin
+      errors++;
+      $display("ERROR %0t ps: %s", $time, message);
+    end
+  endtask
+
+  // Fault plusarg, as the macro models read it. Backslashes and spaces of
+  // escaped netlist names are dropped before the suffix is compared.
+  int expected_macro = -1;
+  int expected_address = 0;
+
+  function automatic string plain_name(input string text);
+    string result = "";
+    for (int i = 0; i < text.len(); i++) begin
+      if (text.getc(i) != 8'h5c && text.getc(i) != 8'h20) begin
+        result = {result, text.substr(i, i)};
+      end
+    end
+    return result;
+  endfunction
+
+  task automatic read_fault();
+    string text;
+    string suffix;
+    string full;
+    int colon;
+    int position;
+    int value;
+    int named;
+    if (!$value$plusargs("oce_fault=%s", text)) begin
+      return;
+    end
+    colon = 0;
+    while (colon < text.len() && text.getc(colon) != ":") begin
+      colon++;
+    end
+    suffix = plain_name(text.substr(0, colon - 1));
+    if (colon == 0 || $sscanf(text.substr(colon + 1, text.len() - 1), "%d:%d:%d", expected_address, position,
+                              value) != 3) begin
+      check(1'b0, $sformatf("fault plusarg %s is not <path suffix>:<address>:<bit>:<value>", text));
+      return;
+    end
+    named = 0;
+    for (int m = 0; m < MACROS; m++) begin
+      full = {"dut.", macro_path[m]};
+      if (suffix.len() <= full.len() && full.substr(full.len() - suffix.len(), full.len() - 1) == suffix) begin
+        expected_macro = m;
+        named++;
+      end
+    end
+    check(named == 1, $sformatf("fault suffix %s names %0d macros", suffix, named));
+    check(expected_macro < 0 || expected_address < macro_depth[expected_macro],
+          $sformatf("fault address %0d beyond the depth of macro %0d", expected_address, expected_macro));
+    check(position >= 0 && position < 64, $sformatf("fault bit %0d", position));
+    $display("fault: macro %0d (%s), address %0d, bit %0d stuck at %0d", expected_macro,
+             expected_macro >= 0 ? macro_path[expected_macro] : "none", expected_address, position, value);
+  endtask
+
+  // TAP host
+  task automatic tap_step(input logic tms_value, input logic tdi_value, output logic tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  task automatic tap_instruction(input logic [3:0] code);
+    logic unused;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, code[i], unused);
+    end
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // From Run-Test/Idle back to Run-Test/Idle, bit 0 first
+  task automatic tap_data(input int length, input logic [255:0] data_in, output logic [255:0] data_out);
+    logic unused;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, data_in[i], data_out[i]);
+    end
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // Register port host, for the STATUS summary bits
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] value, output bit completed);
+    int waited;
+    @(negedge reg_clk);
+    reg_we = 1'b0;
+    reg_addr = address;
+    reg_req = 1'b1;
+    waited = 0;
+    while (reg_ack !== 1'b1 && waited < ACCESS_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    completed = reg_ack === 1'b1;
+    value = reg_rdata;
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    waited = 0;
+    while (reg_ack !== 1'b0 && waited < ACCESS_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    completed = completed && reg_ack === 1'b0;
+  endtask
+
+  logic [255:0] shifted;
+  logic [STATUS_LENGTH-1:0] status;
+  logic [31:0] register_status;
+  bit completed;
+  bit fail;
+  logic [7:0] fail_address;
+  int polls;
+  int failing;
+  logic unused;
+
+  initial begin
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    trst_n = 1'b0;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    tms = 1'b1;
+    tdi = 1'b0;
+    {xi_smp_valid, xq_smp_valid, yi_smp_valid, yq_smp_valid} = '0;
+    {xi_dec_valid, xq_dec_valid, yi_dec_valid, yq_dec_valid} = '0;
+    {xi_smp_tag, xq_smp_tag, yi_smp_tag, yq_smp_tag} = '0;
+    {xi_smp_data, xq_smp_data, yi_smp_data, yq_smp_data} = '0;
+    {xi_dec_tag, xq_dec_tag, yi_dec_tag, yq_dec_tag} = '0;
+    {xi_dec_symbols, xq_dec_symbols, yi_dec_symbols, yq_dec_symbols} = '0;
+    {xi_dec_context, xq_dec_context, yi_dec_context, yq_dec_context} = '0;
+    #0.001ns;
+    read_fault();
+
+    // Resets at their minimum lengths
+    fork
+      begin
+        repeat (RST_CYCLES) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (REG_RST_CYCLES) @(posedge reg_clk);
+        @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+      end
+      begin
+        repeat (TRST_CYCLES) @(posedge tck);
+        @(negedge tck);
+        trst_n = 1'b1;
+      end
+    join
+    repeat (TRST_CYCLES) tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+
+    // bist_mode on, then start
+    tap_instruction(BIST_CTRL);
+    tap_data(2, 256'b01, shifted);
+    tap_data(2, 256'b11, shifted);
+    check(shifted[1:0] === 2'b01, $sformatf("BIST_CTRL read back %b before the start", shifted[1:0]));
+    repeat (RUN_CYCLES) @(posedge clk);
+
+    // Results, polled until done
+    tap_instruction(BIST_STATUS);
+    polls = 0;
+    do begin
+      tap_data(STATUS_LENGTH, '0, shifted);
+      status = shifted[STATUS_LENGTH-1:0];
+      polls++;
+    end while (status[0] !== 1'b1 && polls < POLL_LIMIT);
+    $display("BIST_STATUS after %0d reads: done %b", polls, status[0]);
+    check(status[0] === 1'b1, "MBIST not done");
+    check(!$isunknown(status), $sformatf("BIST_STATUS has unknown bits: %b", status));
+
+    failing = 0;
+    for (int m = 0; m < MACROS; m++) begin
+      fail = status[1 + 9 * m];
+      fail_address = status[2 + 9 * m +: 8];
+      failing += fail;
+      $display("MACRO %0d %s: %s%s", m, macro_path[m], fail ? "fail" : "pass",
+               fail ? $sformatf(" at address %0d", fail_address) : "");
+      if (m == expected_macro) begin
+        check(fail, $sformatf("macro %0d passed with a fault at address %0d", m, expected_address));
+        check(fail_address == 8'(expected_address),
+              $sformatf("macro %0d first failing address %0d, fault at %0d", m, fail_address, expected_address));
+      end else begin
+        check(!fail, $sformatf("macro %0d failed at address %0d without a fault", m, fail_address));
+      end
+    end
+    $display("macros failing: %0d of %0d", failing, MACROS);
+
+    // STATUS register summary: bit 8 done, bit 9 any fail
+    reg_read(ADDRESS_STATUS, register_status, completed);
+    check(completed, "STATUS read did not complete");
+    check(register_status[8] === 1'b1 && register_status[9] === (expected_macro >= 0),
+          $sformatf("STATUS %08h: MBIST done %b, fail %b", register_status, register_status[8], register_status[9]));
+
+    // bist_mode off
+    tap_instruction(BIST_CTRL);
+    tap_data(2, 256'b00, shifted);
+
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $error("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #100us;
+    $error("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+endmodule
