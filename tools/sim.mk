@@ -1,0 +1,202 @@
+# Poppy command lines of the project's own simulation checks: the four-state
+# reset check (tests/xprop) and the MBIST run through the TAP (tests/mbist),
+# on the RTL and on netlists. Included by the project Makefile, run from the
+# checkout's root.
+
+PYTHON ?= python3
+SIM_BUILD ?= build/simchecks
+SIM_SEED ?= 1
+SIM_THREADS ?= 4
+SIM = poppy sim --timescale 1ns/1ps --seed $(SIM_SEED) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+
+# Netlists: the top with its partitions as black boxes, and the partition
+TOP_NETLIST ?= build/flow/oce_top/synth.v
+PART_NETLIST ?= build/flow/oce_part/synth.v
+
+# Sources
+SIM_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/oce_top.json"))["files"]))')
+SIM_MACRO_MODELS := $(sort $(wildcard rtl/macros/*.sv))
+SIM_RTL_CELLS := $(sort $(wildcard tb/cells/*.sv))
+XPROP_BENCH = tests/xprop/oce_xprop_traffic.sv tests/xprop/oce_xprop_tb.sv
+XPROP_LIST ?= tests/xprop/control_outputs.txt
+MBIST_BENCH = tests/mbist/oce_mbist_tb.sv
+
+# Kit cell models for netlists. The kit models only its RVT cells, so the
+# LVT and SLVT names are served by renamed run-time copies; the kit's dff.v
+# is left out because it repeats the DFFHQN cells of the SEQ file.
+KIT_CELL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_CELL_GROUPS = AO INVBUF OA SEQ SIMPLE
+SIM_CELL_DIR = $(SIM_BUILD)/cells
+
+$(SIM_CELL_DIR)/.copied:
+	@mkdir -p $(@D)
+	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set, so the kit's cell models cannot be found"; exit 1; }
+	@for group in $(KIT_CELL_GROUPS); do \
+	  source=$$(ls $(KIT_CELL_DIR)/asap7sc7p5t_$${group}_RVT_*.v 2>/dev/null); \
+	  test -f "$$source" || { echo "no $$group cell model in $(KIT_CELL_DIR)"; exit 1; }; \
+	  for vt in R L SL; do \
+	    sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$source > $(@D)/$${group}_$$vt.v; \
+	  done; \
+	done
+	@test -f $(KIT_CELL_DIR)/empty.v || { echo "no empty.v in $(KIT_CELL_DIR)"; exit 1; }
+	@for vt in R L SL; do sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(KIT_CELL_DIR)/empty.v > $(@D)/empty_$$vt.v; done
+	@touch $@
+
+sim_cell_files = $(foreach group,$(KIT_CELL_GROUPS) empty,$(foreach vt,R L SL,$(SIM_CELL_DIR)/$(group)_$(vt).v))
+
+# Netlists must exist; a missing one is a failed check, not a skipped one
+.PHONY: sim-netlists
+sim-netlists:
+	@for netlist in $(TOP_NETLIST) $(PART_NETLIST); do \
+	  test -s $$netlist || { echo "FAIL: no netlist at $$netlist (run synthesis first)"; exit 1; }; \
+	done
+
+# One run: $(1) file list, $(2) top, $(3) options and plusargs, $(4) log.
+# It passes only with exit status 0 and BENCH PASS as the log's last line;
+# a failed run is listed in the shell variable misses.
+sim_run = $(SIM) -f $(1) --top $(2) $(3) > $(4) 2>&1; status=$$?; \
+  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(4))" = "BENCH PASS" ]; then echo "pass  $(4)"; \
+  else echo "FAIL  $(4) (exit $$status)"; grep -E "MISS|ERROR|FAIL" $(4) | head -n 10; misses="$$misses $(4)"; fi
+
+# A run that must fail on a bad input, with a line matching $(5) in its log
+sim_run_bad = $(SIM) -f $(1) --top $(2) $(3) > $(4) 2>&1; status=$$?; \
+  if [ $$status -ne 0 ] && grep -q "BENCH FAIL" $(4) && grep -qE "$(5)" $(4); then \
+    echo "failed as it must  $(4) (exit $$status)"; grep -E "$(5)" $(4) | head -n 4; \
+  else echo "FAIL  $(4): the bad input was not caught (exit $$status)"; misses="$$misses $(4)"; fi
+
+sim_verdict = if [ -n "$$misses" ]; then echo "misses:$$misses"; exit 1; fi; echo "all runs passed"
+
+# File lists
+define sim_file_list
+	@mkdir -p $(dir $(1))
+	@printf '%s\n' $(2) > $(1)
+endef
+
+# Four-state reset check
+XPROP_BUILD = $(SIM_BUILD)/xprop
+XPROP_CASES = together parked
+
+.PHONY: xprop xprop-netlist xprop-fail-demo
+$(XPROP_BUILD)/oce_xprop_checks.svh: $(XPROP_LIST) tests/xprop/control_checks.py
+	@mkdir -p $(@D)
+	$(PYTHON) tests/xprop/control_checks.py $(XPROP_LIST) $@
+
+xprop: $(XPROP_BUILD)/oce_xprop_checks.svh
+	$(call sim_file_list,$(XPROP_BUILD)/rtl/files.f,$(XPROP_BENCH) $(SIM_RTL_FILES) $(SIM_MACRO_MODELS) $(SIM_RTL_CELLS) -I $(XPROP_BUILD))
+	@misses=""; \
+	$(foreach case,$(XPROP_CASES),$(call sim_run,$(XPROP_BUILD)/rtl/files.f,oce_xprop_tb,+case=$(case),$(XPROP_BUILD)/rtl/$(case).log);) \
+	$(sim_verdict)
+
+xprop-netlist: $(XPROP_BUILD)/oce_xprop_checks.svh $(SIM_CELL_DIR)/.copied sim-netlists
+	$(call sim_file_list,$(XPROP_BUILD)/netlist/files.f,$(XPROP_BENCH) $(TOP_NETLIST) $(PART_NETLIST) $(SIM_MACRO_MODELS) $(sim_cell_files) -I $(XPROP_BUILD))
+	@misses=""; \
+	$(foreach case,$(XPROP_CASES),$(call sim_run,$(XPROP_BUILD)/netlist/files.f,oce_xprop_tb,-nospecify +case=$(case),$(XPROP_BUILD)/netlist/$(case).log);) \
+	$(sim_verdict)
+
+# The check on a bad input: a copy of the RTL whose epoch merge has lost the
+# reset of ref_pair must fail with ref_pair unknown after rst_n.
+XPROP_DEMO = $(XPROP_BUILD)/demo
+XPROP_DEMO_FILE = rtl/oce_epoch_merge.sv
+
+xprop-fail-demo: $(XPROP_BUILD)/oce_xprop_checks.svh
+	@mkdir -p $(XPROP_DEMO)/rtl
+	@sed "/^      ref_pair <= '0;$$/d" $(XPROP_DEMO_FILE) > $(XPROP_DEMO)/$(XPROP_DEMO_FILE)
+	@removed=$$(diff $(XPROP_DEMO_FILE) $(XPROP_DEMO)/$(XPROP_DEMO_FILE) | grep -c '^<'); \
+	  test $$removed -eq 1 || { echo "FAIL: the demonstration edit removed $$removed lines of $(XPROP_DEMO_FILE), not one"; exit 1; }
+	@echo "bad input: $(XPROP_DEMO)/$(XPROP_DEMO_FILE), the line \"ref_pair <= '0;\" removed from the reset branch"
+	$(call sim_file_list,$(XPROP_DEMO)/files.f,$(XPROP_BENCH) $(patsubst $(XPROP_DEMO_FILE),$(XPROP_DEMO)/$(XPROP_DEMO_FILE),$(SIM_RTL_FILES)) $(SIM_MACRO_MODELS) $(SIM_RTL_CELLS) -I $(XPROP_BUILD))
+	@misses=""; \
+	$(call sim_run_bad,$(XPROP_DEMO)/files.f,oce_xprop_tb,+case=together,$(XPROP_DEMO)/together.log,MISS .*ref_pair unknown after rst_n); \
+	$(sim_verdict)
+
+# The netlist check on a bad input: a copy of the top netlist whose reg_ack
+# flop takes its own output as D, so that no reset can reach it. The RTL run
+# cannot show this case, because the simulator takes the default branch of
+# the front end's state case while the state is unknown, and that branch
+# clears reg_ack before the reset arrives.
+XPROP_NETLIST_DEMO = $(XPROP_BUILD)/netlist_demo
+XPROP_NETLIST_DEMO_FLOP = u_reg_port\.u_front\.reg_ack\$$
+
+.PHONY: xprop-netlist-fail-demo
+xprop-netlist-fail-demo: $(XPROP_BUILD)/oce_xprop_checks.svh $(SIM_CELL_DIR)/.copied sim-netlists
+	@mkdir -p $(XPROP_NETLIST_DEMO)
+	@net=$$(sed -n '/$(XPROP_NETLIST_DEMO_FLOP)/,/);/ s/.*\.QN(\([^)]*\)).*/\1/p' $(TOP_NETLIST)); \
+	  test -n "$$net" || { echo "FAIL: no reg_ack flop with a QN pin in $(TOP_NETLIST)"; exit 1; }; \
+	  sed '/$(XPROP_NETLIST_DEMO_FLOP)/,/);/ s/\.D([^)]*)/.D('"$$net"')/' $(TOP_NETLIST) > $(XPROP_NETLIST_DEMO)/synth.v; \
+	  changed=$$(diff $(TOP_NETLIST) $(XPROP_NETLIST_DEMO)/synth.v | grep -c '^<'); \
+	  test $$changed -eq 1 || { echo "FAIL: the demonstration edit changed $$changed lines of $(TOP_NETLIST), not one"; exit 1; }; \
+	  echo "bad input: $(XPROP_NETLIST_DEMO)/synth.v, the reg_ack flop's D tied to its own output $$net"
+	$(call sim_file_list,$(XPROP_NETLIST_DEMO)/files.f,$(XPROP_BENCH) $(XPROP_NETLIST_DEMO)/synth.v $(PART_NETLIST) $(SIM_MACRO_MODELS) $(sim_cell_files) -I $(XPROP_BUILD))
+	@misses=""; \
+	$(call sim_run_bad,$(XPROP_NETLIST_DEMO)/files.f,oce_xprop_tb,-nospecify +case=together,$(XPROP_NETLIST_DEMO)/together.log,MISS .*reg_ack unknown after reg_rst_n); \
+	$(sim_verdict)
+
+# MBIST through the TAP: a clean run, then one stuck bit in each macro in
+# turn (instance path suffix, address, bit, value)
+MBIST_BUILD = $(SIM_BUILD)/mbist
+MBIST_FAULTS = \
+  u_part_xi.u_history.u_history_ram.u_macro:17:5:1 \
+  u_part_xi.g_lane[0].u_branch_stats.u_bank_ram.u_macro:0:0:1 \
+  u_part_xi.g_lane[1].u_branch_stats.u_bank_ram.u_macro:63:63:0 \
+  u_part_xi.g_lane[2].u_branch_stats.u_bank_ram.u_macro:31:32:1 \
+  u_part_xi.g_lane[3].u_branch_stats.u_bank_ram.u_macro:32:31:0 \
+  u_part_xq.u_history.u_history_ram.u_macro:1:7:0 \
+  u_part_xq.g_lane[0].u_branch_stats.u_bank_ram.u_macro:9:13:1 \
+  u_part_xq.g_lane[1].u_branch_stats.u_bank_ram.u_macro:42:17:1 \
+  u_part_xq.g_lane[2].u_branch_stats.u_bank_ram.u_macro:50:2:0 \
+  u_part_xq.g_lane[3].u_branch_stats.u_bank_ram.u_macro:62:60:1 \
+  u_part_yi.u_history.u_history_ram.u_macro:44:44:0 \
+  u_part_yi.g_lane[0].u_branch_stats.u_bank_ram.u_macro:5:6:1 \
+  u_part_yi.g_lane[1].u_branch_stats.u_bank_ram.u_macro:27:40:0 \
+  u_part_yi.g_lane[2].u_branch_stats.u_bank_ram.u_macro:38:9:1 \
+  u_part_yi.g_lane[3].u_branch_stats.u_bank_ram.u_macro:11:55:0 \
+  u_part_yq.u_history.u_history_ram.u_macro:58:1:1 \
+  u_part_yq.g_lane[0].u_branch_stats.u_bank_ram.u_macro:20:20:0 \
+  u_part_yq.g_lane[1].u_branch_stats.u_bank_ram.u_macro:33:3:1 \
+  u_part_yq.g_lane[2].u_branch_stats.u_bank_ram.u_macro:47:47:0 \
+  u_part_yq.g_lane[3].u_branch_stats.u_bank_ram.u_macro:63:0:0 \
+  u_ref_store.u_ram.u_macro:100:63:1 \
+  u_tap_history.u_ram.u_macro:200:31:0
+
+mbist_runs = $(call sim_run,$(1),oce_mbist_tb,$(2),$(3)/clean.log); \
+  index=0; for fault in $(MBIST_FAULTS); do \
+    $(call sim_run,$(1),oce_mbist_tb,$(2) "+oce_fault=$$fault",$(3)/fault_$$index.log); \
+    index=$$((index + 1)); \
+  done
+
+.PHONY: mbist mbist-netlist mbist-fail-demo
+mbist:
+	$(call sim_file_list,$(MBIST_BUILD)/rtl/files.f,$(MBIST_BENCH) $(SIM_RTL_FILES) $(SIM_MACRO_MODELS) $(SIM_RTL_CELLS))
+	@misses=""; \
+	$(call mbist_runs,$(MBIST_BUILD)/rtl/files.f,,$(MBIST_BUILD)/rtl); \
+	$(sim_verdict)
+
+mbist-netlist: $(SIM_CELL_DIR)/.copied sim-netlists
+	$(call sim_file_list,$(MBIST_BUILD)/netlist/files.f,$(MBIST_BENCH) $(TOP_NETLIST) $(PART_NETLIST) $(SIM_MACRO_MODELS) $(sim_cell_files))
+	@misses=""; \
+	$(call mbist_runs,$(MBIST_BUILD)/netlist/files.f,-nospecify,$(MBIST_BUILD)/netlist); \
+	$(sim_verdict)
+
+# The check on bad inputs: a fault suffix that names all four history
+# macros, and a copy of the RTL whose collars never raise their fail flag
+MBIST_DEMO = $(MBIST_BUILD)/demo
+MBIST_DEMO_FILE = rtl/oce_bist_collar.sv
+
+mbist-fail-demo:
+	@mkdir -p $(MBIST_DEMO)/rtl
+	@sed "s/^      fail <= 1'b1;$$/      fail <= 1'b0;/" $(MBIST_DEMO_FILE) > $(MBIST_DEMO)/$(MBIST_DEMO_FILE)
+	@changed=$$(diff $(MBIST_DEMO_FILE) $(MBIST_DEMO)/$(MBIST_DEMO_FILE) | grep -c '^<'); \
+	  test $$changed -eq 1 || { echo "FAIL: the demonstration edit changed $$changed lines of $(MBIST_DEMO_FILE), not one"; exit 1; }
+	$(call sim_file_list,$(MBIST_BUILD)/rtl/files.f,$(MBIST_BENCH) $(SIM_RTL_FILES) $(SIM_MACRO_MODELS) $(SIM_RTL_CELLS))
+	$(call sim_file_list,$(MBIST_DEMO)/files.f,$(MBIST_BENCH) $(patsubst $(MBIST_DEMO_FILE),$(MBIST_DEMO)/$(MBIST_DEMO_FILE),$(SIM_RTL_FILES)) $(SIM_MACRO_MODELS) $(SIM_RTL_CELLS))
+	@echo "bad input 1: +oce_fault=u_history.u_history_ram.u_macro:3:1:1, a suffix of all four history macros"
+	@echo "bad input 2: $(MBIST_DEMO)/$(MBIST_DEMO_FILE), the collar's \"fail <= 1'b1;\" made \"fail <= 1'b0;\""
+	@misses=""; \
+	$(call sim_run_bad,$(MBIST_BUILD)/rtl/files.f,oce_mbist_tb,"+oce_fault=u_history.u_history_ram.u_macro:3:1:1",$(MBIST_DEMO)/ambiguous.log,names 4 macros); \
+	$(call sim_run_bad,$(MBIST_DEMO)/files.f,oce_mbist_tb,"+oce_fault=u_ref_store.u_ram.u_macro:100:63:1",$(MBIST_DEMO)/collar.log,macro 20 passed with a fault); \
+	$(sim_verdict)
+
+# Every RTL check and demonstration, then the netlist checks
+.PHONY: simchecks simchecks-netlist
+simchecks: xprop xprop-fail-demo mbist mbist-fail-demo
+simchecks-netlist: xprop-netlist xprop-netlist-fail-demo mbist-netlist
