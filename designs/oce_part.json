@@ -28,7 +28,55 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "oce_tb",
+    "files": [
+      "rtl/oce_clock_mux.sv",
+      "rtl/oce_ram_128x64_1p.sv",
+      "rtl/oce_ram_256x64_1p.sv",
+      "rtl/oce_mbist.sv",
+      "rtl/oce_tap_controller.sv",
+      "rtl/oce_tap.sv",
+      "rtl/oce_solver_reciprocal.sv",
+      "rtl/oce_solver_datapath.sv",
+      "rtl/oce_solver.sv",
+      "rtl/oce_epoch_timer.sv",
+      "rtl/oce_link_stage.sv",
+      "rtl/oce_fit_receiver.sv",
+      "rtl/oce_fit_sender.sv",
+      "rtl/oce_fit_control.sv",
+      "rtl/oce_ref_store.sv",
+      "rtl/oce_tap_history.sv",
+      "rtl/oce_reg_front.sv",
+      "rtl/oce_registers.sv",
+      "rtl/oce_reg_port.sv",
+      "rtl/oce_top.sv",
+      "tb/oce_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tb/vectors"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_part_xi",
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=resets",
+      "+test=registers",
+      "+test=acquire",
+      "+test=rollback",
+      "+test=forget",
+      "+test=sparse",
+      "+test=tap",
+      "+test=mbist",
+      "+test=mbist_fault +oce_fault=u_part_xq.u_history.u_history_ram.u_macro:17:5:1 +fault_macro=5"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/oce_model.py",
   "macros": [

@@ -82,8 +82,20 @@
       "tb/vectors"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=resets",
+      "+test=registers",
+      "+test=acquire",
+      "+test=rollback",
+      "+test=forget",
+      "+test=sparse",
+      "+test=tap",
+      "+test=mbist",
+      "+test=mbist_fault +oce_fault=u_part_xq.u_history.u_history_ram.u_macro:17:5:1 +fault_macro=5"
     ]
   },
   "spec": "doc/specification.rst",
@@ -91,7 +103,8 @@
   "macros": [
     "fakeregfile_64x64",
     "fakeram7_128x64",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "oce_part"
   ],
   "platform": "asap7",
   "flow": {
