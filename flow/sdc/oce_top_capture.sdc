@@ -1,0 +1,3 @@
+# Top timing, scan capture at speed
+set timing_mode capture
+source [file join [file dirname [info script]] oce_top_common.tcl]

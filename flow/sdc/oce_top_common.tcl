@@ -1,0 +1,181 @@
+# Top constraints shared by every mode; the mode file sets timing_mode first
+
+# Mode settings
+switch -- $timing_mode {
+    func    { set clk_period 943;  set test_enable 0; set scan_enable 0; set bist_enable 0 }
+    shift   { set clk_period 5000; set test_enable 1; set scan_enable 1; set bist_enable 0 }
+    capture { set clk_period 943;  set test_enable 1; set scan_enable 0; set bist_enable 0 }
+    mbist   { set clk_period 943;  set test_enable 0; set scan_enable 0; set bist_enable 1 }
+    tap     { set clk_period 943;  set scan_enable 0 }
+    flow    { set clk_period 943;  set test_enable 0 }
+    default { error "unknown top mode $timing_mode" }
+}
+
+# Inner pins
+set test_mode_pins [get_pins {u_reg_port.u_reg_clock_mux.u_cell/A2 u_reg_port.u_reg_clock_mux.u_select_inverter/A
+    u_tap.u_data_clock_mux.u_cell/A2 u_tap.u_data_clock_mux.u_select_inverter/A}]
+set bist_mode_registers [get_cells {u_bist_mode_sync.stage_second* u_link_*.bist_mode_out*
+    u_ref_store.bist_mode_q* u_tap_history.bist_mode_q*}]
+set tap_state_registers [get_cells {u_tap.u_controller.state*}]
+set register_tree [get_pins u_reg_port.u_reg_clock_mux.u_cell/Y]
+set tck_data_tree [get_pins u_tap.u_data_clock_mux.u_cell/Y]
+
+# Clocks
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name reg_clk -period 4000 [get_ports reg_clk]
+create_clock -name tck -period 20000 [get_ports tck]
+
+# Clock muxes in the TAP mode
+if {$timing_mode eq "tap"} {
+    # test_mode switches the register-port tree and the TCK data tree between their own clock and
+    # clk, so each mux output carries both as generated clocks that never meet.
+    create_generated_clock -name reg_tree_func -source [get_ports reg_clk] -master_clock reg_clk \
+        -divide_by 1 -add $register_tree
+    create_generated_clock -name reg_tree_test -source [get_ports clk] -master_clock clk \
+        -divide_by 1 -add $register_tree
+    create_generated_clock -name tck_tree_func -source [get_ports tck] -master_clock tck \
+        -divide_by 1 -add $tck_data_tree
+    create_generated_clock -name tck_tree_test -source [get_ports clk] -master_clock clk \
+        -divide_by 1 -add $tck_data_tree
+    # Only one source of each mux reaches its tree at a time.
+    set_clock_groups -physically_exclusive -group reg_tree_func -group reg_tree_test
+    # Only one source of each mux reaches its tree at a time.
+    set_clock_groups -physically_exclusive -group tck_tree_func -group tck_tree_test
+}
+
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set typical_only [get_lib_cells {*/fakeram7_128x64 */fakeram_256x64}]
+set_timing_derate -early 0.90 -cell_delay $typical_only
+set_timing_derate -late 1.10 -cell_delay $typical_only
+
+# Test controls
+source [file join [file dirname [info script]] oce_registers.tcl]
+if {$timing_mode ne "tap"} {
+    # test_mode drives only the selects of the two clock muxes, and its TAP gate also takes trst_n,
+    # so the mode is held at the selects. The flow keeps the functional trees.
+    set_case_analysis $test_enable $test_mode_pins
+}
+if {$timing_mode ne "flow"} {
+    # scan_en selects the scan input of every flop and opens every clock gate, so each mode holds it.
+    set_case_analysis $scan_enable [get_ports scan_en]
+}
+if {$timing_mode ni {tap flow}} {
+    # bist_mode hands the macros to their collars; each register that carries it into the core is held.
+    foreach register $bist_mode_registers { hold_register $register $bist_enable }
+}
+if {$timing_mode in {shift capture}} {
+    # During scan test the TAP controller rests in Run-Test/Idle (code 1), so no data register
+    # shifts tdi while its tree runs on clk.
+    foreach register $tap_state_registers {
+        set bit [regsub {.*state\[([0-9]+)\].*} [get_full_name $register] {\1}]
+        hold_register $register [expr {$bit == 0}]
+    }
+}
+
+# Port groups
+set detector_inputs [get_ports {*_smp_* *_dec_*}]
+set detector_outputs [get_ports {*_ref_*}]
+set register_inputs [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set register_outputs [get_ports {reg_ack reg_rdata*}]
+set scan_inputs [get_ports {scan_en scan_in*}]
+set scan_chain_inputs [get_ports {scan_in*}]
+set scan_outputs [get_ports {scan_out*}]
+set resets [get_ports {rst_n reg_rst_n trst_n}]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $detector_inputs
+set_load 10 [all_outputs]
+set_load 5 $detector_outputs
+
+# Budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+if {$timing_mode eq "tap"} {
+    set register_outside [at_mean_arrival reg_tree_func]
+    set tdi_outside [at_mean_arrival tck_tree_func]
+} else {
+    set register_outside [at_mean_arrival reg_clk]
+    set tdi_outside [at_mean_arrival tck]
+}
+set tck_outside [at_mean_arrival tck]
+
+# Detector links
+set_input_delay {*}$core_outside -max 330 $detector_inputs
+set_input_delay {*}$core_outside -min 15 $detector_inputs
+set_output_delay {*}$core_outside -max 330 $detector_outputs
+set_output_delay {*}$core_outside -min 0 $detector_outputs
+
+# Register port
+if {$timing_mode in {shift capture}} {
+    # With test_mode set the register-port tree runs on clk while the tester keeps the port idle.
+    # Bound its pins like asynchronous pins and drop their hold.
+    set_max_delay 1800 -ignore_clock_latency -from $register_inputs
+    set_false_path -hold -from $register_inputs
+    set_max_delay 1800 -ignore_clock_latency -to $register_outputs
+    set_false_path -hold -to $register_outputs
+} else {
+    set_input_delay {*}$register_outside -max 2200 $register_inputs
+    set_input_delay {*}$register_outside -min 0 $register_inputs
+    set_output_delay {*}$register_outside -max 2200 $register_outputs
+    set_output_delay {*}$register_outside -min 0 $register_outputs
+}
+
+# Scan pins
+if {$timing_mode eq "shift"} {
+    set_input_delay {*}$core_outside -max 2500 $scan_inputs
+    set_input_delay {*}$core_outside -min 0 $scan_inputs
+    set_output_delay {*}$core_outside -max 2500 $scan_outputs
+    set_output_delay {*}$core_outside -min 0 $scan_outputs
+} elseif {$timing_mode eq "flow"} {
+    # The flow times shift paths at the functional clock, so that hold repair sees them; the chain
+    # pins then keep half the period outside. scan_en keeps none, so that the period is left to
+    # its trees at the top and in the partitions.
+    set_input_delay {*}$core_outside -max 471 $scan_chain_inputs
+    set_input_delay {*}$core_outside -min 0 $scan_chain_inputs
+    set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
+    set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+    set_output_delay {*}$core_outside -max 471 $scan_outputs
+    set_output_delay {*}$core_outside -min 0 $scan_outputs
+} else {
+    # Outside shift the tester holds the scan pins and ignores scan_out, while the scan input pins
+    # of the flops keep their checks. Bound them like asynchronous pins and drop their hold.
+    set_max_delay 1800 -ignore_clock_latency -from $scan_inputs
+    set_false_path -hold -from $scan_inputs
+    set_max_delay 1800 -ignore_clock_latency -to $scan_outputs
+    set_false_path -hold -to $scan_outputs
+}
+
+# TAP pins
+set_input_delay {*}$tck_outside -max 10000 [get_ports tms]
+set_input_delay {*}$tck_outside -min 0 [get_ports tms]
+set_input_delay {*}$tdi_outside -max 10000 [get_ports tdi]
+set_input_delay {*}$tdi_outside -min 0 [get_ports tdi]
+set_output_delay {*}$tck_outside -clock_fall -max 10000 [get_ports tdo]
+set_output_delay {*}$tck_outside -clock_fall -min 0 [get_ports tdo]
+
+# Resets
+# rst_n, reg_rst_n and trst_n are asynchronous to every clock and enter through synchronizers,
+# so each gets a bound in place of a budget, and no hold check.
+set_max_delay 1800 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
+
+# Crossings
+# clk, reg_clk and tck are asynchronous. Every path between them ends on a synchronizer's first
+# stage, on handshake data held behind a synchronizer, or on a static setting, so each gets a
+# bound and no hold check.
+set clock_sources [dict create core {clk reg_tree_test tck_tree_test} register {reg_clk reg_tree_func} tap {tck tck_tree_func}]
+dict for {launch launch_clocks} $clock_sources {
+    dict for {capture capture_clocks} $clock_sources {
+        if {$launch eq $capture} continue
+        # Bounded crossing between asynchronous clocks.
+        set_max_delay 1800 -ignore_clock_latency -from [get_clocks -quiet $launch_clocks] -to [get_clocks -quiet $capture_clocks]
+        # No hold check across asynchronous clocks.
+        set_false_path -hold -from [get_clocks -quiet $launch_clocks] -to [get_clocks -quiet $capture_clocks]
+    }
+}

@@ -1,0 +1,3 @@
+# Top timing, synthesis and layout, with the test controls free
+set timing_mode flow
+source [file join [file dirname [info script]] oce_top_common.tcl]

@@ -1,0 +1,3 @@
+# Top timing, functional mode
+set timing_mode func
+source [file join [file dirname [info script]] oce_top_common.tcl]

@@ -1,0 +1,3 @@
+# Top timing, scan shift at 200 MHz
+set timing_mode shift
+source [file join [file dirname [info script]] oce_top_common.tcl]
