@@ -23,7 +23,7 @@ module oce_fit_control
 
   // Solver
   output logic                 load_valid,
-  output logic [4:0]           load_index,
+  output logic [FIT_INDEX_WIDTH-1:0] load_index,
   output logic [31:0]          load_data,
   output logic                 load_done,
   output logic [1:0]           load_trib,
@@ -113,11 +113,11 @@ module oce_fit_control
   logic [3:0]           verdict_diverged;
 
   logic [3:0]           term_valid;
-  logic [23:0]          term_index;
+  logic [4*SNAPSHOT_INDEX_WIDTH-1:0] term_index;
   logic [127:0]         term_data;
   logic [3:0]           snapshot_done;
   logic                 term_taken;
-  logic [5:0]           term_index_selected;
+  logic [SNAPSHOT_INDEX_WIDTH-1:0] term_index_selected;
   logic [31:0]          term_data_selected;
   logic                 status_dropped;
   logic                 status_skipped;
@@ -231,20 +231,20 @@ module oce_fit_control
 
   // Snapshot terms into the load buffer and the status registers
   assign term_taken = sequence_state == SEQUENCE_SNAPSHOT && term_valid[fetch_trib];
-  assign term_index_selected = term_index[6*fetch_trib +: 6];
+  assign term_index_selected = term_index[SNAPSHOT_INDEX_WIDTH*fetch_trib +: SNAPSHOT_INDEX_WIDTH];
   assign term_data_selected = term_data[32*fetch_trib +: 32];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_valid <= 1'b0;
     end else begin
-      load_valid <= term_taken && term_index_selected < 6'(FIT_TERMS);
+      load_valid <= term_taken && term_index_selected < SNAPSHOT_INDEX_WIDTH'(FIT_TERMS);
     end
   end
 
   always_ff @(posedge clk) begin
     if (term_taken) begin
-      load_index <= 5'(term_index_selected);
+      load_index <= FIT_INDEX_WIDTH'(term_index_selected);
       load_data <= term_data_selected;
     end
   end
@@ -255,8 +255,8 @@ module oce_fit_control
       status_dropped <= 1'b0;
       status_skipped <= 1'b0;
     end else begin
-      status_dropped <= term_taken && term_index_selected == 6'(FIT_TERMS);
-      status_skipped <= term_taken && term_index_selected == 6'(FIT_TERMS + 1);
+      status_dropped <= term_taken && term_index_selected == SNAPSHOT_INDEX_WIDTH'(FIT_TERMS);
+      status_skipped <= term_taken && term_index_selected == SNAPSHOT_INDEX_WIDTH'(FIT_TERMS + 1);
     end
   end
 
@@ -387,7 +387,7 @@ module oce_fit_control
       .up_last(up_last[t]),
       .up_data(up_data[16*t +: 16]),
       .snapshot_term_valid(term_valid[t]),
-      .snapshot_term_index(term_index[6*t +: 6]),
+      .snapshot_term_index(term_index[SNAPSHOT_INDEX_WIDTH*t +: SNAPSHOT_INDEX_WIDTH]),
       .snapshot_term_data(term_data[32*t +: 32]),
       .snapshot_done(snapshot_done[t]),
       .refpair_valid(store_write_request[t]),

@@ -36,9 +36,13 @@ module oce_fit_link
   input  logic        playback_taken
 );
 
-  localparam int SNAPSHOT_VALUES = FIT_TERMS + 2;
-  localparam int SNAPSHOT_PAYLOAD = 2 * SNAPSHOT_VALUES;
   localparam int REFPAIR_PAYLOAD = 4;
+  localparam int SNAPSHOT_TABLE = 2 ** SNAPSHOT_INDEX_WIDTH;
+
+  // Snapshot start window, c mod 128
+  localparam int SNAPSHOT_WORDS = SNAPSHOT_PAYLOAD + 1;
+  localparam int WINDOW_FIRST = 69;
+  localparam int WINDOW_LAST = 128 + 68 - SNAPSHOT_WORDS;
 
   logic        dn_valid;
   logic        dn_last;
@@ -64,11 +68,11 @@ module oce_fit_link
   logic        refpair_pending;
   logic        up_busy;
   logic        up_snapshot;
-  logic [5:0]  up_index;
+  logic [SNAPSHOT_WORD_INDEX_WIDTH-1:0] up_index;
   logic        snapshot_window;
   logic        start_refpair;
   logic        start_snapshot;
-  logic [31:0] snapshot_value [32];
+  logic [31:0] snapshot_value [SNAPSHOT_TABLE];
   logic [15:0] snapshot_word;
   logic [15:0] refpair_word;
   logic        up_end;
@@ -239,9 +243,12 @@ module oce_fit_link
   end
 
   // Up link: a reference pair goes up right after it went out. A snapshot
-  // takes 45 words, so it starts only in the part of each 128-cycle period
-  // that lets the next pair still start within 8 cycles, and not in the last
-  // 64 cycles of an epoch, where the copy would change it halfway.
+  // takes SNAPSHOT_WORDS words, header included, so it starts only in the part
+  // of each 128-cycle period that lets the next pair still start within 8
+  // cycles: from WINDOW_FIRST, after the pair of cycle 63, to WINDOW_LAST,
+  // whose snapshot ends at cycle 68 of the next period (past 127 it wraps).
+  // Nor does it start in the last 64 cycles of an epoch, where the copy would
+  // change it halfway.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       refpair_pending <= 1'b0;
@@ -252,10 +259,18 @@ module oce_fit_link
     end
   end
 
-  assign snapshot_window = ((epoch_cycle[6:0] >= 7'd69) | (epoch_cycle[6:0] < 7'd24)) & (epoch_cycle[11:6] != 6'd63);
+  if (WINDOW_LAST > 127) begin : g_window_wrap
+    assign snapshot_window = ((epoch_cycle[6:0] >= 7'(WINDOW_FIRST)) | (epoch_cycle[6:0] < 7'(WINDOW_LAST - 127)))
+                             & (epoch_cycle[11:6] != 6'd63);
+  end else begin : g_window
+    assign snapshot_window = (epoch_cycle[6:0] >= 7'(WINDOW_FIRST)) & (epoch_cycle[6:0] <= 7'(WINDOW_LAST))
+                             & (epoch_cycle[11:6] != 6'd63);
+  end
+
   assign start_refpair = ~up_busy & refpair_pending;
   assign start_snapshot = ~up_busy & ~refpair_pending & fetch_pending & snapshot_window;
-  assign up_end = up_snapshot ? (up_index == 6'(SNAPSHOT_PAYLOAD - 1)) : (up_index == 6'(REFPAIR_PAYLOAD - 1));
+  assign up_end = up_snapshot ? (up_index == SNAPSHOT_WORD_INDEX_WIDTH'(SNAPSHOT_PAYLOAD - 1))
+                              : (up_index == SNAPSHOT_WORD_INDEX_WIDTH'(REFPAIR_PAYLOAD - 1));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -268,7 +283,7 @@ module oce_fit_link
       up_index <= '0;
     end else if (up_busy) begin
       up_busy <= ~up_end;
-      up_index <= up_index + 6'd1;
+      up_index <= up_index + 1'b1;
     end
   end
 
@@ -281,12 +296,12 @@ module oce_fit_link
     end
     snapshot_value[FIT_TERMS] = 32'(snapshot_dropped);
     snapshot_value[FIT_TERMS+1] = 32'(snapshot_skipped);
-    for (int unused = SNAPSHOT_VALUES; unused < 32; unused++) begin
+    for (int unused = SNAPSHOT_VALUES; unused < SNAPSHOT_TABLE; unused++) begin
       snapshot_value[unused] = '0;
     end
   end
 
-  assign snapshot_word = snapshot_value[up_index[5:1]][16*up_index[0]+:16];
+  assign snapshot_word = snapshot_value[up_index[SNAPSHOT_WORD_INDEX_WIDTH-1:1]][16*up_index[0]+:16];
   assign refpair_word = ref_data[16*up_index[1:0]+:16];
 
   always_ff @(posedge clk) begin

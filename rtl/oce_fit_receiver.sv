@@ -11,7 +11,7 @@ module oce_fit_receiver
 
   // SNAPSHOT terms, in packet order
   output logic        snapshot_term_valid,
-  output logic [5:0]  snapshot_term_index,
+  output logic [SNAPSHOT_INDEX_WIDTH-1:0] snapshot_term_index,
   output logic [31:0] snapshot_term_data,
   output logic        snapshot_done,
 
@@ -25,7 +25,7 @@ module oce_fit_receiver
   logic        in_packet;
   logic        is_snapshot;
   logic        is_refpair;
-  logic [6:0]  word_count;
+  logic [SNAPSHOT_WORD_INDEX_WIDTH-1:0] word_count;
   logic [15:0] low_half;
   logic        header;
   logic        snapshot_word;
@@ -50,7 +50,7 @@ module oce_fit_receiver
       word_count <= '0;
     end else if (up_valid) begin
       in_packet <= !up_last;
-      word_count <= word_count + 7'd1;
+      word_count <= word_count + 1'b1;
     end
   end
 
@@ -70,7 +70,7 @@ module oce_fit_receiver
       low_half <= up_data;
     end
     if (snapshot_word && word_count[0]) begin
-      snapshot_term_index <= word_count[6:1];
+      snapshot_term_index <= word_count[SNAPSHOT_WORD_INDEX_WIDTH-1:1];
       snapshot_term_data <= {up_data, low_half};
     end
   end

@@ -12,10 +12,17 @@ package oce_pkg;
   // Derived widths
   localparam int R_TERMS = TAPS * (TAPS + 1) / 2;
   localparam int FIT_TERMS = R_TERMS + TAPS;
+  localparam int FIT_INDEX_WIDTH = $clog2(FIT_TERMS);
   localparam int R_WIDTH = 20;
   localparam int P_WIDTH = 24;
   localparam int TAP_WIDTH = 16;
   localparam int HISTORY_TAP_WIDTH = 63 / TAPS;
+
+  // SNAPSHOT packet: fit terms, dropped and skipped counts
+  localparam int SNAPSHOT_VALUES = FIT_TERMS + 2;
+  localparam int SNAPSHOT_PAYLOAD = 2 * SNAPSHOT_VALUES;
+  localparam int SNAPSHOT_INDEX_WIDTH = $clog2(SNAPSHOT_VALUES);
+  localparam int SNAPSHOT_WORD_INDEX_WIDTH = SNAPSHOT_INDEX_WIDTH + 1;
 
   // Statistics word
   localparam int COUNT_WIDTH = 14;

@@ -13,7 +13,7 @@ module oce_solver
   input  logic                        rst_n,
   input  logic                        scan_en,
   input  logic                        load_valid,
-  input  logic [4:0]                  load_index,
+  input  logic [FIT_INDEX_WIDTH-1:0]  load_index,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]                 load_data,       // R terms use bits 19:0 and p terms bits 23:0
   /* verilator lint_on UNUSEDSIGNAL */
@@ -32,7 +32,7 @@ module oce_solver
   output logic [4*TAPS*16-1:0]        accepted_taps
 );
 
-  localparam int SLOT_WIDTH = $clog2(FIT_TERMS);
+  localparam int SLOT_WIDTH = FIT_INDEX_WIDTH;
   localparam int WORD_WIDTH = 24;
 
   localparam logic [1:0] CAUSE_ACCEPTED = 2'd0;
@@ -125,7 +125,7 @@ module oce_solver
 
     oce_clock_gate u_gate (
       .clk(clk),
-      .enable(load_write && load_index == 5'(s)),
+      .enable(load_write && load_index == FIT_INDEX_WIDTH'(s)),
       .test_enable(scan_en),
       .gated_clk(load_clk)
     );

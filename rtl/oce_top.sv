@@ -111,7 +111,7 @@ module oce_top
 
   // Solver
   logic                 load_valid;
-  logic [4:0]           load_index;
+  logic [FIT_INDEX_WIDTH-1:0] load_index;
   logic [31:0]          load_data;
   logic                 load_done;
   logic [1:0]           load_trib;
