@@ -292,11 +292,15 @@ module oce_epoch_merge
     end else if (playback_taken) begin
       ref_data <= playback_data;
     end else begin
-      if (mean_done) begin
-        ref_data[32*half+:16] <= use_default ? pred : mean;
-      end
-      if (square_done) begin
-        ref_data[32*half+16+:16] <= use_default ? slot_default_var : variance;
+      // Constant offsets: Yosys makes a write at a variable offset into a
+      // shift by a negative amount, which Verilator reads from bit 0.
+      for (int h = 0; h < 2; h++) begin
+        if (mean_done && half == 1'(h)) begin
+          ref_data[32*h+:16] <= use_default ? pred : mean;
+        end
+        if (square_done && half == 1'(h)) begin
+          ref_data[32*h+16+:16] <= use_default ? slot_default_var : variance;
+        end
       end
     end
   end

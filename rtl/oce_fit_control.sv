@@ -273,10 +273,16 @@ module oce_fit_control
     if (!rst_n) begin
       dropped <= '0;
       skipped <= '0;
-    end else if (status_dropped) begin
-      dropped[16*load_trib +: 16] <= load_data[15:0];
     end else begin
-      skipped[16*load_trib +: 16] <= load_data[15:0];
+      for (int t = 0; t < 4; t++) begin
+        if (load_trib == 2'(t)) begin
+          if (status_dropped) begin
+            dropped[16*t +: 16] <= load_data[15:0];
+          end else begin
+            skipped[16*t +: 16] <= load_data[15:0];
+          end
+        end
+      end
     end
   end
 
@@ -319,8 +325,10 @@ module oce_fit_control
       diverged <= '0;
     end else if (result_valid) begin
       verdict_diverged[result_trib] <= !result_accepted;
-      if (!result_accepted && diverged[16*result_trib +: 16] != 16'hffff) begin
-        diverged[16*result_trib +: 16] <= diverged[16*result_trib +: 16] + 16'd1;
+      for (int t = 0; t < 4; t++) begin
+        if (result_trib == 2'(t) && !result_accepted && diverged[16*t +: 16] != 16'hffff) begin
+          diverged[16*t +: 16] <= diverged[16*t +: 16] + 16'd1;
+        end
       end
     end
   end

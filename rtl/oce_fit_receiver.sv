@@ -100,7 +100,11 @@ module oce_fit_receiver
   );
 
   always_ff @(posedge refpair_clk) begin
-    refpair_data[16*word_count[1:0] +: 16] <= up_data;
+    for (int w = 0; w < 4; w++) begin
+      if (word_count[1:0] == 2'(w)) begin
+        refpair_data[16*w +: 16] <= up_data;
+      end
+    end
   end
 
 endmodule
