@@ -2,7 +2,7 @@
 package oce_pkg;
 
   // Sizing
-  localparam int TAPS = 5;
+  localparam int TAPS = 7;
   localparam int LANES = 4;
   localparam int TRIBS = 4;
   localparam int BRANCHES = 64;

@@ -102,12 +102,6 @@ model = ["rtl/macros/fakeram7_128x64.sv"]
 name = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.sv"]
 
-# Unread inputs
-[[allow]]
-what = "unread_input"
-names = ["dec_context[0]", "dec_context[1]", "dec_context[2]", "dec_context[3]"]
-reason = "with TAPS = 5 lane 0 reaches back four symbols, to context symbol 2, so context symbols 0 and 1 are never used"
-
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
