@@ -73,7 +73,7 @@ Word addresses. Configuration registers reset to the value shown with
 ======  ================  ====  ==========  ==========================================
 addr    name              rw    reset       contents
 ======  ================  ====  ==========  ==========================================
-0x000   ID                ro    0x0CE0_0005 bits 3:0 TAPS, bits 31:4 0x0CE0000
+0x000   ID                ro    0x0CE0_0007 bits 3:0 TAPS, bits 31:4 0x0CE0000
 0x001   FORGET            rw    2           bits 1:0 F (1 or 2; 0 and 3 read back as
                                             written and act as 2)
 0x002   MIN_COUNT         rw    16          bits 15:0, least count for a measured

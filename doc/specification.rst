@@ -24,7 +24,7 @@ Parameters
 ======================  ======  ==============================================
 name                    value   meaning
 ======================  ======  ==============================================
-``TAPS``                5       fitted taps (range 3 to 7), set in ``oce_pkg``
+``TAPS``                7       fitted taps (range 3 to 7), set in ``oce_pkg``
 ``EPOCH_CYCLES``        4,096   epoch length in ``clk`` cycles
 ``HISTORY_DEPTH``       64      sample history entries (tag width 6)
 ``BRANCHES``            64      branch references per tributary
@@ -208,9 +208,11 @@ A PLAYBACK packet for pair ``k`` must reach the partition after pair ``k-1``
 has gone out (after ``c = 63`` for ``k = 0``) and at least 8 cycles before its
 own output cycle, because the partition holds one pair.
 
-The partition starts a SNAPSHOT packet only while ``c mod 128`` lies in 69 to
-127 or 0 to 23, and never from ``c = 4032`` on, so that every REFPAIR leaves
-within 8 cycles and no packet straddles the copy at the epoch's end. A FETCH
+A SNAPSHOT packet of ``L`` words (header included, ``L = 2*(R_TERMS + TAPS
++ 2) + 1``, 75 at ``TAPS = 7``) starts only while ``c mod 128`` lies between
+69 and ``196 - L`` (taken modulo 128), and never from ``c = 4032`` on, so
+that every REFPAIR leaves within 8 cycles and no packet straddles the copy at
+the epoch's end. A FETCH
 that arrives late in an epoch is answered after the copy, with the newer
 snapshot. Before the first epoch end the snapshot reads as zero.
 
