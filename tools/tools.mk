@@ -1,0 +1,224 @@
+# Command lines of the flow's tools; the settings are in flow/<level>.mk
+
+FLOW_BUILD ?= build/flow
+THREADS ?= 4
+PYTHON ?= python3
+
+ifeq ($(LEVEL),)
+
+# Entry points for the project's Makefile
+part-%:
+	$(MAKE) -f tools/tools.mk LEVEL=oce_part $*
+top-%:
+	$(MAKE) -f tools/tools.mk LEVEL=oce_top $*
+
+else
+
+include flow/$(LEVEL).mk
+
+export THREADS
+export FLOW_DIR = $(CURDIR)/flow
+export RESULTS_DIR = $(abspath $(FLOW_BUILD)/$(LEVEL))
+export SDC_HELPER_DIR = /opt/signoff
+RESULTS = $(FLOW_BUILD)/$(LEVEL)
+SYNTH_MACRO_LIB_FILES ?= $(MACRO_LIB_FILES)
+
+# RTL_FILES_<level> and FLOW_SDC_<level> on the command line replace the design
+# file's list and the level's SDC for one level alone.
+RTL_FILES = $(or $(RTL_FILES_$(LEVEL)),$(shell $(PYTHON) -c \
+  'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'))
+export FLOW_SDC := $(abspath $(or $(FLOW_SDC_$(LEVEL)),$(FLOW_SDC)))
+SDC_INPUTS = $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.tcl)
+
+LAYPNR = laypnr -exit
+RUN_LOG = 2>&1 | tee $(RESULTS)/$(1).log; test $${PIPESTATUS[0]} -eq 0
+SHELL = /bin/bash
+
+# Settings and inputs that only one level's stages read
+FLOORPLAN_VARS_oce_top = PARTITION_INSTANCES PIN_STRIP_WIDTH PARTITION_CHANNEL SOUTH_CHANNEL_TRACKS_PER_UM \
+  SOUTH_CHANNEL_TRACK_USE SOUTH_CHANNEL_MIN TOP_LOGIC_UTILIZATION STRIP_ASPECT TAP_HISTORY_MACRO REF_STORE_MACRO TOP_MACRO_GAP CORE_MARGIN \
+  WEST_PORT_PATTERNS CHANNEL_FREE_NETS WEST_PIN_LAYERS WEST_PIN_PITCH
+FLOORPLAN_INPUTS_oce_top = $(PARTITION_LEF) $(PARTITION_LIB)
+PDN_VARS_oce_top = PDN_M7_WIDTH PDN_M7_PITCH PDN_M8_WIDTH PDN_M8_PITCH PDN_M9_WIDTH BUMP_PITCH BUMP_OFFSET \
+  PDN_M6_M7_CUT_PITCH PDN_M8_M9_CUT_PITCH PARTITION_MASTER MACRO_MASTERS
+STITCH_VARS_oce_top = PARTITION_INSTANCES PARTITION_CHAINS CORE_CLOCK_PORT
+STITCH_INPUTS_oce_top = $(PARTITION_SCAN_LISTING)
+CHECK_VARS_oce_part = HISTORY_MACRO_REGEXP
+CHECK_VARS_oce_top = PARTITION_INSTANCES SOUTH_CHANNEL_MIN
+
+# Stage keys
+# A stage runs again only when the content of its inputs or the values of its
+# settings change, so a rebuilt file that comes out the same stops the chain.
+define stage_key
+$(RESULTS)/$(1).key: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); $(foreach v,$(3),echo '$(v)=$($(v))';) } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+.PHONY: FORCE synth floorplan swap pdn place1 stitch place gate timing-modes abstract picture check check-bad eqcheck run-script
+FORCE:
+
+# Synthesis
+SYNTH_VARS = SLVT_MAX_PERCENT LIB_FILES MACRO_LIB_FILES DONT_USE_CELLS SYNTH_EFFORT SYNTH_BLACKBOXES SYNTH_INCLUDE_DIRS THREADS
+$(eval $(call stage_key,synth,$(RTL_FILES) $(SDC_INPUTS) tools/synth.tcl,$(SYNTH_VARS)))
+$(RESULTS)/synth.v: $(RESULTS)/synth.key
+	SYNTH_DIR=$(RESULTS_DIR) SYNTH_THREADS=$(THREADS) SYNTH_FILES="$(RTL_FILES)" \
+	SYNTH_SDC_FILES="$(FLOW_SDC)" MACRO_LIB_FILES="$(SYNTH_MACRO_LIB_FILES)" \
+	gatesyn tools/synth.tcl $(call RUN_LOG,synth)
+synth: $(RESULTS)/synth.v
+
+# Floorplan
+export SYNTH_NETLIST = $(RESULTS_DIR)/synth.v
+FLOORPLAN_VARS = CORE_UTILIZATION CORE_MARGIN_Y HISTORY_MACRO_REGEXP MACRO_STACK_GAP SOUTH_LOGIC_HEIGHT OUTLINE_GRID_X \
+  OUTLINE_GRID_Y MACRO_HALO_X MACRO_HALO_Y MACRO_PIN_STRIP_WIDTH MACRO_PIN_STRIP_DENSITY EDGE_PIN_LAYER \
+  EDGE_PIN_MARGIN SOUTH_PIN_PITCH SCAN_PIN_LAYER TAP_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  SCAN_CHAINS SCAN_SWAP_PATTERN SCAN_TWIN_AREA_RATIO $(FLOORPLAN_VARS_$(LEVEL))
+$(eval $(call stage_key,floorplan,$(RESULTS)/synth.v $(SDC_INPUTS) flow/setup.tcl flow/keepouts.tcl \
+  $(LEVEL_DIR)/floorplan.tcl $(FLOORPLAN_INPUTS_$(LEVEL)),$(FLOORPLAN_VARS)))
+$(RESULTS)/floorplan.def: $(RESULTS)/floorplan.key
+	$(LAYPNR) $(LEVEL_DIR)/floorplan.tcl $(call RUN_LOG,floorplan)
+floorplan: $(RESULTS)/floorplan.def
+
+# The top asks the partition for its abstract, timing model and chains, which
+# that level brings up to date first. The call starts from a clean environment,
+# so that none of the top's exported settings reaches the partition.
+ifeq ($(LEVEL),oce_top)
+$(PARTITION_LEF) $(PARTITION_LIB) $(PARTITION_SCAN_LISTING) &: FORCE
+	env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME="$$FLOW_HOME" MAKEFLAGS="$$MAKEFLAGS" \
+	  $(MAKE) -f tools/tools.mk LEVEL=oce_part FLOW_BUILD=$(FLOW_BUILD) abstract
+endif
+
+# Scan swap
+SWAP_VARS = SCAN_TWIN_MAP SCAN_SWAP_PATTERN SCAN_ENABLE_PORT SCAN_EXCLUDE_CLOCKS
+$(eval $(call stage_key,swap,$(RESULTS)/floorplan.def flow/scan/swap.tcl,$(SWAP_VARS)))
+$(RESULTS)/swap.def: $(RESULTS)/swap.key
+	$(LAYPNR) flow/scan/swap.tcl $(call RUN_LOG,swap)
+swap: $(RESULTS)/swap.def
+
+# Power grid
+PDN_VARS = PDN_RAIL_WIDTH PDN_M5_WIDTH PDN_M5_SPACING PDN_M5_PITCH PDN_M5_OFFSET \
+  PDN_M6_WIDTH PDN_M6_SPACING PDN_M6_PITCH PDN_M6_OFFSET PDN_MACRO_HALO $(PDN_VARS_$(LEVEL))
+$(eval $(call stage_key,pdn,$(RESULTS)/swap.def $(LEVEL_DIR)/pdn.tcl,$(PDN_VARS)))
+$(RESULTS)/pdn.def: $(RESULTS)/pdn.key
+	$(LAYPNR) $(LEVEL_DIR)/pdn.tcl $(call RUN_LOG,pdn)
+pdn: $(RESULTS)/pdn.def
+
+# First global placement, for the scan order
+PLACE_VARS = PLACE_DONT_USE PLACE_DENSITY PLACE_SEED CLOCK_WIRE_LAYER ROUTING_LAYER_ADJUSTMENT REPORT_PATH_COUNT
+$(eval $(call stage_key,place1,$(RESULTS)/pdn.def $(SDC_INPUTS) flow/place.tcl,$(PLACE_VARS)))
+$(RESULTS)/place1.def: $(RESULTS)/place1.key
+	PLACE_STEP=first PLACE_RESULT=place1 $(LAYPNR) flow/place.tcl $(call RUN_LOG,place1)
+place1: $(RESULTS)/place1.def
+
+# Scan stitch
+STITCH_VARS = SCAN_CHAINS SCAN_IN_PORT SCAN_OUT_PORT SCAN_COLUMN_WIDTH SCAN_NOT_LAST LOCKUP_CELL $(STITCH_VARS_$(LEVEL))
+$(eval $(call stage_key,stitch,$(RESULTS)/place1.def flow/scan/stitch.tcl $(STITCH_INPUTS_$(LEVEL)),$(STITCH_VARS)))
+$(RESULTS)/stitch.def: $(RESULTS)/stitch.key
+	$(LAYPNR) flow/scan/stitch.tcl $(call RUN_LOG,stitch)
+stitch: $(RESULTS)/stitch.def
+
+# Global placement with the chains
+$(eval $(call stage_key,place,$(RESULTS)/stitch.def $(SDC_INPUTS) flow/place.tcl flow/timing_report.tcl,$(PLACE_VARS)))
+$(RESULTS)/place.def: $(RESULTS)/place.key
+	PLACE_STEP=final PLACE_RESULT=place $(LAYPNR) flow/place.tcl $(call RUN_LOG,place)
+place: $(RESULTS)/place.def $(RESULTS)/gate.rpt
+
+# Placed timing of each sign-off mode
+MODE_REPORTS = $(foreach mode,$(TIMING_MODES),$(RESULTS)/place_$(mode)_timing.rpt)
+$(RESULTS)/place_%_timing.rpt: $(RESULTS)/place.def flow/mode_timing.tcl flow/timing_report.tcl $(SDC_INPUTS)
+	MODE_SDC=$(abspath flow/sdc/$(DESIGN_NAME)_$*.sdc) PLACE_RESULT=place_$* \
+	  $(LAYPNR) flow/mode_timing.tcl $(call RUN_LOG,timing_$*)
+timing-modes: $(MODE_REPORTS)
+	@for report in $(MODE_REPORTS); do echo "$$report: $$(head -2 $$report | tr '\n' ' ')"; done
+
+# Placement gate, which fails the flow on faults that CI must see
+$(RESULTS)/gate.rpt: $(RESULTS)/place.def flow/gate.tcl
+	rm -f $@ $(RESULTS)/gate_faults.rpt
+	$(LAYPNR) flow/gate.tcl $(call RUN_LOG,gate)
+gate: $(RESULTS)/gate.rpt
+
+# Abstract and timing views of a hardened level, one corner a session
+VIEW_FILES = $(RESULTS)/$(DESIGN_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/$(DESIGN_NAME)_$(corner).lib)
+$(VIEW_FILES) &: $(RESULTS)/place.def $(LEVEL_DIR)/abstract.tcl $(SDC_INPUTS)
+	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) LIB_FILES="$(VIEW_LIB_FILES_$(corner))" \
+	  $(LAYPNR) $(LEVEL_DIR)/abstract.tcl $(call RUN_LOG,abstract_$(corner)) &&) true
+abstract: $(VIEW_FILES)
+
+# Picture
+$(RESULTS)/place.png: $(RESULTS)/place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@) \
+	openroad -no_init -exit flow/picture.tcl > $(RESULTS)/picture.log 2>&1
+	@if grep -q "Failed to write image" $(RESULTS)/picture.log; then rm -f $@; echo "no picture written"; exit 1; fi
+picture: $(RESULTS)/place.png
+
+# Any layout script in this level's environment, for inspection
+run-script:
+	$(LAYPNR) $(SCRIPT)
+
+# Floorplan and scan check
+CHECK_VARS = CORE_UTILIZATION MAX_ROUTING_LAYER MACRO_MASTERS MACRO_HALO_X MACRO_HALO_Y MACRO_PIN_STRIP_DENSITY \
+  SCAN_CHAINS $(CHECK_VARS_$(LEVEL))
+CHECK_DEF ?= $(RESULTS)/place.def
+CHECK_SCAN ?= $(RESULTS)/scan_chains.txt
+check: $(CHECK_DEF)
+	@{ $(foreach v,$(CHECK_VARS),echo '$(v) = $($(v))';) } > $(RESULTS)/settings.txt
+	$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --def $(CHECK_DEF) \
+	  --settings $(RESULTS)/settings.txt --scan $(CHECK_SCAN) --lef $(SC_LEF) $(MACRO_LEFS)
+
+# The check must fail on a spoiled copy of the placed design: a macro turned to
+# face the die edge, and the top routing layer raised in the settings.
+BAD_MACRO = $(firstword $(MACRO_MASTERS))
+check-bad: check
+	sed -E '0,/($(BAD_MACRO) \+ FIXED \( -?[0-9]+ -?[0-9]+ \)) N ;/s//\1 FN ;/' $(CHECK_DEF) > $(RESULTS)/check_bad.def
+	sed 's/^MAX_ROUTING_LAYER = .*/MAX_ROUTING_LAYER = M9/' $(RESULTS)/settings.txt > $(RESULTS)/settings_bad.txt
+	! $(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --def $(RESULTS)/check_bad.def \
+	  --settings $(RESULTS)/settings_bad.txt --scan $(CHECK_SCAN) --lef $(SC_LEF) $(MACRO_LEFS) > $(RESULTS)/check_bad.log
+	grep -q "is MY, not R0" $(RESULTS)/check_bad.log
+	grep -q "MAX_ROUTING_LAYER is M9" $(RESULTS)/check_bad.log
+	@echo "floorplan check failed on the spoiled copy, as it must:"
+	@grep FAIL $(RESULTS)/check_bad.log
+
+# Equivalence of the placed netlist with the RTL
+# eqcheck refuses a path through a link and inputs in its own folder, so it runs
+# in the real build folder with its inputs one folder below. The chains are
+# stitched by then, so scan_en is held low and the scan outputs leave both sides.
+# Tap cells have no function and leave the netlist.
+EQ_DIR = $(shell realpath -m $(RESULTS))/eqcheck
+EQ_LIBS = $(LIB_FILES) $(SYNTH_MACRO_LIB_FILES)
+EQ_CLOCKS_oce_part = clk
+EQ_CLOCKS_oce_top = clk reg_clk tck
+# With several clocks the control rule cannot hold, and crossings are left to sign-off.
+EQ_CONTROL_RULE_oce_top = off
+EQ_REMOVED_PORT = $(SCAN_OUT_PORT)
+comma = ,
+eqcheck: $(RESULTS)/place.def
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	cp -r $(RESULTS)/stages $(EQ_DIR)/in/stages
+	sed -e '/^ *TAPCELL_ASAP7_75t_[A-Z]* [^ ]* ();$$/d' -e '/^    $(EQ_REMOVED_PORT),$$/d' \
+	  -e '/^ output \[[0-9]*:0\] $(EQ_REMOVED_PORT);$$/d' -e '/^ assign $(EQ_REMOVED_PORT)\[[0-9]*\] = /d' \
+	  $(RESULTS)/place.v > $(EQ_DIR)/in/net.v
+	gatesyn ref --top $(DESIGN_NAME) $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
+	  $(foreach module,$(SYNTH_BLACKBOXES),--blackbox $(module)) --remove-port $(EQ_REMOVED_PORT) \
+	  -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.found $(RTL_FILES)
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN_NAME)'"; \
+	  echo "verilog_design2_top: '$(DESIGN_NAME)'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(eval) ,$(comma) ,$(EQ_CLOCKS_$(LEVEL)))]"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "constants: {$(SCAN_ENABLE_PORT): 0}"; \
+	  echo "budget_wall_s: $(EQ_BUDGET)"; \
+	  echo "report_json: 'report.json'"; \
+	  $(if $(EQ_CONTROL_RULE_$(LEVEL)),echo "control_rule: $(EQ_CONTROL_RULE_$(LEVEL))";) } > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  grep "Verdict" $(EQ_DIR)/eqcheck.out; exit $$status
+EQ_BUDGET = 900
+
+endif
