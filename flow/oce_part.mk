@@ -1,0 +1,108 @@
+# Partition flow settings, by stage
+
+export DESIGN_NAME = oce_part
+DESIGN_JSON = designs/oce_part.json
+LEVEL_DIR = flow/part
+FLOW_SDC = flow/sdc/oce_part_flow.sdc
+
+# Kit
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+VT_TAGS = R L SL
+export SC_LEF = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+corner_libs = $(foreach vt,$(VT_TAGS),\
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
+export LIB_FILES = $(call corner_libs,SS)
+MACRO_MASTERS = fakeregfile_64x64
+export MACRO_LEFS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export MACRO_LIB_FILES = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+export PLACE_SITE = asap7sc7p5t
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+
+# Synthesis
+# DFFHQx4 and the other flops without a scan twin are barred, so that every
+# register can be swapped to SDFH after the floorplan.
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
+export SYNTH_EFFORT = medium
+export SLVT_MAX_PERCENT = 32
+export SYNTH_BLACKBOXES =
+export SYNTH_INCLUDE_DIRS =
+
+# Floorplan
+export CORE_UTILIZATION = 52
+export HISTORY_MACRO_REGEXP = history
+export MACRO_STACK_GAP = 1.08
+export SOUTH_LOGIC_HEIGHT = 2.16
+export CORE_MARGIN_Y = 1.08
+# The outline steps by common multiples of the site, row and M2 to M6 track
+# pitches, so that the partition's pins fall on the top's tracks.
+export OUTLINE_GRID_X = 2.16
+export OUTLINE_GRID_Y = 4.32
+export MACRO_HALO_X = 1.08
+export MACRO_HALO_Y = 0.54
+# Room in front of the macro pins for about five hold buffers on each input
+export MACRO_PIN_STRIP_WIDTH = 3.24
+export MACRO_PIN_STRIP_DENSITY = 40
+export EDGE_PIN_LAYER = M5
+export EDGE_PIN_MARGIN = 10.8
+export SOUTH_PIN_PITCH = 0.48
+export SCAN_PIN_LAYER = M3
+export TAP_DISTANCE = 25
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Scan
+export SCAN_CHAINS = 8
+export PARTITION_INSTANCES =
+export SCAN_SWAP_PATTERN = DFFHQNx*
+export SCAN_TWIN_MAP = DFFHQN SDFH
+export SCAN_EXCLUDE_CLOCKS =
+# SDFHx1 is 1.35 um wide against 1.08 um for DFFHQNx1.
+export SCAN_TWIN_AREA_RATIO = 1.25
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_IN_PORT = scan_in
+export SCAN_OUT_PORT = scan_out
+export SCAN_COLUMN_WIDTH = 4.32
+export SCAN_NOT_LAST = *stage_first*
+export LOCKUP_CELL = DLLx1_ASAP7_75t_R
+
+# Power grid
+export PDN_RAIL_WIDTH = 0.018
+export PDN_M5_WIDTH = 0.12
+export PDN_M5_SPACING = 0.072
+export PDN_M5_PITCH = 4.32
+export PDN_M5_OFFSET = 1.08
+export PDN_M6_WIDTH = 0.288
+export PDN_M6_SPACING = 0.096
+export PDN_M6_PITCH = 4.32
+export PDN_M6_OFFSET = 1.08
+export PDN_MACRO_HALO = 0.54
+
+# Placement
+export PLACE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
+export PLACE_DENSITY = 0.62
+export PLACE_SEED = 1
+export CLOCK_WIRE_LAYER = M5
+# For the congestion estimate after placement
+export ROUTING_LAYER_ADJUSTMENT = 0.3
+export REPORT_PATH_COUNT = 20
+TIMING_MODES = func capture mbist shift
+
+# Abstract and timing views
+# Each corner's view is written in a session of its own from an SDC without
+# port drivers, since a session with several corners gives every view the slow
+# clock-to-output, and a driver on the clock port adds its delay to every arc.
+export VIEW_CORNERS = ss tt ff
+VIEW_LIB_FILES_ss = $(call corner_libs,SS)
+VIEW_LIB_FILES_tt = $(call corner_libs,TT)
+VIEW_LIB_FILES_ff = $(call corner_libs,FF)
+export VIEW_SDC = $(abspath flow/sdc/oce_part_view.sdc)
+
+# Picture
+export PICTURE_RESOLUTION = 0.05

@@ -1,0 +1,124 @@
+# Top flow settings, by stage
+
+export DESIGN_NAME = oce_top
+DESIGN_JSON = designs/oce_top.json
+LEVEL_DIR = flow/top
+FLOW_SDC = flow/sdc/oce_top_flow.sdc
+
+# Kit
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+VT_TAGS = R L SL
+export SC_LEF = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export LIB_FILES = $(foreach vt,$(VT_TAGS),\
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
+export MACRO_MASTERS = fakeram7_128x64 fakeram_256x64
+export PARTITION_MASTER = oce_part
+PARTITION_RESULTS = $(FLOW_BUILD)/oce_part
+export PARTITION_LEF = $(abspath $(PARTITION_RESULTS)/oce_part.lef)
+export PARTITION_LIB = $(abspath $(PARTITION_RESULTS)/oce_part_ss.lib)
+export MACRO_LEFS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef) $(PARTITION_LEF)
+export MACRO_LIB_FILES = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) $(PARTITION_LIB)
+export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+export PLACE_SITE = asap7sc7p5t
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+
+# Synthesis
+# The partition stays a black box in synthesis, and its abstract and timing
+# model join at layout.
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DHL* DLL*
+export SYNTH_EFFORT = medium
+export SLVT_MAX_PERCENT = 32
+export SYNTH_BLACKBOXES = $(PARTITION_MASTER)
+export SYNTH_MACRO_LIB_FILES = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SYNTH_INCLUDE_DIRS =
+
+# Floorplan
+export PARTITION_INSTANCES = u_part_xi u_part_xq u_part_yi u_part_yq
+export PIN_STRIP_WIDTH = 4.32
+export CORE_MARGIN = 1.08
+export WEST_PORT_PATTERNS = reg_* scan_* tck tms tdi tdo trst_n
+export CHANNEL_FREE_NETS = clk
+export PARTITION_CHANNEL = 2.16
+# The channel's signals run on M4 and M6, 20.8 and 15.6 tracks per um of height.
+# Half of them are left for the clock trunk, the repeaters' pins and the straps.
+export SOUTH_CHANNEL_TRACKS_PER_UM = 36.4
+export SOUTH_CHANNEL_TRACK_USE = 0.5
+export SOUTH_CHANNEL_MIN = 10.8
+export TOP_LOGIC_UTILIZATION = 55
+export STRIP_ASPECT = 5
+export TAP_HISTORY_MACRO = fakeram_256x64
+export REF_STORE_MACRO = fakeram7_128x64
+export TOP_MACRO_GAP = 25.92
+# The outline steps by common multiples of the site, row and M2 to M6 track
+# pitches, so that the partition's pins fall on the top's tracks.
+export OUTLINE_GRID_X = 2.16
+export OUTLINE_GRID_Y = 4.32
+export MACRO_HALO_X = 1.08
+export MACRO_HALO_Y = 1.08
+# Room in front of the macro pins for about five hold buffers on each input
+export MACRO_PIN_STRIP_WIDTH = 3.24
+export MACRO_PIN_STRIP_DENSITY = 40
+export EDGE_PIN_LAYER = M5
+export WEST_PIN_LAYERS = M4 M6
+export WEST_PIN_PITCH = 0.576
+export TAP_DISTANCE = 25
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Scan
+export SCAN_CHAINS = 32
+export PARTITION_CHAINS = 8
+export SCAN_SWAP_PATTERN = DFF*
+export SCAN_TWIN_MAP = DFFHQN SDFH DFFLQN SDFL
+export SCAN_EXCLUDE_CLOCKS = tck
+# SDFHx1 is 1.35 um wide against 1.08 um for DFFHQNx1.
+export SCAN_TWIN_AREA_RATIO = 1.25
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_IN_PORT = scan_in
+export SCAN_OUT_PORT = scan_out
+export SCAN_COLUMN_WIDTH = 4.32
+export SCAN_NOT_LAST = *stage_first*
+export LOCKUP_CELL = DLLx1_ASAP7_75t_R
+export CORE_CLOCK_PORT = clk
+export PARTITION_SCAN_LISTING = $(abspath $(PARTITION_RESULTS)/scan_chains.txt)
+
+# Power grid
+export PDN_RAIL_WIDTH = 0.018
+export PDN_M5_WIDTH = 0.12
+export PDN_M5_SPACING = 0.072
+export PDN_M5_PITCH = 4.32
+export PDN_M5_OFFSET = 1.08
+export PDN_M6_WIDTH = 0.288
+export PDN_M6_SPACING = 0.096
+export PDN_M6_PITCH = 4.32
+export PDN_M6_OFFSET = 1.08
+export PDN_M7_WIDTH = 0.544
+export PDN_M7_PITCH = 8.64
+export PDN_M8_WIDTH = 1.6
+export PDN_M8_PITCH = 21.6
+export PDN_M9_WIDTH = 1.6
+# Each rail's bumps are 50 um apart, VDD from 12.5 um and VSS half a pitch after it.
+export BUMP_PITCH = 50
+export BUMP_OFFSET = 12.5
+export PDN_MACRO_HALO = 1.08
+export PDN_M6_M7_CUT_PITCH = 0.078
+export PDN_M8_M9_CUT_PITCH = 0.114
+
+# Placement
+export PLACE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL* DLL*
+export PLACE_DENSITY = 0.6
+export PLACE_SEED = 1
+export CLOCK_WIRE_LAYER = M5
+# For the congestion estimate after placement
+export ROUTING_LAYER_ADJUSTMENT = 0.3
+export REPORT_PATH_COUNT = 20
+TIMING_MODES = func capture mbist shift tap
+
+# Picture
+export PICTURE_RESOLUTION = 0.1

@@ -1,0 +1,16 @@
+# Partition abstract and the timing view of one corner, for the top
+source $::env(FLOW_DIR)/setup.tcl
+read_db $::env(RESULTS_DIR)/place.odb
+read_sdc $::env(VIEW_SDC)
+source $::env(SET_RC_TCL)
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+estimate_parasitics -placement
+
+set corner $::env(VIEW_CORNER)
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
+  $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+
+# The partition routes up to M6, so the top sees those layers closed over it.
+if {$corner eq [lindex $::env(VIEW_CORNERS) 0]} {
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+}

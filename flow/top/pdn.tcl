@@ -1,0 +1,54 @@
+# Top power grid: rails on M1 and M2, straps on M5 to M9, bump straps on M9
+source $::env(FLOW_DIR)/setup.tcl
+read_db $::env(RESULTS_DIR)/swap.odb
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# M5 and M6 serve the top's own rows. M7 crosses the partitions and lands on
+# their M6 pins, and M8 and M9 carry the current along and across the strip.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $::env(PDN_RAIL_WIDTH) -followpins
+add_pdn_stripe -grid core -layer M2 -width $::env(PDN_RAIL_WIDTH) -followpins
+add_pdn_stripe -grid core -layer M5 -width $::env(PDN_M5_WIDTH) -spacing $::env(PDN_M5_SPACING) \
+  -pitch $::env(PDN_M5_PITCH) -offset $::env(PDN_M5_OFFSET)
+add_pdn_stripe -grid core -layer M6 -width $::env(PDN_M6_WIDTH) -spacing $::env(PDN_M6_SPACING) \
+  -pitch $::env(PDN_M6_PITCH) -offset $::env(PDN_M6_OFFSET)
+add_pdn_stripe -grid core -layer M7 -width $::env(PDN_M7_WIDTH) -pitch $::env(PDN_M7_PITCH) \
+  -offset [expr {$::env(PDN_M7_PITCH) / 4.0}]
+add_pdn_stripe -grid core -layer M8 -width $::env(PDN_M8_WIDTH) -pitch $::env(PDN_M8_PITCH) \
+  -offset [expr {$::env(PDN_M8_PITCH) / 4.0}]
+
+# Bump straps
+# Each rail's bumps stand every 50 um along the strip, the two rails half a pitch
+# apart, and each bump feeds the M9 strap under it.
+set half_pitch [expr {$::env(BUMP_PITCH) / 2.0}]
+add_pdn_stripe -grid core -layer M9 -width $::env(PDN_M9_WIDTH) -pitch $::env(BUMP_PITCH) \
+  -spacing [expr {$half_pitch - $::env(PDN_M9_WIDTH)}] \
+  -offset [expr {$::env(BUMP_OFFSET) - $::env(PDN_M9_WIDTH) / 2.0}]
+
+# V6 and V8 arrays at the kit's default pitch break the via spacing rules.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $::env(PDN_M6_M7_CUT_PITCH)
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(PDN_M8_M9_CUT_PITCH)
+
+# Partitions: the top's M7 straps land on their M6 supply pins
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $::env(PARTITION_MASTER) \
+  -halo [lrepeat 4 0]
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $::env(PDN_M6_M7_CUT_PITCH)
+
+# Macros, whose supply bars on M4 the core's M5 straps cross
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $::env(MACRO_MASTERS) \
+  -halo [lrepeat 4 $::env(PDN_MACRO_HALO)]
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+write_db $::env(RESULTS_DIR)/pdn.odb
+write_def $::env(RESULTS_DIR)/pdn.def
