@@ -64,11 +64,26 @@ module oce_tap_controller (
   end
 
   assign test_logic_reset = state == TEST_LOGIC_RESET;
-  assign capture_dr = state == CAPTURE_DR;
-  assign shift_dr = state == SHIFT_DR;
-  assign update_dr = state == UPDATE_DR;
-  assign capture_ir = state == CAPTURE_IR;
-  assign shift_ir = state == SHIFT_IR;
-  assign update_ir = state == UPDATE_IR;
+
+  // State decodes, registered from the next state. In test mode the data
+  // registers run on clk, so these enables cross to clk and must arrive
+  // within the crossing bound.
+  always_ff @(posedge tck) begin
+    if (reset) begin
+      capture_dr <= 1'b0;
+      shift_dr <= 1'b0;
+      update_dr <= 1'b0;
+      capture_ir <= 1'b0;
+      shift_ir <= 1'b0;
+      update_ir <= 1'b0;
+    end else begin
+      capture_dr <= state_next == CAPTURE_DR;
+      shift_dr <= state_next == SHIFT_DR;
+      update_dr <= state_next == UPDATE_DR;
+      capture_ir <= state_next == CAPTURE_IR;
+      shift_ir <= state_next == SHIFT_IR;
+      update_ir <= state_next == UPDATE_IR;
+    end
+  end
 
 endmodule

@@ -17,6 +17,7 @@ set test_mode_pins [get_pins {u_reg_port.u_reg_clock_mux.u_cell/A2 u_reg_port.u_
 set bist_mode_registers [get_cells {u_bist_mode_sync.stage_second* u_link_*.bist_mode_out*
     u_ref_store.bist_mode_q* u_tap_history.bist_mode_q*}]
 set tap_state_registers [get_cells {u_tap.u_controller.state*}]
+set tap_decode_registers [get_cells {u_tap.u_controller.capture_* u_tap.u_controller.shift_* u_tap.u_controller.update_*}]
 set register_tree [get_pins u_reg_port.u_reg_clock_mux.u_cell/Y]
 set tck_data_tree [get_pins u_tap.u_data_clock_mux.u_cell/Y]
 
@@ -75,6 +76,8 @@ if {$timing_mode in {shift capture}} {
         set bit [regsub {.*state\[([0-9]+)\].*} [get_full_name $register] {\1}]
         hold_register $register [expr {$bit == 0}]
     }
+    # The registered state decodes are all low in Run-Test/Idle.
+    foreach register $tap_decode_registers { hold_register $register 0 }
 }
 
 # Port groups
@@ -170,12 +173,20 @@ set_false_path -hold -from $resets
 # stage, on handshake data held behind a synchronizer, or on a static setting, so each gets a
 # bound and no hold check.
 set clock_sources [dict create core {clk reg_tree_test tck_tree_test} register {reg_clk reg_tree_func} tap {tck tck_tree_func}]
+set exclusive_pairs {reg_tree_test reg_tree_func reg_tree_func reg_tree_test tck_tree_test tck_tree_func tck_tree_func tck_tree_test}
 dict for {launch launch_clocks} $clock_sources {
     dict for {capture capture_clocks} $clock_sources {
         if {$launch eq $capture} continue
-        # Bounded crossing between asynchronous clocks.
-        set_max_delay 1800 -ignore_clock_latency -from [get_clocks -quiet $launch_clocks] -to [get_clocks -quiet $capture_clocks]
-        # No hold check across asynchronous clocks.
-        set_false_path -hold -from [get_clocks -quiet $launch_clocks] -to [get_clocks -quiet $capture_clocks]
+        foreach launch_clock $launch_clocks {
+            foreach capture_clock $capture_clocks {
+                if {[llength [get_clocks -quiet $launch_clock]] == 0 || [llength [get_clocks -quiet $capture_clock]] == 0} continue
+                # The two sources of one clock mux never meet, and a bound here would undo their group.
+                if {[dict exists $exclusive_pairs $launch_clock] && [dict get $exclusive_pairs $launch_clock] eq $capture_clock} continue
+                # Bounded crossing between asynchronous clocks.
+                set_max_delay 1800 -ignore_clock_latency -from [get_clocks $launch_clock] -to [get_clocks $capture_clock]
+                # No hold check across asynchronous clocks.
+                set_false_path -hold -from [get_clocks $launch_clock] -to [get_clocks $capture_clock]
+            }
+        }
     }
 }
