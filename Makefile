@@ -1,0 +1,50 @@
+# Ontario-CE build
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_BUILD ?= build/signoff
+LEVELS = oce_part oce_top
+
+include tools/tools.mk
+include tools/sim.mk
+
+.PHONY: all synth place views vectors bench function early check ci signoff clean
+
+all: place
+
+# Flow, both levels
+synth: part-synth top-synth
+place: part-place top-place
+
+# Expected values of the bench
+vectors:
+	$(PYTHON) model/make_vectors.py
+
+# Function checks of the sign-off command
+function:
+	$(SIGNOFF) run signoff/oce_part.toml --only lock,design,bench --out $(SIGNOFF_BUILD)/oce_part.function
+	$(SIGNOFF) run signoff/oce_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_BUILD)/oce_top.function
+
+# Constraints on the placed partition and the synthesized top
+early: part-place top-synth
+	$(SIGNOFF) run signoff/oce_part.toml --early $(FLOW_BUILD)/oce_part/place.def --out $(SIGNOFF_BUILD)/oce_part.early
+	$(SIGNOFF) run signoff/oce_top.toml --early $(FLOW_BUILD)/oce_top/synth.v --out $(SIGNOFF_BUILD)/oce_top.early
+
+# Floorplan and scan targets of the placed partition
+check: part-check
+
+# Decision in to statistics written
+latency:
+	$(PYTHON) scripts/measure_decision_latency.py
+
+# Continuous integration
+ci:
+	bash scripts/ci.sh
+
+# Whole sign-off of both levels
+signoff:
+	$(SIGNOFF) run signoff/oce_part.toml --out $(SIGNOFF_BUILD)/oce_part
+	$(SIGNOFF) run signoff/oce_top.toml --out $(SIGNOFF_BUILD)/oce_top
+
+clean:
+	rm -rf build/flow build/signoff build/simchecks

@@ -1,0 +1,64 @@
+#!/bin/bash
+# Continuous integration steps, each counted; exits non-zero if any failed
+cd "$(dirname "$0")/.." || exit 2
+mkdir -p build/ci
+
+passed=0
+failed=0
+failed_steps=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failed_steps+=("$name")
+    echo "   FAILED in $((SECONDS - start)) s; last lines of $log:"
+    tail -n 15 "$log" | sed 's/^/   | /'
+  fi
+}
+
+# The sign-off command prints its verdict last; PARTIAL and OPEN exit 0
+verdict() {
+  local log=$1
+  shift
+  "$@" > "$log.full" 2>&1
+  local status=$?
+  tail -n 40 "$log.full"
+  [ $status -eq 0 ] && ! tail -n 1 "$log.full" | grep -q -E 'SIGNOFF (FAIL|ERROR)'
+}
+
+# Function checks
+step part_function verdict build/ci/part_function \
+  signoff run signoff/oce_part.toml --only lock,design,bench --out build/ci/signoff/oce_part.function
+step top_function verdict build/ci/top_function \
+  signoff run signoff/oce_top.toml --only lock,design,bench,mutants --out build/ci/signoff/oce_top.function
+
+# Own simulations
+step decision_latency python3 scripts/measure_decision_latency.py
+step reset_and_mbist make simchecks
+
+# Partition flow through global placement, with its gate on endpoints,
+# constraints, macros and supplies
+step part_place make part-place
+step part_equivalence make part-eqcheck
+step part_floorplan make part-check
+step part_floorplan_bad make part-check-bad
+
+# Constraints at both levels
+step part_early verdict build/ci/part_early \
+  signoff run signoff/oce_part.toml --early build/flow/oce_part/place.def --out build/ci/signoff/oce_part.early
+step top_synth make top-synth
+step top_early verdict build/ci/top_early \
+  signoff run signoff/oce_top.toml --early build/flow/oce_top/synth.v --out build/ci/signoff/oce_top.early
+
+echo
+[ $failed -gt 0 ] && echo "failed: ${failed_steps[*]}"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
