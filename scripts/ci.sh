@@ -36,7 +36,7 @@ verdict() {
 
 # Function checks
 step part_function verdict build/ci/part_function \
-  signoff run signoff/oce_part.toml --only lock,design,bench --out build/ci/signoff/oce_part.function
+  signoff run signoff/oce_part.toml --only lock,design,bench,mutants --out build/ci/signoff/oce_part.function
 step top_function verdict build/ci/top_function \
   signoff run signoff/oce_top.toml --only lock,design,bench,mutants --out build/ci/signoff/oce_top.function
 
