@@ -7,7 +7,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from oce_model import (  # noqa: E402
-    ACCESS_WINDOW, EPOCH_CYCLES, KIND_FRESH, TRIBUTARIES, Estimator, ModelError,
+    ACCESS_WINDOW, EPOCH_CYCLES, KIND_FRESH, TAPS, TRIBUTARIES, Estimator, ModelError,
 )
 from oce_stimulus import MASK32, Traffic  # noqa: E402
 
@@ -99,6 +99,11 @@ def status_reads(run, epoch, start=START, position=1200):
     return run.reads(edge, addresses)
 
 
+def tap_reads(run, epoch, tributaries, start=START, position=1200):
+    edge = epoch_edge(epoch, position, start)
+    return run.reads(edge, [0x020 + 8 * t + i for t in tributaries for i in range(TAPS)], spacing=120)
+
+
 def history_reads(run, epoch, fits, start=START, position=100):
     edge = epoch_edge(epoch, position, start)
     addresses = []
@@ -143,6 +148,10 @@ def run_reset_core():
     run.reads(release, [0x002, 0x003, 0x009, 0x008], spacing=120)
     status_reads(run, 2, second, position=600)
     status_reads(run, 3, second, position=600)
+    # Every tap of the first fit after the reset, which must start from cleared
+    # sums, once the fit of the tributary is out and before the next one
+    tap_reads(run, 1, [0], second, position=1000)
+    tap_reads(run, 1, [3], second, position=2850)
     return run
 
 
@@ -253,9 +262,15 @@ def run_rollback():
 
 
 def run_forget():
+    # F is 1 in epochs 5 to 7 of the constant stream, whose sums of squares
+    # pass 2^24, and 2 before and after
     end = epoch_edge(11, 256)
     run = Run("forget", traffic(7, constant_until=epoch_edge(8), constant_code=(3, 0, 2, 1)),
               [(0, RELEASE)], end)
+    run.write(epoch_edge(4, 100), 0x001, 1)
+    run.write(epoch_edge(7, 100), 0x001, 2)
+    run.reads(epoch_edge(4, 250), [0x001])
+    run.reads(epoch_edge(7, 250), [0x001])
     for epoch in (2, 6, 9, 10):
         status_reads(run, epoch, position=300)
     return run
