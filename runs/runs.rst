@@ -1,0 +1,23 @@
+Runs
+====
+
+Each row is a flow run that decided something. Slack is at the slow corner
+(SS, 0.63 V, 100 C) after global placement, with ideal clocks and estimated
+wire parasitics, in the worst of func, capture and mbist. Cells count standard
+cells without taps and fill. No run has reached the clock tree or routing yet,
+so hold, overflow after detailed routing and DRC are not measured.
+
+=====  ========  ===========  ========  ===============  =========  =========  ==========  ===========================
+run    commit    level        stage     WNS / TNS (ps)   hold (ps)  overflow   DRC         cells, area
+=====  ========  ===========  ========  ===============  =========  =========  ==========  ===========================
+r01    127cf3a   oce_part     placed    +17.4 / 0        not run    0 (est.)   not run     15,919 (TAPS = 5)
+r01    127cf3a   oce_top      placed    -126.8 / -1,879  not run    not read   not run     13,566 (TAPS = 5)
+r02    2bc63c7   oce_part     placed    +17.4 / 0        not run    0 (est.)   not run     19,249, 3,924 um2, 53.0%
+r02    2bc63c7   oce_top      placed    +11.1 / 0;       not run    9 edges    not run     15,103, 3,538 um2
+                                        tap -895.3                  (est.)
+r03    d393ed9   oce_part     placed    +17.4 / 0        not run    0 (est.)   not run     19,244, 53.0%
+r03    d393ed9   oce_top      placed    -23.1 / -69.2;   not run    not read   not run     15,199
+                                        shift +1,301
+=====  ========  ===========  ========  ===============  =========  =========  ==========  ===========================
+
+Records: r01_first_synthesis.rst, r02_taps_seven.rst, r03_tap_mode.rst.
