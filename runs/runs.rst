@@ -10,8 +10,8 @@ so hold, overflow after detailed routing and DRC are not measured.
 =====  ========  ===========  ========  ===============  =========  =========  ==========  ===========================
 run    commit    level        stage     WNS / TNS (ps)   hold (ps)  overflow   DRC         cells, area
 =====  ========  ===========  ========  ===============  =========  =========  ==========  ===========================
-r01    127cf3a   oce_part     placed    +17.4 / 0        not run    0 (est.)   not run     15,919 (TAPS = 5)
-r01    127cf3a   oce_top      placed    -126.8 / -1,879  not run    not read   not run     13,566 (TAPS = 5)
+r01    a7a6d62   oce_part     placed    +17.4 / 0        not run    0 (est.)   not run     15,919 (TAPS = 5)
+r01    a7a6d62   oce_top      placed    -126.8 / -1,879  not run    not read   not run     13,566 (TAPS = 5)
 r02    2bc63c7   oce_part     placed    +17.4 / 0        not run    0 (est.)   not run     19,249, 3,924 um2, 53.0%
 r02    2bc63c7   oce_top      placed    +11.1 / 0;       not run    9 edges    not run     15,103, 3,538 um2
                                         tap -895.3                  (est.)
