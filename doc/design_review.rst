@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. Each finding below is a
+concrete case worked through the plan, with the fix that went into the
+specification and the test or run that is to show it. A second reading of the
+plan later added the cases R1 to R4. The last column names the bench run
+(``+test=`` name) or the flow run that covers the case; where that run does
+not exist yet or does not pass, the status column says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 16 8
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - 1
+     - With no tag on the sample link, a core reset in mid-traffic left every
+       decision paired with a sample 40 beats away, for good.
+     - blocks
+     - Sample beats carry the detector's tag; the history is written at the
+       tag; 64 written flags, cleared by reset, drop and count decisions on
+       unwritten entries.
+     - ``reset_core``: rst_n alone in mid-traffic, tags running on, pairing
+       against the model
+     - open
+   * - 2
+     - The first fit after reset (main tap near 30) failed any drift bound
+       against reset taps of 0, so no fit was ever accepted; a channel step
+       did the same; a diverged first fit played back a store never written.
+     - blocks
+     - Acquired flag per tributary (drift checked only once acquired, cleared
+       after a configured run of diverged fits) and a stored-set-valid flag
+       (ref_valid stays low instead of playing back an unwritten set).
+     - ``acquire``: first fit, channel step, two diverged fits in a row,
+       diverged first fit
+     - open
+   * - 3
+     - A lockup latch before scan_out opened at 2.5 ns of the 5 ns shift
+       clock, after the output budget had run out; tdo had no room against
+       the rising edge of tck.
+     - blocks
+     - Chains enter the partition first and end on a top flop, with no latch
+       before a pin; tdo is timed against the falling edge that launches it.
+     - sign-off slack in shift and tap at both corners; scan shift simulation
+       on the final netlist
+     - open
+   * - 4
+     - With the merge's write two cycles after its read, lane writes to a hot
+       branch were lost or forwarded unscaled, so the entry never forgot and
+       its count wrapped.
+     - blocks
+     - The forgetting step runs inside each lane's own read-modify-write in
+       the merge slot, through its forwarding path.
+     - ``forget``: constant symbol stream for 8 epochs at F = 2 against the
+       model, with overflow assertions
+     - open
+   * - 5
+     - The 64-bit word holds a constant stream's steady state (4,032 x 2^F)
+       only up to F = 2, and a truncated step stops small counts decaying.
+     - margin
+     - F is 1 or 2, fields 14/22/28 bits, rounded step, saturation.
+     - ``forget`` at F = 2, directed run at F = 1
+     - open
+   * - 6
+     - With synchronous resets and tck parked, test_mode and bist_mode came
+       up at random, and a 0 written to TEST_CTRL never arrived while clk
+       drove the TCK data tree.
+     - blocks
+     - TAP controller, IR, TEST_CTRL and BIST_CTRL on the raw tck tree and off
+       the chains; both mode signals gated with the raw trst_n.
+     - four-state simulation from X with tck parked and trst_n low; ``tap``
+     - open
+   * - 7
+     - A set streamed during the epoch whose fit later diverged overwrote the
+       only stored set, so rollback restored data of the rejected epoch.
+     - blocks
+     - The set streamed in epoch E+2 is built with the taps of fit E, whose
+       verdict is known before the stream starts; only a fresh set of an
+       accepted fit replaces the stored set.
+     - ``rollback``: forced divergence, playback bit for bit against the last
+       accepted set
+     - open
+   * - 8
+     - Taking the tributaries in turn (fetch, solve, taps back) took 4,116
+       cycles at TAPS = 5, more than an epoch.
+     - blocks
+     - Double-buffered solver input, at most 950 cycles a solve, every verdict
+       at its partition before the epoch ends.
+     - assertion in the top's fit control; ``FIGURE rebuild_cycles`` in
+       ``workload``
+     - open
+   * - 9
+     - With XI flush to the west edge the 151 west pins had 19 um of edge, and
+       the channel at the XQ/top cut was 79% full before the clock trunk.
+     - margin
+     - A 5 um pin strip west of XI, west pins on M4 and M6, a south channel of
+       about 20 um.
+     - top global-route congestion map; floorplan check script
+     - open
+   * - 10
+     - At 1.9 W/mm2 the top's grid dropped up to 3.2% with point feeds against
+       its share.
+     - margin
+     - Drop split 2.0% top and 0.4% partition, bumps 50 um apart per rail,
+       each bump as source points under its pad.
+     - sign-off ir at both levels
+     - open
+   * - 11
+     - At TAPS = 7 a tap history word leaves 9-bit taps.
+     - minor
+     - Rounded taps only in the history; the solver and fit_dn keep 16 bits.
+     - model comparison of tap history words in ``workload``
+     - open
+   * - 12
+     - The macros' 55 ps derated hold needs about five buffers on each of up
+       to 142 inputs a macro, near 6 to 9% of a partition's cell area.
+     - minor
+     - No change; halos leave room for the buffers.
+     - hold-buffer share script at every routed run
+     - open
+   * - R1
+     - At F = 1 a set built in E+2 takes half of entry 0 from epoch E+1. If
+       E+1 carried wrong decisions, the set is contaminated yet accepted (fit
+       E was good) and stored; when fit E+1 then diverges, E+3 plays back the
+       contaminated set.
+     - blocks
+     - None yet. Committing a set only after the fits of every epoch that
+       feeds it are accepted needs storage for pending sets, which the
+       memory plan does not have.
+     - a bench run with a burst of wrong decisions in one epoch
+     - open, listed
+   * - R2
+     - Nothing cleared the statistics banks after power-up or reset: a random
+       count of 8,192 still outweighed the real counts 20 epochs later, and
+       a reset in mid-traffic kept the old channel's statistics.
+     - blocks
+     - 64 written flags per lane, cleared by reset; an entry whose flag is
+       clear reads as zero in updates and in the merge; any write sets it.
+     - ``reset_core`` and ``workload`` from random start states (gate-level
+       runs start with random memories)
+     - open
+   * - R3
+     - trst_n released with tck parked let TEST_CTRL's random power-up value
+       through the trst_n gate, so test mode could come up in mission mode.
+     - blocks
+     - A flag set asynchronously by trst_n and cleared by the first tck edge
+       after it holds both mode signals low until tck has clocked the
+       synchronous reset in.
+     - four-state simulation with tck parked; ``tap`` power-up case
+     - open
+   * - R4
+     - Rounding count, sum and squares apart made a sparse branch's mean 199
+       for samples of 100, and a negative variance.
+     - blocks
+     - Forgetting is decided once per entry: below a count of 64 the entry is
+       written back unchanged.
+     - ``sparse``: one hit per lane and epoch on a branch, mean checked
+     - open
