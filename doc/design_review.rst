@@ -28,7 +28,7 @@ not exist yet or does not pass, the status column says so.
        unwritten entries.
      - ``reset_core``: rst_n alone in mid-traffic, tags running on, pairing
        against the model
-     - open
+     - passes at RTL
    * - 2
      - The first fit after reset (main tap near 30) failed any drift bound
        against reset taps of 0, so no fit was ever accepted; a channel step
@@ -39,7 +39,7 @@ not exist yet or does not pass, the status column says so.
        (ref_valid stays low instead of playing back an unwritten set).
      - ``acquire``: first fit, channel step, two diverged fits in a row,
        diverged first fit
-     - open
+     - passes at RTL
    * - 3
      - A lockup latch before scan_out opened at 2.5 ns of the 5 ns shift
        clock, after the output budget had run out; tdo had no room against
@@ -49,7 +49,7 @@ not exist yet or does not pass, the status column says so.
        before a pin; tdo is timed against the falling edge that launches it.
      - sign-off slack in shift and tap at both corners; scan shift simulation
        on the final netlist
-     - open
+     - open: placed shift slack +1.3 ns, tap -23 ps; no routed run yet
    * - 4
      - With the merge's write two cycles after its read, lane writes to a hot
        branch were lost or forwarded unscaled, so the entry never forgot and
@@ -59,14 +59,14 @@ not exist yet or does not pass, the status column says so.
        the merge slot, through its forwarding path.
      - ``forget``: constant symbol stream for 8 epochs at F = 2 against the
        model, with overflow assertions
-     - open
+     - passes at RTL
    * - 5
      - The 64-bit word holds a constant stream's steady state (4,032 x 2^F)
        only up to F = 2, and a truncated step stops small counts decaying.
      - margin
      - F is 1 or 2, fields 14/22/28 bits, rounded step, saturation.
-     - ``forget`` at F = 2, directed run at F = 1
-     - open
+     - ``forget`` at F = 2 with three epochs at F = 1; ``registers``
+     - passes at RTL
    * - 6
      - With synchronous resets and tck parked, test_mode and bist_mode came
        up at random, and a 0 written to TEST_CTRL never arrived while clk
@@ -75,7 +75,7 @@ not exist yet or does not pass, the status column says so.
      - TAP controller, IR, TEST_CTRL and BIST_CTRL on the raw tck tree and off
        the chains; both mode signals gated with the raw trst_n.
      - four-state simulation from X with tck parked and trst_n low; ``tap``
-     - open
+     - passes at RTL and on the synthesized netlists
    * - 7
      - A set streamed during the epoch whose fit later diverged overwrote the
        only stored set, so rollback restored data of the rejected epoch.
@@ -85,7 +85,7 @@ not exist yet or does not pass, the status column says so.
        accepted fit replaces the stored set.
      - ``rollback``: forced divergence, playback bit for bit against the last
        accepted set
-     - open
+     - passes at RTL
    * - 8
      - Taking the tributaries in turn (fetch, solve, taps back) took 4,116
        cycles at TAPS = 5, more than an epoch.
@@ -94,7 +94,7 @@ not exist yet or does not pass, the status column says so.
        at its partition before the epoch ends.
      - assertion in the top's fit control; ``FIGURE rebuild_cycles`` in
        ``workload``
-     - open
+     - passes at RTL; longest solve 789 cycles at TAPS = 7
    * - 9
      - With XI flush to the west edge the 151 west pins had 19 um of edge, and
        the channel at the XQ/top cut was 79% full before the clock trunk.
@@ -102,7 +102,7 @@ not exist yet or does not pass, the status column says so.
      - A 5 um pin strip west of XI, west pins on M4 and M6, a south channel of
        about 20 um.
      - top global-route congestion map; floorplan check script
-     - open
+     - open: 9 overflowed gcell edges estimated at placement (r02)
    * - 10
      - At 1.9 W/mm2 the top's grid dropped up to 3.2% with point feeds against
        its share.
@@ -110,20 +110,20 @@ not exist yet or does not pass, the status column says so.
      - Drop split 2.0% top and 0.4% partition, bumps 50 um apart per rail,
        each bump as source points under its pad.
      - sign-off ir at both levels
-     - open
+     - open: not run
    * - 11
      - At TAPS = 7 a tap history word leaves 9-bit taps.
      - minor
      - Rounded taps only in the history; the solver and fit_dn keep 16 bits.
      - model comparison of tap history words in ``workload``
-     - open
+     - passes at RTL (TAPS = 7, 9-bit taps)
    * - 12
      - The macros' 55 ps derated hold needs about five buffers on each of up
        to 142 inputs a macro, near 6 to 9% of a partition's cell area.
      - minor
      - No change; halos leave room for the buffers.
      - hold-buffer share script at every routed run
-     - open
+     - open: not run
    * - R1
      - At F = 1 a set built in E+2 takes half of entry 0 from epoch E+1. If
        E+1 carried wrong decisions, the set is contaminated yet accepted (fit
@@ -133,8 +133,8 @@ not exist yet or does not pass, the status column says so.
      - None yet. Committing a set only after the fits of every epoch that
        feeds it are accepted needs storage for pending sets, which the
        memory plan does not have.
-     - a bench run with a burst of wrong decisions in one epoch
-     - open, listed
+     - ``rollback``: one epoch of wrong decisions on YI, then a diverged fit
+     - open, listed; the rollback run reproduces it, bit for bit with the model
    * - R2
      - Nothing cleared the statistics banks after power-up or reset: a random
        count of 8,192 still outweighed the real counts 20 epochs later, and
@@ -144,7 +144,7 @@ not exist yet or does not pass, the status column says so.
        clear reads as zero in updates and in the merge; any write sets it.
      - ``reset_core`` and ``workload`` from random start states (gate-level
        runs start with random memories)
-     - open
+     - passes at RTL
    * - R3
      - trst_n released with tck parked let TEST_CTRL's random power-up value
        through the trst_n gate, so test mode could come up in mission mode.
@@ -153,7 +153,7 @@ not exist yet or does not pass, the status column says so.
        after it holds both mode signals low until tck has clocked the
        synchronous reset in.
      - four-state simulation with tck parked; ``tap`` power-up case
-     - open
+     - passes at RTL and on the synthesized netlists
    * - R4
      - Rounding count, sum and squares apart made a sparse branch's mean 199
        for samples of 100, and a negative variance.
@@ -161,4 +161,4 @@ not exist yet or does not pass, the status column says so.
      - Forgetting is decided once per entry: below a count of 64 the entry is
        written back unchanged.
      - ``sparse``: one hit per lane and epoch on a branch, mean checked
-     - open
+     - passes at RTL
