@@ -397,3 +397,68 @@ also resets the TAP synchronously at the edge where it clears, since the
 Test-Logic-Reset reached through ``tms`` clears TEST_CTRL and BIST_CTRL too.
 ``tdo`` is driven low outside the shift states (the block has no pads, so
 there is no tri-state).
+
+Floorplan
+---------
+
+The sizes below come from the first full synthesis at ``TAPS = 7`` (run r02
+in ``runs/``) and are fixed at RTL freeze.
+
+Partition
+~~~~~~~~~
+
+The partition holds 3,091 um2 of standard cells, counting every flop at the
+area of its scan twin, and five 8.36 x 28.0 um macros (1,170 um2). At the
+specification's 52% of cells and macros over the core this asks for about
+8,200 um2, and the outline is 92.88 x 90.72 um (core 92.88 x 88.56 um, 51.8%
+at the floorplan). The height follows from a column of three macros with
+their keep-outs on the west edge; the width is what remains at 52%.
+
+The history and the banks of lanes 0 and 1 stand flush with the west edge in
+orientation MY, and the banks of lanes 2 and 3 flush with the east edge in
+R0, so that every macro's pins (all on its left edge, M4) face the logic. Each
+macro has a 1.08 um keep-out and, in front of its pins, a 3.24 um strip held
+to 40% placement density for the hold buffers of its inputs (the macros' hold
+time is 50 ps, 55 ps derated). The detector pins (``smp_``, ``dec_``,
+``ref_``) lie on the north edge, and the top-facing pins on the south edge
+with ``clk`` at its centre. Signals route on M1 to M6. The grid has rails on
+M1 and M2 and straps on M5 and M6, and the supply pins are on M6.
+
+Top
+~~~
+
+The block is a 540 x 108 um strip (5:1). From west to east: a 4.32 um pin
+strip for the register port, scan and TAP pins (M4 and M6), XI, XQ, the top
+logic, YI and YQ, with 2.16 um between neighbouring partitions. The south
+channel under the partitions is 17.28 um high, sized from the 305 nets that
+cross the XQ/top cut on M4 and M6 at half of their track capacity, which
+leaves the rest for the clock trunk, repeaters and straps. The partitions'
+width leaves the top logic region 155.52 um wide, at 23.4% of its area with
+its two macros; the strip's 5:1 ratio, and not the top's logic, sets it. The
+reference store and tap history macros face the solver in the middle of the
+region, with ``clk`` and ``rst_n`` entering between them at the north centre.
+
+The top adds straps on M7, M8 and M9. Each rail's bumps are 50 um apart along
+the strip (VDD at x = 12.5 + 50k um, VSS at x = 37.5 + 50k um) and feed the M9
+straps under them.
+
+Clocking
+--------
+
+``clk`` enters at the north centre. The top's tree runs east and west along
+the south channel to each partition's clock pin at the centre of its south
+edge, and the top's own registers are balanced against the partitions'
+insertion delay. Every signal between a partition and the top passes a
+register on each side (the partition's port registers and one stage in the
+top), so a crossing of the south channel has a whole cycle; the partition's
+south-port budget leaves 630 ps of the 943 ps period to the top.
+
+``reg_clk`` feeds the register port's front end through a clock mux that
+selects ``clk`` in test mode, and ``tck`` feeds the TAP controller directly
+and its data registers through a second mux. In the tap mode both muxes carry
+either source, timed as exclusive clocks. Crossings between the three clocks
+are bounded at 1.8 ns with no hold check, and every one of them ends on a
+two-flop synchronizer, on data held behind one, or on a static setting.
+
+The macros' clock pins join the register tree rather than a tree of their
+own, so that their reads line up with the registers that take the data.
