@@ -94,8 +94,8 @@
       "+test=forget",
       "+test=sparse",
       "+test=tap",
-      "+test=mbist_fault +oce_fault=u_part_xq.u_history.u_history_ram.u_macro:17:5:1 +fault_macro=5",
-      "+test=mbist_fault +oce_fault=u_part_xq.g_lane[0].u_branch_stats.u_bank_ram.u_macro:46:37:0 +fault_macro=6"
+      "+test=mbist_fault +oce_fault=u_part_xq.*u_history_ram.u_macro:17:5:1 +fault_macro=5",
+      "+test=mbist_fault +oce_fault=u_part_xq.*g_lane[0].u_branch_stats.u_bank_ram.u_macro:46:37:0 +fault_macro=6"
     ]
   },
   "spec": "doc/specification.rst",

@@ -93,15 +93,6 @@ model = ["rtl/macros/fakeram7_128x64.sv"]
 name = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.sv"]
 
-# Memories of the top, for the top's bench that tests the partition where it stands
-[[macro]]
-name = "fakeram7_128x64"
-model = ["rtl/macros/fakeram7_128x64.sv"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["rtl/macros/fakeram_256x64.sv"]
-
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,4 +1,4 @@
-// Model of the kit's 64x64 register file; +oce_fault=<instance path suffix>:<address>:<bit>:<value> holds one bit stuck
+// Model of the kit's 64x64 register file; +oce_fault=<path pattern>:<address>:<bit>:<value> holds one bit stuck, the pattern (* for any text) matching the end of the instance path
 module fakeregfile_64x64 (
   input  logic        rclk,
   input  logic        wclk,
@@ -22,6 +22,35 @@ module fakeregfile_64x64 (
   logic [WIDTH-1:0] fault_value = '0;
   string instance_path = $sformatf("%m");
 
+  // Pattern against the end of the path, * for any text
+  function automatic bit path_matches(input string pattern, input string path);
+    int p = 0;
+    int t = 0;
+    int star = -1;
+    int resume = 0;
+    pattern = {"*", pattern};
+    while (t < path.len()) begin
+      if (p < pattern.len() && pattern.getc(p) == "*") begin
+        star = p;
+        resume = t;
+        p++;
+      end else if (p < pattern.len() && pattern.getc(p) == path.getc(t)) begin
+        p++;
+        t++;
+      end else if (star >= 0) begin
+        p = star + 1;
+        resume++;
+        t = resume;
+      end else begin
+        return 1'b0;
+      end
+    end
+    while (p < pattern.len() && pattern.getc(p) == "*") begin
+      p++;
+    end
+    return p == pattern.len();
+  endfunction
+
   initial begin
     string text;
     int colon;
@@ -34,12 +63,12 @@ module fakeregfile_64x64 (
       while (colon < text.len() && text.getc(colon) != ":") begin
         colon++;
       end
-      if (colon > 0 && colon <= instance_path.len()
-          && instance_path.substr(instance_path.len() - colon, instance_path.len() - 1) == text.substr(0, colon - 1)
+      if (colon > 0 && path_matches(text.substr(0, colon - 1), instance_path)
           && $sscanf(text.substr(colon + 1, text.len() - 1), "%d:%d:%d", address, position, value) == 3) begin
         fault_address = address;
         fault_mask[position] = 1'b1;
         fault_value[position] = value != 0;
+        $display("NOTE fault planted in %s at address %0d bit %0d value %0d", instance_path, address, position, value);
       end
     end
   end

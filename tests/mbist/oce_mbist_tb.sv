@@ -149,25 +149,42 @@ module oce_mbist_tb;
     end
   endtask
 
-  // Fault plusarg, as the macro models read it. Backslashes and spaces of
-  // escaped netlist names are dropped before the suffix is compared.
+  // Fault plusarg, as the macro models read it
   int expected_macro = -1;
   int expected_address = 0;
 
-  function automatic string plain_name(input string text);
-    string result = "";
-    for (int i = 0; i < text.len(); i++) begin
-      if (text.getc(i) != 8'h5c && text.getc(i) != 8'h20) begin
-        result = {result, text.substr(i, i)};
+  // Pattern against the end of the path, * for any text
+  function automatic bit path_matches(input string pattern, input string path);
+    int p = 0;
+    int t = 0;
+    int star = -1;
+    int resume = 0;
+    pattern = {"*", pattern};
+    while (t < path.len()) begin
+      if (p < pattern.len() && pattern.getc(p) == "*") begin
+        star = p;
+        resume = t;
+        p++;
+      end else if (p < pattern.len() && pattern.getc(p) == path.getc(t)) begin
+        p++;
+        t++;
+      end else if (star >= 0) begin
+        p = star + 1;
+        resume++;
+        t = resume;
+      end else begin
+        return 1'b0;
       end
     end
-    return result;
+    while (p < pattern.len() && pattern.getc(p) == "*") begin
+      p++;
+    end
+    return p == pattern.len();
   endfunction
 
   task automatic read_fault();
     string text;
-    string suffix;
-    string full;
+    string pattern;
     int colon;
     int position;
     int value;
@@ -179,21 +196,20 @@ module oce_mbist_tb;
     while (colon < text.len() && text.getc(colon) != ":") begin
       colon++;
     end
-    suffix = plain_name(text.substr(0, colon - 1));
+    pattern = text.substr(0, colon - 1);
     if (colon == 0 || $sscanf(text.substr(colon + 1, text.len() - 1), "%d:%d:%d", expected_address, position,
                               value) != 3) begin
-      check(1'b0, $sformatf("fault plusarg %s is not <path suffix>:<address>:<bit>:<value>", text));
+      check(1'b0, $sformatf("fault plusarg %s is not <path pattern>:<address>:<bit>:<value>", text));
       return;
     end
     named = 0;
     for (int m = 0; m < MACROS; m++) begin
-      full = {"dut.", macro_path[m]};
-      if (suffix.len() <= full.len() && full.substr(full.len() - suffix.len(), full.len() - 1) == suffix) begin
+      if (path_matches(pattern, {"oce_mbist_tb.dut.", macro_path[m]})) begin
         expected_macro = m;
         named++;
       end
     end
-    check(named == 1, $sformatf("fault suffix %s names %0d macros", suffix, named));
+    check(named == 1, $sformatf("fault pattern %s names %0d macros", pattern, named));
     check(expected_macro < 0 || expected_address < macro_depth[expected_macro],
           $sformatf("fault address %0d beyond the depth of macro %0d", expected_address, expected_macro));
     check(position >= 0 && position < 64, $sformatf("fault bit %0d", position));
