@@ -190,9 +190,11 @@ mbist-fail-demo:
 	$(call sim_file_list,$(MBIST_BUILD)/rtl/files.f,$(MBIST_BENCH) $(SIM_RTL_FILES) $(SIM_MACRO_MODELS) $(SIM_RTL_CELLS))
 	$(call sim_file_list,$(MBIST_DEMO)/files.f,$(MBIST_BENCH) $(patsubst $(MBIST_DEMO_FILE),$(MBIST_DEMO)/$(MBIST_DEMO_FILE),$(SIM_RTL_FILES)) $(SIM_MACRO_MODELS) $(SIM_RTL_CELLS))
 	@echo "bad input 1: +oce_fault=u_history.u_history_ram.u_macro:3:1:1, a suffix of all four history macros"
-	@echo "bad input 2: $(MBIST_DEMO)/$(MBIST_DEMO_FILE), the collar's \"fail <= 1'b1;\" made \"fail <= 1'b0;\""
+	@echo "bad input 2: +oce_fault=u_part_x*.u_history.u_history_ram.u_macro:3:1:1, a pattern of two history macros"
+	@echo "bad input 3: $(MBIST_DEMO)/$(MBIST_DEMO_FILE), the collar's \"fail <= 1'b1;\" made \"fail <= 1'b0;\""
 	@misses=""; \
 	$(call sim_run_bad,$(MBIST_BUILD)/rtl/files.f,oce_mbist_tb,"+oce_fault=u_history.u_history_ram.u_macro:3:1:1",$(MBIST_DEMO)/ambiguous.log,names 4 macros); \
+	$(call sim_run_bad,$(MBIST_BUILD)/rtl/files.f,oce_mbist_tb,"+oce_fault=u_part_x*.u_history.u_history_ram.u_macro:3:1:1",$(MBIST_DEMO)/pattern.log,names 2 macros); \
 	$(call sim_run_bad,$(MBIST_DEMO)/files.f,oce_mbist_tb,"+oce_fault=u_ref_store.u_ram.u_macro:100:63:1",$(MBIST_DEMO)/collar.log,macro 20 passed with a fault); \
 	$(sim_verdict)
 
@@ -200,3 +202,96 @@ mbist-fail-demo:
 .PHONY: simchecks simchecks-netlist
 simchecks: xprop xprop-fail-demo mbist mbist-fail-demo
 simchecks-netlist: xprop-netlist xprop-netlist-fail-demo mbist-netlist
+
+# Scan shift through the 32 chains of the top, on netlists written from the
+# stitched layouts. SCAN_STAGE names the layout stage: place now, the final
+# stage once routing exists.
+SCAN_BUILD ?= build/scansim
+SCAN_STAGE ?= place
+SCAN_FLOW_BUILD ?= $(or $(FLOW_BUILD),build/flow)
+SCAN_RUN = $(SCAN_BUILD)/$(SCAN_STAGE)
+SCAN_BENCH = tests/scan/oce_scan_tb.sv
+SCAN_TOP_NETLIST ?= $(SCAN_RUN)/oce_top.v
+SCAN_PART_NETLIST ?= $(SCAN_RUN)/oce_part.v
+SCAN_TOP_CHAINS ?= $(SCAN_FLOW_BUILD)/oce_top/scan_chains.txt
+SCAN_PART_CHAINS ?= $(SCAN_FLOW_BUILD)/oce_part/scan_chains.txt
+# As flow/oce_top.mk stitches them
+SCAN_PARTITION_INSTANCES = u_part_xi u_part_xq u_part_yi u_part_yq
+SCAN_PARTITION_CHAINS = 8
+SCAN_CELL_DIR = $(SCAN_BUILD)/cells
+scan_cell_files = $(patsubst $(SIM_CELL_DIR)/%,$(SCAN_CELL_DIR)/%,$(sim_cell_files))
+
+# Layouts and chain lists must exist
+$(SCAN_FLOW_BUILD)/%/$(SCAN_STAGE).odb:
+	@echo "FAIL: no layout at $@ (run the flow to that stage first)"; exit 1
+$(SCAN_FLOW_BUILD)/%/scan_chains.txt:
+	@echo "FAIL: no chain list at $@ (run the flow's stitch first)"; exit 1
+
+# A netlist given by path, such as the final one of the hand-off views, must exist
+SCAN_GIVEN_NETLISTS = $(filter-out $(SCAN_RUN)/%,$(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST))
+ifneq ($(SCAN_GIVEN_NETLISTS),)
+$(SCAN_GIVEN_NETLISTS):
+	@echo "FAIL: no netlist at $@"; exit 1
+endif
+
+# Netlist of each level
+$(SCAN_RUN)/%.v: $(SCAN_FLOW_BUILD)/%/$(SCAN_STAGE).odb tests/scan/write_netlist.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	SCAN_THREADS=$(SIM_THREADS) SCAN_LAYOUT=$< SCAN_NETLIST=$@.new laypnr -exit tests/scan/write_netlist.tcl > $(@D)/$*_netlist.log 2>&1 \
+	  || { tail -n 5 $(@D)/$*_netlist.log; exit 1; }
+	@test -s $@.new || { echo "FAIL: no netlist written from $<"; exit 1; }
+	@mv $@.new $@
+
+# Chain lengths for the bench
+$(SCAN_RUN)/oce_scan_chains.svh: $(SCAN_TOP_CHAINS) $(SCAN_PART_CHAINS) tests/scan/chain_lengths.py
+	@mkdir -p $(@D)
+	$(PYTHON) tests/scan/chain_lengths.py --top $(SCAN_TOP_CHAINS) --partition $(SCAN_PART_CHAINS) \
+	  --instances $(SCAN_PARTITION_INSTANCES) --partition-chains $(SCAN_PARTITION_CHAINS) --out $@
+
+# Kit cell models, by the rule above in a folder of this check's own
+$(SCAN_CELL_DIR)/.copied:
+	@$(MAKE) --no-print-directory SIM_BUILD=$(SCAN_BUILD) $@
+
+SCAN_INPUTS = $(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST) $(SCAN_RUN)/oce_scan_chains.svh $(SCAN_CELL_DIR)/.copied
+scan_files = $(SCAN_BENCH) $(1) $(SCAN_PART_NETLIST) $(SIM_MACRO_MODELS) $(scan_cell_files) -I $(SCAN_RUN)
+scan_table = grep -E "^(CHAIN|chains failing)" $(1);
+
+.PHONY: scan-sim scan-sim-fail-demo
+scan-sim: $(SCAN_INPUTS)
+	@for netlist in $(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST); do \
+	  test -s $$netlist || { echo "FAIL: no netlist at $$netlist"; exit 1; }; \
+	done
+	$(call sim_file_list,$(SCAN_RUN)/files.f,$(call scan_files,$(SCAN_TOP_NETLIST)))
+	@misses=""; \
+	$(call sim_run,$(SCAN_RUN)/files.f,oce_scan_tb,-nospecify,$(SCAN_RUN)/scan.log); \
+	$(call scan_table,$(SCAN_RUN)/scan.log) \
+	$(sim_verdict)
+
+# The check on bad inputs: copies of the top netlist with one scan connection
+# spoiled, each of which must fail its own chain and no other. One leaves a
+# flop's SI open; the other takes SI from the flop before, which so drops out of
+# the chain and leaves it one flop short, with no unknown value to give it away.
+# Cases: mode, chain, flop of the chain's top segment, what its MISS line says.
+SCAN_DEMO = $(SCAN_RUN)/demo
+SCAN_DEMO_CASES = open:13:75:gave_x, skip:22:40:length_688_measured,_689_listed
+
+scan-sim-fail-demo: $(SCAN_INPUTS)
+	@mkdir -p $(SCAN_DEMO)
+	@misses=""; \
+	for case in $(SCAN_DEMO_CASES); do \
+	  IFS=:; set -- $$case; IFS=" "; mode=$$1; chain=$$2; flop=$$3; said=$$(echo $$4 | tr _ " "); \
+	  run=$(SCAN_DEMO)/$$mode; mkdir -p $$run; \
+	  (cd tests/scan && PYTHONDONTWRITEBYTECODE=1 $(PYTHON) cut_scan.py --netlist $(abspath $(SCAN_TOP_NETLIST)) --chains $(abspath $(SCAN_TOP_CHAINS)) \
+	    --chain $$chain --flop $$flop --mode $$mode --out $(abspath $(SCAN_DEMO))/$$mode/oce_top.v) \
+	    || { misses="$$misses $$run"; continue; }; \
+	  changed=$$(diff $(SCAN_TOP_NETLIST) $$run/oce_top.v | grep -c '^<'); \
+	  if [ $$changed -ne 1 ]; then echo "FAIL: the $$mode edit changed $$changed lines of $(SCAN_TOP_NETLIST), not one"; \
+	    misses="$$misses $$run"; continue; fi; \
+	  printf '%s\n' $(call scan_files,$$run/oce_top.v) > $$run/files.f; \
+	  $(call sim_run_bad,$$run/files.f,oce_scan_tb,-nospecify,$$run/scan.log,MISS chain $$chain: .*$$said); \
+	  failed=$$(grep -c "MISS chain" $$run/scan.log); \
+	  if [ "$$failed" -ne 1 ]; then echo "FAIL: $$failed chains failed, not chain $$chain alone"; misses="$$misses $$run/scan.log"; fi; \
+	  grep -E "^CHAIN +$$chain |^chains failing" $$run/scan.log; \
+	done; \
+	$(sim_verdict)
