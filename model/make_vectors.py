@@ -178,7 +178,7 @@ def run_resets():
 
 def run_registers():
     # YQ's channel is strong enough that the predicted means of its outer branches saturate
-    end = epoch_edge(6, 1400)
+    end = epoch_edge(7, 1800)
     sources = traffic(5)
     sources[3]["taps"] = (9000, 2500, 1500, 300, 100)
     run = Run("registers", sources, [(0, RELEASE)], end)
@@ -218,6 +218,10 @@ def run_registers():
     store_reads(run, 4, [17], position=2600)
     store_reads(run, 4, [0, 8], position=3800)
     status_reads(run, 5, position=2300)
+
+    # Reads of the reference store at every phase of the fresh stream's writes
+    words = [32 * t + k for k in (3, 11, 29) for t in range(TRIBUTARIES)]
+    run.reads(epoch_edge(6, 100), [0x800 + 2 * words[i % len(words)] + (i & 1) for i in range(43)], spacing=131)
     return run
 
 
@@ -237,6 +241,11 @@ def run_acquire():
     run = Run("acquire", sources, [(0, RELEASE)], end)
     run.write(epoch_edge(0, 200), 0x006, 2)
     run.reads(epoch_edge(0, 400), [0x006, 0x005])
+    # A PIVOT_MIN above 20 bits fails every pivot of the fits of epoch 3
+    run.write(epoch_edge(3, 2600), 0x004, 0x0010_0000)
+    run.read(epoch_edge(3, 2750), 0x004)
+    run.write(epoch_edge(4, 2600), 0x004, 64)
+    run.read(epoch_edge(4, 2750), 0x004)
     for epoch in (2, 3, 4, 5, 6):
         status_reads(run, epoch, position=300)
     store_reads(run, 5, [0, 31], position=2000)
@@ -265,8 +274,19 @@ def run_forget():
     # F is 1 in epochs 5 to 7 of the constant stream, whose sums of squares
     # pass 2^24, and 2 before and after
     end = epoch_edge(11, 256)
-    run = Run("forget", traffic(7, constant_until=epoch_edge(8), constant_code=(3, 0, 2, 1)),
-              [(0, RELEASE)], end)
+    sources = traffic(7, constant_until=epoch_edge(8), constant_code=(3, 0, 2, 1))
+    # With PIVOT_MIN 0 from epoch 6, XI and XQ end the stream 18 and 17 edges
+    # early (XI with wrong decisions there, XQ on XI's channel), so that fit 7
+    # passes every pivot test and then overflows: XI in back substitution, XQ
+    # before pivot 5.
+    sources[0].update(seed=26, constant_until=epoch_edge(8) - 18, wrong_from=epoch_edge(8) - 18,
+                      wrong_until=epoch_edge(8))
+    sources[1] = dict(sources[0], seed=20, constant_until=epoch_edge(8) - 17, wrong_from=1 << 31,
+                      wrong_until=0)
+    run = Run("forget", sources, [(0, RELEASE)], end)
+    run.write(epoch_edge(6, 2600), 0x004, 0)
+    run.read(epoch_edge(6, 2750), 0x004)
+    run.write(epoch_edge(8, 2600), 0x004, 64)
     run.write(epoch_edge(4, 100), 0x001, 1)
     run.write(epoch_edge(7, 100), 0x001, 2)
     run.reads(epoch_edge(4, 250), [0x001])

@@ -317,21 +317,26 @@ class Estimator:
             self.run_segment(segment, beats)
         return self
 
-    def solver_config(self, segment):
-        values = dict((address, CONFIG_RESET[address]) for address in SOLVER_CONFIG)
-        for edge, address, data in self.writes:
-            if address in SOLVER_CONFIG and segment.release_edge < edge < segment.end:
-                if edge + ACCESS_WINDOW >= segment.epoch_edge(1):
-                    raise ModelError(f"solver configuration written at edge {edge}, after epoch 0")
-                values[address] = data & CONFIG_MASK[address]
-        return SolverConfig(values[0x004], values[0x005], values[0x006])
+    def solver_configs(self, segment):
+        """Solver configuration of the fit of each epoch's snapshot.
+
+        The top samples the registers at each epoch start, and every solve of
+        an epoch ends before the next starts, so a write in epoch W applies
+        to the fits of snapshots W on (solved in W + 1).
+        """
+        values, changes = resolve_config(segment, self.writes, SOLVER_CONFIG)
+        configs = {}
+        for epoch in range(max(0, segment.epochs)):
+            for key in (0, 1) if epoch == 0 else (epoch + 1,):
+                for address, value in changes.get(key, []):
+                    values[address] = value
+            configs[epoch] = SolverConfig(values[0x004], values[0x005], values[0x006])
+        return configs
 
     def run_segment(self, segment, beats):
         timeline = segment.timeline
         config, changes = resolve_config(segment, self.writes, PARTITION_CONFIG)
-        solver_config = self.solver_config(segment)
-        alternatives = [SolverConfig(pivot, solver_config.drift_max, solver_config.diverge_limit)
-                        for pivot in self.solver_alternatives]
+        solver_configs = self.solver_configs(segment)
         partitions = [Partition() for _ in range(TRIBUTARIES)]
         states = [TributaryState.reset(TAPS) for _ in range(TRIBUTARIES)]
         diverged = [0] * TRIBUTARIES
@@ -393,7 +398,7 @@ class Estimator:
                         stored_pending[t] = (epoch, pairs)
                         self.store_events(segment, epoch, t, pairs)
                     self.finish_epoch(segment, epoch, t, partitions[t], states, diverged,
-                                      solver_config, alternatives)
+                                      solver_configs[epoch])
                     partitions[t].restart_sums()
                     states[t] = segment.fits[(epoch, t)].state
 
@@ -426,13 +431,14 @@ class Estimator:
         last = segment.epoch_edge(epoch, OUTPUT_OFFSET + 128 * (PAIRS - 1))
         timeline.set(("STORED", t), last, last + STORE_ALLOWANCE, 1)
 
-    def finish_epoch(self, segment, epoch, t, partition, states, diverged, solver_config, alternatives):
+    def finish_epoch(self, segment, epoch, t, partition, states, diverged, solver_config):
         r_terms = list(partition.r_sums)
         p_terms = list(partition.p_sums)
         dropped = min(partition.dropped.get(epoch, 0), COUNTER_MAX)
         skipped = min(partition.skipped.get(epoch, 0), COUNTER_MAX)
         accepted, cause, taps, state = solve(r_terms, p_terms, states[t], solver_config)
-        for other in alternatives:
+        for pivot in self.solver_alternatives:
+            other = SolverConfig(pivot, solver_config.drift_max, solver_config.diverge_limit)
             if solve(r_terms, p_terms, states[t], other)[:3] != (accepted, cause, taps):
                 raise ModelError(f"fit {epoch} of tributary {t} depends on PIVOT_MIN {other.pivot_min}")
         fit = Fit(epoch, r_terms, p_terms, dropped, skipped, accepted, cause, taps, state)
