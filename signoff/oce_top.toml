@@ -153,3 +153,29 @@ scheme = "static"
 from = ["scan_in"]
 modes = ["func", "capture", "mbist", "tap"]
 reason = "scan_in is held outside shift; the scan input of the first flop of each chain keeps its check"
+
+# Unreachable saturation
+[[coverage.exclude]]
+module = "oce_branch_stats"
+text = ["if (sum_wide[SUM_WIDTH] != sum_wide[SUM_WIDTH-1]) begin", "sum_updated = sum_wide[SUM_WIDTH] ?"]
+reason = "an entry takes at most 4,032 updates of |y| <= 128 between two of its own merge slots, and a slot keeps at most 3/4 of the sum of an entry with a count of 64 or more, so |sum| stays below 1,548,292, under the 22-bit field's 2^21"
+
+[[coverage.exclude]]
+module = "oce_ls_accum"
+text = ["if (r_wide[term][R_WIDTH] != r_wide[term][R_WIDTH-1]) begin", "r_next[term] = r_wide[term][R_WIDTH] ?"]
+reason = "an R term adds at most 4 lanes x 9 = 36 a cycle and restarts every 4,096 cycles, so |R| <= 147,456, under the 20-bit field's 2^19"
+
+[[coverage.exclude]]
+module = "oce_ls_accum"
+text = ["if (p_wide[k][P_WIDTH] != p_wide[k][P_WIDTH-1]) begin", "p_next[k] = p_wide[k][P_WIDTH] ?"]
+reason = "a p term adds at most 4 lanes x 3 x 128 = 1,536 a cycle and restarts every 4,096 cycles, so |p| <= 6,291,456, under the 24-bit field's 2^23"
+
+[[coverage.exclude]]
+module = "oce_solver"
+text = ["default: state <= IDLE;"]
+reason = "the state register is reset to IDLE and only loaded with one of its 27 named codes, so codes 27 to 31 never occur"
+
+[[coverage.exclude]]
+module = "oce_fit_control"
+text = ["end else if (refpair_pair[5*t +: 5] == expected_pair[5*t +: 5]) begin"]
+reason = "a partition sends the 32 REFPAIR packets of a fresh set in order from pair 0, and a core reset clears the streams and expected_pair together, so a pair other than 0 always equals expected_pair"
