@@ -44,6 +44,8 @@ export CORE_MARGIN_Y = 1.08
 # pitches, so that the partition's pins fall on the top's tracks.
 export OUTLINE_GRID_X = 2.16
 export OUTLINE_GRID_Y = 4.32
+# M4 track pitch, which the macros' pins follow
+export MACRO_TRACK_PITCH = 0.048
 export MACRO_HALO_X = 1.08
 export MACRO_HALO_Y = 0.54
 # Room in front of the macro pins for about five hold buffers on each input
@@ -83,6 +85,8 @@ export PDN_M6_SPACING = 0.096
 export PDN_M6_PITCH = 4.32
 export PDN_M6_OFFSET = 1.08
 export PDN_MACRO_HALO = 0.54
+export PDN_MACRO_M5_PITCH = 0.864
+export PDN_MACRO_M5_OFFSET = 0.54
 
 # Placement
 export PLACE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
@@ -93,6 +97,38 @@ export CLOCK_WIRE_LAYER = M5
 export ROUTING_LAYER_ADJUSTMENT = 0.3
 export REPORT_PATH_COUNT = 20
 TIMING_MODES = func capture mbist shift
+
+# Clock tree and repair
+# Stages from the clock tree on time the slow corner for setup and the fast one
+# for hold, in one session.
+export FAST_LIB_FILES = $(call corner_libs,FF)
+export CLOCK_PORTS = clk
+export PORT_BUFFER = BUFx2_ASAP7_75t_R
+export MACRO_CLOCK_PINS = rclk wclk
+# Each macro's two clock pins load 50 fF.
+export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
+# Sign-off holds clock pins to 60 ps at the typical corner; the tree is built to
+# that at the slow one.
+export CTS_MAX_SLEW = 60
+# Port registers must stay within 30 ps of the mean arrival.
+export CTS_MAX_SKEW = 30
+export SETUP_MARGIN = 10
+# The top reads hold inside the partition a few ps worse than the partition alone.
+export HOLD_MARGIN = 8
+# Hold buffers must stay under 10% of the cell area; the repair warns past this share of cells.
+export HOLD_BUFFER_PERCENT = 10
+export HOLD_BUFFER_PATTERN = hold*
+
+# Routing
+export EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# Fillers and GDS
+# Each threshold flavour has its own implant, so each has its own fillers.
+export FILL_CELLS = $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_FILES = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The kit's register files have no layout; the GDS keeps them as empty cells.
+export GDS_ALLOW_EMPTY = fakeregfile_.*
 
 # Abstract and timing views
 # Each corner's view is written in a session of its own from an SDC without

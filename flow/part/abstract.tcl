@@ -1,10 +1,13 @@
 # Partition abstract and the timing view of one corner, for the top
 source $::env(FLOW_DIR)/setup.tcl
-read_db $::env(RESULTS_DIR)/place.odb
-read_sdc $::env(VIEW_SDC)
+read_db $::env(RESULTS_DIR)/final.odb
 source $::env(SET_RC_TCL)
-set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
-estimate_parasitics -placement
+read_spef $::env(RESULTS_DIR)/final.spef
+
+# The view carries the routed tree's latency, and the port budgets follow it.
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
 
 set corner $::env(VIEW_CORNER)
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner \

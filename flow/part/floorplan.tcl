@@ -56,9 +56,14 @@ source $::env(MAKE_TRACKS)
 
 # Macros
 # West macros are mirrored so that their pins, on the macro's left edge, face the lanes.
-set north [expr {$height - $pin_margin - $macro_height}]
-set middle [expr {$north - $macro_height - $macro_gap}]
-set south [expr {$middle - $macro_height - $macro_gap}]
+# The macro pins lie on M4, so each macro's origin keeps to that layer's track pitch, or the
+# router finds no way into them.
+proc on_track {y} {
+  expr {floor($y / $::env(MACRO_TRACK_PITCH) + 1e-6) * $::env(MACRO_TRACK_PITCH)}
+}
+set north [on_track [expr {$height - $pin_margin - $macro_height}]]
+set middle [on_track [expr {$north - $macro_height - $macro_gap}]]
+set south [on_track [expr {$middle - $macro_height - $macro_gap}]]
 set east [expr {$width - $macro_width}]
 place_macro -macro_name $history -location [list 0 $north] -orientation MY -exact
 place_macro -macro_name [lindex $banks 0] -location [list 0 $middle] -orientation MY -exact

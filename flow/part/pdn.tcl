@@ -21,7 +21,8 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Macros
-# Their supply bars are on M4, and the core's M5 straps cross them.
+# Their supply bars are on M4, thin and 8 um long. The core's M5 straps cross each macro only
+# once or twice, which left 1% of drop at the macros, so the macro grid has denser M5 straps.
 set masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -31,7 +32,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 set masters [lsort -unique $masters]
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $masters \
   -halo [lrepeat 4 $::env(PDN_MACRO_HALO)]
+add_pdn_stripe -grid macros -layer M5 -width $::env(PDN_M5_WIDTH) -spacing $::env(PDN_M5_SPACING) \
+  -pitch $::env(PDN_MACRO_M5_PITCH) -offset $::env(PDN_MACRO_M5_OFFSET)
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
