@@ -38,7 +38,9 @@ SHELL = /bin/bash
 FLOORPLAN_VARS_oce_top = PARTITION_INSTANCES PIN_STRIP_WIDTH PARTITION_CHANNEL SOUTH_CHANNEL_TRACKS_PER_UM \
   SOUTH_CHANNEL_TRACK_USE SOUTH_CHANNEL_MIN TOP_LOGIC_UTILIZATION STRIP_ASPECT TAP_HISTORY_MACRO REF_STORE_MACRO TOP_MACRO_GAP CORE_MARGIN \
   WEST_PORT_PATTERNS CHANNEL_FREE_NETS WEST_PIN_LAYERS WEST_PIN_PITCH
+FLOORPLAN_VARS_oce_part = MACRO_TRACK_PITCH
 FLOORPLAN_INPUTS_oce_top = $(PARTITION_LEF) $(PARTITION_LIB)
+PDN_VARS_oce_part = PDN_MACRO_M5_PITCH PDN_MACRO_M5_OFFSET
 PDN_VARS_oce_top = PDN_M7_WIDTH PDN_M7_PITCH PDN_M8_WIDTH PDN_M8_PITCH PDN_M9_WIDTH BUMP_PITCH BUMP_OFFSET \
   PDN_M6_M7_CUT_PITCH PDN_M8_M9_CUT_PITCH PARTITION_MASTER MACRO_MASTERS
 STITCH_VARS_oce_top = PARTITION_INSTANCES PARTITION_CHAINS CORE_CLOCK_PORT
@@ -56,7 +58,7 @@ $(RESULTS)/$(1).key: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: FORCE synth floorplan swap pdn place1 stitch place gate timing-modes abstract picture check check-bad eqcheck run-script
+.PHONY: FORCE synth floorplan swap pdn place1 stitch place cts grt route final gds gate timing-modes abstract picture check check-bad eqcheck run-script
 FORCE:
 
 # Synthesis
@@ -124,6 +126,50 @@ $(RESULTS)/place.def: $(RESULTS)/place.key
 	PLACE_STEP=final PLACE_RESULT=place $(LAYPNR) flow/place.tcl $(call RUN_LOG,place)
 place: $(RESULTS)/place.def $(RESULTS)/gate.rpt
 
+# Clock tree, scan enable tree, setup and hold repair
+CTS_VARS = FAST_LIB_FILES PLACE_DONT_USE CLOCK_WIRE_LAYER CLOCK_PORTS PORT_BUFFER MACRO_CLOCK_PINS MACRO_CLOCK_BUFFER MACRO_HALO_X CTS_MAX_SLEW \
+  CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
+STAGE_REPORT = flow/corners.tcl flow/stage_report.tcl
+$(eval $(call stage_key,cts,$(RESULTS)/place.def $(SDC_INPUTS) flow/cts.tcl $(STAGE_REPORT),$(CTS_VARS)))
+# The tree builder takes its slew and skew aims as options of its own.
+CTS_ARGS = -max_slew $(CTS_MAX_SLEW) -max_skew $(CTS_MAX_SKEW)
+$(RESULTS)/cts.def: $(RESULTS)/cts.key
+	CTS_ARGS="$(CTS_ARGS)" $(LAYPNR) flow/cts.tcl $(call RUN_LOG,cts)
+cts: $(RESULTS)/cts.def
+
+# Global route and repair on its wires
+GRT_VARS = FAST_LIB_FILES PLACE_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT SETUP_MARGIN \
+  HOLD_MARGIN HOLD_BUFFER_PERCENT
+$(eval $(call stage_key,grt,$(RESULTS)/cts.def $(SDC_INPUTS) flow/grt.tcl $(STAGE_REPORT),$(GRT_VARS)))
+$(RESULTS)/grt.def: $(RESULTS)/grt.key
+	$(LAYPNR) flow/grt.tcl $(call RUN_LOG,grt)
+grt: $(RESULTS)/grt.def
+
+# Detailed route
+ROUTE_VARS = FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER EXTRACTION_RULES
+$(eval $(call stage_key,route,$(RESULTS)/grt.def $(SDC_INPUTS) flow/route.tcl $(STAGE_REPORT),$(ROUTE_VARS)))
+$(RESULTS)/route.def: $(RESULTS)/route.key
+	$(LAYPNR) flow/route.tcl $(call RUN_LOG,route)
+route: $(RESULTS)/route.def
+
+# Fillers, checks and the final database, with routed timing of each sign-off mode
+FINAL_VARS = FAST_LIB_FILES FILL_CELLS EXTRACTION_RULES
+$(eval $(call stage_key,final,$(RESULTS)/route.def $(SDC_INPUTS) flow/final.tcl $(STAGE_REPORT),$(FINAL_VARS)))
+$(RESULTS)/final.def: $(RESULTS)/final.key
+	$(LAYPNR) flow/final.tcl $(call RUN_LOG,final)
+FINAL_MODE_REPORTS = $(foreach mode,$(TIMING_MODES),$(RESULTS)/final_$(mode)_timing.rpt)
+$(RESULTS)/final_%_timing.rpt: $(RESULTS)/final.def flow/final_mode.tcl $(STAGE_REPORT) $(SDC_INPUTS)
+	MODE_SDC=$(abspath flow/sdc/$(DESIGN_NAME)_$*.sdc) TIMING_MODE=$* $(LAYPNR) flow/final_mode.tcl $(call RUN_LOG,final_$*)
+final: $(RESULTS)/final.def $(FINAL_MODE_REPORTS)
+	@for report in $(RESULTS)/final_timing.rpt $(FINAL_MODE_REPORTS); do echo "$$report:"; head -4 $$report; done
+
+# GDS: the routed DEF with the kit's cell layouts
+$(RESULTS)/final.gds: $(RESULTS)/final.def flow/gds.py
+	klayout -zz -rd def_file=$(abspath $<) -rd out=$(abspath $@) -rd tech="$(KLAYOUT_TECH)" \
+	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd gds="$(GDS_FILES)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  -r flow/gds.py $(call RUN_LOG,gds)
+gds: $(RESULTS)/final.gds
+
 # Placed timing of each sign-off mode
 MODE_REPORTS = $(foreach mode,$(TIMING_MODES),$(RESULTS)/place_$(mode)_timing.rpt)
 $(RESULTS)/place_%_timing.rpt: $(RESULTS)/place.def flow/mode_timing.tcl flow/timing_report.tcl $(SDC_INPUTS)
@@ -140,7 +186,7 @@ gate: $(RESULTS)/gate.rpt
 
 # Abstract and timing views of a hardened level, one corner a session
 VIEW_FILES = $(RESULTS)/$(DESIGN_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/$(DESIGN_NAME)_$(corner).lib)
-$(VIEW_FILES) &: $(RESULTS)/place.def $(LEVEL_DIR)/abstract.tcl $(SDC_INPUTS)
+$(VIEW_FILES) &: $(RESULTS)/final.def $(LEVEL_DIR)/abstract.tcl $(SDC_INPUTS)
 	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) LIB_FILES="$(VIEW_LIB_FILES_$(corner))" \
 	  $(LAYPNR) $(LEVEL_DIR)/abstract.tcl $(call RUN_LOG,abstract_$(corner)) &&) true
 abstract: $(VIEW_FILES)
