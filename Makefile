@@ -8,7 +8,7 @@ LEVELS = oce_part oce_top
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: all synth place views vectors bench function early check ci signoff clean
+.PHONY: all synth place views vectors function early check latency ci signoff final-checks clean
 
 all: place
 
@@ -41,10 +41,25 @@ latency:
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off of both levels
-signoff:
+# Whole sign-off of both levels, then the project's own checks on the final layouts
+signoff: part-gds part-abstract top-gds
 	$(SIGNOFF) run signoff/oce_part.toml --out $(SIGNOFF_BUILD)/oce_part
 	$(SIGNOFF) run signoff/oce_top.toml --out $(SIGNOFF_BUILD)/oce_top
+	$(MAKE) final-checks
+
+# Own checks of the targets that the sign-off command does not measure
+final-checks: latency
+	$(MAKE) part-check CHECK_DEF=$(FLOW_BUILD)/oce_part/final.def
+	$(MAKE) top-check CHECK_DEF=$(FLOW_BUILD)/oce_top/final.def
+	$(MAKE) scan-sim SCAN_STAGE=final
+	$(MAKE) simchecks-netlist TOP_NETLIST=build/scansim/final/oce_top.v PART_NETLIST=build/scansim/final/oce_part.v
+
+# Hand-off views
+views: part-gds part-abstract top-gds
+	mkdir -p build/views
+	cp $(FLOW_BUILD)/oce_part/final.gds $(FLOW_BUILD)/oce_part/oce_part.lef $(FLOW_BUILD)/oce_part/oce_part_*.lib build/views/
+	cp $(FLOW_BUILD)/oce_top/final.gds build/views/oce_top.gds
+	cp flow/sdc/oce_top_*.sdc flow/sdc/oce_part_*.sdc flow/sdc/*.tcl build/views/
 
 clean:
 	rm -rf build/flow build/signoff build/simchecks
