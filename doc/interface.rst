@@ -70,36 +70,36 @@ Register map
 Word addresses. Configuration registers reset to the value shown with
 ``rst_n``, and reach the partitions at the next epoch start.
 
-======  ================  ====  ==========  ==========================================
-addr    name              rw    reset       contents
-======  ================  ====  ==========  ==========================================
-0x000   ID                ro    0x0CE0_0007 bits 3:0 TAPS, bits 31:4 0x0CE0000
-0x001   FORGET            rw    2           bits 1:0 F (1 or 2; 0 and 3 read back as
-                                            written and act as 2)
-0x002   MIN_COUNT         rw    16          bits 15:0, least count for a measured
-                                            mean
-0x003   DEFAULT_VAR       rw    0x0040      bits 15:0, variance used below MIN_COUNT
-0x004   PIVOT_MIN         rw    64          bits 31:0, least pivot
-0x005   DRIFT_MAX         rw    0x0800      bits 15:0, largest tap change once
-                                            acquired (Q7.8)
-0x006   DIVERGE_LIMIT     rw    3           bits 3:0, diverged fits in a row that
-                                            clear acquired (0 acts as 1)
-0x008   STATUS            ro    0           bits 3:0 acquired, bits 7:4 stored set
-                                            valid, bit 8 MBIST done, bit 9 MBIST
-                                            fail (any macro)
-0x009   EPOCH             ro    0           bits 31:0, epochs since reset
-0x010+t DROPPED_t         ro    0           bits 15:0, dropped beats of the last
-                                            finished epoch of tributary t
-0x014+t SKIPPED_t         ro    0           bits 15:0, skipped beats of that epoch
-0x018+t DIVERGED_t        ro    0           bits 15:0, diverged fits since reset
-                                            (saturating)
-0x020+  TAPS_t_i          ro    0           address 0x020 + 8t + i: last accepted
-                                            tap i of tributary t, sign-extended
-0x400+  TAP_HISTORY       ro    undefined   address 0x400 + 2a + h: half h (0 low,
-                                            1 high) of tap history word a
-0x800+  REF_STORE         ro    undefined   address 0x800 + 2a + h: half h of
-                                            reference store word a
-======  ================  ====  ==========  ==========================================
+=======  ================  ====  ==========  ==========================================
+addr     name              rw    reset       contents
+=======  ================  ====  ==========  ==========================================
+0x000    ID                ro    0x0CE00007  bits 3:0 TAPS, bits 31:4 0x0CE0000
+0x001    FORGET            rw    2           bits 1:0 F (1 or 2; 0 and 3 read back as
+                                             written and act as 2)
+0x002    MIN_COUNT         rw    16          bits 15:0, least count for a measured
+                                             mean
+0x003    DEFAULT_VAR       rw    0x0040      bits 15:0, variance used below MIN_COUNT
+0x004    PIVOT_MIN         rw    64          bits 31:0, least pivot
+0x005    DRIFT_MAX         rw    0x0800      bits 15:0, largest tap change once
+                                             acquired (Q7.8)
+0x006    DIVERGE_LIMIT     rw    3           bits 3:0, diverged fits in a row that
+                                             clear acquired (0 acts as 1)
+0x008    STATUS            ro    0           bits 3:0 acquired, bits 7:4 stored set
+                                             valid, bit 8 MBIST done, bit 9 MBIST
+                                             fail (any macro)
+0x009    EPOCH             ro    0           bits 31:0, epochs since reset
+0x010+ t DROPPED_t         ro    0           bits 15:0, dropped beats of the last
+                                             finished epoch of tributary t
+0x014+ t SKIPPED_t         ro    0           bits 15:0, skipped beats of that epoch
+0x018+ t DIVERGED_t        ro    0           bits 15:0, diverged fits since reset
+                                             (saturating)
+0x020+   TAPS_t_i          ro    0           address 0x020 + 8t + i: last accepted
+                                             tap i of tributary t, sign-extended
+0x400+   TAP_HISTORY       ro    undefined   address 0x400 + 2a + h: half h (0 low,
+                                             1 high) of tap history word a
+0x800+   REF_STORE         ro    undefined   address 0x800 + 2a + h: half h of
+                                             reference store word a
+=======  ================  ====  ==========  ==========================================
 
 Tributaries are numbered XI 0, XQ 1, YI 2, YQ 3.
 
