@@ -88,10 +88,10 @@ addr     name              rw    reset       contents
                                              valid, bit 8 MBIST done, bit 9 MBIST
                                              fail (any macro)
 0x009    EPOCH             ro    0           bits 31:0, epochs since reset
-0x010+ t DROPPED_t         ro    0           bits 15:0, dropped beats of the last
+0x010+t  DROPPED_t         ro    0           bits 15:0, dropped beats of the last
                                              finished epoch of tributary t
-0x014+ t SKIPPED_t         ro    0           bits 15:0, skipped beats of that epoch
-0x018+ t DIVERGED_t        ro    0           bits 15:0, diverged fits since reset
+0x014+t  SKIPPED_t         ro    0           bits 15:0, skipped beats of that epoch
+0x018+t  DIVERGED_t        ro    0           bits 15:0, diverged fits since reset
                                              (saturating)
 0x020+   TAPS_t_i          ro    0           address 0x020 + 8t + i: last accepted
                                              tap i of tributary t, sign-extended
