@@ -49,6 +49,8 @@ signoff: part-gds part-abstract top-gds
 
 # Own checks of the targets that the sign-off command does not measure
 final-checks: latency
+	$(PYTHON) scripts/vt_share.py $(FLOW_BUILD)/oce_part/final.def
+	$(PYTHON) scripts/vt_share.py $(FLOW_BUILD)/oce_top/final.def
 	$(MAKE) part-check CHECK_DEF=$(FLOW_BUILD)/oce_part/final.def
 	$(MAKE) top-check CHECK_DEF=$(FLOW_BUILD)/oce_top/final.def
 	$(MAKE) scan-sim SCAN_STAGE=final

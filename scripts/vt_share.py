@@ -1,0 +1,37 @@
+#!/usr/bin/env python3
+"""SLVT share of the standard cells in a placed or routed DEF."""
+import argparse
+import re
+import sys
+
+SKIP_PREFIXES = ("TAPCELL", "FILLER", "DECAP", "FILL")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("--limit", type=float, default=32.0, help="largest SLVT share in percent")
+    args = parser.parse_args()
+
+    text = open(args.def_file).read()
+    start = text.find("\nCOMPONENTS")
+    end = text.find("END COMPONENTS")
+    if start < 0 or end < 0:
+        print(f"{args.def_file}: no COMPONENTS section")
+        return 1
+    masters = re.findall(r"^\s*-\s+\S+\s+(\S+)", text[start:end], re.M)
+
+    # Standard cells by threshold flavour, taps and fill aside
+    cells = [m for m in masters if re.search(r"_ASAP7_75t_(R|L|SL)$", m) and not m.startswith(SKIP_PREFIXES)]
+    if not cells:
+        print(f"{args.def_file}: no standard cells found")
+        return 1
+    slvt = sum(1 for m in cells if m.endswith("_SL"))
+    share = 100.0 * slvt / len(cells)
+    verdict = "PASS" if share <= args.limit else "FAIL"
+    print(f"{args.def_file}: {slvt} SLVT of {len(cells)} standard cells, {share:.1f}% (limit {args.limit:.0f}%) {verdict}")
+    return 0 if verdict == "PASS" else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
