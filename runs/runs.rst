@@ -1,11 +1,11 @@
 Runs
 ====
 
-Each row is a flow run that decided something. Slack is at the slow corner
-(SS, 0.63 V, 100 C) after global placement, with ideal clocks and estimated
-wire parasitics, in the worst of func, capture and mbist. Cells count standard
-cells without taps and fill. No run has reached the clock tree or routing yet,
-so hold, overflow after detailed routing and DRC are not measured.
+Each row is a flow run that decided something. Setup slack is at the slow
+corner (SS, 0.63 V, 100 C) and hold slack at the fast corner, in the worst of
+func, capture and mbist. Placed rows have ideal clocks and estimated wire
+parasitics; routed rows are the sign-off command's figures on extracted
+parasitics. Cells count standard cells without taps and fill.
 
 =====  ========  ===========  ========  ===============  =========  =========  ==========  ===========================
 run    commit    level        stage     WNS / TNS (ps)   hold (ps)  overflow   DRC         cells, area
@@ -18,6 +18,10 @@ r02    2bc63c7   oce_top      placed    +11.1 / 0;       not run    9 edges    n
 r03    d393ed9   oce_part     placed    +17.4 / 0        not run    0 (est.)   not run     19,244, 53.0%
 r03    d393ed9   oce_top      placed    -23.1 / -69.2;   not run    not read   not run     15,199
                                         shift +1,301
+r04    6423bee   oce_part     routed,   +28.1 / 0        +9.5       0          0           20,972 placed, 3,251 um2,
+                              signed                                                           54.1%
 =====  ========  ===========  ========  ===============  =========  =========  ==========  ===========================
 
-Records: r01_first_synthesis.rst, r02_taps_seven.rst, r03_tap_mode.rst.
+Records: r01_first_synthesis.rst, r02_taps_seven.rst, r03_tap_mode.rst,
+r04_partition_signoff.rst. The sign-off command's recorded figures are in
+signoff.csv.
