@@ -11,41 +11,50 @@ macros, full scan and MBIST through an IEEE 1149.1 TAP.
 
 ![oce_top after global placement: west pin strip, XI, XQ, top logic with its two macros, YI, YQ, and the south channel](runs/r03_oce_top_place.png)
 
-**Status: not signed off.** Both levels are synthesized and globally placed
-on their floorplans with scan stitched; the clock trees, routing, GDS and the
-whole sign-off run are not done yet. Every open item is listed in
-`signoff/pending`.
+**Status: not signed off.** The partition `oce_part` is routed, streamed to
+GDS and passes the whole sign-off (SIGNOFF PASS, run r04). The top `oce_top`
+is synthesized and globally placed on its floorplan with scan stitched; its
+clock tree, routing, GDS and sign-off are not done, so the estimator as a
+whole is not signed off. Every open item is listed in `signoff/pending`.
 
 ## Targets and results
 
 Figures name the commit and the run (records in `runs/`) that produced them.
-Placed slack is at the slow corner with ideal clocks and estimated
-parasitics, so it is an estimate and not a sign-off figure.
+Partition figures are the sign-off command's, on the routed layout with
+extracted parasitics. Top figures are placed estimates at the slow corner
+with ideal clocks, not sign-off figures.
 
-| target | limit | measured | commit, run |
+| target | limit | partition `oce_part` | top `oce_top` |
 |---|---|---|---|
-| clk setup, func / capture / mbist | 943 ps, slack >= 0 | placed: partition +17.4 ps, top -23.1 ps | d393ed9, r03 |
-| clk setup, tap mode (top) | slack >= 0 | placed: -23.1 ps | d393ed9, r03 |
-| shift at 5 ns | slack >= 0 | placed: partition +1,430 ps, top +1,301 ps | d393ed9, r03 |
-| hold, all modes | slack >= 0 | not measured (no clock tree yet) | |
-| detector links, register port, scan, TAP budgets | 330 ps, 2.2 ns, 2.5 ns, 10 ns | constrained; early sign-off passes sdc, constrained, exceptions; slack not measured | 9a277b0 |
-| SLVT share | at most 32% of cells | partition 9.6%, top 4.8% (synthesis) | d393ed9, r03 |
-| hold buffers | under 10% of cell area | not measured | |
-| static IR drop | 0.4% partition, 2.0% top | not measured | |
-| decision in to statistics written | at most 8 cycles | 5 cycles (784 lane updates) | 135b42b, `make latency` |
-| throughput | 16 pairs a cycle | 16.00 (bench workload) | 19c743e, sign-off bench |
-| reference rebuild | every 4,096 cycles or less | 4,096 (bench workload) | 19c743e, sign-off bench |
-| partition utilization | 52% | 51.8% at floorplan, 53.0% placed | d393ed9, r03 |
-| channels between partitions | at most 10 um | 2.16 um | 2bc63c7, r02 |
-| scan chains | 32, within 2% of the mean | 32 chains of 688 to 690 flops | 2bc63c7, r02 |
-| cells | about 25,000 a partition, 15,000 top | 19,244 and 15,199 | d393ed9, r03 |
-| mutants | 85% of 30, 70% of 20 in control | top 28/30, 18/20; partition 27/30, 15/20 | 19c743e, sign-off mutants |
-| coverage | 90% of lines and branches | not held yet (from RTL freeze) | |
+| clk setup, func / capture / mbist, slow corner | 943 ps, slack >= 0 | +28.1 ps (r04, 636c8ab) | placed -23.1 ps (r03, d393ed9) |
+| clk setup, tap mode | slack >= 0 | no tap mode | placed -23.1 ps (r03) |
+| shift at 5 ns | slack >= 0 | +1,278.6 ps (r04) | placed +1,301 ps (r03) |
+| hold, all modes, fast corner | slack >= 0 | +9.5 ps (r04) | not measured |
+| port budgets: detector 330 ps, register port 2.2 ns, scan 2.5 ns, TAP 10 ns | met | partition ports met (r04) | constrained, early run passes (9a277b0); slack not measured |
+| clock-pin slew at typical | 60 ps | 42.9 ps (r04) | not measured |
+| SLVT share | at most 32% of cells | 8.0% (r04, `scripts/vt_share.py`) | 4.8% at synthesis (r03) |
+| hold buffers | under 10% of cell area | 1.1% (r04) | not measured |
+| static IR drop | 0.4% partition, 2.0% top | 0.32% (r04) | not measured |
+| power of the workload | | 49.8 mW a partition (r04) | not measured |
+| DRC, LVS, routing | clean | clean (r04) | not routed |
+| decision in to statistics written | at most 8 cycles | 5 cycles (135b42b, `make latency`) | |
+| throughput | 16 pairs a cycle | 16.00 (bench workload, r04) | |
+| reference rebuild | every 4,096 cycles or less | 4,096 (bench workload, r04) | |
+| utilization | 52% | 51.8% at the floorplan, 54.1% routed (r04) | |
+| channels between partitions | at most 10 um | | 2.16 um (r02, 2bc63c7) |
+| scan chains | 32, within 2% of the mean | 8 chains of 537 and 538 | 32 chains of 688 to 690, shifted in simulation (37e358b) |
+| cells | about 25,000 a partition, 15,000 top | 19,244 (r04) | 15,199 (r03) |
+| mutants | 85% of 30, 70% of 20 in control | 90%, 75% (r04) | 29 of 30, 18 of 20 (fd09dcd) |
+| coverage | 90% of lines and branches | 100%, 100% (r04) | 99.8%, 99.7% (fd09dcd, with the listed exclusions) |
 
 The cell counts land below plan: the first synthesis at five taps gave 15,919
 cells a partition and 13,566 at the top, and seven taps, the most the
 specification allows, come nearest to both planned counts (run r01). Nothing
 was added to reach a size.
+
+Known open design issue: a reference set built from statistics of an epoch
+whose fit later diverges is still stored and can be played back (design
+review case R1, reproduced by the bench's rollback run).
 
 ## Building and testing
 
@@ -62,7 +71,9 @@ Other targets: `make part-place` and `make top-place` (flow to global
 placement), `make function`, `make early`, `make check`, `make latency`,
 `make simchecks` (four-state reset check and MBIST through the TAP on the
 RTL), `make simchecks-netlist` (the same on the synthesized netlists), and
-`make signoff` (the whole sign-off of both levels; needs routed layouts).
+`make signoff` (both levels to GDS, the whole sign-off of each, then the
+project's own checks on the final layouts), and `make views` (hand-off
+views under `build/views/`).
 
 The project needs the installed sign-off command `signoff`, the ASAP7 kit in
 the OpenROAD flow scripts' platform folder (`$FLOW_HOME`), Verilator, Yosys,
