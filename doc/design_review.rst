@@ -110,7 +110,7 @@ not exist yet or does not pass, the status column says so.
      - Drop split 2.0% top and 0.4% partition, bumps 50 um apart per rail,
        each bump as source points under its pad.
      - sign-off ir at both levels
-     - open: not run
+     - open: partition 0.32% against 0.4% (r04); the top not run
    * - 11
      - At TAPS = 7 a tap history word leaves 9-bit taps.
      - minor
@@ -123,7 +123,7 @@ not exist yet or does not pass, the status column says so.
      - minor
      - No change; halos leave room for the buffers.
      - hold-buffer share script at every routed run
-     - open: not run
+     - partition 1.1% of cell area (r04); the top not routed
    * - R1
      - At F = 1 a set built in E+2 takes half of entry 0 from epoch E+1. If
        E+1 carried wrong decisions, the set is contaminated yet accepted (fit
