@@ -59,6 +59,8 @@ export TOP_MACRO_GAP = 25.92
 # pitches, so that the partition's pins fall on the top's tracks.
 export OUTLINE_GRID_X = 2.16
 export OUTLINE_GRID_Y = 4.32
+# M4 track pitch, which the macros' pins follow
+export MACRO_TRACK_PITCH = 0.048
 export MACRO_HALO_X = 1.08
 export MACRO_HALO_Y = 1.08
 # Room in front of the macro pins for about five hold buffers on each input
@@ -122,3 +124,49 @@ TIMING_MODES = func capture mbist shift tap
 
 # Picture
 export PICTURE_RESOLUTION = 0.1
+
+# Clock tree and repair
+# Stages from the clock tree on time the slow corner for setup and the fast one for
+# hold, in one session, each corner with the partition's view of its own.
+export FAST_LIB_FILES = $(foreach vt,$(VT_TAGS),\
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_FF_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_FF_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_FF_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_FF_nldm_220123.lib \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_FF_nldm_211120.lib.gz) $(PARTITION_FAST_LIB)
+PARTITION_FAST_LIB = $(abspath $(PARTITION_RESULTS)/oce_part_ff.lib)
+# The partition's slow view goes with the slow cells, and the memories' typical view serves both.
+# These stages run on eight threads.
+STAGE_ENV = THREADS=8 LIB_FILES="$(LIB_FILES) $(PARTITION_LIB)" MACRO_LIB_FILES="$(SYNTH_MACRO_LIB_FILES)"
+CTS_SCRIPT = flow/top/cts.tcl
+export CLOCK_PORTS = clk reg_clk tck
+export PORT_BUFFER = BUFx2_ASAP7_75t_R
+export MACRO_CLOCK_PINS = clk
+export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
+# Sign-off holds clock pins to 60 ps at the typical corner; the tree is built to
+# that at the slow one.
+export CTS_MAX_SLEW = 60
+export CTS_MAX_SKEW = 30
+# The partitions' branches of the tree, long wires in the south channel
+export PARTITION_BRANCH_BUFFER = BUFx16f_ASAP7_75t_SL
+# The tree's rule on the upper half of its levels only: with the partitions over half the
+# core, the builder would widen every level and the nets into the partitions, whose clock
+# pins sit in gcells of five tracks at the channel's edge, and those overflowed.
+CTS_NDR = half
+export SETUP_MARGIN = 10
+export HOLD_MARGIN = 8
+# Hold buffers must stay under 10% of the cell area.
+export HOLD_BUFFER_PERCENT = 10
+export HOLD_BUFFER_PATTERN = hold*
+
+# Routing
+export EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# Fillers and GDS
+export FILL_CELLS = $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+# The partition's own layout fills its four instances.
+export GDS_FILES = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+  $(abspath $(PARTITION_RESULTS)/final.gds)
+# The kit's memories have no layout; the GDS keeps them as empty cells.
+export GDS_ALLOW_EMPTY = fakeregfile_.*|fakeram.*

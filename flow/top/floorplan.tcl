@@ -133,8 +133,13 @@ set history_width [microns [[$history_inst getMaster] getWidth]]
 set store_width [microns [[$store_inst getMaster] getWidth]]
 set centre [expr {($logic_west + $logic_east) / 2.0}]
 set gap [expr {min($::env(TOP_MACRO_GAP), $logic_width - $history_width - $store_width - 4 * $halo_x)}]
-set history_top [expr {$height - $margin - [microns [[$history_inst getMaster] getHeight]]}]
-set store_top [expr {$height - $margin - [microns [[$store_inst getMaster] getHeight]]}]
+# The macro pins lie on M4, so each macro's origin keeps to that layer's track pitch, or the
+# router finds no way into them.
+proc on_track {y} {
+  expr {floor($y / $::env(MACRO_TRACK_PITCH) + 1e-6) * $::env(MACRO_TRACK_PITCH)}
+}
+set history_top [on_track [expr {$height - $margin - [microns [[$history_inst getMaster] getHeight]]}]]
+set store_top [on_track [expr {$height - $margin - [microns [[$store_inst getMaster] getHeight]]}]]
 place_macro -macro_name [$history_inst getName] \
   -location [list [expr {$centre - $gap / 2.0 - $history_width}] $history_top] -orientation MY -exact
 place_macro -macro_name [$store_inst getName] \

@@ -24,11 +24,11 @@ add_pdn_stripe -grid core -layer M8 -width $::env(PDN_M8_WIDTH) -pitch $::env(PD
 
 # Bump straps
 # Each rail's bumps stand every 50 um along the strip, the two rails half a pitch
-# apart, and each bump feeds the M9 strap under it.
+# apart, VDD first, and each bump feeds the M9 strap under it.
 set half_pitch [expr {$::env(BUMP_PITCH) / 2.0}]
 add_pdn_stripe -grid core -layer M9 -width $::env(PDN_M9_WIDTH) -pitch $::env(BUMP_PITCH) \
   -spacing [expr {$half_pitch - $::env(PDN_M9_WIDTH)}] \
-  -offset [expr {$::env(BUMP_OFFSET) - $::env(PDN_M9_WIDTH) / 2.0}]
+  -offset [expr {$::env(BUMP_OFFSET) - $::env(PDN_M9_WIDTH) / 2.0}] -starts_with POWER
 
 # V6 and V8 arrays at the kit's default pitch break the via spacing rules.
 add_pdn_connect -grid core -layers {M1 M2}

@@ -1,0 +1,220 @@
+# Top clock trees, then setup and hold repair at the slow and fast corners
+# The partitions stay on clk, and the tree meets their clock pins early by the insertion
+# delay that their timing model gives, so that their registers line up with the top's.
+source $::env(FLOW_DIR)/corners.tcl
+read_db $::env(RESULTS_DIR)/place.odb
+read_sdc $::env(FLOW_SDC)
+source $::env(SET_RC_TCL)
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+set_dont_use $::env(PLACE_DONT_USE)
+
+# Top macro clock pins off the clock
+# The memories join the register tree once it is built; the partitions keep their pins.
+set block [ord::get_db_block]
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $::env(MACRO_MASTERS)} {
+    foreach name $::env(MACRO_CLOCK_PINS) {
+      set iterm [$inst findITerm $name]
+      dict lappend macro_clock_pins $inst $iterm
+      $iterm disconnect
+    }
+  }
+}
+
+# Port buffers
+# Ports that run straight into a partition pin meet its own port buffer there.
+proc is_repeater {iterm} {
+  set cell [lindex [get_lib_cells */[[[$iterm getInst] getMaster] getName]] 0]
+  expr {[get_property $cell is_buffer] || [get_property $cell is_inverter]}
+}
+proc on_block {iterm} {
+  [[$iterm getInst] getMaster] isBlock
+}
+set index 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $::env(CLOCK_PORTS)} {
+    continue
+  }
+  if {[llength [lmap iterm [$net getITerms] {expr {[on_block $iterm] ? $iterm : [continue]}}]]} {
+    continue
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    set bare [lmap iterm [$net getITerms] {expr {[is_repeater $iterm] ? [continue] : $iterm}}]
+  } else {
+    set bare [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] && ![is_repeater $iterm] ? $iterm : [continue]}}]
+  }
+  if {[llength $bare]} {
+    insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [$net getName]] \
+      -buffer_name port_buffer_$index -net_name port_net_$index
+    incr index
+  }
+}
+puts "port buffers added: $index"
+
+# Detector links
+# A north port that feeds a partition pin stands right above it, so no repair may put a cell between.
+set north [[$block getDieArea] yMax]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [[$bterm getBBox] yMax] < $north || [$bterm getName] in $::env(CLOCK_PORTS)} {
+    continue
+  }
+  if {[llength [lmap iterm [$net getITerms] {expr {[on_block $iterm] ? $iterm : [continue]}}]]} {
+    $net setDoNotTouch 1
+  }
+}
+
+# Slew, load and fanout, the scan enable's buffer tree among them
+estimate_parasitics -placement
+repair_design
+
+# Trees of clk, reg_clk and tck, with the register-port and TCK data muxes
+clock_tree_synthesis {*}$::env(CTS_ARGS)
+
+# Memory clock pins onto the nearest leaf of the register tree
+# A leaf is a net from a tree buffer or inverter to the top's register clock pins that runs
+# back to the clock port through buffers and inverters alone.
+proc ungated_leaf {net} {
+  while {[$net getBTerms] eq ""} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_repeater $driver]} {
+      return 0
+    }
+    foreach input [[$driver getInst] getITerms] {
+      if {[$input isInputSignal]} {
+        set net [$input getNet]
+      }
+    }
+  }
+  return [expr {[[lindex [$net getBTerms] 0] getName] eq $::env(CORE_CLOCK_PORT)}]
+}
+
+set leaves {}
+foreach pin [all_registers -clock_pins] {
+  set net [get_nets -of_objects $pin]
+  if {$net in {"" NULL}} {
+    continue
+  }
+  set net [$block findNet [get_full_name $net]]
+  if {[dict exists $leaves [$net getName]] || [$net getBTerms] ne "" || ![ungated_leaf $net]} {
+    continue
+  }
+  if {[llength [lmap iterm [$net getITerms] {expr {[on_block $iterm] ? $iterm : [continue]}}]]} {
+    continue
+  }
+  set box [[[$net getFirstOutput] getInst] getBBox]
+  dict set leaves [$net getName] [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set dbu [$block getDefUnits]
+set index 0
+dict for {inst pins} $macro_clock_pins {
+  set box [[lindex $pins 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  dict for {net place} $leaves {
+    set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set leaf_driver [[[$block findNet $best] getFirstOutput] getInst]
+  foreach iterm [$leaf_driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      set parent [$iterm getNet]
+    }
+  }
+
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)] "clkbuf_macro_$index"]
+  set net [odb::dbNet_create $block "clknet_macro_$index"]
+  $net setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $parent
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+
+  # Outside the macro's halo, on the side of its pins
+  set macro_box [$inst getBBox]
+  set offset [expr {round(($::env(MACRO_HALO_X) + 1.0) * $dbu)}]
+  if {$x - [$macro_box xMin] < [$macro_box xMax] - $x} {
+    set x [expr {[$macro_box xMin] - $offset - [[$buffer getMaster] getWidth]}]
+  } else {
+    set x [expr {[$macro_box xMax] + $offset}]
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "macro %s clocked by %s from %s, beside %s" [$inst getName] [$buffer getName] [$parent getName] [$leaf_driver getName]]
+  incr index
+}
+
+# Partition branches
+# The tree reaches the partitions along the south channel over long wires, which are as slow
+# at the fast corner as at the slow one, while the top's registers sit behind cells that
+# speed up. Strong cells on the branches to the partitions, up to the cells that also drive
+# registers or gates, bring their pins early enough for the detector inputs' hold at the
+# fast corner; the crossings with the top keep a whole cycle.
+set branch_master [[ord::get_db] findMaster $::env(PARTITION_BRANCH_BUFFER)]
+set branch {}
+foreach name $::env(PARTITION_INSTANCES) {
+  lappend branch [[$block findInst $name] findITerm $::env(CORE_CLOCK_PORT)]
+}
+set sized 0
+set level $branch
+while {[llength $level]} {
+  set drivers {}
+  foreach iterm $level {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [is_repeater $driver] && [$driver getInst] ni $drivers} {
+      lappend drivers [$driver getInst]
+    }
+  }
+  set level {}
+  foreach inst $drivers {
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set loads [lmap iterm [[$output getNet] getITerms] {expr {$iterm eq $output ? [continue] : $iterm}}]
+    if {[llength [lmap iterm $loads {expr {$iterm in $branch || [is_repeater $iterm] ? [continue] : $iterm}}]]} {
+      continue
+    }
+    $inst swapMaster $branch_master
+    incr sized
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend branch $iterm
+        lappend level $iterm
+      }
+    }
+  }
+}
+puts "partition branch cells sized up: $sized"
+
+# Constraints again, now with the tree's latencies for the port budgets
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Setup, then hold with room for the wires to come
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+detailed_placement
+check_placement
+global_connect
+
+write_db $::env(RESULTS_DIR)/cts.odb
+write_def $::env(RESULTS_DIR)/cts.def
+
+estimate_parasitics -placement
+set stage_result cts
+source $::env(FLOW_DIR)/stage_report.tcl
