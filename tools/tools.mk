@@ -37,7 +37,7 @@ SHELL = /bin/bash
 # Settings and inputs that only one level's stages read
 FLOORPLAN_VARS_oce_top = PARTITION_INSTANCES PIN_STRIP_WIDTH PARTITION_CHANNEL SOUTH_CHANNEL_TRACKS_PER_UM \
   SOUTH_CHANNEL_TRACK_USE SOUTH_CHANNEL_MIN TOP_LOGIC_UTILIZATION STRIP_ASPECT TAP_HISTORY_MACRO REF_STORE_MACRO TOP_MACRO_GAP CORE_MARGIN \
-  WEST_PORT_PATTERNS CHANNEL_FREE_NETS WEST_PIN_LAYERS WEST_PIN_PITCH
+  WEST_PORT_PATTERNS CHANNEL_FREE_NETS WEST_PIN_LAYERS WEST_PIN_PITCH MACRO_TRACK_PITCH
 FLOORPLAN_VARS_oce_part = MACRO_TRACK_PITCH
 FLOORPLAN_INPUTS_oce_top = $(PARTITION_LEF) $(PARTITION_LIB)
 PDN_VARS_oce_part = PDN_MACRO_M5_PITCH PDN_MACRO_M5_OFFSET
@@ -47,6 +47,12 @@ STITCH_VARS_oce_top = PARTITION_INSTANCES PARTITION_CHAINS CORE_CLOCK_PORT
 STITCH_INPUTS_oce_top = $(PARTITION_SCAN_LISTING)
 CHECK_VARS_oce_part = HISTORY_MACRO_REGEXP
 CHECK_VARS_oce_top = PARTITION_INSTANCES SOUTH_CHANNEL_MIN
+# From the clock tree on, the top's stages read the partition's view of each corner and
+# run with the environment that its settings give (STAGE_ENV).
+STAGE_VARS_oce_top = STAGE_ENV PARTITION_INSTANCES CORE_CLOCK_PORT MACRO_MASTERS PARTITION_BRANCH_BUFFER CTS_NDR
+STAGE_INPUTS_oce_top = $(PARTITION_LIB) $(PARTITION_FAST_LIB)
+CTS_SCRIPT ?= flow/cts.tcl
+GDS_INPUTS_oce_top = $(PARTITION_RESULTS)/final.gds
 
 # Stage keys
 # A stage runs again only when the content of its inputs or the values of its
@@ -130,41 +136,47 @@ place: $(RESULTS)/place.def $(RESULTS)/gate.rpt
 CTS_VARS = FAST_LIB_FILES PLACE_DONT_USE CLOCK_WIRE_LAYER CLOCK_PORTS PORT_BUFFER MACRO_CLOCK_PINS MACRO_CLOCK_BUFFER MACRO_HALO_X CTS_MAX_SLEW \
   CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
 STAGE_REPORT = flow/corners.tcl flow/stage_report.tcl
-$(eval $(call stage_key,cts,$(RESULTS)/place.def $(SDC_INPUTS) flow/cts.tcl $(STAGE_REPORT),$(CTS_VARS)))
+$(eval $(call stage_key,cts,$(RESULTS)/place.def $(SDC_INPUTS) $(CTS_SCRIPT) $(STAGE_REPORT) $(STAGE_INPUTS_$(LEVEL)),$(CTS_VARS) \
+  $(STAGE_VARS_$(LEVEL))))
 # The tree builder takes its slew and skew aims as options of its own.
-CTS_ARGS = -max_slew $(CTS_MAX_SLEW) -max_skew $(CTS_MAX_SKEW)
+CTS_ARGS = -max_slew $(CTS_MAX_SLEW) -max_skew $(CTS_MAX_SKEW) $(CTS_ARGS_$(LEVEL))
+CTS_ARGS_oce_top = -apply_ndr $(CTS_NDR)
 $(RESULTS)/cts.def: $(RESULTS)/cts.key
-	CTS_ARGS="$(CTS_ARGS)" $(LAYPNR) flow/cts.tcl $(call RUN_LOG,cts)
+	$(STAGE_ENV) CTS_ARGS="$(CTS_ARGS)" $(LAYPNR) $(CTS_SCRIPT) $(call RUN_LOG,cts)
 cts: $(RESULTS)/cts.def
 
 # Global route and repair on its wires
 GRT_VARS = FAST_LIB_FILES PLACE_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT SETUP_MARGIN \
   HOLD_MARGIN HOLD_BUFFER_PERCENT
-$(eval $(call stage_key,grt,$(RESULTS)/cts.def $(SDC_INPUTS) flow/grt.tcl $(STAGE_REPORT),$(GRT_VARS)))
+$(eval $(call stage_key,grt,$(RESULTS)/cts.def $(SDC_INPUTS) flow/grt.tcl $(STAGE_REPORT) $(STAGE_INPUTS_$(LEVEL)),$(GRT_VARS) \
+  $(STAGE_VARS_$(LEVEL))))
 $(RESULTS)/grt.def: $(RESULTS)/grt.key
-	$(LAYPNR) flow/grt.tcl $(call RUN_LOG,grt)
+	$(STAGE_ENV) $(LAYPNR) flow/grt.tcl $(call RUN_LOG,grt)
 grt: $(RESULTS)/grt.def
 
 # Detailed route
 ROUTE_VARS = FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER EXTRACTION_RULES
-$(eval $(call stage_key,route,$(RESULTS)/grt.def $(SDC_INPUTS) flow/route.tcl $(STAGE_REPORT),$(ROUTE_VARS)))
+$(eval $(call stage_key,route,$(RESULTS)/grt.def $(SDC_INPUTS) flow/route.tcl $(STAGE_REPORT) $(STAGE_INPUTS_$(LEVEL)),$(ROUTE_VARS) \
+  $(STAGE_VARS_$(LEVEL))))
 $(RESULTS)/route.def: $(RESULTS)/route.key
-	$(LAYPNR) flow/route.tcl $(call RUN_LOG,route)
+	$(STAGE_ENV) $(LAYPNR) flow/route.tcl $(call RUN_LOG,route)
 route: $(RESULTS)/route.def
 
 # Fillers, checks and the final database, with routed timing of each sign-off mode
 FINAL_VARS = FAST_LIB_FILES FILL_CELLS EXTRACTION_RULES
-$(eval $(call stage_key,final,$(RESULTS)/route.def $(SDC_INPUTS) flow/final.tcl $(STAGE_REPORT),$(FINAL_VARS)))
+$(eval $(call stage_key,final,$(RESULTS)/route.def $(SDC_INPUTS) flow/final.tcl $(STAGE_REPORT) $(STAGE_INPUTS_$(LEVEL)),$(FINAL_VARS) \
+  $(STAGE_VARS_$(LEVEL))))
 $(RESULTS)/final.def: $(RESULTS)/final.key
-	$(LAYPNR) flow/final.tcl $(call RUN_LOG,final)
+	$(STAGE_ENV) $(LAYPNR) flow/final.tcl $(call RUN_LOG,final)
 FINAL_MODE_REPORTS = $(foreach mode,$(TIMING_MODES),$(RESULTS)/final_$(mode)_timing.rpt)
 $(RESULTS)/final_%_timing.rpt: $(RESULTS)/final.def flow/final_mode.tcl $(STAGE_REPORT) $(SDC_INPUTS)
-	MODE_SDC=$(abspath flow/sdc/$(DESIGN_NAME)_$*.sdc) TIMING_MODE=$* $(LAYPNR) flow/final_mode.tcl $(call RUN_LOG,final_$*)
+	$(STAGE_ENV) MODE_SDC=$(abspath flow/sdc/$(DESIGN_NAME)_$*.sdc) TIMING_MODE=$* $(LAYPNR) flow/final_mode.tcl \
+	  $(call RUN_LOG,final_$*)
 final: $(RESULTS)/final.def $(FINAL_MODE_REPORTS)
 	@for report in $(RESULTS)/final_timing.rpt $(FINAL_MODE_REPORTS); do echo "$$report:"; head -4 $$report; done
 
 # GDS: the routed DEF with the kit's cell layouts
-$(RESULTS)/final.gds: $(RESULTS)/final.def flow/gds.py
+$(RESULTS)/final.gds: $(RESULTS)/final.def flow/gds.py $(GDS_INPUTS_$(LEVEL))
 	klayout -zz -rd def_file=$(abspath $<) -rd out=$(abspath $@) -rd tech="$(KLAYOUT_TECH)" \
 	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd gds="$(GDS_FILES)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
 	  -r flow/gds.py $(call RUN_LOG,gds)
@@ -200,7 +212,7 @@ picture: $(RESULTS)/place.png
 
 # Any layout script in this level's environment, for inspection
 run-script:
-	$(LAYPNR) $(SCRIPT)
+	$(STAGE_ENV) $(LAYPNR) $(SCRIPT)
 
 # Floorplan and scan check
 CHECK_VARS = CORE_UTILIZATION MAX_ROUTING_LAYER MACRO_MASTERS MACRO_HALO_X MACRO_HALO_Y MACRO_PIN_STRIP_DENSITY \
@@ -238,6 +250,9 @@ EQ_CLOCKS_oce_top = clk reg_clk tck
 EQ_CONTROL_RULE_oce_top = off
 EQ_REMOVED_PORT = $(SCAN_OUT_PORT)
 comma = ,
+# Equivalence of the placed netlist with the RTL
+equivalence: eqcheck
+
 eqcheck: $(RESULTS)/place.def
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
