@@ -47,7 +47,7 @@ step reset_and_mbist make simchecks
 # Partition flow through global placement, with its gate on endpoints,
 # constraints, macros and supplies
 step part_place make part-place
-step part_equivalence make part-eqcheck
+step part_equivalence make part-equivalence
 step part_floorplan make part-check
 step part_floorplan_bad make part-check-bad
 

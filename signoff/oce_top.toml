@@ -10,6 +10,37 @@ synth = "build/flow/oce_top/synth.v"
 def = "build/flow/oce_top/final.def"
 gds = "build/flow/oce_top/final.gds"
 
+# Supply: each rail's bumps stand every 50 um along the strip (VDD at x = 12.5 + 50k um,
+# VSS at 37.5 + 50k um), each a 16 um pad over the M9 strap of its rail at mid-height;
+# every bump feeds its strap at five points under the pad.
+[power]
+sources.VDD = [
+    ["M9", 12.5, 47.0], ["M9", 12.5, 50.5], ["M9", 12.5, 54.0], ["M9", 12.5, 57.5], ["M9", 12.5, 61.0],
+    ["M9", 62.5, 47.0], ["M9", 62.5, 50.5], ["M9", 62.5, 54.0], ["M9", 62.5, 57.5], ["M9", 62.5, 61.0],
+    ["M9", 112.5, 47.0], ["M9", 112.5, 50.5], ["M9", 112.5, 54.0], ["M9", 112.5, 57.5], ["M9", 112.5, 61.0],
+    ["M9", 162.5, 47.0], ["M9", 162.5, 50.5], ["M9", 162.5, 54.0], ["M9", 162.5, 57.5], ["M9", 162.5, 61.0],
+    ["M9", 212.5, 47.0], ["M9", 212.5, 50.5], ["M9", 212.5, 54.0], ["M9", 212.5, 57.5], ["M9", 212.5, 61.0],
+    ["M9", 262.5, 47.0], ["M9", 262.5, 50.5], ["M9", 262.5, 54.0], ["M9", 262.5, 57.5], ["M9", 262.5, 61.0],
+    ["M9", 312.5, 47.0], ["M9", 312.5, 50.5], ["M9", 312.5, 54.0], ["M9", 312.5, 57.5], ["M9", 312.5, 61.0],
+    ["M9", 362.5, 47.0], ["M9", 362.5, 50.5], ["M9", 362.5, 54.0], ["M9", 362.5, 57.5], ["M9", 362.5, 61.0],
+    ["M9", 412.5, 47.0], ["M9", 412.5, 50.5], ["M9", 412.5, 54.0], ["M9", 412.5, 57.5], ["M9", 412.5, 61.0],
+    ["M9", 462.5, 47.0], ["M9", 462.5, 50.5], ["M9", 462.5, 54.0], ["M9", 462.5, 57.5], ["M9", 462.5, 61.0],
+    ["M9", 512.5, 47.0], ["M9", 512.5, 50.5], ["M9", 512.5, 54.0], ["M9", 512.5, 57.5], ["M9", 512.5, 61.0],
+]
+sources.VSS = [
+    ["M9", 37.5, 47.0], ["M9", 37.5, 50.5], ["M9", 37.5, 54.0], ["M9", 37.5, 57.5], ["M9", 37.5, 61.0],
+    ["M9", 87.5, 47.0], ["M9", 87.5, 50.5], ["M9", 87.5, 54.0], ["M9", 87.5, 57.5], ["M9", 87.5, 61.0],
+    ["M9", 137.5, 47.0], ["M9", 137.5, 50.5], ["M9", 137.5, 54.0], ["M9", 137.5, 57.5], ["M9", 137.5, 61.0],
+    ["M9", 187.5, 47.0], ["M9", 187.5, 50.5], ["M9", 187.5, 54.0], ["M9", 187.5, 57.5], ["M9", 187.5, 61.0],
+    ["M9", 237.5, 47.0], ["M9", 237.5, 50.5], ["M9", 237.5, 54.0], ["M9", 237.5, 57.5], ["M9", 237.5, 61.0],
+    ["M9", 287.5, 47.0], ["M9", 287.5, 50.5], ["M9", 287.5, 54.0], ["M9", 287.5, 57.5], ["M9", 287.5, 61.0],
+    ["M9", 337.5, 47.0], ["M9", 337.5, 50.5], ["M9", 337.5, 54.0], ["M9", 337.5, 57.5], ["M9", 337.5, 61.0],
+    ["M9", 387.5, 47.0], ["M9", 387.5, 50.5], ["M9", 387.5, 54.0], ["M9", 387.5, 57.5], ["M9", 387.5, 61.0],
+    ["M9", 437.5, 47.0], ["M9", 437.5, 50.5], ["M9", 437.5, 54.0], ["M9", 437.5, 57.5], ["M9", 437.5, 61.0],
+    ["M9", 487.5, 47.0], ["M9", 487.5, 50.5], ["M9", 487.5, 54.0], ["M9", 487.5, 57.5], ["M9", 487.5, 61.0],
+    ["M9", 537.5, 47.0], ["M9", 537.5, 50.5], ["M9", 537.5, 54.0], ["M9", 537.5, 57.5], ["M9", 537.5, 61.0],
+]
+
 # Modes, the functional one first
 [[mode]]
 name = "func"
