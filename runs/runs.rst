@@ -20,8 +20,10 @@ r03    d393ed9   oce_top      placed    -23.1 / -69.2;   not run    not read   n
                                         shift +1,301
 r04    6423bee   oce_part     routed,   +28.1 / 0        +9.5       0          0           20,972 placed, 3,251 um2,
                               signed                                                           54.1%
+r05    13e4ee5   oce_top      routed    -75 / n.r.;      -10.4      2 edges    0           25,050 placed, 3,752 um2
+                                        tap -8,340                  (grt)
 =====  ========  ===========  ========  ===============  =========  =========  ==========  ===========================
 
 Records: r01_first_synthesis.rst, r02_taps_seven.rst, r03_tap_mode.rst,
-r04_partition_signoff.rst. The sign-off command's recorded figures are in
+r04_partition_signoff.rst, r05_top_routed.rst. The sign-off command's recorded figures are in
 signoff.csv.
