@@ -20,7 +20,7 @@ r03    d393ed9   oce_top      placed    -23.1 / -69.2;   not run    not read   n
                                         shift +1,301
 r04    6423bee   oce_part     routed,   +28.1 / 0        +9.5       0          0           20,972 placed, 3,251 um2,
                               signed                                                           54.1%
-r05    13e4ee5   oce_top      routed    -75 / n.r.;      -10.4      2 edges    0           25,050 placed, 3,752 um2
+r05    13e4ee5   oce_top      routed    -75;             -10.4      2 edges    0           25,050 placed, 3,752 um2
                                         tap -8,340                  (grt)
 =====  ========  ===========  ========  ===============  =========  =========  ==========  ===========================
 
