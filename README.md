@@ -13,30 +13,31 @@ macros, full scan and MBIST through an IEEE 1149.1 TAP.
 
 **Status: not signed off.** The partition `oce_part` is routed, streamed to
 GDS and passes the whole sign-off (SIGNOFF PASS, run r04). The top `oce_top`
-is synthesized and globally placed on its floorplan with scan stitched; its
-clock tree, routing, GDS and sign-off are not done, so the estimator as a
-whole is not signed off. Every open item is listed in `signoff/pending`.
+is routed and streamed to GDS with the partitions in place (run r05), but its
+sign-off is open: static drop, setup in the solver, hold at the detector
+inputs, tap-mode paths, crossings, well taps, and the detector ports that sit
+on partition pins. So the estimator as a whole is not signed off. Every open
+item is listed in `signoff/pending`.
 
 ## Targets and results
 
 Figures name the commit and the run (records in `runs/`) that produced them.
-Partition figures are the sign-off command's, on the routed layout with
-extracted parasitics. Top figures are placed estimates at the slow corner
-with ideal clocks, not sign-off figures.
+Both columns are the sign-off command's figures on the routed layouts with
+extracted parasitics, except where a row says placed.
 
 | target | limit | partition `oce_part` | top `oce_top` |
 |---|---|---|---|
-| clk setup, func / capture / mbist, slow corner | 943 ps, slack >= 0 | +28.1 ps (r04, 636c8ab) | placed -23.1 ps (r03, d393ed9) |
-| clk setup, tap mode | slack >= 0 | no tap mode | placed -23.1 ps (r03) |
-| shift at 5 ns | slack >= 0 | +1,278.6 ps (r04) | placed +1,301 ps (r03) |
-| hold, all modes, fast corner | slack >= 0 | +9.5 ps (r04) | not measured |
+| clk setup, func / capture / mbist, slow corner | 943 ps, slack >= 0 | +28.1 ps (r04, 636c8ab) | -75 ps, solver (r05, 13e4ee5) |
+| clk setup, tap mode | slack >= 0 | no tap mode | -8.34 ns, a lockup latch into the epoch timer (r05) |
+| shift at 5 ns | slack >= 0 | +1,278.6 ps (r04) | placed +1,301 ps (r03); routed +962 ps in the flow's report (r05) |
+| hold, all modes, fast corner | slack >= 0 | +9.5 ps (r04) | -10.4 ps at the detector inputs (r05) |
 | port budgets: detector 330 ps, register port 2.2 ns, scan 2.5 ns, TAP 10 ns | met | partition ports met (r04) | constrained, early run passes (9a277b0); slack not measured |
-| clock-pin slew at typical | 60 ps | 42.9 ps (r04) | not measured |
+| clock-pin slew at typical | 60 ps | 42.9 ps (r04) | 45.2 ps (r05) |
 | SLVT share | at most 32% of cells | 8.0% (r04, `scripts/vt_share.py`) | 4.8% at synthesis (r03) |
-| hold buffers | under 10% of cell area | 1.1% (r04) | not measured |
-| static IR drop | 0.4% partition, 2.0% top | 0.32% (r04) | not measured |
-| power of the workload | | 49.8 mW a partition (r04) | not measured |
-| DRC, LVS, routing | clean | clean (r04) | not routed |
+| hold buffers | under 10% of cell area | 1.1% (r04) | 5.9% at global route (r05, flow report) |
+| static IR drop | 0.4% partition, 2.0% top | 0.32% (r04) | 5.25% (r05) |
+| power of the workload | | 49.8 mW a partition (r04) | 214.7 mW, the whole estimator (r05) |
+| DRC, LVS, routing | clean | clean (r04) | DRC and routing clean; LVS: 40 untapped wells (r05) |
 | decision in to statistics written | at most 8 cycles | 5 cycles (135b42b, `make latency`) | |
 | throughput | 16 pairs a cycle | 16.00 (bench workload, r04) | |
 | reference rebuild | every 4,096 cycles or less | 4,096 (bench workload, r04) | |
