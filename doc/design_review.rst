@@ -49,7 +49,7 @@ not exist yet or does not pass, the status column says so.
        before a pin; tdo is timed against the falling edge that launches it.
      - sign-off slack in shift and tap at both corners; scan shift simulation
        on the final netlist
-     - open: placed shift slack +1.3 ns, tap -23 ps; no routed run yet
+     - open: partition shift passes sign-off (r04); top tap mode -8.34 ns (r05)
    * - 4
      - With the merge's write two cycles after its read, lane writes to a hot
        branch were lost or forwarded unscaled, so the entry never forgot and
@@ -102,7 +102,7 @@ not exist yet or does not pass, the status column says so.
      - A 5 um pin strip west of XI, west pins on M4 and M6, a south channel of
        about 20 um.
      - top global-route congestion map; floorplan check script
-     - open: 9 overflowed gcell edges estimated at placement (r02)
+     - open: routed clean, but 2 gcell edges one track over capacity at global route (r05)
    * - 10
      - At 1.9 W/mm2 the top's grid dropped up to 3.2% with point feeds against
        its share.
@@ -110,7 +110,7 @@ not exist yet or does not pass, the status column says so.
      - Drop split 2.0% top and 0.4% partition, bumps 50 um apart per rail,
        each bump as source points under its pad.
      - sign-off ir at both levels
-     - open: partition 0.32% against 0.4% (r04); the top not run
+     - open: partition 0.32% against 0.4% (r04); top 5.25% against 2.0% (r05)
    * - 11
      - At TAPS = 7 a tap history word leaves 9-bit taps.
      - minor
@@ -123,7 +123,7 @@ not exist yet or does not pass, the status column says so.
      - minor
      - No change; halos leave room for the buffers.
      - hold-buffer share script at every routed run
-     - partition 1.1% of cell area (r04); the top not routed
+     - partition 1.1% of cell area (r04); top 5.9% at global route (r05)
    * - R1
      - At F = 1 a set built in E+2 takes half of entry 0 from epoch E+1. If
        E+1 carried wrong decisions, the set is contaminated yet accepted (fit
