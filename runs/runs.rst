@@ -27,3 +27,6 @@ r05    13e4ee5   oce_top      routed    -75;             -10.4      2 edges    0
 Records: r01_first_synthesis.rst, r02_taps_seven.rst, r03_tap_mode.rst,
 r04_partition_signoff.rst, r05_top_routed.rst. The sign-off command's recorded figures are in
 signoff.csv.
+
+Pictures: r03_oce_top_place.png and r03_oce_part_place.png after global
+placement, r04_oce_part_routed.png and r05_oce_top_routed.png after routing.

@@ -9,7 +9,7 @@ model, and sends every detector a fresh set of 64 branch references each
 `oce_part` and a shared top `oce_top` with a time-shared solver, 22 SRAM
 macros, full scan and MBIST through an IEEE 1149.1 TAP.
 
-![oce_top after global placement: west pin strip, XI, XQ, top logic with its two macros, YI, YQ, and the south channel](runs/r03_oce_top_place.png)
+![oce_top routed (run r05): west pin strip, XI, XQ, top logic with its two macros, YI, YQ, and the south channel](runs/r05_oce_top_routed.png)
 
 **Status: not signed off.** The partition `oce_part` is routed, streamed to
 GDS and passes the whole sign-off (SIGNOFF PASS, run r04). The top `oce_top`
