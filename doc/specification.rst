@@ -427,20 +427,37 @@ M1 and M2 and straps on M5 and M6, and the supply pins are on M6.
 Top
 ~~~
 
-The block is a 540 x 108 um strip (5:1). From west to east: a 4.32 um pin
-strip for the register port, scan and TAP pins (M4 and M6), XI, XQ, the top
-logic, YI and YQ, with 2.16 um between neighbouring partitions. The south
-channel under the partitions is 17.28 um high, sized from the 305 nets that
-cross the XQ/top cut on M4 and M6 at half of their track capacity, which
-leaves the rest for the clock trunk, repeaters and straps. The partitions'
-width leaves the top logic region 155.52 um wide, at 23.4% of its area with
-its two macros; the strip's 5:1 ratio, and not the top's logic, sets it. The
-reference store and tap history macros face the solver in the middle of the
-region, with ``clk`` and ``rst_n`` entering between them at the north centre.
+The block is a 561.6 x 112.32 um strip (5:1). From west to east: a 4.32 um
+pin strip for the register port, scan and TAP pins (M4 and M6), XI, XQ, the
+top logic, YI and YQ, with 2.16 um between neighbouring partitions. A 4.32 um
+strip of rows runs along the north edge above the partitions. It holds one
+buffer for each detector port, right below its pin and above the partition
+pin that it meets, so that every top port has a buffer of its own and each
+link has two short wires. The buffer adds about 20 ps to the 330 ps that the
+detector links leave outside.
+
+The south channel under the partitions is 17.28 um high, sized from the 305
+nets that cross the XQ/top cut on M4 and M6 at half of their track capacity,
+which leaves the rest for the clock trunk, repeaters and straps. The
+partitions' width leaves the top logic region 177.12 um wide, at about 20% of
+its area with its two macros; the strip's 5:1 ratio, and not the top's logic,
+sets it. The reference store and tap history macros face the solver in the
+middle of the region, with ``clk`` and ``rst_n`` entering between them at the
+north centre. The TAP's registers are held to a 43.2 x 25.92 um region in the
+south-west corner of the top logic. Left to the placer, the 232 bits of the
+TAP data registers spread along the channel towards the BIST results, and the
+controller's decodes then reach them in 2.3 ns, over the 1.8 ns bound of the
+crossing in tap mode.
 
 The top adds straps on M7, M8 and M9. Each rail's bumps are 50 um apart along
-the strip (VDD at x = 12.5 + 50k um, VSS at x = 37.5 + 50k um) and feed the M9
-straps under them.
+the strip (VDD at x = 12.5 + 50k um, VSS at x = 37.5 + 50k um), in two rows
+at a quarter and three quarters of the height, 56.16 um apart. Under each bump
+three 2 um M9 straps, 6 um apart, run the whole height, and 2 um M8 straps
+(one of each rail every 10.8 um) carry the current along the strip to the
+M7 straps that land on the partitions' M6 pins. With one row of bumps and a
+single 1.6 um M9 strap under each, the static drop was 5.25% (run r05),
+because the current of about 5.9 W/mm2 over the partitions ran up to 56 um
+along the thin M9 straps.
 
 Clocking
 --------

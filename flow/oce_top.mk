@@ -45,6 +45,8 @@ export CORE_MARGIN = 1.08
 export WEST_PORT_PATTERNS = reg_* scan_* tck tms tdi tdo trst_n
 export CHANNEL_FREE_NETS = clk
 export PARTITION_CHANNEL = 2.16
+# A strip of rows along the north edge, above the partitions, for the detector ports' buffers
+export NORTH_STRIP = 4.32
 # The channel's signals run on M4 and M6, 20.8 and 15.6 tracks per um of height.
 # Half of them are left for the clock trunk, the repeaters' pins and the straps.
 export SOUTH_CHANNEL_TRACKS_PER_UM = 36.4
@@ -55,6 +57,10 @@ export STRIP_ASPECT = 5
 export TAP_HISTORY_MACRO = fakeram_256x64
 export REF_STORE_MACRO = fakeram7_128x64
 export TOP_MACRO_GAP = 25.92
+# Region of the TAP's registers in the south-west corner of the top logic
+export TAP_REGION_WIDTH = 43.2
+export TAP_REGION_HEIGHT = 25.92
+export TAP_REGION_PATTERN = u_tap.*
 # The outline steps by common multiples of the site, row and M2 to M6 track
 # pitches, so that the partition's pins fall on the top's tracks.
 export OUTLINE_GRID_X = 2.16
@@ -102,9 +108,15 @@ export PDN_M6_PITCH = 4.32
 export PDN_M6_OFFSET = 1.08
 export PDN_M7_WIDTH = 0.544
 export PDN_M7_PITCH = 8.64
-export PDN_M8_WIDTH = 1.6
-export PDN_M8_PITCH = 21.6
-export PDN_M9_WIDTH = 1.6
+# The drop runs mostly along the M9 straps from the bump rows and along M8 to them, so
+# both are at the deck's widest (2 um) and dense: three M9 straps under each bump, 6 um
+# apart (closer ones are dropped by the grid builder), and an M8 strap of each rail
+# every 10.8 um.
+export PDN_M8_WIDTH = 2.0
+export PDN_M8_PITCH = 10.8
+export PDN_M9_WIDTH = 2.0
+export PDN_M9_STRAP_PITCH = 6.0
+export BUMP_STRAPS = 3
 # Each rail's bumps are 50 um apart, VDD from 12.5 um and VSS half a pitch after it.
 export BUMP_PITCH = 50
 export BUMP_OFFSET = 12.5

@@ -456,7 +456,7 @@ def check_top(args, result, settings, header, sections, sizes):
     result.check(STRIP_RATIO[0] <= width / height <= STRIP_RATIO[1],
                  f"die {width:.1f} x {height:.1f} um is not a 5:1 strip")
 
-    # Partitions in a row on the north edge: XI, XQ, top logic, YI, YQ
+    # Partitions in a row under the north strip: XI, XQ, top logic, YI, YQ
     names = settings["PARTITION_INSTANCES"].split()
     spans = {}
     for name in names:
@@ -466,7 +466,9 @@ def check_top(args, result, settings, header, sections, sizes):
             continue
         result.check(DEF_ORIENT.get(place[2]) == "R0", f"partition {name} is {place[2]}, not R0")
         part_width, part_height = sizes[master]
-        result.check(abs(place[1] + part_height - die[3]) < 1e-3, f"partition {name} does not touch the north edge")
+        strip = float(settings["NORTH_STRIP"])
+        result.check(abs(place[1] + part_height + strip - die[3]) < 1e-3,
+                     f"partition {name} does not stand {strip:.2f} um below the north edge")
         spans[name] = (place[0], place[0] + part_width, place[1])
     if len(spans) == 4:
         order = sorted(names, key=lambda name: spans[name][0])

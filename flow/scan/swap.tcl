@@ -49,10 +49,15 @@ foreach inst [$block getInsts] {
       lappend nets [[$iterm getMTerm] getName] [$iterm getNet]
     }
   }
+  # The twin takes the flop's place in a placement region too.
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set inst [odb::dbInst_create $block $twin $name]
   foreach {pin net} $nets {
     [$inst findITerm $pin] connect $net
+  }
+  if {$group ne "NULL"} {
+    $group addInst $inst
   }
   [$inst findITerm SE] connect $scan_enable
   incr swapped

@@ -3,6 +3,9 @@
 # delay that their timing model gives, so that their registers line up with the top's.
 source $::env(FLOW_DIR)/corners.tcl
 read_db $::env(RESULTS_DIR)/place.odb
+if {$::env(REPAIR_HOOK) ne ""} {
+  source $::env(REPAIR_HOOK)
+}
 read_sdc $::env(FLOW_SDC)
 source $::env(SET_RC_TCL)
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
@@ -23,7 +26,9 @@ foreach inst [$block getInsts] {
 }
 
 # Port buffers
-# Ports that run straight into a partition pin meet its own port buffer there.
+# Every signal port gets a buffer of its own. A detector port's buffer stands in the
+# north strip right below its pin, between the pin and the partition pin that it
+# meets, and both of its nets are kept from repair, so that the link stays short.
 proc is_repeater {iterm} {
   set cell [lindex [get_lib_cells */[[[$iterm getInst] getMaster] getName]] 0]
   expr {[get_property $cell is_buffer] || [get_property $cell is_inverter]}
@@ -31,40 +36,51 @@ proc is_repeater {iterm} {
 proc on_block {iterm} {
   [[$iterm getInst] getMaster] isBlock
 }
+set dbu [$block getDefUnits]
+set north [[$block getDieArea] yMax]
+set strip_y [expr {$north - round(($::env(NORTH_STRIP) + $::env(CORE_MARGIN)) / 2.0 * $dbu)}]
 set index 0
+set strip_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $::env(CLOCK_PORTS)} {
     continue
   }
-  if {[llength [lmap iterm [$net getITerms] {expr {[on_block $iterm] ? $iterm : [continue]}}]]} {
-    continue
-  }
+  set block_pins [lmap iterm [$net getITerms] {expr {[on_block $iterm] ? $iterm : [continue]}}]
   if {[$bterm getIoType] eq "INPUT"} {
     set bare [lmap iterm [$net getITerms] {expr {[is_repeater $iterm] ? [continue] : $iterm}}]
   } else {
     set bare [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] && ![is_repeater $iterm] ? $iterm : [continue]}}]
   }
-  if {[llength $bare]} {
-    insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [$net getName]] \
-      -buffer_name port_buffer_$index -net_name port_net_$index
-    incr index
-  }
-}
-puts "port buffers added: $index"
-
-# Detector links
-# A north port that feeds a partition pin stands right above it, so no repair may put a cell between.
-set north [[$block getDieArea] yMax]
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [[$bterm getBBox] yMax] < $north || [$bterm getName] in $::env(CLOCK_PORTS)} {
+  if {[llength $bare] == 0} {
     continue
   }
-  if {[llength [lmap iterm [$net getITerms] {expr {[on_block $iterm] ? $iterm : [continue]}}]]} {
-    $net setDoNotTouch 1
+  insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [$net getName]] \
+    -buffer_name port_buffer_$index -net_name port_net_$index
+  if {[llength $block_pins]} {
+    set buffer ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq $::env(PORT_BUFFER)} {
+        set buffer [$iterm getInst]
+      }
+    }
+    set pin [$bterm getBBox]
+    if {[$pin yMax] >= $north} {
+      $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] $strip_y
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          [$iterm getNet] setDoNotTouch 1
+        }
+      }
+      incr strip_buffers
+    } else {
+      $buffer setLocation [expr {[$pin xMax] + round($::env(PIN_STRIP_WIDTH) / 2.0 * $dbu)}] [$pin yMin]
+    }
+    $buffer setPlacementStatus PLACED
   }
+  incr index
 }
+puts "port buffers added: $index, $strip_buffers of them in the north strip"
 
 # Slew, load and fanout, the scan enable's buffer tree among them
 estimate_parasitics -placement
@@ -108,7 +124,6 @@ foreach pin [all_registers -clock_pins] {
   dict set leaves [$net getName] [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-set dbu [$block getDefUnits]
 set index 0
 dict for {inst pins} $macro_clock_pins {
   set box [[lindex $pins 0] getBBox]
@@ -186,8 +201,11 @@ while {[llength $level]} {
     if {[llength [lmap iterm $loads {expr {$iterm in $branch || [is_repeater $iterm] ? [continue] : $iterm}}]]} {
       continue
     }
-    $inst swapMaster $branch_master
-    incr sized
+    # Inverters keep their cell, so that the branch keeps its polarity.
+    if {[get_property [lindex [get_lib_cells */[[$inst getMaster] getName]] 0] is_buffer]} {
+      $inst swapMaster $branch_master
+      incr sized
+    }
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal]} {
         lappend branch $iterm

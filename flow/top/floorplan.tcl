@@ -61,7 +61,7 @@ foreach net [$block getNets] {
 }
 set channel_height [expr {max($::env(SOUTH_CHANNEL_MIN), \
   ceil($crossing / ($::env(SOUTH_CHANNEL_TRACKS_PER_UM) * $::env(SOUTH_CHANNEL_TRACK_USE)) / $grid_y) * $grid_y)}]
-set height [expr {$part_height + $channel_height}]
+set height [expr {$part_height + $channel_height + $::env(NORTH_STRIP)}]
 
 # Top logic region from its own cells and macros
 # Flops count at their scan twin's area, because the swap after this stage widens them.
@@ -107,9 +107,9 @@ initialize_floorplan -die_area [list 0 0 $width $height] \
   -core_area [list $margin 0 $width [expr {$height - $margin}]] -site $::env(PLACE_SITE)
 source $::env(MAKE_TRACKS)
 
-# Partitions on the north edge, XI, XQ, top logic, YI, YQ from the west
-# They reach into the core margin, so they are placed in the database directly.
-set part_y [expr {$height - $part_height}]
+# Partitions below the north strip, XI, XQ, top logic, YI, YQ from the west
+# The strip holds the buffers of the detector ports, each right below its pin.
+set part_y [expr {$height - $::env(NORTH_STRIP) - $part_height}]
 foreach inst $partitions x [list $x_xi $x_xq $x_yi $x_yq] {
   $inst setOrient R0
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($part_y * $dbu)}]
@@ -159,6 +159,26 @@ foreach inst [list $history_inst $store_inst] {
 # Hold buffer room in front of the macro pins
 add_pin_strip $history_inst east $halo_x $::env(MACRO_PIN_STRIP_WIDTH) $::env(MACRO_PIN_STRIP_DENSITY)
 add_pin_strip $store_inst west $halo_x $::env(MACRO_PIN_STRIP_WIDTH) $::env(MACRO_PIN_STRIP_DENSITY)
+
+# TAP region
+# The TAP's registers stay together in the south-west corner of the top logic, nearest
+# the BIST results of all partitions and the TAP's west pins. Spread along the strip,
+# the 232 data register bits put the controller's shift and capture decodes 2.3 ns
+# away, over the crossing bound that holds when their tree runs on clk. The channel's
+# west end, nearer the pins, is too crowded with the west pins' wires.
+set tap_region [odb::dbRegion_create $block tap_region]
+$tap_region setRegionType INCLUSIVE
+odb::dbBox_create $tap_region [expr {round($logic_west * $dbu)}] 0 \
+  [expr {round(($logic_west + $::env(TAP_REGION_WIDTH)) * $dbu)}] [expr {round($::env(TAP_REGION_HEIGHT) * $dbu)}]
+set tap_group [odb::dbGroup_create $tap_region tap_group]
+set tap_members 0
+foreach inst [$block getInsts] {
+  if {[string match $::env(TAP_REGION_PATTERN) [$inst getName]]} {
+    $tap_group addInst $inst
+    incr tap_members
+  }
+}
+puts "TAP region: $tap_members instances"
 
 # North pins: each detector port above the partition pin that it feeds
 set unplaced {}
@@ -220,6 +240,26 @@ foreach port $west_order {
 # Taps and row cuts
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) \
   -endcap_master $::env(TAP_CELL_NAME) -halo_width_x $halo_x -halo_width_y $halo_y
+
+# A row shorter than the tap distance, such as those between the two macros, gets only
+# its endcaps, and its middle is then too far from a tap for the wells: one more tap there.
+set tap_master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
+set short_row_taps 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set length [microns [expr {[$box xMax] - [$box xMin]}]]
+  if {$length < $::env(TAP_DISTANCE) / 2.0 || $length >= $::env(TAP_DISTANCE)} {
+    continue
+  }
+  set site_width [[$row getSite] getWidth]
+  set x [expr {[$box xMin] + ([$row getSiteCount] / 2) * $site_width}]
+  set tap [odb::dbInst_create $block $tap_master "TAP_SHORT_ROW_$short_row_taps"]
+  $tap setOrient [$row getOrient]
+  $tap setLocation $x [$box yMin]
+  $tap setPlacementStatus FIRM
+  incr short_row_taps
+}
+puts "taps added in short rows: $short_row_taps"
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
