@@ -11,34 +11,58 @@ def = "build/flow/oce_top/final.def"
 gds = "build/flow/oce_top/final.gds"
 
 # Supply: each rail's bumps stand every 50 um along the strip (VDD at x = 12.5 + 50k um,
-# VSS at 37.5 + 50k um), each a 16 um pad over the M9 strap of its rail at mid-height;
-# every bump feeds its strap at five points under the pad.
+# VSS at 37.5 + 50k um) in two rows at a quarter and three quarters of the height, each a
+# 16 um pad over three M9 straps of its rail; every bump feeds its straps at five points
+# each under the pad. The lists are printed by
+#   python3 scripts/bump_sources.py --width 561.6 --height 112.32
 [power]
 sources.VDD = [
-    ["M9", 12.5, 47.0], ["M9", 12.5, 50.5], ["M9", 12.5, 54.0], ["M9", 12.5, 57.5], ["M9", 12.5, 61.0],
-    ["M9", 62.5, 47.0], ["M9", 62.5, 50.5], ["M9", 62.5, 54.0], ["M9", 62.5, 57.5], ["M9", 62.5, 61.0],
-    ["M9", 112.5, 47.0], ["M9", 112.5, 50.5], ["M9", 112.5, 54.0], ["M9", 112.5, 57.5], ["M9", 112.5, 61.0],
-    ["M9", 162.5, 47.0], ["M9", 162.5, 50.5], ["M9", 162.5, 54.0], ["M9", 162.5, 57.5], ["M9", 162.5, 61.0],
-    ["M9", 212.5, 47.0], ["M9", 212.5, 50.5], ["M9", 212.5, 54.0], ["M9", 212.5, 57.5], ["M9", 212.5, 61.0],
-    ["M9", 262.5, 47.0], ["M9", 262.5, 50.5], ["M9", 262.5, 54.0], ["M9", 262.5, 57.5], ["M9", 262.5, 61.0],
-    ["M9", 312.5, 47.0], ["M9", 312.5, 50.5], ["M9", 312.5, 54.0], ["M9", 312.5, 57.5], ["M9", 312.5, 61.0],
-    ["M9", 362.5, 47.0], ["M9", 362.5, 50.5], ["M9", 362.5, 54.0], ["M9", 362.5, 57.5], ["M9", 362.5, 61.0],
-    ["M9", 412.5, 47.0], ["M9", 412.5, 50.5], ["M9", 412.5, 54.0], ["M9", 412.5, 57.5], ["M9", 412.5, 61.0],
-    ["M9", 462.5, 47.0], ["M9", 462.5, 50.5], ["M9", 462.5, 54.0], ["M9", 462.5, 57.5], ["M9", 462.5, 61.0],
-    ["M9", 512.5, 47.0], ["M9", 512.5, 50.5], ["M9", 512.5, 54.0], ["M9", 512.5, 57.5], ["M9", 512.5, 61.0],
+    ["M9", 6.50, 22.08], ["M9", 6.50, 25.08], ["M9", 6.50, 28.08], ["M9", 6.50, 31.08], ["M9", 6.50, 34.08], ["M9", 12.50, 22.08], ["M9", 12.50, 25.08], ["M9", 12.50, 28.08], ["M9", 12.50, 31.08], ["M9", 12.50, 34.08], ["M9", 18.50, 22.08], ["M9", 18.50, 25.08], ["M9", 18.50, 28.08], ["M9", 18.50, 31.08], ["M9", 18.50, 34.08],
+    ["M9", 6.50, 78.24], ["M9", 6.50, 81.24], ["M9", 6.50, 84.24], ["M9", 6.50, 87.24], ["M9", 6.50, 90.24], ["M9", 12.50, 78.24], ["M9", 12.50, 81.24], ["M9", 12.50, 84.24], ["M9", 12.50, 87.24], ["M9", 12.50, 90.24], ["M9", 18.50, 78.24], ["M9", 18.50, 81.24], ["M9", 18.50, 84.24], ["M9", 18.50, 87.24], ["M9", 18.50, 90.24],
+    ["M9", 56.50, 22.08], ["M9", 56.50, 25.08], ["M9", 56.50, 28.08], ["M9", 56.50, 31.08], ["M9", 56.50, 34.08], ["M9", 62.50, 22.08], ["M9", 62.50, 25.08], ["M9", 62.50, 28.08], ["M9", 62.50, 31.08], ["M9", 62.50, 34.08], ["M9", 68.50, 22.08], ["M9", 68.50, 25.08], ["M9", 68.50, 28.08], ["M9", 68.50, 31.08], ["M9", 68.50, 34.08],
+    ["M9", 56.50, 78.24], ["M9", 56.50, 81.24], ["M9", 56.50, 84.24], ["M9", 56.50, 87.24], ["M9", 56.50, 90.24], ["M9", 62.50, 78.24], ["M9", 62.50, 81.24], ["M9", 62.50, 84.24], ["M9", 62.50, 87.24], ["M9", 62.50, 90.24], ["M9", 68.50, 78.24], ["M9", 68.50, 81.24], ["M9", 68.50, 84.24], ["M9", 68.50, 87.24], ["M9", 68.50, 90.24],
+    ["M9", 106.50, 22.08], ["M9", 106.50, 25.08], ["M9", 106.50, 28.08], ["M9", 106.50, 31.08], ["M9", 106.50, 34.08], ["M9", 112.50, 22.08], ["M9", 112.50, 25.08], ["M9", 112.50, 28.08], ["M9", 112.50, 31.08], ["M9", 112.50, 34.08], ["M9", 118.50, 22.08], ["M9", 118.50, 25.08], ["M9", 118.50, 28.08], ["M9", 118.50, 31.08], ["M9", 118.50, 34.08],
+    ["M9", 106.50, 78.24], ["M9", 106.50, 81.24], ["M9", 106.50, 84.24], ["M9", 106.50, 87.24], ["M9", 106.50, 90.24], ["M9", 112.50, 78.24], ["M9", 112.50, 81.24], ["M9", 112.50, 84.24], ["M9", 112.50, 87.24], ["M9", 112.50, 90.24], ["M9", 118.50, 78.24], ["M9", 118.50, 81.24], ["M9", 118.50, 84.24], ["M9", 118.50, 87.24], ["M9", 118.50, 90.24],
+    ["M9", 156.50, 22.08], ["M9", 156.50, 25.08], ["M9", 156.50, 28.08], ["M9", 156.50, 31.08], ["M9", 156.50, 34.08], ["M9", 162.50, 22.08], ["M9", 162.50, 25.08], ["M9", 162.50, 28.08], ["M9", 162.50, 31.08], ["M9", 162.50, 34.08], ["M9", 168.50, 22.08], ["M9", 168.50, 25.08], ["M9", 168.50, 28.08], ["M9", 168.50, 31.08], ["M9", 168.50, 34.08],
+    ["M9", 156.50, 78.24], ["M9", 156.50, 81.24], ["M9", 156.50, 84.24], ["M9", 156.50, 87.24], ["M9", 156.50, 90.24], ["M9", 162.50, 78.24], ["M9", 162.50, 81.24], ["M9", 162.50, 84.24], ["M9", 162.50, 87.24], ["M9", 162.50, 90.24], ["M9", 168.50, 78.24], ["M9", 168.50, 81.24], ["M9", 168.50, 84.24], ["M9", 168.50, 87.24], ["M9", 168.50, 90.24],
+    ["M9", 206.50, 22.08], ["M9", 206.50, 25.08], ["M9", 206.50, 28.08], ["M9", 206.50, 31.08], ["M9", 206.50, 34.08], ["M9", 212.50, 22.08], ["M9", 212.50, 25.08], ["M9", 212.50, 28.08], ["M9", 212.50, 31.08], ["M9", 212.50, 34.08], ["M9", 218.50, 22.08], ["M9", 218.50, 25.08], ["M9", 218.50, 28.08], ["M9", 218.50, 31.08], ["M9", 218.50, 34.08],
+    ["M9", 206.50, 78.24], ["M9", 206.50, 81.24], ["M9", 206.50, 84.24], ["M9", 206.50, 87.24], ["M9", 206.50, 90.24], ["M9", 212.50, 78.24], ["M9", 212.50, 81.24], ["M9", 212.50, 84.24], ["M9", 212.50, 87.24], ["M9", 212.50, 90.24], ["M9", 218.50, 78.24], ["M9", 218.50, 81.24], ["M9", 218.50, 84.24], ["M9", 218.50, 87.24], ["M9", 218.50, 90.24],
+    ["M9", 256.50, 22.08], ["M9", 256.50, 25.08], ["M9", 256.50, 28.08], ["M9", 256.50, 31.08], ["M9", 256.50, 34.08], ["M9", 262.50, 22.08], ["M9", 262.50, 25.08], ["M9", 262.50, 28.08], ["M9", 262.50, 31.08], ["M9", 262.50, 34.08], ["M9", 268.50, 22.08], ["M9", 268.50, 25.08], ["M9", 268.50, 28.08], ["M9", 268.50, 31.08], ["M9", 268.50, 34.08],
+    ["M9", 256.50, 78.24], ["M9", 256.50, 81.24], ["M9", 256.50, 84.24], ["M9", 256.50, 87.24], ["M9", 256.50, 90.24], ["M9", 262.50, 78.24], ["M9", 262.50, 81.24], ["M9", 262.50, 84.24], ["M9", 262.50, 87.24], ["M9", 262.50, 90.24], ["M9", 268.50, 78.24], ["M9", 268.50, 81.24], ["M9", 268.50, 84.24], ["M9", 268.50, 87.24], ["M9", 268.50, 90.24],
+    ["M9", 306.50, 22.08], ["M9", 306.50, 25.08], ["M9", 306.50, 28.08], ["M9", 306.50, 31.08], ["M9", 306.50, 34.08], ["M9", 312.50, 22.08], ["M9", 312.50, 25.08], ["M9", 312.50, 28.08], ["M9", 312.50, 31.08], ["M9", 312.50, 34.08], ["M9", 318.50, 22.08], ["M9", 318.50, 25.08], ["M9", 318.50, 28.08], ["M9", 318.50, 31.08], ["M9", 318.50, 34.08],
+    ["M9", 306.50, 78.24], ["M9", 306.50, 81.24], ["M9", 306.50, 84.24], ["M9", 306.50, 87.24], ["M9", 306.50, 90.24], ["M9", 312.50, 78.24], ["M9", 312.50, 81.24], ["M9", 312.50, 84.24], ["M9", 312.50, 87.24], ["M9", 312.50, 90.24], ["M9", 318.50, 78.24], ["M9", 318.50, 81.24], ["M9", 318.50, 84.24], ["M9", 318.50, 87.24], ["M9", 318.50, 90.24],
+    ["M9", 356.50, 22.08], ["M9", 356.50, 25.08], ["M9", 356.50, 28.08], ["M9", 356.50, 31.08], ["M9", 356.50, 34.08], ["M9", 362.50, 22.08], ["M9", 362.50, 25.08], ["M9", 362.50, 28.08], ["M9", 362.50, 31.08], ["M9", 362.50, 34.08], ["M9", 368.50, 22.08], ["M9", 368.50, 25.08], ["M9", 368.50, 28.08], ["M9", 368.50, 31.08], ["M9", 368.50, 34.08],
+    ["M9", 356.50, 78.24], ["M9", 356.50, 81.24], ["M9", 356.50, 84.24], ["M9", 356.50, 87.24], ["M9", 356.50, 90.24], ["M9", 362.50, 78.24], ["M9", 362.50, 81.24], ["M9", 362.50, 84.24], ["M9", 362.50, 87.24], ["M9", 362.50, 90.24], ["M9", 368.50, 78.24], ["M9", 368.50, 81.24], ["M9", 368.50, 84.24], ["M9", 368.50, 87.24], ["M9", 368.50, 90.24],
+    ["M9", 406.50, 22.08], ["M9", 406.50, 25.08], ["M9", 406.50, 28.08], ["M9", 406.50, 31.08], ["M9", 406.50, 34.08], ["M9", 412.50, 22.08], ["M9", 412.50, 25.08], ["M9", 412.50, 28.08], ["M9", 412.50, 31.08], ["M9", 412.50, 34.08], ["M9", 418.50, 22.08], ["M9", 418.50, 25.08], ["M9", 418.50, 28.08], ["M9", 418.50, 31.08], ["M9", 418.50, 34.08],
+    ["M9", 406.50, 78.24], ["M9", 406.50, 81.24], ["M9", 406.50, 84.24], ["M9", 406.50, 87.24], ["M9", 406.50, 90.24], ["M9", 412.50, 78.24], ["M9", 412.50, 81.24], ["M9", 412.50, 84.24], ["M9", 412.50, 87.24], ["M9", 412.50, 90.24], ["M9", 418.50, 78.24], ["M9", 418.50, 81.24], ["M9", 418.50, 84.24], ["M9", 418.50, 87.24], ["M9", 418.50, 90.24],
+    ["M9", 456.50, 22.08], ["M9", 456.50, 25.08], ["M9", 456.50, 28.08], ["M9", 456.50, 31.08], ["M9", 456.50, 34.08], ["M9", 462.50, 22.08], ["M9", 462.50, 25.08], ["M9", 462.50, 28.08], ["M9", 462.50, 31.08], ["M9", 462.50, 34.08], ["M9", 468.50, 22.08], ["M9", 468.50, 25.08], ["M9", 468.50, 28.08], ["M9", 468.50, 31.08], ["M9", 468.50, 34.08],
+    ["M9", 456.50, 78.24], ["M9", 456.50, 81.24], ["M9", 456.50, 84.24], ["M9", 456.50, 87.24], ["M9", 456.50, 90.24], ["M9", 462.50, 78.24], ["M9", 462.50, 81.24], ["M9", 462.50, 84.24], ["M9", 462.50, 87.24], ["M9", 462.50, 90.24], ["M9", 468.50, 78.24], ["M9", 468.50, 81.24], ["M9", 468.50, 84.24], ["M9", 468.50, 87.24], ["M9", 468.50, 90.24],
+    ["M9", 506.50, 22.08], ["M9", 506.50, 25.08], ["M9", 506.50, 28.08], ["M9", 506.50, 31.08], ["M9", 506.50, 34.08], ["M9", 512.50, 22.08], ["M9", 512.50, 25.08], ["M9", 512.50, 28.08], ["M9", 512.50, 31.08], ["M9", 512.50, 34.08], ["M9", 518.50, 22.08], ["M9", 518.50, 25.08], ["M9", 518.50, 28.08], ["M9", 518.50, 31.08], ["M9", 518.50, 34.08],
+    ["M9", 506.50, 78.24], ["M9", 506.50, 81.24], ["M9", 506.50, 84.24], ["M9", 506.50, 87.24], ["M9", 506.50, 90.24], ["M9", 512.50, 78.24], ["M9", 512.50, 81.24], ["M9", 512.50, 84.24], ["M9", 512.50, 87.24], ["M9", 512.50, 90.24], ["M9", 518.50, 78.24], ["M9", 518.50, 81.24], ["M9", 518.50, 84.24], ["M9", 518.50, 87.24], ["M9", 518.50, 90.24],
 ]
 sources.VSS = [
-    ["M9", 37.5, 47.0], ["M9", 37.5, 50.5], ["M9", 37.5, 54.0], ["M9", 37.5, 57.5], ["M9", 37.5, 61.0],
-    ["M9", 87.5, 47.0], ["M9", 87.5, 50.5], ["M9", 87.5, 54.0], ["M9", 87.5, 57.5], ["M9", 87.5, 61.0],
-    ["M9", 137.5, 47.0], ["M9", 137.5, 50.5], ["M9", 137.5, 54.0], ["M9", 137.5, 57.5], ["M9", 137.5, 61.0],
-    ["M9", 187.5, 47.0], ["M9", 187.5, 50.5], ["M9", 187.5, 54.0], ["M9", 187.5, 57.5], ["M9", 187.5, 61.0],
-    ["M9", 237.5, 47.0], ["M9", 237.5, 50.5], ["M9", 237.5, 54.0], ["M9", 237.5, 57.5], ["M9", 237.5, 61.0],
-    ["M9", 287.5, 47.0], ["M9", 287.5, 50.5], ["M9", 287.5, 54.0], ["M9", 287.5, 57.5], ["M9", 287.5, 61.0],
-    ["M9", 337.5, 47.0], ["M9", 337.5, 50.5], ["M9", 337.5, 54.0], ["M9", 337.5, 57.5], ["M9", 337.5, 61.0],
-    ["M9", 387.5, 47.0], ["M9", 387.5, 50.5], ["M9", 387.5, 54.0], ["M9", 387.5, 57.5], ["M9", 387.5, 61.0],
-    ["M9", 437.5, 47.0], ["M9", 437.5, 50.5], ["M9", 437.5, 54.0], ["M9", 437.5, 57.5], ["M9", 437.5, 61.0],
-    ["M9", 487.5, 47.0], ["M9", 487.5, 50.5], ["M9", 487.5, 54.0], ["M9", 487.5, 57.5], ["M9", 487.5, 61.0],
-    ["M9", 537.5, 47.0], ["M9", 537.5, 50.5], ["M9", 537.5, 54.0], ["M9", 537.5, 57.5], ["M9", 537.5, 61.0],
+    ["M9", 31.50, 22.08], ["M9", 31.50, 25.08], ["M9", 31.50, 28.08], ["M9", 31.50, 31.08], ["M9", 31.50, 34.08], ["M9", 37.50, 22.08], ["M9", 37.50, 25.08], ["M9", 37.50, 28.08], ["M9", 37.50, 31.08], ["M9", 37.50, 34.08], ["M9", 43.50, 22.08], ["M9", 43.50, 25.08], ["M9", 43.50, 28.08], ["M9", 43.50, 31.08], ["M9", 43.50, 34.08],
+    ["M9", 31.50, 78.24], ["M9", 31.50, 81.24], ["M9", 31.50, 84.24], ["M9", 31.50, 87.24], ["M9", 31.50, 90.24], ["M9", 37.50, 78.24], ["M9", 37.50, 81.24], ["M9", 37.50, 84.24], ["M9", 37.50, 87.24], ["M9", 37.50, 90.24], ["M9", 43.50, 78.24], ["M9", 43.50, 81.24], ["M9", 43.50, 84.24], ["M9", 43.50, 87.24], ["M9", 43.50, 90.24],
+    ["M9", 81.50, 22.08], ["M9", 81.50, 25.08], ["M9", 81.50, 28.08], ["M9", 81.50, 31.08], ["M9", 81.50, 34.08], ["M9", 87.50, 22.08], ["M9", 87.50, 25.08], ["M9", 87.50, 28.08], ["M9", 87.50, 31.08], ["M9", 87.50, 34.08], ["M9", 93.50, 22.08], ["M9", 93.50, 25.08], ["M9", 93.50, 28.08], ["M9", 93.50, 31.08], ["M9", 93.50, 34.08],
+    ["M9", 81.50, 78.24], ["M9", 81.50, 81.24], ["M9", 81.50, 84.24], ["M9", 81.50, 87.24], ["M9", 81.50, 90.24], ["M9", 87.50, 78.24], ["M9", 87.50, 81.24], ["M9", 87.50, 84.24], ["M9", 87.50, 87.24], ["M9", 87.50, 90.24], ["M9", 93.50, 78.24], ["M9", 93.50, 81.24], ["M9", 93.50, 84.24], ["M9", 93.50, 87.24], ["M9", 93.50, 90.24],
+    ["M9", 131.50, 22.08], ["M9", 131.50, 25.08], ["M9", 131.50, 28.08], ["M9", 131.50, 31.08], ["M9", 131.50, 34.08], ["M9", 137.50, 22.08], ["M9", 137.50, 25.08], ["M9", 137.50, 28.08], ["M9", 137.50, 31.08], ["M9", 137.50, 34.08], ["M9", 143.50, 22.08], ["M9", 143.50, 25.08], ["M9", 143.50, 28.08], ["M9", 143.50, 31.08], ["M9", 143.50, 34.08],
+    ["M9", 131.50, 78.24], ["M9", 131.50, 81.24], ["M9", 131.50, 84.24], ["M9", 131.50, 87.24], ["M9", 131.50, 90.24], ["M9", 137.50, 78.24], ["M9", 137.50, 81.24], ["M9", 137.50, 84.24], ["M9", 137.50, 87.24], ["M9", 137.50, 90.24], ["M9", 143.50, 78.24], ["M9", 143.50, 81.24], ["M9", 143.50, 84.24], ["M9", 143.50, 87.24], ["M9", 143.50, 90.24],
+    ["M9", 181.50, 22.08], ["M9", 181.50, 25.08], ["M9", 181.50, 28.08], ["M9", 181.50, 31.08], ["M9", 181.50, 34.08], ["M9", 187.50, 22.08], ["M9", 187.50, 25.08], ["M9", 187.50, 28.08], ["M9", 187.50, 31.08], ["M9", 187.50, 34.08], ["M9", 193.50, 22.08], ["M9", 193.50, 25.08], ["M9", 193.50, 28.08], ["M9", 193.50, 31.08], ["M9", 193.50, 34.08],
+    ["M9", 181.50, 78.24], ["M9", 181.50, 81.24], ["M9", 181.50, 84.24], ["M9", 181.50, 87.24], ["M9", 181.50, 90.24], ["M9", 187.50, 78.24], ["M9", 187.50, 81.24], ["M9", 187.50, 84.24], ["M9", 187.50, 87.24], ["M9", 187.50, 90.24], ["M9", 193.50, 78.24], ["M9", 193.50, 81.24], ["M9", 193.50, 84.24], ["M9", 193.50, 87.24], ["M9", 193.50, 90.24],
+    ["M9", 231.50, 22.08], ["M9", 231.50, 25.08], ["M9", 231.50, 28.08], ["M9", 231.50, 31.08], ["M9", 231.50, 34.08], ["M9", 237.50, 22.08], ["M9", 237.50, 25.08], ["M9", 237.50, 28.08], ["M9", 237.50, 31.08], ["M9", 237.50, 34.08], ["M9", 243.50, 22.08], ["M9", 243.50, 25.08], ["M9", 243.50, 28.08], ["M9", 243.50, 31.08], ["M9", 243.50, 34.08],
+    ["M9", 231.50, 78.24], ["M9", 231.50, 81.24], ["M9", 231.50, 84.24], ["M9", 231.50, 87.24], ["M9", 231.50, 90.24], ["M9", 237.50, 78.24], ["M9", 237.50, 81.24], ["M9", 237.50, 84.24], ["M9", 237.50, 87.24], ["M9", 237.50, 90.24], ["M9", 243.50, 78.24], ["M9", 243.50, 81.24], ["M9", 243.50, 84.24], ["M9", 243.50, 87.24], ["M9", 243.50, 90.24],
+    ["M9", 281.50, 22.08], ["M9", 281.50, 25.08], ["M9", 281.50, 28.08], ["M9", 281.50, 31.08], ["M9", 281.50, 34.08], ["M9", 287.50, 22.08], ["M9", 287.50, 25.08], ["M9", 287.50, 28.08], ["M9", 287.50, 31.08], ["M9", 287.50, 34.08], ["M9", 293.50, 22.08], ["M9", 293.50, 25.08], ["M9", 293.50, 28.08], ["M9", 293.50, 31.08], ["M9", 293.50, 34.08],
+    ["M9", 281.50, 78.24], ["M9", 281.50, 81.24], ["M9", 281.50, 84.24], ["M9", 281.50, 87.24], ["M9", 281.50, 90.24], ["M9", 287.50, 78.24], ["M9", 287.50, 81.24], ["M9", 287.50, 84.24], ["M9", 287.50, 87.24], ["M9", 287.50, 90.24], ["M9", 293.50, 78.24], ["M9", 293.50, 81.24], ["M9", 293.50, 84.24], ["M9", 293.50, 87.24], ["M9", 293.50, 90.24],
+    ["M9", 331.50, 22.08], ["M9", 331.50, 25.08], ["M9", 331.50, 28.08], ["M9", 331.50, 31.08], ["M9", 331.50, 34.08], ["M9", 337.50, 22.08], ["M9", 337.50, 25.08], ["M9", 337.50, 28.08], ["M9", 337.50, 31.08], ["M9", 337.50, 34.08], ["M9", 343.50, 22.08], ["M9", 343.50, 25.08], ["M9", 343.50, 28.08], ["M9", 343.50, 31.08], ["M9", 343.50, 34.08],
+    ["M9", 331.50, 78.24], ["M9", 331.50, 81.24], ["M9", 331.50, 84.24], ["M9", 331.50, 87.24], ["M9", 331.50, 90.24], ["M9", 337.50, 78.24], ["M9", 337.50, 81.24], ["M9", 337.50, 84.24], ["M9", 337.50, 87.24], ["M9", 337.50, 90.24], ["M9", 343.50, 78.24], ["M9", 343.50, 81.24], ["M9", 343.50, 84.24], ["M9", 343.50, 87.24], ["M9", 343.50, 90.24],
+    ["M9", 381.50, 22.08], ["M9", 381.50, 25.08], ["M9", 381.50, 28.08], ["M9", 381.50, 31.08], ["M9", 381.50, 34.08], ["M9", 387.50, 22.08], ["M9", 387.50, 25.08], ["M9", 387.50, 28.08], ["M9", 387.50, 31.08], ["M9", 387.50, 34.08], ["M9", 393.50, 22.08], ["M9", 393.50, 25.08], ["M9", 393.50, 28.08], ["M9", 393.50, 31.08], ["M9", 393.50, 34.08],
+    ["M9", 381.50, 78.24], ["M9", 381.50, 81.24], ["M9", 381.50, 84.24], ["M9", 381.50, 87.24], ["M9", 381.50, 90.24], ["M9", 387.50, 78.24], ["M9", 387.50, 81.24], ["M9", 387.50, 84.24], ["M9", 387.50, 87.24], ["M9", 387.50, 90.24], ["M9", 393.50, 78.24], ["M9", 393.50, 81.24], ["M9", 393.50, 84.24], ["M9", 393.50, 87.24], ["M9", 393.50, 90.24],
+    ["M9", 431.50, 22.08], ["M9", 431.50, 25.08], ["M9", 431.50, 28.08], ["M9", 431.50, 31.08], ["M9", 431.50, 34.08], ["M9", 437.50, 22.08], ["M9", 437.50, 25.08], ["M9", 437.50, 28.08], ["M9", 437.50, 31.08], ["M9", 437.50, 34.08], ["M9", 443.50, 22.08], ["M9", 443.50, 25.08], ["M9", 443.50, 28.08], ["M9", 443.50, 31.08], ["M9", 443.50, 34.08],
+    ["M9", 431.50, 78.24], ["M9", 431.50, 81.24], ["M9", 431.50, 84.24], ["M9", 431.50, 87.24], ["M9", 431.50, 90.24], ["M9", 437.50, 78.24], ["M9", 437.50, 81.24], ["M9", 437.50, 84.24], ["M9", 437.50, 87.24], ["M9", 437.50, 90.24], ["M9", 443.50, 78.24], ["M9", 443.50, 81.24], ["M9", 443.50, 84.24], ["M9", 443.50, 87.24], ["M9", 443.50, 90.24],
+    ["M9", 481.50, 22.08], ["M9", 481.50, 25.08], ["M9", 481.50, 28.08], ["M9", 481.50, 31.08], ["M9", 481.50, 34.08], ["M9", 487.50, 22.08], ["M9", 487.50, 25.08], ["M9", 487.50, 28.08], ["M9", 487.50, 31.08], ["M9", 487.50, 34.08], ["M9", 493.50, 22.08], ["M9", 493.50, 25.08], ["M9", 493.50, 28.08], ["M9", 493.50, 31.08], ["M9", 493.50, 34.08],
+    ["M9", 481.50, 78.24], ["M9", 481.50, 81.24], ["M9", 481.50, 84.24], ["M9", 481.50, 87.24], ["M9", 481.50, 90.24], ["M9", 487.50, 78.24], ["M9", 487.50, 81.24], ["M9", 487.50, 84.24], ["M9", 487.50, 87.24], ["M9", 487.50, 90.24], ["M9", 493.50, 78.24], ["M9", 493.50, 81.24], ["M9", 493.50, 84.24], ["M9", 493.50, 87.24], ["M9", 493.50, 90.24],
+    ["M9", 531.50, 22.08], ["M9", 531.50, 25.08], ["M9", 531.50, 28.08], ["M9", 531.50, 31.08], ["M9", 531.50, 34.08], ["M9", 537.50, 22.08], ["M9", 537.50, 25.08], ["M9", 537.50, 28.08], ["M9", 537.50, 31.08], ["M9", 537.50, 34.08], ["M9", 543.50, 22.08], ["M9", 543.50, 25.08], ["M9", 543.50, 28.08], ["M9", 543.50, 31.08], ["M9", 543.50, 34.08],
+    ["M9", 531.50, 78.24], ["M9", 531.50, 81.24], ["M9", 531.50, 84.24], ["M9", 531.50, 87.24], ["M9", 531.50, 90.24], ["M9", 537.50, 78.24], ["M9", 537.50, 81.24], ["M9", 537.50, 84.24], ["M9", 537.50, 87.24], ["M9", 537.50, 90.24], ["M9", 543.50, 78.24], ["M9", 543.50, 81.24], ["M9", 543.50, 84.24], ["M9", 543.50, 87.24], ["M9", 543.50, 90.24],
 ]
 
 # Modes, the functional one first
@@ -174,7 +198,7 @@ reason = "the BIST results are static from before done rises until the next star
 
 [[crossing]]
 scheme = "other"
-from = ["u_tap.u_controller.state", "u_tap.bypass_shift", "u_tap.idcode_shift", "u_tap.status_shift"]
+from = ["u_tap.u_controller.capture_dr", "u_tap.u_controller.shift_dr", "u_tap.bypass_shift", "u_tap.idcode_shift", "u_tap.status_shift"]
 modes = ["tap"]
 reason = "with test_mode set the TAP data registers run on clk and are not scanned through the TAP; only TEST_CTRL and BIST_CTRL, on the raw tck tree, are used then"
 

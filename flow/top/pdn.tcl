@@ -20,15 +20,21 @@ add_pdn_stripe -grid core -layer M6 -width $::env(PDN_M6_WIDTH) -spacing $::env(
 add_pdn_stripe -grid core -layer M7 -width $::env(PDN_M7_WIDTH) -pitch $::env(PDN_M7_PITCH) \
   -offset [expr {$::env(PDN_M7_PITCH) / 4.0}]
 add_pdn_stripe -grid core -layer M8 -width $::env(PDN_M8_WIDTH) -pitch $::env(PDN_M8_PITCH) \
-  -offset [expr {$::env(PDN_M8_PITCH) / 4.0}]
+  -spacing [expr {$::env(PDN_M8_PITCH) / 2.0 - $::env(PDN_M8_WIDTH)}] -offset [expr {$::env(PDN_M8_PITCH) / 4.0}]
 
 # Bump straps
 # Each rail's bumps stand every 50 um along the strip, the two rails half a pitch
-# apart, VDD first, and each bump feeds the M9 strap under it.
+# apart, VDD first. Under each bump a group of M9 straps runs the whole height and
+# carries its current to the M8 straps, which spread it along the strip.
+# The offset counts from the core's west edge to a strap's centre line.
 set half_pitch [expr {$::env(BUMP_PITCH) / 2.0}]
-add_pdn_stripe -grid core -layer M9 -width $::env(PDN_M9_WIDTH) -pitch $::env(BUMP_PITCH) \
-  -spacing [expr {$half_pitch - $::env(PDN_M9_WIDTH)}] \
-  -offset [expr {$::env(BUMP_OFFSET) - $::env(PDN_M9_WIDTH) / 2.0}] -starts_with POWER
+set group_width [expr {($::env(BUMP_STRAPS) - 1) * $::env(PDN_M9_STRAP_PITCH)}]
+set core_west [expr {[[[ord::get_db_block] getCoreArea] xMin] / double([[ord::get_db_block] getDefUnits])}]
+for {set strap 0} {$strap < $::env(BUMP_STRAPS)} {incr strap} {
+  set centre [expr {$::env(BUMP_OFFSET) - $group_width / 2.0 + $strap * $::env(PDN_M9_STRAP_PITCH)}]
+  add_pdn_stripe -grid core -layer M9 -width $::env(PDN_M9_WIDTH) -pitch $::env(BUMP_PITCH) \
+    -spacing [expr {$half_pitch - $::env(PDN_M9_WIDTH)}] -offset [expr {$centre - $core_west}] -starts_with POWER
+}
 
 # V6 and V8 arrays at the kit's default pitch break the via spacing rules.
 add_pdn_connect -grid core -layers {M1 M2}
