@@ -196,10 +196,23 @@ for {set k 0} {$k < $chains} {incr k} {
     error "scan pins of chain $k not found"
   }
 
-  # A chain never ends on a synchronizer's first stage.
-  foreach pattern $::env(SCAN_NOT_LAST) {
-    if {[string match $pattern [[lindex $order end 0] getName]]} {
-      set order [linsert [lrange $order 0 end-2] end [lindex $order end] [lindex $order end-1]]
+  # A synchronizer's first stage never ends a chain or a run of one tree, where it
+  # would drive a scan output or a lockup latch; it swaps with the flop before it.
+  for {set i 0} {$i < [llength $order]} {incr i} {
+    set flop [lindex $order $i]
+    set next_root [expr {$i + 1 < [llength $order] ? [lindex $order $i+1 3] : ""}]
+    if {$next_root eq [lindex $flop 3]} {
+      continue
+    }
+    foreach pattern $::env(SCAN_NOT_LAST) {
+      if {![string match $pattern [[lindex $flop 0] getName]]} {
+        continue
+      }
+      if {$i == 0 || [lindex $order $i-1 3] ne [lindex $flop 3]} {
+        error "[[lindex $flop 0] getName] is alone on its tree in chain $k"
+      }
+      set order [lreplace $order $i-1 $i $flop [lindex $order $i-1]]
+      break
     }
   }
 

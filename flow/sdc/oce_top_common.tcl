@@ -29,19 +29,25 @@ create_clock -name tck -period 20000 [get_ports tck]
 # Clock muxes in the TAP mode
 if {$timing_mode eq "tap"} {
     # test_mode switches the register-port tree and the TCK data tree between their own clock and
-    # clk, so each mux output carries both as generated clocks that never meet.
+    # clk, so each mux output carries both as generated clocks that never meet. They are
+    # combinational, because the timer would otherwise trace their latency through test_ctrl
+    # and the select, a register path that no clock edge takes.
     create_generated_clock -name reg_tree_func -source [get_ports reg_clk] -master_clock reg_clk \
-        -divide_by 1 -add $register_tree
+        -combinational -add $register_tree
     create_generated_clock -name reg_tree_test -source [get_ports clk] -master_clock clk \
-        -divide_by 1 -add $register_tree
+        -combinational -add $register_tree
     create_generated_clock -name tck_tree_func -source [get_ports tck] -master_clock tck \
-        -divide_by 1 -add $tck_data_tree
+        -combinational -add $tck_data_tree
     create_generated_clock -name tck_tree_test -source [get_ports clk] -master_clock clk \
-        -divide_by 1 -add $tck_data_tree
+        -combinational -add $tck_data_tree
     # Only one source of each mux reaches its tree at a time.
     set_clock_groups -physically_exclusive -group reg_tree_func -group reg_tree_test
     # Only one source of each mux reaches its tree at a time.
     set_clock_groups -physically_exclusive -group tck_tree_func -group tck_tree_test
+    # test_mode switches the muxes only during test set-up, while the register port and the
+    # TAP data registers are idle, so a glitch on their trees is harmless and the selects
+    # get no gating check against either clock.
+    set_disable_inferred_clock_gating [get_cells {u_reg_port.u_reg_clock_mux.u_cell u_tap.u_data_clock_mux.u_cell}]
 }
 
 set_clock_uncertainty -setup 28 [all_clocks]
@@ -136,14 +142,12 @@ if {$timing_mode eq "shift"} {
     set_output_delay {*}$core_outside -max 2500 $scan_outputs
     set_output_delay {*}$core_outside -min 0 $scan_outputs
 } elseif {$timing_mode eq "flow"} {
-    # The flow times shift paths at the functional clock, so that hold repair sees them; the chain
-    # pins then keep half the period outside. scan_en keeps none, so that the period is left to
-    # its trees at the top and in the partitions.
-    set_input_delay {*}$core_outside -max 471 $scan_chain_inputs
-    set_input_delay {*}$core_outside -min 0 $scan_chain_inputs
-    set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
-    set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-    set_output_delay {*}$core_outside -max 471 $scan_outputs
+    # The flow times shift paths at the functional clock, so that hold repair sees them. The
+    # scan pins keep nothing outside, so that the period is left to their wires, which run the
+    # strip's length to the far partitions; their own budget is timed in shift at 5 ns.
+    set_input_delay {*}$core_outside -max 0 $scan_inputs
+    set_input_delay {*}$core_outside -min 0 $scan_inputs
+    set_output_delay {*}$core_outside -max 0 $scan_outputs
     set_output_delay {*}$core_outside -min 0 $scan_outputs
 } else {
     # Outside shift the tester holds the scan pins and ignores scan_out, while the scan input pins
@@ -188,5 +192,17 @@ dict for {launch launch_clocks} $clock_sources {
                 set_false_path -hold -from [get_clocks $launch_clock] -to [get_clocks $capture_clock]
             }
         }
+    }
+}
+
+# Lockup latches in tap mode
+# A lockup latch matters only in shift, where the register-port and TCK data trees run on clk.
+# In tap mode the trees' own clocks stop at the latches: a latch there would open half a tck
+# or reg_clk period after the launch, which no crossing bound allows, and it passes nothing
+# then, because scan_en is held low.
+if {$timing_mode eq "tap"} {
+    set lockup_clocks [get_pins -quiet scan_lockup_*/CLK]
+    if {[llength $lockup_clocks]} {
+        set_clock_sense -stop_propagation -clocks [get_clocks {tck_tree_func reg_tree_func}] $lockup_clocks
     }
 }
