@@ -48,9 +48,13 @@ signoff: part-gds part-abstract top-gds
 	$(MAKE) final-checks
 
 # Own checks of the targets that the sign-off command does not measure
+CELL_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 final-checks: latency
 	$(PYTHON) scripts/vt_share.py $(FLOW_BUILD)/oce_part/final.def
 	$(PYTHON) scripts/vt_share.py $(FLOW_BUILD)/oce_top/final.def
+	$(PYTHON) scripts/hold_share.py $(FLOW_BUILD)/oce_part/final.def --lef $(CELL_LEFS)
+	$(PYTHON) scripts/hold_share.py $(FLOW_BUILD)/oce_top/final.def --lef $(CELL_LEFS)
+	$(MAKE) top-flat-timing FLAT_PART_RUN=$(SIGNOFF_BUILD)/oce_part FLAT_TOP_RUN=$(SIGNOFF_BUILD)/oce_top
 	$(MAKE) part-check CHECK_DEF=$(FLOW_BUILD)/oce_part/final.def
 	$(MAKE) top-check CHECK_DEF=$(FLOW_BUILD)/oce_top/final.def
 	$(MAKE) scan-sim SCAN_STAGE=final

@@ -1,6 +1,9 @@
 # Global route, with setup and hold repaired on its wires
 source $::env(FLOW_DIR)/corners.tcl
 read_db $::env(RESULTS_DIR)/cts.odb
+if {$::env(REPAIR_HOOK) ne ""} {
+  source $::env(REPAIR_HOOK)
+}
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
