@@ -20,6 +20,9 @@ export THREADS
 export FLOW_DIR = $(CURDIR)/flow
 export RESULTS_DIR = $(abspath $(FLOW_BUILD)/$(LEVEL))
 export SDC_HELPER_DIR = /opt/signoff
+# Settings of the router's own repair commands, for the top only
+export REPAIR_HOOK = $(if $(filter oce_top,$(LEVEL)),$(CURDIR)/tools/hooks/repair.tcl)
+export ECO_HOOK = $(if $(filter oce_top,$(LEVEL)),$(CURDIR)/tools/hooks/eco.tcl)
 RESULTS = $(FLOW_BUILD)/$(LEVEL)
 SYNTH_MACRO_LIB_FILES ?= $(MACRO_LIB_FILES)
 
@@ -35,22 +38,22 @@ RUN_LOG = 2>&1 | tee $(RESULTS)/$(1).log; test $${PIPESTATUS[0]} -eq 0
 SHELL = /bin/bash
 
 # Settings and inputs that only one level's stages read
-FLOORPLAN_VARS_oce_top = PARTITION_INSTANCES PIN_STRIP_WIDTH PARTITION_CHANNEL SOUTH_CHANNEL_TRACKS_PER_UM \
+FLOORPLAN_VARS_oce_top = PARTITION_INSTANCES PIN_STRIP_WIDTH PARTITION_CHANNEL NORTH_STRIP TAP_REGION_WIDTH TAP_REGION_HEIGHT TAP_REGION_PATTERN SOUTH_CHANNEL_TRACKS_PER_UM \
   SOUTH_CHANNEL_TRACK_USE SOUTH_CHANNEL_MIN TOP_LOGIC_UTILIZATION STRIP_ASPECT TAP_HISTORY_MACRO REF_STORE_MACRO TOP_MACRO_GAP CORE_MARGIN \
   WEST_PORT_PATTERNS CHANNEL_FREE_NETS WEST_PIN_LAYERS WEST_PIN_PITCH MACRO_TRACK_PITCH
 FLOORPLAN_VARS_oce_part = MACRO_TRACK_PITCH
 FLOORPLAN_INPUTS_oce_top = $(PARTITION_LEF) $(PARTITION_LIB)
 PDN_VARS_oce_part = PDN_MACRO_M5_PITCH PDN_MACRO_M5_OFFSET
-PDN_VARS_oce_top = PDN_M7_WIDTH PDN_M7_PITCH PDN_M8_WIDTH PDN_M8_PITCH PDN_M9_WIDTH BUMP_PITCH BUMP_OFFSET \
+PDN_VARS_oce_top = PDN_M7_WIDTH PDN_M7_PITCH PDN_M8_WIDTH PDN_M8_PITCH PDN_M9_WIDTH PDN_M9_STRAP_PITCH BUMP_STRAPS BUMP_PITCH BUMP_OFFSET \
   PDN_M6_M7_CUT_PITCH PDN_M8_M9_CUT_PITCH PARTITION_MASTER MACRO_MASTERS
 STITCH_VARS_oce_top = PARTITION_INSTANCES PARTITION_CHAINS CORE_CLOCK_PORT
 STITCH_INPUTS_oce_top = $(PARTITION_SCAN_LISTING)
 CHECK_VARS_oce_part = HISTORY_MACRO_REGEXP
-CHECK_VARS_oce_top = PARTITION_INSTANCES SOUTH_CHANNEL_MIN
+CHECK_VARS_oce_top = PARTITION_INSTANCES SOUTH_CHANNEL_MIN NORTH_STRIP
 # From the clock tree on, the top's stages read the partition's view of each corner and
 # run with the environment that its settings give (STAGE_ENV).
-STAGE_VARS_oce_top = STAGE_ENV PARTITION_INSTANCES CORE_CLOCK_PORT MACRO_MASTERS PARTITION_BRANCH_BUFFER CTS_NDR
-STAGE_INPUTS_oce_top = $(PARTITION_LIB) $(PARTITION_FAST_LIB)
+STAGE_VARS_oce_top = STAGE_ENV PARTITION_INSTANCES NORTH_STRIP PIN_STRIP_WIDTH CORE_MARGIN CORE_CLOCK_PORT MACRO_MASTERS PARTITION_BRANCH_BUFFER CTS_NDR
+STAGE_INPUTS_oce_top = $(PARTITION_LIB) $(PARTITION_FAST_LIB) tools/hooks/repair.tcl
 CTS_SCRIPT ?= flow/cts.tcl
 GDS_INPUTS_oce_top = $(PARTITION_RESULTS)/final.gds
 
@@ -64,7 +67,7 @@ $(RESULTS)/$(1).key: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: FORCE synth floorplan swap pdn place1 stitch place cts grt route final gds gate timing-modes abstract picture check check-bad eqcheck run-script
+.PHONY: FORCE synth floorplan swap pdn place1 stitch place cts grt route eco final gds gate timing-modes abstract picture check check-bad eqcheck run-script
 FORCE:
 
 # Synthesis
@@ -162,9 +165,17 @@ $(RESULTS)/route.def: $(RESULTS)/route.key
 	$(STAGE_ENV) $(LAYPNR) flow/route.tcl $(call RUN_LOG,route)
 route: $(RESULTS)/route.def
 
+# Repair on the routed layout, by the router's own rounds where a hook gives them
+ECO_VARS = FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER EXTRACTION_RULES ECO_HOOK
+$(eval $(call stage_key,eco,$(RESULTS)/route.def $(SDC_INPUTS) flow/eco.tcl $(ECO_HOOK) $(REPAIR_HOOK) $(STAGE_REPORT) \
+  $(STAGE_INPUTS_$(LEVEL)),$(ECO_VARS) $(STAGE_VARS_$(LEVEL))))
+$(RESULTS)/eco.def: $(RESULTS)/eco.key
+	$(STAGE_ENV) $(LAYPNR) flow/eco.tcl $(call RUN_LOG,eco)
+eco: $(RESULTS)/eco.def
+
 # Fillers, checks and the final database, with routed timing of each sign-off mode
 FINAL_VARS = FAST_LIB_FILES FILL_CELLS EXTRACTION_RULES
-$(eval $(call stage_key,final,$(RESULTS)/route.def $(SDC_INPUTS) flow/final.tcl $(STAGE_REPORT) $(STAGE_INPUTS_$(LEVEL)),$(FINAL_VARS) \
+$(eval $(call stage_key,final,$(RESULTS)/eco.def $(SDC_INPUTS) flow/final.tcl $(STAGE_REPORT) $(STAGE_INPUTS_$(LEVEL)),$(FINAL_VARS) \
   $(STAGE_VARS_$(LEVEL))))
 $(RESULTS)/final.def: $(RESULTS)/final.key
 	$(STAGE_ENV) $(LAYPNR) flow/final.tcl $(call RUN_LOG,final)
@@ -281,5 +292,29 @@ eqcheck: $(RESULTS)/place.def
 	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	  grep "Verdict" $(EQ_DIR)/eqcheck.out; exit $$status
 EQ_BUDGET = 900
+
+
+# Flat timing across the hierarchy, from the netlists and parasitics of both sign-off runs,
+# each mode and corner in a session of its own
+FLAT_PART_RUN ?= build/signoff/oce_part
+FLAT_TOP_RUN ?= build/signoff/oce_top
+FLAT_DIR = $(RESULTS)/flat
+FLAT_CORNERS = slow fast
+FLAT_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(SYNTH_MACRO_LIB_FILES)
+FLAT_LIBS_slow = $(LIB_FILES) $(FLAT_MACRO_LIBS)
+FLAT_LIBS_fast = $(filter-out $(PARTITION_FAST_LIB),$(FAST_LIB_FILES)) $(FLAT_MACRO_LIBS)
+FLAT_SPEF_slow = SS.spef
+FLAT_SPEF_fast = FF.spef
+.PHONY: flat-timing
+flat-timing:
+	rm -rf $(FLAT_DIR)
+	mkdir -p $(FLAT_DIR)
+	$(foreach mode,$(TIMING_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	  FLAT_LIB_FILES="$(FLAT_LIBS_$(corner))" FLAT_CORNER=$(corner) TIMING_MODE=$(mode) \
+	  MODE_SDC=$(abspath flow/sdc/$(DESIGN_NAME)_$(mode).sdc) FLAT_REPORT=$(abspath $(FLAT_DIR))/$(mode)_$(corner).rpt \
+	  FLAT_PART_NETLIST=$(FLAT_PART_RUN)/layout/final.v FLAT_TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v \
+	  FLAT_PART_SPEF=$(FLAT_PART_RUN)/parasitics/$(FLAT_SPEF_$(corner)) FLAT_TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$(FLAT_SPEF_$(corner)) \
+	  $(LAYPNR) flow/flat_timing.tcl > $(FLAT_DIR)/$(mode)_$(corner).log 2>&1;)) true
+	$(PYTHON) scripts/flat_summary.py --dir $(FLAT_DIR) --modes $(TIMING_MODES) --corners $(FLAT_CORNERS)
 
 endif
