@@ -197,12 +197,15 @@ dict for {launch launch_clocks} $clock_sources {
 
 # Lockup latches in tap mode
 # A lockup latch matters only in shift, where the register-port and TCK data trees run on clk.
-# In tap mode the trees' own clocks stop at the latches: a latch there would open half a tck
-# or reg_clk period after the launch, which no crossing bound allows, and it passes nothing
-# then, because scan_en is held low.
+# In tap mode scan_en is held low, so nothing passes a latch. The trees' own clocks stop at
+# the latches, where a latch would open half a tck or reg_clk period after the launch, which
+# no crossing bound allows.
 if {$timing_mode eq "tap"} {
     set lockup_clocks [get_pins -quiet scan_lockup_*/CLK]
     if {[llength $lockup_clocks]} {
         set_clock_sense -stop_propagation -clocks [get_clocks {tck_tree_func reg_tree_func}] $lockup_clocks
+        # With no data through them, the latches launch from their own edge on clk, as in the
+        # other modes, and take no time from the tree that feeds them.
+        set_disable_timing -from D -to Q [get_cells scan_lockup_*]
     }
 }
