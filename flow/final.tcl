@@ -1,6 +1,6 @@
 # Fillers, supplies and the checks of the routed layout
 source $::env(FLOW_DIR)/corners.tcl
-read_db $::env(RESULTS_DIR)/eco.odb
+read_db $::env(RESULTS_DIR)/eco_test.odb
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -153,6 +153,10 @@ STAGE_ENV = THREADS=8 LIB_FILES="$(LIB_FILES) $(PARTITION_LIB)" MACRO_LIB_FILES=
 CTS_SCRIPT = flow/top/cts.tcl
 export CLOCK_PORTS = clk reg_clk tck
 export PORT_BUFFER = BUFx2_ASAP7_75t_R
+# Detector inputs run into the partitions' port registers, whose clock comes about 45 ps
+# after the mean arrival at the fast corner; flat timing found 8 ps of hold short with
+# BUFx2 alone.
+export DETECTOR_INPUT_BUFFER = HB2xp67_ASAP7_75t_R
 export MACRO_CLOCK_PINS = clk
 export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
 # Sign-off holds clock pins to 60 ps at the typical corner; the tree is built to

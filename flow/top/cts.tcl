@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
 # Port buffers
 # Every signal port gets a buffer of its own. A detector port's buffer stands in the
 # north strip right below its pin, between the pin and the partition pin that it
-# meets, and both of its nets are kept from repair, so that the link stays short.
+# meets, and it and both of its nets are kept from repair, so that the link stays short.
 proc is_repeater {iterm} {
   set cell [lindex [get_lib_cells */[[[$iterm getInst] getMaster] getName]] 0]
   expr {[get_property $cell is_buffer] || [get_property $cell is_inverter]}
@@ -55,12 +55,18 @@ foreach bterm [$block getBTerms] {
   if {[llength $bare] == 0} {
     continue
   }
-  insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [$net getName]] \
+  # A detector input meets the partition's port register, which its clock branch reaches
+  # late, so it takes a delay cell to keep hold at the fast corner; setup has 500 ps there.
+  set cell $::env(PORT_BUFFER)
+  if {[llength $block_pins] && [$bterm getIoType] eq "INPUT" && [[$bterm getBBox] yMax] >= $north} {
+    set cell $::env(DETECTOR_INPUT_BUFFER)
+  }
+  insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
     -buffer_name port_buffer_$index -net_name port_net_$index
   if {[llength $block_pins]} {
     set buffer ""
     foreach iterm [[$bterm getNet] getITerms] {
-      if {[[[$iterm getInst] getMaster] getName] eq $::env(PORT_BUFFER)} {
+      if {[[[$iterm getInst] getMaster] getName] eq $cell} {
         set buffer [$iterm getInst]
       }
     }
@@ -72,6 +78,9 @@ foreach bterm [$block getBTerms] {
           [$iterm getNet] setDoNotTouch 1
         }
       }
+      # The buffer keeps its small cell: the detector inputs' hold into the partition's
+      # port registers at the fast corner has little to spare.
+      set_dont_touch [get_cells [$buffer getName]]
       incr strip_buffers
     } else {
       $buffer setLocation [expr {[$pin xMax] + round($::env(PIN_STRIP_WIDTH) / 2.0 * $dbu)}] [$pin yMin]
