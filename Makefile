@@ -22,8 +22,8 @@ vectors:
 
 # Function checks of the sign-off command
 function:
-	$(SIGNOFF) run signoff/oce_part.toml --only lock,design,bench --out $(SIGNOFF_BUILD)/oce_part.function
-	$(SIGNOFF) run signoff/oce_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_BUILD)/oce_top.function
+	$(SIGNOFF) run signoff/oce_part.toml --only lock,design,bench,coverage --out $(SIGNOFF_BUILD)/oce_part.function
+	$(SIGNOFF) run signoff/oce_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_BUILD)/oce_top.function
 
 # Constraints on the placed partition and the synthesized top
 early: part-place top-synth
@@ -58,7 +58,8 @@ final-checks: latency
 	$(MAKE) part-check CHECK_DEF=$(FLOW_BUILD)/oce_part/final.def
 	$(MAKE) top-check CHECK_DEF=$(FLOW_BUILD)/oce_top/final.def
 	$(MAKE) scan-sim SCAN_STAGE=final
-	$(MAKE) simchecks-netlist TOP_NETLIST=build/scansim/final/oce_top.v PART_NETLIST=build/scansim/final/oce_part.v
+	$(MAKE) simchecks-netlist SIM_BUILD=build/simchecks_final XPROP_LIST=tests/xprop/control_outputs_stitched.txt \
+	  TOP_NETLIST=build/scansim/final/oce_top.v PART_NETLIST=build/scansim/final/oce_part.v
 
 # Hand-off views
 views: part-gds part-abstract top-gds

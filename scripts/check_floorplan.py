@@ -296,7 +296,7 @@ def check_utilization(result, header, components, sizes, settings, macros):
             max(r[0] + r[2] * r[3] for r in rows), max(r[1] for r in rows) + row_height)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cell_area = sum(sizes[master][0] * sizes[master][1] for name, (master, place) in components.items()
-                    if name not in macros and not master.startswith("TAPCELL"))
+                    if name not in macros and not master.startswith(("TAPCELL", "FILLER")))
     macro_area = sum(sizes[components[name][0]][0] * sizes[components[name][0]][1] for name in macros)
     utilization = 100.0 * (cell_area + macro_area) / core_area
     result.check(float(settings["CORE_UTILIZATION"]) == PARTITION_UTILIZATION,
@@ -376,7 +376,7 @@ def check_chains(result, chains, components, nets, pins, expected, partitions=()
             if term is None or term[0] == "PIN":
                 return term
             master = components[term[0]][0]
-            if re.match(r"(BUF|HB|INV)", master):
+            if re.match(r"(BUF|HB|INV|CKINV)", master):
                 term = (term[0], "A")
             elif master.startswith("ICG"):
                 term = (term[0], "CLK")

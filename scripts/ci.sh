@@ -36,9 +36,9 @@ verdict() {
 
 # Function checks
 step part_function verdict build/ci/part_function \
-  signoff run signoff/oce_part.toml --only lock,design,bench,mutants --out build/ci/signoff/oce_part.function
+  signoff run signoff/oce_part.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff/oce_part.function
 step top_function verdict build/ci/top_function \
-  signoff run signoff/oce_top.toml --only lock,design,bench,mutants --out build/ci/signoff/oce_top.function
+  signoff run signoff/oce_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff/oce_top.function
 
 # Own simulations
 step decision_latency python3 scripts/measure_decision_latency.py
