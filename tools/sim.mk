@@ -250,8 +250,12 @@ $(SCAN_RUN)/oce_scan_chains.svh: $(SCAN_TOP_CHAINS) $(SCAN_PART_CHAINS) tests/sc
 	  --instances $(SCAN_PARTITION_INSTANCES) --partition-chains $(SCAN_PARTITION_CHAINS) --out $@
 
 # Kit cell models, by the rule above in a folder of this check's own
+# The copy runs in a make of its own with this check's folder; there the two folders are
+# one, and this rule must not stand, or it calls itself without end.
+ifneq ($(SCAN_CELL_DIR),$(SIM_CELL_DIR))
 $(SCAN_CELL_DIR)/.copied:
 	@$(MAKE) --no-print-directory SIM_BUILD=$(SCAN_BUILD) $@
+endif
 
 SCAN_INPUTS = $(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST) $(SCAN_RUN)/oce_scan_chains.svh $(SCAN_CELL_DIR)/.copied
 scan_files = $(SCAN_BENCH) $(1) $(SCAN_PART_NETLIST) $(SIM_MACRO_MODELS) $(scan_cell_files) -I $(SCAN_RUN)

@@ -52,7 +52,7 @@ CHECK_VARS_oce_part = HISTORY_MACRO_REGEXP
 CHECK_VARS_oce_top = PARTITION_INSTANCES SOUTH_CHANNEL_MIN NORTH_STRIP
 # From the clock tree on, the top's stages read the partition's view of each corner and
 # run with the environment that its settings give (STAGE_ENV).
-STAGE_VARS_oce_top = STAGE_ENV PARTITION_INSTANCES NORTH_STRIP PIN_STRIP_WIDTH CORE_MARGIN CORE_CLOCK_PORT MACRO_MASTERS PARTITION_BRANCH_BUFFER CTS_NDR
+STAGE_VARS_oce_top = STAGE_ENV PARTITION_INSTANCES DETECTOR_INPUT_BUFFER PORT_BUFFER NORTH_STRIP PIN_STRIP_WIDTH CORE_MARGIN CORE_CLOCK_PORT MACRO_MASTERS PARTITION_BRANCH_BUFFER CTS_NDR
 STAGE_INPUTS_oce_top = $(PARTITION_LIB) $(PARTITION_FAST_LIB) tools/hooks/repair.tcl
 CTS_SCRIPT ?= flow/cts.tcl
 GDS_INPUTS_oce_top = $(PARTITION_RESULTS)/final.gds
@@ -165,17 +165,24 @@ $(RESULTS)/route.def: $(RESULTS)/route.key
 	$(STAGE_ENV) $(LAYPNR) flow/route.tcl $(call RUN_LOG,route)
 route: $(RESULTS)/route.def
 
-# Repair on the routed layout, by the router's own rounds where a hook gives them
+# Repair on the routed layout, by the router's own rounds where a hook gives them: first
+# under the flow's constraints, then under scan capture's, whose clk paths into the
+# register-port and TCK data trees the flow's constraints do not time
 ECO_VARS = FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER EXTRACTION_RULES ECO_HOOK
+ECO_TEST_SDC = $(abspath flow/sdc/$(DESIGN_NAME)_capture.sdc)
 $(eval $(call stage_key,eco,$(RESULTS)/route.def $(SDC_INPUTS) flow/eco.tcl $(ECO_HOOK) $(REPAIR_HOOK) $(STAGE_REPORT) \
   $(STAGE_INPUTS_$(LEVEL)),$(ECO_VARS) $(STAGE_VARS_$(LEVEL))))
 $(RESULTS)/eco.def: $(RESULTS)/eco.key
-	$(STAGE_ENV) $(LAYPNR) flow/eco.tcl $(call RUN_LOG,eco)
-eco: $(RESULTS)/eco.def
+	$(STAGE_ENV) ECO_FROM=route ECO_RESULT=eco ECO_SDC=$(FLOW_SDC) $(LAYPNR) flow/eco.tcl $(call RUN_LOG,eco)
+$(eval $(call stage_key,eco_test,$(RESULTS)/eco.def $(SDC_INPUTS) $(ECO_TEST_SDC) flow/eco.tcl $(ECO_HOOK) $(REPAIR_HOOK) \
+  $(STAGE_REPORT) $(STAGE_INPUTS_$(LEVEL)),$(ECO_VARS) $(STAGE_VARS_$(LEVEL))))
+$(RESULTS)/eco_test.def: $(RESULTS)/eco_test.key
+	$(STAGE_ENV) ECO_FROM=eco ECO_RESULT=eco_test ECO_SDC=$(ECO_TEST_SDC) $(LAYPNR) flow/eco.tcl $(call RUN_LOG,eco_test)
+eco: $(RESULTS)/eco_test.def
 
 # Fillers, checks and the final database, with routed timing of each sign-off mode
 FINAL_VARS = FAST_LIB_FILES FILL_CELLS EXTRACTION_RULES
-$(eval $(call stage_key,final,$(RESULTS)/eco.def $(SDC_INPUTS) flow/final.tcl $(STAGE_REPORT) $(STAGE_INPUTS_$(LEVEL)),$(FINAL_VARS) \
+$(eval $(call stage_key,final,$(RESULTS)/eco_test.def $(SDC_INPUTS) flow/final.tcl $(STAGE_REPORT) $(STAGE_INPUTS_$(LEVEL)),$(FINAL_VARS) \
   $(STAGE_VARS_$(LEVEL))))
 $(RESULTS)/final.def: $(RESULTS)/final.key
 	$(STAGE_ENV) $(LAYPNR) flow/final.tcl $(call RUN_LOG,final)
