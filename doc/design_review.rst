@@ -5,7 +5,8 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and were given only the requirements and the plan. Each finding below is a
 concrete case worked through the plan, with the fix that went into the
 specification and the test or run that is to show it. A second reading of the
-plan later added the cases R1 to R4. The last column names the bench run
+plan later added the cases R1 to R4, and the first whole sign-off of the top
+(run r05) the cases R5 to R7, which changed the top's floorplan and grid. The last column names the bench run
 (``+test=`` name) or the flow run that covers the case; where that run does
 not exist yet or does not pass, the status column says so.
 
@@ -49,7 +50,9 @@ not exist yet or does not pass, the status column says so.
        before a pin; tdo is timed against the falling edge that launches it.
      - sign-off slack in shift and tap at both corners; scan shift simulation
        on the final netlist
-     - open: partition shift passes sign-off (r04); top tap mode -8.34 ns (r05)
+     - passes: sign-off slack in shift and tap at both levels (r04, r06; top
+       shift +1,023 ps, tap +59.4 ps); scan shift simulation on the final
+       netlists, 32 chains (r06)
    * - 4
      - With the merge's write two cycles after its read, lane writes to a hot
        branch were lost or forwarded unscaled, so the entry never forgot and
@@ -75,7 +78,8 @@ not exist yet or does not pass, the status column says so.
      - TAP controller, IR, TEST_CTRL and BIST_CTRL on the raw tck tree and off
        the chains; both mode signals gated with the raw trst_n.
      - four-state simulation from X with tck parked and trst_n low; ``tap``
-     - passes at RTL and on the synthesized netlists
+     - passes at RTL, on the synthesized netlists and on the final netlists
+       (r06)
    * - 7
      - A set streamed during the epoch whose fit later diverged overwrote the
        only stored set, so rollback restored data of the rejected epoch.
@@ -102,7 +106,8 @@ not exist yet or does not pass, the status column says so.
      - A 5 um pin strip west of XI, west pins on M4 and M6, a south channel of
        about 20 um.
      - top global-route congestion map; floorplan check script
-     - open: routed clean, but 2 gcell edges one track over capacity at global route (r05)
+     - routed clean; at global route 6 tracks over on 3 gcell edges at the
+       XQ/top cut (r06)
    * - 10
      - At 1.9 W/mm2 the top's grid dropped up to 3.2% with point feeds against
        its share.
@@ -110,7 +115,8 @@ not exist yet or does not pass, the status column says so.
      - Drop split 2.0% top and 0.4% partition, bumps 50 um apart per rail,
        each bump as source points under its pad.
      - sign-off ir at both levels
-     - open: partition 0.32% against 0.4% (r04); top 5.25% against 2.0% (r05)
+     - passes: partition 0.32% against 0.4% (r04); top 1.58% against 2.0%
+       after case R6 (r06)
    * - 11
      - At TAPS = 7 a tap history word leaves 9-bit taps.
      - minor
@@ -123,7 +129,8 @@ not exist yet or does not pass, the status column says so.
      - minor
      - No change; halos leave room for the buffers.
      - hold-buffer share script at every routed run
-     - partition 1.1% of cell area (r04); top 5.9% at global route (r05)
+     - passes: partition 1.1% of cell area (r04); top 2.3%, 3.0% with the
+       detector inputs' delay cells (r06)
    * - R1
      - At F = 1 a set built in E+2 takes half of entry 0 from epoch E+1. If
        E+1 carried wrong decisions, the set is contaminated yet accepted (fit
@@ -162,3 +169,34 @@ not exist yet or does not pass, the status column says so.
        written back unchanged.
      - ``sparse``: one hit per lane and epoch on a branch, mean checked
      - passes at RTL
+   * - R5
+     - The detector ports stood on the partitions' pins at the north edge, so
+       548 top ports met logic with no buffer of their own and 544 nets had
+       no wire to extract.
+     - blocks
+     - The partitions stand 4.32 um below the north edge; a strip of rows
+       there holds one buffer for each detector port, right below its pin.
+     - sign-off electrical and parasitics at the top
+     - passes (r06); the detector inputs' cells are HB2 delay cells, which
+       flat timing needed for hold
+   * - R6
+     - One row of bumps and one 1.6 um M9 strap under each bump dropped
+       5.25% at the top against its 2.0% share: the partitions draw about
+       5.9 W/mm2, three times the plan's 1.9, and the current ran up to 56 um
+       along thin M9.
+     - blocks
+     - Each rail's bumps stay 50 um apart along the strip, in two rows 56 um
+       apart; three 2 um M9 straps under each bump, a 2 um M8 strap of each
+       rail every 10.8 um.
+     - sign-off ir at the top
+     - passes: 1.46% VDD, 1.58% VSS (r06)
+   * - R7
+     - Left to the placer, the 232 bits of the TAP data registers spread
+       along the whole strip towards the BIST results, and in tap mode, where
+       their tree runs on clk, the controller's decodes reached them in
+       2.3 ns against the 1.8 ns crossing bound.
+     - blocks
+     - The TAP's registers are held to a 43.2 x 25.92 um region in the
+       south-west corner of the top logic.
+     - sign-off slack and constrained in tap mode
+     - passes: all 105 slack items and the crossing bounds (r06)

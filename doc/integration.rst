@@ -12,9 +12,10 @@ Floorplan
 
 From west to east the strip holds a narrow pin strip for the west-edge
 interfaces, the partitions XI and XQ, the top logic with its two macros, and
-the partitions YI and YQ. The partitions touch the north edge, so each
-partition's detector pins are the block's own pins, within that partition's
-span. A horizontal top-level channel along the south edge carries the solver,
+the partitions YI and YQ. The partitions stand 4.32 um below the north edge,
+and each detector pin lies on the north edge right above the partition pin
+that it belongs to, within that partition's span, with one buffer between
+them in a strip of rows. A horizontal top-level channel along the south edge carries the solver,
 MBIST and scan buses of the outer partitions past the inner ones, and the west
 pins' signals to the top logic. The south edge has no pins.
 
@@ -49,7 +50,9 @@ Power
 Partitions have rails on M1 and M2, straps on M5 and M6 and their supply pins
 on M6. The top adds straps on M7, M8 and M9 and is fed from bumps on M9, each
 rail's bumps 50 um apart along the strip, the two rails offset by half a
-pitch. The static drop budget of 2.4% at the workload's power is split into
+pitch, in two rows at a quarter and three quarters of the block's height
+(y = 28.08 and 84.24 um). The bump map must keep these places, since the
+top's grid was built and its drop measured for them. The static drop budget of 2.4% at the workload's power is split into
 2.0% for the top's grid and 0.4% for a partition's own grid.
 
 Test

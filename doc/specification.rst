@@ -398,6 +398,17 @@ Test-Logic-Reset reached through ``tms`` clears TEST_CTRL and BIST_CTRL too.
 ``tdo`` is driven low outside the shift states (the block has no pads, so
 there is no tri-state).
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 831f7b3, the last change to ``rtl/``. The first
+whole sign-off of both levels after it called for no change to the RTL: every
+miss was closed in the floorplan, the grid, the constraints and the flow. From
+the freeze on, the partition's outline below (52% utilization at the
+floorplan) is fixed, and a change to the RTL needs a reason from a report, a
+review or a failing test, named in its commit. Coverage of 90% of lines and
+branches at both levels is checked in CI from the freeze on.
+
 Floorplan
 ---------
 

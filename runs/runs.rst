@@ -22,11 +22,17 @@ r04    6423bee   oce_part     routed,   +28.1 / 0        +9.5       0          0
                               signed                                                           54.1%
 r05    13e4ee5   oce_top      routed    -75;             -10.4      2 edges    0           25,050 placed, 3,752 um2
                                         tap -8,340                  (grt)
+r06    98676c3   oce_part     routed,   +28.1 / 0        +9.5       0          0           20,972 placed, 3,251 um2,
+                              signed                                                           same GDS as r04
+r06    98676c3   oce_top      routed,   +59.4 / 0        +2.8       6 tracks   0           25,206 placed, 3,785 um2
+                              signed                                (grt)
 =====  ========  ===========  ========  ===============  =========  =========  ==========  ===========================
 
 Records: r01_first_synthesis.rst, r02_taps_seven.rst, r03_tap_mode.rst,
-r04_partition_signoff.rst, r05_top_routed.rst. The sign-off command's recorded figures are in
+r04_partition_signoff.rst, r05_top_routed.rst, r06_top_signoff.rst (with
+the sign-off excerpt r06_signoff_oce_top.txt and flat timing r06_flat_timing.txt). The sign-off command's recorded figures are in
 signoff.csv.
 
 Pictures: r03_oce_top_place.png and r03_oce_part_place.png after global
-placement, r04_oce_part_routed.png and r05_oce_top_routed.png after routing.
+placement, r04_oce_part_routed.png, r05_oce_top_routed.png and r06_oce_top_routed.png
+after routing.
