@@ -63,10 +63,18 @@ final-checks: latency
 
 # Hand-off views
 views: part-gds part-abstract top-gds
-	mkdir -p build/views
-	cp $(FLOW_BUILD)/oce_part/final.gds $(FLOW_BUILD)/oce_part/oce_part.lef $(FLOW_BUILD)/oce_part/oce_part_*.lib build/views/
-	cp $(FLOW_BUILD)/oce_top/final.gds build/views/oce_top.gds
-	cp flow/sdc/oce_top_*.sdc flow/sdc/oce_part_*.sdc flow/sdc/*.tcl build/views/
+	rm -rf build/views
+	mkdir -p build/views/oce_part build/views/oce_top build/views/sdc
+	cp $(FLOW_BUILD)/oce_part/final.gds build/views/oce_part/oce_part.gds
+	cp $(FLOW_BUILD)/oce_part/oce_part.lef $(FLOW_BUILD)/oce_part/oce_part_*.lib build/views/oce_part/
+	cp $(FLOW_BUILD)/oce_part/final.v build/views/oce_part/oce_part.v
+	cp $(FLOW_BUILD)/oce_part/final.spef build/views/oce_part/oce_part.spef
+	cp $(FLOW_BUILD)/oce_part/scan_chains.txt build/views/oce_part/oce_part_scan_chains.txt
+	cp $(FLOW_BUILD)/oce_top/final.gds build/views/oce_top/oce_top.gds
+	cp $(FLOW_BUILD)/oce_top/final.v build/views/oce_top/oce_top.v
+	cp $(FLOW_BUILD)/oce_top/final.spef build/views/oce_top/oce_top.spef
+	cp $(FLOW_BUILD)/oce_top/scan_chains.txt build/views/oce_top/oce_top_scan_chains.txt
+	cp flow/sdc/oce_top_*.sdc flow/sdc/oce_part_*.sdc flow/sdc/*.tcl build/views/sdc/
 
 clean:
 	rm -rf build/flow build/signoff build/simchecks

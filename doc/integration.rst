@@ -61,12 +61,17 @@ Test
 The block has 32 scan chains between ``scan_in[31:0]`` and ``scan_out[31:0]``
 on the west edge, shifted at 200 MHz on ``clk`` with ``scan_en`` high and
 ``test_mode`` set through the TAP. Memory BIST runs at speed on ``clk``; it is
-started and read through the TAP (IEEE 1149.1, no boundary scan). The scan and
-TAP/BIST descriptions for the test team are part of the hand-off.
+started and read through the TAP (IEEE 1149.1, no boundary scan). For the
+test team, the specification's Test section gives the modes, the chain
+structure, the March C- sequence, the TAP instructions and the layout of
+BIST_STATUS, and the hand-off views carry the chain listings of both levels
+(each chain's flops in shift order, with their scan pins and places).
 
 Hand-off views
 --------------
 
-``make views`` writes the GDS, the LEF abstract, Liberty for each corner, the
-final netlist, SPEF for each corner and the SDC of each mode under
-``build/views/``.
+``make views`` writes, under ``build/views/``, the GDS, final netlist, SPEF
+and scan chain listing of each level, the partition's LEF abstract and its
+Liberty for the slow, typical and fast corners, and the SDC of each mode with
+the Tcl files that they source. The SPEF is one extraction, since the kit
+has one set of RC rules for every corner.
