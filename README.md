@@ -19,7 +19,7 @@ hierarchy, the scan shift simulation through all 32 chains, the four-state
 reset check and MBIST through the TAP on the final netlists, and the shares,
 floorplan and latency scripts. The sign-off command `signoff` is the
 project's sign-off; the project's own scripts cover only what it does not
-measure. One design issue stays open and listed in `signoff/pending` (see
+measure. One design fault stays open and listed in `signoff/pending` (see
 below). Hold at the fast corner is thin: +2.8 ps at sign-off and +1.6 ps in
 flat timing.
 
@@ -64,7 +64,7 @@ cells a partition and 13,566 at the top, and seven taps, the most the
 specification allows, come nearest to both planned counts (run r01). Nothing
 was added to reach a size.
 
-Known open design issue: a reference set built from statistics of an epoch
+Known open design fault: a reference set built from statistics of an epoch
 whose fit later diverges is still stored and can be played back (design
 review case R1, reproduced by the bench's rollback run). It is the one row in
 `signoff/pending`, under a key of the project's own.
