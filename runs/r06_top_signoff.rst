@@ -92,5 +92,4 @@ shares pass at both levels.
 Not checked, and thin: hold at the fast corner keeps only 1.6 ps (flat) and
 2.8 ps (sign-off) at the detector inputs and in tap mode. The drop figures
 rest on the partitions' own power and on the typical-only SRAM views, so they
-are estimates. `make signoff` from a clean checkout was started after this
-run; its result is in the run table.
+are estimates. `make signoff` from a clean checkout followed as run r07.

@@ -26,11 +26,15 @@ r06    98676c3   oce_part     routed,   +28.1 / 0        +9.5       0          0
                               signed                                                           same GDS as r04
 r06    98676c3   oce_top      routed,   +59.4 / 0        +2.8       6 tracks   0           25,206 placed, 3,785 um2
                               signed                                (grt)
+r07    2e48ead   both         make      as r06           as r06     as r06     0           same DEF and GDS as r06
+                              signoff,
+                              clean
 =====  ========  ===========  ========  ===============  =========  =========  ==========  ===========================
 
 Records: r01_first_synthesis.rst, r02_taps_seven.rst, r03_tap_mode.rst,
 r04_partition_signoff.rst, r05_top_routed.rst, r06_top_signoff.rst (with
-the sign-off excerpt r06_signoff_oce_top.txt and flat timing r06_flat_timing.txt). The sign-off command's recorded figures are in
+the sign-off excerpt r06_signoff_oce_top.txt and flat timing r06_flat_timing.txt),
+r07_make_signoff.rst (excerpt r07_make_signoff.txt). The sign-off command's recorded figures are in
 signoff.csv.
 
 Pictures: r03_oce_top_place.png and r03_oce_part_place.png after global

@@ -23,8 +23,10 @@ measure. One design fault stays open and listed in `signoff/pending` (see
 below). Hold at the fast corner is thin: +2.8 ps at sign-off and +1.6 ps in
 flat timing.
 
-The RTL is frozen at commit 831f7b3; see the specification's RTL freeze
-section.
+`make signoff` from a clean checkout (run r07, commit 2e48ead) rebuilt both
+levels to the same GDS byte for byte, gave SIGNOFF PASS at both and passed
+every one of the project's own checks. The RTL is frozen at commit 831f7b3;
+see the specification's RTL freeze section.
 
 ## Targets and results
 
