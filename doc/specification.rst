@@ -442,10 +442,12 @@ The block is a 561.6 x 112.32 um strip (5:1). From west to east: a 4.32 um
 pin strip for the register port, scan and TAP pins (M4 and M6), XI, XQ, the
 top logic, YI and YQ, with 2.16 um between neighbouring partitions. A 4.32 um
 strip of rows runs along the north edge above the partitions. It holds one
-buffer for each detector port, right below its pin and above the partition
-pin that it meets, so that every top port has a buffer of its own and each
-link has two short wires. The buffer adds about 20 ps to the 330 ps that the
-detector links leave outside.
+cell for each detector port, right below its pin and above the partition pin
+that it meets, so that every top port has a cell of its own and each link has
+two short wires. Outputs pass a BUFx2. Inputs pass an HB2 delay cell, because
+the partitions' port registers get their clock about 45 ps after the mean
+arrival at the fast corner, and flat timing found the inputs 7.8 ps short of
+hold with a BUFx2; their setup keeps about 500 ps.
 
 The south channel under the partitions is 17.28 um high, sized from the 305
 nets that cross the XQ/top cut on M4 and M6 at half of their track capacity,
