@@ -447,7 +447,7 @@ that it meets, so that every top port has a cell of its own and each link has
 two short wires. Outputs pass a BUFx2. Inputs pass an HB2 delay cell, because
 the partitions' port registers get their clock about 45 ps after the mean
 arrival at the fast corner, and flat timing found the inputs 7.8 ps short of
-hold with a BUFx2; their setup keeps about 500 ps.
+hold with a BUFx2; their setup keeps 280 ps (run r06).
 
 The south channel under the partitions is 17.28 um high, sized from the 305
 nets that cross the XQ/top cut on M4 and M6 at half of their track capacity,

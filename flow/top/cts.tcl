@@ -56,7 +56,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   # A detector input meets the partition's port register, which its clock branch reaches
-  # late, so it takes a delay cell to keep hold at the fast corner; setup has 500 ps there.
+  # late, so it takes a delay cell to keep hold at the fast corner; setup has 280 ps there.
   set cell $::env(PORT_BUFFER)
   if {[llength $block_pins] && [$bterm getIoType] eq "INPUT" && [[$bterm getBBox] yMax] >= $north} {
     set cell $::env(DETECTOR_INPUT_BUFFER)
