@@ -22,7 +22,7 @@ r04    6423bee   oce_part     routed,   +28.1 / 0        +9.5       0          0
                               signed                                                           54.1%
 r05    13e4ee5   oce_top      routed    -75;             -10.4      2 edges    0           25,050 placed, 3,752 um2
                                         tap -8,340                  (grt)
-r06    98676c3   oce_part     routed,   +28.1 / 0        +9.5       0          0           20,972 placed, 3,251 um2,
+r06    bf0152d   oce_part     routed,   +28.1 / 0        +9.5       0          0           20,972 placed, 3,251 um2,
                               signed                                                           same GDS as r04
 r06    98676c3   oce_top      routed,   +59.4 / 0        +2.8       6 tracks   0           25,206 placed, 3,785 um2
                               signed                                (grt)

@@ -30,9 +30,12 @@ see the specification's RTL freeze section.
 
 ## Targets and results
 
-Figures name the commit and the run (records in `runs/`) that produced them.
-Both columns are the sign-off command's figures on the routed layouts with
-extracted parasitics, except where a row names one of the project's scripts.
+Figures name the run (records in `runs/`) that produced them; the runs'
+commits are r04: layout at 6423bee, sign-off record at b62dc64; r06: the
+partition's repeated sign-off at bf0152d (same GDS as r04) and the top, its
+flat timing and the own checks at 98676c3; r07: 2e48ead. Both columns are the
+sign-off command's figures on the routed layouts with extracted parasitics,
+except where a row names one of the project's scripts.
 
 | target | limit | partition `oce_part` | top `oce_top` |
 |---|---|---|---|
@@ -66,10 +69,32 @@ cells a partition and 13,566 at the top, and seven taps, the most the
 specification allows, come nearest to both planned counts (run r01). Nothing
 was added to reach a size.
 
-Known open design fault: a reference set built from statistics of an epoch
-whose fit later diverges is still stored and can be played back (design
-review case R1, reproduced by the bench's rollback run). It is the one row in
-`signoff/pending`, under a key of the project's own.
+## Closed and open
+
+Closed in the first full pass (runs r04 to r07): both levels routed and
+streamed to GDS by `make signoff` from a clean checkout, the whole sign-off
+passing at each, flat timing and the scan, MBIST and four-state simulations
+on the final netlists, coverage in CI, and RTL freeze. The eight items that
+left the top open in r05 (static drop, solver setup, detector-input hold,
+tap mode, crossings, wells, and the detector ports' buffers and parasitics)
+were closed in the floorplan, grid, constraints and flow (record r06).
+
+Open:
+
+- Design fault: a reference set built from statistics of an epoch whose fit
+  later diverges is still stored and can be played back (design review case
+  R1, reproduced by the bench's rollback run). It is the one row in
+  `signoff/pending`, under a key of the project's own; a fix needs storage
+  for pending sets that the memory plan lacks.
+- Thin margins: hold at the fast corner keeps +2.8 ps at sign-off and +1.6 ps
+  in flat timing, at the detector inputs into XI.
+- Estimates: the drop and power figures rest on the partitions' own power and
+  on the SRAMs' typical-only views. The partitions draw about 5.9 W/mm2,
+  three times the plan's figure.
+- Global routing of the top keeps 6 tracks of overflow on 3 gcell edges at
+  the XQ/top cut; detailed routing is clean.
+- The top's grid assumes two rows of bumps, at a quarter and three quarters of
+  the height; the integration notes give this as a requirement on the package.
 
 ## Building and testing
 
