@@ -84,7 +84,7 @@ addr     name              rw    reset       contents
                                              acquired (Q7.8)
 0x006    DIVERGE_LIMIT     rw    3           bits 3:0, diverged fits in a row that
                                              clear acquired (0 acts as 1)
-0x008    STATUS            ro    0           bits 3:0 acquired, bits 7:4 stored set
+0x008    STATUS            ro    0           bits 3:0 acquired, bits 7:4 committed
                                              valid, bit 8 MBIST done, bit 9 MBIST
                                              fail (any macro)
 0x009    EPOCH             ro    0           bits 31:0, epochs since reset
@@ -95,10 +95,19 @@ addr     name              rw    reset       contents
                                              (saturating)
 0x020+   TAPS_t_i          ro    0           address 0x020 + 8t + i: last accepted
                                              tap i of tributary t, sign-extended
+0x040+t  STORE_t           ro    0           reference store state of tributary t:
+                                             bit 0 committed valid, bit 1
+                                             committed slot, bit 2 filling, bit 3
+                                             pending, bits 7:4 run, bits 11:8
+                                             COMMIT_RUN in effect (4 or 9)
+0x044+t  STORE_EPOCH_t     ro    0           bits 31:0, epoch in which the
+                                             committed set of tributary t streamed
 0x400+   TAP_HISTORY       ro    undefined   address 0x400 + 2a + h: half h (0 low,
                                              1 high) of tap history word a
 0x800+   REF_STORE         ro    undefined   address 0x800 + 2a + h: half h of
-                                             reference store word a
+                                             reference store word a (0 to 255),
+                                             pair k of slot s of tributary t at
+                                             a = 64t + 32s + k
 =======  ================  ====  ==========  ==========================================
 
 Tributaries are numbered XI 0, XQ 1, YI 2, YQ 3.
@@ -106,7 +115,11 @@ Tributaries are numbered XI 0, XQ 1, YI 2, YQ 3.
 A read of a memory window competes with the estimator's own use of that macro.
 The estimator has priority, and the read completes in a later cycle. A read of
 a reference store word that a fresh stream writes at the same time returns the
-old or the new word; which one is free.
+old or the new word; which one is free. A read never delays a stream or a
+playback. A read of STORE_t or STORE_EPOCH_t in the cycle of a commit returns
+the state before or after it. The fields follow the specification's reference store section: a
+playback in epoch ``n`` sends the set that STORE_t showed as committed at the
+start of ``n``.
 
 TAP
 ~~~
@@ -114,7 +127,9 @@ TAP
 The instructions and registers are listed in the specification's TAP section.
 A typical MBIST run: select BIST_CTRL and write 01 (bist_mode on), write 11
 (start), wait at least 2,600 ``clk`` cycles, select BIST_STATUS and shift out
-199 bits, bit 0 (done) first.
+199 bits, bit 0 (done) first. MBIST overwrites every memory: write 00 to
+BIST_CTRL and then reset the core (``rst_n`` low for at least 16 cycles)
+before traffic.
 
 Partition ports
 ---------------

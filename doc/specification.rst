@@ -193,10 +193,11 @@ sends the verdict and taps of fit ``E`` back to the partition before ``E+1``
 ends. During ``E+2`` the partition streams one set:
 
 * fit ``E`` accepted: a fresh set, built in the slots of ``E+2`` with the taps
-  of fit ``E``. The partition also sends it up to the top, which stores it.
-* fit ``E`` diverged and the tributary's stored set valid: a playback of the
-  stored set, which the top sends down ahead of the schedule.
-* otherwise (no fit yet, or diverged with no stored set): nothing.
+  of fit ``E``. The partition also sends it up to the top, which may keep it
+  in the reference store.
+* fit ``E`` diverged and the tributary has a committed set: a playback of the
+  committed set, which the top sends down ahead of the schedule.
+* otherwise (no fit yet, or diverged with no committed set): nothing.
 
 The verdict of fit ``E`` is latched at the start of ``E+2``. A FIT packet
 whose last word reaches the partition in the cycle with ``c = 0`` counts for
@@ -263,11 +264,114 @@ are zero.
 Reference store
 ~~~~~~~~~~~~~~~
 
-A 128x64 single-port macro, the last accepted set of each tributary, pair
-``k`` of tributary ``t`` at address ``32*t + k``. A fresh set is stored as it
-streams; a playback reads it and writes nothing. A stored-set-valid flag per
-tributary, cleared by reset, is set when all 32 pairs of a fresh set have been
-stored.
+A 256x64 single-port macro holds two set slots per tributary: pair ``k`` of
+slot ``s`` of tributary ``t`` is at address ``64*t + 32*s + k``. One slot
+holds the committed set, the set that a playback sends, and the other takes a
+fresh set while it waits for its verdicts. We keep a set out of playback until
+every epoch whose data still weighs much in its means has had its own fit
+accepted, because a fresh set streamed in epoch ``n`` reads its means from the
+live banks during ``n``, and so carries data of ``n`` and of the epochs before
+it, whose fits are judged only during ``n+1`` or earlier.
+
+Each tributary keeps this state:
+
+==================  =====  ====================================================
+state               bits   meaning
+==================  =====  ====================================================
+committed valid     1      the committed slot holds a complete, committed set
+committed slot      1      slot of the committed set; fresh sets go to the
+                           other slot
+committed epoch     32     epoch (``EPOCH`` register count) in which the
+                           committed set streamed
+filling             1      a fresh set is being written into the other slot
+pending             1      all 32 pairs of that set are written and it waits
+                           for its own fit's verdict
+pending epoch       32     epoch in which the filling or pending set streams
+run                 4      accepted fits in a row up to the last verdict,
+                           saturating at 15
+==================  =====  ====================================================
+
+The core reset clears all of it, and so does every cycle in which
+``bist_mode`` is 1 (MBIST overwrites the store), with the committed slot
+reset to 0.
+
+**Commit run.** ``COMMIT_RUN`` is derived from the ``F`` in effect (the value
+that the CONFIG packets of the current epoch carry), not written. An entry's
+merge slot hands the merge the value that it read before the forgetting step,
+so data that arrived just after the slot of epoch ``n-j`` has been scaled by
+``r = 1 - 2^-F`` exactly ``j-1`` times when the set of epoch ``n`` reads it.
+A set commits when the fits of the ``COMMIT_RUN`` epochs ``n - COMMIT_RUN + 1``
+to ``n`` are all accepted, so the heaviest unchecked data is that of epoch
+``n - COMMIT_RUN``, at ``r^(COMMIT_RUN-1)`` of a fresh epoch. We hold that to
+1/8:
+
+=====  ======  ============  =====================================
+``F``  ``r``   COMMIT_RUN    weight of the oldest unchecked epoch
+=====  ======  ============  =====================================
+1      1/2     4             0.125
+2      3/4     9             0.100
+=====  ======  ============  =====================================
+
+A run of 3 at ``F = 1`` would leave 0.25, and a run of 8 at ``F = 2`` 0.133.
+
+**Run.** An accepted verdict adds one to the run, a diverged verdict sets it
+to 0. A write of ``FORGET`` (any value) sets the run to 0, and accepted
+verdicts that arrive before the second epoch start after the write leave it
+at 0. Those verdicts are of fits of epochs whose statistics were forgotten
+with the old ``F``, so the run then counts only epochs that run wholly on the
+new one, and the derivation above holds for the new ``F``.
+
+**Stream start.** A fresh set starts when its pair 0 arrives at the top as a
+REFPAIR packet (in epoch ``n``, about cycle 200).
+
+* No set is filling or pending: the set is written into the slot other than
+  the committed slot, ``filling`` is set and ``pending epoch`` is ``n``.
+* A set is pending and the run plus one is below ``COMMIT_RUN``: that set can
+  no longer commit even if its own fit is accepted. It is dropped, and the
+  new set takes the slot as above.
+* Otherwise the pending set keeps the slot. The new set still goes to the
+  detector, and is not written into the store.
+
+When pair 31 of a filling set has been written, ``filling`` clears and
+``pending`` is set. A filling set takes its pairs in order from pair 0; a pair
+out of order drops it. The last pair of the set of epoch ``n`` reaches the top
+by cycle 90 of ``n+1``, before any verdict of that epoch.
+
+**Verdict.** When the verdict of a tributary's fit of epoch ``m`` arrives
+(during ``m+1``), the run is updated first. Then, if a set is pending with
+``pending epoch = m``, it commits if the fit was accepted and the run is at
+least ``COMMIT_RUN``: the committed slot flips to the pending set's slot,
+``committed valid`` is set, ``committed epoch`` becomes ``m`` and ``pending``
+clears. Otherwise the set is dropped (``pending`` clears) and its slot is free.
+With every fit accepted a set commits every second epoch, since the set that
+streams while another is pending is not stored.
+
+**Acquired flag.** In the cycle after the solver clears a tributary's acquired
+flag (a diverged fit that completes a run of ``DIVERGE_LIMIT``), the store
+clears ``committed valid`` and drops a filling or pending set, because they
+belong to the old channel. Until a set of the new channel commits, a diverged
+fit leaves ``ref_valid`` low for its epoch.
+
+**Playback.** At each epoch start the top latches each tributary's
+``committed valid`` and ``committed slot``. If fit ``n-2`` diverged, epoch
+``n`` plays back the latched slot when the latched flag is set, and sends
+nothing otherwise. A commit during the epoch changes neither, so a playback
+never mixes two sets, and the slot that it reads is never written during the
+epoch (a fresh set goes to the other slot, and none streams in an epoch that
+plays back).
+
+**One port.** The store serves, in order of priority: fresh-pair writes
+(lowest tributary first), playback reads, register-port reads. A write waits
+at most three cycles and a playback read at most four, well inside their
+slots. A register read waits until neither wants the port, so the host sees
+a longer acknowledge time; a read of a word that a stream writes during the
+access returns the old or the new word, and which one is free.
+
+MBIST overwrites the store and every other memory. The core must be reset
+(``rst_n`` for its minimum length) after MBIST and before traffic. Without
+the reset the store plays back nothing until a new set commits, since
+``bist_mode`` cleared its state, but the history and the banks hold test
+patterns and the references of the next epochs are undefined.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -288,8 +392,8 @@ reset          domain    minimum length      what it clears alone
 =============  ========  ==================  ==================================
 ``rst_n``      clk       16 clk cycles       all of the core and the partitions:
                                              history and bank written flags,
-                                             sums, solver, acquired and
-                                             stored-set-valid flags, counters,
+                                             sums, solver, acquired flags,
+                                             reference store state, counters,
                                              configuration, MBIST controller and
                                              collars. A register access that is
                                              pending waits and completes after
@@ -408,6 +512,16 @@ the freeze on, the partition's outline below (52% utilization at the
 floorplan) is fixed, and a change to the RTL needs a reason from a report, a
 review or a failing test, named in its commit. Coverage of 90% of lines and
 branches at both levels is checked in CI from the freeze on.
+
+Changes after the freeze, each with its reason from the design review
+(doc/design_review.rst):
+
+* The reference store holds a committed and a pending set per tributary and
+  commits a set only after a run of ``COMMIT_RUN`` accepted fits, derived
+  from ``F`` (R1, R10, R11 and R12). It moves the store from a 128x64 to a
+  256x64 macro and changes the top's RTL, registers and MBIST depth of
+  macro 20. The partition is unchanged, and its hardened layout stands.
+* MBIST is followed by a core reset before traffic (R12).
 
 Floorplan
 ---------
