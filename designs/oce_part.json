@@ -32,7 +32,6 @@
     "top": "oce_tb",
     "files": [
       "rtl/oce_clock_mux.sv",
-      "rtl/oce_ram_128x64_1p.sv",
       "rtl/oce_ram_256x64_1p.sv",
       "rtl/oce_mbist.sv",
       "rtl/oce_tap_controller.sv",

@@ -6,7 +6,6 @@
     "rtl/oce_clock_gate.sv",
     "rtl/oce_clock_mux.sv",
     "rtl/oce_bist_collar.sv",
-    "rtl/oce_ram_128x64_1p.sv",
     "rtl/oce_ram_256x64_1p.sv",
     "rtl/oce_mbist.sv",
     "rtl/oce_tap_controller.sv",
@@ -102,7 +101,6 @@
   "model": "model/oce_model.py",
   "macros": [
     "fakeregfile_64x64",
-    "fakeram7_128x64",
     "fakeram_256x64",
     "oce_part"
   ],

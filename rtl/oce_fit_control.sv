@@ -1,9 +1,10 @@
 // Fit control: the top's side of the four fit links.
 // In every epoch after the first it fetches the four snapshots in turn into
 // the solver's load buffer, and sends each verdict back as a FIT packet and
-// into the tap history. It stores the fresh reference pairs that come up as
-// REFPAIR packets, plays the stored set back after a diverged fit, and sends
-// each partition its CONFIG packet at the start of every epoch.
+// into the tap history and the reference store. It hands the fresh reference
+// pairs that come up as REFPAIR packets to the store, plays the committed set
+// back after a diverged fit, and sends each partition its CONFIG packet at the
+// start of every epoch.
 module oce_fit_control
   import oce_pkg::*;
 (
@@ -45,10 +46,15 @@ module oce_fit_control
   output logic [63:0]          dn_data,
 
   // Reference store
-  output logic [3:0]           store_write_request,
-  output logic [19:0]          store_write_pair,
-  output logic [255:0]         store_write_data,
-  input  logic [3:0]           store_write_grant,
+  output logic                 verdict_valid,
+  output logic [1:0]           verdict_trib,
+  output logic                 verdict_accepted,
+  output logic [31:0]          verdict_epoch,
+  output logic [3:0]           store_pair_valid,
+  output logic [19:0]          store_pair_index,
+  output logic [255:0]         store_pair_data,
+  input  logic [3:0]           store_pair_done,
+  input  logic [3:0]           store_playback_ready,
   output logic [3:0]           store_playback_request,
   output logic [4:0]           store_playback_pair,
   input  logic [3:0]           store_playback_grant,
@@ -61,7 +67,6 @@ module oce_fit_control
   output logic [TAPS*16-1:0]   history_taps,
 
   // Status registers
-  output logic [3:0]           stored_valid,
   output logic [63:0]          dropped,
   output logic [63:0]          skipped,
   output logic [63:0]          diverged
@@ -74,8 +79,8 @@ module oce_fit_control
 
   // Pair k of a playback is read at cycle 128k + 104, and its packet reaches
   // the partition more than 60 cycles before the output cycle. The first read
-  // also decides the epoch's playback, after the last REFPAIR of the previous
-  // epoch's set has been stored.
+  // also decides the epoch's playback, from the verdict of fit n-2 and the
+  // committed flag that the store latched at the epoch start.
   localparam logic [6:0] PLAYBACK_SLOT = 7'd104;
 
   // The sequence is idle from the cycle in which its last FIT word is in the
@@ -99,7 +104,7 @@ module oce_fit_control
 
   sequence_t            sequence_state;
   logic [1:0]           fetch_trib;
-  logic [5:0]           fit_epoch;
+  logic [31:0]          fit_epoch;
   logic                 solve_busy;
   logic [3:0]           fetch_request;
 
@@ -123,9 +128,6 @@ module oce_fit_control
   logic                 status_skipped;
   logic                 status_write;
   logic                 status_clk;
-
-  logic [19:0]          refpair_pair;
-  logic [19:0]          expected_pair;
 
   logic                 playback_slot;
   logic                 playback_first;
@@ -168,7 +170,7 @@ module oce_fit_control
           if (epoch_begin && epoch_index != 32'd0) begin
             sequence_state <= SEQUENCE_SLOT;
             fetch_trib <= '0;
-            fit_epoch <= epoch_index[5:0] - 6'd1;
+            fit_epoch <= epoch_index - 32'd1;
           end
         end
         SEQUENCE_SLOT: begin
@@ -314,7 +316,7 @@ module oce_fit_control
   end
 
   assign history_valid = fit_captured;
-  assign history_address = {fit_epoch, fit_trib};
+  assign history_address = {fit_epoch[5:0], fit_trib};
   assign history_accepted = fit_accepted;
   assign history_taps = fit_taps;
 
@@ -333,35 +335,16 @@ module oce_fit_control
     end
   end
 
-  // Stored sets: valid once pairs 0 to 31 of one fresh set are written in order
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      expected_pair <= '0;
-      stored_valid <= '0;
-    end else begin
-      for (int t = 0; t < TRIBS; t++) begin
-        if (store_write_grant[t]) begin
-          if (refpair_pair[5*t +: 5] == 5'd0) begin
-            expected_pair[5*t +: 5] <= 5'd1;
-          end else if (refpair_pair[5*t +: 5] == expected_pair[5*t +: 5]) begin
-            expected_pair[5*t +: 5] <= expected_pair[5*t +: 5] + 5'd1;
-            if (refpair_pair[5*t +: 5] == 5'd31) begin
-              stored_valid[t] <= 1'b1;
-            end
-          end else begin
-            expected_pair[5*t +: 5] <= 5'd0;
-          end
-        end
-      end
-    end
-  end
-
-  assign store_write_pair = refpair_pair;
+  // Verdicts to the reference store
+  assign verdict_valid = fit_captured;
+  assign verdict_trib = fit_trib;
+  assign verdict_accepted = fit_accepted;
+  assign verdict_epoch = fit_epoch;
 
   // Playback reads
   assign playback_slot = epoch_cycle[6:0] == PLAYBACK_SLOT;
   assign playback_first = playback_slot && epoch_cycle[11:7] == 5'd0;
-  assign playback_now = playback_first ? verdict_diverged & stored_valid : playback_active;
+  assign playback_now = playback_first ? verdict_diverged & store_playback_ready : playback_active;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -398,10 +381,10 @@ module oce_fit_control
       .snapshot_term_index(term_index[SNAPSHOT_INDEX_WIDTH*t +: SNAPSHOT_INDEX_WIDTH]),
       .snapshot_term_data(term_data[32*t +: 32]),
       .snapshot_done(snapshot_done[t]),
-      .refpair_valid(store_write_request[t]),
-      .refpair_pair(refpair_pair[5*t +: 5]),
-      .refpair_data(store_write_data[64*t +: 64]),
-      .refpair_grant(store_write_grant[t])
+      .refpair_valid(store_pair_valid[t]),
+      .refpair_pair(store_pair_index[5*t +: 5]),
+      .refpair_data(store_pair_data[64*t +: 64]),
+      .refpair_grant(store_pair_done[t])
     );
 
     oce_clock_gate u_playback_gate (

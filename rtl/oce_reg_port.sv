@@ -24,10 +24,11 @@ module oce_reg_port
   output logic [31:0]            pivot_min,
   output logic [15:0]            drift_max,
   output logic [3:0]             diverge_limit,
+  output logic                   forget_written,
 
   // Status
   input  logic [3:0]             acquired,
-  input  logic [3:0]             stored_valid,
+  input  logic [3:0]             committed_valid,
   input  logic                   mbist_done,
   input  logic                   mbist_fail,
   input  logic [31:0]            epoch_index,
@@ -35,6 +36,8 @@ module oce_reg_port
   input  logic [63:0]            skipped,
   input  logic [63:0]            diverged,
   input  logic [4*TAPS*16-1:0]   accepted_taps,
+  input  logic [47:0]            store_status,
+  input  logic [127:0]           committed_epoch,
 
   // Memory windows
   output logic                   history_request,
@@ -42,7 +45,7 @@ module oce_reg_port
   input  logic                   history_grant,
   input  logic [63:0]            history_read_data,
   output logic                   store_request,
-  output logic [6:0]             store_address,
+  output logic [7:0]             store_address,
   input  logic                   store_grant,
   input  logic [63:0]            store_read_data
 );
@@ -103,8 +106,9 @@ module oce_reg_port
     .pivot_min(pivot_min),
     .drift_max(drift_max),
     .diverge_limit(diverge_limit),
+    .forget_written(forget_written),
     .acquired(acquired),
-    .stored_valid(stored_valid),
+    .committed_valid(committed_valid),
     .mbist_done(mbist_done),
     .mbist_fail(mbist_fail),
     .epoch_index(epoch_index),
@@ -112,6 +116,8 @@ module oce_reg_port
     .skipped(skipped),
     .diverged(diverged),
     .accepted_taps(accepted_taps),
+    .store_status(store_status),
+    .committed_epoch(committed_epoch),
     .history_request(history_request),
     .history_address(history_address),
     .history_grant(history_grant),

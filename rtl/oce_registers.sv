@@ -25,10 +25,11 @@ module oce_registers
   output logic [31:0]            pivot_min,
   output logic [15:0]            drift_max,
   output logic [3:0]             diverge_limit,
+  output logic                   forget_written,
 
   // Status
   input  logic [3:0]             acquired,
-  input  logic [3:0]             stored_valid,
+  input  logic [3:0]             committed_valid,
   input  logic                   mbist_done,
   input  logic                   mbist_fail,
   input  logic [31:0]            epoch_index,
@@ -36,6 +37,8 @@ module oce_registers
   input  logic [63:0]            skipped,
   input  logic [63:0]            diverged,
   input  logic [4*TAPS*16-1:0]   accepted_taps,
+  input  logic [47:0]            store_status,
+  input  logic [127:0]           committed_epoch,
 
   // Memory windows
   output logic                   history_request,
@@ -43,7 +46,7 @@ module oce_registers
   input  logic                   history_grant,
   input  logic [63:0]            history_read_data,
   output logic                   store_request,
-  output logic [6:0]             store_address,
+  output logic [7:0]             store_address,
   input  logic                   store_grant,
   input  logic [63:0]            store_read_data
 );
@@ -99,7 +102,7 @@ module oce_registers
   end
 
   assign history_window = access_address[11:9] == 3'b010;
-  assign store_window = access_address[11:8] == 4'h8;
+  assign store_window = access_address[11:9] == 3'b100;
 
   // Access sequence
   always_ff @(posedge clk) begin
@@ -147,7 +150,7 @@ module oce_registers
   end
 
   assign history_address = access_address[8:1];
-  assign store_address = access_address[7:1];
+  assign store_address = access_address[8:1];
 
   // Configuration registers
   assign config_write = access_state == ACCESS_DECODE && access_we;
@@ -177,6 +180,15 @@ module oce_registers
         12'h006: diverge_limit <= access_wdata[3:0];
         default: ;
       endcase
+    end
+  end
+
+  // FORGET write strobe, in the first cycle of the new value
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      forget_written <= 1'b0;
+    end else begin
+      forget_written <= config_write && access_address == 12'h001;
     end
   end
 
@@ -213,7 +225,7 @@ module oce_registers
         end
         4'h2: begin
           case (access_address[1:0])
-            2'd0: register_value = {22'd0, mbist_fail, mbist_done, stored_valid, acquired};
+            2'd0: register_value = {22'd0, mbist_fail, mbist_done, committed_valid, acquired};
             2'd1: register_value = epoch_index;
             default: register_value = '0;
           endcase
@@ -226,6 +238,12 @@ module oce_registers
         end
         default: register_value = '0;
       endcase
+    end else if (access_address[11:3] == 9'h008) begin
+      if (access_address[2]) begin
+        register_value = committed_epoch[32*access_address[1:0] +: 32];
+      end else begin
+        register_value = {20'd0, store_status[12*access_address[1:0] +: 12]};
+      end
     end
   end
 

@@ -104,7 +104,10 @@ module oce_top
   logic [31:0]          pivot_min;
   logic [15:0]          drift_max;
   logic [3:0]           diverge_limit;
-  logic [3:0]           stored_valid;
+  logic                 forget_written;
+  logic [3:0]           committed_valid;
+  logic [47:0]          store_status;
+  logic [127:0]         committed_epoch;
   logic [63:0]          dropped;
   logic [63:0]          skipped;
   logic [63:0]          diverged;
@@ -128,16 +131,21 @@ module oce_top
   logic [4*TAPS*16-1:0] accepted_taps;
 
   // Memories
-  logic [3:0]           store_write_request;
-  logic [19:0]          store_write_pair;
-  logic [255:0]         store_write_data;
-  logic [3:0]           store_write_grant;
+  logic                 verdict_valid;
+  logic [1:0]           verdict_trib;
+  logic                 verdict_accepted;
+  logic [31:0]          verdict_epoch;
+  logic [3:0]           store_pair_valid;
+  logic [19:0]          store_pair_index;
+  logic [255:0]         store_pair_data;
+  logic [3:0]           store_pair_done;
+  logic [3:0]           store_playback_ready;
   logic [3:0]           store_playback_request;
   logic [4:0]           store_playback_pair;
   logic [3:0]           store_playback_grant;
   logic [63:0]          store_read_data;
   logic                 store_window_request;
-  logic [6:0]           store_window_address;
+  logic [7:0]           store_window_address;
   logic                 store_window_grant;
   logic                 history_valid;
   logic [7:0]           history_address;
@@ -489,10 +497,15 @@ module oce_top
     .dn_valid(dn_valid),
     .dn_last(dn_last),
     .dn_data(dn_data),
-    .store_write_request(store_write_request),
-    .store_write_pair(store_write_pair),
-    .store_write_data(store_write_data),
-    .store_write_grant(store_write_grant),
+    .verdict_valid(verdict_valid),
+    .verdict_trib(verdict_trib),
+    .verdict_accepted(verdict_accepted),
+    .verdict_epoch(verdict_epoch),
+    .store_pair_valid(store_pair_valid),
+    .store_pair_index(store_pair_index),
+    .store_pair_data(store_pair_data),
+    .store_pair_done(store_pair_done),
+    .store_playback_ready(store_playback_ready),
     .store_playback_request(store_playback_request),
     .store_playback_pair(store_playback_pair),
     .store_playback_grant(store_playback_grant),
@@ -501,7 +514,6 @@ module oce_top
     .history_address(history_address),
     .history_accepted(history_accepted),
     .history_taps(history_taps),
-    .stored_valid(stored_valid),
     .dropped(dropped),
     .skipped(skipped),
     .diverged(diverged)
@@ -532,10 +544,21 @@ module oce_top
   oce_ref_store u_ref_store (
     .clk(clk),
     .rst_n(core_rst_n),
-    .write_request(store_write_request),
-    .write_pair(store_write_pair),
-    .write_data(store_write_data),
-    .write_grant(store_write_grant),
+    .scan_en(scan_en),
+    .epoch_cycle(epoch_cycle),
+    .epoch_index(epoch_index),
+    .forget(forget),
+    .forget_written(forget_written),
+    .acquired(acquired),
+    .verdict_valid(verdict_valid),
+    .verdict_trib(verdict_trib),
+    .verdict_accepted(verdict_accepted),
+    .verdict_epoch(verdict_epoch),
+    .pair_valid(store_pair_valid),
+    .pair_index(store_pair_index),
+    .pair_data(store_pair_data),
+    .pair_done(store_pair_done),
+    .playback_ready(store_playback_ready),
     .playback_request(store_playback_request),
     .playback_pair(store_playback_pair),
     .playback_grant(store_playback_grant),
@@ -543,6 +566,9 @@ module oce_top
     .window_address(store_window_address),
     .window_grant(store_window_grant),
     .read_data(store_read_data),
+    .committed_valid(committed_valid),
+    .store_status(store_status),
+    .committed_epoch(committed_epoch),
     .bist_mode(bist_mode),
     .bist_cmd_valid(mbist_cmd_valid),
     .bist_cmd_write(mbist_cmd_write),
@@ -593,8 +619,9 @@ module oce_top
     .pivot_min(pivot_min),
     .drift_max(drift_max),
     .diverge_limit(diverge_limit),
+    .forget_written(forget_written),
     .acquired(acquired),
-    .stored_valid(stored_valid),
+    .committed_valid(committed_valid),
     .mbist_done(mbist_done),
     .mbist_fail(mbist_fail),
     .epoch_index(epoch_index),
@@ -602,6 +629,8 @@ module oce_top
     .skipped(skipped),
     .diverged(diverged),
     .accepted_taps(accepted_taps),
+    .store_status(store_status),
+    .committed_epoch(committed_epoch),
     .history_request(history_window_request),
     .history_address(history_window_address),
     .history_grant(history_window_grant),

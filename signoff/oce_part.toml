@@ -86,10 +86,6 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 
 # The top's memories, which the top's bench runs around the partition
 [[macro]]
-name = "fakeram7_128x64"
-model = ["rtl/macros/fakeram7_128x64.sv"]
-
-[[macro]]
 name = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.sv"]
 

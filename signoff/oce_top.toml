@@ -101,12 +101,6 @@ lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
 [[macro]]
-name = "fakeram7_128x64"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib" }
-model = ["rtl/macros/fakeram7_128x64.sv"]
-
-[[macro]]
 name = "fakeram_256x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
@@ -231,6 +225,6 @@ text = ["default: state <= IDLE;"]
 reason = "the state register is reset to IDLE and only loaded with one of its 27 named codes, so codes 27 to 31 never occur"
 
 [[coverage.exclude]]
-module = "oce_fit_control"
-text = ["end else if (refpair_pair[5*t +: 5] == expected_pair[5*t +: 5]) begin"]
-reason = "a partition sends the 32 REFPAIR packets of a fresh set in order from pair 0, and a core reset clears the streams and expected_pair together, so a pair other than 0 always equals expected_pair"
+module = "oce_ref_store"
+text = ["end else if (pair_index[5*t +: 5] == expected) begin"]
+reason = "a partition sends the 32 REFPAIR packets of a fresh set in order from pair 0, and only a core reset clears expected, together with the streams, so a pair other than 0 always equals expected"

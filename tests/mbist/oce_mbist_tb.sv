@@ -127,7 +127,7 @@ module oce_mbist_tb;
       end
     end
     macro_path[20] = "u_ref_store.u_ram.u_macro";
-    macro_depth[20] = 128;
+    macro_depth[20] = 256;
     macro_path[21] = "u_tap_history.u_ram.u_macro";
     macro_depth[21] = 256;
   end

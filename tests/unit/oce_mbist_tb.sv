@@ -32,19 +32,14 @@ module oce_mbist_tb;
   logic wr_en = 1'b0;
   logic [5:0] wr_addr = '0;
   logic [63:0] wr_data = '0;
-  logic en_128 = 1'b0;
-  logic we_128 = 1'b0;
-  logic [6:0] addr_128 = '0;
-  logic [63:0] wdata_128 = '0;
-  logic [63:0] rdata_128;
   logic en_256 = 1'b0;
   logic we_256 = 1'b0;
   logic [7:0] addr_256 = '0;
   logic [63:0] wdata_256 = '0;
   logic [63:0] rdata_256;
 
-  logic [2:0] fail;
-  logic [7:0] fail_addr [3];
+  logic [1:0] fail;
+  logic [7:0] fail_addr [2];
 
   int errors = 0;
 
@@ -90,23 +85,6 @@ module oce_mbist_tb;
     .bist_fail_addr(fail_addr[0])
   );
 
-  oce_ram_128x64_1p u_ram_128 (
-    .clk(clk),
-    .rst_n(rst_n),
-    .en(en_128),
-    .we(we_128),
-    .addr(addr_128),
-    .wdata(wdata_128),
-    .rdata(rdata_128),
-    .bist_mode(bist_mode),
-    .bist_cmd_valid(broadcast_valid),
-    .bist_cmd_write(broadcast_write),
-    .bist_cmd_addr(broadcast_addr),
-    .bist_cmd_data(broadcast_data),
-    .bist_fail(fail[1]),
-    .bist_fail_addr(fail_addr[1])
-  );
-
   oce_ram_256x64_1p u_ram_256 (
     .clk(clk),
     .rst_n(rst_n),
@@ -120,8 +98,8 @@ module oce_mbist_tb;
     .bist_cmd_write(broadcast_write),
     .bist_cmd_addr(broadcast_addr),
     .bist_cmd_data(broadcast_data),
-    .bist_fail(fail[2]),
-    .bist_fail_addr(fail_addr[2])
+    .bist_fail(fail[1]),
+    .bist_fail_addr(fail_addr[1])
   );
 
   task automatic check(input logic condition, input string message);
@@ -228,21 +206,14 @@ module oce_mbist_tb;
     rd_en = 1'b0;
     check(rd_data == 64'hFEDC_BA98_7654_3210, "1r1w second write");
 
-    en_128 = 1'b1;
-    we_128 = 1'b1;
-    addr_128 = 7'd127;
-    wdata_128 = 64'hA5A5_0000_FFFF_5A5A;
     en_256 = 1'b1;
     we_256 = 1'b1;
     addr_256 = 8'd201;
     wdata_256 = 64'h1111_2222_3333_4444;
     cycles(1);
-    we_128 = 1'b0;
     we_256 = 1'b0;
     cycles(1);
-    en_128 = 1'b0;
     en_256 = 1'b0;
-    check(rdata_128 == 64'hA5A5_0000_FFFF_5A5A, "128x64 read back");
     check(rdata_256 == 64'h1111_2222_3333_4444, "256x64 read back");
   endtask
 
@@ -263,7 +234,7 @@ module oce_mbist_tb;
     rst_n = 1'b1;
     cycles(2);
     check(!done && !cmd_valid, "controller idle after reset");
-    check(fail == 3'b000, "collar results cleared by reset");
+    check(fail == 2'b00, "collar results cleared by reset");
     functional_check;
 
     // Start ignored while bist_mode is 0
@@ -283,18 +254,17 @@ module oce_mbist_tb;
     bench_operation(1'b1, 1'b0, 8'd5, 1'b0);
     bench_operation(1'b1, 1'b0, 8'd6, 1'b1);
     cycles(4);
-    check(fail == 3'b111, $sformatf("directed mismatch flags %b", fail));
+    check(fail == 2'b11, $sformatf("directed mismatch flags %b", fail));
     check(fail_addr[0] == 8'd5, $sformatf("64x64 first failing address %0d", fail_addr[0]));
-    check(fail_addr[1] == 8'd70 && fail_addr[2] == 8'd70,
-          $sformatf("first failing addresses %0d %0d", fail_addr[1], fail_addr[2]));
+    check(fail_addr[1] == 8'd70, $sformatf("256x64 first failing address %0d", fail_addr[1]));
     bench_operation(1'b0, 1'b1, 8'd0, 1'b0);
     cycles(3);
-    check(fail == 3'b000 && fail_addr[0] == 8'd0 && fail_addr[2] == 8'd0, "clear cycle");
+    check(fail == 2'b00 && fail_addr[0] == 8'd0 && fail_addr[1] == 8'd0, "clear cycle");
     bench_drives = 1'b0;
 
     // March runs
     march_run;
-    for (int macro = 0; macro < 3; macro++) begin
+    for (int macro = 0; macro < 2; macro++) begin
       if (macro == expect_macro) begin
         check(fail[macro], $sformatf("macro %0d passed with a fault", macro));
         check(fail_addr[macro] == expect_addr, $sformatf("macro %0d first failing address %0d", macro, fail_addr[macro]));
@@ -320,7 +290,7 @@ module oce_mbist_tb;
     cycles(16);
     rst_n = 1'b1;
     cycles(2);
-    check(fail == 3'b000 && !done, "results cleared by rst_n");
+    check(fail == 2'b00 && !done, "results cleared by rst_n");
 
     if (errors == 0) begin
       $display("BENCH PASS");
