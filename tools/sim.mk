@@ -155,7 +155,7 @@ MBIST_FAULTS = \
   u_part_yq.g_lane[1].u_branch_stats.u_bank_ram.u_macro:33:3:1 \
   u_part_yq.g_lane[2].u_branch_stats.u_bank_ram.u_macro:47:47:0 \
   u_part_yq.g_lane[3].u_branch_stats.u_bank_ram.u_macro:63:0:0 \
-  u_ref_store.u_ram.u_macro:100:63:1 \
+  u_ref_store.u_ram.u_macro:230:63:1 \
   u_tap_history.u_ram.u_macro:200:31:0
 
 mbist_runs = $(call sim_run,$(1),oce_mbist_tb,$(2),$(3)/clean.log); \
@@ -195,7 +195,7 @@ mbist-fail-demo:
 	@misses=""; \
 	$(call sim_run_bad,$(MBIST_BUILD)/rtl/files.f,oce_mbist_tb,"+oce_fault=u_history.u_history_ram.u_macro:3:1:1",$(MBIST_DEMO)/ambiguous.log,names 4 macros); \
 	$(call sim_run_bad,$(MBIST_BUILD)/rtl/files.f,oce_mbist_tb,"+oce_fault=u_part_x*.u_history.u_history_ram.u_macro:3:1:1",$(MBIST_DEMO)/pattern.log,names 2 macros); \
-	$(call sim_run_bad,$(MBIST_DEMO)/files.f,oce_mbist_tb,"+oce_fault=u_ref_store.u_ram.u_macro:100:63:1",$(MBIST_DEMO)/collar.log,macro 20 passed with a fault); \
+	$(call sim_run_bad,$(MBIST_DEMO)/files.f,oce_mbist_tb,"+oce_fault=u_ref_store.u_ram.u_macro:230:63:1",$(MBIST_DEMO)/collar.log,macro 20 passed with a fault); \
 	$(sim_verdict)
 
 # Every RTL check and demonstration, then the netlist checks
