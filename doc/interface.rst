@@ -51,6 +51,10 @@ Both links are valid-only and never stalled. A beat is taken in every cycle in
 which its valid is high, except before epoch 0 begins after a reset (edge
 ``E2 + 8`` of the specification's reset section), when beats are ignored. A decision beat must follow its
 sample beat by 1 to 56 cycles, and a tag must not be reused within 64 beats.
+A sample beat and a decision beat with the same tag in one cycle break that
+rule. The decision then reads the history entry and its written flag as they
+were before the write, so it pairs with an older sample of that tag, or is
+dropped if the tag has not been written since reset.
 
 Register port
 ~~~~~~~~~~~~~
@@ -63,6 +67,31 @@ A transfer is four-phase on ``reg_clk``: the host raises ``reg_req`` with
 ``reg_ack`` has fallen. While the core is in reset a request waits. A write to
 a read-only address or an unmapped address is acknowledged and ignored; a read
 of an unmapped address returns zero.
+
+A read copies its register in one ``clk`` cycle, so the fields of one word
+always belong together. A read in the cycle in which a register changes
+returns either the value before the change or the value after it, and which
+of the two is free.
+
+A reset of one side during a transfer has these outcomes:
+
+* ``rst_n`` while a transfer waits for its ``reg_ack``. The transfer completes
+  after the core leaves reset. A write is then made on the reset values, even
+  if the core had made it once before the reset, and a read returns the value
+  after the reset. A write acknowledged before ``rst_n`` falls is cleared by
+  the reset like the rest of the configuration. When the acknowledge and the
+  reset fall within a few cycles of each other, either outcome may occur.
+* ``reg_rst_n`` while a transfer is pending. The front end drops ``reg_ack``
+  and forgets the transfer, and the core finishes its own half alone. A write
+  that had reached the core is made, one that had not is lost, and near that
+  boundary which one applies is free. If the host keeps ``reg_req`` high
+  through the reset, the front end starts the transfer again once the core has
+  dropped its acknowledge, so a write is made (again) and the host gets its
+  ``reg_ack``.
+
+The register port must be idle while ``test_mode`` changes, and is not used
+in test mode, where its tree runs on ``clk``. It works during MBIST, except
+that the memory windows then return undefined words.
 
 Register map
 ~~~~~~~~~~~~
@@ -95,7 +124,7 @@ addr     name              rw    reset       contents
                                              (saturating)
 0x020+   TAPS_t_i          ro    0           address 0x020 + 8t + i: last accepted
                                              tap i of tributary t, sign-extended
-0x040+t  STORE_t           ro    0           reference store state of tributary t:
+0x040+t  STORE_t           ro    0x00000900  reference store state of tributary t:
                                              bit 0 committed valid, bit 1
                                              committed slot, bit 2 filling, bit 3
                                              pending, bits 7:4 run, bits 11:8
@@ -112,14 +141,29 @@ addr     name              rw    reset       contents
 
 Tributaries are numbered XI 0, XQ 1, YI 2, YQ 3.
 
-A read of a memory window competes with the estimator's own use of that macro.
-The estimator has priority, and the read completes in a later cycle. A read of
-a reference store word that a fresh stream writes at the same time returns the
-old or the new word; which one is free. A read never delays a stream or a
-playback. A read of STORE_t or STORE_EPOCH_t in the cycle of a commit returns
-the state before or after it. The fields follow the specification's reference store section: a
-playback in epoch ``n`` sends the set that STORE_t showed as committed at the
-start of ``n``.
+Register accesses meet the estimator in these places:
+
+* Memory windows. A read of the tap history or of the reference store
+  competes with the estimator's own use of that macro. The estimator has
+  priority, and the read completes in a later cycle. A read never delays a
+  fit's write to the tap history, a stream or a playback. A read of a word
+  that the estimator writes during the access (a fit's word in the tap
+  history, a fresh pair in the reference store) returns the old or the new
+  word, and which of the two is free. The two halves of a word are two reads,
+  so they can come from either side of such a write. While ``bist_mode`` is 1
+  the collars own the macros, and a window read returns an undefined word.
+* Store state. A read of STORE_t or STORE_EPOCH_t in the cycle of a commit
+  returns the state before or after it. The fields follow the specification's
+  reference store section: a playback in epoch ``n`` sends the set that
+  STORE_t showed as committed at the start of ``n``.
+* Configuration. The top samples the configuration registers at each epoch
+  start. A write whose ``reg_ack`` has risen before an epoch start is in force
+  from that start on. A write still waiting for its ``reg_ack`` at an epoch
+  start takes effect at that start or at the next one, and which of the two
+  is free.
+* FORGET and the run. A verdict that arrives in the cycle in which a write of
+  FORGET takes effect counts as arriving after the write, so it leaves the
+  run at 0.
 
 TAP
 ~~~
@@ -129,7 +173,29 @@ A typical MBIST run: select BIST_CTRL and write 01 (bist_mode on), write 11
 (start), wait at least 2,600 ``clk`` cycles, select BIST_STATUS and shift out
 199 bits, bit 0 (done) first. MBIST overwrites every memory: write 00 to
 BIST_CTRL and then reset the core (``rst_n`` low for at least 16 cycles)
-before traffic.
+before traffic. The cycle-by-cycle procedure and the run time are in the
+Ontario-CE production test document.
+
+The TAP meets the core in these places:
+
+* ``bist_mode`` and start cross to ``clk`` through synchronizers of their
+  own, so start is written in a later update than ``bist_mode`` (01, then
+  11). A start that reaches the controller before ``bist_mode`` is lost, and
+  no run begins. A new run needs start at 0 (a write of 01) before the next 11.
+* A core reset during a run stops it and clears done and the result of every
+  collar. It leaves BIST_CTRL as it is, so if BIST_CTRL still holds 11 when the
+  core leaves reset, the controller sees start rise and runs again from the
+  beginning. This is why 00 is written before the core reset that follows
+  MBIST.
+* A TAP reset during a run (``trst_n``, or Test-Logic-Reset through ``tms``)
+  clears BIST_CTRL. ``bist_mode`` falls, the run stops with done at 0, and
+  the macros go back to the core with whatever the run left in them, so the
+  core is reset before traffic as after a complete run.
+* A read of BIST_STATUS before done is 1 shows done at 0, and its other bits
+  are undefined, since they are captured without a synchronizer.
+* IDCODE, BYPASS and BIST_STATUS run on ``clk`` while ``test_mode`` is 1, and
+  are read with ``test_mode`` at 0. ``test_mode`` and ``bist_mode`` are never
+  set together.
 
 Partition ports
 ---------------
@@ -191,10 +257,46 @@ starting within 8 cycles after the pair goes out on ``ref_data``. The partition
 answers a FETCH with a SNAPSHOT packet; it sends one packet at a time, and a
 SNAPSHOT may wait behind a REFPAIR.
 
+Packets meet the partition's own schedule in these places (``c`` is the
+partition's epoch cycle):
+
+* FIT and the epoch start. At each epoch start the partition latches the
+  verdict and taps of the last FIT packet whose last word it registered since
+  the previous start. With none, the epoch sends nothing. A FIT packet whose
+  last word is registered in the cycle with ``c = 0`` counts for the following
+  start, so its last word must be on the ports by ``c = 4094`` to count for the
+  coming one. The accepted bit is taken from the header as it arrives, so a
+  FIT packet must not be in progress across ``c = 0`` after another FIT packet
+  of the same epoch, because the start would pair its verdict with the taps
+  of the earlier packet, or with a mix of both. The top's fit sequence ends in
+  time, which an assertion in the top's fit control checks in simulation.
+* PLAYBACK and the stream. The verdict latched at an epoch start fixes
+  whether the epoch sends a fresh set, a playback or nothing. In an epoch
+  that sends a fresh set or nothing, PLAYBACK packets are ignored. In a
+  playback epoch the partition holds one pair, and each PLAYBACK packet
+  replaces the pair held. Pair ``k`` goes out only if its packet has arrived
+  by the deadline of the specification's epoch timing section, and otherwise
+  ``ref_valid`` stays low in its output cycle. The last pair of
+  a set, in cycle 63 of the next epoch, follows the kind of its own epoch.
+* FETCH and the epoch end. A SNAPSHOT starts only in the windows given in the
+  specification's epoch timing section, and never from ``c = 4032`` on. A
+  FETCH that finds no window before the copy at the epoch's end is answered
+  after it, with the newer snapshot. A FETCH that arrives while another one
+  waits is answered by the same SNAPSHOT.
+* CONFIG and the merge. The fields of a CONFIG packet take effect one by one
+  from the cycle after they are registered, so a CONFIG packet after
+  ``c = 63`` would change them partway through the epoch's merge slots. The
+  top sends CONFIG before ``c = 63``.
+
 MBIST pins
 ~~~~~~~~~~
 
 The operation pins are a broadcast: a collar applies an operation in the
 cycle after it has been registered at the partition's port, in the order given.
 ``bist_fail`` and ``bist_fail_addr`` are static once the controller has
-finished and are cleared by a new start.
+finished and are cleared by a new start. At each start the controller sends
+one cycle with ``bist_cmd_write`` high and ``bist_cmd_valid`` low, which clears
+every collar. The collars act on the operation pins whatever ``bist_mode`` is,
+but only with ``bist_mode`` at 1 do their operations reach the macros, so
+results of operations sent with ``bist_mode`` at 0 mean nothing. The top sends
+none.

@@ -1,0 +1,427 @@
+Ontario-CE production test
+==========================
+
+Ontario-CE (``oce_top``) is tested in production by full scan and by a memory
+BIST, both set up through an IEEE 1149.1 test access port on the block's west
+edge. Every flop of the block lies on one of 32 scan chains, except the few
+TAP registers that run on the raw ``tck`` tree. A March C- controller at the
+top tests the 22 SRAM macros at speed. The modes and the test structures are
+defined in the specification (Ontario-CE specification, section Test), and
+the pins, their places and what the chip wires to them are in the Ontario-CE
+integration notes. This document gives the tester's side.
+
+Pins by mode
+------------
+
+Scan shifts at 200 MHz (5 ns) and captures at the functional period of 943 ps.
+MBIST runs at 943 ps with ``tck`` at 20 ns beside it. The tester, or the
+chip's test controller, holds the block's other inputs as below. "Held" means
+static through the whole mode, at any value unless one is given.
+
+===========================================  ======================  ======================  ======================
+pins                                         shift                   capture                 mbist
+===========================================  ======================  ======================  ======================
+``clk``                                      5 ns period             pulses at least 943     943 ps
+                                                                     ps apart
+``scan_en``                                  1                       0                       0
+``scan_in[31:0]``                            data, see Procedure     held                    held
+``scan_out[31:0]``                           data, see Procedure     ignored                 ignored
+``rst_n``, ``reg_rst_n``                     held (the scan shift    held, at the value      ``rst_n`` 1, after at
+                                             simulation holds both   the patterns assume     least 16 cycles at 0
+                                             at 0)
+``reg_clk``                                  held (the register-     held                    4 ns, if the register
+                                             port tree runs on                               port is used
+                                             ``clk``)
+``reg_req``                                  0                       0                       four-phase transfers
+``reg_we``, ``reg_addr``, ``reg_wdata``      held                    held                    free
+``reg_ack``, ``reg_rdata``                   ignored                 ignored                 free
+detector inputs (``*_smp_*``, ``*_dec_*``)   any                     held, or driven on      valid bits at 0 (beats
+                                                                     ``clk`` within their    are lost, since the
+                                                                     330 ps budget           core is reset after
+                                                                                             MBIST)
+``tck``                                      parked low, TAP in      parked low, TAP in      20 ns
+                                             Run-Test/Idle           Run-Test/Idle
+``tms``                                      0                       0                       TAP sequence
+``tdi``                                      held                    held                    TAP sequence
+``trst_n``                                   1                       1                       1
+``tdo``                                      ignored                 ignored                 sampled on the rising
+                                                                                             edge of ``tck``
+===========================================  ======================  ======================  ======================
+
+``test_mode`` is 1 in shift and capture and 0 in mbist, ``bist_mode`` the
+reverse. A ``tck`` that keeps running with ``tms`` low also leaves the TAP in
+Run-Test/Idle, which is all that the capture constraints assume of it. The
+constraints time the register-port pins in shift and capture, and the scan
+pins outside shift, only as asynchronous pins (a 1.8 ns bound and no hold
+check), so they must not move during a capture.
+
+Scan
+----
+
+Chains
+~~~~~~
+
+Chain ``k`` enters at ``scan_in[k]``, runs through chain ``k mod 8`` of
+partition ``k / 8`` (XI, XQ, YI, YQ from the west), passes a lockup latch into
+a segment of top flops and ends on the top flop that drives ``scan_out[k]``.
+The flops are swapped to their scan twins (``SDFH``) after the floorplan
+(``flow/scan/swap.tcl``) and stitched by placement after the first global
+placement (``flow/scan/stitch.tcl``):
+
+* A partition cuts its flops into 8 equal slices from west to east, one a
+  chain, and orders each slice up and down columns of about 4.32 um.
+* The top orders the flops of its core tree from west to east in the same
+  way. The flops of each other tree are ordered among themselves and join this
+  run as one block where it passes their centre, so that a chain changes tree
+  as seldom as possible. The run is then cut into 32 equal segments, one
+  behind each partition chain.
+* The first stage of a synchronizer never ends a chain or a run of one tree,
+  where it would drive ``scan_out`` or a lockup latch. The stitch swaps it
+  with the flop before it.
+
+The flops lie on four clock trees, named so in the listing and the table
+below:
+
+==============  =============================================================
+tree            root
+==============  =============================================================
+``partition``   the partition's ``clk`` pin, fed from the top's core tree
+``core``        the ``clk`` port
+``reg_port``    the register-port clock mux, which selects ``clk`` in test mode
+``tck_data``    the TCK data clock mux, which selects ``clk`` in test mode
+==============  =============================================================
+
+In test mode every tree carries ``clk``. The TAP controller, the instruction
+register, TEST_CTRL, BIST_CTRL, the ``trst_n`` synchronizer and the ``tdo``
+register run on the raw ``tck`` tree and are not on the chains, so that scan
+cannot disturb the test set-up.
+
+A lockup latch (``DLLx1``, open while its clock is low) sits behind every
+partition segment and at every change of tree inside the top segment. It is
+clocked by the tree that launches into it and holds the old bit through the
+high phase of that clock, so a capturing tree that runs late by up to half a
+shift period still takes the right bit. A latch is not a shift stage and does
+not count in a chain's length, and none sits between a chain's last flop and
+its ``scan_out`` pin.
+
+Each scan flop passes its inverted output ``QN`` to the next scan input, so
+``scan_out[k]`` shows the bit that entered ``scan_in[k]`` ``L`` shift clocks
+earlier, inverted when ``L`` is odd (``L`` the chain's length). The listing
+gives the sense of every flop and counts any inverter that repair might place
+on a chain.
+
+Summary
+~~~~~~~
+
+The table below is printed by ``scripts/scan_chains.py --summary-rst`` from
+the routed DEFs of the current release candidate. It will be regenerated from
+the released layout with the same command, and its figures hold only for the
+layout named in the comment above it. The clock trees column lists the trees
+in chain order, and the ``scan_out`` column says whether ``scan_out[k]``
+returns the bits true or inverted.
+
+.. code-block:: sh
+
+   python3 scripts/scan_chains.py --top-def build/flow/oce_top/final.def \
+       --partition-def build/flow/oce_part/final.def --summary-rst
+
+.. Generated by scripts/scan_chains.py --summary-rst from build/flow/oce_top/final.def and build/flow/oce_part/final.def
+
+=====  ===========  ============  ======  ===============  =========  ===================================  ==============  ========
+chain  scan-in pin  scan-out pin  length  partition chain  top flops  clock trees                          lockup latches  scan_out
+=====  ===========  ============  ======  ===============  =========  ===================================  ==============  ========
+0      scan_in[0]   scan_out[0]   688     XI 0, 537        151        partition, core, reg_port            2               true
+1      scan_in[1]   scan_out[1]   688     XI 1, 537        151        partition, reg_port, tck_data        2               true
+2      scan_in[2]   scan_out[2]   690     XI 2, 538        152        partition, tck_data, reg_port, core  3               true
+3      scan_in[3]   scan_out[3]   688     XI 3, 537        151        partition, core                      1               true
+4      scan_in[4]   scan_out[4]   689     XI 4, 537        152        partition, core                      1               inverted
+5      scan_in[5]   scan_out[5]   689     XI 5, 538        151        partition, core                      1               inverted
+6      scan_in[6]   scan_out[6]   688     XI 6, 537        151        partition, core                      1               true
+7      scan_in[7]   scan_out[7]   690     XI 7, 538        152        partition, core                      1               true
+8      scan_in[8]   scan_out[8]   688     XQ 0, 537        151        partition, core                      1               true
+9      scan_in[9]   scan_out[9]   689     XQ 1, 537        152        partition, core                      1               inverted
+10     scan_in[10]  scan_out[10]  689     XQ 2, 538        151        partition, core                      1               inverted
+11     scan_in[11]  scan_out[11]  688     XQ 3, 537        151        partition, core                      1               true
+12     scan_in[12]  scan_out[12]  689     XQ 4, 537        152        partition, core                      1               inverted
+13     scan_in[13]  scan_out[13]  689     XQ 5, 538        151        partition, core                      1               inverted
+14     scan_in[14]  scan_out[14]  689     XQ 6, 537        152        partition, core                      1               inverted
+15     scan_in[15]  scan_out[15]  689     XQ 7, 538        151        partition, core                      1               inverted
+16     scan_in[16]  scan_out[16]  688     YI 0, 537        151        partition, core                      1               true
+17     scan_in[17]  scan_out[17]  689     YI 1, 537        152        partition, core                      1               inverted
+18     scan_in[18]  scan_out[18]  689     YI 2, 538        151        partition, core                      1               inverted
+19     scan_in[19]  scan_out[19]  689     YI 3, 537        152        partition, core                      1               inverted
+20     scan_in[20]  scan_out[20]  688     YI 4, 537        151        partition, core                      1               true
+21     scan_in[21]  scan_out[21]  689     YI 5, 538        151        partition, core                      1               inverted
+22     scan_in[22]  scan_out[22]  689     YI 6, 537        152        partition, core                      1               inverted
+23     scan_in[23]  scan_out[23]  689     YI 7, 538        151        partition, core                      1               inverted
+24     scan_in[24]  scan_out[24]  689     YQ 0, 537        152        partition, core                      1               inverted
+25     scan_in[25]  scan_out[25]  688     YQ 1, 537        151        partition, core                      1               true
+26     scan_in[26]  scan_out[26]  689     YQ 2, 538        151        partition, core                      1               inverted
+27     scan_in[27]  scan_out[27]  689     YQ 3, 537        152        partition, core                      1               inverted
+28     scan_in[28]  scan_out[28]  688     YQ 4, 537        151        partition, core                      1               true
+29     scan_in[29]  scan_out[29]  690     YQ 5, 538        152        partition, core                      1               true
+30     scan_in[30]  scan_out[30]  688     YQ 6, 537        151        partition, core                      1               true
+31     scan_in[31]  scan_out[31]  690     YQ 7, 538        152        partition, core                      1               true
+=====  ===========  ============  ======  ===============  =========  ===================================  ==============  ========
+
+A pattern load takes one shift clock for each flop of the longest chain, and
+the shorter chains are padded at their ``scan_in`` end.
+
+Listing of the flops
+~~~~~~~~~~~~~~~~~~~~
+
+The same script traces every chain through the final DEFs of both levels, from
+``scan_in[k]`` into the partition's DEF and back, through any buffer that
+repair put on a link, and writes one line for each flop and latch in shift
+order. It stops with a message and a non-zero exit status when a chain is
+broken, forks, ends on another pin or leaves a scan flop on no chain. At
+release the listing goes into the hand-off views:
+
+.. code-block:: sh
+
+   python3 scripts/scan_chains.py --top-def build/flow/oce_top/final.def \
+       --partition-def build/flow/oce_part/final.def \
+       --out build/views/oce_top/oce_top_scan_listing.txt
+
+Its first line names the script and the two DEFs, and the second names the
+columns:
+
+============  ================================================================
+column        contents
+============  ================================================================
+chain         ``k``, from ``scan_in[k]`` to ``scan_out[k]``
+position      scan flop 1 is next to ``scan_in[k]``, and the last drives
+              ``scan_out[k]`` (``-`` for a lockup latch)
+instance      instance name, for a partition's flops
+              ``u_part_<t>/<name in the partition>``
+cell          cell master
+x_um, y_um    placement origin in the top's coordinates, um
+tree          clock tree, as in the table of trees above
+sense         ``+`` when the cell holds the bit as it entered ``scan_in[k]``,
+              ``-`` when it holds its complement
+mark          ``lockup`` for a lockup latch, ``-`` otherwise
+============  ================================================================
+
+Procedure
+~~~~~~~~~
+
+1. Reset the TAP with ``trst_n`` low for at least two ``tck`` cycles, or hold
+   it low from power-up. ``test_mode`` and ``bist_mode`` are low while
+   ``trst_n`` is low, even with ``tck`` parked.
+2. Release ``trst_n`` with ``tms`` high. The TAP stays in Test-Logic-Reset
+   for two rising edges of ``tck`` and follows ``tms`` from the third.
+3. Set ``test_mode`` while the register port is idle (``reg_req`` low): one
+   ``tck`` cycle with ``tms`` low to Run-Test/Idle, the instruction TEST_CTRL
+   (10 cycles, see TAP) and a data scan of the single bit 1 (6 cycles).
+   ``test_mode`` rises at the rising edge of ``tck`` that leaves Update-DR,
+   and the register-port and TCK data trees switch to ``clk``. Then park
+   ``tck`` low.
+4. Shift with ``scan_en`` at 1 and ``clk`` at a 5 ns period. ``scan_in`` may
+   change from a rising edge of ``clk`` until 2.5 ns after it and must then
+   stay until the next rising edge. ``scan_out`` is settled 2.5 ns after a
+   rising edge and stays until the next one, so it is strobed in the second
+   half of the period. Both times hold at the block's pins, against the mean
+   arrival of ``clk`` at its port registers (Ontario-CE integration notes,
+   section Port timing).
+5. Capture: stop ``clk``, set ``scan_en`` to 0, give one pulse of ``clk`` (or
+   a launch and a capture pulse 943 ps apart for transition tests), stop
+   ``clk`` again and set ``scan_en`` back to 1. The sign-off timing holds
+   ``scan_en`` constant in every mode, so its changes are not timed. Leave at
+   least one shift period (5 ns) between a change of ``scan_en`` and the next
+   rising edge of ``clk``. ``scan_en`` also opens every clock gate in shift,
+   and in capture the gates follow their functional enables.
+6. Unload the captured state while the next pattern shifts in.
+7. Leave test mode with the register port idle, by writing 0 to TEST_CTRL, by
+   five ``tck`` cycles with ``tms`` high or by ``trst_n``. Scan leaves every
+   flop and every memory in an arbitrary state, so ``rst_n`` (16 ``clk``
+   cycles) and ``reg_rst_n`` (4 ``reg_clk`` cycles) must follow before the
+   block carries traffic.
+
+The memories have no bypass in test mode. They take the clock and whatever
+their control flops hold during shift, so the read data that flops capture
+from a macro is unknown to patterns that do not model the macros, and is
+masked in them. The macros themselves are covered by MBIST.
+
+Chain balance and order
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The exit criterion is that every chain lies within 2% of the mean chain length
+and is ordered by placement. ``scripts/check_floorplan.py`` checks both on the
+final DEF of each level, as ``make part-check`` and ``make top-check`` with
+``CHECK_DEF`` set to the level's ``final.def``. It reads the chain listing
+that the stitch wrote and finds every link of it in the DEF, through the
+buffers that repair may add. It then holds each chain's length to within 2% of
+the mean, asks for a lockup latch at every change of tree and none before a
+``scan_out`` pin, requires every scan flop to be on a chain, and takes a chain
+as ordered by placement when its hops add up to at most 35% of the hops of the
+same flops in a random order. At the top, the partition segments count in the
+lengths with their listed lengths, and their order is checked in the
+partition's own run.
+
+TAP
+---
+
+Registers
+~~~~~~~~~
+
+The instruction register is 4 bits long. It captures ``0001`` in Capture-IR
+and resets to IDCODE. Codes and data registers are shifted least significant
+bit first.
+
+===========  ====  ======  =================  ======================================
+instruction  code  length  captures           fields
+===========  ====  ======  =================  ======================================
+IDCODE       0001  32      ``0x0CE01F0F``     the IDCODE value
+TEST_CTRL    0010  1       its own value      bit 0 ``test_mode``
+BIST_CTRL    0011  2       its own value      bit 0 ``bist_mode``, bit 1 start (a
+                                              rising edge starts a run)
+BIST_STATUS  0100  199     the MBIST results  bit 0 done, then 9 bits for each
+                                              macro (see MBIST)
+BYPASS       1111  1       0
+===========  ====  ======  =================  ======================================
+
+Every other code selects BYPASS. TEST_CTRL and BIST_CTRL take the shifted
+value at Update-DR and are cleared by Test-Logic-Reset and by ``trst_n``.
+BIST_STATUS is read only, and the bits shifted into it are lost. ``tdo``
+changes on the falling edge of ``tck`` and is driven low outside Shift-IR and
+Shift-DR, so the tester samples it on the rising edge. It is defined from the
+first falling edge of ``tck`` after ``trst_n`` is released.
+
+An instruction scan from Run-Test/Idle takes 10 ``tck`` cycles: ``tms`` 1, 1,
+0, 0 to Shift-IR, four shift cycles with ``tms`` 0, 0, 0, 1 and the code on
+``tdi`` (bit 0 first), then ``tms`` 1 to Update-IR and 0 back to
+Run-Test/Idle. A data scan of ``n`` bits takes ``n + 5`` cycles: ``tms`` 1, 0,
+0 to Shift-DR, ``n`` shift cycles with ``tms`` high on the last, then 1 and 0.
+
+IDCODE, BYPASS and BIST_STATUS run on the TCK data tree, which carries
+``clk`` in test mode, so they are read with ``test_mode`` at 0. TEST_CTRL and
+BIST_CTRL stay on the raw ``tck`` tree and work in either mode.
+
+No boundary scan
+~~~~~~~~~~~~~~~~
+
+The TAP has no boundary-scan register, and so no EXTEST, SAMPLE or PRELOAD.
+The block has no pads: it sits inside the DSP, and its ports are nets of the
+chip. Boundary scan, and the instructions that IEEE 1149.1 asks of a chip,
+belong to the chip's own TAP, which reaches this one through the block's
+``tck``, ``tms``, ``tdi``, ``tdo`` and ``trst_n`` pins.
+
+MBIST
+-----
+
+Sequence and results
+~~~~~~~~~~~~~~~~~~~~
+
+The controller runs March C- (``up(w0); up(r0,w1); up(r1,w0); down(r0,w1);
+down(r1,w0); up(r0)``) over addresses 0 to 255, one operation a cycle, with
+solid backgrounds of all zeros and all ones. Each collar applies only the
+operations below its macro's depth, compares every read, and keeps a fail flag
+and the address of the first read that failed in test order. With solid
+backgrounds, coupling between the bits of one word is not covered.
+
+The results are read from BIST_STATUS. Bit 0 is done. Macro ``m`` has its
+fail flag in bit ``1 + 9m`` and its first failing address in bits ``2 + 9m``
+(address bit 0) to ``9 + 9m``. The address bits above a macro's depth read 0.
+Partition ``t`` is numbered XI 0, XQ 1, YI 2, YQ 3.
+
+================  ===========================================  =====  ==============
+``m``             macro                                        words  address bits
+================  ===========================================  =====  ==============
+``5t``            history of partition ``t``                   64     6
+``5t + 1 + n``    bank of lane ``n`` (0 to 3) of partition     64     6
+                  ``t``
+20                reference store                              256    8
+21                tap history                                  256    8
+================  ===========================================  =====  ==============
+
+A passing run reads done 1 and every other bit 0. The fail and address bits
+are captured without a synchronizer, since they are static once done is 1,
+so they are valid only in a read that shows done at 1.
+
+Run time
+~~~~~~~~
+
+March C- makes 10 operations at each address (1 + 2 + 2 + 2 + 2 + 1), and the
+controller always runs all 256 addresses, whatever the depth of a macro. Done
+rises 2,595 ``clk`` cycles after the rising edge of ``tck`` that updates the
+start bit, which is 2.45 us at 943 ps:
+
+============================================  ======
+step                                          cycles
+============================================  ======
+start through its synchronizer to ``clk``     2
+clear cycle, which resets every collar        1
+March C-, 10 operations at 256 addresses      2,560
+drain after the last operation                32
+total                                         2,595
+============================================  ======
+
+The drain lets every collar check its last read before done rises. Done then
+passes a two-flop synchronizer on ``tck`` before BIST_STATUS can capture it.
+The wait of 2,600 ``clk`` cycles that the interface gives (Ontario-CE
+interface, section TAP) covers the 2,595 cycles, and the instruction scan to
+BIST_STATUS (10 ``tck`` cycles) that follows it covers the synchronizer. In
+``tck`` cycles of 20 ns, 2,600 ``clk`` cycles are 123 cycles. The MBIST bench
+waits 2,700 ``clk`` cycles and then polls done.
+
+Procedure
+~~~~~~~~~
+
+The core must be out of reset (``rst_n`` high after at least 16 cycles low),
+because the controller and the collars are cleared by the core reset. From
+Run-Test/Idle, with ``tck`` at 20 ns and ``clk`` at 943 ps:
+
+============================  ==============================  ================  ===================
+step                          ``tms``                         ``tdi``           ``tck`` cycles
+============================  ==============================  ================  ===================
+select BIST_CTRL              1 1 0 0, 0 0 0 1, 1 0           1 1 0 0 in the    10
+                                                              Shift-IR cycles
+``bist_mode`` on (write 01)   1 0 0, 0 1, 1 0                 1 0 in the        7
+                                                              Shift-DR cycles
+start (write 11)              1 0 0, 0 1, 1 0                 1 1               7
+wait in Run-Test/Idle         0                               any               at least 123
+select BIST_STATUS            1 1 0 0, 0 0 0 1, 1 0           0 0 1 0           10
+read the results              1 0 0, then 198 zeros and a     any               204
+                              one, then 1 0
+read again until done is 1    as above                        any               204 each
+select BIST_CTRL              1 1 0 0, 0 0 0 1, 1 0           1 1 0 0           10
+``bist_mode`` off (write 00)  1 0 0, 0 1, 1 0                 0 0               7
+============================  ==============================  ================  ===================
+
+The read shifts out done first on ``tdo``, then the bits of macro 0, 1 and so
+on. The second write to BIST_CTRL shifts out the value it captured, 01, which
+checks the first. ``bist_mode`` must be set in an earlier update than start:
+both cross to ``clk`` through synchronizers of their own, and a start that
+arrives before ``bist_mode`` is lost. A second run needs start back at 0 (a
+write of 01) before the next 11.
+
+MBIST overwrites every memory and clears the state of the reference store.
+After the run, write 00 to BIST_CTRL and then reset the core (``rst_n`` low
+for at least 16 cycles) before any traffic, as the specification (Ontario-CE
+specification, section Reference store) and the interface (Ontario-CE
+interface, section TAP) require. The order matters, because a core reset while
+BIST_CTRL still holds 11 starts the run again when the core leaves reset.
+
+Exit criteria
+-------------
+
+The released layout must pass these checks on its final netlists and DEFs.
+All three run in ``make signoff``, which ends with ``make final-checks``.
+
+==================  ===============================================  =====================================
+check               command                                          passes when
+==================  ===============================================  =====================================
+scan shift          ``make scan-sim SCAN_STAGE=final``, on           every one of the 32 chains shifts
+                    netlists written from the final layouts          two patterns through, and its
+                                                                     measured length equals its listed
+                                                                     one
+balance and order   ``make part-check CHECK_DEF=build/flow/``        every chain lies within 2% of the
+                    ``oce_part/final.def`` and ``make top-check``    mean and is ordered by placement,
+                    ``CHECK_DEF=build/flow/oce_top/final.def``       with a lockup latch at every change
+                                                                     of tree
+MBIST               ``make simchecks-netlist`` with the final        a clean run, driven through the
+                    netlists, as ``final-checks`` calls it (its      TAP, passes all 22 macros, and a
+                    ``mbist-netlist`` part)                          stuck bit planted in each macro in
+                                                                     turn is reported at its address and
+                                                                     in no other macro
+==================  ===============================================  =====================================
