@@ -576,15 +576,43 @@ TAP data registers spread along the channel towards the BIST results, and the
 controller's decodes then reach them in 2.3 ns, over the 1.8 ns bound of the
 crossing in tap mode.
 
-The top adds straps on M7, M8 and M9. Each rail's bumps are 50 um apart along
-the strip (VDD at x = 12.5 + 50k um, VSS at x = 37.5 + 50k um), in two rows
-at a quarter and three quarters of the height, 56.16 um apart. Under each bump
-three 2 um M9 straps, 6 um apart, run the whole height, and 2 um M8 straps
-(one of each rail every 10.8 um) carry the current along the strip to the
-M7 straps that land on the partitions' M6 pins. With one row of bumps and a
-single 1.6 um M9 strap under each, the static drop was 5.25% (run r05),
-because the current of about 5.9 W/mm2 over the partitions ran up to 56 um
-along the thin M9 straps.
+The top adds straps on M7, M8 and M9 and is fed from bumps on M9. Bump sites
+stand on a 50 um grid, and only sites whose 16 um pad lies wholly over the die
+count: two rows at y = 31.16 and 81.16 um and eleven columns from x = 30.8 um,
+22 sites in all, centred on the die. Each site carries one rail, and the rails
+alternate along each row and between the rows (a checkerboard), so each rail
+has 11 bumps. M8 and M9 carry no signals, so both rails run across the whole
+block on each of them: 2 um straps (the deck's widest) 1 um apart (its spacing
+for wide metal), VDD and VSS alternating, a third of each layer for each rail.
+The M7 straps land on the partitions' M6 pins.
+
+The expected drop was derived before the grid was drawn. Run r06 measured
+1.58% with each rail's bumps 50 um apart in two rows, the rails 25 um apart
+(neighbouring bumps stood 25 um apart, twice the density that the pitch
+allows), three 2 um M9 straps under each bump and a 2 um M8 strap of each rail
+every 10.8 um. Halving the bumps per rail doubles each bump's current, so the
+drop scales with how far that current must spread and through how much metal.
+A resistive model of the M7 to M9 straps on a 1 um mesh
+(``scripts/drop_estimate.py``) gives the ratios between the plans, and its
+figure for r06 (3.92%) scales them to sign-off:
+
+==========================================  ============  ================
+plan, at the workload's power               model         expected
+==========================================  ============  ================
+r06 (calibration)                           3.92%         1.58% (measured)
+one rail to a row, r06's straps             6.73%         2.71%
+one rail to a row, straps across the block  3.40%         1.37%
+checkerboard, straps across the block       2.83%         1.14%
+==========================================  ============  ================
+
+With one rail to a row a bump's current must cross the partitions' whole
+height on M9, and r06's straps under the bumps alone would exceed the top's
+2.0% share. The checkerboard puts a bump of each rail within 25 um along the
+strip of every point, in one row or the other, and the straps across the block
+spread its current over a third of M8 and M9. We expect about 1.1% (the worst
+near the east end, where the last column's bump of a rail lies in the far
+row), against the top's 2.0% share. The bump pattern is a requirement on the
+package (integration notes).
 
 Clocking
 --------
