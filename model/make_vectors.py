@@ -7,7 +7,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from oce_model import (  # noqa: E402
-    ACCESS_WINDOW, EPOCH_CYCLES, KIND_FRESH, TAPS, TRIBUTARIES, Estimator, ModelError,
+    ACCESS_WINDOW, EPOCH_CYCLES, KIND_FRESH, KIND_PLAYBACK_OR_NONE, OUTPUT_OFFSET, TAPS, TRIBUTARIES, Estimator,
+    ModelError,
 )
 from oce_stimulus import MASK32, Traffic  # noqa: E402
 
@@ -25,7 +26,9 @@ PLAN_RESET_BASE = 8
 PLAN_RESET_STRIDE = 8
 PLAN_TRAFFIC_BASE = 40
 PLAN_TRAFFIC_STRIDE = 32
-PLAN_WORDS = 168
+PLAN_CASE_BASE = 168
+PLAN_CASE_WORDS = 8
+PLAN_WORDS = 176
 
 FLAG_FIGURES = 1 << 0
 FLAG_TRAFFIC = 1 << 1
@@ -67,8 +70,10 @@ def traffic(run_seed, **options):
 
 class Run:
     def __init__(self, name, sources, resets, end, flags=FLAG_TRAFFIC, judge_ends=None,
-                 procedure=0, figure=(0, 0), solver_alternatives=()):
+                 procedure=0, figure=(0, 0), solver_alternatives=(), case=()):
+        assert len(case) <= PLAN_CASE_WORDS
         self.name = name
+        self.case = list(case)
         self.sources = sources
         self.resets = resets
         self.end = end
@@ -114,14 +119,23 @@ def history_reads(run, epoch, fits, start=START, position=100):
     return run.reads(edge, addresses)
 
 
-def store_reads(run, epoch, pairs, start=START, position=100):
+def store_word(t, slot, k):
+    return 64 * t + 32 * slot + k
+
+
+def store_reads(run, epoch, pairs, slot, tributaries=range(TRIBUTARIES), start=START, position=100):
     edge = epoch_edge(epoch, position, start)
     addresses = []
-    for t in range(TRIBUTARIES):
+    for t in tributaries:
         for k in pairs:
-            word = 32 * t + k
+            word = store_word(t, slot, k)
             addresses += [0x800 + 2 * word, 0x801 + 2 * word]
     return run.reads(edge, addresses)
+
+
+def store_state_reads(run, epoch, start=START, position=400):
+    edge = epoch_edge(epoch, position, start)
+    return run.reads(edge, [0x040 + t for t in range(TRIBUTARIES)] + [0x044 + t for t in range(TRIBUTARIES)])
 
 
 def run_workload():
@@ -193,11 +207,11 @@ def run_registers():
     # Read-only and unmapped addresses ignore writes
     edge = epoch_edge(1, 100)
     for address in (0x000, 0x008, 0x009, 0x010, 0x014, 0x018, 0x020, 0x401, 0x800, 0x007, 0x00A,
-                    0x040, 0x600, 0x900, 0xFFF):
+                    0x040, 0x047, 0x048, 0x600, 0x9FF, 0xA00, 0xFFF):
         run.write(edge, address, 0xA5A5A5A5)
         edge += 150
-    run.reads(edge, [0x000, 0x007, 0x00A, 0x00F, 0x01C, 0x025, 0x02D, 0x03F, 0x040, 0x100,
-                     0x3FF, 0x600, 0x7FF, 0x900, 0xC00, 0xFFF])
+    run.reads(edge, [0x000, 0x007, 0x00A, 0x00F, 0x01C, 0x025, 0x02D, 0x03F, 0x040, 0x047, 0x048, 0x100,
+                     0x3FF, 0x600, 0x7FF, 0xA00, 0xC00, 0xFFF])
 
     # Unused bits, and FORGET values that act as 2
     run.write(epoch_edge(2, 100), 0x001, 0xFFFFFFFF)
@@ -215,12 +229,13 @@ def run_registers():
     run.reads(epoch_edge(4, 1150), [0x002, 0x003])
 
     # Memory windows and status during traffic
-    store_reads(run, 4, [17], position=2600)
-    store_reads(run, 4, [0, 8], position=3800)
+    store_reads(run, 4, [17], 1, position=2600)
+    store_reads(run, 4, [0, 8], 1, position=3800)
     status_reads(run, 5, position=2300)
+    store_state_reads(run, 5, position=600)
 
     # Reads of the reference store at every phase of the fresh stream's writes
-    words = [32 * t + k for k in (3, 11, 29) for t in range(TRIBUTARIES)]
+    words = [store_word(t, 1, k) for k in (3, 11, 29) for t in range(TRIBUTARIES)]
     run.reads(epoch_edge(6, 100), [0x800 + 2 * words[i % len(words)] + (i & 1) for i in range(43)], spacing=131)
     return run
 
@@ -248,7 +263,8 @@ def run_acquire():
     run.read(epoch_edge(4, 2750), 0x004)
     for epoch in (2, 3, 4, 5, 6):
         status_reads(run, epoch, position=300)
-    store_reads(run, 5, [0, 31], position=2000)
+    store_reads(run, 5, [0, 31], 1, position=2000)
+    store_state_reads(run, 6, position=1000)
     return run
 
 
@@ -264,9 +280,10 @@ def run_rollback():
     run.write(epoch_edge(0, 400), 0x006, 4)
     run.reads(epoch_edge(0, 600), [0x005, 0x006])
     status_reads(run, 3, position=300)
-    store_reads(run, 4, [0, 15, 31], position=300)
+    store_reads(run, 4, [0, 15, 31], 1, position=300)
     status_reads(run, 5, position=300)
     status_reads(run, 6, position=600)
+    store_state_reads(run, 6, position=2000)
     return run
 
 
@@ -314,6 +331,95 @@ def run_mbist(name, seed):
     return Run(name, traffic(seed), [(0, RELEASE)], 9000, flags=0, procedure=400)
 
 
+# Reference store runs. With F = 1 written in epoch 0, the run of accepted
+# fits counts from fit 1 and sets commit at the verdicts of fits 4, 6, 8 and
+# so on, one every second epoch.
+PIVOT_FAIL = 0x0010_0000
+
+
+def run_rollback_r1():
+    # Design review R1 on YI: fit 6 accepted, wrong decisions through epoch
+    # 7 so that fit 7 diverges, and epoch 9 plays back. XI has the channel
+    # step of review R10 at epoch 7: with DIVERGE_LIMIT 2, fits 7 and 8 fail
+    # drift and clear the acquired flag, fit 9 acquires again, and a burst of
+    # wrong decisions makes fit 10 diverge before any new commit. DRIFT_MAX
+    # is 4.0 because the burst moves the stepped channel's main tap by less
+    # than the default 8.0.
+    r1_tributary, r1_epoch = 2, 6
+    step_tributary, step_epoch = 0, 7
+    end = epoch_edge(13, 256)
+    sources = traffic(13)
+    sources[r1_tributary]["wrong_from"] = epoch_edge(r1_epoch + 1) - DELAYS[r1_tributary]
+    sources[r1_tributary]["wrong_until"] = epoch_edge(r1_epoch + 2) - DELAYS[r1_tributary]
+    sources[step_tributary]["step_edge"] = epoch_edge(step_epoch)
+    sources[step_tributary]["step_taps"] = (4000, 1650, -980, 430, -200)
+    sources[step_tributary]["wrong_from"] = epoch_edge(step_epoch + 3) - DELAYS[step_tributary]
+    sources[step_tributary]["wrong_until"] = epoch_edge(step_epoch + 4) - DELAYS[step_tributary]
+    run = Run("rollback_r1", sources, [(0, RELEASE)], end,
+              case=(r1_tributary, r1_epoch, step_tributary, step_epoch))
+    run.write(epoch_edge(0, 300), 0x001, 1)
+    run.write(epoch_edge(0, 600), 0x006, 2)
+    run.write(epoch_edge(0, 900), 0x005, 0x0400)
+    run.reads(epoch_edge(0, 1100), [0x001, 0x005, 0x006])
+    for epoch in (5, 8, 9, 10, 12):
+        store_state_reads(run, epoch, position=2200)
+    status_reads(run, 7, position=300)
+    status_reads(run, 10, position=300)
+    # The committed slot of YI while it plays back, and the slot that takes set 8
+    store_reads(run, 9, [0, 13, 31], 0, [r1_tributary], position=2000)
+    store_reads(run, 9, [0, 13, 31], 1, [r1_tributary], position=2600)
+    return run
+
+
+def run_forget_change():
+    # F goes from 2 to 1 in epoch 1 and back to 2 in epoch 12; from epoch 6
+    # on every fifth fit diverges (PIVOT_MIN above 20 bits for one epoch),
+    # the case of design review R11. Sets commit at the verdicts of fits 5
+    # and 10, and epochs 8 and 13 play them back.
+    first_write, second_write = 1, 12
+    diverged = (6, 11)
+    end = epoch_edge(14, 400)
+    run = Run("forget_change", traffic(14), [(0, RELEASE)], end,
+              case=(first_write, second_write) + diverged)
+    run.write(epoch_edge(first_write, 300), 0x001, 1)
+    run.write(epoch_edge(second_write, 300), 0x001, 2)
+    for epoch in diverged:
+        run.write(epoch_edge(epoch, 2600), 0x004, PIVOT_FAIL)
+        run.write(epoch_edge(epoch + 1, 2600), 0x004, 64)
+    run.reads(epoch_edge(first_write, 500), [0x001])
+    run.reads(epoch_edge(second_write, 500), [0x001])
+    for epoch in (2, 4, 6, 9, 11, 13):
+        store_state_reads(run, epoch, position=600)
+    status_reads(run, 8, position=600)
+    store_reads(run, 8, [0, 31], 1, position=3000)
+    return run
+
+
+def run_mbist_traffic():
+    # Traffic with F = 1 until sets have committed, MBIST through the TAP
+    # while the detectors are idle (epochs 6 to 9; MBIST with its status
+    # scans takes about 2.7 epochs), traffic again without a core reset, then
+    # rst_n at its minimum length and traffic against the model.
+    mute_from, mute_until = 6, 10
+    assert_edge = epoch_edge(13, 300)
+    release = assert_edge + 16
+    second = release + 9
+    end = epoch_edge(3, 256, second)
+    # The detectors fall idle a few edges early, so that the sums of the idle
+    # epochs hold no update and their fits fail the first pivot.
+    sources = traffic(15, mute_from=epoch_edge(mute_from) - 8, mute_until=epoch_edge(mute_until))
+    run = Run("mbist_traffic", sources, [(0, RELEASE), (assert_edge, release)], end,
+              judge_ends={0: epoch_edge(mute_from, 300)}, procedure=epoch_edge(mute_from, 100),
+              case=(mute_from, mute_until))
+    run.write(epoch_edge(0, 300), 0x001, 1)
+    status_reads(run, 4, position=600)
+    store_state_reads(run, 5, position=600)
+    run.reads(release, [0x008, 0x001], spacing=120)
+    store_state_reads(run, 0, second, position=300)
+    status_reads(run, 2, second, position=600)
+    return run
+
+
 RUNS = {
     "workload": run_workload,
     "reset_core": run_reset_core,
@@ -327,6 +433,9 @@ RUNS = {
     "tap": run_tap,
     "mbist": lambda: run_mbist("mbist", 10),
     "mbist_fault": lambda: run_mbist("mbist_fault", 11),
+    "rollback_r1": run_rollback_r1,
+    "forget_change": run_forget_change,
+    "mbist_traffic": run_mbist_traffic,
 }
 
 
@@ -346,6 +455,7 @@ def build(run):
     plan[PLAN_FLAGS] = run.flags
     plan[PLAN_PROCEDURE] = run.procedure
     plan[PLAN_FIGURE_START], plan[PLAN_FIGURE_END] = run.figure
+    plan[PLAN_CASE_BASE:PLAN_CASE_BASE + len(run.case)] = run.case
 
     refs = []
     for index, ((assert_edge, release), segment) in enumerate(zip(run.resets, estimator.segments)):
@@ -358,6 +468,9 @@ def build(run):
         for epoch in range(segment.epochs):
             for t in range(TRIBUTARIES):
                 kind = segment.kinds.get((epoch, t), 0)
+                if kind == KIND_PLAYBACK_OR_NONE and segment.epoch_edge(epoch, OUTPUT_OFFSET) < judge_end:
+                    raise ModelError(f"{run.name}: whether epoch {epoch} of tributary {t} plays back "
+                                     "depends on the order of its events")
                 pairs = segment.sets.get((epoch, t), [0] * 32)
                 refs.append(kind)
                 refs.extend(pairs)
@@ -373,6 +486,7 @@ def build(run):
                   settings.get("constant_code", 0), settings.get("step_edge", 1 << 31),
                   settings.get("wrong_from", 1 << 31), settings.get("wrong_until", 0)]
         values += list(settings["taps"]) + list(step_taps)
+        values += [settings.get("mute_from", 1 << 31), settings.get("mute_until", 0)]
         plan[base:base + len(values)] = [word32(v) for v in values]
 
     ops = []

@@ -4,15 +4,20 @@ The model runs the four partitions cycle by cycle from each core reset on:
 history pairing by tag, the four lanes' statistics with merge slots and
 forgetting, the least-squares sums and snapshots, and the reference build.
 The top side is taken an epoch at a time: solver verdicts and states, tap
-history, reference store and the output kind of every set. Events that the
-specification places only within an interval (a fit completes somewhere in
-epoch E+1, a pair is stored a few cycles after it goes out) are kept with
-that interval, so that a register read can be given the values it may return.
+history, the two set slots of each tributary's reference store and the
+output kind of every set. Events that the specification places only within
+an interval (a fit completes somewhere in epoch E+1, a pair is stored a few
+cycles after it goes out) are kept with that interval, so that a register
+read can be given the values it may return. Where the order of two such
+events changes the store's state, every order is followed, and a field that
+the orders leave different reads as unknown.
 """
 
+import itertools
 import os
 import re
 import sys
+from collections import namedtuple
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -53,6 +58,13 @@ D4_DELAY = 4
 OUTPUT_OFFSET = 191
 # Allowance for a pair to reach the reference store after it goes out
 STORE_ALLOWANCE = 80
+# Last pair of a set written by this cycle of the next epoch, before any
+# verdict of that epoch
+LAST_PAIR_STORED = 90
+VERDICT_FIRST = LAST_PAIR_STORED + 1
+# Accepted fits in a row before a set commits, by effective F
+COMMIT_RUN = {1: 4, 2: 9}
+RUN_MAX = 15
 # Edges from a scheduled register access to its completion, at the latest
 ACCESS_WINDOW = 400
 
@@ -61,7 +73,7 @@ ID_VALUE = 0x0CE00000 | TAPS
 ADDRESS = {
     "ID": 0x000, "FORGET": 0x001, "MIN_COUNT": 0x002, "DEFAULT_VAR": 0x003,
     "PIVOT_MIN": 0x004, "DRIFT_MAX": 0x005, "DIVERGE_LIMIT": 0x006,
-    "STATUS": 0x008, "EPOCH": 0x009,
+    "STATUS": 0x008, "EPOCH": 0x009, "STORE": 0x040, "STORE_EPOCH": 0x044,
 }
 CONFIG_RESET = {0x001: 2, 0x002: 16, 0x003: 0x0040, 0x004: 64, 0x005: 0x0800, 0x006: 3}
 CONFIG_MASK = {0x001: 0x3, 0x002: 0xFFFF, 0x003: 0xFFFF, 0x004: 0xFFFFFFFF, 0x005: 0xFFFF, 0x006: 0xF}
@@ -71,7 +83,12 @@ SOLVER_CONFIG = (0x004, 0x005, 0x006)
 KIND_NONE = 0
 KIND_FRESH = 1
 KIND_PLAYBACK = 2
+# The event order leaves open whether the epoch plays back
 KIND_PLAYBACK_OR_NONE = 3
+
+STORE_FIELDS = (("valid", 0, 1), ("slot", 1, 1), ("filling", 2, 1), ("pending", 3, 1), ("run", 4, 4),
+                ("commit_run", 8, 4))
+STORE_NAMES = tuple(name for name, _, _ in STORE_FIELDS) + ("epoch",)
 
 
 class ModelError(Exception):
@@ -127,6 +144,57 @@ def history_word(accepted, taps):
 
 def effective_forget(value):
     return value if value in (1, 2) else 2
+
+
+def commit_run(forget):
+    return COMMIT_RUN[effective_forget(forget)]
+
+
+StoreState = namedtuple("StoreState", "valid slot epoch filling pending pending_epoch fill_slot run held_until")
+STORE_RESET = StoreState(False, 0, 0, False, False, 0, 0, 0, 0)
+
+
+def store_complete(state, epoch):
+    """Pair 31 of the set of epoch - 1 is written."""
+    if state.filling and state.pending_epoch == epoch - 1:
+        return state._replace(filling=False, pending=True)
+    return state
+
+
+def store_start(state, epoch, run_needed):
+    """Pair 0 of the fresh set of this epoch reaches the top."""
+    if state.filling:
+        raise ModelError(f"a set is still filling when the set of epoch {epoch} starts")
+    if state.pending and state.run + 1 >= run_needed:
+        return state
+    return state._replace(filling=True, pending=False, pending_epoch=epoch, fill_slot=1 - state.slot)
+
+
+def store_forget(state, epoch):
+    """A write of FORGET: the run restarts, and verdicts up to the second epoch start leave it at 0."""
+    return state._replace(run=0, held_until=epoch + 2)
+
+
+def store_verdict(state, epoch, fit, run_needed):
+    """The verdict of the fit of epoch - 1 reaches the top."""
+    held = epoch < state.held_until
+    run = min(state.run + 1, RUN_MAX) if fit.accepted and not held else 0
+    state = state._replace(run=run)
+    if state.pending and state.pending_epoch == epoch - 1:
+        if fit.accepted and run >= run_needed:
+            state = state._replace(valid=True, slot=state.fill_slot, epoch=epoch - 1, pending=False)
+        else:
+            state = state._replace(pending=False)
+    if fit.cleared:
+        state = state._replace(valid=False, filling=False, pending=False)
+    return state
+
+
+def store_field(state, name, run_needed):
+    if name == "commit_run":
+        return run_needed
+    value = getattr(state, name)
+    return int(value) if isinstance(value, bool) else value
 
 
 class Timeline:
@@ -251,7 +319,7 @@ class Partition:
 
 
 class Fit:
-    def __init__(self, epoch, r_terms, p_terms, dropped, skipped, accepted, cause, taps, state):
+    def __init__(self, epoch, r_terms, p_terms, dropped, skipped, accepted, cause, taps, state, cleared):
         self.epoch = epoch
         self.r_terms = r_terms
         self.p_terms = p_terms
@@ -261,6 +329,132 @@ class Fit:
         self.cause = cause
         self.taps = taps
         self.state = state
+        self.cleared = cleared
+
+
+class ReferenceStore:
+    """One tributary's store state, as a set of the states that the event orders allow.
+
+    The events of epoch n are: pair 31 of set n-1 written (cycles 63 to 90),
+    pair 0 of a fresh set n (191 to 271), the verdict of fit n-1 (after cycle
+    90) and FORGET writes (the access window). An accepted fit is taken to
+    finish after the stream start, since a whole solve takes most of an
+    epoch; a diverged one can end at its first pivot, so both orders are
+    followed.
+    """
+
+    def __init__(self, segment, tributary):
+        self.segment = segment
+        self.tributary = tributary
+        self.paths = {STORE_RESET}
+        self.canonical = STORE_RESET
+        self.run_needed = COMMIT_RUN[2]
+        self.recorded = {name: store_field(STORE_RESET, name, self.run_needed) for name in STORE_NAMES}
+        self.unknown = set()
+        self.outcomes = {}
+
+    def record(self, name, value, low, high):
+        if self.recorded[name] != value:
+            self.segment.timeline.set(("STORE", self.tributary, name), low, high, value)
+            self.recorded[name] = value
+
+    def record_state(self, state, low, high):
+        for name in STORE_NAMES:
+            if name not in self.unknown:
+                self.record(name, store_field(state, name, self.run_needed), low, high)
+
+    def latch(self):
+        """Committed valid, slot and epoch as the epoch start latches them; None if the orders differ."""
+        latched = {(state.valid, state.slot if state.valid else 0, state.epoch if state.valid else 0)
+                   for state in self.paths}
+        return latched.pop() if len(latched) == 1 else None
+
+    def run_epoch(self, epoch, forget, fresh, fit, writes):
+        """Applies the events of one epoch; writes are edge offsets of FORGET writes in the epoch."""
+        base = self.segment.epoch_edge(epoch)
+        self.run_needed = commit_run(forget)
+        self.record("commit_run", self.run_needed, base - 2, base + 64)
+
+        last_pair = OUTPUT_OFFSET + 128 * (PAIRS - 1) - EPOCH_CYCLES
+        events = [("complete", last_pair, LAST_PAIR_STORED)]
+        if fresh:
+            events.append(("start", OUTPUT_OFFSET, OUTPUT_OFFSET + STORE_ALLOWANCE))
+        if fit is not None:
+            events.append(("verdict", VERDICT_FIRST, EPOCH_CYCLES - 1))
+        for position in writes:
+            events.append(("forget", position, position + ACCESS_WINDOW))
+
+        def allowed(order):
+            for i, first in enumerate(order):
+                for second in order[i + 1:]:
+                    if second[2] < first[1]:
+                        return False
+                    if first[0] == "verdict" and second[0] == "start" and fit.accepted:
+                        return False
+            return True
+
+        def apply(state, name):
+            if name == "complete":
+                return store_complete(state, epoch)
+            if name == "start":
+                return store_start(state, epoch, self.run_needed)
+            if name == "forget":
+                return store_forget(state, epoch)
+            return store_verdict(state, epoch, fit, self.run_needed)
+
+        orders = [order for order in itertools.permutations(events) if allowed(order)]
+        canonical_order = min(orders, key=lambda order: [(event[1], event[0] != "start") for event in order])
+
+        # Canonical path, recorded event by event
+        state = self.canonical
+        for name, low, high in canonical_order:
+            state = apply(state, name)
+            self.record_state(state, base + low, base + high + 1)
+        self.canonical = state
+
+        # Every path and order; set outcomes are the slot that takes the fresh set, or None
+        finals = set()
+        outcomes = set()
+        for start_state in self.paths:
+            for order in orders:
+                state = start_state
+                outcome = None
+                stopped = False
+                for name, _, _ in order:
+                    state = apply(state, name)
+                    if name == "start" and state.filling and state.pending_epoch == epoch:
+                        outcome = state.fill_slot
+                    if outcome is not None and name == "verdict" and not state.filling:
+                        stopped = True
+                finals.add(state)
+                outcomes.add((outcome, stopped))
+        self.paths = finals
+        self.outcomes[epoch] = outcomes
+
+        # Fields that the orders leave different are unknown until the paths agree again
+        for name in STORE_NAMES:
+            values = {store_field(state, name, self.run_needed) for state in finals}
+            if len(values) > 1:
+                self.record(name, None, base + VERDICT_FIRST, base + EPOCH_CYCLES)
+                self.unknown.add(name)
+            elif name in self.unknown:
+                self.unknown.discard(name)
+                self.record(name, values.pop(), base, base + EPOCH_CYCLES)
+
+    def set_words(self, epoch, pairs):
+        """Store words of the fresh set of this epoch, once its pairs are known."""
+        outcomes = self.outcomes.get(epoch, set())
+        slots = {slot for slot, _ in outcomes if slot is not None}
+        certain = len(outcomes) == 1 and not any(stopped for _, stopped in outcomes)
+        timeline = self.segment.timeline
+        for slot in slots:
+            for k, pair in enumerate(pairs):
+                out = self.segment.epoch_edge(epoch, OUTPUT_OFFSET + 128 * k)
+                address = 64 * self.tributary + 32 * slot + k
+                low_word = pair & 0xFFFFFFFF if certain else None
+                high_word = pair >> 32 if certain else None
+                timeline.set(("REF", address, 0), out, out + STORE_ALLOWANCE, low_word)
+                timeline.set(("REF", address, 1), out, out + STORE_ALLOWANCE, high_word)
 
 
 class Segment:
@@ -340,34 +534,37 @@ class Estimator:
         partitions = [Partition() for _ in range(TRIBUTARIES)]
         states = [TributaryState.reset(TAPS) for _ in range(TRIBUTARIES)]
         diverged = [0] * TRIBUTARIES
-        stored = [None] * TRIBUTARIES
-        stored_pending = [None] * TRIBUTARIES
+        stores = [ReferenceStore(segment, t) for t in range(TRIBUTARIES)]
         references = [[0] * SLOTS for _ in range(TRIBUTARIES)]
         cycles = segment.epochs * EPOCH_CYCLES
 
         # Configuration writes. The host waits for each acknowledge, so an
         # access scheduled after a write sees the written value.
+        forget_writes = {}
         for edge, address, data in self.writes:
             if address in CONFIG_RESET and segment.release_edge < edge < segment.end:
                 timeline.set(address, edge, edge, data & CONFIG_MASK[address])
+            if address == 0x001 and segment.start <= edge < segment.end:
+                epoch, position = divmod(edge - segment.start, EPOCH_CYCLES)
+                forget_writes.setdefault(epoch, []).append(position)
 
         for cycle in range(max(0, cycles)):
             edge = segment.start + cycle
             position = cycle % EPOCH_CYCLES
             epoch = cycle // EPOCH_CYCLES
 
-            # Epoch start: configuration, set kinds
+            # Epoch start: configuration, latched playbacks, store events of the epoch
             if position == 0:
                 for address, value in changes.get(epoch, []):
                     config[address] = value
                 timeline.set("EPOCH", edge - 2, edge + 16, epoch)
                 for t in range(TRIBUTARIES):
-                    if stored_pending[t] is not None:
-                        stored[t] = stored_pending[t]
-                        stored_pending[t] = None
-                    segment.kinds[(epoch, t)] = self.set_kind(segment, epoch, t, stored[t])
-                    if segment.kinds[(epoch, t)] in (KIND_PLAYBACK, KIND_PLAYBACK_OR_NONE):
-                        segment.sets[(epoch, t)] = list(stored[t][1])
+                    kind, source = self.set_kind(segment, epoch, t, stores[t].latch())
+                    segment.kinds[(epoch, t)] = kind
+                    if kind == KIND_PLAYBACK:
+                        segment.sets[(epoch, t)] = list(segment.sets[(source, t)])
+                    stores[t].run_epoch(epoch, config[0x001], kind == KIND_FRESH, segment.fits.get((epoch - 1, t)),
+                                        forget_writes.get(epoch, []))
 
             # Detector beats sampled at this edge
             if edge < min(segment.end, self.end_edge):
@@ -395,8 +592,7 @@ class Estimator:
                     if segment.kinds.get((epoch, t)) == KIND_FRESH:
                         pairs = [references[t][2 * k] | (references[t][2 * k + 1] << 32) for k in range(PAIRS)]
                         segment.sets[(epoch, t)] = pairs
-                        stored_pending[t] = (epoch, pairs)
-                        self.store_events(segment, epoch, t, pairs)
+                        stores[t].set_words(epoch, pairs)
                     self.finish_epoch(segment, epoch, t, partitions[t], states, diverged,
                                       solver_configs[epoch])
                     partitions[t].restart_sums()
@@ -406,30 +602,19 @@ class Estimator:
             for item in partition.saturated:
                 segment.notes.append(("saturated", t, item))
 
-    def set_kind(self, segment, epoch, t, stored):
+    def set_kind(self, segment, epoch, t, latched):
+        """Kind of the set of an epoch, and the epoch whose set a playback sends."""
         fit = segment.fits.get((epoch - 2, t))
         if fit is None:
-            return KIND_NONE
+            return KIND_NONE, None
         if fit.accepted:
-            return KIND_FRESH
-        if stored is None:
-            return KIND_NONE
-        # A playback right after the first complete set depends on when the
-        # stored-set-valid flag is looked at, which the interface leaves open.
-        first_epoch = min(e for (e, tt), kind in segment.kinds.items() if tt == t and kind == KIND_FRESH)
-        if stored[0] == epoch - 1 and first_epoch == epoch - 1:
-            return KIND_PLAYBACK_OR_NONE
-        return KIND_PLAYBACK
-
-    def store_events(self, segment, epoch, t, pairs):
-        timeline = segment.timeline
-        for k, pair in enumerate(pairs):
-            out = segment.epoch_edge(epoch, OUTPUT_OFFSET + 128 * k)
-            address = 32 * t + k
-            timeline.set(("REF", address, 0), out, out + STORE_ALLOWANCE, pair & 0xFFFFFFFF)
-            timeline.set(("REF", address, 1), out, out + STORE_ALLOWANCE, pair >> 32)
-        last = segment.epoch_edge(epoch, OUTPUT_OFFSET + 128 * (PAIRS - 1))
-        timeline.set(("STORED", t), last, last + STORE_ALLOWANCE, 1)
+            return KIND_FRESH, None
+        if latched is None:
+            return KIND_PLAYBACK_OR_NONE, None
+        valid, _, committed = latched
+        if not valid:
+            return KIND_NONE, None
+        return KIND_PLAYBACK, committed
 
     def finish_epoch(self, segment, epoch, t, partition, states, diverged, solver_config):
         r_terms = list(partition.r_sums)
@@ -441,7 +626,8 @@ class Estimator:
             other = SolverConfig(pivot, solver_config.drift_max, solver_config.diverge_limit)
             if solve(r_terms, p_terms, states[t], other)[:3] != (accepted, cause, taps):
                 raise ModelError(f"fit {epoch} of tributary {t} depends on PIVOT_MIN {other.pivot_min}")
-        fit = Fit(epoch, r_terms, p_terms, dropped, skipped, accepted, cause, taps, state)
+        fit = Fit(epoch, r_terms, p_terms, dropped, skipped, accepted, cause, taps, state,
+                  states[t].acquired and not state.acquired)
         segment.fits[(epoch, t)] = fit
         if not accepted:
             diverged[t] = min(diverged[t] + 1, COUNTER_MAX)
@@ -486,8 +672,10 @@ class Estimator:
             fixed_mask = 0xFFFFFC00
             fixed_value = 0
             for t in range(TRIBUTARIES):
-                for key, bit in ((("ACQUIRED", t), t), (("STORED", t), 4 + t)):
+                for key, bit in ((("ACQUIRED", t), t), (("STORE", t, "valid"), 4 + t)):
                     low, high = window(key)
+                    if low is None or high is None:
+                        raise ModelError(f"STATUS read at edge {edge}: {key} is unknown")
                     if low == high:
                         fixed_mask |= 1 << bit
                         fixed_value |= low << bit
@@ -512,10 +700,28 @@ class Estimator:
             if low is None:
                 raise ModelError(f"tap history word {word} read before it was written")
             return [(0xFFFFFFFF, low, high)]
-        if 0x800 <= address < 0x900:
-            word, half = (address - 0x800) >> 1, address & 1
-            low, high = window(("REF", word, half), None)
-            if low is None:
-                raise ModelError(f"reference store word {word} read before it was written")
+        if 0x040 <= address < 0x044:
+            t = address - 0x040
+            checks = []
+            fixed_mask = 0xFFFFF000
+            for name, shift, width in STORE_FIELDS:
+                reset_value = commit_run(CONFIG_RESET[0x001]) if name == "commit_run" else 0
+                low, high = window(("STORE", t, name), reset_value)
+                if low is None or high is None:
+                    raise ModelError(f"STORE_{t} read at edge {edge}: {name} is unknown")
+                checks.append((((1 << width) - 1) << shift, low << shift, high << shift))
+            return [(fixed_mask, 0, 0)] + checks
+        if 0x044 <= address < 0x048:
+            low, high = window(("STORE", address - 0x044, "epoch"))
+            if low is None or high is None:
+                raise ModelError(f"STORE_EPOCH_{address - 0x044} read at edge {edge}: unknown")
             return [(0xFFFFFFFF, low, high)]
+        if 0x800 <= address < 0xA00:
+            word, half = (address - 0x800) >> 1, address & 1
+            before, after = timeline.window(("REF", word, half), edge, end, "unwritten")
+            if before == "unwritten" and after == "unwritten":
+                raise ModelError(f"reference store word {word} read at edge {edge} before it was written")
+            if None in (before, after) or "unwritten" in (before, after):
+                raise ModelError(f"reference store word {word} read at edge {edge}: contents unknown")
+            return [(0xFFFFFFFF, before, after)]
         return [(0xFFFFFFFF, 0, 0)]

@@ -26,11 +26,13 @@ class Traffic:
     Each edge draws one word for the beat's valid; a beat then draws one word
     per sample (symbol code in bits 1:0, noise from bits 11:8). Decisions are
     the transmitted symbols, presented `delay` edges after their sample beat.
+    From mute_from to mute_until the beats are drawn but not presented, and
+    neither is a decision whose sample beat or own edge falls there.
     """
 
     def __init__(self, seed, delay, tag_start, taps, sparse_bits=0,
                  constant_until=0, constant_code=0, step_edge=None, step_taps=None,
-                 wrong_from=None, wrong_until=None):
+                 wrong_from=None, wrong_until=None, mute_from=None, mute_until=None):
         assert seed & MASK32
         assert 1 <= delay <= 56
         self.state = seed & MASK32
@@ -44,7 +46,12 @@ class Traffic:
         self.step_taps = list(step_taps) if step_taps else list(taps)
         self.wrong_from = wrong_from if wrong_from is not None else 1 << 31
         self.wrong_until = wrong_until if wrong_until is not None else 0
+        self.mute_from = mute_from if mute_from is not None else 1 << 31
+        self.mute_until = mute_until if mute_until is not None else 0
         self.history = [0] * 10
+
+    def muted(self, edge):
+        return self.mute_from <= edge < self.mute_until
 
     def next_word(self):
         self.state = xorshift32(self.state)
@@ -70,9 +77,10 @@ class Traffic:
             symbols = list(reversed(self.history))
             if self.wrong_from <= edge < self.wrong_until:
                 symbols[9] ^= 2
-            samples[edge] = (self.tag, data)
-            if edge + self.delay < edges:
-                decisions[edge + self.delay] = (self.tag, symbols)
+            if not self.muted(edge):
+                samples[edge] = (self.tag, data)
+                if edge + self.delay < edges and not self.muted(edge + self.delay):
+                    decisions[edge + self.delay] = (self.tag, symbols)
             self.tag = (self.tag + 1) & 63
         return samples, decisions
 
