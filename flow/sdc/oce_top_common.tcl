@@ -56,7 +56,7 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-set typical_only [get_lib_cells {*/fakeram7_128x64 */fakeram_256x64}]
+set typical_only [get_lib_cells {*/fakeram_256x64}]
 set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late 1.10 -cell_delay $typical_only
 

@@ -120,9 +120,11 @@ foreach inst $partitions x [list $x_xi $x_xq $x_yi $x_yq] {
 set history_inst ""
 set store_inst ""
 foreach inst $macros {
-  switch [[$inst getMaster] getName] \
-    $::env(TAP_HISTORY_MACRO) {set history_inst $inst} \
-    $::env(REF_STORE_MACRO) {set store_inst $inst}
+  if {[string match $::env(TAP_HISTORY_INSTANCE) [$inst getName]]} {
+    set history_inst $inst
+  } elseif {[string match $::env(REF_STORE_INSTANCE) [$inst getName]]} {
+    set store_inst $inst
+  }
 }
 if {$history_inst eq "" || $store_inst eq ""} {
   error "the tap history and reference store macros were not found"
@@ -160,6 +162,16 @@ foreach inst [list $history_inst $store_inst] {
 add_pin_strip $history_inst east $halo_x $::env(MACRO_PIN_STRIP_WIDTH) $::env(MACRO_PIN_STRIP_DENSITY)
 add_pin_strip $store_inst west $halo_x $::env(MACRO_PIN_STRIP_WIDTH) $::env(MACRO_PIN_STRIP_DENSITY)
 
+# Channel mouths
+# The south channel's nets turn up into the top logic at its west and east ends, about
+# 305 of them at the XQ/top cut. The TAP's registers, pulled towards their west pins,
+# packed the west mouth and left global routing 28 tracks short there, so the global
+# placer keeps both mouths free (soft blockages, since the rows' well taps stand there),
+# and the TAP region starts east of the west one.
+set mouth $::env(CHANNEL_MOUTH_WIDTH)
+create_blockage -region [list $logic_west 0 [expr {$logic_west + $mouth}] $channel_height] -soft
+create_blockage -region [list [expr {$logic_east - $mouth}] 0 $logic_east $channel_height] -soft
+
 # TAP region
 # The TAP's registers stay together in the south-west corner of the top logic, nearest
 # the BIST results of all partitions and the TAP's west pins. Spread along the strip,
@@ -168,8 +180,8 @@ add_pin_strip $store_inst west $halo_x $::env(MACRO_PIN_STRIP_WIDTH) $::env(MACR
 # west end, nearer the pins, is too crowded with the west pins' wires.
 set tap_region [odb::dbRegion_create $block tap_region]
 $tap_region setRegionType INCLUSIVE
-odb::dbBox_create $tap_region [expr {round($logic_west * $dbu)}] 0 \
-  [expr {round(($logic_west + $::env(TAP_REGION_WIDTH)) * $dbu)}] [expr {round($::env(TAP_REGION_HEIGHT) * $dbu)}]
+odb::dbBox_create $tap_region [expr {round(($logic_west + $mouth) * $dbu)}] 0 \
+  [expr {round(($logic_west + $mouth + $::env(TAP_REGION_WIDTH)) * $dbu)}] [expr {round($::env(TAP_REGION_HEIGHT) * $dbu)}]
 set tap_group [odb::dbGroup_create $tap_region tap_group]
 set tap_members 0
 foreach inst [$block getInsts] {
