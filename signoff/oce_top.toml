@@ -10,59 +10,60 @@ synth = "build/flow/oce_top/synth.v"
 def = "build/flow/oce_top/final.def"
 gds = "build/flow/oce_top/final.gds"
 
-# Supply: each rail's bumps stand every 50 um along the strip (VDD at x = 12.5 + 50k um,
-# VSS at 37.5 + 50k um) in two rows at a quarter and three quarters of the height, each a
-# 16 um pad over three M9 straps of its rail; every bump feeds its straps at five points
-# each under the pad. The lists are printed by
-#   python3 scripts/bump_sources.py --width 561.6 --height 112.32
+# Supply: bump sites on a 50 um grid, centred on the die, two rows and eleven columns
+# whose 16 um pads lie wholly over it; the rails alternate along and across the rows.
+# Each bump feeds every M9 strap of its rail that lies wholly under its pad, at points
+# 3 um apart. Generated from the grid's DEF by
+#   python3 scripts/bump_sources.py --def build/flow/oce_top/pdn.def
+# 11 x 2 sites at (30.80, 31.16) + 50 um steps
 [power]
 sources.VDD = [
-    ["M9", 6.50, 22.08], ["M9", 6.50, 25.08], ["M9", 6.50, 28.08], ["M9", 6.50, 31.08], ["M9", 6.50, 34.08], ["M9", 12.50, 22.08], ["M9", 12.50, 25.08], ["M9", 12.50, 28.08], ["M9", 12.50, 31.08], ["M9", 12.50, 34.08], ["M9", 18.50, 22.08], ["M9", 18.50, 25.08], ["M9", 18.50, 28.08], ["M9", 18.50, 31.08], ["M9", 18.50, 34.08],
-    ["M9", 6.50, 78.24], ["M9", 6.50, 81.24], ["M9", 6.50, 84.24], ["M9", 6.50, 87.24], ["M9", 6.50, 90.24], ["M9", 12.50, 78.24], ["M9", 12.50, 81.24], ["M9", 12.50, 84.24], ["M9", 12.50, 87.24], ["M9", 12.50, 90.24], ["M9", 18.50, 78.24], ["M9", 18.50, 81.24], ["M9", 18.50, 84.24], ["M9", 18.50, 87.24], ["M9", 18.50, 90.24],
-    ["M9", 56.50, 22.08], ["M9", 56.50, 25.08], ["M9", 56.50, 28.08], ["M9", 56.50, 31.08], ["M9", 56.50, 34.08], ["M9", 62.50, 22.08], ["M9", 62.50, 25.08], ["M9", 62.50, 28.08], ["M9", 62.50, 31.08], ["M9", 62.50, 34.08], ["M9", 68.50, 22.08], ["M9", 68.50, 25.08], ["M9", 68.50, 28.08], ["M9", 68.50, 31.08], ["M9", 68.50, 34.08],
-    ["M9", 56.50, 78.24], ["M9", 56.50, 81.24], ["M9", 56.50, 84.24], ["M9", 56.50, 87.24], ["M9", 56.50, 90.24], ["M9", 62.50, 78.24], ["M9", 62.50, 81.24], ["M9", 62.50, 84.24], ["M9", 62.50, 87.24], ["M9", 62.50, 90.24], ["M9", 68.50, 78.24], ["M9", 68.50, 81.24], ["M9", 68.50, 84.24], ["M9", 68.50, 87.24], ["M9", 68.50, 90.24],
-    ["M9", 106.50, 22.08], ["M9", 106.50, 25.08], ["M9", 106.50, 28.08], ["M9", 106.50, 31.08], ["M9", 106.50, 34.08], ["M9", 112.50, 22.08], ["M9", 112.50, 25.08], ["M9", 112.50, 28.08], ["M9", 112.50, 31.08], ["M9", 112.50, 34.08], ["M9", 118.50, 22.08], ["M9", 118.50, 25.08], ["M9", 118.50, 28.08], ["M9", 118.50, 31.08], ["M9", 118.50, 34.08],
-    ["M9", 106.50, 78.24], ["M9", 106.50, 81.24], ["M9", 106.50, 84.24], ["M9", 106.50, 87.24], ["M9", 106.50, 90.24], ["M9", 112.50, 78.24], ["M9", 112.50, 81.24], ["M9", 112.50, 84.24], ["M9", 112.50, 87.24], ["M9", 112.50, 90.24], ["M9", 118.50, 78.24], ["M9", 118.50, 81.24], ["M9", 118.50, 84.24], ["M9", 118.50, 87.24], ["M9", 118.50, 90.24],
-    ["M9", 156.50, 22.08], ["M9", 156.50, 25.08], ["M9", 156.50, 28.08], ["M9", 156.50, 31.08], ["M9", 156.50, 34.08], ["M9", 162.50, 22.08], ["M9", 162.50, 25.08], ["M9", 162.50, 28.08], ["M9", 162.50, 31.08], ["M9", 162.50, 34.08], ["M9", 168.50, 22.08], ["M9", 168.50, 25.08], ["M9", 168.50, 28.08], ["M9", 168.50, 31.08], ["M9", 168.50, 34.08],
-    ["M9", 156.50, 78.24], ["M9", 156.50, 81.24], ["M9", 156.50, 84.24], ["M9", 156.50, 87.24], ["M9", 156.50, 90.24], ["M9", 162.50, 78.24], ["M9", 162.50, 81.24], ["M9", 162.50, 84.24], ["M9", 162.50, 87.24], ["M9", 162.50, 90.24], ["M9", 168.50, 78.24], ["M9", 168.50, 81.24], ["M9", 168.50, 84.24], ["M9", 168.50, 87.24], ["M9", 168.50, 90.24],
-    ["M9", 206.50, 22.08], ["M9", 206.50, 25.08], ["M9", 206.50, 28.08], ["M9", 206.50, 31.08], ["M9", 206.50, 34.08], ["M9", 212.50, 22.08], ["M9", 212.50, 25.08], ["M9", 212.50, 28.08], ["M9", 212.50, 31.08], ["M9", 212.50, 34.08], ["M9", 218.50, 22.08], ["M9", 218.50, 25.08], ["M9", 218.50, 28.08], ["M9", 218.50, 31.08], ["M9", 218.50, 34.08],
-    ["M9", 206.50, 78.24], ["M9", 206.50, 81.24], ["M9", 206.50, 84.24], ["M9", 206.50, 87.24], ["M9", 206.50, 90.24], ["M9", 212.50, 78.24], ["M9", 212.50, 81.24], ["M9", 212.50, 84.24], ["M9", 212.50, 87.24], ["M9", 212.50, 90.24], ["M9", 218.50, 78.24], ["M9", 218.50, 81.24], ["M9", 218.50, 84.24], ["M9", 218.50, 87.24], ["M9", 218.50, 90.24],
-    ["M9", 256.50, 22.08], ["M9", 256.50, 25.08], ["M9", 256.50, 28.08], ["M9", 256.50, 31.08], ["M9", 256.50, 34.08], ["M9", 262.50, 22.08], ["M9", 262.50, 25.08], ["M9", 262.50, 28.08], ["M9", 262.50, 31.08], ["M9", 262.50, 34.08], ["M9", 268.50, 22.08], ["M9", 268.50, 25.08], ["M9", 268.50, 28.08], ["M9", 268.50, 31.08], ["M9", 268.50, 34.08],
-    ["M9", 256.50, 78.24], ["M9", 256.50, 81.24], ["M9", 256.50, 84.24], ["M9", 256.50, 87.24], ["M9", 256.50, 90.24], ["M9", 262.50, 78.24], ["M9", 262.50, 81.24], ["M9", 262.50, 84.24], ["M9", 262.50, 87.24], ["M9", 262.50, 90.24], ["M9", 268.50, 78.24], ["M9", 268.50, 81.24], ["M9", 268.50, 84.24], ["M9", 268.50, 87.24], ["M9", 268.50, 90.24],
-    ["M9", 306.50, 22.08], ["M9", 306.50, 25.08], ["M9", 306.50, 28.08], ["M9", 306.50, 31.08], ["M9", 306.50, 34.08], ["M9", 312.50, 22.08], ["M9", 312.50, 25.08], ["M9", 312.50, 28.08], ["M9", 312.50, 31.08], ["M9", 312.50, 34.08], ["M9", 318.50, 22.08], ["M9", 318.50, 25.08], ["M9", 318.50, 28.08], ["M9", 318.50, 31.08], ["M9", 318.50, 34.08],
-    ["M9", 306.50, 78.24], ["M9", 306.50, 81.24], ["M9", 306.50, 84.24], ["M9", 306.50, 87.24], ["M9", 306.50, 90.24], ["M9", 312.50, 78.24], ["M9", 312.50, 81.24], ["M9", 312.50, 84.24], ["M9", 312.50, 87.24], ["M9", 312.50, 90.24], ["M9", 318.50, 78.24], ["M9", 318.50, 81.24], ["M9", 318.50, 84.24], ["M9", 318.50, 87.24], ["M9", 318.50, 90.24],
-    ["M9", 356.50, 22.08], ["M9", 356.50, 25.08], ["M9", 356.50, 28.08], ["M9", 356.50, 31.08], ["M9", 356.50, 34.08], ["M9", 362.50, 22.08], ["M9", 362.50, 25.08], ["M9", 362.50, 28.08], ["M9", 362.50, 31.08], ["M9", 362.50, 34.08], ["M9", 368.50, 22.08], ["M9", 368.50, 25.08], ["M9", 368.50, 28.08], ["M9", 368.50, 31.08], ["M9", 368.50, 34.08],
-    ["M9", 356.50, 78.24], ["M9", 356.50, 81.24], ["M9", 356.50, 84.24], ["M9", 356.50, 87.24], ["M9", 356.50, 90.24], ["M9", 362.50, 78.24], ["M9", 362.50, 81.24], ["M9", 362.50, 84.24], ["M9", 362.50, 87.24], ["M9", 362.50, 90.24], ["M9", 368.50, 78.24], ["M9", 368.50, 81.24], ["M9", 368.50, 84.24], ["M9", 368.50, 87.24], ["M9", 368.50, 90.24],
-    ["M9", 406.50, 22.08], ["M9", 406.50, 25.08], ["M9", 406.50, 28.08], ["M9", 406.50, 31.08], ["M9", 406.50, 34.08], ["M9", 412.50, 22.08], ["M9", 412.50, 25.08], ["M9", 412.50, 28.08], ["M9", 412.50, 31.08], ["M9", 412.50, 34.08], ["M9", 418.50, 22.08], ["M9", 418.50, 25.08], ["M9", 418.50, 28.08], ["M9", 418.50, 31.08], ["M9", 418.50, 34.08],
-    ["M9", 406.50, 78.24], ["M9", 406.50, 81.24], ["M9", 406.50, 84.24], ["M9", 406.50, 87.24], ["M9", 406.50, 90.24], ["M9", 412.50, 78.24], ["M9", 412.50, 81.24], ["M9", 412.50, 84.24], ["M9", 412.50, 87.24], ["M9", 412.50, 90.24], ["M9", 418.50, 78.24], ["M9", 418.50, 81.24], ["M9", 418.50, 84.24], ["M9", 418.50, 87.24], ["M9", 418.50, 90.24],
-    ["M9", 456.50, 22.08], ["M9", 456.50, 25.08], ["M9", 456.50, 28.08], ["M9", 456.50, 31.08], ["M9", 456.50, 34.08], ["M9", 462.50, 22.08], ["M9", 462.50, 25.08], ["M9", 462.50, 28.08], ["M9", 462.50, 31.08], ["M9", 462.50, 34.08], ["M9", 468.50, 22.08], ["M9", 468.50, 25.08], ["M9", 468.50, 28.08], ["M9", 468.50, 31.08], ["M9", 468.50, 34.08],
-    ["M9", 456.50, 78.24], ["M9", 456.50, 81.24], ["M9", 456.50, 84.24], ["M9", 456.50, 87.24], ["M9", 456.50, 90.24], ["M9", 462.50, 78.24], ["M9", 462.50, 81.24], ["M9", 462.50, 84.24], ["M9", 462.50, 87.24], ["M9", 462.50, 90.24], ["M9", 468.50, 78.24], ["M9", 468.50, 81.24], ["M9", 468.50, 84.24], ["M9", 468.50, 87.24], ["M9", 468.50, 90.24],
-    ["M9", 506.50, 22.08], ["M9", 506.50, 25.08], ["M9", 506.50, 28.08], ["M9", 506.50, 31.08], ["M9", 506.50, 34.08], ["M9", 512.50, 22.08], ["M9", 512.50, 25.08], ["M9", 512.50, 28.08], ["M9", 512.50, 31.08], ["M9", 512.50, 34.08], ["M9", 518.50, 22.08], ["M9", 518.50, 25.08], ["M9", 518.50, 28.08], ["M9", 518.50, 31.08], ["M9", 518.50, 34.08],
-    ["M9", 506.50, 78.24], ["M9", 506.50, 81.24], ["M9", 506.50, 84.24], ["M9", 506.50, 87.24], ["M9", 506.50, 90.24], ["M9", 512.50, 78.24], ["M9", 512.50, 81.24], ["M9", 512.50, 84.24], ["M9", 512.50, 87.24], ["M9", 512.50, 90.24], ["M9", 518.50, 78.24], ["M9", 518.50, 81.24], ["M9", 518.50, 84.24], ["M9", 518.50, 87.24], ["M9", 518.50, 90.24],
+    # bump at (30.80, 31.16)
+    ["M9", 29.580, 25.16], ["M9", 29.580, 28.16], ["M9", 29.580, 31.16], ["M9", 29.580, 34.16], ["M9", 29.580, 37.16], ["M9", 35.580, 25.16], ["M9", 35.580, 28.16], ["M9", 35.580, 31.16], ["M9", 35.580, 34.16], ["M9", 35.580, 37.16],
+    # bump at (130.80, 31.16)
+    ["M9", 125.580, 25.16], ["M9", 125.580, 28.16], ["M9", 125.580, 31.16], ["M9", 125.580, 34.16], ["M9", 125.580, 37.16], ["M9", 131.580, 25.16], ["M9", 131.580, 28.16], ["M9", 131.580, 31.16], ["M9", 131.580, 34.16], ["M9", 131.580, 37.16], ["M9", 137.580, 25.16], ["M9", 137.580, 28.16], ["M9", 137.580, 31.16], ["M9", 137.580, 34.16], ["M9", 137.580, 37.16],
+    # bump at (230.80, 31.16)
+    ["M9", 227.580, 25.16], ["M9", 227.580, 28.16], ["M9", 227.580, 31.16], ["M9", 227.580, 34.16], ["M9", 227.580, 37.16], ["M9", 233.580, 25.16], ["M9", 233.580, 28.16], ["M9", 233.580, 31.16], ["M9", 233.580, 34.16], ["M9", 233.580, 37.16],
+    # bump at (330.80, 31.16)
+    ["M9", 329.580, 25.16], ["M9", 329.580, 28.16], ["M9", 329.580, 31.16], ["M9", 329.580, 34.16], ["M9", 329.580, 37.16], ["M9", 335.580, 25.16], ["M9", 335.580, 28.16], ["M9", 335.580, 31.16], ["M9", 335.580, 34.16], ["M9", 335.580, 37.16],
+    # bump at (430.80, 31.16)
+    ["M9", 425.580, 25.16], ["M9", 425.580, 28.16], ["M9", 425.580, 31.16], ["M9", 425.580, 34.16], ["M9", 425.580, 37.16], ["M9", 431.580, 25.16], ["M9", 431.580, 28.16], ["M9", 431.580, 31.16], ["M9", 431.580, 34.16], ["M9", 431.580, 37.16], ["M9", 437.580, 25.16], ["M9", 437.580, 28.16], ["M9", 437.580, 31.16], ["M9", 437.580, 34.16], ["M9", 437.580, 37.16],
+    # bump at (530.80, 31.16)
+    ["M9", 527.580, 25.16], ["M9", 527.580, 28.16], ["M9", 527.580, 31.16], ["M9", 527.580, 34.16], ["M9", 527.580, 37.16], ["M9", 533.580, 25.16], ["M9", 533.580, 28.16], ["M9", 533.580, 31.16], ["M9", 533.580, 34.16], ["M9", 533.580, 37.16],
+    # bump at (80.80, 81.16)
+    ["M9", 77.580, 75.16], ["M9", 77.580, 78.16], ["M9", 77.580, 81.16], ["M9", 77.580, 84.16], ["M9", 77.580, 87.16], ["M9", 83.580, 75.16], ["M9", 83.580, 78.16], ["M9", 83.580, 81.16], ["M9", 83.580, 84.16], ["M9", 83.580, 87.16],
+    # bump at (180.80, 81.16)
+    ["M9", 179.580, 75.16], ["M9", 179.580, 78.16], ["M9", 179.580, 81.16], ["M9", 179.580, 84.16], ["M9", 179.580, 87.16], ["M9", 185.580, 75.16], ["M9", 185.580, 78.16], ["M9", 185.580, 81.16], ["M9", 185.580, 84.16], ["M9", 185.580, 87.16],
+    # bump at (280.80, 81.16)
+    ["M9", 275.580, 75.16], ["M9", 275.580, 78.16], ["M9", 275.580, 81.16], ["M9", 275.580, 84.16], ["M9", 275.580, 87.16], ["M9", 281.580, 75.16], ["M9", 281.580, 78.16], ["M9", 281.580, 81.16], ["M9", 281.580, 84.16], ["M9", 281.580, 87.16], ["M9", 287.580, 75.16], ["M9", 287.580, 78.16], ["M9", 287.580, 81.16], ["M9", 287.580, 84.16], ["M9", 287.580, 87.16],
+    # bump at (380.80, 81.16)
+    ["M9", 377.580, 75.16], ["M9", 377.580, 78.16], ["M9", 377.580, 81.16], ["M9", 377.580, 84.16], ["M9", 377.580, 87.16], ["M9", 383.580, 75.16], ["M9", 383.580, 78.16], ["M9", 383.580, 81.16], ["M9", 383.580, 84.16], ["M9", 383.580, 87.16],
+    # bump at (480.80, 81.16)
+    ["M9", 479.580, 75.16], ["M9", 479.580, 78.16], ["M9", 479.580, 81.16], ["M9", 479.580, 84.16], ["M9", 479.580, 87.16], ["M9", 485.580, 75.16], ["M9", 485.580, 78.16], ["M9", 485.580, 81.16], ["M9", 485.580, 84.16], ["M9", 485.580, 87.16],
 ]
 sources.VSS = [
-    ["M9", 31.50, 22.08], ["M9", 31.50, 25.08], ["M9", 31.50, 28.08], ["M9", 31.50, 31.08], ["M9", 31.50, 34.08], ["M9", 37.50, 22.08], ["M9", 37.50, 25.08], ["M9", 37.50, 28.08], ["M9", 37.50, 31.08], ["M9", 37.50, 34.08], ["M9", 43.50, 22.08], ["M9", 43.50, 25.08], ["M9", 43.50, 28.08], ["M9", 43.50, 31.08], ["M9", 43.50, 34.08],
-    ["M9", 31.50, 78.24], ["M9", 31.50, 81.24], ["M9", 31.50, 84.24], ["M9", 31.50, 87.24], ["M9", 31.50, 90.24], ["M9", 37.50, 78.24], ["M9", 37.50, 81.24], ["M9", 37.50, 84.24], ["M9", 37.50, 87.24], ["M9", 37.50, 90.24], ["M9", 43.50, 78.24], ["M9", 43.50, 81.24], ["M9", 43.50, 84.24], ["M9", 43.50, 87.24], ["M9", 43.50, 90.24],
-    ["M9", 81.50, 22.08], ["M9", 81.50, 25.08], ["M9", 81.50, 28.08], ["M9", 81.50, 31.08], ["M9", 81.50, 34.08], ["M9", 87.50, 22.08], ["M9", 87.50, 25.08], ["M9", 87.50, 28.08], ["M9", 87.50, 31.08], ["M9", 87.50, 34.08], ["M9", 93.50, 22.08], ["M9", 93.50, 25.08], ["M9", 93.50, 28.08], ["M9", 93.50, 31.08], ["M9", 93.50, 34.08],
-    ["M9", 81.50, 78.24], ["M9", 81.50, 81.24], ["M9", 81.50, 84.24], ["M9", 81.50, 87.24], ["M9", 81.50, 90.24], ["M9", 87.50, 78.24], ["M9", 87.50, 81.24], ["M9", 87.50, 84.24], ["M9", 87.50, 87.24], ["M9", 87.50, 90.24], ["M9", 93.50, 78.24], ["M9", 93.50, 81.24], ["M9", 93.50, 84.24], ["M9", 93.50, 87.24], ["M9", 93.50, 90.24],
-    ["M9", 131.50, 22.08], ["M9", 131.50, 25.08], ["M9", 131.50, 28.08], ["M9", 131.50, 31.08], ["M9", 131.50, 34.08], ["M9", 137.50, 22.08], ["M9", 137.50, 25.08], ["M9", 137.50, 28.08], ["M9", 137.50, 31.08], ["M9", 137.50, 34.08], ["M9", 143.50, 22.08], ["M9", 143.50, 25.08], ["M9", 143.50, 28.08], ["M9", 143.50, 31.08], ["M9", 143.50, 34.08],
-    ["M9", 131.50, 78.24], ["M9", 131.50, 81.24], ["M9", 131.50, 84.24], ["M9", 131.50, 87.24], ["M9", 131.50, 90.24], ["M9", 137.50, 78.24], ["M9", 137.50, 81.24], ["M9", 137.50, 84.24], ["M9", 137.50, 87.24], ["M9", 137.50, 90.24], ["M9", 143.50, 78.24], ["M9", 143.50, 81.24], ["M9", 143.50, 84.24], ["M9", 143.50, 87.24], ["M9", 143.50, 90.24],
-    ["M9", 181.50, 22.08], ["M9", 181.50, 25.08], ["M9", 181.50, 28.08], ["M9", 181.50, 31.08], ["M9", 181.50, 34.08], ["M9", 187.50, 22.08], ["M9", 187.50, 25.08], ["M9", 187.50, 28.08], ["M9", 187.50, 31.08], ["M9", 187.50, 34.08], ["M9", 193.50, 22.08], ["M9", 193.50, 25.08], ["M9", 193.50, 28.08], ["M9", 193.50, 31.08], ["M9", 193.50, 34.08],
-    ["M9", 181.50, 78.24], ["M9", 181.50, 81.24], ["M9", 181.50, 84.24], ["M9", 181.50, 87.24], ["M9", 181.50, 90.24], ["M9", 187.50, 78.24], ["M9", 187.50, 81.24], ["M9", 187.50, 84.24], ["M9", 187.50, 87.24], ["M9", 187.50, 90.24], ["M9", 193.50, 78.24], ["M9", 193.50, 81.24], ["M9", 193.50, 84.24], ["M9", 193.50, 87.24], ["M9", 193.50, 90.24],
-    ["M9", 231.50, 22.08], ["M9", 231.50, 25.08], ["M9", 231.50, 28.08], ["M9", 231.50, 31.08], ["M9", 231.50, 34.08], ["M9", 237.50, 22.08], ["M9", 237.50, 25.08], ["M9", 237.50, 28.08], ["M9", 237.50, 31.08], ["M9", 237.50, 34.08], ["M9", 243.50, 22.08], ["M9", 243.50, 25.08], ["M9", 243.50, 28.08], ["M9", 243.50, 31.08], ["M9", 243.50, 34.08],
-    ["M9", 231.50, 78.24], ["M9", 231.50, 81.24], ["M9", 231.50, 84.24], ["M9", 231.50, 87.24], ["M9", 231.50, 90.24], ["M9", 237.50, 78.24], ["M9", 237.50, 81.24], ["M9", 237.50, 84.24], ["M9", 237.50, 87.24], ["M9", 237.50, 90.24], ["M9", 243.50, 78.24], ["M9", 243.50, 81.24], ["M9", 243.50, 84.24], ["M9", 243.50, 87.24], ["M9", 243.50, 90.24],
-    ["M9", 281.50, 22.08], ["M9", 281.50, 25.08], ["M9", 281.50, 28.08], ["M9", 281.50, 31.08], ["M9", 281.50, 34.08], ["M9", 287.50, 22.08], ["M9", 287.50, 25.08], ["M9", 287.50, 28.08], ["M9", 287.50, 31.08], ["M9", 287.50, 34.08], ["M9", 293.50, 22.08], ["M9", 293.50, 25.08], ["M9", 293.50, 28.08], ["M9", 293.50, 31.08], ["M9", 293.50, 34.08],
-    ["M9", 281.50, 78.24], ["M9", 281.50, 81.24], ["M9", 281.50, 84.24], ["M9", 281.50, 87.24], ["M9", 281.50, 90.24], ["M9", 287.50, 78.24], ["M9", 287.50, 81.24], ["M9", 287.50, 84.24], ["M9", 287.50, 87.24], ["M9", 287.50, 90.24], ["M9", 293.50, 78.24], ["M9", 293.50, 81.24], ["M9", 293.50, 84.24], ["M9", 293.50, 87.24], ["M9", 293.50, 90.24],
-    ["M9", 331.50, 22.08], ["M9", 331.50, 25.08], ["M9", 331.50, 28.08], ["M9", 331.50, 31.08], ["M9", 331.50, 34.08], ["M9", 337.50, 22.08], ["M9", 337.50, 25.08], ["M9", 337.50, 28.08], ["M9", 337.50, 31.08], ["M9", 337.50, 34.08], ["M9", 343.50, 22.08], ["M9", 343.50, 25.08], ["M9", 343.50, 28.08], ["M9", 343.50, 31.08], ["M9", 343.50, 34.08],
-    ["M9", 331.50, 78.24], ["M9", 331.50, 81.24], ["M9", 331.50, 84.24], ["M9", 331.50, 87.24], ["M9", 331.50, 90.24], ["M9", 337.50, 78.24], ["M9", 337.50, 81.24], ["M9", 337.50, 84.24], ["M9", 337.50, 87.24], ["M9", 337.50, 90.24], ["M9", 343.50, 78.24], ["M9", 343.50, 81.24], ["M9", 343.50, 84.24], ["M9", 343.50, 87.24], ["M9", 343.50, 90.24],
-    ["M9", 381.50, 22.08], ["M9", 381.50, 25.08], ["M9", 381.50, 28.08], ["M9", 381.50, 31.08], ["M9", 381.50, 34.08], ["M9", 387.50, 22.08], ["M9", 387.50, 25.08], ["M9", 387.50, 28.08], ["M9", 387.50, 31.08], ["M9", 387.50, 34.08], ["M9", 393.50, 22.08], ["M9", 393.50, 25.08], ["M9", 393.50, 28.08], ["M9", 393.50, 31.08], ["M9", 393.50, 34.08],
-    ["M9", 381.50, 78.24], ["M9", 381.50, 81.24], ["M9", 381.50, 84.24], ["M9", 381.50, 87.24], ["M9", 381.50, 90.24], ["M9", 387.50, 78.24], ["M9", 387.50, 81.24], ["M9", 387.50, 84.24], ["M9", 387.50, 87.24], ["M9", 387.50, 90.24], ["M9", 393.50, 78.24], ["M9", 393.50, 81.24], ["M9", 393.50, 84.24], ["M9", 393.50, 87.24], ["M9", 393.50, 90.24],
-    ["M9", 431.50, 22.08], ["M9", 431.50, 25.08], ["M9", 431.50, 28.08], ["M9", 431.50, 31.08], ["M9", 431.50, 34.08], ["M9", 437.50, 22.08], ["M9", 437.50, 25.08], ["M9", 437.50, 28.08], ["M9", 437.50, 31.08], ["M9", 437.50, 34.08], ["M9", 443.50, 22.08], ["M9", 443.50, 25.08], ["M9", 443.50, 28.08], ["M9", 443.50, 31.08], ["M9", 443.50, 34.08],
-    ["M9", 431.50, 78.24], ["M9", 431.50, 81.24], ["M9", 431.50, 84.24], ["M9", 431.50, 87.24], ["M9", 431.50, 90.24], ["M9", 437.50, 78.24], ["M9", 437.50, 81.24], ["M9", 437.50, 84.24], ["M9", 437.50, 87.24], ["M9", 437.50, 90.24], ["M9", 443.50, 78.24], ["M9", 443.50, 81.24], ["M9", 443.50, 84.24], ["M9", 443.50, 87.24], ["M9", 443.50, 90.24],
-    ["M9", 481.50, 22.08], ["M9", 481.50, 25.08], ["M9", 481.50, 28.08], ["M9", 481.50, 31.08], ["M9", 481.50, 34.08], ["M9", 487.50, 22.08], ["M9", 487.50, 25.08], ["M9", 487.50, 28.08], ["M9", 487.50, 31.08], ["M9", 487.50, 34.08], ["M9", 493.50, 22.08], ["M9", 493.50, 25.08], ["M9", 493.50, 28.08], ["M9", 493.50, 31.08], ["M9", 493.50, 34.08],
-    ["M9", 481.50, 78.24], ["M9", 481.50, 81.24], ["M9", 481.50, 84.24], ["M9", 481.50, 87.24], ["M9", 481.50, 90.24], ["M9", 487.50, 78.24], ["M9", 487.50, 81.24], ["M9", 487.50, 84.24], ["M9", 487.50, 87.24], ["M9", 487.50, 90.24], ["M9", 493.50, 78.24], ["M9", 493.50, 81.24], ["M9", 493.50, 84.24], ["M9", 493.50, 87.24], ["M9", 493.50, 90.24],
-    ["M9", 531.50, 22.08], ["M9", 531.50, 25.08], ["M9", 531.50, 28.08], ["M9", 531.50, 31.08], ["M9", 531.50, 34.08], ["M9", 537.50, 22.08], ["M9", 537.50, 25.08], ["M9", 537.50, 28.08], ["M9", 537.50, 31.08], ["M9", 537.50, 34.08], ["M9", 543.50, 22.08], ["M9", 543.50, 25.08], ["M9", 543.50, 28.08], ["M9", 543.50, 31.08], ["M9", 543.50, 34.08],
-    ["M9", 531.50, 78.24], ["M9", 531.50, 81.24], ["M9", 531.50, 84.24], ["M9", 531.50, 87.24], ["M9", 531.50, 90.24], ["M9", 537.50, 78.24], ["M9", 537.50, 81.24], ["M9", 537.50, 84.24], ["M9", 537.50, 87.24], ["M9", 537.50, 90.24], ["M9", 543.50, 78.24], ["M9", 543.50, 81.24], ["M9", 543.50, 84.24], ["M9", 543.50, 87.24], ["M9", 543.50, 90.24],
+    # bump at (80.80, 31.16)
+    ["M9", 74.580, 25.16], ["M9", 74.580, 28.16], ["M9", 74.580, 31.16], ["M9", 74.580, 34.16], ["M9", 74.580, 37.16], ["M9", 80.580, 25.16], ["M9", 80.580, 28.16], ["M9", 80.580, 31.16], ["M9", 80.580, 34.16], ["M9", 80.580, 37.16], ["M9", 86.580, 25.16], ["M9", 86.580, 28.16], ["M9", 86.580, 31.16], ["M9", 86.580, 34.16], ["M9", 86.580, 37.16],
+    # bump at (180.80, 31.16)
+    ["M9", 176.580, 25.16], ["M9", 176.580, 28.16], ["M9", 176.580, 31.16], ["M9", 176.580, 34.16], ["M9", 176.580, 37.16], ["M9", 182.580, 25.16], ["M9", 182.580, 28.16], ["M9", 182.580, 31.16], ["M9", 182.580, 34.16], ["M9", 182.580, 37.16],
+    # bump at (280.80, 31.16)
+    ["M9", 278.580, 25.16], ["M9", 278.580, 28.16], ["M9", 278.580, 31.16], ["M9", 278.580, 34.16], ["M9", 278.580, 37.16], ["M9", 284.580, 25.16], ["M9", 284.580, 28.16], ["M9", 284.580, 31.16], ["M9", 284.580, 34.16], ["M9", 284.580, 37.16],
+    # bump at (380.80, 31.16)
+    ["M9", 374.580, 25.16], ["M9", 374.580, 28.16], ["M9", 374.580, 31.16], ["M9", 374.580, 34.16], ["M9", 374.580, 37.16], ["M9", 380.580, 25.16], ["M9", 380.580, 28.16], ["M9", 380.580, 31.16], ["M9", 380.580, 34.16], ["M9", 380.580, 37.16], ["M9", 386.580, 25.16], ["M9", 386.580, 28.16], ["M9", 386.580, 31.16], ["M9", 386.580, 34.16], ["M9", 386.580, 37.16],
+    # bump at (480.80, 31.16)
+    ["M9", 476.580, 25.16], ["M9", 476.580, 28.16], ["M9", 476.580, 31.16], ["M9", 476.580, 34.16], ["M9", 476.580, 37.16], ["M9", 482.580, 25.16], ["M9", 482.580, 28.16], ["M9", 482.580, 31.16], ["M9", 482.580, 34.16], ["M9", 482.580, 37.16],
+    # bump at (30.80, 81.16)
+    ["M9", 26.580, 75.16], ["M9", 26.580, 78.16], ["M9", 26.580, 81.16], ["M9", 26.580, 84.16], ["M9", 26.580, 87.16], ["M9", 32.580, 75.16], ["M9", 32.580, 78.16], ["M9", 32.580, 81.16], ["M9", 32.580, 84.16], ["M9", 32.580, 87.16],
+    # bump at (130.80, 81.16)
+    ["M9", 128.580, 75.16], ["M9", 128.580, 78.16], ["M9", 128.580, 81.16], ["M9", 128.580, 84.16], ["M9", 128.580, 87.16], ["M9", 134.580, 75.16], ["M9", 134.580, 78.16], ["M9", 134.580, 81.16], ["M9", 134.580, 84.16], ["M9", 134.580, 87.16],
+    # bump at (230.80, 81.16)
+    ["M9", 224.580, 75.16], ["M9", 224.580, 78.16], ["M9", 224.580, 81.16], ["M9", 224.580, 84.16], ["M9", 224.580, 87.16], ["M9", 230.580, 75.16], ["M9", 230.580, 78.16], ["M9", 230.580, 81.16], ["M9", 230.580, 84.16], ["M9", 230.580, 87.16], ["M9", 236.580, 75.16], ["M9", 236.580, 78.16], ["M9", 236.580, 81.16], ["M9", 236.580, 84.16], ["M9", 236.580, 87.16],
+    # bump at (330.80, 81.16)
+    ["M9", 326.580, 75.16], ["M9", 326.580, 78.16], ["M9", 326.580, 81.16], ["M9", 326.580, 84.16], ["M9", 326.580, 87.16], ["M9", 332.580, 75.16], ["M9", 332.580, 78.16], ["M9", 332.580, 81.16], ["M9", 332.580, 84.16], ["M9", 332.580, 87.16],
+    # bump at (430.80, 81.16)
+    ["M9", 428.580, 75.16], ["M9", 428.580, 78.16], ["M9", 428.580, 81.16], ["M9", 428.580, 84.16], ["M9", 428.580, 87.16], ["M9", 434.580, 75.16], ["M9", 434.580, 78.16], ["M9", 434.580, 81.16], ["M9", 434.580, 84.16], ["M9", 434.580, 87.16],
+    # bump at (530.80, 81.16)
+    ["M9", 524.580, 75.16], ["M9", 524.580, 78.16], ["M9", 524.580, 81.16], ["M9", 524.580, 84.16], ["M9", 524.580, 87.16], ["M9", 530.580, 75.16], ["M9", 530.580, 78.16], ["M9", 530.580, 81.16], ["M9", 530.580, 84.16], ["M9", 530.580, 87.16], ["M9", 536.580, 75.16], ["M9", 536.580, 78.16], ["M9", 536.580, 81.16], ["M9", 536.580, 84.16], ["M9", 536.580, 87.16],
 ]
 
 # Modes, the functional one first

@@ -1,4 +1,4 @@
-# Top power grid: rails on M1 and M2, straps on M5 to M9, bump straps on M9
+# Top power grid: rails on M1 and M2, straps on M5 to M9
 source $::env(FLOW_DIR)/setup.tcl
 read_db $::env(RESULTS_DIR)/swap.odb
 
@@ -19,22 +19,14 @@ add_pdn_stripe -grid core -layer M6 -width $::env(PDN_M6_WIDTH) -spacing $::env(
   -pitch $::env(PDN_M6_PITCH) -offset $::env(PDN_M6_OFFSET)
 add_pdn_stripe -grid core -layer M7 -width $::env(PDN_M7_WIDTH) -pitch $::env(PDN_M7_PITCH) \
   -offset [expr {$::env(PDN_M7_PITCH) / 4.0}]
-add_pdn_stripe -grid core -layer M8 -width $::env(PDN_M8_WIDTH) -pitch $::env(PDN_M8_PITCH) \
-  -spacing [expr {$::env(PDN_M8_PITCH) / 2.0 - $::env(PDN_M8_WIDTH)}] -offset [expr {$::env(PDN_M8_PITCH) / 4.0}]
-
-# Bump straps
-# Each rail's bumps stand every 50 um along the strip, the two rails half a pitch
-# apart, VDD first. Under each bump a group of M9 straps runs the whole height and
-# carries its current to the M8 straps, which spread it along the strip.
-# The offset counts from the core's west edge to a strap's centre line.
-set half_pitch [expr {$::env(BUMP_PITCH) / 2.0}]
-set group_width [expr {($::env(BUMP_STRAPS) - 1) * $::env(PDN_M9_STRAP_PITCH)}]
-set core_west [expr {[[[ord::get_db_block] getCoreArea] xMin] / double([[ord::get_db_block] getDefUnits])}]
-for {set strap 0} {$strap < $::env(BUMP_STRAPS)} {incr strap} {
-  set centre [expr {$::env(BUMP_OFFSET) - $group_width / 2.0 + $strap * $::env(PDN_M9_STRAP_PITCH)}]
-  add_pdn_stripe -grid core -layer M9 -width $::env(PDN_M9_WIDTH) -pitch $::env(BUMP_PITCH) \
-    -spacing [expr {$half_pitch - $::env(PDN_M9_WIDTH)}] -offset [expr {$centre - $core_west}] -starts_with POWER
-}
+# Supply layers
+# M8 and M9 carry no signals, so both rails run across the whole block on each, at
+# the widest strap that the deck allows and its spacing for wide metal. The bumps'
+# current spreads along M9 to the M8 straps and along those to the M7 straps.
+add_pdn_stripe -grid core -layer M8 -width $::env(PDN_M8_WIDTH) -spacing $::env(PDN_M8_SPACING) \
+  -pitch [expr {2 * ($::env(PDN_M8_WIDTH) + $::env(PDN_M8_SPACING))}] -offset $::env(PDN_M8_OFFSET)
+add_pdn_stripe -grid core -layer M9 -width $::env(PDN_M9_WIDTH) -spacing $::env(PDN_M9_SPACING) \
+  -pitch [expr {2 * ($::env(PDN_M9_WIDTH) + $::env(PDN_M9_SPACING))}] -offset $::env(PDN_M9_OFFSET)
 
 # V6 and V8 arrays at the kit's default pitch break the via spacing rules.
 add_pdn_connect -grid core -layers {M1 M2}
@@ -42,7 +34,8 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $::env(PDN_M6_M7_CUT_PITCH)
 add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(PDN_M8_M9_CUT_PITCH)
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(PDN_M8_M9_CUT_PITCH) \
+  -max_rows $::env(PDN_M8_M9_CUTS) -max_columns $::env(PDN_M8_M9_CUTS)
 
 # Partitions: the top's M7 straps land on their M6 supply pins
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $::env(PARTITION_MASTER) \
