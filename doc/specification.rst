@@ -558,10 +558,11 @@ top logic, YI and YQ, with 2.16 um between neighbouring partitions. A 4.32 um
 strip of rows runs along the north edge above the partitions. It holds one
 cell for each detector port, right below its pin and above the partition pin
 that it meets, so that every top port has a cell of its own and each link has
-two short wires. Outputs pass a BUFx2. Inputs pass an HB2 delay cell, because
-the partitions' port registers get their clock about 45 ps after the mean
-arrival at the fast corner, and flat timing found the inputs 7.8 ps short of
-hold with a BUFx2; their setup keeps 280 ps (run r06).
+two short wires. Every link passes a BUFx2. Until run r06 the inputs passed
+HB2 delay cells, because XI's port registers got their clock about 45 ps after
+the mean arrival at the fast corner; the clock is now balanced at the
+partitions (see Clocking), and a delay cell stays only on an input that flat
+timing shows short of hold (the flow's list ``DETECTOR_DELAY_PORTS``).
 
 The south channel under the partitions is 17.28 um high, sized from the 305
 nets that cross the XQ/top cut on M4 and M6 at half of their track capacity,
@@ -619,8 +620,25 @@ Clocking
 
 ``clk`` enters at the north centre. The top's tree runs east and west along
 the south channel to each partition's clock pin at the centre of its south
-edge, and the top's own registers are balanced against the partitions'
-insertion delay. Every signal between a partition and the top passes a
+edge. The detector sees the four partitions as one interface, so the latency
+at every partition's port registers (the top's tree plus the partition's own
+insertion delay, 117.9 ps slow and 75.5 ps fast from its clock pin to the
+mean of its port registers) must equal the mean latency of the top's own
+registers, at the slow and at the fast corner. The mean of the top's
+registers is also the reference of the port budgets.
+
+Two things keep the corners together. The top's tree is built of the same
+SLVT buffers as the partition's own tree, with no inverters, so that both
+scale alike between the corners (with RVT inverters at its root the top's
+registers were 75 ps later than the partitions' at the slow corner and level
+at the fast one). The long wires along the channel scale less than cells, so
+a partition that meets the top at one corner is early at the other; after the
+tree is built, each partition's clock pin gets up to eight buffers in a
+chain, each kept only where it lowers the larger of the two corners' errors.
+The bound is 15 ps: at both corners, the mean latency at each partition's
+port registers lies within 15 ps of the mean over the top's registers.
+``scripts/clock_latency.py`` checks it on the flat timing of the final
+layouts in ``make signoff``. Every signal between a partition and the top passes a
 register on each side (the partition's port registers and one stage in the
 top), so a crossing of the south channel has a whole cycle; the partition's
 south-port budget leaves 630 ps of the 943 ps period to the top.

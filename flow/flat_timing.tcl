@@ -27,3 +27,8 @@ puts $report [format "%s %s setup %.1f ps hold %.1f ps" $::env(TIMING_MODE) $::e
 close $report
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(FLAT_REPORT).setup
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $::env(FLAT_REPORT).hold
+
+# Clock latency at the partitions' port registers and the top's registers
+if {[info exists ::env(FLAT_LATENCY_REPORT)]} {
+  source [file join [file dirname [info script]] clock_latency.tcl]
+}

@@ -16,7 +16,7 @@ export LIB_FILES = $(foreach vt,$(VT_TAGS),\
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
-export MACRO_MASTERS = fakeram7_128x64 fakeram_256x64
+export MACRO_MASTERS = fakeram_256x64
 export PARTITION_MASTER = oce_part
 PARTITION_RESULTS = $(FLOW_BUILD)/oce_part
 export PARTITION_LEF = $(abspath $(PARTITION_RESULTS)/oce_part.lef)
@@ -54,9 +54,11 @@ export SOUTH_CHANNEL_TRACK_USE = 0.5
 export SOUTH_CHANNEL_MIN = 10.8
 export TOP_LOGIC_UTILIZATION = 55
 export STRIP_ASPECT = 5
-export TAP_HISTORY_MACRO = fakeram_256x64
-export REF_STORE_MACRO = fakeram7_128x64
+export TAP_HISTORY_INSTANCE = u_tap_history.*
+export REF_STORE_INSTANCE = u_ref_store.*
 export TOP_MACRO_GAP = 25.92
+# The channel's mouths into the top logic, kept free by the global placer
+export CHANNEL_MOUTH_WIDTH = 8.64
 # Region of the TAP's registers in the south-west corner of the top logic
 export TAP_REGION_WIDTH = 43.2
 export TAP_REGION_HEIGHT = 25.92
@@ -108,18 +110,17 @@ export PDN_M6_PITCH = 4.32
 export PDN_M6_OFFSET = 1.08
 export PDN_M7_WIDTH = 0.544
 export PDN_M7_PITCH = 8.64
-# The drop runs mostly along the M9 straps from the bump rows and along M8 to them, so
-# both are at the deck's widest (2 um) and dense: three M9 straps under each bump, 6 um
-# apart (closer ones are dropped by the grid builder), and an M8 strap of each rail
-# every 10.8 um.
+# M8 and M9: 2 um straps (the deck's widest) 1 um apart (its spacing for wide metal),
+# VDD and VSS alternating, a third of each layer for each rail. The V8 arrays stop at
+# 4 x 4 cuts a crossing, since each crossing carries little current and the full
+# arrays would add about a million cuts.
 export PDN_M8_WIDTH = 2.0
-export PDN_M8_PITCH = 10.8
+export PDN_M8_SPACING = 1.0
+export PDN_M8_OFFSET = 1.5
 export PDN_M9_WIDTH = 2.0
-export PDN_M9_STRAP_PITCH = 6.0
-export BUMP_STRAPS = 3
-# Each rail's bumps are 50 um apart, VDD from 12.5 um and VSS half a pitch after it.
-export BUMP_PITCH = 50
-export BUMP_OFFSET = 12.5
+export PDN_M9_SPACING = 1.0
+export PDN_M9_OFFSET = 1.5
+export PDN_M8_M9_CUTS = 4
 export PDN_MACRO_HALO = 1.08
 export PDN_M6_M7_CUT_PITCH = 0.078
 export PDN_M8_M9_CUT_PITCH = 0.114
@@ -153,18 +154,28 @@ STAGE_ENV = THREADS=8 LIB_FILES="$(LIB_FILES) $(PARTITION_LIB)" MACRO_LIB_FILES=
 CTS_SCRIPT = flow/top/cts.tcl
 export CLOCK_PORTS = clk reg_clk tck
 export PORT_BUFFER = BUFx2_ASAP7_75t_R
-# Detector inputs run into the partitions' port registers, whose clock comes about 45 ps
-# after the mean arrival at the fast corner; flat timing found 8 ps of hold short with
-# BUFx2 alone.
+# Detector inputs that keep a delay cell for hold at the fast corner (glob patterns)
 export DETECTOR_INPUT_BUFFER = HB2xp67_ASAP7_75t_R
+export DETECTOR_DELAY_PORTS =
 export MACRO_CLOCK_PINS = clk
 export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
 # Sign-off holds clock pins to 60 ps at the typical corner; the tree is built to
 # that at the slow one.
 export CTS_MAX_SLEW = 60
 export CTS_MAX_SKEW = 30
-# The partitions' branches of the tree, long wires in the south channel
-export PARTITION_BRANCH_BUFFER = BUFx16f_ASAP7_75t_SL
+# Clock tree cells: the partition's own tree is built of SLVT buffers, and the top's
+# takes the same, so that both scale alike between the corners.
+export CTS_BUFFERS = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+# From the partition's clock pin to the mean of its port registers, slow and fast, in ps,
+# by flat timing of the frozen partition (run r06)
+export PARTITION_PORT_LATENCY = 117.9 75.5
+export PARTITION_CLOCK_BUFFER = BUFx4f_ASAP7_75t_SL
+export PARTITION_CLOCK_BUFFERS_MAX = 8
+export CLOCK_GATE_PATTERN = ICG*
+# Clock latency check on flat timing: the partitions' clock, reset and scan enable pins
+# reach every register and are no port paths. The bound is the specification's.
+LATENCY_SKIP_PORTS = clk rst_n scan_en
+CLOCK_LATENCY_BOUND = 15
 # The tree's rule on the upper half of its levels only: with the partitions over half the
 # core, the builder would widen every level and the nets into the partitions, whose clock
 # pins sit in gcells of five tracks at the channel's edge, and those overflowed.

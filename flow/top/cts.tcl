@@ -55,11 +55,15 @@ foreach bterm [$block getBTerms] {
   if {[llength $bare] == 0} {
     continue
   }
-  # A detector input meets the partition's port register, which its clock branch reaches
-  # late, so it takes a delay cell to keep hold at the fast corner; setup has 280 ps there.
+  # Detector inputs named in DETECTOR_DELAY_PORTS take a delay cell for hold at the fast
+  # corner, where flat timing measured a need; the others a plain buffer.
   set cell $::env(PORT_BUFFER)
   if {[llength $block_pins] && [$bterm getIoType] eq "INPUT" && [[$bterm getBBox] yMax] >= $north} {
-    set cell $::env(DETECTOR_INPUT_BUFFER)
+    foreach pattern $::env(DETECTOR_DELAY_PORTS) {
+      if {[string match $pattern [$bterm getName]]} {
+        set cell $::env(DETECTOR_INPUT_BUFFER)
+      }
+    }
   }
   insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
     -buffer_name port_buffer_$index -net_name port_net_$index
@@ -78,8 +82,7 @@ foreach bterm [$block getBTerms] {
           [$iterm getNet] setDoNotTouch 1
         }
       }
-      # The buffer keeps its small cell: the detector inputs' hold into the partition's
-      # port registers at the fast corner has little to spare.
+      # The cell keeps its size and place, so that both links stay short and alike.
       set_dont_touch [get_cells [$buffer getName]]
       incr strip_buffers
     } else {
@@ -94,9 +97,12 @@ puts "port buffers added: $index, $strip_buffers of them in the north strip"
 # Slew, load and fanout, the scan enable's buffer tree among them
 estimate_parasitics -placement
 repair_design
+source $::env(FLOW_DIR)/top/channel_rows.tcl
+channel_rows_spread
+detailed_placement
 
 # Trees of clk, reg_clk and tck, with the register-port and TCK data muxes
-clock_tree_synthesis {*}$::env(CTS_ARGS)
+clock_tree_synthesis {*}$::env(CTS_ARGS) -buf_list $::env(CTS_BUFFERS)
 
 # Memory clock pins onto the nearest leaf of the register tree
 # A leaf is a net from a tree buffer or inverter to the top's register clock pins that runs
@@ -182,59 +188,27 @@ dict for {inst pins} $macro_clock_pins {
   incr index
 }
 
-# Partition branches
-# The tree reaches the partitions along the south channel over long wires, which are as slow
-# at the fast corner as at the slow one, while the top's registers sit behind cells that
-# speed up. Strong cells on the branches to the partitions, up to the cells that also drive
-# registers or gates, bring their pins early enough for the detector inputs' hold at the
-# fast corner; the crossings with the top keep a whole cycle.
-set branch_master [[ord::get_db] findMaster $::env(PARTITION_BRANCH_BUFFER)]
-set branch {}
-foreach name $::env(PARTITION_INSTANCES) {
-  lappend branch [[$block findInst $name] findITerm $::env(CORE_CLOCK_PORT)]
-}
-set sized 0
-set level $branch
-while {[llength $level]} {
-  set drivers {}
-  foreach iterm $level {
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver ne "NULL" && [is_repeater $driver] && [$driver getInst] ni $drivers} {
-      lappend drivers [$driver getInst]
-    }
-  }
-  set level {}
-  foreach inst $drivers {
-    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-    set loads [lmap iterm [[$output getNet] getITerms] {expr {$iterm eq $output ? [continue] : $iterm}}]
-    if {[llength [lmap iterm $loads {expr {$iterm in $branch || [is_repeater $iterm] ? [continue] : $iterm}}]]} {
-      continue
-    }
-    # Inverters keep their cell, so that the branch keeps its polarity.
-    if {[get_property [lindex [get_lib_cells */[[$inst getMaster] getName]] 0] is_buffer]} {
-      $inst swapMaster $branch_master
-      incr sized
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend branch $iterm
-        lappend level $iterm
-      }
-    }
-  }
-}
-puts "partition branch cells sized up: $sized"
-
 # Constraints again, now with the tree's latencies for the port budgets
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Partition clock pins
+# A partition's port registers see the top's tree up to its clock pin plus its own
+# insertion delay, which flat timing of the frozen partition measures as
+# PARTITION_PORT_LATENCY (slow and fast). The channel's long wires are about as slow at
+# the fast corner as at the slow one, while the top's registers sit behind cells that
+# speed up, so a partition that is balanced at one corner is early at the other. Each
+# partition's pin gets a chain of tree buffers that brings its port registers to the
+# mean of the top's registers, with the error shared between the two corners.
+source $::env(FLOW_DIR)/top/clock_balance.tcl
+
 # Setup, then hold with room for the wires to come
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+channel_rows_spread
 detailed_placement
 check_placement
 global_connect
