@@ -8,7 +8,7 @@ LEVELS = oce_part oce_top
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: all synth place views vectors function early check latency ci signoff final-checks clean
+.PHONY: all synth place views vectors function early check latency ci signoff final-checks clean top-ir-scratch
 
 all: place
 
@@ -60,6 +60,17 @@ final-checks: latency
 	$(MAKE) scan-sim SCAN_STAGE=final
 	$(MAKE) simchecks-netlist SIM_BUILD=build/simchecks_final XPROP_LIST=tests/xprop/control_outputs_stitched.txt \
 	  TOP_NETLIST=build/scansim/final/oce_top.v PART_NETLIST=build/scansim/final/oce_part.v
+
+# Static drop of the top with the limits' stale fakeram7_128x64 entry left out of a
+# build copy (see signoff/pending); the sign-off command's own ir check runs on it.
+IR_SCRATCH = $(SIGNOFF_BUILD)/ir_scratch
+top-ir-scratch:
+	rm -rf $(IR_SCRATCH) && mkdir -p $(IR_SCRATCH)
+	grep -v '^macro_mw\.fakeram7_128x64' signoff/oce_top.limits.toml > $(IR_SCRATCH)/oce_top.limits.toml
+	sed 's#^include = .*#include = "$(IR_SCRATCH)/oce_top.limits.toml"#' signoff/oce_top.toml > $(IR_SCRATCH)/oce_top.toml
+	$(SIGNOFF) run $(IR_SCRATCH)/oce_top.toml --only ir --out $(IR_SCRATCH)/run > $(IR_SCRATCH)/run.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|ERROR) +ir|ir_drop|SIGNOFF' $(IR_SCRATCH)/run.log; \
+	  test $$status -eq 0 && grep -q -E '^PASS +ir' $(IR_SCRATCH)/run.log
 
 # Hand-off views
 views: part-gds part-abstract top-gds
