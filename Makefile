@@ -61,20 +61,26 @@ final-checks: latency
 	$(MAKE) simchecks-netlist SIM_BUILD=build/simchecks_final XPROP_LIST=tests/xprop/control_outputs_stitched.txt \
 	  TOP_NETLIST=build/scansim/final/oce_top.v PART_NETLIST=build/scansim/final/oce_part.v
 
-# Hand-off views
-views: part-gds part-abstract top-gds
-	rm -rf build/views
-	mkdir -p build/views/oce_part build/views/oce_top build/views/sdc
-	cp $(FLOW_BUILD)/oce_part/final.gds build/views/oce_part/oce_part.gds
-	cp $(FLOW_BUILD)/oce_part/oce_part.lef $(FLOW_BUILD)/oce_part/oce_part_*.lib build/views/oce_part/
-	cp $(FLOW_BUILD)/oce_part/final.v build/views/oce_part/oce_part.v
-	cp $(FLOW_BUILD)/oce_part/final.spef build/views/oce_part/oce_part.spef
-	cp $(FLOW_BUILD)/oce_part/scan_chains.txt build/views/oce_part/oce_part_scan_chains.txt
-	cp $(FLOW_BUILD)/oce_top/final.gds build/views/oce_top/oce_top.gds
-	cp $(FLOW_BUILD)/oce_top/final.v build/views/oce_top/oce_top.v
-	cp $(FLOW_BUILD)/oce_top/final.spef build/views/oce_top/oce_top.spef
-	cp $(FLOW_BUILD)/oce_top/scan_chains.txt build/views/oce_top/oce_top_scan_chains.txt
-	cp flow/sdc/oce_top_*.sdc flow/sdc/oce_part_*.sdc flow/sdc/*.tcl build/views/sdc/
+# Hand-off views, from the final layouts and from the netlists and parasitics of their sign-off runs
+VIEWS_BUILD ?= build/views
+define copy_views
+mkdir -p $(VIEWS_BUILD)/$(1)/sdc
+cp $(FLOW_BUILD)/$(1)/final.gds $(VIEWS_BUILD)/$(1)/$(1).gds
+cp $(SIGNOFF_BUILD)/$(1)/layout/final.v $(VIEWS_BUILD)/$(1)/$(1).v
+cp $(FLOW_BUILD)/$(1)/$(1).lef $(FLOW_BUILD)/$(1)/$(1)_*.lib $(VIEWS_BUILD)/$(1)/
+for spef in $(SIGNOFF_BUILD)/$(1)/parasitics/*.spef; do cp $$spef $(VIEWS_BUILD)/$(1)/$(1)_$$(basename $$spef .spef | tr A-Z a-z).spef; done
+files=$$($(PYTHON) scripts/views_manifest.py --sdc-files signoff/$(1).toml) && cp $$files $(VIEWS_BUILD)/$(1)/sdc/
+
+endef
+
+views: part-gds part-abstract top-gds top-abstract
+	rm -rf $(VIEWS_BUILD)
+	$(foreach level,$(LEVELS),$(call copy_views,$(level)))
+	$(PYTHON) scripts/scan_chains.py --top-def $(FLOW_BUILD)/oce_top/final.def --partition-def $(FLOW_BUILD)/oce_part/final.def \
+	  --out $(VIEWS_BUILD)/oce_top/oce_top_scan_chains.txt
+	$(MAKE) part-view-check top-view-check VIEWS_BUILD=$(VIEWS_BUILD)
+	$(PYTHON) scripts/views_manifest.py --views $(VIEWS_BUILD) --flow $(FLOW_BUILD) --signoff $(SIGNOFF_BUILD) \
+	  --scan-chains oce_top $(LEVELS)
 
 clean:
 	rm -rf build/flow build/signoff build/simchecks
