@@ -54,6 +54,16 @@ CHECK_VARS_oce_top = PARTITION_INSTANCES SOUTH_CHANNEL_MIN NORTH_STRIP
 # run with the environment that its settings give (STAGE_ENV).
 STAGE_VARS_oce_top = STAGE_ENV PARTITION_INSTANCES DETECTOR_INPUT_BUFFER PORT_BUFFER NORTH_STRIP PIN_STRIP_WIDTH CORE_MARGIN CORE_CLOCK_PORT MACRO_MASTERS PARTITION_BRANCH_BUFFER CTS_NDR
 STAGE_INPUTS_oce_top = $(PARTITION_LIB) $(PARTITION_FAST_LIB) tools/hooks/repair.tcl
+# The top's timing views come at the slow and fast corners, for which its settings list cells, each
+# with the partition's view of the same corner and the memories' typical view.
+ifeq ($(LEVEL),oce_top)
+export VIEW_CORNERS ?= ss ff
+export VIEW_SDC ?= $(abspath flow/sdc/oce_top_view.sdc)
+VIEW_LIB_FILES_ss ?= $(LIB_FILES) $(PARTITION_LIB)
+VIEW_LIB_FILES_ff ?= $(FAST_LIB_FILES)
+VIEW_MACRO_LIB_FILES ?= $(SYNTH_MACRO_LIB_FILES)
+endif
+VIEW_INPUTS_oce_top = $(PARTITION_LIB) $(PARTITION_FAST_LIB)
 CTS_SCRIPT ?= flow/cts.tcl
 GDS_INPUTS_oce_top = $(PARTITION_RESULTS)/final.gds
 
@@ -67,7 +77,7 @@ $(RESULTS)/$(1).key: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: FORCE synth floorplan swap pdn place1 stitch place cts grt route eco final gds gate timing-modes abstract picture check check-bad eqcheck run-script
+.PHONY: FORCE synth floorplan swap pdn place1 stitch place cts grt route eco final gds gate timing-modes abstract view-check picture check check-bad eqcheck run-script
 FORCE:
 
 # Synthesis
@@ -216,10 +226,28 @@ gate: $(RESULTS)/gate.rpt
 
 # Abstract and timing views of a hardened level, one corner a session
 VIEW_FILES = $(RESULTS)/$(DESIGN_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/$(DESIGN_NAME)_$(corner).lib)
-$(VIEW_FILES) &: $(RESULTS)/final.def $(LEVEL_DIR)/abstract.tcl $(SDC_INPUTS)
+VIEW_MACRO_LIB_FILES ?= $(MACRO_LIB_FILES)
+$(VIEW_FILES) &: $(RESULTS)/final.def $(LEVEL_DIR)/abstract.tcl $(SDC_INPUTS) $(VIEW_SDC) $(VIEW_INPUTS_$(LEVEL))
 	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) LIB_FILES="$(VIEW_LIB_FILES_$(corner))" \
-	  $(LAYPNR) $(LEVEL_DIR)/abstract.tcl $(call RUN_LOG,abstract_$(corner)) &&) true
+	  MACRO_LIB_FILES="$(VIEW_MACRO_LIB_FILES)" $(LAYPNR) $(LEVEL_DIR)/abstract.tcl $(call RUN_LOG,abstract_$(corner)) &&) true
 abstract: $(VIEW_FILES)
+
+# Hand-off views read back on the netlist, one session each: the abstract beside the kit's LEFs,
+# each timing view, and each mode's SDC. The top links the partition's views.
+VIEWS_BUILD ?= build/views
+VIEW_DIR = $(abspath $(VIEWS_BUILD)/$(DESIGN_NAME))
+VIEW_CHECK_ENV = VIEW_NETLIST=$(VIEW_DIR)/$(DESIGN_NAME).v MACRO_LEFS="$(VIEW_CHECK_LEFS_$(LEVEL))" \
+  LIB_FILES="$(VIEW_CHECK_LIBS_$(LEVEL))" MACRO_LIB_FILES=
+VIEW_CHECK_LEFS_oce_part = $(MACRO_LEFS)
+VIEW_CHECK_LEFS_oce_top = $(filter-out $(PARTITION_LEF),$(MACRO_LEFS)) $(abspath $(VIEWS_BUILD)/oce_part/oce_part.lef)
+VIEW_CHECK_LIBS_oce_part = $(LIB_FILES) $(MACRO_LIB_FILES)
+VIEW_CHECK_LIBS_oce_top = $(LIB_FILES) $(SYNTH_MACRO_LIB_FILES) $(abspath $(VIEWS_BUILD)/oce_part/oce_part_ss.lib)
+view-check:
+	$(VIEW_CHECK_ENV) VIEW_LEF=$(VIEW_DIR)/$(DESIGN_NAME).lef $(LAYPNR) flow/view_check.tcl $(call RUN_LOG,view_check_lef)
+	$(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK_ENV) VIEW_LIB=$(VIEW_DIR)/$(DESIGN_NAME)_$(corner).lib \
+	  $(LAYPNR) flow/view_check.tcl $(call RUN_LOG,view_check_$(corner)) &&) true
+	$(foreach mode,$(TIMING_MODES),$(VIEW_CHECK_ENV) VIEW_MODE_SDC=$(VIEW_DIR)/sdc/$(DESIGN_NAME)_$(mode).sdc \
+	  $(LAYPNR) flow/view_check.tcl $(call RUN_LOG,view_check_$(mode)) &&) true
 
 # Picture
 $(RESULTS)/place.png: $(RESULTS)/place.def flow/picture.tcl
