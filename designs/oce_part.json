@@ -68,10 +68,10 @@
       "+test=resets",
       "+test=registers",
       "+test=acquire",
-      "+test=rollback",
+      "+test=rollback_r1",
       "+test=forget",
       "+test=sparse",
-      "+test=tap",
+      "+test=forget_change",
       "+test=mbist_fault +oce_fault=u_part_xq.*u_history_ram.u_macro:17:5:1 +fault_macro=5",
       "+test=mbist_fault +oce_fault=u_part_xq.*g_lane[0].u_branch_stats.u_bank_ram.u_macro:46:37:0 +fault_macro=6"
     ]
