@@ -585,7 +585,8 @@ alternate along each row and between the rows (a checkerboard), so each rail
 has 11 bumps. M8 and M9 carry no signals, so both rails run across the whole
 block on each of them: 2 um straps (the deck's widest) 1 um apart (its spacing
 for wide metal), VDD and VSS alternating, a third of each layer for each rail.
-The M7 straps land on the partitions' M6 pins.
+M7 straps land on the partitions' M6 pins, one of each rail every 2.16 um over
+the partitions and every 8.64 um elsewhere.
 
 The expected drop was derived before the grid was drawn. Run r06 measured
 1.58% with each rail's bumps 50 um apart in two rows, the rails 25 um apart
@@ -615,6 +616,18 @@ near the east end, where the last column's bump of a rail lies in the far
 row), against the top's 2.0% share. The bump pattern is a requirement on the
 package (integration notes).
 
+The first layout on this grid measured 2.35% (VSS, at XI) and 2.17% (VDD, at
+YQ), run r08: twice the estimate, and over the share. The model had spread
+each partition's current evenly over the top's M7 straps, but those straps
+are 0.544 um wide (the widest that M7 takes) and one of each rail every
+8.64 um, and the V8 arrays stopped at 4 x 4 cuts. Over the partitions the top
+routes no signals, so M7 there now carries a strap of each rail every
+2.16 um, four times the core's density, and the V8 arrays take up to 8 x 8
+cuts. Checked on the grid alone before the layout was redone, that gave
+1.34%, and the routed layout measures 1.34% (VSS) and 1.33% (VDD), run r09.
+Moving the bump rows or choosing one rail to a row changed the first
+layout's figure by less than 0.4% either way.
+
 Clocking
 --------
 
@@ -632,16 +645,18 @@ SLVT buffers as the partition's own tree, with no inverters, so that both
 scale alike between the corners (with RVT inverters at its root the top's
 registers were 75 ps later than the partitions' at the slow corner and level
 at the fast one). The long wires along the channel scale less than cells, so
-a partition that meets the top at one corner is early at the other; after the
-tree is built, each partition's clock pin gets up to eight buffers in a
-chain, each kept only where it lowers the larger of the two corners' errors.
+after the tree is built each partition's clock pin gets one more SLVT buffer
+(BUFx4f), which brings its port registers level at the slow corner without
+pushing them late at the fast one. The count is a setting of the flow
+(``PARTITION_CLOCK_BUFFERS``), taken from flat timing of routed layouts: with
+no buffer XI and YQ came 14 and 19 ps early at the slow corner, with one XQ
+and YI came within 4 ps at both (run r09). The clock stage's own estimate is
+10 ps or more off the routed layout, so it reports but does not choose.
+
 The bound is 15 ps: at both corners, the mean latency at each partition's
 port registers lies within 15 ps of the mean over the top's registers.
 ``scripts/clock_latency.py`` checks it on the flat timing of the final
-layouts in ``make signoff``. Every signal between a partition and the top passes a
-register on each side (the partition's port registers and one stage in the
-top), so a crossing of the south channel has a whole cycle; the partition's
-south-port budget leaves 630 ps of the 943 ps period to the top.
+layouts in ``make signoff``.
 
 ``reg_clk`` feeds the register port's front end through a clock mux that
 selects ``clk`` in test mode, and ``tck`` feeds the TAP controller directly

@@ -112,15 +112,18 @@ export PDN_M7_WIDTH = 0.544
 export PDN_M7_PITCH = 8.64
 # M8 and M9: 2 um straps (the deck's widest) 1 um apart (its spacing for wide metal),
 # VDD and VSS alternating, a third of each layer for each rail. The V8 arrays stop at
-# 4 x 4 cuts a crossing, since each crossing carries little current and the full
-# arrays would add about a million cuts.
+# 8 x 8 cuts a crossing; full arrays would add about a million cuts for little.
 export PDN_M8_WIDTH = 2.0
 export PDN_M8_SPACING = 1.0
 export PDN_M8_OFFSET = 1.5
 export PDN_M9_WIDTH = 2.0
 export PDN_M9_SPACING = 1.0
 export PDN_M9_OFFSET = 1.5
-export PDN_M8_M9_CUTS = 4
+export PDN_M8_M9_CUTS = 8
+# Over the partitions, where the top routes no signals, M7 carries their current up to
+# M8 at four times the core's density: with the core's M7 alone (0.544 um, the widest
+# the layer takes, every 8.64 um) and 4 x 4 V8 arrays the drop was 2.35%.
+export PDN_PARTITION_M7_PITCH = 2.16
 export PDN_MACRO_HALO = 1.08
 export PDN_M6_M7_CUT_PITCH = 0.078
 export PDN_M8_M9_CUT_PITCH = 0.114
@@ -167,10 +170,12 @@ export CTS_MAX_SKEW = 30
 # takes the same, so that both scale alike between the corners.
 export CTS_BUFFERS = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 # From the partition's clock pin to the mean of its port registers, slow and fast, in ps,
-# by flat timing of the frozen partition (run r06)
+# by flat timing of the frozen partition (run r06), for the clock stage's report
 export PARTITION_PORT_LATENCY = 117.9 75.5
+# Buffers at each partition's clock pin: with none, XI and YQ came 14 and 19 ps early at
+# the slow corner (run r09), and one brought XQ and YI within 4 ps at both corners.
 export PARTITION_CLOCK_BUFFER = BUFx4f_ASAP7_75t_SL
-export PARTITION_CLOCK_BUFFERS_MAX = 8
+export PARTITION_CLOCK_BUFFERS = u_part_xi 1 u_part_xq 1 u_part_yi 1 u_part_yq 1
 export CLOCK_GATE_PATTERN = ICG*
 # Clock latency check on flat timing: the partitions' clock, reset and scan enable pins
 # reach every register and are no port paths. The bound is the specification's.

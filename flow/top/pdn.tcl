@@ -37,10 +37,13 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(PDN_M8_M9_CUT_PITCH) \
   -max_rows $::env(PDN_M8_M9_CUTS) -max_columns $::env(PDN_M8_M9_CUTS)
 
-# Partitions: the top's M7 straps land on their M6 supply pins
+# Partitions: dense M7 straps land on their M6 supply pins and carry their current to M8
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $::env(PARTITION_MASTER) \
   -halo [lrepeat 4 0]
+add_pdn_stripe -grid partitions -layer M7 -width $::env(PDN_M7_WIDTH) -pitch $::env(PDN_PARTITION_M7_PITCH) \
+  -offset [expr {$::env(PDN_PARTITION_M7_PITCH) / 4.0}]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $::env(PDN_M6_M7_CUT_PITCH)
+add_pdn_connect -grid partitions -layers {M7 M8}
 
 # Macros, whose supply bars on M4 the core's M5 straps cross
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $::env(MACRO_MASTERS) \
