@@ -1,4 +1,4 @@
-# Partition clock pins against the mean of the top's registers, at the slow and the fast corner
+# Buffers at the partitions' clock pins, and their port registers against the top's mean
 # With both corners loaded, a clock pin's latest arrival is the slow corner's and its
 # earliest the fast one's.
 set block [ord::get_db_block]
@@ -23,16 +23,12 @@ proc mean_arrival {pins property} {
   expr {$sum / [llength $pins]}
 }
 
-# Top minus partition port registers, slow and fast
-proc latency_gap {inst_name top_slow top_fast} {
+# Partition port registers minus the top's mean, slow and fast
+proc latency_offset {inst_name top_slow top_fast} {
   set pin [get_pins $inst_name/$::env(CORE_CLOCK_PORT)]
   set slow [expr {[get_property $pin arrival_max_rise] + [lindex $::env(PARTITION_PORT_LATENCY) 0]}]
   set fast [expr {[get_property $pin arrival_min_rise] + [lindex $::env(PARTITION_PORT_LATENCY) 1]}]
-  list [expr {$top_slow - $slow}] [expr {$top_fast - $fast}]
-}
-
-proc gap_error {gap} {
-  tcl::mathfunc::max [expr {abs([lindex $gap 0])}] [expr {abs([lindex $gap 1])}]
+  list [expr {$slow - $top_slow}] [expr {$fast - $top_fast}]
 }
 
 # One buffer right below the partition's clock pin, between the pin and its driver
@@ -54,24 +50,15 @@ set top_fast [mean_arrival $top_pins arrival_min_rise]
 puts [format "top registers: %d, mean latency %.1f ps slow, %.1f ps fast" [llength $top_pins] $top_slow $top_fast]
 
 set index 0
-foreach name $::env(PARTITION_INSTANCES) {
-  set gap [latency_gap $name $top_slow $top_fast]
-  set added 0
-  # A buffer delays the partition at both corners, so it serves only where the partition
-  # is early at one corner at least, and it stays only if the larger error falls.
-  while {$added < $::env(PARTITION_CLOCK_BUFFERS_MAX) && [tcl::mathfunc::max {*}$gap] > 0} {
-    set buffer [add_pin_buffer $name $index]
+dict for {name count} $::env(PARTITION_CLOCK_BUFFERS) {
+  for {set added 0} {$added < $count} {incr added} {
+    add_pin_buffer $name $index
     incr index
-    estimate_parasitics -placement
-    set next [latency_gap $name $top_slow $top_fast]
-    if {[gap_error $next] >= [gap_error $gap]} {
-      remove_buffers [list $buffer]
-      estimate_parasitics -placement
-      break
-    }
-    set gap $next
-    incr added
   }
-  puts [format "%s: %d clock pin buffers, port registers %+.1f ps slow, %+.1f ps fast from the top's mean" \
-    $name $added [expr {-[lindex $gap 0]}] [expr {-[lindex $gap 1]}]]
+}
+estimate_parasitics -placement
+foreach name $::env(PARTITION_INSTANCES) {
+  set offset [latency_offset $name $top_slow $top_fast]
+  puts [format "%s: port registers %+.1f ps slow, %+.1f ps fast from the top's mean (estimate)" \
+    $name {*}$offset]
 }

@@ -196,12 +196,12 @@ estimate_parasitics -placement
 
 # Partition clock pins
 # A partition's port registers see the top's tree up to its clock pin plus its own
-# insertion delay, which flat timing of the frozen partition measures as
-# PARTITION_PORT_LATENCY (slow and fast). The channel's long wires are about as slow at
-# the fast corner as at the slow one, while the top's registers sit behind cells that
-# speed up, so a partition that is balanced at one corner is early at the other. Each
-# partition's pin gets a chain of tree buffers that brings its port registers to the
-# mean of the top's registers, with the error shared between the two corners.
+# insertion delay. The channel's long wires are about as slow at the fast corner as at
+# the slow one, while the top's registers sit behind cells that speed up, so a partition
+# that the tree balances at one corner comes early at the other. Each partition's pin
+# gets the buffers that PARTITION_CLOCK_BUFFERS names, as many as flat timing of the
+# routed layout showed to bring its port registers level with the top's registers at
+# both corners; the estimate at this stage is ten or more ps off that.
 source $::env(FLOW_DIR)/top/clock_balance.tcl
 
 # Setup, then hold with room for the wires to come
