@@ -6,7 +6,10 @@ it and were given only the requirements and the plan. Each finding below is a
 concrete case worked through the plan, with the fix that went into the
 specification and the test or run that is to show it. A second reading of the
 plan later added the cases R1 to R4, and the first whole sign-off of the top
-(run r05) the cases R5 to R7, which changed the top's floorplan and grid. The last column names the bench run
+(run r05) the cases R5 to R7, which changed the top's floorplan and grid. A
+review of the signed-off design (runs r04 to r07) found R8 and R9, and the
+plan's change for R1 was reviewed in turn and gave R10 to R12; those changes
+came after RTL freeze (specification, section RTL freeze). The last column names the bench run
 (``+test=`` name) or the flow run that covers the case; where that run does
 not exist yet or does not pass, the status column says so.
 
@@ -87,9 +90,9 @@ not exist yet or does not pass, the status column says so.
      - The set streamed in epoch E+2 is built with the taps of fit E, whose
        verdict is known before the stream starts; only a fresh set of an
        accepted fit replaces the stored set.
-     - ``rollback``: forced divergence, playback bit for bit against the last
-       accepted set
-     - passes at RTL
+     - ``rollback_r1``: forced divergence, playback bit for bit against the
+       last set whose window was accepted, checked from the ports
+     - passes at RTL (the store of R1 replaced the one of this fix)
    * - 8
      - Taking the tributaries in turn (fetch, solve, taps back) took 4,116
        cycles at TAPS = 5, more than an epoch.
@@ -129,19 +132,24 @@ not exist yet or does not pass, the status column says so.
      - minor
      - No change; halos leave room for the buffers.
      - hold-buffer share script at every routed run
-     - passes: partition 1.1% of cell area (r04); top 2.3%, 3.0% with the
-       detector inputs' delay cells (r06)
+     - passes: partition 1.1% of cell area (r04); top 3.14% (r10)
    * - R1
      - At F = 1 a set built in E+2 takes half of entry 0 from epoch E+1. If
        E+1 carried wrong decisions, the set is contaminated yet accepted (fit
        E was good) and stored; when fit E+1 then diverges, E+3 plays back the
        contaminated set.
      - blocks
-     - None yet. Committing a set only after the fits of every epoch that
-       feeds it are accepted needs storage for pending sets, which the
-       memory plan does not have.
-     - ``rollback``: one epoch of wrong decisions on YI, then a diverged fit
-     - open, listed; the rollback run reproduces it, bit for bit with the model
+     - After freeze: the reference store moves to a 256x64 macro with two
+       slots a tributary. A fresh set waits as pending and commits only when
+       its own fit is accepted and ends a run of COMMIT_RUN accepted fits (4
+       at F = 1, 9 at F = 2, derived from F); playback reads the committed
+       slot. The partition is unchanged.
+     - ``rollback_r1``: F = 1, wrong decisions on YI in one epoch, the next
+       fit diverged; the playback equals bit for bit the last set whose
+       fits over a whole commit run were accepted, and differs from the
+       contaminated one
+     - passes at RTL and in the top's sign-off bench, gate-level and mutant
+       runs (r10)
    * - R2
      - Nothing cleared the statistics banks after power-up or reset: a random
        count of 8,192 still outweighed the real counts 20 epochs later, and
@@ -177,8 +185,8 @@ not exist yet or does not pass, the status column says so.
      - The partitions stand 4.32 um below the north edge; a strip of rows
        there holds one buffer for each detector port, right below its pin.
      - sign-off electrical and parasitics at the top
-     - passes (r06); the detector inputs' cells are HB2 delay cells, which
-       flat timing needed for hold
+     - passes (r06, r10); since R9 the detector inputs' cells are BUFx2, as
+       the outputs' are
    * - R6
      - One row of bumps and one 1.6 um M9 strap under each bump dropped
        5.25% at the top against its 2.0% share: the partitions draw about
@@ -200,3 +208,69 @@ not exist yet or does not pass, the status column says so.
        south-west corner of the top logic.
      - sign-off slack and constrained in tap mode
      - passes: all 105 slack items and the crossing bounds (r06)
+   * - R8
+     - The grid of r06 was signed off with each rail's bumps 50 um apart and
+       the rails 25 um apart, so bumps stood 25 um apart, twice the density
+       that a 50 um pitch allows. On a true grid each bump carries twice the
+       current.
+     - serious
+     - Bump sites on a 50 um grid, two rows of eleven whose pads lie wholly
+       over the die, the rails alternating along and across the rows (11
+       bumps a rail); VDD and VSS straps across the whole block on M8 and
+       M9; denser M7 over the partitions and larger V8 arrays after the
+       first run on this grid read 2.35%.
+     - sign-off ir at the top on the new sources, through
+       ``make top-ir-scratch`` while the limits' stale macro entry stands
+     - passes on the build copy of the limits: 1.34% VSS, 1.33% VDD (r10;
+       r08 read 2.35%); the whole sign-off's ir check stops on the limits'
+       stale fakeram7_128x64 entry, listed in ``signoff/pending``
+   * - R9
+     - XI's port registers were clocked about 45 ps after the mean, 264
+       delay cells at its detector inputs held its fast-corner hold at
+       +2.8 ps (+1.6 ps flat), and the top's skew was 59.5 ps.
+     - serious
+     - The top's tree is built of the partition's SLVT buffers alone, and
+       each partition's clock pin gets the buffers that bring its port
+       registers level with the top's registers at both corners; the
+       detector inputs pass plain buffers.
+     - ``scripts/clock_latency.py`` on flat timing in ``make signoff``
+       (bound 15 ps at both corners); sign-off hold and port skew
+     - passes: within 3.5 ps at the slow and 8.3 ps at the fast corner, no
+       delay cell at any detector input, which keep +7.3 ps of hold (r10)
+   * - R10
+     - A channel step makes fits fail drift until the acquired flag clears,
+       and the first set of the new channel commits only a commit run later.
+       A diverged fit in between would play back the set of the old channel
+       over the new one.
+     - serious
+     - Clearing the acquired flag clears committed-valid and drops the
+       pending set; until a new set commits, a diverged fit leaves ref_valid
+       low.
+     - ``rollback_r1`` (channel step on XI): no committed set and nothing
+       sent in the epochs of diverged fits until a new commit
+     - passes at RTL
+   * - R11
+     - A pending set that keeps its slot until its own verdict blocks the
+       set that would complete the run, so with one divergence every five
+       epochs at F = 1 no set ever commits.
+     - minor
+     - At a stream's start a pending set that cannot reach COMMIT_RUN even
+       if its fit is accepted is dropped, and the new set takes the slot.
+     - ``forget_change`` (F = 1 phase with periodic divergence):
+       STORE_EPOCH_t advances
+     - passes at RTL
+   * - R12
+     - With COMMIT_RUN a free register, a value of 1 let a commit land in
+       the middle of a playback; a change of F from 2 to 1 mid-run committed
+       a set still weighted by a rejected epoch; MBIST left zeros in the
+       store with committed-valid still set.
+     - minor
+     - COMMIT_RUN derived from F in hardware; a write of F restarts the run
+       and the next two epoch starts' verdicts do not count; playback reads
+       the slot latched at its epoch's start; bist_mode clears the store's
+       state; a core reset after MBIST is required (specification and
+       integration notes).
+     - ``forget_change`` (F 2 to 1 to 2, run restart read back), a check in
+       every run that a playback is one whole set, ``mbist_traffic`` (MBIST,
+       traffic without and then after the reset)
+     - passes at RTL

@@ -29,12 +29,22 @@ r06    98676c3   oce_top      routed,   +59.4 / 0        +2.8       6 tracks   0
 r07    2e48ead   both         make      as r06           as r06     as r06     0           same DEF and GDS as r06
                               signoff,
                               clean
+r08    3855fb7   oce_top      routed,   +68.1 / 0        +4.1       0          0           16,394 synthesized,
+                              signed                                                           4,023 um2; drop 2.35%
+r09    b900321   oce_top      routed,   +84.6 / 0        +6.7       0          0           4,055 um2; drop 1.34%
+       + grid                 signed
+r10    127af25   oce_top      routed,   +103.9 / 0       +5.9       0          0           16,394 synthesized,
+                              signed                                                           27,097 placed, 4,055 um2;
+                                                                                               drop 1.34%
+r10    127af25   oce_part     signed    +28.1 / 0        +9.5       0          0           same GDS as r04
 =====  ========  ===========  ========  ===============  =========  =========  ==========  ===========================
 
 Records: r01_first_synthesis.rst, r02_taps_seven.rst, r03_tap_mode.rst,
 r04_partition_signoff.rst, r05_top_routed.rst, r06_top_signoff.rst (with
 the sign-off excerpt r06_signoff_oce_top.txt and flat timing r06_flat_timing.txt),
-r07_make_signoff.rst (excerpt r07_make_signoff.txt). The sign-off command's recorded figures are in
+r07_make_signoff.rst (excerpt r07_make_signoff.txt), r08_top_after_freeze.rst,
+r09_grid_m7.rst, r10_top_closure.rst (excerpts r10_signoff_oce_top.txt and
+r10_flat_timing.txt). The sign-off command's recorded figures are in
 signoff.csv.
 
 Pictures: r03_oce_top_place.png and r03_oce_part_place.png after global
