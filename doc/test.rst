@@ -114,9 +114,8 @@ Summary
 ~~~~~~~
 
 The table below is printed by ``scripts/scan_chains.py --summary-rst`` from
-the routed DEFs of the current release candidate. It will be regenerated from
-the released layout with the same command, and its figures hold only for the
-layout named in the comment above it. The clock trees column lists the trees
+the routed DEFs of release 1.0 (run r10, commit 127af25), and its figures hold
+only for that layout. The clock trees column lists the trees
 in chain order, and the ``scan_out`` column says whether ``scan_out[k]``
 returns the bits true or inverted.
 
@@ -130,38 +129,38 @@ returns the bits true or inverted.
 =====  ===========  ============  ======  ===============  =========  ===================================  ==============  ========
 chain  scan-in pin  scan-out pin  length  partition chain  top flops  clock trees                          lockup latches  scan_out
 =====  ===========  ============  ======  ===============  =========  ===================================  ==============  ========
-0      scan_in[0]   scan_out[0]   688     XI 0, 537        151        partition, core, reg_port            2               true
-1      scan_in[1]   scan_out[1]   688     XI 1, 537        151        partition, reg_port, tck_data        2               true
-2      scan_in[2]   scan_out[2]   690     XI 2, 538        152        partition, tck_data, reg_port, core  3               true
-3      scan_in[3]   scan_out[3]   688     XI 3, 537        151        partition, core                      1               true
-4      scan_in[4]   scan_out[4]   689     XI 4, 537        152        partition, core                      1               inverted
-5      scan_in[5]   scan_out[5]   689     XI 5, 538        151        partition, core                      1               inverted
-6      scan_in[6]   scan_out[6]   688     XI 6, 537        151        partition, core                      1               true
-7      scan_in[7]   scan_out[7]   690     XI 7, 538        152        partition, core                      1               true
-8      scan_in[8]   scan_out[8]   688     XQ 0, 537        151        partition, core                      1               true
-9      scan_in[9]   scan_out[9]   689     XQ 1, 537        152        partition, core                      1               inverted
-10     scan_in[10]  scan_out[10]  689     XQ 2, 538        151        partition, core                      1               inverted
-11     scan_in[11]  scan_out[11]  688     XQ 3, 537        151        partition, core                      1               true
-12     scan_in[12]  scan_out[12]  689     XQ 4, 537        152        partition, core                      1               inverted
-13     scan_in[13]  scan_out[13]  689     XQ 5, 538        151        partition, core                      1               inverted
-14     scan_in[14]  scan_out[14]  689     XQ 6, 537        152        partition, core                      1               inverted
-15     scan_in[15]  scan_out[15]  689     XQ 7, 538        151        partition, core                      1               inverted
-16     scan_in[16]  scan_out[16]  688     YI 0, 537        151        partition, core                      1               true
-17     scan_in[17]  scan_out[17]  689     YI 1, 537        152        partition, core                      1               inverted
-18     scan_in[18]  scan_out[18]  689     YI 2, 538        151        partition, core                      1               inverted
-19     scan_in[19]  scan_out[19]  689     YI 3, 537        152        partition, core                      1               inverted
-20     scan_in[20]  scan_out[20]  688     YI 4, 537        151        partition, core                      1               true
-21     scan_in[21]  scan_out[21]  689     YI 5, 538        151        partition, core                      1               inverted
-22     scan_in[22]  scan_out[22]  689     YI 6, 537        152        partition, core                      1               inverted
-23     scan_in[23]  scan_out[23]  689     YI 7, 538        151        partition, core                      1               inverted
-24     scan_in[24]  scan_out[24]  689     YQ 0, 537        152        partition, core                      1               inverted
-25     scan_in[25]  scan_out[25]  688     YQ 1, 537        151        partition, core                      1               true
-26     scan_in[26]  scan_out[26]  689     YQ 2, 538        151        partition, core                      1               inverted
-27     scan_in[27]  scan_out[27]  689     YQ 3, 537        152        partition, core                      1               inverted
-28     scan_in[28]  scan_out[28]  688     YQ 4, 537        151        partition, core                      1               true
-29     scan_in[29]  scan_out[29]  690     YQ 5, 538        152        partition, core                      1               true
-30     scan_in[30]  scan_out[30]  688     YQ 6, 537        151        partition, core                      1               true
-31     scan_in[31]  scan_out[31]  690     YQ 7, 538        152        partition, core                      1               true
+0      scan_in[0]   scan_out[0]   699     XI 0, 537        162        partition, core                      1               inverted
+1      scan_in[1]   scan_out[1]   700     XI 1, 537        163        partition, core, reg_port            2               true
+2      scan_in[2]   scan_out[2]   701     XI 2, 538        163        partition, reg_port, tck_data        2               inverted
+3      scan_in[3]   scan_out[3]   700     XI 3, 537        163        partition, tck_data, reg_port, core  3               true
+4      scan_in[4]   scan_out[4]   700     XI 4, 537        163        partition, core                      1               true
+5      scan_in[5]   scan_out[5]   701     XI 5, 538        163        partition, core                      1               inverted
+6      scan_in[6]   scan_out[6]   700     XI 6, 537        163        partition, core                      1               true
+7      scan_in[7]   scan_out[7]   701     XI 7, 538        163        partition, core                      1               inverted
+8      scan_in[8]   scan_out[8]   700     XQ 0, 537        163        partition, core                      1               true
+9      scan_in[9]   scan_out[9]   700     XQ 1, 537        163        partition, core                      1               true
+10     scan_in[10]  scan_out[10]  701     XQ 2, 538        163        partition, core                      1               inverted
+11     scan_in[11]  scan_out[11]  700     XQ 3, 537        163        partition, core                      1               true
+12     scan_in[12]  scan_out[12]  700     XQ 4, 537        163        partition, core                      1               true
+13     scan_in[13]  scan_out[13]  701     XQ 5, 538        163        partition, core                      1               inverted
+14     scan_in[14]  scan_out[14]  700     XQ 6, 537        163        partition, core                      1               true
+15     scan_in[15]  scan_out[15]  701     XQ 7, 538        163        partition, core                      1               inverted
+16     scan_in[16]  scan_out[16]  700     YI 0, 537        163        partition, core                      1               true
+17     scan_in[17]  scan_out[17]  700     YI 1, 537        163        partition, core                      1               true
+18     scan_in[18]  scan_out[18]  701     YI 2, 538        163        partition, core                      1               inverted
+19     scan_in[19]  scan_out[19]  700     YI 3, 537        163        partition, core                      1               true
+20     scan_in[20]  scan_out[20]  700     YI 4, 537        163        partition, core                      1               true
+21     scan_in[21]  scan_out[21]  701     YI 5, 538        163        partition, core                      1               inverted
+22     scan_in[22]  scan_out[22]  700     YI 6, 537        163        partition, core                      1               true
+23     scan_in[23]  scan_out[23]  701     YI 7, 538        163        partition, core                      1               inverted
+24     scan_in[24]  scan_out[24]  700     YQ 0, 537        163        partition, core                      1               true
+25     scan_in[25]  scan_out[25]  700     YQ 1, 537        163        partition, core                      1               true
+26     scan_in[26]  scan_out[26]  701     YQ 2, 538        163        partition, core                      1               inverted
+27     scan_in[27]  scan_out[27]  700     YQ 3, 537        163        partition, core                      1               true
+28     scan_in[28]  scan_out[28]  700     YQ 4, 537        163        partition, core                      1               true
+29     scan_in[29]  scan_out[29]  701     YQ 5, 538        163        partition, core                      1               inverted
+30     scan_in[30]  scan_out[30]  700     YQ 6, 537        163        partition, core                      1               true
+31     scan_in[31]  scan_out[31]  701     YQ 7, 538        163        partition, core                      1               inverted
 =====  ===========  ============  ======  ===============  =========  ===================================  ==============  ========
 
 A pattern load takes one shift clock for each flop of the longest chain, and
