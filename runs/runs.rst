@@ -37,6 +37,12 @@ r10    127af25   oce_top      routed,   +103.9 / 0       +5.9       0          0
                               signed                                                           27,097 placed, 4,055 um2;
                                                                                                drop 1.34%
 r10    127af25   oce_part     signed    +28.1 / 0        +9.5       0          0           same GDS as r04
+r11    64e1250   both         make      as r10           as r10     as r10     0           same DEF and GDS as r10
+                              signoff,
+                              clean
+r12    54e7140   both         release,  as r10           as r10     as r10     0           partition passes the release
+                              views                                                            bars; top fails them on
+                                                                                               power and ir (stale limit)
 =====  ========  ===========  ========  ===============  =========  =========  ==========  ===========================
 
 Records: r01_first_synthesis.rst, r02_taps_seven.rst, r03_tap_mode.rst,
@@ -44,9 +50,10 @@ r04_partition_signoff.rst, r05_top_routed.rst, r06_top_signoff.rst (with
 the sign-off excerpt r06_signoff_oce_top.txt and flat timing r06_flat_timing.txt),
 r07_make_signoff.rst (excerpt r07_make_signoff.txt), r08_top_after_freeze.rst,
 r09_grid_m7.rst, r10_top_closure.rst (excerpts r10_signoff_oce_top.txt and
-r10_flat_timing.txt). The sign-off command's recorded figures are in
+r10_flat_timing.txt), r11_make_signoff.rst (excerpt r11_make_signoff.txt),
+r12_release.rst (excerpt r12_release.txt). The sign-off command's recorded figures are in
 signoff.csv.
 
 Pictures: r03_oce_top_place.png and r03_oce_part_place.png after global
 placement, r04_oce_part_routed.png, r05_oce_top_routed.png and r06_oce_top_routed.png
-after routing.
+after routing, and r10_oce_top_routed.png.

@@ -11,18 +11,22 @@ macros, full scan and MBIST through an IEEE 1149.1 TAP.
 
 ![oce_top routed (run r10): west pin strip, XI, XQ, top logic with its two macros and the TAP region, YI, YQ, the north strip of port cells and the south channel, under the M8 and M9 straps of both rails](runs/r10_oce_top_routed.png)
 
-**Status: release 1.0 candidate, not yet signed off at the top.** The
-partition `oce_part` passes the whole sign-off (SIGNOFF PASS, run r10, same GDS
-as r04). The top `oce_top` passes every check of the sign-off command but two,
-power and ir, which stop on an entry of the locked limits: they give
-`fakeram7_128x64` a power of 3.0 mW, a macro that the reference store change
-replaced by a second `fakeram_256x64`. That entry stands in `signoff/pending`
-(rows `oce_top:ir` and `oce_top:power`), so the top ends SIGNOFF OPEN, not
-PASS. On a build copy of the limits without that one line (`make
-top-ir-scratch`), the same checks pass: 1.34% static drop against the top's
+**Status: release 1.0, not signed off at the top.** Release 1.0 rests on
+commit 64e1250, which `make signoff` rebuilt from a clean checkout to the
+layouts of run r10 (run r11), and on commit 54e7140 (one bench check more),
+at which the release bars and `make views` ran (run r12); the release note is
+doc/release.rst. The partition `oce_part` passes the whole sign-off and the
+release bars (SIGNOFF PASS). The top `oce_top` passes every check of the
+sign-off command but two, power and ir, which stop on an entry of the locked
+limits: they give `fakeram7_128x64` a power of 3.0 mW, a macro that the
+reference store change replaced by a second `fakeram_256x64`. That entry
+stands in `signoff/pending` (rows `oce_top:ir` and `oce_top:power`), so the
+top ends SIGNOFF OPEN in `make signoff` and fails the release bars. On a build
+copy of the limits without that one line (`make top-ir-scratch`, part of
+`make signoff`), the same checks pass: 1.34% static drop against the top's
 2.0% share, 214.9 mW. The project's own checks pass on the final layouts. The
-sign-off command `signoff` is the project's sign-off; the project's own scripts
-cover only what it does not measure.
+sign-off command `signoff` is the project's sign-off; the project's own
+scripts cover only what it does not measure.
 
 After RTL freeze (commit 831f7b3) the reference store was changed to commit a
 set only after a run of accepted fits (design review R1, R10 to R12), the top's
@@ -34,13 +38,14 @@ changes and their reasons; the partition was not changed.
 
 Figures name the run (records in `runs/`) that produced them. The commits:
 r04: layout at 6423bee; r06: the top at 98676c3; r10: both levels at 127af25
-(the partition's GDS is r04's). Both columns are the sign-off command's
+(the partition's GDS is r04's); r11: 64e1250, the same layouts rebuilt from a
+clean checkout; r12: 54e7140. Both columns are the sign-off command's
 figures on the routed layouts with extracted parasitics, except where a row
 names one of the project's scripts.
 
 | target | limit | partition `oce_part` | top `oce_top` |
 |---|---|---|---|
-| whole sign-off | SIGNOFF PASS | PASS (r10) | OPEN: power and ir stop on the stale limit entry; 27 other checks pass (r10) |
+| whole sign-off | SIGNOFF PASS | PASS (r10, r11; release bars r12) | OPEN: power and ir stop on the stale limit entry; 27 other checks pass (r10, r11); release bars fail on the same two (r12) |
 | outline | 8,430 and 63,100 um2 of die | 8,426.1 um2 (r10) | 63,078.9 um2 (r10) |
 | clk setup, every mode but shift, slow corner | 943 ps, slack >= 0 | +28.1 ps (r10) | +103.9 ps (r10) |
 | shift at 5 ns, slow corner | slack >= 0 | +1,278.6 ps (r04) | +1,064.7 ps (r10) |
@@ -65,7 +70,7 @@ names one of the project's scripts.
 | MBIST through the TAP, final netlists | 22 macros pass, faults found at their address | | 22 planted faults reported (`make simchecks-netlist`) |
 | four-state reset check, final netlists | no control output unknown | | pass (`make simchecks-netlist`) |
 | cells | about 25,000 a partition, 15,000 top | 19,244 (r04) | 16,394 synthesized, 27,097 placed (r10) |
-| mutants | 85% of 30, 70% of 20 in control | 90%, 75% (r10) | 96.7%, 95% (r10) |
+| mutants | 85% of 30, 70% of 20 in control | 90%, 75% (r12) | 96.7%, 100% (r12) |
 | coverage | 90% of lines and branches | 100%, 99.5% (r10) | 99.8%, 99.7% (r10, with the listed exclusions) |
 
 The cell counts land below plan: the first synthesis at five taps gave 15,919
@@ -75,13 +80,15 @@ was added to reach a size.
 
 ## Closed and open
 
-Closed after freeze (runs r08 to r10): the reference store's rollback fault
+Closed after freeze (runs r08 to r12): the reference store's rollback fault
 (R1), with the bench runs `rollback_r1`, `forget_change` and `mbist_traffic`
 checking the commit rule from the ports and registers; the supply on a true
 50 um bump grid (R8), at 1.34% after the first layout on it read 2.35%; the
 clock balanced at the partitions at both corners (R9), with the detector
 inputs' delay cells gone; global routing of the top without overflow; the
-hand-off views, test description and integration notes.
+hand-off views (31, with a manifest, run r12), the production test
+description, the integration notes and the release note; `make signoff` from
+a clean checkout (run r11, 40 minutes, the same DEF and GDS as r10).
 
 Open:
 
@@ -89,6 +96,9 @@ Open:
   the design no longer has, so the top's power and ir checks cannot run in the
   whole sign-off (`signoff/pending`). Until the limits are corrected the top
   is not signed off; the same checks pass on a build copy without the entry.
+- Mutants that survive: one of 30 at the top and eight at the partition,
+  each read against the RTL and found out of reach of the ports with legal
+  stimulus (release note, section Listed misses and known limits).
 - Estimates: the drop and power figures rest on the partitions' own power and
   on the SRAMs' typical-only views. The partitions draw about 5.9 W/mm2,
   three times the plan's figure.
@@ -135,5 +145,5 @@ go under `build/`.
 | `tools/` | the tool command lines, the synthesis script and notes on the tools |
 | `signoff/` | the sign-off configurations, the specification's limits and the pending list |
 | `scripts/` | the project's own checks |
-| `doc/` | specification, interface, solver arithmetic, integration notes, production test, design review |
+| `doc/` | specification, interface, solver arithmetic, integration notes, production test, design review, release note |
 | `runs/` | run table, run records and layout pictures |
