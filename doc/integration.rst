@@ -324,7 +324,7 @@ Constraints
 ``sdc/`` holds the SDC of every mode that the level's sign-off configuration
 lists (func, shift, capture and mbist, and tap at the top), together with
 ``<level>_common.tcl`` and ``oce_registers.tcl``, which they source from
-their own folder. They also source the sign-off's SDC helper
+their own folder. They also source the sign-off command's SDC procedures
 (``/opt/signoff/sdc.tcl``, which gives ``at_mean_arrival``) by its absolute
 path. The views do not hold it, and the chip needs it, or its own
 ``at_mean_arrival``, to read them.

@@ -63,7 +63,7 @@ Listed misses and known limits
 * The top's timing views have no typical corner, and the timing model leaves
   out the constraints' ``-to`` exceptions (the ``scan_out`` bound and the
   bounds between the clocks), so it is tighter there than the SDC.
-* The SDCs source the sign-off command's helper (``/opt/signoff/sdc.tcl``),
+* The SDCs source the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``),
   which the views do not carry.
 * The top's abstract stands up to 0.042 um outside the outline at the north
   pins and the M9 straps' ends.

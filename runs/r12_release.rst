@@ -21,5 +21,5 @@ partition at slow, typical and fast, the top at slow and fast), SPEF at each
 extracted corner, the SDCs of every mode with the files they source, and the
 top's listing of all 32 chains. Each LEF, timing view and mode SDC was read
 back in the router on the level's netlist without an error or an unmatched
-name. The manifest notes that the SDCs source the sign-off command's helper,
+name. The manifest notes that the SDCs source the sign-off command's SDC procedures,
 which the views do not hold.

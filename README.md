@@ -37,7 +37,7 @@ changes and their reasons; the partition was not changed.
 ## Targets and results
 
 Figures name the run (records in `runs/`) that produced them. The commits:
-r04: layout at 6423bee; r06: the top at 98676c3; r10: both levels at 127af25
+r04: the partition's layout at 6423bee; r06: the partition's own checks at bf0152d and the top at 98676c3; r10: both levels at 127af25
 (the partition's GDS is r04's); r11: 64e1250, the same layouts rebuilt from a
 clean checkout; r12: 54e7140. Both columns are the sign-off command's
 figures on the routed layouts with extracted parasitics, except where a row
@@ -55,20 +55,20 @@ names one of the project's scripts.
 | port budgets: detector 330 ps, register port 2.2 ns, scan 2.5 ns, TAP 10 ns | met | met (r10) | met (r10) |
 | clock-pin slew at typical | 60 ps | 42.9 ps (r04) | 42.0 ps (r10) |
 | clock skew at port registers | within 5% of the period or 30 ps | 6.4 ps (r04) | 21.3 ps (r10) |
-| SLVT share | at most 32% of cells | 8.0% (r06, `scripts/vt_share.py`) | 8.4% (r10) |
-| hold buffers | under 10% of cell area | 1.06% (r06, `scripts/hold_share.py`) | 3.14% (r10) |
+| SLVT share | at most 32% of cells | 8.0% (r11, `scripts/vt_share.py`) | 8.4% (r10, r11) |
+| hold buffers | under 10% of cell area | 1.06% (r11, `scripts/hold_share.py`) | 3.14% (r10, r11) |
 | static IR drop | 0.4% partition, 2.0% top | 0.32% (r04) | 1.34% VSS, 1.33% VDD at the 50 um bump grid (r10, `make top-ir-scratch`) |
 | power of the workload | | 49.8 mW a partition (r10) | 214.9 mW, the whole estimator (r10, `make top-ir-scratch`) |
 | global route overflow | none before detailed routing | 0 (r04) | 0 (r10) |
 | DRC, LVS, routing, antennas | clean | clean (r10) | clean (r10) |
-| decision in to statistics written | at most 8 cycles | 5 cycles (`make latency`) | |
+| decision in to statistics written | at most 8 cycles | 5 cycles (r11, `make latency`) | |
 | throughput | 16 pairs a cycle | 16.00 (bench workload, r10) | 16.00 (r10) |
 | reference rebuild | every 4,096 cycles or less | 4,096 (bench workload, r10) | 4,096 (r10) |
-| utilization | 52% | 51.8% at the floorplan, 53.8% routed without fill (r06, `scripts/check_floorplan.py`) | |
-| channels between partitions | at most 10 um | | 2.16 um (r06, `scripts/check_floorplan.py`) |
-| scan chains | 32, within 2% of the mean, placement order | 8 chains of 537 and 538 (r04) | 32 chains, shifted on the final netlists (`make scan-sim`) |
-| MBIST through the TAP, final netlists | 22 macros pass, faults found at their address | | 22 planted faults reported (`make simchecks-netlist`) |
-| four-state reset check, final netlists | no control output unknown | | pass (`make simchecks-netlist`) |
+| utilization | 52% | 51.8% at the floorplan, 53.8% routed without fill (r06; same layout, floorplan check 575 items passed in r11) | |
+| channels between partitions | at most 10 um | | 2.16 um (r11, `scripts/check_floorplan.py`) |
+| scan chains | 32, within 2% of the mean, placement order | 8 chains of 537 and 538 (r04, r11) | 32 chains of 699 to 701, none failing the shift simulation on the final netlists (r11, `make scan-sim`); floorplan and scan check 1,800 items passed (r11) |
+| MBIST through the TAP, final netlists | 22 macros pass, faults found at their address | | all pass, 22 planted faults reported at their address (r11, `make simchecks-netlist`) |
+| four-state reset check, final netlists | no control output unknown | | pass (r11, `make simchecks-netlist`) |
 | cells | about 25,000 a partition, 15,000 top | 19,244 (r04) | 16,394 synthesized, 27,097 placed (r10) |
 | mutants | 85% of 30, 70% of 20 in control | 90%, 75% (r12) | 96.7%, 100% (r12) |
 | coverage | 90% of lines and branches | 100%, 99.5% (r10) | 99.8%, 99.7% (r10, with the listed exclusions) |
