@@ -49,7 +49,8 @@ Records: r01_first_synthesis.rst, r02_taps_seven.rst, r03_tap_mode.rst,
 r04_partition_signoff.rst, r05_top_routed.rst, r06_top_signoff.rst (with
 the sign-off excerpt r06_signoff_oce_top.txt and flat timing r06_flat_timing.txt),
 r07_make_signoff.rst (excerpt r07_make_signoff.txt), r08_top_after_freeze.rst,
-r09_grid_m7.rst, r10_top_closure.rst (excerpts r10_signoff_oce_top.txt and
+r09_grid_m7.rst (with the sign-off excerpts r08_signoff_oce_top.txt and
+r09_signoff_oce_top.txt), r10_top_closure.rst (excerpts r10_signoff_oce_top.txt and
 r10_flat_timing.txt), r11_make_signoff.rst (excerpt r11_make_signoff.txt),
 r12_release.rst (excerpt r12_release.txt). The sign-off command's recorded figures are in
 signoff.csv.
