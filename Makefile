@@ -8,7 +8,7 @@ LEVELS = oce_part oce_top
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: all synth place views vectors function early check latency ci signoff final-checks clean top-ir-scratch
+.PHONY: all synth place views vectors function early check latency ci signoff final-checks clean
 
 all: place
 
@@ -54,25 +54,12 @@ final-checks: latency
 	$(PYTHON) scripts/vt_share.py $(FLOW_BUILD)/oce_top/final.def
 	$(PYTHON) scripts/hold_share.py $(FLOW_BUILD)/oce_part/final.def --lef $(CELL_LEFS)
 	$(PYTHON) scripts/hold_share.py $(FLOW_BUILD)/oce_top/final.def --lef $(CELL_LEFS)
-	$(MAKE) top-ir-scratch
 	$(MAKE) top-flat-timing FLAT_PART_RUN=$(SIGNOFF_BUILD)/oce_part FLAT_TOP_RUN=$(SIGNOFF_BUILD)/oce_top
 	$(MAKE) part-check CHECK_DEF=$(FLOW_BUILD)/oce_part/final.def
 	$(MAKE) top-check CHECK_DEF=$(FLOW_BUILD)/oce_top/final.def
 	$(MAKE) scan-sim SCAN_STAGE=final
 	$(MAKE) simchecks-netlist SIM_BUILD=build/simchecks_final XPROP_LIST=tests/xprop/control_outputs_stitched.txt \
 	  TOP_NETLIST=build/scansim/final/oce_top.v PART_NETLIST=build/scansim/final/oce_part.v
-
-# Power and static drop of the top with the limits' stale fakeram7_128x64 entry left out
-# of a build copy (see signoff/pending); the sign-off command's own checks run on it. The
-# copy's file name differs, so that the pending rows of oce_top do not apply to it.
-IR_SCRATCH = $(SIGNOFF_BUILD)/ir_scratch
-top-ir-scratch:
-	rm -rf $(IR_SCRATCH) && mkdir -p $(IR_SCRATCH)
-	grep -v '^macro_mw\.fakeram7_128x64' signoff/oce_top.limits.toml > $(IR_SCRATCH)/oce_top.limits.toml
-	sed 's#^include = .*#include = "$(IR_SCRATCH)/oce_top.limits.toml"#' signoff/oce_top.toml > $(IR_SCRATCH)/oce_top_ir_scratch.toml
-	$(SIGNOFF) run $(IR_SCRATCH)/oce_top_ir_scratch.toml --only power,ir --out $(IR_SCRATCH)/run > $(IR_SCRATCH)/run.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL|ERROR) +(power|ir)|drop/|figures|SIGNOFF' $(IR_SCRATCH)/run.log; \
-	  test $$status -eq 0 && grep -q -E '^PASS +power' $(IR_SCRATCH)/run.log && grep -q -E '^PASS +ir' $(IR_SCRATCH)/run.log
 
 # Hand-off views, from the final layouts and from the netlists and parasitics of their sign-off runs
 VIEWS_BUILD ?= build/views
