@@ -42,6 +42,7 @@ export SYNTH_INCLUDE_DIRS =
 export PARTITION_INSTANCES = u_part_xi u_part_xq u_part_yi u_part_yq
 export PIN_STRIP_WIDTH = 4.32
 export CORE_MARGIN = 1.08
+export CORE_MARGIN_SOUTH = 0.54
 export WEST_PORT_PATTERNS = reg_* scan_* tck tms tdi tdo trst_n
 export CHANNEL_FREE_NETS = clk
 export PARTITION_CHANNEL = 2.16

@@ -101,10 +101,11 @@ puts [format "outline: %d nets at the XQ/top cut, south channel %.2f um, top log
   $crossing $channel_height $logic_width [expr {100.0 * $cell_area / ($logic_width * $height)}] $width $height [expr {$width / $height}]]
 
 # The core stops short of the north and west edges, so that the straps end before
-# the pins on the same layers.
+# the pins on the same layers. Two rows are left free at the south edge, because the
+# lowest rail and the straps that reach down to it would otherwise stand past the die.
 set margin $::env(CORE_MARGIN)
 initialize_floorplan -die_area [list 0 0 $width $height] \
-  -core_area [list $margin 0 $width [expr {$height - $margin}]] -site $::env(PLACE_SITE)
+  -core_area [list $margin $::env(CORE_MARGIN_SOUTH) $width [expr {$height - $margin}]] -site $::env(PLACE_SITE)
 source $::env(MAKE_TRACKS)
 
 # Partitions below the north strip, XI, XQ, top logic, YI, YQ from the west
@@ -212,7 +213,7 @@ foreach inst $partitions {
     }
     set x [expr {$origin_x + [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]}]
     set layer [[[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer] getName]
-    place_pin -pin_name [[lindex $ports 0] getName] -layer $layer -location [list $x $height] \
+    place_pin -pin_name [[lindex $ports 0] getName] -layer $layer -location [list $x $height] -force_to_die_boundary \
       -pin_size [list [microns [expr {[$pin_box xMax] - [$pin_box xMin]}]] [microns [expr {[$pin_box yMax] - [$pin_box yMin]}]]]
   }
 }
