@@ -9,7 +9,12 @@ plan later added the cases R1 to R4, and the first whole sign-off of the top
 (run r05) the cases R5 to R7, which changed the top's floorplan and grid. A
 review of the signed-off design (runs r04 to r07) found R8 and R9, and the
 plan's change for R1 was reviewed in turn and gave R10 to R12; those changes
-came after RTL freeze (specification, section RTL freeze). The last column names the bench run
+came after RTL freeze (specification, section RTL freeze). Cases R13 to R17
+were found in release 1.0. R13 and R14 are fixed by an ECO on the released
+top that leaves the frozen RTL as it is (specification, section ECO 1: MBIST
+start), R15 and R16 concern the checks of that ECO, and R17 is fixed in the
+floorplan and grid scripts for release 1.0.1. The last column names the
+bench run
 (``+test=`` name) or the flow run that covers the case; where that run does
 not exist yet or does not pass, the status column says so.
 
@@ -274,3 +279,67 @@ not exist yet or does not pass, the status column says so.
        every run that a playback is one whole set, ``mbist_traffic`` (MBIST,
        traffic without and then after the reset)
      - passes at RTL
+   * - R13
+     - The two BIST_CTRL bits cross to clk through separate synchronizers,
+       each bounded only to 1.8 ns with no minimum, and either synchronizer
+       can resolve a cycle late, so the bits can land up to three cycles
+       apart in either order. A write of 00 straight to 11 could lose its
+       start, and a core reset with 11 held started the test again. A fix
+       that allows one cycle either way still loses a 00 to 11 start.
+     - serious
+     - ECO on the released top, with the frozen RTL kept: oce_mbist judges
+       BIST_CTRL as one word once both bits have held for eight cycles (bits
+       up to seven cycles apart), starts a run only for an update that
+       raises start with bist_mode at 1, and takes no start from a core
+       reset.
+     - unit bench ``tests/unit/oce_bist_start_tb.sv`` in make and CI (every
+       update of the specification's table, bits together and up to three
+       cycles apart in either order); ``tap``, ``reset_core`` and
+       ``mbist_traffic`` with the TAP sequences of the bench patch
+     - passes at RTL with the ECO patch in the unit bench, which fails on
+       the frozen RTL; top runs and the ECO'd netlist open
+   * - R14
+     - BIST_CTRL written 01 after a finished run, then 10. If start landed
+       first, the clear cycle wiped every collar's results and done fell
+       before bist_mode ended the run. If bist_mode landed first, nothing
+       happened.
+     - serious
+     - Same ECO: 01 to 10 is judged as one word with bist_mode at 0 and
+       starts nothing, so done and the results stay. Clearing bist_mode ends
+       a run and also its drain, with done low.
+     - unit bench ``tests/unit/oce_bist_start_tb.sv`` (01 to 10, and
+       bist_mode cleared in a run and in the drain); ``tap`` and
+       ``mbist_traffic`` with the bench patch
+     - passes at RTL with the ECO patch in the unit bench, which fails on
+       the frozen RTL; top runs and the ECO'd netlist open
+   * - R15
+     - Cones copied from the synthesized netlist into the layout bring plain
+       flops, and the floorplan check required only scan flops to be on a
+       chain, so full scan could be lost without any check failing.
+     - serious
+     - The floorplan and scan check requires every flop, not only every scan
+       flop, to be on a chain.
+     - floorplan and scan check, seen to fail on an unstitched copy; scan
+       shift simulation on the ECO'd netlist
+     - open
+   * - R16
+     - The top bench drives both BIST_CTRL bits on one tck edge and cannot
+       reach inside the synchronizers, so no top run sees the bits land in
+       different cycles.
+     - serious
+     - A unit bench drives the two synchronizers itself, with the bits
+       together and up to three cycles apart in either order, through every
+       update of the specification's table. The top bench gets TAP
+       sequences for the new rule.
+     - unit bench ``tests/unit/oce_bist_start_tb.sv``; ``tap``,
+       ``reset_core`` and ``mbist_traffic``
+     - unit bench passes with the ECO patch; top bench sequences open
+   * - R17
+     - The top's north pins were centred on the die edge, 0.042 um outside
+       the outline, and the M9 straps ended just past the south edge.
+     - minor
+     - Pins and straps inside the outline, in the floorplan and grid scripts
+       for release 1.0.1.
+     - the views' outline check
+     - fixed in the scripts; open until the views of release 1.0.1 pass the
+       check

@@ -169,30 +169,38 @@ TAP
 ~~~
 
 The instructions and registers are listed in the specification's TAP section.
-A typical MBIST run: select BIST_CTRL and write 01 (bist_mode on), write 11
-(start), wait at least 2,600 ``clk`` cycles, select BIST_STATUS and shift out
-199 bits, bit 0 (done) first. MBIST overwrites every memory: write 00 to
-BIST_CTRL and then reset the core (``rst_n`` low for at least 16 cycles)
-before traffic. The cycle-by-cycle procedure and the run time are in the
-Ontario-CE production test document.
+A typical MBIST run: select BIST_CTRL and write 11 (``bist_mode`` and start
+in one update, or 01 and then 11), wait at least 2,620 ``clk`` cycles,
+select BIST_STATUS and shift out 199 bits, bit 0 (done) first. MBIST
+overwrites every memory: write 00 to BIST_CTRL and then reset the core
+(``rst_n`` low for at least 16 cycles) before traffic. The cycle-by-cycle
+procedure and the run time are in the Ontario-CE production test document.
 
 The TAP meets the core in these places:
 
 * ``bist_mode`` and start cross to ``clk`` through synchronizers of their
-  own, so start is written in a later update than ``bist_mode`` (01, then
-  11). A start that reaches the controller before ``bist_mode`` is lost, and
-  no run begins. A new run needs start at 0 (a write of 01) before the next 11.
+  own, and the MBIST controller takes each update of BIST_CTRL as one word
+  once both bits have settled. An update that raises start and leaves
+  ``bist_mode`` at 1 (00 to 11, or 01 to 11) starts a run. Any other update
+  (01 to 10, 10 to 11, 11 to 01, 01 to 00 and so on) starts nothing, then or
+  later, and leaves done and the results as they were. A new run therefore
+  needs start at 0 in an earlier update (a write of 01 or 00) before the
+  next 11. The outcome of each update and the settle window are given in the
+  specification, section ECO 1: MBIST start.
 * A core reset during a run stops it and clears done and the result of every
-  collar. It leaves BIST_CTRL as it is, so if BIST_CTRL still holds 11 when the
-  core leaves reset, the controller sees start rise and runs again from the
-  beginning. This is why 00 is written before the core reset that follows
-  MBIST.
-* A TAP reset during a run (``trst_n``, or Test-Logic-Reset through ``tms``)
-  clears BIST_CTRL. ``bist_mode`` falls, the run stops with done at 0, and
-  the macros go back to the core with whatever the run left in them, so the
-  core is reset before traffic as after a complete run.
-* A read of BIST_STATUS before done is 1 shows done at 0, and its other bits
-  are undefined, since they are captured without a synchronizer.
+  collar. A core reset starts no run, whatever BIST_CTRL holds, and a start
+  written while the core is in reset is dropped. After the reset, a run needs
+  a new update that raises start, even if BIST_CTRL still holds 11.
+* Clearing ``bist_mode`` during a run or its drain, by a write or by a TAP
+  reset (``trst_n``, or Test-Logic-Reset through ``tms``, which both clear
+  BIST_CTRL), ends the run at once with done at 0. The macros go back to the
+  core with whatever the run left in them, so the core is reset before
+  traffic as after a complete run.
+* done rises only when a run has completed with ``bist_mode`` at 1. It then
+  stays 1, through updates that start nothing and with ``bist_mode`` cleared,
+  until the next start or core reset. A read of BIST_STATUS before done is 1
+  shows done at 0, and its other bits are undefined, since they are captured
+  without a synchronizer.
 * IDCODE, BYPASS and BIST_STATUS run on ``clk`` while ``test_mode`` is 1, and
   are read with ``test_mode`` at 0. ``test_mode`` and ``bist_mode`` are never
   set together.

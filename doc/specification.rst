@@ -522,6 +522,9 @@ Changes after the freeze, each with its reason from the design review
   256x64 macro and changes the top's RTL, registers and MBIST depth of
   macro 20. The partition is unchanged, and its hardened layout stands.
 * MBIST is followed by a core reset before traffic (R12).
+* The MBIST controller takes each BIST_CTRL update as one word (R13 and R14).
+  This change is an ECO on the released top and leaves the frozen RTL as it
+  is (section ECO 1: MBIST start).
 
 Floorplan
 ---------
@@ -667,3 +670,143 @@ two-flop synchronizer, on data held behind one, or on a static setting.
 
 The macros' clock pins join the register tree rather than a tree of their
 own, so that their reads line up with the registers that take the data.
+
+ECO 1: MBIST start
+------------------
+
+In release 1.0 an MBIST start could be lost, and the results of a finished
+run could be cleared, depending on the order in which the two bits of
+BIST_CTRL reached ``clk`` (design review, R13 and R14). The fix is made as an
+ECO on the released top. The frozen RTL in ``rtl/`` stays as released, and
+the new controller is kept as a patch (``eco/mbist_start/rtl.patch``) that is
+applied to a copy of the sources for the ECO's builds and benches. Only
+``oce_mbist`` changes, and it keeps its ports. ``oce_top``, the TAP, the two
+synchronizers and the collars are unchanged.
+
+Below, a BIST_CTRL word is written as bit 1 (start) then bit 0
+(``bist_mode``), so 01 is ``bist_mode`` alone and 11 is ``bist_mode`` with
+start.
+
+Rule
+~~~~
+
+Each update of BIST_CTRL takes effect in ``clk`` as one word, whatever the
+order of its two bits and the cycles between them. A run starts only for an
+update that raises start and leaves ``bist_mode`` at 1, which means 00 to 11
+or 01 to 11. Any other update starts nothing, then or later, and leaves done
+and the collars' results as they were. A core reset starts no run, whatever
+BIST_CTRL holds, and a start written while the core is in reset is dropped.
+After a reset, a run needs a new update that raises start. Clearing
+``bist_mode`` during a run or its drain ends the run and keeps done low, so
+that an incomplete run cannot read as passed.
+
+Landing distance
+~~~~~~~~~~~~~~~~
+
+Both bits change at the same rising edge of ``tck`` and reach ``clk``
+through separate two-flop synchronizers (``u_bist_mode_sync`` and
+``u_bist_start_sync``). The crossing is bounded to 1.8 ns with no minimum,
+so one bit can reach its first stage at once and the other 1.8 ns later. At
+the 943 ps period that puts them up to two ``clk`` edges apart
+(1.8 / 0.943 = 1.91). Either first stage can also resolve a cycle late,
+which adds one more cycle. The bits therefore appear at the synchronizer
+outputs up to three cycles apart, in either order. Note that a fix that only
+allows one cycle either way still loses a 00 to 11 start whenever
+``bist_mode`` lands last.
+
+Settle window
+~~~~~~~~~~~~~
+
+The controller counts the cycles since either synchronized bit last changed
+and judges the word once both have held for eight cycles (the cycle of the
+change and seven more). A run starts when the start bit of the word judged
+before was 0, and the new word has start at 1 and ``bist_mode`` at 1. The
+judged start is then kept for the next comparison. A second bit that lands
+up to seven cycles after the first restarts the count before the word is
+judged, so the window covers landing distances of up to seven cycles,
+against the three derived above.
+
+The window assumes that two updates of BIST_CTRL never fall into it
+together. A 2-bit data scan takes at least six ``tck`` cycles from one
+Update-DR to the next, which is 120 ns or 127 ``clk`` cycles.
+
+=====================  ====  =================  ==========================================
+register               bits  in core reset      holds
+=====================  ====  =================  ==========================================
+``start_seen``         1     no reset           the synchronized start of the cycle before
+``mode_seen``          1     no reset           the synchronized ``bist_mode`` of the
+                                                cycle before
+``settle_count``       3     7                  cycles since either bit changed, up to 7
+``settled_start``      1     follows ``start``  start of the word judged last
+``start_edge``         1     0                  one-cycle pulse that starts a run
+=====================  ====  =================  ==========================================
+
+``start_previous`` of release 1.0 is removed, so the controller grows from
+32 to 38 flops. None of them has an asynchronous reset.
+
+Core reset
+~~~~~~~~~~
+
+The controller's ``rst_n`` is the core reset after its own synchronizer.
+While it is low, ``settled_start`` follows the synchronized start bit and
+``settle_count`` is held at 7, so no word is pending when the reset ends and
+the word held at that moment is the reference for the next update. An update
+counts when its start bit lands in a cycle in which ``rst_n`` is high. If
+the start bit lands while ``rst_n`` is low, the update is taken as part of
+the state that the core leaves reset with, and it starts nothing. For an
+update whose bits land on both sides of the reset's end, the start bit
+decides in the same way. Take 00 to 11 written just before the end. If start
+lands in the last cycle of the reset and ``bist_mode`` two cycles later,
+nothing starts. If ``bist_mode`` lands in the reset and start after it, the
+update is judged like any other and the run starts eight cycles after start
+lands.
+
+Seen from the pins, a BIST_CTRL write within a few ``clk`` cycles of the end
+of the core reset can fall either way, because both cross through
+synchronizers. The production test writes BIST_CTRL only once the core is
+out of reset.
+
+Ending a run
+~~~~~~~~~~~~
+
+The sequence, the clear cycle and the operation pins use the synchronized
+``bist_mode`` directly, not the judged word, so clearing ``bist_mode`` ends
+a run at once. It also ends the drain, and done stays 0. done rises only at
+the end of a drain that ran with ``bist_mode`` at 1. After that, done stays
+1 through every update that starts nothing (01 to 00, 01 to 10, 11 to 01 and
+so on) until the next start or core reset.
+
+Outcome of each update
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each case holds for any landing order and distance up to seven cycles.
+
+============================  ==========================================  ====================================  ====================================
+update                        run                                         done                                  collars' results
+============================  ==========================================  ====================================  ====================================
+00 to 11                      starts                                      0 at the start, 1 at the end          cleared at the start, then the run's
+01 to 11                      starts                                      0 at the start, 1 at the end          cleared at the start, then the run's
+01 to 10                      none                                        unchanged                             unchanged
+11 to 01                      none; a run in progress goes on             unchanged                             unchanged
+11 to 01, then 11             the second update starts a run, and         0 at the start, 1 at the end          cleared at the start, then the run's
+                              restarts one in progress
+10 to 11                      none, because start was already 1           unchanged                             unchanged
+core reset while 11 is held   a run in progress stops; none after the     cleared by the reset                  cleared by the reset
+                              reset until start is raised again
+00 to 11 in a core reset      none, during or after the reset             cleared by the reset                  cleared by the reset
+``bist_mode`` cleared in a    ends at once                                stays 0                               as far as the run got, read with
+run (11 to 10 or 00)                                                                                            done at 0
+``bist_mode`` cleared in the  the drain ends                              stays 0                               complete, but read with done at 0
+drain
+============================  ==========================================  ====================================  ====================================
+
+Latency
+~~~~~~~
+
+The window adds eight cycles between the landing of the later bit and the
+start of a run. With both bits landing in one cycle, the clear cycle reaches
+the controller's pins nine cycles after the landing and the first operation
+ten, against one and two in release 1.0. With the bits three cycles apart
+the run starts three cycles later again. The run time from the ``tck`` edge
+to done is given in the production test description (Ontario-CE production
+test, section Run time).

@@ -272,8 +272,9 @@ instruction  code  length  captures           fields
 ===========  ====  ======  =================  ======================================
 IDCODE       0001  32      ``0x0CE01F0F``     the IDCODE value
 TEST_CTRL    0010  1       its own value      bit 0 ``test_mode``
-BIST_CTRL    0011  2       its own value      bit 0 ``bist_mode``, bit 1 start (a
-                                              rising edge starts a run)
+BIST_CTRL    0011  2       its own value      bit 0 ``bist_mode``, bit 1 start (an
+                                              update that raises it with
+                                              ``bist_mode`` at 1 starts a run)
 BIST_STATUS  0100  199     the MBIST results  bit 0 done, then 9 bits for each
                                               macro (see MBIST)
 BYPASS       1111  1       0
@@ -342,26 +343,31 @@ Run time
 
 March C- makes 10 operations at each address (1 + 2 + 2 + 2 + 2 + 1), and the
 controller always runs all 256 addresses, whatever the depth of a macro. Done
-rises 2,595 ``clk`` cycles after the rising edge of ``tck`` that updates the
-start bit, which is 2.45 us at 943 ps:
+rises 2,603 ``clk`` cycles after the rising edge of ``tck`` that updates
+BIST_CTRL, which is 2.45 us at 943 ps:
 
 ============================================  ======
 step                                          cycles
 ============================================  ======
 start through its synchronizer to ``clk``     2
+settle window of the MBIST controller         8
 clear cycle, which resets every collar        1
 March C-, 10 operations at 256 addresses      2,560
 drain after the last operation                32
-total                                         2,595
+total                                         2,603
 ============================================  ======
 
-The drain lets every collar check its last read before done rises. Done then
-passes a two-flop synchronizer on ``tck`` before BIST_STATUS can capture it.
-The wait of 2,600 ``clk`` cycles that the interface gives (Ontario-CE
-interface, section TAP) covers the 2,595 cycles, and the instruction scan to
-BIST_STATUS (10 ``tck`` cycles) that follows it covers the synchronizer. In
-``tck`` cycles of 20 ns, 2,600 ``clk`` cycles are 123 cycles. The MBIST bench
-waits 2,700 ``clk`` cycles and then polls done.
+The settle window lets both bits of BIST_CTRL arrive before the controller
+judges the update (Ontario-CE specification, section ECO 1: MBIST start).
+The bits can reach ``clk`` up to three cycles apart, so done can rise as late
+as 2,606 cycles after the update. The drain lets every collar check its last
+read before done rises. Done then passes a two-flop synchronizer on ``tck``
+before BIST_STATUS can capture it. The wait of 2,620 ``clk`` cycles that the
+interface gives (Ontario-CE interface, section TAP) covers the 2,606 cycles,
+and the instruction scan to BIST_STATUS (10 ``tck`` cycles) that follows it
+covers the synchronizer. In ``tck`` cycles of 20 ns, 2,620 ``clk`` cycles
+are 124 cycles. The MBIST bench waits 2,700 ``clk`` cycles and then polls
+done.
 
 Procedure
 ~~~~~~~~~
@@ -375,10 +381,9 @@ step                          ``tms``                         ``tdi``           
 ============================  ==============================  ================  ===================
 select BIST_CTRL              1 1 0 0, 0 0 0 1, 1 0           1 1 0 0 in the    10
                                                               Shift-IR cycles
-``bist_mode`` on (write 01)   1 0 0, 0 1, 1 0                 1 0 in the        7
+start (write 11)              1 0 0, 0 1, 1 0                 1 1 in the        7
                                                               Shift-DR cycles
-start (write 11)              1 0 0, 0 1, 1 0                 1 1               7
-wait in Run-Test/Idle         0                               any               at least 123
+wait in Run-Test/Idle         0                               any               at least 124
 select BIST_STATUS            1 1 0 0, 0 0 0 1, 1 0           0 0 1 0           10
 read the results              1 0 0, then 198 zeros and a     any               204
                               one, then 1 0
@@ -388,18 +393,21 @@ select BIST_CTRL              1 1 0 0, 0 0 0 1, 1 0           1 1 0 0           
 ============================  ==============================  ================  ===================
 
 The read shifts out done first on ``tdo``, then the bits of macro 0, 1 and so
-on. The second write to BIST_CTRL shifts out the value it captured, 01, which
-checks the first. ``bist_mode`` must be set in an earlier update than start:
-both cross to ``clk`` through synchronizers of their own, and a start that
-arrives before ``bist_mode`` is lost. A second run needs start back at 0 (a
-write of 01) before the next 11.
+on. The second write to BIST_CTRL shifts out the value it captured, 11, which
+checks the first. One update sets ``bist_mode`` and start together, because
+the controller takes each update of BIST_CTRL as one word, whatever order its
+bits reach ``clk`` in. Writing 01 first and then 11 works as well. A second
+run needs start back at 0 (a write of 01 or 00) before the next 11. The
+netlists of release 1.0 predate this change (Ontario-CE specification,
+section ECO 1: MBIST start) and need 01 before 11, and 00 before the core
+reset that follows.
 
 MBIST overwrites every memory and clears the state of the reference store.
 After the run, write 00 to BIST_CTRL and then reset the core (``rst_n`` low
 for at least 16 cycles) before any traffic, as the specification (Ontario-CE
 specification, section Reference store) and the interface (Ontario-CE
-interface, section TAP) require. The order matters, because a core reset while
-BIST_CTRL still holds 11 starts the run again when the core leaves reset.
+interface, section TAP) require. A core reset starts no run, whatever
+BIST_CTRL holds.
 
 Exit criteria
 -------------
