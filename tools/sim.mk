@@ -198,6 +198,38 @@ mbist-fail-demo:
 	$(call sim_run_bad,$(MBIST_DEMO)/files.f,oce_mbist_tb,"+oce_fault=u_ref_store.u_ram.u_macro:230:63:1",$(MBIST_DEMO)/collar.log,macro 20 passed with a fault); \
 	$(sim_verdict)
 
+# MBIST start rule: the unit bench of the BIST_CTRL crossing and the
+# controller, on a copy of rtl/ with the ECO's patch applied, and on the
+# release RTL, which must miss exactly the cases listed below
+BIST_START_BUILD ?= build/eco/mbist_start
+BIST_START_PATCH = eco/mbist_start/rtl.patch
+BIST_START_BENCH = tests/unit/oce_bist_start_tb.sv
+BIST_START_RTL = rtl/oce_sync.sv rtl/oce_bist_collar.sv rtl/oce_mbist.sv rtl/oce_ram_64x64_1r1w.sv rtl/oce_ram_256x64_1p.sv
+BIST_START_RELEASE_MISSES = 00_to_11 01_to_10 reset_11_after_run reset_11_in_run start_in_reset clear_in_drain
+
+.PHONY: bist-start-unit bist-start-unit-release
+bist-start-unit:
+	@test -f $(BIST_START_PATCH) || { echo "FAIL: no patch at $(BIST_START_PATCH)"; exit 1; }
+	@rm -rf $(BIST_START_BUILD)/src && mkdir -p $(BIST_START_BUILD)/src
+	@cp -r rtl $(BIST_START_BUILD)/src/
+	@cd $(BIST_START_BUILD)/src && patch -p1 --batch --forward < $(abspath $(BIST_START_PATCH)) > ../patch.log 2>&1 \
+	  || { cat ../patch.log; echo "FAIL: $(BIST_START_PATCH) does not apply to rtl/"; exit 1; }
+	$(call sim_file_list,$(BIST_START_BUILD)/patched/files.f,$(BIST_START_BENCH) $(addprefix $(BIST_START_BUILD)/src/,$(BIST_START_RTL)) $(SIM_MACRO_MODELS))
+	@verilator --lint-only --timing -Wall --top-module oce_bist_start_tb -f $(BIST_START_BUILD)/patched/files.f > $(BIST_START_BUILD)/patched/lint.log 2>&1 \
+	  || { cat $(BIST_START_BUILD)/patched/lint.log; echo "FAIL: lint of the bench on the patched RTL"; exit 1; }
+	@misses=""; \
+	$(call sim_run,$(BIST_START_BUILD)/patched/files.f,oce_bist_start_tb,,$(BIST_START_BUILD)/patched/bench.log); \
+	grep -E "^SUMMARY" $(BIST_START_BUILD)/patched/bench.log; \
+	$(sim_verdict)
+
+bist-start-unit-release:
+	$(call sim_file_list,$(BIST_START_BUILD)/release/files.f,$(BIST_START_BENCH) $(BIST_START_RTL) $(SIM_MACRO_MODELS))
+	@echo "bad input: the release RTL, which must miss exactly: $(BIST_START_RELEASE_MISSES)"
+	@misses=""; \
+	$(call sim_run_bad,$(BIST_START_BUILD)/release/files.f,oce_bist_start_tb,,$(BIST_START_BUILD)/release/bench.log,^cases missed: $(BIST_START_RELEASE_MISSES)$$); \
+	grep -E "^SUMMARY" $(BIST_START_BUILD)/release/bench.log; \
+	$(sim_verdict)
+
 # Every RTL check and demonstration, then the netlist checks
 .PHONY: simchecks simchecks-netlist
 simchecks: xprop xprop-fail-demo mbist mbist-fail-demo
