@@ -43,6 +43,8 @@ step top_function verdict build/ci/top_function \
 # Own simulations
 step decision_latency python3 scripts/measure_decision_latency.py
 step reset_and_mbist make simchecks
+step bist_start_unit make bist-start-unit
+step bist_start_unit_release make bist-start-unit-release
 
 # Partition flow through global placement, with its gate on endpoints,
 # constraints, macros and supplies
