@@ -20,6 +20,8 @@ CHANNEL_MAX = 10.0
 STRIP_RATIO = (4.5, 5.5)
 PLACEMENT_ORDER_RATIO = 0.35
 LOCKUP_MASTER = "DLLx1"
+PLAIN_FLOP = re.compile(r"DFF")
+TEST_CLOCK = "tck"
 
 # Blockage edges sit on the site grid, and the hold buffer strips start behind the endcaps.
 GRID_ALLOWANCE = 0.06
@@ -383,6 +385,12 @@ def check_chains(result, chains, components, nets, pins, expected, partitions=()
             else:
                 return term
         return None
+
+    # Full scan: a flop left plain is an X source in capture, so only the TAP's raw tck
+    # tree, which holds the test set-up, may keep plain flops.
+    plain = sorted(name for name, (master, place) in components.items()
+                   if PLAIN_FLOP.match(master) and clock_root(name) != ("PIN", TEST_CLOCK))
+    result.check(not plain, f"{len(plain)} plain flops off the {TEST_CLOCK} tree, such as {plain[:3]}")
 
     for chain in chains:
         previous = ("PIN", chain["in"])

@@ -60,6 +60,13 @@ step top_synth make top-synth
 step top_early verdict build/ci/top_early \
   signoff run signoff/oce_top.toml --early build/flow/oce_top/synth.v --out build/ci/signoff/oce_top.early
 
+# The ECO'd top: its patched copy synthesized, function checks and constraints
+step eco_synth make top-eco-synth
+step eco_function verdict build/ci/eco_function \
+  signoff run signoff/oce_top_eco1.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff/oce_top_eco1.function
+step eco_early verdict build/ci/eco_early \
+  signoff run signoff/oce_top_eco1.toml --early build/eco1/flow/oce_top/synth.v --out build/ci/signoff/oce_top_eco1.early
+
 echo
 [ $failed -gt 0 ] && echo "failed: ${failed_steps[*]}"
 echo "$passed passed, $failed failed"
