@@ -57,9 +57,12 @@ block, each link passes one BUFx2 of the north strip, right below its pin, on
 its way to or from the partition's port register.
 
 The equalizer abuts the south edge, where the block has no pins. The block's
-lowest row lies on that edge in orientation N, so its M1 and M2 rails there
-are VSS, and the equalizer's row that meets the edge must put VSS on it too.
-The block's rows end in its own endcaps, and its taps are inside.
+lowest row starts two rows (0.54 um) above that edge, in orientation N, so its
+lowest M1 and M2 rail is VSS at y = 0.54 um. The two free rows keep that rail,
+and the via stacks that join the straps to it, inside the outline. No row of
+the block lies below the rail, so the equalizer's row that meets the edge
+shares no rail with the block. The block's rows end in its own endcaps, and
+its taps are inside.
 
 Port timing
 -----------
@@ -218,11 +221,11 @@ Keep-outs
 
 No cell or wire of the chip may stand inside the outline. Outside it the
 block asks for no halo. Its core stops 1.08 um inside the west and north
-edges, so that its straps end before the pins on the same layers. Its rows
-reach the south and east edges and end in its own endcaps, and its macros
-keep their keep-outs and hold-buffer strips inside the block. In front of
-each west pin the chip keeps the pin's track on M4 or M6 free for its
-connection.
+edges, so that its straps end before the pins on the same layers, and 0.54 um
+above the south edge (see Abutment). Its rows reach the east edge and end in
+its own endcaps, and its macros keep their keep-outs and hold-buffer strips
+inside the block. In front of each west pin the chip keeps the pin's track on
+M4 or M6 free for its connection.
 
 The outline steps by 2.16 um in x and 4.32 um in y, common multiples of the
 site, the row pair and the M2 to M6 track pitches. Placed with its origin on
@@ -263,71 +266,146 @@ Hand-off views
 
 ``make views`` writes the views of both levels under ``build/views/``, one
 folder for each level, from the final layouts in ``build/flow/`` and from the
-sign-off runs in ``build/signoff/`` that judged them. ``VIEWS_BUILD``,
-``FLOW_BUILD`` and ``SIGNOFF_BUILD`` on the command line point it at other
-folders. Nothing under ``build/views/`` is committed. The folders
-``oce_part/`` and ``oce_top/`` hold these files, where ``<level>`` is the
-folder's name.
+sign-off runs in ``build/signoff/`` that judged them. By default these are the
+views of release 1.1. The top's come from the ECO'd top (ECO 1, MBIST start)
+in ``build/flow/oce_top_eco1/`` and its sign-off run in
+``build/signoff/oce_top_eco1/``, and the partition's from the released
+partition, which the ECO leaves as it is. ``make views VIEWS_TOP_LAYOUT=oce_top``
+writes release 1.0.1's views from the released top instead. The top's files
+keep the same names either way.
+
+``VIEWS_BUILD``, ``FLOW_BUILD`` and ``SIGNOFF_BUILD`` on the command line point
+``make views`` at other folders, and ``VIEWS_RUN`` names the run (for example
+``make views VIEWS_RUN=<run>``). Nothing under ``build/views/`` is committed.
+The folders ``oce_part/`` and ``oce_top/`` hold these files, where
+``<level>`` is the folder's name.
 
 ==============================  =================================================  ========================================
 file                            content                                            taken from
 ==============================  =================================================  ========================================
-``<level>.gds``                 the layout; the top's holds the partition's        the flow's ``final.gds``
+``<level>.gds``                 the layout; the top's holds the partition's        the layout's ``final.gds``
                                 layout in its four instances
 ``<level>.v``                   the final netlist with the scan chains, without    the sign-off run's ``layout/final.v``
                                 supply pins
 ``<level>.lef``                 the abstract: signal and supply pins, and an       the ``abstract`` stage
                                 obstruction over the outline on every layer up
                                 to the highest pin
-``<level>_<corner>.lib``        the timing view of one corner                      the ``abstract`` stage
+``<level>_<corner>.lib``        the timing view of one corner (``ss``, ``tt``,     the ``abstract`` stage
+                                ``ff``)
 ``<level>_<corner>.spef``       the parasitics of one corner                       the sign-off run's ``parasitics/``
-``sdc/``                        each sign-off mode's SDC and the files it          ``flow/sdc/``
-                                sources
-``oce_top_scan_chains.txt``     every chain of the top in shift order, through     ``scripts/scan_chains.py`` on both
-                                the partitions                                     final DEFs
+``sdc/<level>_<mode>.sdc``      each sign-off mode's constraints as plain SDC      the ``view-sdc`` stage
+``oce_top_scan_chains.txt``     every chain of the top in shift order, through     ``scripts/scan_chains.py`` on the
+                                the partitions                                     top's and the partition's final DEFs
 ==============================  =================================================  ========================================
 
-``build/views/MANIFEST.csv`` lists every file with its level, kind, corner or
-mode, size, SHA-256, the file it was taken from, the sign-off run, and the
-commit of the tree that ran ``make views`` (marked ``-dirty`` where tracked
-files have uncommitted changes). Its last column, ``rtl_as_signed_off``, is
-``no`` where the sign-off run read other versions of the level's RTL files than
-the tree holds, so that the commit does not name the RTL of those views.
+``build/views/MANIFEST.csv`` lists every file with its level, the layout it
+came from (``oce_top_eco1`` for the ECO'd top), its kind, corner or mode,
+size, SHA-256, the file it was taken from, the sign-off run, the commit of the
+tree that ran ``make views`` (marked ``-dirty`` where tracked files have
+uncommitted changes) and the run's name from ``VIEWS_RUN``, which reads ``not
+given`` where none was named. Its last column, ``rtl_as_signed_off``, is
+``no`` where the sign-off run read other versions of the level's RTL files
+than the tree holds, so that the commit does not name the RTL of those views.
+For the ECO'd top these are the files of the patched copy that its sign-off
+configuration names (``build/eco1/src/``).
 
 Timing views
 ~~~~~~~~~~~~
 
-The partition has views at the slow, typical and fast corners (``ss``,
-``tt``, ``ff``) and the top at the slow and fast ones, because the top's
-layout settings give cells for those two corners only. Each view is written
-in a session of its own, since a session with several corners gives every
-view the slow clock-to-output. The views come from the final layout's own
-extraction, with the routed clock trees propagated, so every arc carries the
-block's clock latency.
+Both levels have views at the slow, typical and fast corners (``ss``, ``tt``,
+``ff``). The top's view of each corner is linked from the kit's cells and the
+partition's view of the same corner. The memories have a typical view only,
+which serves all three. Each view is written in a session of its own, since a
+session with several corners gives every view the slow clock-to-output. The
+views come from the final layout's own extraction, with the routed clock trees
+propagated, so every arc carries the block's clock latency. The arcs carry no
+on-chip derate, so the chip applies its own. On the release 1.0 layout (run
+r11), the slow view's arcs at the top's scan outputs, raised by the 5% late
+derate, came within 2.1 ps of the layout's own late arrival.
 
 The views are written from constraints without port drivers, because the
 timing model would count the clock port's driver into every arc. The
 partition's view SDC is its flow constraints in ``view`` mode. The top's
 (``flow/sdc/oce_top_view.sdc``) reads the functional-mode constraints with
-``set_driving_cell`` turned off, and the chip adds its own drivers. The top's
-model leaves out the path exceptions given with ``-to``. In the functional
-constraints these are the bound on ``scan_out`` and the bounds between
-``clk``, ``reg_clk`` and ``tck``, so the model may be tighter than sign-off on
-those paths.
+``set_driving_cell`` turned off, and the chip adds its own drivers.
 
 The SPEF of each corner is copied as sign-off extracted it. The kit has one
 set of RC rules, so the three files of a level are the same extraction.
 
+Exceptions that the top's model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing model leaves out path exceptions given with ``-to``. In the
+functional constraints that the top's views come from, these are the bound on
+``scan_out`` and the bounds between ``clk``, ``reg_clk`` and ``tck``. We
+compared the slow view of the release 1.0 layout (run r11) with that layout's
+own timing under the view's constraints: the model's arcs were read from
+``oce_top_ss.lib`` at zero clock transition and the constraints' 10 fF load,
+and the layout's paths were reported with ``report_checks`` and
+``report_arrival`` on the final database and its extraction.
+
+=====================  ==========================================  =========================================  ==========================================
+ports                  the block's own check                       the model                                  effect
+=====================  ==========================================  =========================================  ==========================================
+``scan_out[k]``        data from the chain's last flop within      a clock-to-output arc from the chain's     a bound of 1800 ps set on the arc is
+                       1800 ps, its clock latency left out, and    clock with the latency in it, 590 to       pessimistic by the last flop's clock
+                       no hold check; worst 652.5 ps               883 ps late and 565 to 847 ps early        latency: 259 to 294 ps on ``clk``, 146 ps
+                       (``scan_out[18]``, 1147.5 ps slack)         without derate; at ``scan_out[18]``        (``scan_out[1]``) on ``reg_clk`` and
+                                                                   926.8 ps with the late derate              200 ps (``scan_out[2]``) on ``tck``
+ports against the      1800 ps from one clock to the other,        no arc                                     none
+other two clocks       no hold check
+=====================  ==========================================  =========================================  ==========================================
+
+Through the model, ``scan_out[18]`` therefore keeps 873.2 ps of slack against
+the block's own 1147.5 ps. A hold check on the scan outputs is one that the block
+does not make, and the earliest arc (565 ps, ``scan_out[1]``) passes any
+budget of 0 ps. No port path of the functional mode runs between ``clk``,
+``reg_clk`` and ``tck``: ``report_checks`` from each port group to the other
+two clocks, and from those clocks to the ports, found none, and every arc of
+the model relates a port to its own clock. The crossings lie between the
+block's own registers, which the model does not contain, and the block's
+sign-off covers them. The bounds given with ``-from`` (the resets and
+``scan_in`` in func) come out of the model as setup arcs to the pins' clocks
+with no hold arcs.
+
 Constraints
 ~~~~~~~~~~~
 
-``sdc/`` holds the SDC of every mode that the level's sign-off configuration
-lists (func, shift, capture and mbist, and tap at the top), together with
-``<level>_common.tcl`` and ``oce_registers.tcl``, which they source from
-their own folder. They also source the sign-off command's SDC procedures
-(``/opt/signoff/sdc.tcl``, which gives ``at_mean_arrival``) by its absolute
-path. The views do not hold it, and the chip needs it, or its own
-``at_mean_arrival``, to read them.
+``sdc/`` holds one plain SDC for every mode that the level's sign-off
+configuration lists (func, shift, capture and mbist, and tap at the top). The
+files source nothing. The router writes each one (``flow/view_sdc.tcl``) after
+reading the project's own SDC of that mode on the final layout, with the
+sign-off run's slow extraction and the routed clock trees propagated. The
+project's SDCs count every port budget from the mean clock arrival at the
+block's registers. In the shipped files each budget takes the clock pin of the
+register nearest that mean at the slow corner as its ``-reference_pin``, for
+example::
+
+    set_input_delay 330.0000 -clock [get_clocks {clk}] -max -add_delay \
+      -reference_pin [get_pins {u_solver.g_work[15].value[4]$_DFF_P_/CLK}] [get_ports {xi_smp_valid}]
+
+The files also set every clock propagated, and hold the clocks, generated
+clocks, clock groups, exceptions, case settings, derates, loads, drivers and
+disabled clock gating checks of the project's SDCs, with every name as the
+views' netlist has it. The derates on the memories name the memories' Liberty
+by its library name (``fakeregfile_64x64`` in the partition,
+``fakeram_256x64`` at the top), so the chip must read the kit's files for
+them.
+
+At the slow corner the shipped files time the block as the project's SDCs do.
+On the release 1.0 layouts (run r11), with the sign-off runs' slow
+extraction, the two gave the same slack at every endpoint of every mode, and
+the same unconstrained endpoints, clocks and disabled arcs. The view check
+requires the same of every later run (see Checks).
+
+Sign-off takes each corner in a session of its own, and at the fast corner it
+counts the budgets from the register nearest the fast mean. The shipped files
+keep the slow corner's register, so at the fast corner they differ a little
+from sign-off. On the same layouts the partition's worst setup slack came out
+4.3 ps larger with the shipped files (179.1 against 174.9 ps) in func,
+capture and mbist and 1.0 ps larger in shift, and the top's worst hold slack
+0.6 ps smaller (5.3 against 5.9 ps) in func, mbist and tap. The other worst
+slacks were the same.
 
 Abstracts
 ~~~~~~~~~
@@ -335,10 +413,8 @@ Abstracts
 The partition's abstract closes M1 to M6 and the top's closes M1 to M9, each
 over the whole outline. The supply pins are the straps on the highest supply
 layer (M6 in the partition, M9 in the top) and the ends of the rails and
-lower straps that meet the outline. The top's north pins are centred on the
-north edge and stand 0.042 um past it, its M9 straps reach 0.009 um below the
-south edge, and its obstructions reach 0.023 um below the south edge and
-0.042 um above the north edge.
+lower straps that meet the outline. Every pin and obstruction of the
+abstracts, and every shape of the GDS files, lies inside the outline.
 
 Checks
 ~~~~~~
@@ -349,20 +425,42 @@ Checks
   LEFs, with no error or warning. It must hold the level's macro of class
   BLOCK, ``VDD`` and ``VSS`` pins of use POWER and GROUND, a shape on every
   pin, the obstructions above, and a pin for each port of the level's
-  netlist and no other signal pin.
+  netlist and no other signal pin. No pin or obstruction may reach past the
+  outline.
 * Each timing view is read with no error or warning, and its cell must have
   the same pins as the netlist's ports.
-* Each mode's SDC is read from ``sdc/`` on the level's netlist. An error, or a
-  warning that a name matches nothing, fails the check.
+* Each mode's SDC in ``sdc/`` must contain no ``source`` command. It is read
+  on the level's netlist, where an error, or a warning that a name matches
+  nothing, fails the check. The netlist is then timed with the level's slow
+  SPEF, once under the shipped SDC and once, in a session of its own, under
+  the project's SDC of the same mode. Both must check the same endpoints,
+  and the setup and hold slack of every endpoint must agree within 1 ps.
+* ``scripts/gds_outline.py`` reads each level's GDS and takes the outline
+  from its abstract. A shape on any layer of the top cell, at any depth of
+  its hierarchy, that reaches past the outline fails the check, and the
+  furthest shapes of each layer are listed.
 * The manifest script fails where an expected file is missing or empty, where
   a file in the folder is not a view it knows, where the flow's layout files
-  differ from those that the sign-off run read, and where a copied GDS or mode
-  SDC differs from the one that sign-off read. Sign-off records no checksum of
-  the files that the mode SDCs source, so those are taken from the tree.
+  differ from those that the sign-off run read, where a copied GDS differs
+  from the one that sign-off read, and where the project's mode SDC that a
+  shipped SDC is written from differs from the one that sign-off read.
+  Sign-off records no checksum of the files that the mode SDCs source, so
+  those are taken from the tree.
 
 The router reads each view in a session of its own, on the level's netlist
 linked from the kit's slow Liberty (the top's with the partition's slow
 view).
+
+``make part-view-check-fail-demo`` and ``make top-view-check-fail-demo`` run
+the checks on a copy of the release 1.0 views (``RELEASE_VIEWS``, which must
+hold them), and pass only where the checks fail as they must. Every SDC there
+sources its shared file, and read on its own it counts the budgets from the
+clock's edge at the port, so the top's worst func setup slack comes out
+-17.1 ps against the project's 103.8 ps. The top's release abstract has
+its north pins 0.042 um past the north edge and obstructions 0.023 um past
+the south edge, and its GDS has shapes past the outline on 18 layers, among
+them the M9 straps 0.009 um below the south edge. The partition's release
+abstract and GDS pass.
 
 The scan chain listing is written for the top only, with each partition's
 elements under its instance name and in the top's coordinates, because

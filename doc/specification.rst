@@ -475,7 +475,8 @@ instruction  code   length  register
 ===========  =====  ======  =====================================================
 IDCODE       0001   32      0x0CE0_1F0F (reset instruction)
 TEST_CTRL    0010   1       test_mode
-BIST_CTRL    0011   2       bit 0 bist_mode, bit 1 start (a rising edge starts a run)
+BIST_CTRL    0011   2       bit 0 bist_mode, bit 1 start (from ECO 1, an update that
+                            raises start with bist_mode at 1 starts a run)
 BIST_STATUS  0100   199     bit 0 done, then for macro ``m`` (0 to 21) bit
                             ``1+9m`` fail and bits ``2+9m .. 9+9m`` first failing
                             address

@@ -1,60 +1,41 @@
 #!/usr/bin/env python3
-"""Manifest of the hand-off views, or the list of SDC files that a level's sign-off modes read."""
+"""Manifest of the hand-off views, or the plain SDC files that a layout's views ship for its sign-off modes."""
 
 import argparse
 import csv
 import hashlib
 import json
-import re
 import subprocess
 import sys
 import tomllib
 from pathlib import Path
 
-SOURCE = re.compile(r"^\s*source\s+(.+?)\s*$")
-SOURCE_BESIDE = re.compile(r"^\[file join \[file dirname \[info script\]\] ([\w.\-]+)\]$")
-SOURCE_ABSOLUTE = re.compile(r"^/\S+$")
-
-REQUIRED_LIB_CORNERS = ("ss", "ff")
-OPTIONAL_LIB_CORNERS = ("tt",)
-COLUMNS = ("level", "kind", "corner", "mode", "file", "bytes", "sha256", "source", "signoff_run", "commit",
-           "rtl_as_signed_off")
+LIB_CORNERS = ("ss", "tt", "ff")
+COLUMNS = ("level", "layout", "kind", "corner", "mode", "file", "bytes", "sha256", "source", "signoff_run", "commit",
+           "views_run", "rtl_as_signed_off")
+NO_RUN = "not given"
 
 
 class ViewError(Exception):
     pass
 
 
-def mode_sdc_files(config):
-    """SDC files of every sign-off mode, with the files they source: {path: (kind, modes)} and the outside files."""
+def mode_sdcs(config, level):
+    """{mode: the project's SDC of that mode} for every sign-off mode of a layout of a level."""
     with open(config, "rb") as handle:
         modes = tomllib.load(handle).get("mode", [])
     if not modes:
         raise ViewError(f"{config}: no [[mode]]")
-    files = {}
-    outside = set()
+    found = {}
     for mode in modes:
-        pending = [(Path(path), "sdc") for path in mode["sdc"]]
-        while pending:
-            path, kind = pending.pop(0)
-            entry = files.setdefault(path, (kind, []))
-            if mode["name"] in entry[1]:
-                continue
-            entry[1].append(mode["name"])
-            if not path.is_file():
-                raise ViewError(f"{config}: mode {mode['name']} reads {path}, which does not exist")
-            for number, line in enumerate(path.read_text().splitlines(), 1):
-                match = SOURCE.match(line)
-                if not match or line.lstrip().startswith("#"):
-                    continue
-                argument = match.group(1)
-                if SOURCE_BESIDE.match(argument):
-                    pending.append((path.parent / SOURCE_BESIDE.match(argument).group(1), "sdc-source"))
-                elif SOURCE_ABSOLUTE.match(argument):
-                    outside.add(argument)
-                else:
-                    raise ViewError(f"{path}:{number}: cannot follow 'source {argument}'")
-    return files, sorted(outside)
+        # The views ship one plain SDC for each mode, written from the mode's own file.
+        expected = Path("flow/sdc") / f"{level}_{mode['name']}.sdc"
+        if [Path(path) for path in mode["sdc"]] != [expected]:
+            raise ViewError(f"{config}: mode {mode['name']} reads {mode['sdc']}, not {expected} alone")
+        if not expected.is_file():
+            raise ViewError(f"{config}: mode {mode['name']} reads {expected}, which does not exist")
+        found[mode["name"]] = expected
+    return found
 
 
 def sha256(path):
@@ -75,24 +56,25 @@ def commit():
     return head.stdout.strip() + ("-dirty" if status.stdout.strip() else "")
 
 
-def expected_views(level, views, flow, run, scan_level, levels):
-    """Rows of every view of a level, keyed by the file's path under the views folder."""
+def expected_views(level, layouts, flow, run, scan_level):
+    """Rows of every view of a level, from its layout and that layout's sign-off run, keyed by the file's
+    path under the views folder."""
     rows = {}
+    layout = layouts[level]
 
     # Sign-off's report names a flow file by its path under build/flow.
     def add(name, kind, source, corner="", mode="", flow_file=None):
-        rows[f"{level}/{name}"] = {"level": level, "kind": kind, "corner": corner, "mode": mode,
-                                   "source": str(flow / level / flow_file if flow_file else source),
+        rows[f"{level}/{name}"] = {"level": level, "layout": layout, "kind": kind, "corner": corner, "mode": mode,
+                                   "source": str(flow / layout / flow_file if flow_file else source),
                                    "signoff_run": str(run),
-                                   "recorded_as": f"build/flow/{level}/{flow_file}" if flow_file else str(source)}
+                                   "recorded_as": f"build/flow/{layout}/{flow_file}" if flow_file else str(source)}
 
     add(f"{level}.gds", "gds", None, flow_file="final.gds")
     add(f"{level}.v", "netlist", run / "layout" / "final.v")
     add(f"{level}.lef", "lef", None, flow_file=f"{level}.lef")
-    for corner in REQUIRED_LIB_CORNERS + OPTIONAL_LIB_CORNERS:
+    for corner in LIB_CORNERS:
         name = f"{level}_{corner}.lib"
-        if corner in REQUIRED_LIB_CORNERS or (views / level / name).exists():
-            add(name, "liberty", None, corner=corner, flow_file=name)
+        add(name, "liberty", None, corner=corner, flow_file=name)
 
     extracted = sorted((run / "parasitics").glob("*.spef"))
     if not extracted:
@@ -101,14 +83,13 @@ def expected_views(level, views, flow, run, scan_level, levels):
         corner = spef.stem.lower()
         add(f"{level}_{corner}.spef", "spef", spef, corner=corner)
 
-    files, outside = mode_sdc_files(Path("signoff") / f"{level}.toml")
-    for path, (kind, modes) in files.items():
-        add(f"sdc/{path.name}", kind, path, mode=" ".join(modes))
-    for path in outside:
-        print(f"note: the SDCs of {level} source {path}, which the views do not hold", file=sys.stderr)
+    # A plain SDC is written from the project's SDC of its mode, which is what sign-off read.
+    for mode, path in mode_sdcs(Path("signoff") / f"{layout}.toml", level).items():
+        add(f"sdc/{path.name}", "sdc", None, mode=mode, flow_file=f"sdc/{path.name}")
+        rows[f"{level}/sdc/{path.name}"]["written_from"] = str(path)
 
     if level == scan_level:
-        add(f"{level}_scan_chains.txt", "scan-chains", " ".join(str(flow / name / "final.def") for name in levels))
+        add(f"{level}_scan_chains.txt", "scan-chains", " ".join(str(flow / name / "final.def") for name in layouts.values()))
     return rows
 
 
@@ -129,42 +110,58 @@ def rtl_drift(config, inputs):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--sdc-files", metavar="CONFIG", help="print the SDC files of a sign-off configuration's modes")
+    parser.add_argument("--sdc-files", metavar="CONFIG",
+                        help="print the plain SDC files of a sign-off configuration's modes, under the folder of "
+                             "its layout (the configuration's name) in --flow")
+    parser.add_argument("--level", help="with --sdc-files, the level whose SDCs they are; by default the layout")
     parser.add_argument("--views", type=Path, help="views folder, one subfolder a level")
-    parser.add_argument("--flow", type=Path, default=Path("build/flow"), help="flow results, one subfolder a level")
-    parser.add_argument("--signoff", type=Path, default=Path("build/signoff"), help="sign-off runs, one a level")
+    parser.add_argument("--flow", type=Path, default=Path("build/flow"), help="flow results, one subfolder a layout")
+    parser.add_argument("--signoff", type=Path, default=Path("build/signoff"), help="sign-off runs, one a layout")
+    parser.add_argument("--layout", action="append", default=[], metavar="LEVEL=LAYOUT",
+                        help="layout of a level in --flow, and its sign-off run and configuration, if not the level's own")
     parser.add_argument("--scan-chains", metavar="LEVEL", help="level whose folder holds the scan chain listing")
+    parser.add_argument("--run", default="", help="name of the run that made the views")
     parser.add_argument("levels", nargs="*")
     args = parser.parse_args()
 
     if args.sdc_files:
+        layout = Path(args.sdc_files).stem
         try:
-            files, _ = mode_sdc_files(args.sdc_files)
+            modes = mode_sdcs(args.sdc_files, args.level or layout)
         except (ViewError, OSError, KeyError) as error:
             print(f"views_manifest.py: {error}", file=sys.stderr)
             return 1
-        print(" ".join(str(path) for path in files))
+        print(" ".join(str(args.flow / layout / "sdc" / path.name) for path in modes.values()))
         return 0
     if not args.views or not args.levels:
         parser.error("give --sdc-files, or --views and the levels")
+    layouts = {level: level for level in args.levels}
+    for pair in args.layout:
+        level, _, layout = pair.partition("=")
+        if level not in layouts or not layout:
+            parser.error(f"--layout {pair}: give LEVEL=LAYOUT for one of {' '.join(args.levels)}")
+        layouts[level] = layout
 
     manifest = args.views / "MANIFEST.csv"
     manifest.unlink(missing_ok=True)
+    run_name = args.run.strip()
+    if not run_name:
+        print(f"note: no run named (VIEWS_RUN), so the manifest gives '{NO_RUN}'", file=sys.stderr)
     faults = []
     rows = {}
     recorded = {}
     try:
         revision = commit()
         for level in args.levels:
-            run = args.signoff / level
-            level_rows = expected_views(level, args.views, args.flow, run, args.scan_chains, args.levels)
+            run = args.signoff / layouts[level]
+            level_rows = expected_views(level, layouts, args.flow, run, args.scan_chains)
             inputs = signoff_inputs(run)
             for path, digest in inputs.items():
                 if recorded.setdefault(path, digest) != digest and path.startswith("build/flow/"):
                     faults.append(f"the sign-off runs read different versions of {path}")
 
             # The commit names the views' RTL only where the run read the RTL that the tree holds.
-            drift = rtl_drift(Path("signoff") / f"{level}.toml", inputs)
+            drift = rtl_drift(Path("signoff") / f"{layouts[level]}.toml", inputs)
             if drift:
                 print(f"note: {run} read other versions of {len(drift)} RTL files than the tree at {revision} "
                       f"holds: {' '.join(drift)}", file=sys.stderr)
@@ -183,7 +180,8 @@ def main():
         elif path.stat().st_size == 0:
             faults.append(f"{name} is empty")
         else:
-            row.update(file=name, bytes=path.stat().st_size, sha256=sha256(path), commit=revision)
+            row.update(file=name, bytes=path.stat().st_size, sha256=sha256(path), commit=revision,
+                       views_run=run_name or NO_RUN)
     for path in sorted(args.views.rglob("*")):
         name = path.relative_to(args.views).as_posix()
         if path.is_file() and name not in rows and path != manifest:
@@ -202,6 +200,11 @@ def main():
         key = row["recorded_as"]
         if "sha256" in row and key in recorded and row["sha256"] != recorded[key]:
             faults.append(f"{row['file']} differs from the {key} that sign-off read")
+        source = row.get("written_from")
+        if source and source not in recorded:
+            faults.append(f"sign-off recorded no checksum of {source}, from which {row['source']} is written")
+        elif source and sha256(source) != recorded[source]:
+            faults.append(f"{source}, from which {row['source']} is written, differs from the one that sign-off read")
 
     if faults:
         for fault in faults:
@@ -214,7 +217,8 @@ def main():
         writer.writeheader()
         for name in sorted(rows):
             writer.writerow(rows[name])
-    print(f"{len(rows)} views of {' '.join(args.levels)} at {revision} listed in {manifest}")
+    taken = ", ".join(f"{level} from {layouts[level]}" for level in args.levels)
+    print(f"{len(rows)} views ({taken}) at {revision}, run {run_name or NO_RUN}, listed in {manifest}")
     return 0
 
 
