@@ -224,11 +224,10 @@ not exist yet or does not pass, the status column says so.
        bumps a rail); VDD and VSS straps across the whole block on M8 and
        M9; denser M7 over the partitions and larger V8 arrays after the
        first run on this grid read 2.35%.
-     - sign-off ir at the top on the new sources, through
-       ``make top-ir-scratch`` while the limits' stale macro entry stands
-     - passes on the build copy of the limits: 1.34% VSS, 1.33% VDD (r10;
-       r08 read 2.35%); the whole sign-off's ir check stops on the limits'
-       stale fakeram7_128x64 entry, listed in ``signoff/pending``
+     - sign-off ir at the top on the new sources
+     - passes in the whole sign-off since the limits were corrected: 1.31%
+       VSS, 1.33% VDD (r13; r10 read 1.34% and 1.33% on a build copy of the
+       limits, r08 2.35%)
    * - R9
      - XI's port registers were clocked about 45 ps after the mean, 264
        delay cells at its detector inputs held its fast-corner hold at
@@ -293,11 +292,12 @@ not exist yet or does not pass, the status column says so.
        raises start with bist_mode at 1, and takes no start from a core
        reset.
      - unit bench ``tests/unit/oce_bist_start_tb.sv`` in make and CI (every
-       update of the specification's table, bits together and up to three
+       update of the specification's table, bits together and up to seven
        cycles apart in either order); ``tap``, ``reset_core`` and
        ``mbist_traffic`` with the TAP sequences of the bench patch
-     - passes at RTL with the ECO patch in the unit bench, which fails on
-       the frozen RTL; top runs and the ECO'd netlist open
+     - fixed in ECO 1: the unit bench passes on the patched RTL and misses
+       six cases on the frozen RTL; the ECO'd top's bench, gate simulation
+       and MBIST through the TAP on its final netlist pass (r14, r15)
    * - R14
      - BIST_CTRL written 01 after a finished run, then 10. If start landed
        first, the clear cycle wiped every collar's results and done fell
@@ -310,18 +310,22 @@ not exist yet or does not pass, the status column says so.
      - unit bench ``tests/unit/oce_bist_start_tb.sv`` (01 to 10, and
        bist_mode cleared in a run and in the drain); ``tap`` and
        ``mbist_traffic`` with the bench patch
-     - passes at RTL with the ECO patch in the unit bench, which fails on
-       the frozen RTL; top runs and the ECO'd netlist open
+     - fixed in ECO 1, with the same runs as R13 (r14, r15)
    * - R15
      - Cones copied from the synthesized netlist into the layout bring plain
        flops, and the floorplan check required only scan flops to be on a
        chain, so full scan could be lost without any check failing.
      - serious
-     - The floorplan and scan check requires every flop, not only every scan
-       flop, to be on a chain.
-     - floorplan and scan check, seen to fail on an unstitched copy; scan
-       shift simulation on the ECO'd netlist
-     - open
+     - The ECO stage swaps every new flop to its scan twin and stitches it
+       at the removed register's chain slot (chain 16 grows to 706 flops,
+       within 2%), and the floorplan and scan check fails on any plain flop
+       off the tck tree. The chain listing is written again from the ECO'd
+       DEF.
+     - floorplan and scan check, seen to fail on an unstitched copy of the
+       ECO (``make top-eco-check-bad``); scan shift simulation on the ECO'd
+       netlist
+     - fixed: the check passes on the ECO'd DEF and fails on the unstitched
+       copy with its seven plain flops; all 32 chains shift (r14, r15)
    * - R16
      - The top bench drives both BIST_CTRL bits on one tck edge and cannot
        reach inside the synchronizers, so no top run sees the bits land in
@@ -333,13 +337,17 @@ not exist yet or does not pass, the status column says so.
        sequences for the new rule.
      - unit bench ``tests/unit/oce_bist_start_tb.sv``; ``tap``,
        ``reset_core`` and ``mbist_traffic``
-     - unit bench passes with the ECO patch; top bench sequences open
+     - fixed: unit bench in make and CI; the top runs' new checks pass on
+       the patched RTL and fail on the frozen RTL (r14)
    * - R17
      - The top's north pins were centred on the die edge, 0.042 um outside
        the outline, and the M9 straps ended just past the south edge.
-     - minor
-     - Pins and straps inside the outline, in the floorplan and grid scripts
-       for release 1.0.1.
-     - the views' outline check
-     - fixed in the scripts; open until the views of release 1.0.1 pass the
-       check
+     - serious
+     - Pins forced inside the die, and the core two rows above the south
+       edge so that the lowest rail and the straps end inside, in the
+       floorplan script for release 1.0.1; the top rebuilt and closed from
+       it.
+     - the views' outline check on every LEF and GDS shape, seen to fail on
+       release 1.0 (``make top-view-check-fail-demo``)
+     - fixed: no supply shape or pin outside the die after the grid stage,
+       and the views pass the check (r13, r15)

@@ -29,3 +29,18 @@ oce_top,setup_slack_ns,0.060889
 oce_top,synth_cells,16394
 oce_top,timed_endpoints,57154
 oce_top,wire_length_um,235159
+oce_top_eco1,bench_pairs_per_cycle,16
+oce_top_eco1,bench_rebuild_cycles,4096
+oce_top_eco1,cell_area_um2,4078.89
+oce_top_eco1,core_area_um2,62049.6
+oce_top_eco1,die_area_um2,63078.9
+oce_top_eco1,excepted_endpoints,3508
+oce_top_eco1,exceptions,22
+oce_top_eco1,hold_slack_ns,0.004189
+oce_top_eco1,max_delays_ns,1.8
+oce_top_eco1,period_ns,0.943
+oce_top_eco1,power_mw,214.911
+oce_top_eco1,setup_slack_ns,0.050857
+oce_top_eco1,synth_cells,16452
+oce_top_eco1,timed_endpoints,57204
+oce_top_eco1,wire_length_um,236429
