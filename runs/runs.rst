@@ -43,6 +43,11 @@ r11    64e1250   both         make      as r10           as r10     as r10     0
 r12    54e7140   both         release,  as r10           as r10     as r10     0           partition passes the release
                               views                                                            bars; top fails them on
                                                                                                power and ir (stale limit)
+r13    78a4bde   oce_top      routed,   +60.9 / 0        +5.9       0          0           26,911 placed, 4,075 um2;
+                              signed                                                           drop 1.33%; every shape
+                                                                                               inside the outline
+r14    8bb3cfc   oce_top      ECO 1,    +50.9 / 0        +4.2       0          0           123 cells added, 101
+                  ECO'd       signed                                                           removed, 328 nets rerouted
 =====  ========  ===========  ========  ===============  =========  =========  ==========  ===========================
 
 Records: r01_first_synthesis.rst, r02_taps_seven.rst, r03_tap_mode.rst,
@@ -52,9 +57,10 @@ r07_make_signoff.rst (excerpt r07_make_signoff.txt), r08_top_after_freeze.rst,
 r09_grid_m7.rst (with the sign-off excerpts r08_signoff_oce_top.txt and
 r09_signoff_oce_top.txt), r10_top_closure.rst (excerpts r10_signoff_oce_top.txt and
 r10_flat_timing.txt), r11_make_signoff.rst (excerpt r11_make_signoff.txt),
-r12_release.rst (excerpt r12_release.txt). The sign-off command's recorded figures are in
-signoff.csv.
+r12_release.rst (excerpt r12_release.txt), r13_release_1_0_1_top.rst (excerpt
+r13_signoff_oce_top.txt), r14_eco1_mbist_start.rst (excerpt r14_signoff_oce_top_eco1.txt).
+The sign-off command's recorded figures are in signoff.csv.
 
 Pictures: r03_oce_top_place.png and r03_oce_part_place.png after global
 placement, r04_oce_part_routed.png, r05_oce_top_routed.png and r06_oce_top_routed.png
-after routing, and r10_oce_top_routed.png.
+after routing, r10_oce_top_routed.png and r13_oce_top_routed.png.
