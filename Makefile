@@ -43,14 +43,11 @@ ci:
 
 # Whole sign-off of both levels and of the ECO'd top, then the project's own checks on the
 # final layouts
-# The top's two runs read the partition's and go side by side, each with its log.
+# One whole run at a time: two side by side with other jobs ran out of memory (run r15).
 signoff: part-gds part-abstract top-gds top-eco-gds
 	$(SIGNOFF) run signoff/oce_part.toml --out $(SIGNOFF_BUILD)/oce_part
-	mkdir -p $(SIGNOFF_BUILD)/logs
-	$(SIGNOFF) run signoff/oce_top.toml --out $(SIGNOFF_BUILD)/oce_top > $(SIGNOFF_BUILD)/logs/oce_top.log 2>&1 & top=$$!; \
-	  $(SIGNOFF) run signoff/oce_top_eco1.toml --out $(SIGNOFF_BUILD)/oce_top_eco1 > $(SIGNOFF_BUILD)/logs/oce_top_eco1.log 2>&1; eco=$$?; \
-	  wait $$top; top=$$?; cat $(SIGNOFF_BUILD)/logs/oce_top.log $(SIGNOFF_BUILD)/logs/oce_top_eco1.log; \
-	  test $$top -eq 0 && test $$eco -eq 0
+	$(SIGNOFF) run signoff/oce_top.toml --out $(SIGNOFF_BUILD)/oce_top
+	$(SIGNOFF) run signoff/oce_top_eco1.toml --out $(SIGNOFF_BUILD)/oce_top_eco1
 	$(MAKE) final-checks
 	$(MAKE) eco-final-checks
 
