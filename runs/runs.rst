@@ -48,6 +48,9 @@ r13    78a4bde   oce_top      routed,   +60.9 / 0        +5.9       0          0
                                                                                                inside the outline
 r14    8bb3cfc   oce_top      ECO 1,    +50.9 / 0        +4.2       0          0           123 cells added, 101
                   ECO'd       signed                                                           removed, 328 nets rerouted
+r15    c7f3f48,  all three    make      as r13, r14      as r13     as r13     0           same DEF and GDS as r13 and
+       b1a3ddd                signoff,                                                     r14; release bars pass;
+                              clean                                                        views of 1.0.1 and 1.1
 =====  ========  ===========  ========  ===============  =========  =========  ==========  ===========================
 
 Records: r01_first_synthesis.rst, r02_taps_seven.rst, r03_tap_mode.rst,
@@ -58,7 +61,8 @@ r09_grid_m7.rst (with the sign-off excerpts r08_signoff_oce_top.txt and
 r09_signoff_oce_top.txt), r10_top_closure.rst (excerpts r10_signoff_oce_top.txt and
 r10_flat_timing.txt), r11_make_signoff.rst (excerpt r11_make_signoff.txt),
 r12_release.rst (excerpt r12_release.txt), r13_release_1_0_1_top.rst (excerpt
-r13_signoff_oce_top.txt), r14_eco1_mbist_start.rst (excerpt r14_signoff_oce_top_eco1.txt).
+r13_signoff_oce_top.txt), r14_eco1_mbist_start.rst (excerpt r14_signoff_oce_top_eco1.txt),
+r15_make_signoff.rst (excerpt r15_make_signoff.txt).
 The sign-off command's recorded figures are in signoff.csv.
 
 Pictures: r03_oce_top_place.png and r03_oce_part_place.png after global
