@@ -305,7 +305,7 @@ view-check-gds:
 # Every mode's SDC must fail, both for its source command and in the timing comparison, because
 # read on its own it counts the port budgets from the clock's edge at the port. The top's abstract
 # and GDS must fail too, while the partition's pass.
-RELEASE_VIEWS ?= /var/cache/release-1.0
+RELEASE_VIEWS ?= build/release-1.0
 VIEW_DEMO_DIR = $(abspath build/view_demo/$(DESIGN_NAME))
 VIEW_DEMO_ENV = VIEWS_BUILD=$(VIEW_DEMO_DIR)/views FLOW_BUILD=$(VIEW_DEMO_DIR)/flow VIEW_LAYOUT_$(LEVEL)=$(LEVEL)
 VIEW_DEMO_OUTLINE_oce_part = pass
