@@ -36,7 +36,8 @@ has not changed since its layout of run r04.
 ## Targets and results
 
 Figures name the run (records in `runs/`) that produced them. The commits:
-r04: the partition's layout at 6423bee; r13: the rebuilt top at 78a4bde;
+r04: the partition's layout at 6423bee, unchanged since; r13: the rebuilt top at 78a4bde, with
+the sign-off of both levels;
 r14: the ECO stage at 8bb3cfc; r15: c7f3f48 and b1a3ddd, the same layouts
 rebuilt from a clean checkout. All are the sign-off command's figures on the routed
 layouts with extracted parasitics, except where a row names one of the
@@ -44,35 +45,35 @@ project's scripts.
 
 | target | limit | partition `oce_part` | top `oce_top`, release 1.0.1 | ECO'd top `oce_top_eco1`, release 1.1 |
 |---|---|---|---|---|
-| whole sign-off | SIGNOFF PASS | PASS, 29 checks (r13, r15) | PASS (r15; r13 before the record was renewed) | PASS, 30 checks (r14, r15) |
-| release bars (`--release`) | pass | pass (r15) | pass (r15) | pass (r15) |
-| outline | 8,430 and 63,100 um2 of die | 8,426.1 um2 | 63,078.9 um2, every LEF and GDS shape inside (r13, views check) | the same outline, ports and pins (frozen check, r14) |
+| whole sign-off | SIGNOFF PASS | PASS, 29 checks (r13); PASS (r15) | PASS (r15; r13 before the record was renewed) | PASS, 30 checks (r14, r15) |
+| release bars (`--release`) | pass | pass (r15, on the main build's identical files) | pass (r15) | pass (r15) |
+| outline | 8,430 and 63,100 um2 of die | 8,426.1 um2 (r13) | 63,078.9 um2, every LEF and GDS shape inside (r13, views check) | the same outline, ports and pins (frozen check, r14) |
 | clk setup, every mode but shift, slow corner | 943 ps, slack >= 0 | +28.1 ps (r13) | +60.9 ps (r13) | +50.9 ps (r14) |
-| shift at 5 ns, slow corner | slack >= 0 | +1,278.6 ps | +1,040.3 ps (r13) | +1,040.2 ps (r14) |
+| shift at 5 ns, slow corner | slack >= 0 | +1,278.6 ps (r13) | +1,040.3 ps (r13) | +1,040.2 ps (r14) |
 | hold, every mode, fast corner | slack >= 0 | +9.5 ps (r13) | +5.9 ps (r13) | +4.2 ps (r14) |
 | flat timing across the hierarchy, every mode, slow and fast | slack >= 0 | | setup +28.0 ps, hold +8.7 ps (r13, `make top-flat-timing`) | setup +28.0 ps, hold +8.7 ps (r14) |
 | clock latency at the partitions' port registers against the top's registers | within 15 ps, slow and fast | | +2.8 ps slow, +9.7 ps fast at worst (r13, `scripts/clock_latency.py`) | the same (r14) |
 | port budgets: detector 330 ps, register port 2.2 ns, scan 2.5 ns, TAP 10 ns | met | met (r13) | met (r13) | met (r14) |
-| clock-pin slew at typical | 60 ps | 42.9 ps | 41.5 ps (r13) | 41.5 ps (r14) |
-| SLVT share | at most 32% of cells | 8.0% (`scripts/vt_share.py`) | 10.1% (r13) | 10.1% (r14) |
-| hold buffers | under 10% of cell area | 1.06% (`scripts/hold_share.py`) | 1.78% (r13) | 1.78% (r14) |
+| clock-pin slew at typical | 60 ps | 42.9 ps (r13) | 41.5 ps (r13) | 41.5 ps (r14) |
+| SLVT share | at most 32% of cells | 8.0% (r15, `scripts/vt_share.py`) | 10.1% (r13) | 10.1% (r14) |
+| hold buffers | under 10% of cell area | 1.06% (r15, `scripts/hold_share.py`) | 1.78% (r13) | 1.78% (r14) |
 | static IR drop | 0.4% partition, 2.0% top | 0.32% (r13) | 1.33% VDD, 1.31% VSS at the 50 um bump grid (r13) | 1.33% (r14) |
-| power of the workload | | 49.8 mW a partition | 214.9 mW, the whole estimator (r13) | 214.9 mW (r14) |
+| power of the workload | | 49.8 mW a partition (r13) | 214.9 mW, the whole estimator (r13) | 214.9 mW (r14) |
 | global route overflow | none before detailed routing | 0 (r04) | 0 (r13) | ECO routed incrementally, no violation (r14) |
 | DRC, LVS, routing | clean | clean (r13) | clean (r13) | clean (r14) |
 | decision in to statistics written | at most 8 cycles | 5 cycles (`make latency`, r15) | | |
-| throughput | 16 pairs a cycle | 16.00 (bench workload) | 16.00 (r13) | 16.00 (r14) |
-| reference rebuild | every 4,096 cycles or less | 4,096 | 4,096 (r13) | 4,096 (r14) |
+| throughput | 16 pairs a cycle | 16.00 (bench workload, r13) | 16.00 (r13) | 16.00 (r14) |
+| reference rebuild | every 4,096 cycles or less | 4,096 (r13) | 4,096 (r13) | 4,096 (r14) |
 | utilization | 52% | 51.8% at the floorplan, 53.8% routed without fill (r06, floorplan check r15) | | |
-| channels between partitions | at most 10 um | | 2.16 um (`scripts/check_floorplan.py`) | the same |
-| scan chains | 32, within 2% of the mean, placement order | 8 chains of 537 and 538 | 32 chains of 699 to 701, all shifting on the final netlists (r15, `make scan-sim`); floorplan and scan check 1,801 items passed | 32 chains of 699 to 706, all shifting (r14, r15); check passes, and fails on the unstitched copy (`make top-eco-check-bad`) |
+| channels between partitions | at most 10 um | | 2.16 um (r15, `scripts/check_floorplan.py`) | the same (r14) |
+| scan chains | 32, within 2% of the mean, placement order | 8 chains of 537 and 538 (r04; floorplan and scan check 576 items passed, r15) | 32 chains of 699 to 701, all shifting on the final netlists (r15, `make scan-sim`); floorplan and scan check 1,801 items passed | 32 chains of 699 to 706, all shifting (r14, r15); check passes, and fails on the unstitched copy (`make top-eco-check-bad`) |
 | MBIST through the TAP, final netlists | 22 macros pass, faults found at their address | | all pass, 22 planted faults at their address (r15, `make simchecks-netlist`) | the same on the ECO'd netlist (r14, r15) |
 | MBIST start rule (ECO 1) | each BIST_CTRL update taken as one word | | | unit bench: every case passes with the bits 0 to 7 cycles apart; the frozen RTL misses six (r14, `make bist-start-unit`) |
 | four-state reset check, final netlists | no control output unknown | | pass (r15) | pass (r14, r15) |
 | ECO size (own goals) | 200 cells added, 150 removed, 350 nets rerouted | | | 123, 101, 328 (r14) |
 | cells | about 25,000 a partition, 15,000 top | 19,244 (r04) | 16,394 synthesized, 26,911 placed (r13) | 16,452 synthesized, 26,933 placed (r14) |
-| mutants | 85% of 30, 70% of 20 in control | 90%, 75% | 96.7%, 100% (r13) | 96.7%, 100% (r14) |
-| coverage | 90% of lines and branches | 100%, 99.5% | 99.8%, 99.7% (r13) | 99.8%, 99.7% (r14) |
+| mutants | 85% of 30, 70% of 20 in control | 90%, 75% (r13) | 96.7%, 100% (r13) | 96.7%, 100% (r14) |
+| coverage | 90% of lines and branches | 100%, 99.5% (r13) | 99.8%, 99.7% (r13) | 99.8%, 99.7% (r14) |
 
 The cell counts land below plan: the first synthesis at five taps gave 15,919
 cells a partition and 13,566 at the top, and seven taps, the most the
@@ -105,6 +106,17 @@ Open:
 - The top bench's own runs drive both BIST_CTRL bits on one `tck` edge, so
   the two release 1.0 faults that depend on the bits' landing order show
   only in the unit bench.
+- The top bench's TAP sequence for 00 to 11 reads back the one fault that
+  its run plants, not two.
+- The ECO's goal on rerouted nets was set again after its first run (300 to
+  350), because sign-off counts added and removed nets too (r14).
+- `tests/unit/oce_mbist_tb.sv`, the frozen controller's unit bench, is not
+  run by make and fails on the patched controller, whose start comes eight
+  cycles later: a listed miss of the ECO.
+- Hold at the detector inputs stays thin: +4.2 ps at the fast corner on the
+  ECO'd top (r14), +5.9 ps on the top of release 1.0.1 (r13).
+- The views' failure demonstration needs release 1.0's views in
+  `build/release-1.0`, rebuilt from commit 54e7140 (tools/README.rst).
 
 ## Building and testing
 
