@@ -8,6 +8,7 @@
     "rtl/oce_bist_collar.sv",
     "rtl/oce_ram_256x64_1p.sv",
     "rtl/oce_mbist.sv",
+    "rtl/oce_revision_cell.sv",
     "rtl/oce_tap_controller.sv",
     "rtl/oce_tap.sv",
     "rtl/oce_solver_reciprocal.sv",

@@ -33,6 +33,7 @@ export SYNTH_EFFORT = medium
 export SLVT_MAX_PERCENT = 32
 export SYNTH_BLACKBOXES =
 export SYNTH_INCLUDE_DIRS =
+export SYNTH_DONT_TOUCH =
 
 # Floorplan
 export CORE_UTILIZATION = 52

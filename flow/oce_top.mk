@@ -37,6 +37,8 @@ export SLVT_MAX_PERCENT = 32
 export SYNTH_BLACKBOXES = $(PARTITION_MASTER)
 export SYNTH_MACRO_LIB_FILES = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export SYNTH_INCLUDE_DIRS =
+# The revision cells: each bit's unused tie stays for a later metal change.
+export SYNTH_DONT_TOUCH = u_tap.u_revision_*.u_*
 
 # Floorplan
 export PARTITION_INSTANCES = u_part_xi u_part_xq u_part_yi u_part_yq

@@ -27,7 +27,9 @@ module oce_tap (
   localparam logic [3:0] BIST_CTRL = 4'b0011;
   localparam logic [3:0] BIST_STATUS = 4'b0100;
 
-  localparam logic [31:0] IDCODE_VALUE = 32'h0CE0_1F0F;
+  // IDCODE: version from the revision cells, then part number and manufacturer
+  localparam logic [3:0] REVISION = 4'd1;
+  localparam logic [27:0] IDCODE_PART = 28'hCE0_1F0F;
 
   logic trst_synced_n;
   logic reset_hold;
@@ -49,6 +51,7 @@ module oce_tap (
   logic [1:0] bist_ctrl;
   logic tck_data;
   logic done_synced;
+  logic [3:0] revision;
   logic [31:0] idcode_shift;
   logic bypass_shift;
   logic [198:0] status_shift;
@@ -161,10 +164,27 @@ module oce_tap (
     .q(done_synced)
   );
 
+  // Revision cells, one per version bit
+  oce_revision_cell #(.VALUE(REVISION[0])) u_revision_0 (
+    .value(revision[0])
+  );
+
+  oce_revision_cell #(.VALUE(REVISION[1])) u_revision_1 (
+    .value(revision[1])
+  );
+
+  oce_revision_cell #(.VALUE(REVISION[2])) u_revision_2 (
+    .value(revision[2])
+  );
+
+  oce_revision_cell #(.VALUE(REVISION[3])) u_revision_3 (
+    .value(revision[3])
+  );
+
   // bist_result is static from before done rises, so it is captured without a synchronizer
   always_ff @(posedge tck_data) begin
     if (capture_dr) begin
-      idcode_shift <= IDCODE_VALUE;
+      idcode_shift <= {revision, IDCODE_PART};
       bypass_shift <= 1'b0;
       status_shift <= {bist_result, done_synced};
     end else if (shift_dr) begin
