@@ -28,6 +28,11 @@ foreach folder $::env(SYNTH_INCLUDE_DIRS) {
 read_rtl {*}$rtl_options {*}$::env(SYNTH_FILES)
 link_design $design
 
+# Instantiated cells that no output reads, such as the revision cells' unused ties
+foreach pattern $::env(SYNTH_DONT_TOUCH) {
+  set_dont_touch [get_cells -hierarchical $pattern]
+}
+
 # Constraints
 foreach sdc $::env(SYNTH_SDC_FILES) {
   read_sdc -read_dir $::env(SDC_HELPER_DIR) $sdc
