@@ -8,7 +8,7 @@ LEVELS = oce_part oce_top
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: all synth place views vectors function early check latency ci signoff final-checks eco-final-checks clean
+.PHONY: all synth place views vectors function early check latency ci signoff final-checks clean
 
 all: place
 
@@ -41,15 +41,12 @@ latency:
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off of both levels and of the ECO'd top, then the project's own checks on the
-# final layouts
+# Whole sign-off of both levels, then the project's own checks on the final layouts
 # One whole run at a time: two side by side with other jobs ran out of memory (run r15).
-signoff: part-gds part-abstract top-gds top-eco-gds
+signoff: part-gds part-abstract top-gds
 	$(SIGNOFF) run signoff/oce_part.toml --out $(SIGNOFF_BUILD)/oce_part
 	$(SIGNOFF) run signoff/oce_top.toml --out $(SIGNOFF_BUILD)/oce_top
-	$(SIGNOFF) run signoff/oce_top_eco1.toml --out $(SIGNOFF_BUILD)/oce_top_eco1
 	$(MAKE) final-checks
-	$(MAKE) eco-final-checks
 
 # Own checks of the targets that the sign-off command does not measure
 CELL_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -64,50 +61,30 @@ final-checks: latency
 	$(MAKE) scan-sim SCAN_STAGE=final
 	$(MAKE) simchecks-netlist SIM_BUILD=build/simchecks_final XPROP_LIST=tests/xprop/control_outputs_stitched.txt \
 	  TOP_NETLIST=build/scansim/final/oce_top.v PART_NETLIST=build/scansim/final/oce_part.v
+	$(MAKE) bist-start-unit
 
-# The same own checks on the ECO'd top, with the released partition: its floorplan and scan
-# check also on an unstitched copy, and the unit bench of the MBIST start
-ECO_FLOW = $(FLOW_BUILD)/oce_top_eco1
-ECO_SCAN = build/scansim_eco1/final
-eco-final-checks:
-	$(PYTHON) scripts/vt_share.py $(ECO_FLOW)/final.def
-	$(PYTHON) scripts/hold_share.py $(ECO_FLOW)/final.def --lef $(CELL_LEFS)
-	$(MAKE) top-flat-timing FLAT_PART_RUN=$(SIGNOFF_BUILD)/oce_part FLAT_TOP_RUN=$(SIGNOFF_BUILD)/oce_top_eco1 FLAT_DIR=$(ECO_FLOW)/flat
-	$(MAKE) top-eco-check top-eco-check-bad
-	$(MAKE) scan-sim SCAN_BUILD=build/scansim_eco1 SCAN_STAGE=final SCAN_TOP_NETLIST=$(ECO_SCAN)/oce_top_eco1.v \
-	  SCAN_TOP_CHAINS=$(ECO_FLOW)/scan_chains.txt
-	$(MAKE) simchecks-netlist SIM_BUILD=build/simchecks_eco1 XPROP_LIST=tests/xprop/control_outputs_stitched.txt \
-	  TOP_NETLIST=$(ECO_SCAN)/oce_top_eco1.v PART_NETLIST=$(ECO_SCAN)/oce_part.v
-	$(MAKE) bist-start-unit bist-start-unit-release
-
-# Hand-off views, from the final layouts and from the netlists and parasitics of their sign-off runs.
-# By default they are release 1.1's, from the ECO'd top and the released partition, and
-# VIEWS_TOP_LAYOUT=oce_top gives release 1.0.1's.
+# Hand-off views, from the final layouts and from the netlists and parasitics of their sign-off runs
 VIEWS_BUILD ?= build/views
 VIEWS_RUN ?=
-VIEWS_TOP_LAYOUT ?= oce_top_eco1
-VIEWS_LAYOUT_oce_part = oce_part
-VIEWS_LAYOUT_oce_top = $(VIEWS_TOP_LAYOUT)
-VIEWS_LAYOUTS = $(foreach level,$(LEVELS),VIEW_LAYOUT_$(level)=$(VIEWS_LAYOUT_$(level)))
 define copy_views
 mkdir -p $(VIEWS_BUILD)/$(1)/sdc
-cp $(FLOW_BUILD)/$(2)/final.gds $(VIEWS_BUILD)/$(1)/$(1).gds
-cp $(SIGNOFF_BUILD)/$(2)/layout/final.v $(VIEWS_BUILD)/$(1)/$(1).v
-cp $(FLOW_BUILD)/$(2)/$(1).lef $(FLOW_BUILD)/$(2)/$(1)_*.lib $(VIEWS_BUILD)/$(1)/
-for spef in $(SIGNOFF_BUILD)/$(2)/parasitics/*.spef; do cp $$spef $(VIEWS_BUILD)/$(1)/$(1)_$$(basename $$spef .spef | tr A-Z a-z).spef; done
-files=$$($(PYTHON) scripts/views_manifest.py --sdc-files signoff/$(2).toml --level $(1) --flow $(FLOW_BUILD)) && cp $$files $(VIEWS_BUILD)/$(1)/sdc/
+cp $(FLOW_BUILD)/$(1)/final.gds $(VIEWS_BUILD)/$(1)/$(1).gds
+cp $(SIGNOFF_BUILD)/$(1)/layout/final.v $(VIEWS_BUILD)/$(1)/$(1).v
+cp $(FLOW_BUILD)/$(1)/$(1).lef $(FLOW_BUILD)/$(1)/$(1)_*.lib $(VIEWS_BUILD)/$(1)/
+for spef in $(SIGNOFF_BUILD)/$(1)/parasitics/*.spef; do cp $$spef $(VIEWS_BUILD)/$(1)/$(1)_$$(basename $$spef .spef | tr A-Z a-z).spef; done
+files=$$($(PYTHON) scripts/views_manifest.py --sdc-files signoff/$(1).toml --level $(1) --flow $(FLOW_BUILD)) && cp $$files $(VIEWS_BUILD)/$(1)/sdc/
 
 endef
 
 views:
-	$(MAKE) $(foreach level,part top,$(level)-view-gds $(level)-abstract $(level)-view-sdc) $(VIEWS_LAYOUTS)
+	$(MAKE) $(foreach level,part top,$(level)-view-gds $(level)-abstract $(level)-view-sdc)
 	rm -rf $(VIEWS_BUILD)
-	$(foreach level,$(LEVELS),$(call copy_views,$(level),$(VIEWS_LAYOUT_$(level))))
-	$(PYTHON) scripts/scan_chains.py --top-def $(FLOW_BUILD)/$(VIEWS_TOP_LAYOUT)/final.def \
+	$(foreach level,$(LEVELS),$(call copy_views,$(level)))
+	$(PYTHON) scripts/scan_chains.py --top-def $(FLOW_BUILD)/oce_top/final.def \
 	  --partition-def $(FLOW_BUILD)/oce_part/final.def --out $(VIEWS_BUILD)/oce_top/oce_top_scan_chains.txt
-	$(MAKE) part-view-check top-view-check VIEWS_BUILD=$(VIEWS_BUILD) $(VIEWS_LAYOUTS)
+	$(MAKE) part-view-check top-view-check VIEWS_BUILD=$(VIEWS_BUILD)
 	$(PYTHON) scripts/views_manifest.py --views $(VIEWS_BUILD) --flow $(FLOW_BUILD) --signoff $(SIGNOFF_BUILD) \
-	  $(foreach level,$(LEVELS),--layout $(level)=$(VIEWS_LAYOUT_$(level))) --scan-chains oce_top --run "$(VIEWS_RUN)" $(LEVELS)
+	  $(foreach level,$(LEVELS),--layout $(level)=$(level)) --scan-chains oce_top --run "$(VIEWS_RUN)" $(LEVELS)
 
 clean:
 	rm -rf build/flow build/signoff build/simchecks

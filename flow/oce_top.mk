@@ -205,9 +205,3 @@ export GDS_FILES = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(
   $(abspath $(PARTITION_RESULTS)/final.gds)
 # The kit's memories have no layout; the GDS keeps them as empty cells.
 export GDS_ALLOW_EMPTY = fakeregfile_.*|fakeram.*
-
-# ECO 1, MBIST start: patches to a copy of the frozen RTL and bench, and the registers
-# whose cones come from the patched netlist into the routed top of release 1.0.1
-ECO_NAME = eco1
-ECO_PATCH_DIR = eco/mbist_start
-ECO_REGISTERS = u_mbist.*

@@ -44,7 +44,6 @@ step top_function verdict build/ci/top_function \
 step decision_latency python3 scripts/measure_decision_latency.py
 step reset_and_mbist make simchecks
 step bist_start_unit make bist-start-unit
-step bist_start_unit_release make bist-start-unit-release
 
 # Partition flow through global placement, with its gate on endpoints,
 # constraints, macros and supplies
@@ -59,13 +58,6 @@ step part_early verdict build/ci/part_early \
 step top_synth make top-synth
 step top_early verdict build/ci/top_early \
   signoff run signoff/oce_top.toml --early build/flow/oce_top/synth.v --out build/ci/signoff/oce_top.early
-
-# The ECO'd top: its patched copy synthesized, function checks and constraints
-step eco_synth make top-eco-synth
-step eco_function verdict build/ci/eco_function \
-  signoff run signoff/oce_top_eco1.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff/oce_top_eco1.function
-step eco_early verdict build/ci/eco_early \
-  signoff run signoff/oce_top_eco1.toml --early build/eco1/flow/oce_top/synth.v --out build/ci/signoff/oce_top_eco1.early
 
 echo
 [ $failed -gt 0 ] && echo "failed: ${failed_steps[*]}"
