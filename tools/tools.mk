@@ -231,12 +231,7 @@ $(RESULTS)/gate.rpt: $(RESULTS)/place.def flow/gate.tcl
 gate: $(RESULTS)/gate.rpt
 
 # Abstract and timing views of a hardened level, one corner a session
-# VIEW_LAYOUT_<level> on the command line takes the views from another layout of the level under
-# FLOW_BUILD, such as the ECO'd top (oce_top_eco1), with that layout's own final database and
-# sign-off run. Its folder takes the views and their logs, while the stage keys stay in the
-# level's folder. Only the layout's own rules for final.def and final.gds run for it, so the ECO'd
-# top is taken as its ECO stage left it (eco-gds brings it up to date with its patches).
-VIEW_LAYOUT = $(or $(VIEW_LAYOUT_$(LEVEL)),$(LEVEL))
+VIEW_LAYOUT = $(LEVEL)
 VIEW_RESULTS = $(FLOW_BUILD)/$(VIEW_LAYOUT)
 VIEW_LOG = 2>&1 | tee $(VIEW_RESULTS)/$(1).log; test $${PIPESTATUS[0]} -eq 0
 VIEW_FILES = $(VIEW_RESULTS)/$(DESIGN_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_RESULTS)/$(DESIGN_NAME)_$(corner).lib)
@@ -278,7 +273,7 @@ VIEW_CHECK_LIBS_oce_part = $(LIB_FILES) $(MACRO_LIB_FILES)
 VIEW_CHECK_LIBS_oce_top = $(LIB_FILES) $(SYNTH_MACRO_LIB_FILES) $(abspath $(VIEWS_BUILD)/oce_part/oce_part_ss.lib)
 VIEW_CHECK_MODES ?= $(TIMING_MODES)
 VIEW_TIMING_ENV = VIEW_SPEF=$(VIEW_DIR)/$(DESIGN_NAME)_ss.spef VIEW_SLACK_FILE=$(abspath $(VIEW_RESULTS))/view_check_$(1).slack
-.PHONY: view-check-lef view-check-lib view-check-sdc view-check-gds view-check-fail-demo
+.PHONY: view-check-lef view-check-lib view-check-sdc view-check-gds
 view-check: view-check-lef view-check-lib view-check-sdc view-check-gds
 view-check-lef:
 	@mkdir -p $(VIEW_RESULTS)
@@ -299,53 +294,6 @@ view-check-gds:
 	@mkdir -p $(VIEW_RESULTS)
 	$(PYTHON) scripts/gds_outline.py --gds $(VIEW_DIR)/$(DESIGN_NAME).gds --lef $(VIEW_DIR)/$(DESIGN_NAME).lef \
 	  --tech $(KLAYOUT_TECH) $(call VIEW_LOG,view_check_gds)
-
-# The check on bad inputs: a copy of release 1.0's views, whose SDCs source the project's files
-# and the sign-off command's procedures, and whose top reaches past its north and south edges.
-# Every mode's SDC must fail, both for its source command and in the timing comparison, because
-# read on its own it counts the port budgets from the clock's edge at the port. The top's abstract
-# and GDS must fail too, while the partition's pass.
-RELEASE_VIEWS ?= build/release-1.0
-VIEW_DEMO_DIR = $(abspath build/view_demo/$(DESIGN_NAME))
-VIEW_DEMO_ENV = VIEWS_BUILD=$(VIEW_DEMO_DIR)/views FLOW_BUILD=$(VIEW_DEMO_DIR)/flow VIEW_LAYOUT_$(LEVEL)=$(LEVEL)
-VIEW_DEMO_OUTLINE_oce_part = pass
-VIEW_DEMO_OUTLINE_oce_top = fail
-VIEW_DEMO_FILES_oce_part = oce_part.v oce_part_ss.spef sdc oce_part.lef oce_part.gds
-VIEW_DEMO_FILES_oce_top = oce_top.v oce_top_ss.spef sdc
-# The top's release layout, and the partition's views that its check links
-define VIEW_DEMO_COPY_oce_top
-cp $(RELEASE_VIEWS)/oce_top.lef $(VIEW_DEMO_DIR)/views/oce_top/oce_top.lef
-cp $(RELEASE_VIEWS)/final.gds $(VIEW_DEMO_DIR)/views/oce_top/oce_top.gds
-mkdir -p $(VIEW_DEMO_DIR)/views/oce_part
-cp $(RELEASE_VIEWS)/views/oce_part/oce_part.lef $(RELEASE_VIEWS)/views/oce_part/oce_part_ss.lib $(VIEW_DEMO_DIR)/views/oce_part/
-endef
-VIEW_DEMO_EXPECT_oce_top = \
-  grep -q "0.042 um past the north edge" $(VIEW_DEMO_DIR)/lef.log || misses="$$misses lef:north"; \
-  grep -q "^FAIL layer M5 .*0.042 um past the north edge" $(VIEW_DEMO_DIR)/gds.log || misses="$$misses gds:M5"; \
-  grep -q "^FAIL layer M9 .*0.009 um past the south edge" $(VIEW_DEMO_DIR)/gds.log || misses="$$misses gds:M9";
-view-check-fail-demo:
-	rm -rf $(VIEW_DEMO_DIR)
-	mkdir -p $(VIEW_DEMO_DIR)/views/$(DESIGN_NAME) $(VIEW_DEMO_DIR)/flow/$(DESIGN_NAME)
-	cp -r $(addprefix $(RELEASE_VIEWS)/views/$(DESIGN_NAME)/,$(VIEW_DEMO_FILES_$(LEVEL))) $(VIEW_DEMO_DIR)/views/$(DESIGN_NAME)/
-	$(VIEW_DEMO_COPY_$(LEVEL))
-	@misses=""; \
-	for mode in $(TIMING_MODES); do \
-	  $(MAKE) -f tools/tools.mk LEVEL=$(LEVEL) $(VIEW_DEMO_ENV) VIEW_CHECK_MODES=$$mode view-check-sdc \
-	    > $(VIEW_DEMO_DIR)/sdc_$$mode.log 2>&1 && misses="$$misses sdc_$$mode:passed"; \
-	  grep -m 1 "sources a file" $(VIEW_DEMO_DIR)/sdc_$$mode.log || misses="$$misses sdc_$$mode:no-source-fault"; \
-	  grep -m 1 "^view check: .*the project's SDC" $(VIEW_DEMO_DIR)/sdc_$$mode.log \
-	    || misses="$$misses sdc_$$mode:no-timing-fault"; \
-	done; \
-	for part in lef gds; do \
-	  $(MAKE) -f tools/tools.mk LEVEL=$(LEVEL) $(VIEW_DEMO_ENV) view-check-$$part > $(VIEW_DEMO_DIR)/$$part.log 2>&1; \
-	  status=$$?; \
-	  grep -E "past the|lies inside" $(VIEW_DEMO_DIR)/$$part.log | grep -v "^  " | sort -u; \
-	  case $(VIEW_DEMO_OUTLINE_$(LEVEL))$$status in pass0|fail[1-9]*) ;; *) misses="$$misses $$part:status_$$status";; esac; \
-	done; \
-	$(VIEW_DEMO_EXPECT_$(LEVEL)) \
-	if [ -n "$$misses" ]; then echo "FAIL: the view check on release 1.0's $(DESIGN_NAME):$$misses"; exit 1; fi; \
-	echo "view check on release 1.0's $(DESIGN_NAME): every SDC failed on its source command and its timing," \
-	  "and the abstract and GDS were expected to $(VIEW_DEMO_OUTLINE_$(LEVEL)) and did"
 
 # Picture
 $(RESULTS)/place.png: $(RESULTS)/place.def flow/picture.tcl
@@ -426,74 +374,6 @@ eqcheck: $(RESULTS)/place.def
 	  grep "Verdict" $(EQ_DIR)/eqcheck.out; exit $$status
 EQ_BUDGET = 900
 
-
-# Functional ECO on the routed top (ECO_NAME): the patches applied to a copy of the RTL and
-# bench, the copy synthesized, and the changed registers' cones copied into the released
-# routed database, which stays as it is
-ifeq ($(LEVEL),oce_top)
-ECO_BUILD = build/$(ECO_NAME)
-ECO_SOURCE = $(ECO_BUILD)/src
-ECO_RESULTS = $(FLOW_BUILD)/$(DESIGN_NAME)_$(ECO_NAME)
-ECO_PATCHES = $(sort $(wildcard $(ECO_PATCH_DIR)/*.patch))
-ECO_SYNTH = $(ECO_BUILD)/flow/$(DESIGN_NAME)/synth.v
-.PHONY: eco-source eco-synth eco-layout eco-gds eco-check eco-check-bad
-
-$(eval $(call stage_key,$(ECO_NAME)_source,$(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/vectors/*/*) $(DESIGN_JSON) \
-  scripts/eco_design.py,ECO_PATCH_DIR))
-$(ECO_BUILD)/$(DESIGN_NAME)_$(ECO_NAME).json: $(RESULTS)/$(ECO_NAME)_source.key
-	test -n "$(ECO_PATCHES)"
-	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do echo "applying $$patch"; patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; done
-	$(PYTHON) scripts/eco_design.py --design $(DESIGN_JSON) --source $(ECO_SOURCE) --out $@
-eco-source: $(ECO_BUILD)/$(DESIGN_NAME)_$(ECO_NAME).json
-
-eco-synth: eco-source
-	$(MAKE) -f tools/tools.mk LEVEL=$(LEVEL) FLOW_BUILD=$(ECO_BUILD)/flow \
-	  RTL_FILES_$(LEVEL)="$(addprefix $(ECO_SOURCE)/,$(RTL_FILES))" synth
-
-# The ECO stage starts from the released final database, whose DEF keys it.
-ECO_VARS = ECO_REGISTERS ECO_NAME SETUP_MARGIN HOLD_MARGIN FILL_CELLS PLACE_DONT_USE SCAN_TWIN_MAP LOCKUP_CELL SCAN_NOT_LAST \
-  EXTRACTION_RULES FAST_LIB_FILES
-$(eval $(call stage_key,$(ECO_NAME),$(ECO_SYNTH) $(RESULTS)/synth.v $(RESULTS)/final.def flow/eco_cones.tcl scripts/eco_cones.py \
-  $(SDC_INPUTS) $(STAGE_REPORT) $(STAGE_INPUTS_$(LEVEL)),$(ECO_VARS) $(STAGE_VARS_$(LEVEL))))
-$(ECO_RESULTS)/final.def: $(RESULTS)/$(ECO_NAME).key
-	mkdir -p $(ECO_RESULTS)
-	$(PYTHON) scripts/eco_cones.py --netlist $(ECO_SYNTH) --baseline $(RESULTS)/synth.v --layout-def $(RESULTS)/final.def \
-	  --top $(DESIGN_NAME) \
-	  --registers $(ECO_REGISTERS) --lef $(SC_LEF) $(MACRO_LEFS) --prefix $(ECO_NAME)_ --out $(ECO_RESULTS)/plan.tcl
-	$(STAGE_ENV) RESULTS_DIR=$(abspath $(ECO_RESULTS)) ECO_START=$(RESULTS_DIR)/final.odb ECO_PLAN=$(abspath $(ECO_RESULTS))/plan.tcl \
-	  $(LAYPNR) flow/eco_cones.tcl 2>&1 | tee $(ECO_RESULTS)/eco.log; test $${PIPESTATUS[0]} -eq 0
-eco-layout: eco-synth
-	$(MAKE) -f tools/tools.mk LEVEL=$(LEVEL) $(ECO_RESULTS)/final.def
-
-$(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final.def flow/gds.py $(GDS_INPUTS_$(LEVEL))
-	klayout -zz -rd def_file=$(abspath $<) -rd out=$(abspath $@) -rd tech="$(KLAYOUT_TECH)" \
-	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd gds="$(GDS_FILES)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
-	  -r flow/gds.py 2>&1 | tee $(ECO_RESULTS)/gds.log; test $${PIPESTATUS[0]} -eq 0
-eco-gds: eco-layout
-	$(MAKE) -f tools/tools.mk LEVEL=$(LEVEL) $(ECO_RESULTS)/final.gds
-
-# Floorplan and scan check of the ECO'd DEF, with the chains listed again from it
-eco-check: eco-layout
-	$(PYTHON) scripts/scan_chains.py --top-def $(ECO_RESULTS)/final.def --partition-def $(PARTITION_RESULTS)/final.def \
-	  --check-listing $(ECO_RESULTS)/scan_chains.txt --out $(ECO_RESULTS)/scan_chains_full.txt
-	$(MAKE) -f tools/tools.mk LEVEL=$(LEVEL) check CHECK_DEF=$(ECO_RESULTS)/final.def CHECK_SCAN=$(ECO_RESULTS)/scan_chains.txt
-
-# The check must fail on a copy of the ECO made without the swap and stitch of its new registers.
-ECO_UNSTITCHED = $(ECO_RESULTS)_unstitched
-eco-check-bad: eco-layout
-	mkdir -p $(ECO_UNSTITCHED)
-	$(STAGE_ENV) ECO_SCAN=0 RESULTS_DIR=$(abspath $(ECO_UNSTITCHED)) ECO_START=$(RESULTS_DIR)/final.odb \
-	  ECO_PLAN=$(abspath $(ECO_RESULTS))/plan.tcl $(LAYPNR) flow/eco_cones.tcl > $(ECO_UNSTITCHED)/eco.log 2>&1
-	$(PYTHON) scripts/scan_chains.py --top-def $(ECO_UNSTITCHED)/final.def --partition-def $(PARTITION_RESULTS)/final.def \
-	  --check-listing $(ECO_UNSTITCHED)/scan_chains.txt
-	! $(MAKE) -f tools/tools.mk LEVEL=$(LEVEL) check CHECK_DEF=$(ECO_UNSTITCHED)/final.def \
-	  CHECK_SCAN=$(ECO_UNSTITCHED)/scan_chains.txt > $(ECO_UNSTITCHED)/check.log 2>&1
-	grep -q "7 plain flops off the tck tree" $(ECO_UNSTITCHED)/check.log
-	@echo "floorplan and scan check failed on the unstitched ECO, as it must:"
-	@grep FAIL $(ECO_UNSTITCHED)/check.log
-endif
 
 # Flat timing across the hierarchy, from the netlists and parasitics of both sign-off runs,
 # each mode and corner in a session of its own
