@@ -61,7 +61,7 @@ final-checks: latency
 	$(MAKE) scan-sim SCAN_STAGE=final
 	$(MAKE) simchecks-netlist SIM_BUILD=build/simchecks_final XPROP_LIST=tests/xprop/control_outputs_stitched.txt \
 	  TOP_NETLIST=build/scansim/final/oce_top.v PART_NETLIST=build/scansim/final/oce_part.v
-	$(MAKE) bist-start-unit
+	$(MAKE) bist-start-unit mbist-unit
 
 # Hand-off views, from the final layouts and from the netlists and parasitics of their sign-off runs
 VIEWS_BUILD ?= build/views

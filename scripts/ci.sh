@@ -44,6 +44,7 @@ step top_function verdict build/ci/top_function \
 step decision_latency python3 scripts/measure_decision_latency.py
 step reset_and_mbist make simchecks
 step bist_start_unit make bist-start-unit
+step mbist_unit make mbist-unit
 
 # Partition flow through global placement, with its gate on endpoints,
 # constraints, macros and supplies

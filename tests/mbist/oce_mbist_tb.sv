@@ -15,9 +15,12 @@ module oce_mbist_tb;
   localparam int RUN_CYCLES = 2700;
   localparam int POLL_LIMIT = 8;
   localparam int ACCESS_LIMIT = 400;
+  localparam logic [3:0] IDCODE = 4'b0001;
   localparam logic [3:0] BIST_CTRL = 4'b0011;
   localparam logic [3:0] BIST_STATUS = 4'b0100;
   localparam logic [11:0] ADDRESS_STATUS = 12'h008;
+  localparam logic [3:0] IDCODE_VERSION = 4'd1;
+  localparam logic [31:0] IDCODE_VALUE = {IDCODE_VERSION, 28'hCE0_1F0F};
 
   // Ports, named as the design's
   logic        clk;
@@ -278,6 +281,7 @@ module oce_mbist_tb;
   endtask
 
   logic [255:0] shifted;
+  logic [31:0] idcode;
   logic [STATUS_LENGTH-1:0] status;
   logic [31:0] register_status;
   bit completed;
@@ -329,6 +333,14 @@ module oce_mbist_tb;
     join
     repeat (TRST_CYCLES) tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
+
+    // IDCODE and its version field
+    tap_instruction(IDCODE);
+    tap_data(32, '0, shifted);
+    idcode = shifted[31:0];
+    $display("IDCODE %08h, version %0d", idcode, idcode[31:28]);
+    check(idcode[31:28] === IDCODE_VERSION, $sformatf("IDCODE version %0d, expected %0d", idcode[31:28], IDCODE_VERSION));
+    check(idcode === IDCODE_VALUE, $sformatf("IDCODE %08h, expected %08h", idcode, IDCODE_VALUE));
 
     // bist_mode on, then start
     tap_instruction(BIST_CTRL);

@@ -4,6 +4,14 @@ module oce_mbist_tb;
   localparam realtime PERIOD = 0.943ns;
   localparam int OPERATIONS = 2560;
 
+  // A change of start or bist_mode is judged once both have held for eight
+  // cycles, so the clear cycle comes nine cycles after a new start.
+  localparam int CLEAR_LATENCY = 9;
+
+  // Two BIST_CTRL updates are at least one 2-bit DR scan apart (127 clk
+  // cycles), and the controller relies on it, so the bench waits as long.
+  localparam int UPDATE_SPACING = 127;
+
   logic clk;
   logic rst_n = 1'b0;
   logic bist_mode = 1'b0;
@@ -114,6 +122,14 @@ module oce_mbist_tb;
     #(PERIOD / 4);
   endtask
 
+  // No operation and no clear cycle from the controller
+  task automatic quiet(input int count, input string message);
+    for (int waited = 1; waited <= count; waited++) begin
+      cycles(1);
+      check(!cmd_valid && !cmd_write, $sformatf("%s, %0d cycles on", message, waited));
+    end
+  endtask
+
   // Expected operations in order: {write, data, address}
   logic [9:0] expected [$];
 
@@ -149,6 +165,7 @@ module oce_mbist_tb;
     int cycle;
 
     start = 1'b1;
+    quiet(CLEAR_LATENCY - 1, "controller idle in the settle window");
     cycles(1);
     check(!cmd_valid && cmd_write, "clear cycle after start");
     check(!done, "done low while running");
@@ -172,7 +189,7 @@ module oce_mbist_tb;
     check(count == OPERATIONS, $sformatf("%0d operations", count));
     check(cycle - last_cycle == 32, $sformatf("done %0d cycles after the last operation", cycle - last_cycle));
     start = 1'b0;
-    cycles(5);
+    quiet(UPDATE_SPACING, "no run when start is cleared");
     check(done, "done held after the run");
   endtask
 
@@ -239,11 +256,10 @@ module oce_mbist_tb;
 
     // Start ignored while bist_mode is 0
     start = 1'b1;
-    cycles(4);
-    check(!cmd_valid && !cmd_write, "no start while bist_mode is 0");
+    quiet(UPDATE_SPACING, "no start while bist_mode is 0");
     start = 1'b0;
     bist_mode = 1'b1;
-    cycles(4);
+    quiet(UPDATE_SPACING, "no start when bist_mode is set");
 
     // Collar through directed operations: write ones, read against zeros,
     // an address out of range, then a clear
@@ -283,7 +299,8 @@ module oce_mbist_tb;
     bist_mode = 1'b0;
     cycles(2);
     check(!cmd_valid && !done, "run aborted by bist_mode");
-    cycles(10);
+    quiet(UPDATE_SPACING, "run aborted by bist_mode");
+    check(!done, "done low after an aborted run");
 
     // Results reset with rst_n
     rst_n = 1'b0;
