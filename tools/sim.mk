@@ -1,7 +1,7 @@
 # Poppy command lines of the project's own simulation checks: the four-state
 # reset check (tests/xprop) and the MBIST run through the TAP (tests/mbist),
-# on the RTL and on netlists. Included by the project Makefile, run from the
-# checkout's root.
+# on the RTL and on netlists, and the unit benches of the MBIST controller
+# (tests/unit). Included by the project Makefile, run from the checkout's root.
 
 PYTHON ?= python3
 SIM_BUILD ?= build/simchecks
@@ -178,56 +178,72 @@ mbist-netlist: $(SIM_CELL_DIR)/.copied sim-netlists
 	$(sim_verdict)
 
 # The check on bad inputs: a fault suffix that names all four history
-# macros, and a copy of the RTL whose collars never raise their fail flag
+# macros, a copy of the RTL whose collars never raise their fail flag, and a
+# copy whose TAP reads IDCODE version 0
 MBIST_DEMO = $(MBIST_BUILD)/demo
 MBIST_DEMO_FILE = rtl/oce_bist_collar.sv
+MBIST_DEMO_TAP = rtl/oce_tap.sv
 
 mbist-fail-demo:
 	@mkdir -p $(MBIST_DEMO)/rtl
 	@sed "s/^      fail <= 1'b1;$$/      fail <= 1'b0;/" $(MBIST_DEMO_FILE) > $(MBIST_DEMO)/$(MBIST_DEMO_FILE)
 	@changed=$$(diff $(MBIST_DEMO_FILE) $(MBIST_DEMO)/$(MBIST_DEMO_FILE) | grep -c '^<'); \
 	  test $$changed -eq 1 || { echo "FAIL: the demonstration edit changed $$changed lines of $(MBIST_DEMO_FILE), not one"; exit 1; }
+	@sed "s/^  localparam logic \[3:0\] REVISION = 4'd1;$$/  localparam logic [3:0] REVISION = 4'd0;/" $(MBIST_DEMO_TAP) > $(MBIST_DEMO)/$(MBIST_DEMO_TAP)
+	@changed=$$(diff $(MBIST_DEMO_TAP) $(MBIST_DEMO)/$(MBIST_DEMO_TAP) | grep -c '^<'); \
+	  test $$changed -eq 1 || { echo "FAIL: the demonstration edit changed $$changed lines of $(MBIST_DEMO_TAP), not one"; exit 1; }
 	$(call sim_file_list,$(MBIST_BUILD)/rtl/files.f,$(MBIST_BENCH) $(SIM_RTL_FILES) $(SIM_MACRO_MODELS) $(SIM_RTL_CELLS))
 	$(call sim_file_list,$(MBIST_DEMO)/files.f,$(MBIST_BENCH) $(patsubst $(MBIST_DEMO_FILE),$(MBIST_DEMO)/$(MBIST_DEMO_FILE),$(SIM_RTL_FILES)) $(SIM_MACRO_MODELS) $(SIM_RTL_CELLS))
+	$(call sim_file_list,$(MBIST_DEMO)/revision.f,$(MBIST_BENCH) $(patsubst $(MBIST_DEMO_TAP),$(MBIST_DEMO)/$(MBIST_DEMO_TAP),$(SIM_RTL_FILES)) $(SIM_MACRO_MODELS) $(SIM_RTL_CELLS))
 	@echo "bad input 1: +oce_fault=u_history.u_history_ram.u_macro:3:1:1, a suffix of all four history macros"
 	@echo "bad input 2: +oce_fault=u_part_x*.u_history.u_history_ram.u_macro:3:1:1, a pattern of two history macros"
 	@echo "bad input 3: $(MBIST_DEMO)/$(MBIST_DEMO_FILE), the collar's \"fail <= 1'b1;\" made \"fail <= 1'b0;\""
+	@echo "bad input 4: $(MBIST_DEMO)/$(MBIST_DEMO_TAP), the revision made 0"
 	@misses=""; \
 	$(call sim_run_bad,$(MBIST_BUILD)/rtl/files.f,oce_mbist_tb,"+oce_fault=u_history.u_history_ram.u_macro:3:1:1",$(MBIST_DEMO)/ambiguous.log,names 4 macros); \
 	$(call sim_run_bad,$(MBIST_BUILD)/rtl/files.f,oce_mbist_tb,"+oce_fault=u_part_x*.u_history.u_history_ram.u_macro:3:1:1",$(MBIST_DEMO)/pattern.log,names 2 macros); \
 	$(call sim_run_bad,$(MBIST_DEMO)/files.f,oce_mbist_tb,"+oce_fault=u_ref_store.u_ram.u_macro:230:63:1",$(MBIST_DEMO)/collar.log,macro 20 passed with a fault); \
+	$(call sim_run_bad,$(MBIST_DEMO)/revision.f,oce_mbist_tb,,$(MBIST_DEMO)/revision.log,IDCODE version 0. expected 1); \
 	$(sim_verdict)
 
-# MBIST start rule: the unit bench of the BIST_CTRL crossing and the
-# controller, on a copy of rtl/ with the ECO's patch applied, and on the
-# release RTL, which must miss exactly the cases listed below
-BIST_START_BUILD ?= build/eco/mbist_start
-BIST_START_PATCH = eco/mbist_start/rtl.patch
+# Unit benches of the MBIST controller on the RTL: the BIST_CTRL crossing
+# with the start rule, and the March C- sequence with the collars. Each is
+# linted before it runs.
+UNIT_BUILD ?= $(SIM_BUILD)/unit
+UNIT_RTL = rtl/oce_sync.sv rtl/oce_bist_collar.sv rtl/oce_mbist.sv rtl/oce_ram_64x64_1r1w.sv rtl/oce_ram_256x64_1p.sv
+BIST_START_BUILD = $(UNIT_BUILD)/bist_start
 BIST_START_BENCH = tests/unit/oce_bist_start_tb.sv
-BIST_START_RTL = rtl/oce_sync.sv rtl/oce_bist_collar.sv rtl/oce_mbist.sv rtl/oce_ram_64x64_1r1w.sv rtl/oce_ram_256x64_1p.sv
-BIST_START_RELEASE_MISSES = 00_to_11 01_to_10 reset_11_after_run reset_11_in_run start_in_reset clear_in_drain
+MBIST_UNIT_BUILD = $(UNIT_BUILD)/mbist
+MBIST_UNIT_BENCH = tests/unit/oce_mbist_tb.sv
 
-.PHONY: bist-start-unit bist-start-unit-release
+# Planted faults of the controller bench: macro (0 the 64x64, 1 the 256x64),
+# the wrapper's instance, address, bit and value. The addresses keep clear of
+# those that the bench itself writes.
+MBIST_UNIT_FAULTS = 0:u_ram_64:37:11:1 1:u_ram_256:143:50:0
+
+# $(1) bench file, $(2) its top, $(3) folder
+define unit_lint
+	$(call sim_file_list,$(3)/files.f,$(1) $(UNIT_RTL) $(SIM_MACRO_MODELS))
+	@verilator --lint-only --timing -Wall --top-module $(2) -f $(3)/files.f > $(3)/lint.log 2>&1 \
+	  || { cat $(3)/lint.log; echo "FAIL: lint of $(1) on the RTL"; exit 1; }
+endef
+
+.PHONY: bist-start-unit mbist-unit
 bist-start-unit:
-	@test -f $(BIST_START_PATCH) || { echo "FAIL: no patch at $(BIST_START_PATCH)"; exit 1; }
-	@rm -rf $(BIST_START_BUILD)/src && mkdir -p $(BIST_START_BUILD)/src
-	@cp -r rtl $(BIST_START_BUILD)/src/
-	@cd $(BIST_START_BUILD)/src && patch -p1 --batch --forward < $(abspath $(BIST_START_PATCH)) > ../patch.log 2>&1 \
-	  || { cat ../patch.log; echo "FAIL: $(BIST_START_PATCH) does not apply to rtl/"; exit 1; }
-	$(call sim_file_list,$(BIST_START_BUILD)/patched/files.f,$(BIST_START_BENCH) $(addprefix $(BIST_START_BUILD)/src/,$(BIST_START_RTL)) $(SIM_MACRO_MODELS))
-	@verilator --lint-only --timing -Wall --top-module oce_bist_start_tb -f $(BIST_START_BUILD)/patched/files.f > $(BIST_START_BUILD)/patched/lint.log 2>&1 \
-	  || { cat $(BIST_START_BUILD)/patched/lint.log; echo "FAIL: lint of the bench on the patched RTL"; exit 1; }
+	$(call unit_lint,$(BIST_START_BENCH),oce_bist_start_tb,$(BIST_START_BUILD))
 	@misses=""; \
-	$(call sim_run,$(BIST_START_BUILD)/patched/files.f,oce_bist_start_tb,,$(BIST_START_BUILD)/patched/bench.log); \
-	grep -E "^SUMMARY" $(BIST_START_BUILD)/patched/bench.log; \
+	$(call sim_run,$(BIST_START_BUILD)/files.f,oce_bist_start_tb,,$(BIST_START_BUILD)/bench.log); \
+	grep -E "^SUMMARY" $(BIST_START_BUILD)/bench.log; \
 	$(sim_verdict)
 
-bist-start-unit-release:
-	$(call sim_file_list,$(BIST_START_BUILD)/release/files.f,$(BIST_START_BENCH) $(BIST_START_RTL) $(SIM_MACRO_MODELS))
-	@echo "bad input: the release RTL, which must miss exactly: $(BIST_START_RELEASE_MISSES)"
+mbist-unit:
+	$(call unit_lint,$(MBIST_UNIT_BENCH),oce_mbist_tb,$(MBIST_UNIT_BUILD))
 	@misses=""; \
-	$(call sim_run_bad,$(BIST_START_BUILD)/release/files.f,oce_bist_start_tb,,$(BIST_START_BUILD)/release/bench.log,^cases missed: $(BIST_START_RELEASE_MISSES)$$); \
-	grep -E "^SUMMARY" $(BIST_START_BUILD)/release/bench.log; \
+	$(call sim_run,$(MBIST_UNIT_BUILD)/files.f,oce_mbist_tb,,$(MBIST_UNIT_BUILD)/clean.log); \
+	for fault in $(MBIST_UNIT_FAULTS); do \
+	  IFS=:; set -- $$fault; IFS=" "; \
+	  $(call sim_run,$(MBIST_UNIT_BUILD)/files.f,oce_mbist_tb,+fail_macro=$$1 +fail_addr=$$3 +oce_fault=$$2.u_macro:$$3:$$4:$$5,$(MBIST_UNIT_BUILD)/fault_$$1.log); \
+	done; \
 	$(sim_verdict)
 
 # Every RTL check and demonstration, then the netlist checks
