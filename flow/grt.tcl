@@ -22,6 +22,10 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/grt_congestion.rpt
+
+# Decaps go in once the tree and its repair have placed their cells, and before the
+# detailed router, which then sees their rails.
+source $::env(FLOW_DIR)/decaps.tcl
 check_placement
 global_connect
 

@@ -93,6 +93,15 @@ export PDN_MACRO_M5_OFFSET = 0.54
 export PLACE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
 export PLACE_DENSITY = 0.62
 export PLACE_SEED = 1
+# Spare cells, in groups on a grid after the global placement. A group can serve a metal fix
+# within one pitch of wire at the slow corner (specification, section "Spare cells").
+export SPARE_CELLS = INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R \
+  AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R AO22x1_ASAP7_75t_R BUFx2_ASAP7_75t_R XOR2x1_ASAP7_75t_R
+export SPARE_FLOP = SDFHx1_ASAP7_75t_R
+export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
+export SPARE_PITCH = 19.44
+export SPARE_MIN_RUN = 2.16
+export SPARE_DENSE_PATTERNS = g_lane* u_ls_accum.*
 export CLOCK_WIRE_LAYER = M5
 # For the congestion estimate after placement
 export ROUTING_LAYER_ADJUSTMENT = 0.3
@@ -119,6 +128,13 @@ export HOLD_MARGIN = 8
 # Hold buffers must stay under 10% of the cell area; the repair warns past this share of cells.
 export HOLD_BUFFER_PERCENT = 10
 export HOLD_BUFFER_PATTERN = hold*
+
+# Decaps after the tree and its repair: half of each gap, keeping 0.54 um free at both
+# ends for routed repair
+export DECAP_CELLS = DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
+export DECAP_FILL = 0.5
+export DECAP_KEEP = 0.54
+export DECAP_MIN_GAP = 1.62
 
 # Routing
 export EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules

@@ -66,6 +66,9 @@ export CHANNEL_MOUTH_WIDTH = 8.64
 export TAP_REGION_WIDTH = 43.2
 export TAP_REGION_HEIGHT = 25.92
 export TAP_REGION_PATTERN = u_tap.*
+# Revision cells, from the TAP region's south-west corner
+export REVISION_OFFSET_X = 4.32
+export REVISION_OFFSET_Y = 12.96
 # The outline steps by common multiples of the site, row and M2 to M6 track
 # pitches, so that the partition's pins fall on the top's tracks.
 export OUTLINE_GRID_X = 2.16
@@ -135,6 +138,15 @@ export PDN_M8_M9_CUT_PITCH = 0.114
 export PLACE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL* DLL*
 export PLACE_DENSITY = 0.6
 export PLACE_SEED = 1
+# Spare cells, in groups on a grid after the global placement. A group can serve a metal fix
+# within one pitch of wire at the slow corner (specification, section "Spare cells").
+export SPARE_CELLS = INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R \
+  AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R AO22x1_ASAP7_75t_R BUFx2_ASAP7_75t_R XOR2x1_ASAP7_75t_R
+export SPARE_FLOP = SDFHx1_ASAP7_75t_R
+export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
+export SPARE_PITCH = 19.44
+export SPARE_MIN_RUN = 2.16
+export SPARE_DENSE_PATTERNS = u_solver.* u_tap.* u_mbist.*
 export CLOCK_WIRE_LAYER = M5
 # For the congestion estimate after placement
 export ROUTING_LAYER_ADJUSTMENT = 0.3
@@ -193,6 +205,13 @@ export HOLD_MARGIN = 8
 # Hold buffers must stay under 10% of the cell area.
 export HOLD_BUFFER_PERCENT = 10
 export HOLD_BUFFER_PATTERN = hold*
+
+# Decaps after the tree and its repair: half of each gap, keeping 0.54 um free at both
+# ends for routed repair
+export DECAP_CELLS = DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
+export DECAP_FILL = 0.5
+export DECAP_KEEP = 0.54
+export DECAP_MIN_GAP = 1.62
 
 # Routing
 export EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules

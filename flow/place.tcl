@@ -22,6 +22,7 @@ if {$step eq "first"} {
 }
 
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+source $::env(FLOW_DIR)/spares.tcl
 
 # Legal rows, so that keep-outs and the checks after this stage see the real places
 detailed_placement

@@ -274,6 +274,48 @@ foreach row [$block getRows] {
 }
 puts "taps added in short rows: $short_row_taps"
 
+# Revision cells
+# Each IDCODE version bit's tie-high and tie-low stand side by side in one row of the TAP
+# region, fixed, with a free site between pairs, so that a metal change can move the bit's
+# connection from one to the other without touching the base layers.
+set revision_x [expr {round(($logic_west + $mouth + $::env(REVISION_OFFSET_X)) * $dbu)}]
+set revision_y [expr {round($::env(REVISION_OFFSET_Y) * $dbu)}]
+set revision_row ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] <= $revision_y && $revision_y < [$box yMax] && [$box xMin] <= $revision_x && $revision_x < [$box xMax]} {
+    set revision_row $row
+  }
+}
+if {$revision_row eq ""} {
+  error "no row under the revision cells' place"
+}
+set site_width [[$revision_row getSite] getWidth]
+set x [expr {[[$revision_row getBBox] xMin] + (($revision_x - [[$revision_row getBBox] xMin]) / $site_width) * $site_width}]
+set y [[$revision_row getBBox] yMin]
+set revision_cells 0
+for {set bit 0} {$bit < 4} {incr bit} {
+  foreach half {high low} {
+    set inst [$block findInst "u_tap.u_revision_$bit.u_$half"]
+    if {$inst eq "NULL"} {
+      error "revision cell u_tap.u_revision_$bit.u_$half is not in the netlist"
+    }
+    $inst setOrient [$revision_row getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+    incr x [[$inst getMaster] getWidth]
+    incr revision_cells
+  }
+  incr x $site_width
+}
+puts "revision cells fixed: $revision_cells"
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 write_db $::env(RESULTS_DIR)/floorplan.odb
