@@ -41,7 +41,8 @@ latency:
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off of both levels, then the project's own checks on the final layouts
+# Whole sign-off of both levels, then the project's own checks on the final layouts, the
+# tapeout digest among them
 # One whole run at a time: two side by side with other jobs ran out of memory (run r15).
 signoff: part-gds part-abstract top-gds
 	$(SIGNOFF) run signoff/oce_part.toml --out $(SIGNOFF_BUILD)/oce_part
@@ -62,6 +63,9 @@ final-checks: latency
 	$(MAKE) simchecks-netlist SIM_BUILD=build/simchecks_final XPROP_LIST=tests/xprop/control_outputs_stitched.txt \
 	  TOP_NETLIST=build/scansim/final/oce_top.v PART_NETLIST=build/scansim/final/oce_part.v
 	$(MAKE) bist-start-unit mbist-unit
+	$(MAKE) part-check-spare-bad CHECK_DEF=$(FLOW_BUILD)/oce_part/final.def
+	$(MAKE) top-check-spare-bad CHECK_DEF=$(FLOW_BUILD)/oce_top/final.def
+	$(MAKE) digest-check digest-check-bad
 
 # Hand-off views, from the final layouts and from the netlists and parasitics of their sign-off runs
 VIEWS_BUILD ?= build/views
@@ -85,6 +89,44 @@ views:
 	$(MAKE) part-view-check top-view-check VIEWS_BUILD=$(VIEWS_BUILD)
 	$(PYTHON) scripts/views_manifest.py --views $(VIEWS_BUILD) --flow $(FLOW_BUILD) --signoff $(SIGNOFF_BUILD) \
 	  $(foreach level,$(LEVELS),--layout $(level)=$(level)) --scan-chains oce_top --run "$(VIEWS_RUN)" $(LEVELS)
+
+# Tapeout digest
+# Each level's cell places and GDS base layers, written at tapeout into tapeout/ and
+# checked against every later build of the same release
+DIGEST_LEVELS ?= $(LEVELS)
+DIGEST_LAYOUTS ?= $(FLOW_BUILD)
+DIGEST_DIR ?= tapeout
+DIGEST_WORK ?= build/digest
+DIGEST_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+DIGEST = $(DIGEST_PYTHON) scripts/layout_digest.py --level $* --def $(DIGEST_LAYOUTS)/$*/final.def \
+  --gds $(DIGEST_LAYOUTS)/$*/final.gds
+.PHONY: digest-write digest-check digest-check-bad
+digest-write: $(addprefix digest-write-,$(DIGEST_LEVELS))
+digest-check: $(addprefix digest-check-,$(DIGEST_LEVELS))
+digest-check-bad: $(addprefix digest-bad-,$(DIGEST_LEVELS))
+digest-write-%:
+	@mkdir -p $(DIGEST_DIR)
+	$(DIGEST) --write $(DIGEST_DIR)/$*.digest
+digest-check-%:
+	$(DIGEST) --check $(DIGEST_DIR)/$*.digest
+
+# The check must fail on a copy of the DEF with one logic cell moved by one site.
+digest-bad-%:
+	@mkdir -p $(DIGEST_WORK)/$*
+	$(DIGEST) --write $(DIGEST_WORK)/$*/good.digest
+	awk '/^ROW / && !step {step = $$12} /^COMPONENTS / {inside = 1} /^END COMPONENTS/ {inside = 0} \
+	  inside && !moved && $$3 !~ /^(FILLER|TAPCELL|DECAP)/ && / \+ PLACED \( / { \
+	    for (i = 4; i < NF; i++) if ($$i == "PLACED") {$$(i + 2) += step; moved = $$2; break}} \
+	  {print} END {print moved > "$(DIGEST_WORK)/$*/moved.txt"}' $(DIGEST_LAYOUTS)/$*/final.def > $(DIGEST_WORK)/$*/moved.def
+	test -s $(DIGEST_WORK)/$*/moved.txt
+	! $(DIGEST_PYTHON) scripts/layout_digest.py --level $* --def $(DIGEST_WORK)/$*/moved.def --gds $(DIGEST_LAYOUTS)/$*/final.gds \
+	  --check $(DIGEST_WORK)/$*/good.digest > $(DIGEST_WORK)/$*/moved.log
+	grep -q "^DIFFERS cell records differ in x band" $(DIGEST_WORK)/$*/moved.log
+	grep -q "^DIFFERS cell records differ in y band" $(DIGEST_WORK)/$*/moved.log
+	grep -q "^DIFFERS sorted cell records differ" $(DIGEST_WORK)/$*/moved.log
+	! grep -q "^DIFFERS \(count of\|base layer\)" $(DIGEST_WORK)/$*/moved.log
+	@echo "digest check failed on $$(cat $(DIGEST_WORK)/$*/moved.txt) moved by one site, as it must:"
+	@cat $(DIGEST_WORK)/$*/moved.log
 
 clean:
 	rm -rf build/flow build/signoff build/simchecks

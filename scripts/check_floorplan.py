@@ -20,8 +20,14 @@ CHANNEL_MAX = 10.0
 STRIP_RATIO = (4.5, 5.5)
 PLACEMENT_ORDER_RATIO = 0.35
 LOCKUP_MASTER = "DLLx1"
-PLAIN_FLOP = re.compile(r"DFF")
+PLAIN_FLOP = re.compile(r"(ASYNC_)?DFF")
+SCAN_FLOP = re.compile(r"SDF")
 TEST_CLOCK = "tck"
+
+# Cells outside the function
+SPARE_PREFIX = "spare_"
+DECAP_PREFIX = "DECAP"
+TIE_MASTERS = ("TIELO", "TIEHI")
 
 # Blockage edges sit on the site grid, and the hold buffer strips start behind the endcaps.
 GRID_ALLOWANCE = 0.06
@@ -37,6 +43,7 @@ DEF_ORIENT = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}
 class Failures:
     def __init__(self):
         self.items = []
+        self.notes = []
         self.passed = 0
 
     def check(self, condition, message):
@@ -175,11 +182,31 @@ def parse_special_layers(records):
 def parse_nets(records):
     nets = {}
     for record in records:
-        words = record.split()
-        name = unescape(words[0])
-        terms = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", record)]
+        connections = record.split(" + ", 1)[0]
+        name = unescape(connections.split()[0])
+        terms = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", connections)]
         nets[name] = terms
     return nets
+
+
+def kind(master):
+    return re.sub(r"_ASAP7_75t_\w+$", "", master)
+
+
+def by_kind(masters):
+    counts = {}
+    for master in masters:
+        counts[kind(master)] = counts.get(kind(master), 0) + 1
+    return ", ".join(f"{name} {count}" for name, count in sorted(counts.items()))
+
+
+def note_spares_and_decaps(result, components, sizes):
+    spares = [master for name, (master, place) in components.items() if name.startswith(SPARE_PREFIX)]
+    groups = sum(1 for master in spares if master.startswith(TIE_MASTERS))
+    result.notes.append(f"spares: {len(spares)} cells in {groups} groups" + (f" ({by_kind(spares)})" if spares else ""))
+    decaps = [master for master, place in components.values() if master.startswith(DECAP_PREFIX)]
+    area = sum(sizes[master][0] * sizes[master][1] for master in decaps)
+    result.notes.append(f"decaps: {len(decaps)} cells, {area:.1f} um2" + (f" ({by_kind(decaps)})" if decaps else ""))
 
 
 def layer_index(layer):
@@ -298,7 +325,8 @@ def check_utilization(result, header, components, sizes, settings, macros):
             max(r[0] + r[2] * r[3] for r in rows), max(r[1] for r in rows) + row_height)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cell_area = sum(sizes[master][0] * sizes[master][1] for name, (master, place) in components.items()
-                    if name not in macros and not master.startswith(("TAPCELL", "FILLER")))
+                    if name not in macros and not name.startswith(SPARE_PREFIX)
+                    and not master.startswith(("TAPCELL", "FILLER", DECAP_PREFIX)))
     macro_area = sum(sizes[components[name][0]][0] * sizes[components[name][0]][1] for name in macros)
     utilization = 100.0 * (cell_area + macro_area) / core_area
     result.check(float(settings["CORE_UTILIZATION"]) == PARTITION_UTILIZATION,
@@ -341,8 +369,12 @@ def check_chains(result, chains, components, nets, pins, expected, partitions=()
                      f"chain {chain['index']} has {chain['length']} flops, over 2% from the mean {mean:.1f}")
     on_chains = [entry["name"] for chain in chains for entry in chain["entries"] if entry["name"] not in partitions]
     result.check(len(on_chains) == len(set(on_chains)), "a flop stands on two chains")
-    scan_flops = {name for name, (master, place) in components.items() if master.startswith("SDF")}
-    missing = scan_flops - set(on_chains)
+    on_chain_set = set(on_chains)
+    spare_flops = sorted(name for name, (master, place) in components.items()
+                         if name.startswith(SPARE_PREFIX) and (PLAIN_FLOP.match(master) or SCAN_FLOP.match(master)))
+    scan_flops = {name for name, (master, place) in components.items()
+                  if SCAN_FLOP.match(master) and not name.startswith(SPARE_PREFIX)}
+    missing = scan_flops - on_chain_set
     result.check(not missing, f"{len(missing)} scan flops on no chain, such as {sorted(missing)[:3]}")
 
     # Connections in the DEF, through any buffers that repair put on a link
@@ -389,8 +421,45 @@ def check_chains(result, chains, components, nets, pins, expected, partitions=()
     # Full scan: a flop left plain is an X source in capture, so only the TAP's raw tck
     # tree, which holds the test set-up, may keep plain flops.
     plain = sorted(name for name, (master, place) in components.items()
-                   if PLAIN_FLOP.match(master) and clock_root(name) != ("PIN", TEST_CLOCK))
+                   if PLAIN_FLOP.match(master) and not name.startswith(SPARE_PREFIX)
+                   and clock_root(name) != ("PIN", TEST_CLOCK))
     result.check(not plain, f"{len(plain)} plain flops off the {TEST_CLOCK} tree, such as {plain[:3]}")
+
+    # Spare flops off the chains must be unused: clock pin on a tie net and no load on
+    # any output. A metal fix that uses one must stitch it into a chain in the same change.
+    unused = 0
+    stitched = 0
+    in_use = []
+    for name in spare_flops:
+        if name in on_chain_set:
+            stitched += 1
+            continue
+        master = components[name][0]
+        reasons = []
+        clock_net = net_of.get((name, "CLK"))
+        source = driver.get(clock_net)
+        if clock_net is None:
+            reasons.append("its clock pin is on no net")
+        elif source is None or source[0] == "PIN" or not components[source[0]][0].startswith(TIE_MASTERS):
+            what = "no driver" if source is None else f"driven by {' '.join(source)}"
+            reasons.append(f"its clock pin is on {clock_net} ({what}), not on a tie net")
+        for pin, direction in sorted(DIRECTIONS.get(master, {}).items()):
+            if direction != "OUTPUT" or (name, pin) not in net_of:
+                continue
+            loads = [term for term in nets[net_of[(name, pin)]] if term != (name, pin)]
+            if loads:
+                more = f" and {len(loads) - 1} more pins" if len(loads) > 1 else ""
+                reasons.append(f"its {pin} drives {' '.join(loads[0])}{more}")
+        if reasons:
+            in_use.append(f"spare flop {name} is in use but on no chain: {' and '.join(reasons)}")
+        else:
+            unused += 1
+    result.items.extend(in_use)
+    if not in_use:
+        result.passed += 1
+    masters = [components[name][0] for name in spare_flops]
+    result.notes.append(f"spare flops: {len(spare_flops)}" + (f" ({by_kind(masters)})" if masters else "")
+                        + f", {unused} unused off the chains, {stitched} on chains, {len(in_use)} in use off the chains")
 
     for chain in chains:
         previous = ("PIN", chain["in"])
@@ -451,6 +520,7 @@ def check_partition(args, result, settings, header, sections, sizes):
     result.check(settings["SCAN_CHAINS"] == str(PARTITION_CHAINS),
                  f"SCAN_CHAINS is {settings['SCAN_CHAINS']}, expected {PARTITION_CHAINS}")
     utilization = check_utilization(result, header, components, sizes, settings, macros)
+    note_spares_and_decaps(result, components, sizes)
     check_chains(result, read_chains(args.scan), components, parse_nets(sections["NETS"]), pins, PARTITION_CHAINS)
     width, height = die[2] - die[0], die[3] - die[1]
     return f"partition {width:.2f} x {height:.2f} um, utilization {utilization or 0:.1f}%"
@@ -514,6 +584,7 @@ def check_top(args, result, settings, header, sections, sizes):
             result.check(pin["layer"] in ("M4", "M6"), f"west port {port} is on {pin['layer']}, not M4 or M6")
     check_layers(result, pins, parse_special_layers(sections["SPECIALNETS"]), settings,
                  TOP_TOP_LAYER, {"M1", "M2"} | TOP_SUPPLY_LAYERS, "M9")
+    note_spares_and_decaps(result, components, sizes)
     chains = read_chains(args.scan) if args.scan else []
     check_chains(result, chains, components, parse_nets(sections["NETS"]), pins, TOP_CHAINS, set(names))
     return f"top {width:.2f} x {height:.2f} um"
@@ -549,6 +620,8 @@ def main():
         summary = check_top(args, result, settings, header, sections, sizes)
     for item in result.items:
         print(f"FAIL {item}")
+    for note in result.notes:
+        print(note)
     print(summary)
     print(f"floorplan check: {result.passed} passed, {len(result.items)} failed")
     return 1 if result.items else 0

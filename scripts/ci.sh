@@ -52,6 +52,7 @@ step part_place make part-place
 step part_equivalence make part-equivalence
 step part_floorplan make part-check
 step part_floorplan_bad make part-check-bad
+step part_floorplan_spare_bad make part-check-spare-bad
 
 # Constraints at both levels
 step part_early verdict build/ci/part_early \

@@ -6,6 +6,7 @@ import re
 import sys
 
 SKIP_PREFIXES = ("TAPCELL", "FILLER", "DECAP")
+SPARE_PREFIX = "spare_"
 
 
 def cell_sizes(lef_files):
@@ -39,12 +40,22 @@ def main():
         print(f"{args.def_file}: no COMPONENTS section")
         return 1
 
-    # Standard cells only: macros, partitions, taps and fill aside
+    # Standard cells of the function, without macros, partitions, taps, fill, decaps and spares
     total = 0.0
     hold = 0.0
     count = 0
+    spares = 0
+    decaps = 0
     for name, master in re.findall(r"^\s*-\s+(\S+)\s+(\S+)", text[start:end], re.M):
-        if master.startswith(SKIP_PREFIXES) or not master.endswith(("_R", "_L", "_SL")):
+        if not master.endswith(("_R", "_L", "_SL")):
+            continue
+        if master.startswith("DECAP"):
+            decaps += 1
+            continue
+        if name.startswith(SPARE_PREFIX):
+            spares += 1
+            continue
+        if master.startswith(SKIP_PREFIXES):
             continue
         if master not in sizes:
             print(f"{args.def_file}: no size for {master}")
@@ -53,6 +64,7 @@ def main():
         if fnmatch.fnmatchcase(name, args.pattern):
             hold += sizes[master]
             count += 1
+    print(f"{args.def_file}: left out {spares} spare cells and {decaps} decaps")
     if total == 0.0:
         print(f"{args.def_file}: no standard cells found")
         return 1

@@ -133,6 +133,17 @@ class Layout:
             self.drivers[net] = found[0] if len(found) == 1 else None
         return self.drivers[net]
 
+    def unused_spare(self, inst):
+        """A spare flop that no metal change has used: clock on a tie cell, output unloaded."""
+        if not inst.startswith("spare_"):
+            return False
+        clock = self.net_of.get((inst, "CLK"))
+        if clock is None or not any(self.cells.get(cell, ("",))[0].startswith(("TIELO", "TIEHI"))
+                                    for cell, _ in self.nets.get(clock, ())):
+            return False
+        output = self.net_of.get((inst, "QN"))
+        return output is None or len(self.nets.get(output, ())) <= 1
+
     def scan_ports(self, kind):
         indices = {}
         for name in self.ports:
@@ -267,7 +278,7 @@ def build(top, part):
         part_chains[scan_in] = (elements, inverted)
         part_flops.update(names[0] for kind, names, _ in elements if kind == "flop")
     missing = sorted(name for name, (master, place) in part.cells.items()
-                     if SCAN_FLOP.match(master) and name not in part_flops)
+                     if SCAN_FLOP.match(master) and name not in part_flops and not part.unused_spare(name))
     if missing:
         raise TraceError(f"{part.path}: {len(missing)} scan flops are on no chain, such as {missing[:3]}")
 
@@ -326,7 +337,7 @@ def build(top, part):
         summaries.append((k, scan_in, scan_out, position, segment or "none", own, ", ".join(trees), latches,
                           "inverted" if (inverted + carried) % 2 else "true"))
     missing = sorted(name for name, (master, place) in top.cells.items()
-                     if SCAN_FLOP.match(master) and name not in top_flops)
+                     if SCAN_FLOP.match(master) and name not in top_flops and not top.unused_spare(name))
     if missing:
         raise TraceError(f"{top.path}: {len(missing)} scan flops are on no chain, such as {missing[:3]}")
     return rows, summaries

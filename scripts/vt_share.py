@@ -5,6 +5,7 @@ import re
 import sys
 
 SKIP_PREFIXES = ("TAPCELL", "FILLER", "DECAP", "FILL")
+SPARE_PREFIX = "spare_"
 
 
 def main():
@@ -19,10 +20,22 @@ def main():
     if start < 0 or end < 0:
         print(f"{args.def_file}: no COMPONENTS section")
         return 1
-    masters = re.findall(r"^\s*-\s+\S+\s+(\S+)", text[start:end], re.M)
+    components = re.findall(r"^\s*-\s+(\S+)\s+(\S+)", text[start:end], re.M)
 
-    # Standard cells by threshold flavour, taps and fill aside
-    cells = [m for m in masters if re.search(r"_ASAP7_75t_(R|L|SL)$", m) and not m.startswith(SKIP_PREFIXES)]
+    # Standard cells of the function by threshold flavour, without taps, fill, decaps and spares
+    cells = []
+    spares = 0
+    decaps = 0
+    for name, master in components:
+        if not re.search(r"_ASAP7_75t_(R|L|SL)$", master):
+            continue
+        if master.startswith("DECAP"):
+            decaps += 1
+        elif name.startswith(SPARE_PREFIX):
+            spares += 1
+        elif not master.startswith(SKIP_PREFIXES):
+            cells.append(master)
+    print(f"{args.def_file}: left out {spares} spare cells and {decaps} decaps")
     if not cells:
         print(f"{args.def_file}: no standard cells found")
         return 1
