@@ -1,7 +1,9 @@
 # Command lines of the flow's tools; the settings are in flow/<level>.mk
 
 FLOW_BUILD ?= build/flow
-THREADS ?= 4
+# Placement and routing repeat exactly only at one thread count, which the tapeout digest
+# records, so the count is fixed here and a command line cannot change it.
+override THREADS = 8
 PYTHON ?= python3
 
 ifeq ($(LEVEL),)
@@ -38,7 +40,7 @@ RUN_LOG = 2>&1 | tee $(RESULTS)/$(1).log; test $${PIPESTATUS[0]} -eq 0
 SHELL = /bin/bash
 
 # Settings and inputs that only one level's stages read
-FLOORPLAN_VARS_oce_top = PARTITION_INSTANCES PIN_STRIP_WIDTH PARTITION_CHANNEL NORTH_STRIP TAP_REGION_WIDTH TAP_REGION_HEIGHT TAP_REGION_PATTERN CHANNEL_MOUTH_WIDTH SOUTH_CHANNEL_TRACKS_PER_UM \
+FLOORPLAN_VARS_oce_top = PARTITION_INSTANCES PIN_STRIP_WIDTH PARTITION_CHANNEL NORTH_STRIP TAP_REGION_WIDTH TAP_REGION_HEIGHT TAP_REGION_PATTERN REVISION_OFFSET_X REVISION_OFFSET_Y CHANNEL_MOUTH_WIDTH SOUTH_CHANNEL_TRACKS_PER_UM \
   SOUTH_CHANNEL_TRACK_USE SOUTH_CHANNEL_MIN TOP_LOGIC_UTILIZATION STRIP_ASPECT CORE_MARGIN_SOUTH TAP_HISTORY_INSTANCE REF_STORE_INSTANCE TOP_MACRO_GAP CORE_MARGIN \
   WEST_PORT_PATTERNS CHANNEL_FREE_NETS WEST_PIN_LAYERS WEST_PIN_PITCH MACRO_TRACK_PITCH
 FLOORPLAN_VARS_oce_part = MACRO_TRACK_PITCH
@@ -130,7 +132,8 @@ $(RESULTS)/pdn.def: $(RESULTS)/pdn.key
 pdn: $(RESULTS)/pdn.def
 
 # First global placement, for the scan order
-PLACE_VARS = PLACE_DONT_USE PLACE_DENSITY PLACE_SEED CLOCK_WIRE_LAYER ROUTING_LAYER_ADJUSTMENT REPORT_PATH_COUNT
+PLACE_VARS = PLACE_DONT_USE PLACE_DENSITY PLACE_SEED CLOCK_WIRE_LAYER ROUTING_LAYER_ADJUSTMENT REPORT_PATH_COUNT SPARE_CELLS SPARE_FLOP \
+  SPARE_TIE_CELL SPARE_PITCH SPARE_MIN_RUN SPARE_DENSE_PATTERNS MACRO_HALO_X MACRO_HALO_Y
 $(eval $(call stage_key,place1,$(RESULTS)/pdn.def $(SDC_INPUTS) flow/place.tcl,$(PLACE_VARS)))
 $(RESULTS)/place1.def: $(RESULTS)/place1.key
 	PLACE_STEP=first PLACE_RESULT=place1 $(LAYPNR) flow/place.tcl $(call RUN_LOG,place1)
@@ -144,7 +147,7 @@ $(RESULTS)/stitch.def: $(RESULTS)/stitch.key
 stitch: $(RESULTS)/stitch.def
 
 # Global placement with the chains
-$(eval $(call stage_key,place,$(RESULTS)/stitch.def $(SDC_INPUTS) flow/place.tcl flow/timing_report.tcl,$(PLACE_VARS)))
+$(eval $(call stage_key,place,$(RESULTS)/stitch.def $(SDC_INPUTS) flow/place.tcl flow/spares.tcl flow/timing_report.tcl,$(PLACE_VARS)))
 $(RESULTS)/place.def: $(RESULTS)/place.key
 	PLACE_STEP=final PLACE_RESULT=place $(LAYPNR) flow/place.tcl $(call RUN_LOG,place)
 place: $(RESULTS)/place.def $(RESULTS)/gate.rpt
@@ -166,8 +169,8 @@ cts: $(RESULTS)/cts.def
 
 # Global route and repair on its wires
 GRT_VARS = FAST_LIB_FILES PLACE_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT SETUP_MARGIN \
-  HOLD_MARGIN HOLD_BUFFER_PERCENT
-$(eval $(call stage_key,grt,$(RESULTS)/cts.def $(SDC_INPUTS) flow/grt.tcl $(STAGE_REPORT) $(STAGE_INPUTS_$(LEVEL)),$(GRT_VARS) \
+  HOLD_MARGIN HOLD_BUFFER_PERCENT DECAP_CELLS DECAP_FILL DECAP_KEEP DECAP_MIN_GAP
+$(eval $(call stage_key,grt,$(RESULTS)/cts.def $(SDC_INPUTS) flow/grt.tcl flow/decaps.tcl $(STAGE_REPORT) $(STAGE_INPUTS_$(LEVEL)),$(GRT_VARS) \
   $(STAGE_VARS_$(LEVEL))))
 $(RESULTS)/grt.def: $(RESULTS)/grt.key
 	$(STAGE_ENV) $(LAYPNR) flow/grt.tcl $(call RUN_LOG,grt)
@@ -311,23 +314,40 @@ CHECK_VARS = CORE_UTILIZATION MAX_ROUTING_LAYER MACRO_MASTERS MACRO_HALO_X MACRO
   SCAN_CHAINS $(CHECK_VARS_$(LEVEL))
 CHECK_DEF ?= $(RESULTS)/place.def
 CHECK_SCAN ?= $(RESULTS)/scan_chains.txt
+# Settings, spoiled copies and logs of the check
+CHECK_DIR ?= $(RESULTS)
 check: $(CHECK_DEF)
-	@{ $(foreach v,$(CHECK_VARS),echo '$(v) = $($(v))';) } > $(RESULTS)/settings.txt
+	@mkdir -p $(CHECK_DIR)
+	@{ $(foreach v,$(CHECK_VARS),echo '$(v) = $($(v))';) } > $(CHECK_DIR)/settings.txt
 	$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --def $(CHECK_DEF) \
-	  --settings $(RESULTS)/settings.txt --scan $(CHECK_SCAN) --lef $(SC_LEF) $(MACRO_LEFS)
+	  --settings $(CHECK_DIR)/settings.txt --scan $(CHECK_SCAN) --lef $(SC_LEF) $(MACRO_LEFS)
 
 # The check must fail on a spoiled copy of the placed design: a macro turned to
 # face the die edge, and the top routing layer raised in the settings.
 BAD_MACRO = $(firstword $(MACRO_MASTERS))
 check-bad: check
-	sed -E '0,/($(BAD_MACRO) \+ FIXED \( -?[0-9]+ -?[0-9]+ \)) N ;/s//\1 FN ;/' $(CHECK_DEF) > $(RESULTS)/check_bad.def
-	sed 's/^MAX_ROUTING_LAYER = .*/MAX_ROUTING_LAYER = M9/' $(RESULTS)/settings.txt > $(RESULTS)/settings_bad.txt
-	! $(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --def $(RESULTS)/check_bad.def \
-	  --settings $(RESULTS)/settings_bad.txt --scan $(CHECK_SCAN) --lef $(SC_LEF) $(MACRO_LEFS) > $(RESULTS)/check_bad.log
-	grep -q "is MY, not R0" $(RESULTS)/check_bad.log
-	grep -q "MAX_ROUTING_LAYER is M9" $(RESULTS)/check_bad.log
+	sed -E '0,/($(BAD_MACRO) \+ FIXED \( -?[0-9]+ -?[0-9]+ \)) N ;/s//\1 FN ;/' $(CHECK_DEF) > $(CHECK_DIR)/check_bad.def
+	sed 's/^MAX_ROUTING_LAYER = .*/MAX_ROUTING_LAYER = M9/' $(CHECK_DIR)/settings.txt > $(CHECK_DIR)/settings_bad.txt
+	! $(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --def $(CHECK_DIR)/check_bad.def \
+	  --settings $(CHECK_DIR)/settings_bad.txt --scan $(CHECK_SCAN) --lef $(SC_LEF) $(MACRO_LEFS) > $(CHECK_DIR)/check_bad.log
+	grep -q "is MY, not R0" $(CHECK_DIR)/check_bad.log
+	grep -q "MAX_ROUTING_LAYER is M9" $(CHECK_DIR)/check_bad.log
 	@echo "floorplan check failed on the spoiled copy, as it must:"
-	@grep FAIL $(RESULTS)/check_bad.log
+	@grep FAIL $(CHECK_DIR)/check_bad.log
+
+# It must also fail on a copy in which one spare flop is put to use as a metal fix
+# would do it (clock from a leaf net, QN into a spare gate) but left off the chains.
+.PHONY: check-spare-bad
+SPARE_BAD_FAIL = is in use but on no chain: its clock pin is on .*, not on a tie net and its QN drives
+check-spare-bad: check
+	$(PYTHON) scripts/spare_use_copy.py $(CHECK_DEF) $(CHECK_DIR)/check_spare_bad.def > $(CHECK_DIR)/check_spare_bad.txt
+	@cat $(CHECK_DIR)/check_spare_bad.txt
+	! $(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --def $(CHECK_DIR)/check_spare_bad.def \
+	  --settings $(CHECK_DIR)/settings.txt --scan $(CHECK_SCAN) --lef $(SC_LEF) $(MACRO_LEFS) > $(CHECK_DIR)/check_spare_bad.log
+	grep -q "^FAIL spare flop $$(cut -d ' ' -f 1 $(CHECK_DIR)/check_spare_bad.txt) $(SPARE_BAD_FAIL) " $(CHECK_DIR)/check_spare_bad.log
+	test $$(grep -c '^FAIL' $(CHECK_DIR)/check_spare_bad.log) -eq 1
+	@echo "floorplan and scan check failed on the copy with a used spare flop, as it must:"
+	@grep FAIL $(CHECK_DIR)/check_spare_bad.log
 
 # Equivalence of the placed netlist with the RTL
 # eqcheck refuses a path through a link and inputs in its own folder, so it runs
