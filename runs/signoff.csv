@@ -1,19 +1,19 @@
 name,figure,value
 oce_part,bench_pairs_per_cycle,16
 oce_part,bench_rebuild_cycles,4096
-oce_part,cell_area_um2,3251.27
+oce_part,cell_area_um2,3323.35
 oce_part,core_area_um2,8225.45
 oce_part,die_area_um2,8426.07
 oce_part,excepted_endpoints,96
 oce_part,exceptions,7
-oce_part,hold_slack_ns,0.009499
+oce_part,hold_slack_ns,0.008796
 oce_part,max_delays_ns,1.8
 oce_part,period_ns,0.943
-oce_part,power_mw,49.7579
-oce_part,setup_slack_ns,0.028061
+oce_part,power_mw,49.8173
+oce_part,setup_slack_ns,0.038879
 oce_part,synth_cells,19244
 oce_part,timed_endpoints,36432
-oce_part,wire_length_um,112130
+oce_part,wire_length_um,112552
 oce_top,bench_pairs_per_cycle,16
 oce_top,bench_rebuild_cycles,4096
 oce_top,cell_area_um2,4054.65
