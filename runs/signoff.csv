@@ -16,19 +16,19 @@ oce_part,timed_endpoints,36432
 oce_part,wire_length_um,112552
 oce_top,bench_pairs_per_cycle,16
 oce_top,bench_rebuild_cycles,4096
-oce_top,cell_area_um2,4054.65
-oce_top,core_area_um2,62352.2
+oce_top,cell_area_um2,4076.17
+oce_top,core_area_um2,62049.6
 oce_top,die_area_um2,63078.9
-oce_top,excepted_endpoints,3508
+oce_top,excepted_endpoints,3510
 oce_top,exceptions,22
-oce_top,hold_slack_ns,0.005903
+oce_top,hold_slack_ns,0.005284
 oce_top,max_delays_ns,1.8
 oce_top,period_ns,0.943
-oce_top,power_mw,214.9
-oce_top,setup_slack_ns,0.060889
-oce_top,synth_cells,16394
-oce_top,timed_endpoints,57154
-oce_top,wire_length_um,235159
+oce_top,power_mw,215.04
+oce_top,setup_slack_ns,0.05098
+oce_top,synth_cells,16302
+oce_top,timed_endpoints,57204
+oce_top,wire_length_um,235220
 oce_top_eco1,bench_pairs_per_cycle,16
 oce_top_eco1,bench_rebuild_cycles,4096
 oce_top_eco1,cell_area_um2,4078.89
