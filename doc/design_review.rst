@@ -10,13 +10,18 @@ plan later added the cases R1 to R4, and the first whole sign-off of the top
 review of the signed-off design (runs r04 to r07) found R8 and R9, and the
 plan's change for R1 was reviewed in turn and gave R10 to R12; those changes
 came after RTL freeze (specification, section RTL freeze). Cases R13 to R17
-were found in release 1.0. R13 and R14 are fixed by an ECO on the released
-top that leaves the frozen RTL as it is (specification, section ECO 1: MBIST
-start), R15 and R16 concern the checks of that ECO, and R17 is fixed in the
-floorplan and grid scripts for release 1.0.1. The last column names the
-bench run
-(``+test=`` name) or the flow run that covers the case; where that run does
-not exist yet or does not pass, the status column says so.
+were found in release 1.0. R13 and R14 were fixed in release 1.1 by an ECO
+on the released top that left the frozen RTL as it was (specification,
+section ECO 1: MBIST start), and release 1.2 folds that fix into the RTL. R15
+and R16 concern the checks of that ECO, and R17 is fixed in the floorplan and
+grid scripts for release 1.0.1. The plan for release 1.2, which prepares the
+design for metal-only changes (specification, section Design for metal
+changes), was given to a reviewer who had no part in it, and gave R18 to R21.
+A fifth point, that folding ECO 1 and the revision field into the RTL would
+break the lock check, did not hold, because the lock holds only the two
+levels' limits. The last column names the bench run (``+test=`` name) or the
+flow run that covers the case; where that run does not exist yet or does not
+pass, the status column says so.
 
 .. list-table::
    :header-rows: 1
@@ -194,9 +199,12 @@ not exist yet or does not pass, the status column says so.
        the outputs' are
    * - R6
      - One row of bumps and one 1.6 um M9 strap under each bump dropped
-       5.25% at the top against its 2.0% share: the partitions draw about
-       5.9 W/mm2, three times the plan's 1.9, and the current ran up to 56 um
-       along thin M9.
+       5.25% at the top against its 2.0% share: as signed off, the
+       partitions draw about 5.9 W/mm2, and the current ran up to 56 um along
+       thin M9. That figure counts each macro at its Liberty power and the
+       specification's figure together. With the specification's figures
+       alone a partition draws about 2.4 W/mm2, against the 1.9 of case 10
+       (integration notes, section Power).
      - blocks
      - Each rail's bumps stay 50 um apart along the strip, in two rows 56 um
        apart; three 2 um M9 straps under each bump, a 2 um M8 strap of each
@@ -322,7 +330,7 @@ not exist yet or does not pass, the status column says so.
        off the tck tree. The chain listing is written again from the ECO'd
        DEF.
      - floorplan and scan check, seen to fail on an unstitched copy of the
-       ECO (``make top-eco-check-bad``); scan shift simulation on the ECO'd
+       ECO (``make top-eco-check-bad`` at release 1.1's commit); scan shift simulation on the ECO'd
        netlist
      - fixed: the check passes on the ECO'd DEF and fails on the unstitched
        copy with its seven plain flops; all 32 chains shift (r14, r15)
@@ -348,6 +356,62 @@ not exist yet or does not pass, the status column says so.
        floorplan script for release 1.0.1; the top rebuilt and closed from
        it.
      - the views' outline check on every LEF and GDS shape, seen to fail on
-       release 1.0 (``make top-view-check-fail-demo``)
+       release 1.0 (``make top-view-check-fail-demo`` at release 1.1's commit)
      - fixed: no supply shape or pin outside the die after the grid stage,
        and the views pass the check (r13, r15)
+   * - R18
+     - As first planned, the scan check let every ``spare_`` flop off the
+       chains by its name. A metal change that uses a spare flop joins its
+       clock pin to a clock leaf and its D and QN to logic, and can leave SI
+       and SE on the tie. The scan check, the shift simulation of the 32
+       chains and the functional equivalence check would then all pass,
+       while in capture the flop holds a value that no pattern can load, as
+       in R15.
+     - serious
+     - Off the chains the check allows only the flops of the raw tck tree
+       and unused spare flops (clock pin on a tie net, output with no load).
+       A metal change that uses a spare flop stitches it into a chain in the
+       same change: SI from the chain, SE to scan_en, every chain within 2%
+       of the mean.
+     - floorplan and scan check, seen to fail on a copy with a used spare
+       flop left off the chains
+     - fixed: ``make part-check-spare-bad`` and ``top-check-spare-bad`` fail
+       with exactly that fault (r16, r17, and the partition's in CI)
+   * - R19
+     - As first planned, a metal change's frozen table compared the changed
+       layout with the start that make rebuilds, not with the database that
+       went to the masks. Another placer or router version, or another
+       thread count, can move cells by a few sites. The frozen check would
+       still pass against the rebuilt start, and the new metal masks would
+       no longer fit the base layers on the wafers.
+     - serious
+     - Each level's final layout of release 1.2 has a committed digest:
+       every cell's name, master, place and orientation (fill and decaps
+       included) and the GDS's base layers, with the script that writes it
+       and the build's tool versions and thread counts. make signoff
+       compares every rebuilt layout with it, and a metal change starts only
+       from a database that matches.
+     - digest compared at every build, and seen to fail on a copy with one
+       cell moved
+     - fixed: both levels match their digests after the clean rebuild, and
+       the moved-cell copies fail (``make digest-check digest-check-bad``,
+       r16, r17)
+   * - R20
+     - An allowance for spare flops alone would fail on the flops of the
+       TAP's raw tck tree, which stay off the chains by design.
+     - minor
+     - The allowance names both kinds, the raw tck tree's flops and unused
+       spare flops, and nothing else.
+     - floorplan and scan check on release 1.2
+     - fixed: the check passes with the 82 unused spare flops and the raw
+       tck tree's flops off the chains (r16, r17)
+   * - R21
+     - Decaps put in with the fillers after routing meet routed M1 and break
+       its spacing, so the routing check fails.
+     - minor
+     - Decaps go in before detailed routing, after the clock tree and its
+       repair, with global_connect after. Plain fillers follow routing as
+       before.
+     - sign-off routing and drc at both levels
+     - fixed: routing and drc pass at both levels with 3,032 and 30,411
+       decaps (r16, r17)

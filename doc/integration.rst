@@ -255,24 +255,53 @@ full-rate workload's power, that is 2.4% at the workload's power, split into
 2.0% for the top's grid (bumps to the partitions' pins) and 0.4% for a
 partition's own grid.
 
-The workload draws about 215 mW at the typical corner, 49.8 mW in each
-partition. The figures are estimates, because the memories have typical
-views alone and their power is the specification's 2.0 mW for each 64x64
-macro and 3.0 mW for each top macro. The figures of the last sign-off run are
-in the README.
+Power
+~~~~~
+
+Sign-off measures power on the workload at the typical corner, and counts
+each macro at the power of its Liberty model plus the specification's figure
+for it (2.0 mW for each 64x64 macro, 3.0 mW for each top macro). We read
+this in the sign-off runs of release 1.1 (run r15). The per-instance table
+of the power check holds each macro at its Liberty power alone. The
+partition's total lies 10.00 mW above the table's sum, which is the five
+macros' figures, and the top's total lies above its table's sum by the two
+macros' 6.00 mW and the four partitions' own totals. The sign-off command's
+notes say that the figure is added to each instance of the macro, and that
+a hardened block counts with the power of its own run. We read the same in
+release 1.2's runs (r16). The figures are estimates, since the memories have
+typical views alone.
+
+==============================================  ==============  ==============
+power on the workload, mW, release 1.2 (r16)    ``oce_part``    ``oce_top``
+==============================================  ==============  ==============
+standard cells (the top's own)                  10.55           3.81
+macros at their Liberty power                   29.27 (five)    5.96 (two)
+macros at the specification's figures           10.00           6.00
+four partitions at their sign-off total                         199.27
+sign-off total                                  49.82           215.04
+with the specification's macro figures alone    20.55           92.00
+==============================================  ==============  ==============
+
+So 39.27 mW of a partition's 49.82 mW, and 211.2 mW of the top's 215.0 mW,
+are macros, the partitions included. The specification states each macro's
+power as its figure alone. Taken so, a partition draws 20.55 mW (2.4 W/mm2
+over its 8,426 um2) and the block 92.0 mW. The static drop was signed off
+at 2.3 times that power, so the signed-off drop is pessimistic. Release
+1.1's split (run r15) was 10.49, 29.27 and 10.00 mW in a partition (49.76 mW
+in all) and 3.92, 5.96 and 6.00 mW at the top (214.91 mW in all), so the
+rebuild moved only the standard cells' share, by about 0.1 mW at either
+level.
+
+The figures of the last sign-off run are in the README.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of both levels under ``build/views/``, one
 folder for each level, from the final layouts in ``build/flow/`` and from the
-sign-off runs in ``build/signoff/`` that judged them. By default these are the
-views of release 1.1. The top's come from the ECO'd top (ECO 1, MBIST start)
-in ``build/flow/oce_top_eco1/`` and its sign-off run in
-``build/signoff/oce_top_eco1/``, and the partition's from the released
-partition, which the ECO leaves as it is. ``make views VIEWS_TOP_LAYOUT=oce_top``
-writes release 1.0.1's views from the released top instead. The top's files
-keep the same names either way.
+sign-off runs in ``build/signoff/`` that judged them. On the current tree
+these are the views of release 1.2. The views of earlier releases are built
+at their own commits (Ontario-CE releases, section Earlier releases).
 
 ``VIEWS_BUILD``, ``FLOW_BUILD`` and ``SIGNOFF_BUILD`` on the command line point
 ``make views`` at other folders, and ``VIEWS_RUN`` names the run (for example
@@ -299,15 +328,12 @@ file                            content                                         
 ==============================  =================================================  ========================================
 
 ``build/views/MANIFEST.csv`` lists every file with its level, the layout it
-came from (``oce_top_eco1`` for the ECO'd top), its kind, corner or mode,
-size, SHA-256, the file it was taken from, the sign-off run, the commit of the
-tree that ran ``make views`` (marked ``-dirty`` where tracked files have
+came from, its kind, corner or mode, size, SHA-256, the file it was taken
+from, the sign-off run, the commit of the tree that ran ``make views`` (marked ``-dirty`` where tracked files have
 uncommitted changes) and the run's name from ``VIEWS_RUN``, which reads ``not
 given`` where none was named. Its last column, ``rtl_as_signed_off``, is
 ``no`` where the sign-off run read other versions of the level's RTL files
 than the tree holds, so that the commit does not name the RTL of those views.
-For the ECO'd top these are the files of the patched copy that its sign-off
-configuration names (``build/eco1/src/``).
 
 Timing views
 ~~~~~~~~~~~~
@@ -451,9 +477,9 @@ The router reads each view in a session of its own, on the level's netlist
 linked from the kit's slow Liberty (the top's with the partition's slow
 view).
 
-``make part-view-check-fail-demo`` and ``make top-view-check-fail-demo`` run
-the checks on a copy of the release 1.0 views (``RELEASE_VIEWS``, which must
-hold them), and pass only where the checks fail as they must. Every SDC there
+At release 1.1's commit (ef9465c), ``make part-view-check-fail-demo`` and
+``make top-view-check-fail-demo`` ran the checks on a copy of the release 1.0 views (``RELEASE_VIEWS``, which must
+hold them), and passed only where the checks failed as they must. Every SDC there
 sources its shared file, and read on its own it counts the budgets from the
 clock's edge at the port, so the top's worst func setup slack comes out
 -17.1 ps against the project's 103.8 ps. The top's release abstract has

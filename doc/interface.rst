@@ -3,7 +3,7 @@ Ontario-CE interface
 
 This document gives what is seen at the ports and registers of the estimator
 (``oce_top``) and of its hardened partition (``oce_part``). Behaviour behind
-the ports is in the specification (doc/specification.rst).
+the ports is in the specification (Ontario-CE specification).
 
 Top ports
 ---------
@@ -204,6 +204,28 @@ The TAP meets the core in these places:
 * IDCODE, BYPASS and BIST_STATUS run on ``clk`` while ``test_mode`` is 1, and
   are read with ``test_mode`` at 0. ``test_mode`` and ``bist_mode`` are never
   set together.
+
+IDCODE
+~~~~~~
+
+The IDCODE register holds 32 bits and is the one that the TAP selects after a
+reset. Its bits are shifted out on ``tdo`` from bit 0. In release 1.2 it
+reads 0x1CE01F0F.
+
+=====  =====================  =======  ==================================================
+bits   field                  value    source
+=====  =====================  =======  ==================================================
+31:28  version                1        the four revision cells of the TAP, set in metal
+27:12  part number            0xCE01   the RTL
+11:1   manufacturer identity  0x787    the RTL
+0      marker                 1        the RTL, as IEEE 1149.1 requires of an IDCODE
+=====  =====================  =======  ==================================================
+
+The version counts metal revisions. It reads 1 in release 1.2, and every
+later metal-only change raises it by one. Releases 1.0, 1.0.1 and 1.1 read
+0x0CE01F0F. The part number and the manufacturer identity do not change with
+the version. The register reads correctly only with ``test_mode`` at 0 (see
+above).
 
 Partition ports
 ---------------

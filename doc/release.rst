@@ -1,9 +1,116 @@
 Ontario-CE releases
 ===================
 
-Release 1.1 is the current release: the ECO'd top ``oce_top_eco1`` with the
-released partition. Each release below says what changed and which run built
-it. The listed misses at the end are those that still stand.
+Release 1.2 is the current release: both levels rebuilt from the RTL, ready
+for changes in metal alone. Each release below says what changed and which
+run built it. The listed misses at the end are those that still stand.
+
+Release 1.2
+-----------
+
+Release 1.1 could be changed only with a new set of masks. Release 1.2
+rebuilds the partition and the top from the RTL with what a metal-only change
+needs (specification, section Design for metal changes). The targets and the
+specification's limits are those of release 1.1.
+
+* ECO 1 is part of the RTL. The MBIST controller and the bench's TAP
+  sequences are those that release 1.1 held as patches, and the unit bench of
+  the MBIST start runs on ``rtl/``. The partition's RTL has not changed. The
+  ECO stage, its sign-off configuration and its patches are no longer on
+  main, and release 1.1 is rebuilt from its own commit (section Earlier
+  releases).
+* IDCODE reads ``0x1CE01F0F``. Its version (bits 31:28) comes from four
+  revision cells in the TAP, a fixed pair of a tie-high and a tie-low for
+  each bit, and reads 1. A metal change sets another version by moving the
+  bits' connections within their pairs.
+* Spare cells at both levels, in groups of 13 on a 19.44 um grid with a
+  second grid over the densest logic. They are marked dont_touch (the flop
+  excepted), tied, and kept off the scan chains and out of the cell counts.
+* Decap cells, put in before detailed routing.
+* A committed digest of each level's final layout (every cell's place and
+  the GDS's base layers), which ``make signoff`` compares with every
+  rebuilt layout.
+* The power figures are split into standard cells, macros at their Liberty
+  power and macros at the specification's figures (integration notes,
+  section Power).
+
+It is built by ``make signoff`` from a clean checkout, in run r17 (commit
+97d2a8e), which rebuilt the layouts of run r16 byte for byte, gave SIGNOFF
+PASS at ``oce_part`` and ``oce_top``, and passed every one of the project's
+own checks, the digest comparison included.
+``make views`` writes its views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - figure (run r16)
+     - ``oce_part``
+     - ``oce_top``
+   * - setup slack, slow corner, every mode
+     - +38.9 ps
+     - +51.0 ps (solver multiplier)
+   * - hold slack, fast corner, every mode
+     - +8.8 ps
+     - +5.3 ps (a detector input)
+   * - flat timing across the hierarchy
+     -
+     - setup +11.1 ps, hold +8.8 ps
+   * - static drop
+     - 0.32%
+     - 1.33% VDD, 1.31% VSS
+   * - power on the workload, as signed off
+     - 49.8 mW
+     - 215.0 mW
+   * - power with the specification's macro figures alone
+     - 20.5 mW
+     - 92.0 mW
+   * - placed cells, spares and decaps excluded
+     - 21,258
+     - 26,160
+   * - spare groups and cells
+     - 35 groups, 455 cells (2.1%)
+     - 82 groups, 1,066 cells (4.1%)
+   * - decap cells and area
+     - 3,032, 687.7 um2
+     - 30,411, 8,623.9 um2
+   * - scan chains
+     - 8 of 537 and 538
+     - 32 of 700 to 702, all shifting
+   * - layout digest
+     - matches (r16, r17)
+     - matches (r16, r17)
+
+Earlier releases
+~~~~~~~~~~~~~~~~
+
+Each earlier release is rebuilt in a clean checkout of its own commit, since
+main no longer holds the ECO stage that release 1.1 was built with.
+
+Releases 1.0.1 and 1.1 come from commit ef9465c, whose layouts are those of
+run r15. There ``make signoff`` builds the partition, the top of release
+1.0.1 and the ECO'd top of release 1.1, and signs off all three. ``make
+views`` then writes release 1.1's views, and ``VIEWS_TOP_LAYOUT=oce_top``
+release 1.0.1's (``VIEWS_BUILD`` keeps the two apart)::
+
+    git checkout ef9465c
+    make signoff
+    make views VIEWS_BUILD=build/views-1.1
+    make views VIEWS_TOP_LAYOUT=oce_top VIEWS_BUILD=build/views-1.0.1
+
+Release 1.0 comes from commit 54e7140, which builds the layouts of run r10
+and has one more bench check than commit 64e1250, where release 1.0 was
+signed off. Its ``make signoff`` builds both levels and runs their
+sign-off: the partition passes, and the top stays open on power and ir, as
+in release 1.0 (runs r11 and r12). ``make views`` then writes release 1.0's
+views::
+
+    git checkout 54e7140
+    make signoff
+    make views
+
+These commands were read against the Makefile of each commit, and not run
+for this release.
 
 Release 1.1
 -----------
@@ -16,23 +123,27 @@ takes no start from a core reset, and keeps done low after a run that
 ``bist_mode`` cut short. This closes the two MBIST start faults that release
 1.0 listed and the review findings R13 to R16.
 
-The frozen RTL and scripts are unchanged, so ``make`` still rebuilds release
-1.0.1. The RTL and bench changes are patches in ``eco/mbist_start/``, applied
-to a copy under ``build/eco1/src``. ``flow/eco_cones.tcl`` copies the changed
-registers' cones from the patched netlist into the released routed database,
-keeps the released gates that a new cone repeats, removes the dead ones,
-swaps the seven new flops to scan flops and stitches them into chain 16, and
-routes the touched nets again: 123 cells added, 101 removed, 328 nets
-rerouted, no released cell moved (run r14). Its sign-off configuration
-(``signoff/oce_top_eco1.toml``) has the same locked limits, a frozen table
-against the released top and the ECO's own goals.
+At its commit the frozen RTL and scripts were unchanged, so ``make`` rebuilt
+release 1.0.1 beside it. The RTL and bench changes were patches in
+``eco/mbist_start/``, applied to a copy under ``build/eco1/src``.
+``flow/eco_cones.tcl`` copied the changed registers' cones from the patched
+netlist into the released routed database, kept the released gates that a
+new cone repeats, removed the dead ones, swapped the seven new flops to scan
+flops, stitched them into chain 16, and routed the touched nets again: 123
+cells added, 101 removed, 328 nets rerouted, no released cell moved (run
+r14). Its sign-off configuration (``signoff/oce_top_eco1.toml``) had the
+same locked limits, a frozen table against the released top and the ECO's
+own goals. The goal on rerouted nets was set again after the first run,
+from 300 to 350, because sign-off counts every added and removed net as
+rerouted, which the first goal left out (run r14). These files are no
+longer on main (section Release 1.2).
 
-It is built by ``make signoff`` from a clean checkout (run r15, commits
+It was built by ``make signoff`` from a clean checkout (run r15, commits
 c7f3f48 for the layouts and b1a3ddd for the sign-off): SIGNOFF PASS at
 ``oce_part``, ``oce_top`` and ``oce_top_eco1``, every own check passing, and
-``signoff run --release`` passing at all three.
-``make views`` writes its views: the ECO'd top's and the released
-partition's.
+``signoff run --release`` passing at all three. ``make views`` at commit
+ef9465c writes its views, the ECO'd top's and the released partition's
+(section Earlier releases).
 
 Release 1.0.1
 -------------
@@ -45,8 +156,8 @@ stands past the outline (R17, run r13). The hand-off views stand alone: each
 mode's constraints are plain SDC written on the final layout, the top has a
 typical timing view, and the views' checks hold every LEF and GDS shape inside
 the outline and time each shipped SDC against the project's own. The same run
-r15 signs it off, and ``make views VIEWS_TOP_LAYOUT=oce_top``
-writes its views.
+r15 signs it off, and ``make views VIEWS_TOP_LAYOUT=oce_top`` at commit
+ef9465c writes its views.
 
 Release 1.0
 -----------
@@ -100,8 +211,25 @@ and detailed routing clean, DRC and LVS clean at both levels.
 Listed misses and known limits
 ------------------------------
 
-* Power and drop are estimates: the SRAMs have typical views alone, and each
-  partition counts with the 49.8 mW of its own run (about 5.9 W/mm2).
+* Power and drop are estimates, because the SRAMs have typical views alone.
+  Sign-off counts each macro at its Liberty power plus the specification's
+  figure, so the drop is signed off at a pessimistic power. In release 1.2 a
+  partition's 49.8 mW (about 5.9 W/mm2) is 10.5 mW of standard cells and
+  39.3 mW of macros, and with the specification's macro figures alone it
+  would be 20.5 mW (integration notes, section Power). The decaps'
+  capacitance is an estimate, and the dynamic drop is not analysed.
+* Flat timing reads +11.1 ps setup on a path inside XI, from a statistics
+  lane's read register into its bank's write data (run r16). The partition
+  timed alone with the same netlist, parasitics and constraints reads that
+  path at +59.5 ps. The gap lies in the data path (861 against 813 ps) and
+  was not traced. Release 1.1 read +28.0 ps flat.
+* The top's spare cells are 4.1% of its placed cells, above the planned 1 to
+  2%, because the grid covers area and the top logic region is about 20%
+  utilized (specification, section Spare cells).
+* In a plain simulator run outside the sign-off command, the top bench's
+  ``tap`` run prints BENCH PASS and exits 1, because the solver's deadline
+  assertion fires on unknown values before reset. The sign-off command's
+  bench runs pass.
 * The supply figures hold only for the bump pattern of the integration notes
   (section Supply and bumps), which is a requirement on the package.
 * The top's timing model leaves out the constraints' ``-to`` exceptions, so a
@@ -123,9 +251,6 @@ Listed misses and known limits
   landing orders that ECO 1 covers are tested only in the unit bench
   (``tests/unit/oce_bist_start_tb.sv``). A BIST_CTRL write within a few
   ``clk`` cycles of the end of a core reset can fall on either side of it.
-* The ECO's goal on rerouted nets was set again after its first run, from 300
-  to 350, because sign-off counts every added and removed net as rerouted,
-  which the first goal left out (run r14).
 * ``scan_en`` is held by case analysis in every mode, so its own transitions
   are not timed; the production test description asks for dead cycles around
   it. The macros have no bypass in test mode.

@@ -11,8 +11,9 @@ design is four copies of one hardened partition (``oce_part``) and a shared top
 
 This document is the specification that the RTL, the reference model
 (``model/``) and the testbench are written from. The ports and registers as
-seen from outside are in the interface document (doc/interface.rst), the
-floorplan and clocking in the integration notes (doc/integration.rst).
+seen from outside are in the interface document (Ontario-CE interface), and
+what the chip must provide around the block in the integration notes
+(Ontario-CE integration notes).
 
 .. contents::
    :local:
@@ -438,7 +439,8 @@ mbist        bist_mode 1                  clk, reg_clk, tck
 muxes (``oce_clock_mux``) feed ``clk`` to the register-port tree and to the
 TCK data tree (the TAP's data registers other than TEST_CTRL and BIST_CTRL).
 The TAP controller, the instruction register, TEST_CTRL and BIST_CTRL stay on
-the raw ``tck`` tree and off the scan chains.
+the raw ``tck`` tree and off the scan chains. The spare flops stay off the
+chains too, until a metal change puts one to use (section Spare cells).
 
 Scan
 ~~~~
@@ -473,10 +475,11 @@ IEEE 1149.1 controller with a 4-bit instruction register.
 ===========  =====  ======  =====================================================
 instruction  code   length  register
 ===========  =====  ======  =====================================================
-IDCODE       0001   32      0x0CE0_1F0F (reset instruction)
+IDCODE       0001   32      0x1CE0_1F0F (reset instruction), its bits 31:28
+                            from the revision cells
 TEST_CTRL    0010   1       test_mode
-BIST_CTRL    0011   2       bit 0 bist_mode, bit 1 start (from ECO 1, an update that
-                            raises start with bist_mode at 1 starts a run)
+BIST_CTRL    0011   2       bit 0 bist_mode, bit 1 start (an update that raises
+                            start with bist_mode at 1 starts a run)
 BIST_STATUS  0100   199     bit 0 done, then for macro ``m`` (0 to 21) bit
                             ``1+9m`` fail and bits ``2+9m .. 9+9m`` first failing
                             address
@@ -515,7 +518,7 @@ review or a failing test, named in its commit. Coverage of 90% of lines and
 branches at both levels is checked in CI from the freeze on.
 
 Changes after the freeze, each with its reason from the design review
-(doc/design_review.rst):
+(Ontario-CE design review):
 
 * The reference store holds a committed and a pending set per tributary and
   commits a set only after a run of ``COMMIT_RUN`` accepted fits, derived
@@ -524,8 +527,11 @@ Changes after the freeze, each with its reason from the design review
   macro 20. The partition is unchanged, and its hardened layout stands.
 * MBIST is followed by a core reset before traffic (R12).
 * The MBIST controller takes each BIST_CTRL update as one word (R13 and R14).
-  This change is an ECO on the released top and leaves the frozen RTL as it
-  is (section ECO 1: MBIST start).
+  Release 1.1 made this change as an ECO on the released top and left the
+  frozen RTL as it was. Release 1.2 folds it into the RTL (section ECO 1:
+  MBIST start).
+* The TAP's IDCODE version comes from four revision cells, so that a metal
+  change can set it (release 1.2, section Design for metal changes).
 
 Floorplan
 ---------
@@ -541,7 +547,9 @@ area of its scan twin, and five 8.36 x 28.0 um macros (1,170 um2). At the
 specification's 52% of cells and macros over the core this asks for about
 8,200 um2, and the outline is 92.88 x 90.72 um (core 92.88 x 88.56 um, 51.8%
 at the floorplan). The height follows from a column of three macros with
-their keep-outs on the west edge; the width is what remains at 52%.
+their keep-outs on the west edge; the width is what remains at 52%. The
+utilization counts the synthesized function alone, so the spare and decap
+cells of release 1.2 (section Design for metal changes) stay out of it.
 
 The history and the banks of lanes 0 and 1 stand flush with the west edge in
 orientation MY, and the banks of lanes 2 and 3 flush with the east edge in
@@ -677,12 +685,12 @@ ECO 1: MBIST start
 
 In release 1.0 an MBIST start could be lost, and the results of a finished
 run could be cleared, depending on the order in which the two bits of
-BIST_CTRL reached ``clk`` (design review, R13 and R14). The fix is made as an
-ECO on the released top. The frozen RTL in ``rtl/`` stays as released, and
-the new controller is kept as a patch (``eco/mbist_start/rtl.patch``) that is
-applied to a copy of the sources for the ECO's builds and benches. Only
-``oce_mbist`` changes, and it keeps its ports. ``oce_top``, the TAP, the two
-synchronizers and the collars are unchanged.
+BIST_CTRL reached ``clk`` (design review, R13 and R14). Release 1.1 fixed
+this by an ECO on the released top, with the frozen RTL kept and the new
+controller held as a patch. Release 1.2 rebuilds from RTL that holds the
+fix, so the controller below is now the one in ``rtl/``. Only ``oce_mbist``
+changed, and it kept its ports. ``oce_top``, the two synchronizers and the
+collars are as they were.
 
 Below, a BIST_CTRL word is written as bit 1 (start) then bit 0
 (``bist_mode``), so 01 is ``bist_mode`` alone and 11 is ``bist_mode`` with
@@ -811,3 +819,232 @@ ten, against one and two in release 1.0. With the bits three cycles apart
 the run starts three cycles later again. The run time from the ``tck`` edge
 to done is given in the production test description (Ontario-CE production
 test, section Run time).
+
+Design for metal changes
+------------------------
+
+Release 1.1 can only be changed with a full set of new masks. It has no
+spare cells, its IDCODE version is fixed in logic, and the only charge that
+its cells find close by is their own capacitance. Release 1.2 rebuilds both
+levels from the RTL with four additions, so that a later fix can be made in
+metal and vias alone: a revision field that a metal change can set, spare
+cells, decoupling cells, and a committed digest of each level's layout. The
+targets and the specification's limits stay as they are.
+
+Revision field
+~~~~~~~~~~~~~~
+
+The IDCODE version (bits 31:28) comes from four revision cells in the TAP,
+``u_tap.u_revision_0`` to ``u_tap.u_revision_3``, one for each bit from bit
+28 up. Each revision cell holds a TIEHIx1 and a TIELOx1 of the kit
+(``u_high`` and ``u_low``), and the bit's net is joined to one of them. Release
+1.2 reads version 1, so bit 28 is joined to its tie-high and bits 29 to 31 to
+their tie-lows. The rest of the IDCODE does not change (Ontario-CE
+interface, section IDCODE).
+
+Synthesis keeps both cells of every pair by name, although one of them
+drives nothing. The top's floorplan places the eight cells as fixed pairs
+in one row of the TAP region, with a free site between pairs, and marks the
+cells and their nets dont_touch, so that placement and repair leave them as
+they are. A metal change sets another version by moving each changed bit's
+connection from one cell of its pair to the other. The cells stay where
+they are, so the base layers do not change. In the routed top each bit's net leaves its cell's M1 pin through a V1 via
+onto M2 (run r16), so a change of version moves that via and a short piece of
+M2 to the other cell's pin, 0.16 um away. Each later metal revision raises
+the version by one.
+
+Spare cells
+~~~~~~~~~~~
+
+A metal fix is built from spare cells placed with the design. They come in
+groups of 13 kit cells, side by side in one row:
+
+===========  =====  ============================================================
+cell         count  used for
+===========  =====  ============================================================
+INVx2        2      a wrong polarity, and the select of a multiplexer
+NAND2x1      2      a missing or wrong term, or a gate on an enable
+NOR2x1       2      the same, in the other polarity
+AOI22x1      1      two terms joined in one gate
+OAI22x1      1      the same, in the other polarity
+AO22x1       1      a 2-to-1 multiplexer, with its select and an inverter
+BUFx2        1      a net that a fix makes longer or loads more
+XOR2x1       1      a compare, or an inversion under control
+SDFHx1       1      a missing register stage, as a scan flop
+TIELOx1      1      the tie for every input of the group
+===========  =====  ============================================================
+
+The kit has no 2-to-1 multiplexer cell, so the AO22 takes that part, with
+one of the inverters on its select. A group is 5.72 um wide (1.55 um2).
+
+Every input of a group, the flop's clock, D, SI and SE included, is joined
+to the group's tie cell, and every output is left open. The cells are named
+by group and kind (``spare_007_tie``, ``spare_007_inv_0``,
+``spare_007_aoi22_0``, ``spare_007_sdfh_0``), and every cell and the tie
+net are marked dont_touch, except the flop. The clock tree builder stops on
+a dont_touch flop, so the flop is left unmarked, and its clock pin is on the
+tie net, which no tree reaches.
+
+The groups go in after the global placement that follows the scan stitch,
+and before the detailed placement, which then moves the logic around them.
+They are not part of the function. They stay off the scan chains and out
+of the utilization, the size targets and the design's cell counts, and are
+counted on their own.
+
+**Pitch.** Every logic cell must have a group within the wire that a metal
+fix can afford. We budget one tenth of the period, 94 ps at the slow corner,
+for a fix that puts one x1 spare gate into a net. The net's driver, an x1
+gate (NAND2x1) that used to drive one x1 input, now drives a wire of length
+``L`` to the spare gate, and the spare gate drives a wire of the same length
+back to the old load. The delays come from the kit's Liberty at SS (RVT,
+0.63 V, 100 C, worst arc and edge) and the wires from the kit's signal-wire
+RC (0.0323 kOhm/um and 0.173 fF/um):
+
+====================================================  ========  ========
+part of the fix, at ``L`` = 19.44 um                   AOI22x1   NAND2x1
+====================================================  ========  ========
+driver, added delay for the wire and the spare input  23.3 ps   22.0 ps
+wire to the spare gate (Elmore)                       1.8 ps    1.6 ps
+spare gate, into the wire back and one x1 input       61.8 ps   62.7 ps
+wire back (Elmore)                                    1.6 ps    1.6 ps
+total                                                 88.5 ps   88.0 ps
+``L`` at which the total reaches 94 ps                21.1 um   21.2 um
+====================================================  ========  ========
+
+Nearly all of the delay is in the two x1 gates, which drive 0.17 fF more
+for every micrometre of wire. The wires' own RC adds only a few picoseconds.
+On a square grid of pitch ``p`` the farthest point from a group is
+``p/2 + p/2 = p`` away as wires run, so ``p`` must be at most 21.1 um.
+Rounded down to the partition's outline grid of 2.16 um, the pitch is
+19.44 um.
+
+**Grid.** Groups stand in columns one pitch apart, from half a pitch inside
+the core. Along a column, each run of rows that a whole group fits into
+clear of the macros, their halos and the hard blockages gets groups at most
+one pitch apart, spread evenly. A strip lower than a pitch, such as the
+top's south channel and north strip, gets one group on each column, and its
+farthest point is half a pitch along it plus half its height away, still
+within ``L``. A grid point with no logic cell near it gets no group. Where
+the logic is densest, a second grid stands at the centres of the base grid's
+squares, which halves the farthest distance to 9.72 um. Its regions are the
+bounding boxes of the middle 90% of the cells of the statistics lanes and
+the least-squares accumulators in the partition, and of the solver, the TAP
+and the MBIST controller at the top.
+
+**Share.** Before the runs we estimate the groups from each level's
+standard-cell area, at one group for each 378 um2 square of the base grid
+and one for each column in the top's two strips:
+
+=====================  ====================================  ==========================
+region                 standard cells                        groups, base grid
+=====================  ====================================  ==========================
+partition              7,256 um2 (8,426 um2 less the five    19, and up to 19 more on
+                       macros)                               the second grid
+top logic region       about 14,500 um2 (177 x 90 um less    38, and more on the second
+                       its two macros)                       grid
+top south channel      561.6 um long, about 15 um of rows    about 29
+top north strip        561.6 x 4.32 um                       about 29
+=====================  ====================================  ==========================
+
+A partition then has 19 to 38 groups (247 to 494 cells), 1.2 to 2.4% of its
+21,000 or so placed cells. The top has about 96 groups on its base grid
+(1,250 cells), about 4.6% of its 27,000 cells of its own, and more with the
+second grid. The top's share is higher because its logic region is only
+about 20% utilized and its two long strips need a group on every column. In
+area the groups stay small, about 60 um2 in a partition and 150 um2 at the
+top. Run r16 gives the counts:
+
+=========  =========================================  ===============================
+level      groups (base and second grid) and cells    share of the placed cells
+=========  =========================================  ===============================
+oce_part   35 (17 and 18), 455 cells                   2.1% of 21,258
+oce_top    82 (70 and 12), 1,066 cells                 4.1% of 26,160
+=========  =========================================  ===============================
+
+**Using a spare flop.** A metal change that puts a spare flop to use moves
+its clock pin to a clock leaf and its D and QN into the logic. The same
+change must stitch it into a scan chain: SI from the chain's flop before it,
+its QN to the next scan input, SE to ``scan_en``, with every chain still
+within 2% of the mean length. The floorplan and scan check lets off the
+chains only the flops of the raw ``tck`` tree and unused spare flops, that
+is a ``spare_`` flop whose clock pin is on a tie net and whose output drives
+nothing, and it fails on a used spare flop left off the chains.
+
+Decoupling cells
+~~~~~~~~~~~~~~~~
+
+Decap cells of the kit (DECAPx10, x6, x4, x2 and x1, the widest first) are
+inserted in the global routing stage, after the clock tree and its repair
+and before detailed routing, and ``global_connect`` joins them to the rails
+after. In each gap of a row of at least 1.62 um, 0.54 um is kept free at
+both ends for the routed repair, and half of the rest takes decaps, centred.
+Macro keep-outs and the hold-buffer strips in front of macro pins stay free.
+Plain fillers take what is left after routing, as before. Decaps placed
+after routing would meet routed M1 and break its spacing (design review,
+R21).
+
+A decap is an NMOS and a PMOS transistor whose gates are held on, the NMOS
+gate at VDD over a channel at VSS and the PMOS gate the other way round, so
+every fin of gate is a capacitor across the supply. We take the capacitance
+per fin from the kit's inverters, whose input is the gates of both
+transistors. At the typical corner INVx1 (6 fins) has 0.620 fF on its input
+and INVx4 (24 fins) 2.336 fF, which gives 0.095 fF for each added fin (0.088
+fF at SS). With the fin counts of the kit's cell netlists:
+
+==========  =====  ===========  =============  =========
+cell        fins   width (um)   capacitance    per um2
+==========  =====  ===========  =============  =========
+DECAPx1     6      0.216        0.57 fF        9.8 fF
+DECAPx2     12     0.324        1.14 fF        13.1 fF
+DECAPx4     24     0.540        2.29 fF        15.7 fF
+DECAPx6     36     0.756        3.43 fF        16.8 fF
+DECAPx10    60     1.188        5.72 fF        17.8 fF
+==========  =====  ===========  =============  =========
+
+This is an estimate. An input capacitance from Liberty is measured on a
+switching gate, not on a gate held in inversion.
+
+We compare this with the charge that the standard cells switch each cycle,
+``Q = P / (V f)``, or as a capacitance ``C = P / (V^2 f)``, from the
+sign-off's power of the standard cells on the workload (typical corner,
+0.7 V, 1.06 GHz). The release 1.1 figures (run r15) are:
+
+=============================  ========================================  =======================================
+figure                         oce_part                                  oce_top, own cells
+=============================  ========================================  =======================================
+standard cells, dynamic power  10.47 mW                                  3.86 mW
+charge per cycle               14.1 pC                                   5.2 pC
+switched capacitance           20.1 pF                                   7.4 pF
+decaps, count and area         3,032 cells, 687.7 um2                    30,411 cells, 8,623.9 um2
+decap capacitance              11.8 pF                                   151.8 pF
+=============================  ========================================  =======================================
+
+In the partition the decaps come to about 0.6 of the capacitance that its
+cells switch each cycle (11.8 against 20.1 pF), so they do not carry a
+cycle's charge on their own, and the grid and the cells that do not switch
+in that cycle carry the rest. At the top, whose logic region is mostly
+empty and so mostly decap, they are about 20 times its own cells' switched
+capacitance (151.8 against 7.4 pF). The decap figures are estimates from run
+r16's layouts. The dynamic drop is not analysed on this machine, and
+sign-off measures only the static drop.
+
+Tapeout digest
+~~~~~~~~~~~~~~
+
+A metal change's masks must fit the base layers that are already on the
+wafers, but ``make`` rebuilds the change's start database from the RTL. A
+different placer, router or thread count can move cells by a few sites, and
+a check against the rebuilt start alone would not see it (design review,
+R19). Release 1.2 therefore commits a digest of each level's final layout,
+with the script that writes it. The digest records every cell's name,
+master, place and orientation (spares, revision cells, decaps, taps and
+fill included) and a checksum of the GDS's base layers
+(well, fin, gate, gate cut, active, the N and P selects, SDT, LIG,
+LISD, V0 and the threshold-voltage layers, with every purpose of each). The tool
+versions and thread counts of the build are recorded with the tools' notes.
+
+``make signoff`` compares every rebuilt final layout with the committed
+digest and fails on any difference. The next metal-only change therefore
+starts from a database that matches the masks of release 1.2, and it may
+change only metal and vias, raise the revision field and build its fix
+from spares.

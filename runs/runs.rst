@@ -51,6 +51,14 @@ r14    8bb3cfc   oce_top      ECO 1,    +50.9 / 0        +4.2       0          0
 r15    c7f3f48,  all three    make      as r13, r14      as r13     as r13     0           same DEF and GDS as r13 and
        b1a3ddd                signoff,                                                     r14; release bars pass;
                               clean                                                        views of 1.0.1 and 1.1
+r16    e53da24   oce_part     routed,   +38.9 / 0        +8.8       0          0           21,258 placed, 3,323 um2;
+                              signed                                                       455 spares, 3,032 decaps
+r16    e53da24   oce_top      routed,   +51.0 / 0        +5.3       1 track    0           26,160 placed, 4,076 um2;
+                              signed                                (grt)                  1,066 spares, 30,411 decaps;
+                                                                                           XI, XQ pin buffers removed
+r17    97d2a8e   both         make      as r16           as r16     as r16     0           same DEF and GDS as r16;
+                              signoff,                                                     digests match
+                              clean
 =====  ========  ===========  ========  ===============  =========  =========  ==========  ===========================
 
 Records: r01_first_synthesis.rst, r02_taps_seven.rst, r03_tap_mode.rst,
@@ -62,9 +70,13 @@ r09_signoff_oce_top.txt), r10_top_closure.rst (excerpts r10_signoff_oce_top.txt 
 r10_flat_timing.txt), r11_make_signoff.rst (excerpt r11_make_signoff.txt),
 r12_release.rst (excerpt r12_release.txt), r13_release_1_0_1_top.rst (excerpt
 r13_signoff_oce_top.txt), r14_eco1_mbist_start.rst (excerpt r14_signoff_oce_top_eco1.txt),
-r15_make_signoff.rst (excerpt r15_make_signoff.txt).
+r15_make_signoff.rst (excerpt r15_make_signoff.txt), r16_release_1_2.rst (excerpts
+r16_signoff_oce_part.txt and r16_signoff_oce_top.txt), r17_make_signoff.rst (excerpt
+r17_make_signoff.txt).
 The sign-off command's recorded figures are in signoff.csv.
 
 Pictures: r03_oce_top_place.png and r03_oce_part_place.png after global
 placement, r04_oce_part_routed.png, r05_oce_top_routed.png and r06_oce_top_routed.png
-after routing, r10_oce_top_routed.png and r13_oce_top_routed.png.
+after routing, r10_oce_top_routed.png and r13_oce_top_routed.png, and
+r16_oce_part_spares.png and r16_oce_top_spares.png, the placements of release 1.2
+with the spare cell groups in red and the decaps in light blue.
