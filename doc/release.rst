@@ -37,8 +37,9 @@ specification's limits are those of release 1.1.
 It is built by ``make signoff`` from a clean checkout, in run r17 (commit
 97d2a8e), which rebuilt the layouts of run r16 byte for byte, gave SIGNOFF
 PASS at ``oce_part`` and ``oce_top``, and passed every one of the project's
-own checks, the digest comparison included.
-``make views`` writes its views.
+own checks, the digest comparison included. ``make views`` writes its
+views: at commit b155a58 it wrote 28 views of both levels from the layouts
+and sign-off runs of r16, and every read-back check passed.
 
 .. list-table::
    :header-rows: 1
