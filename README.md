@@ -37,8 +37,8 @@ project's scripts. Cell counts leave out spares, decaps, taps and fill.
 | target | limit | partition `oce_part` | top `oce_top` |
 |---|---|---|---|
 | whole sign-off | SIGNOFF PASS | PASS, 28 checks (r16, r17) | PASS, 29 checks (r16, r17) |
-| release bars (`--release`) | pass | pass, 29 checks (main checkout, the files of r16 and r17) | pass, 30 checks (the same) |
-| outline | 8,430 and 63,100 um2 of die | 8,426.1 um2 | 63,078.9 um2 |
+| release bars (`--release`) | pass | pass, 29 checks (main checkout at 97d2a8e, the files of r16 and r17) | pass, 30 checks (the same) |
+| outline | 8,430 and 63,100 um2 of die | 8,426.1 um2 (r16) | 63,078.9 um2 (r16) |
 | clk setup, every mode but shift, slow corner | 943 ps, slack >= 0 | +38.9 ps (r16) | +51.0 ps (r16) |
 | shift at 5 ns, slow corner | slack >= 0 | +1,307.4 ps (r16) | +1,013.8 ps (r16) |
 | hold, every mode, fast corner | slack >= 0 | +8.8 ps (r16) | +5.3 ps (r16) |
@@ -50,7 +50,7 @@ project's scripts. Cell counts leave out spares, decaps, taps and fill.
 | hold buffers | under 10% of cell area | 1.77% (r16, `scripts/hold_share.py`) | 1.64% (r16) |
 | static IR drop | 0.4% partition, 2.0% top | 0.32% (r16) | 1.33% VDD, 1.31% VSS at the 50 um bump grid (r16) |
 | power of the workload, as signed off | | 49.8 mW a partition (r16) | 215.0 mW, the whole estimator (r16) |
-| power with the specification's macro figures alone | | 20.5 mW a partition | 92.0 mW |
+| power with the specification's macro figures alone | | 20.5 mW a partition (r16, integration notes, section Power) | 92.0 mW (r16) |
 | global route overflow | none before detailed routing | 0 (r16) | 1 track on one gcell edge after the last repair (r16); detailed routing clean |
 | DRC, LVS, routing | clean | clean (r16) | clean (r16) |
 | decision in to statistics written | at most 8 cycles | 5 cycles (`make latency`, r16) | |
@@ -113,6 +113,9 @@ Open:
   the bits' landing order is tested only in the unit bench.
 - Hold at the detector inputs stays the thinnest: +5.3 ps at the fast corner
   on the top (r16), +8.8 ps in flat timing.
+- No ECO stage is on main now: the next metal-only change must start by
+  `make digest-check` and stop on a difference, and that stage is not yet
+  written.
 - In a plain simulator run outside the sign-off command, the top bench's
   `tap` run prints BENCH PASS but exits 1, because the solver's deadline
   assertion fires on unknown values before reset.
