@@ -420,9 +420,25 @@ module oce_fit_control
   end
 
   // Every verdict reaches its partition before the epoch ends
-  deadline: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // The epoch counters are unknown until the first reset, so the check waits for one. Each failure
+  // is also counted here, where the testbench adds it to its errors.
+  logic reset_applied = 1'b0;
+  int   assertion_failures = 0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
+  deadline: assert property (@(posedge clk) disable iff (!reset_applied || !rst_n)
     epoch_cycle != DEADLINE_CYCLE || sequence_state == SEQUENCE_IDLE)
-    else $error("fit deadline missed: the fit sequence of epoch %0d is still running at epoch cycle %0d",
-                epoch_index, epoch_cycle);
+    else begin
+      assertion_failures++;
+      $error("fit deadline missed: the fit sequence of epoch %0d is still running at epoch cycle %0d",
+             epoch_index, epoch_cycle);
+    end
+`endif
 
 endmodule

@@ -2,10 +2,10 @@
 
 # Mode settings
 switch -- $timing_mode {
-    func    { set clk_period 943;  set scan_enable 0; set bist_enable 0 }
-    shift   { set clk_period 5000; set scan_enable 1; set bist_enable 0 }
-    capture { set clk_period 943;  set scan_enable 0; set bist_enable 0 }
-    mbist   { set clk_period 943;  set scan_enable 0; set bist_enable 1 }
+    func    { set clk_period 943 }
+    shift   { set clk_period 5000 }
+    capture { set clk_period 943 }
+    mbist   { set clk_period 943 }
     flow    { set clk_period 943 }
     view    { set clk_period 943 }
     default { error "unknown partition mode $timing_mode" }
@@ -19,18 +19,20 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# Macro derates and held registers
+source [file join [file dirname [info script]] oce_registers.tcl]
+set partition_prefix ""
+source [file join [file dirname [info script]] oce_part_cells.tcl]
 
 # Test controls
-source [file join [file dirname [info script]] oce_registers.tcl]
-if {$timing_mode ni {flow view}} {
-    # scan_en selects the scan input of every flop and opens every clock gate, so each mode holds it.
-    set_case_analysis $scan_enable [get_ports scan_en]
-    # bist_mode hands the macros to their collars, so each mode holds it at the port and at the
-    # port register that carries it to the wrappers.
-    set_case_analysis $bist_enable [get_ports bist_mode]
-    hold_register [get_cells bist_mode_q*] $bist_enable
+# scan_en selects the scan input of every flop and opens every clock gate. Scan shift times it as
+# data on the shift clock, and the other modes hold it low. bist_mode is held as its register is.
+if {$timing_mode in {func capture mbist}} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+if {$timing_mode in {func capture}} {
+    set_case_analysis 0 [get_ports bist_mode]
 }
 
 # Port groups

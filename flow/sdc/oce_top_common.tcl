@@ -2,11 +2,11 @@
 
 # Mode settings
 switch -- $timing_mode {
-    func    { set clk_period 943;  set test_enable 0; set scan_enable 0; set bist_enable 0 }
-    shift   { set clk_period 5000; set test_enable 1; set scan_enable 1; set bist_enable 0 }
-    capture { set clk_period 943;  set test_enable 1; set scan_enable 0; set bist_enable 0 }
-    mbist   { set clk_period 943;  set test_enable 0; set scan_enable 0; set bist_enable 1 }
-    tap     { set clk_period 943;  set scan_enable 0 }
+    func    { set clk_period 943;  set test_enable 0 }
+    shift   { set clk_period 5000; set test_enable 1 }
+    capture { set clk_period 943;  set test_enable 1 }
+    mbist   { set clk_period 943;  set test_enable 0 }
+    tap     { set clk_period 943 }
     flow    { set clk_period 943;  set test_enable 0 }
     default { error "unknown top mode $timing_mode" }
 }
@@ -65,15 +65,21 @@ source [file join [file dirname [info script]] oce_registers.tcl]
 if {$timing_mode ne "tap"} {
     # test_mode drives only the selects of the two clock muxes, and its TAP gate also takes trst_n,
     # so the mode is held at the selects. The flow keeps the functional trees.
+    # test_mode changes only through the TAP during test set-up, from a register off the chains on
+    # the raw tck tree, so it is never timed as data.
     set_case_analysis $test_enable $test_mode_pins
 }
-if {$timing_mode ne "flow"} {
-    # scan_en selects the scan input of every flop and opens every clock gate, so each mode holds it.
-    set_case_analysis $scan_enable [get_ports scan_en]
+if {$timing_mode in {func capture mbist tap}} {
+    # scan_en selects the scan input of every flop and opens every clock gate. Scan shift times it
+    # as data on the shift clock, and the other modes hold it low.
+    set_case_analysis 0 [get_ports scan_en]
 }
-if {$timing_mode ni {tap flow}} {
-    # bist_mode hands the macros to their collars; each register that carries it into the core is held.
-    foreach register $bist_mode_registers { hold_register $register $bist_enable }
+if {$timing_mode in {func capture}} {
+    # bist_mode hands the macros to their collars, so each register that carries it is held low
+    # where it is constant. Scan capture's patterns load 0 into every one of them (production test,
+    # section "Pattern constraints"). MBIST times them as data, since bist_mode rises, falls and
+    # aborts runs while the collars run, and in shift they move along their chains.
+    foreach register $bist_mode_registers { hold_register $register 0 }
 }
 if {$timing_mode in {shift capture}} {
     # During scan test the TAP controller rests in Run-Test/Idle (code 1), so no data register
