@@ -395,8 +395,9 @@ eqcheck: $(RESULTS)/place.def
 EQ_BUDGET = 900
 
 
-# Flat timing across the hierarchy, from the netlists and parasitics of both sign-off runs,
-# each mode and corner in a session of its own
+# Flat timing across the hierarchy, from the netlists and parasitics of both sign-off runs, each
+# mode and corner in a session of its own, with each partition's own derates and held registers.
+# Then every partition endpoint's worst setup and hold slack, alone and in each instance.
 FLAT_PART_RUN ?= build/signoff/oce_part
 FLAT_TOP_RUN ?= build/signoff/oce_top
 FLAT_DIR ?= $(RESULTS)/flat
@@ -406,18 +407,74 @@ FLAT_LIBS_slow = $(LIB_FILES) $(FLAT_MACRO_LIBS)
 FLAT_LIBS_fast = $(filter-out $(PARTITION_FAST_LIB),$(FAST_LIB_FILES)) $(FLAT_MACRO_LIBS)
 FLAT_SPEF_slow = SS.spef
 FLAT_SPEF_fast = FF.spef
-.PHONY: flat-timing
+PARTITION_MODES = func shift capture mbist
+TIMING_HOOK = $(CURDIR)/tools/hooks/timing.tcl
+# A register-to-register endpoint inside a partition may read at most this much worse in place, ps
+ENDPOINT_LIMIT = 5
+flat_env = FLAT_LIB_FILES="$(FLAT_LIBS_$(2))" FLAT_CORNER=$(2) TIMING_MODE=$(1) TIMING_HOOK=$(TIMING_HOOK) \
+  MODE_SDC=$(abspath flow/sdc/$(DESIGN_NAME)_$(1).sdc) FLAT_REPORT=$(abspath $(3))/$(1)_$(2).rpt \
+  FLAT_PART_NETLIST=$(FLAT_PART_RUN)/layout/final.v FLAT_TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v \
+  FLAT_PART_SPEF=$(FLAT_PART_RUN)/parasitics/$(FLAT_SPEF_$(2)) FLAT_TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$(FLAT_SPEF_$(2)) \
+  FLAT_OPEN_OUTPUTS=$(abspath flow/flat_open_outputs.txt) PARTITION_MODES="$(PARTITION_MODES)" \
+  PARTITION_CELLS_SDC=$(abspath flow/sdc/oce_part_cells.tcl)
+alone_env = ALONE_LIB_FILES="$(FLAT_LIBS_$(2))" TIMING_HOOK=$(TIMING_HOOK) DESIGN_NAME=$(PARTITION_MASTER) \
+  MODE_SDC=$(abspath flow/sdc/$(PARTITION_MASTER)_$(1).sdc) ALONE_REPORT=$(abspath $(FLAT_DIR))/alone_$(1)_$(2) \
+  ALONE_NETLIST=$(FLAT_PART_RUN)/layout/final.v ALONE_SPEF=$(FLAT_PART_RUN)/parasitics/$(FLAT_SPEF_$(2))
+endpoint_compare = $(PYTHON) scripts/endpoint_compare.py --alone $(FLAT_DIR) --flat $(1) --instances $(PARTITION_INSTANCES) \
+  --limit $(ENDPOINT_LIMIT)
+.PHONY: flat-timing flat-compare-bad
 flat-timing:
 	rm -rf $(FLAT_DIR)
 	mkdir -p $(FLAT_DIR)
 	$(foreach mode,$(TIMING_MODES),$(foreach corner,$(FLAT_CORNERS),\
-	  FLAT_LIB_FILES="$(FLAT_LIBS_$(corner))" FLAT_CORNER=$(corner) TIMING_MODE=$(mode) \
-	  MODE_SDC=$(abspath flow/sdc/$(DESIGN_NAME)_$(mode).sdc) FLAT_REPORT=$(abspath $(FLAT_DIR))/$(mode)_$(corner).rpt \
-	  FLAT_PART_NETLIST=$(FLAT_PART_RUN)/layout/final.v FLAT_TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v \
-	  FLAT_PART_SPEF=$(FLAT_PART_RUN)/parasitics/$(FLAT_SPEF_$(corner)) FLAT_TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$(FLAT_SPEF_$(corner)) \
+	  $(call flat_env,$(mode),$(corner),$(FLAT_DIR)) \
 	  $(if $(filter func,$(mode)),FLAT_LATENCY_REPORT=$(abspath $(FLAT_DIR))/latency_$(corner).rpt LATENCY_SKIP_PORTS="$(LATENCY_SKIP_PORTS)") \
-	  $(LAYPNR) flow/flat_timing.tcl > $(FLAT_DIR)/$(mode)_$(corner).log 2>&1;)) true
+	  $(LAYPNR) flow/flat_timing.tcl > $(FLAT_DIR)/$(mode)_$(corner).log 2>&1 &&)) true
+	$(foreach mode,$(PARTITION_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	  $(call alone_env,$(mode),$(corner)) $(LAYPNR) flow/endpoint_slacks.tcl > $(FLAT_DIR)/alone_$(mode)_$(corner).log 2>&1 &&)) true
 	$(PYTHON) scripts/flat_summary.py --dir $(FLAT_DIR) --modes $(TIMING_MODES) --corners $(FLAT_CORNERS)
 	$(PYTHON) scripts/clock_latency.py --dir $(FLAT_DIR) --corners $(FLAT_CORNERS) --bound $(CLOCK_LATENCY_BOUND)
+	$(call endpoint_compare,$(FLAT_DIR)) --modes $(PARTITION_MODES) --corners $(FLAT_CORNERS) \
+	  --listing $(FLAT_DIR)/port_endpoints.txt | tee $(FLAT_DIR)/endpoints.txt; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# One path traced stage by stage, alone and in place, in the functional mode at the slow corner:
+# with the delay model of the project's timing sessions, and with the router's own (TRACE_HOOK=)
+TRACE_INSTANCE = u_part_xi
+TRACE_FROM = g_lane[3].u_branch_stats.read_d4[14]$$_DFF_P_/CLK
+TRACE_TO = g_lane[3].u_branch_stats.u_bank_ram.u_macro/wdata_in[33]
+TRACE_HOOK = $(TIMING_HOOK)
+TRACE_DIR = $(FLAT_DIR)_trace$(if $(TRACE_HOOK),,_router_model)
+.PHONY: trace-path
+trace-path:
+	rm -rf $(TRACE_DIR)
+	mkdir -p $(TRACE_DIR)
+	$(call flat_env,func,slow,$(TRACE_DIR)) TIMING_HOOK=$(TRACE_HOOK) TRACE_FROM='$(TRACE_INSTANCE)/$(TRACE_FROM)' \
+	  TRACE_TO='$(TRACE_INSTANCE)/$(TRACE_TO)' TRACE_REPORT=$(abspath $(TRACE_DIR))/flat.rpt \
+	  $(LAYPNR) flow/flat_timing.tcl > $(TRACE_DIR)/flat.log 2>&1
+	$(call alone_env,func,slow) ALONE_REPORT=$(abspath $(TRACE_DIR))/alone TIMING_HOOK=$(TRACE_HOOK) \
+	  TRACE_FROM='$(TRACE_FROM)' TRACE_TO='$(TRACE_TO)' TRACE_REPORT=$(abspath $(TRACE_DIR))/alone.rpt \
+	  $(LAYPNR) flow/endpoint_slacks.tcl > $(TRACE_DIR)/alone.log 2>&1
+	@grep -H "slack" $(TRACE_DIR)/flat.rpt $(TRACE_DIR)/alone.rpt
+
+# Both checks must fail on a flat run with one instance's parasitics left out: the run itself on
+# the drivers without parasitics, and the comparison on that instance's endpoints.
+FLAT_BAD_DIR = $(FLAT_DIR)_bad
+FLAT_BAD_INSTANCE = $(lastword $(PARTITION_INSTANCES))
+flat-compare-bad:
+	test -s $(FLAT_DIR)/alone_func_slow.setup_endpoints
+	rm -rf $(FLAT_BAD_DIR)
+	mkdir -p $(FLAT_BAD_DIR)
+	! $(call flat_env,func,slow,$(FLAT_BAD_DIR)) FLAT_SKIP_SPEF=$(FLAT_BAD_INSTANCE) \
+	  $(LAYPNR) flow/flat_timing.tcl > $(FLAT_BAD_DIR)/func_slow.log 2>&1
+	grep -q "drivers have no parasitics" $(FLAT_BAD_DIR)/func_slow.log
+	grep -q "^FAULT $(FLAT_BAD_INSTANCE)/" $(FLAT_BAD_DIR)/func_slow.rpt.parasitics
+	! grep -q "^FAULT \($(subst $(eval) ,\|,$(filter-out $(FLAT_BAD_INSTANCE),$(PARTITION_INSTANCES)))\)/" $(FLAT_BAD_DIR)/func_slow.rpt.parasitics
+	! $(call endpoint_compare,$(FLAT_BAD_DIR)) --modes func --corners slow > $(FLAT_BAD_DIR)/endpoints.txt
+	grep -q "^FAIL $(FLAT_BAD_INSTANCE) " $(FLAT_BAD_DIR)/endpoints.txt
+	! grep -q "^FAIL \($(subst $(eval) ,\|,$(filter-out $(FLAT_BAD_INSTANCE),$(PARTITION_INSTANCES)))\) " $(FLAT_BAD_DIR)/endpoints.txt
+	@echo "flat timing and the endpoint comparison failed on $(FLAT_BAD_INSTANCE) without its parasitics, as they must:"
+	@head -n 3 $(FLAT_BAD_DIR)/func_slow.rpt.parasitics
+	@grep "^FAIL" $(FLAT_BAD_DIR)/endpoints.txt | head -n 5
 
 endif
