@@ -56,7 +56,7 @@ final-checks: latency
 	$(PYTHON) scripts/vt_share.py $(FLOW_BUILD)/oce_top/final.def
 	$(PYTHON) scripts/hold_share.py $(FLOW_BUILD)/oce_part/final.def --lef $(CELL_LEFS)
 	$(PYTHON) scripts/hold_share.py $(FLOW_BUILD)/oce_top/final.def --lef $(CELL_LEFS)
-	$(MAKE) top-flat-timing FLAT_PART_RUN=$(SIGNOFF_BUILD)/oce_part FLAT_TOP_RUN=$(SIGNOFF_BUILD)/oce_top
+	$(MAKE) top-flat-timing top-flat-compare-bad FLAT_PART_RUN=$(SIGNOFF_BUILD)/oce_part FLAT_TOP_RUN=$(SIGNOFF_BUILD)/oce_top
 	$(MAKE) part-check CHECK_DEF=$(FLOW_BUILD)/oce_part/final.def
 	$(MAKE) top-check CHECK_DEF=$(FLOW_BUILD)/oce_top/final.def
 	$(MAKE) scan-sim SCAN_STAGE=final

@@ -55,10 +55,15 @@ foreach inst $::env(PARTITION_INSTANCES) {
     if {$port in $::env(LATENCY_SKIP_PORTS)} {
       continue
     }
+    # The net inside the instance, which need not carry the port's name
+    set inside [[$pin term] net]
+    if {$inside eq "NULL"} {
+      continue
+    }
     if {[get_property $pin direction] eq "input"} {
-      lappend registers {*}[port_registers $inst/$port input]
+      lappend registers {*}[port_registers [get_full_name $inside] input]
     } else {
-      lappend registers {*}[port_registers $inst/$port output]
+      lappend registers {*}[port_registers [get_full_name $inside] output]
     }
   }
   set clock_pins [get_pins -of_objects [get_cells [lsort -unique $registers]] -filter "is_clock"]

@@ -7,16 +7,84 @@ foreach lib $::env(FLAT_LIB_FILES) {
 read_verilog $::env(FLAT_PART_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design $::env(DESIGN_NAME)
-
-# Top wires, then each partition's under its instance
-read_spef $::env(FLAT_TOP_SPEF)
-foreach inst $::env(PARTITION_INSTANCES) {
-  read_spef -path $inst $::env(FLAT_PART_SPEF)
+if {$::env(TIMING_HOOK) ne ""} {
+  source $::env(TIMING_HOOK)
 }
 
-# The mode's constraints on the built trees
+# Top wires, then each partition's under its instance
+# FLAT_SKIP_SPEF leaves one instance's wires out, only to show that the checks below catch it.
+read_spef $::env(FLAT_TOP_SPEF)
+set skipped [expr {[info exists ::env(FLAT_SKIP_SPEF)] ? $::env(FLAT_SKIP_SPEF) : ""}]
+foreach inst $::env(PARTITION_INSTANCES) {
+  if {$inst ne $skipped} {
+    read_spef -path $inst $::env(FLAT_PART_SPEF)
+  }
+}
+
+# Drivers without parasitics
+# Only a net without a wire can lack them, so each such driver must drive nothing and match a
+# listed pattern, whose reason stands in the list.
+set open_patterns {}
+set list_file [open $::env(FLAT_OPEN_OUTPUTS)]
+foreach line [split [read $list_file] "\n"] {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  lappend open_patterns [lindex $line 0]
+}
+close $list_file
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set drivers {}
+set missing {}
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line]} {
+    continue
+  }
+  if {[regexp {^ (\S+)$} $line -> name]} {
+    lappend drivers $name
+    continue
+  }
+  if {[string trim $line] ne ""} {
+    lappend missing "unread line of the annotation report: $line"
+  }
+}
+set listed 0
+foreach name $drivers {
+  set loads 0
+  set net [get_nets -quiet -of_objects [get_pins $name]]
+  if {[llength $net]} {
+    set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+  }
+  set matched 0
+  foreach pattern $open_patterns {
+    if {[string match $pattern $name]} {
+      set matched 1
+      break
+    }
+  }
+  if {$matched && $loads == 0} {
+    incr listed
+  } else {
+    lappend missing "$name drives $loads loads without parasitics"
+  }
+}
+set parasitics_report [open $::env(FLAT_REPORT).parasitics w]
+puts $parasitics_report "drivers without parasitics: [llength $drivers], listed open outputs: $listed, faults: [llength $missing]"
+foreach fault $missing {
+  puts $parasitics_report "FAULT $fault"
+}
+close $parasitics_report
+
+# The mode's constraints on the built trees, then each partition's own derates and held registers
 set ::clock_tree_built 1
+set timing_mode $::env(TIMING_MODE)
 read_sdc $::env(MODE_SDC)
+if {$timing_mode in $::env(PARTITION_MODES)} {
+  foreach inst $::env(PARTITION_INSTANCES) {
+    set partition_prefix $inst/
+    source $::env(PARTITION_CELLS_SDC)
+  }
+}
 set_propagated_clock [all_clocks]
 
 set setup [sta::worst_slack_cmd max]
@@ -28,7 +96,21 @@ close $report
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(FLAT_REPORT).setup
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $::env(FLAT_REPORT).hold
 
+# Worst path to every endpoint, for the comparison with each partition alone
+report_checks -path_delay max -group_path_count 10000000 -endpoint_path_count 1 -format summary > $::env(FLAT_REPORT).setup_endpoints
+report_checks -path_delay min -group_path_count 10000000 -endpoint_path_count 1 -format summary > $::env(FLAT_REPORT).hold_endpoints
+
+# One path stage by stage, where asked for
+if {[info exists ::env(TRACE_TO)]} {
+  report_checks -path_delay max -from $::env(TRACE_FROM) -to $::env(TRACE_TO) -fields {slew cap input_pins fanout nets} \
+    -digits 2 -format full_clock_expanded > $::env(TRACE_REPORT)
+}
+
 # Clock latency at the partitions' port registers and the top's registers
 if {[info exists ::env(FLAT_LATENCY_REPORT)]} {
   source [file join [file dirname [info script]] clock_latency.tcl]
+}
+
+if {[llength $missing]} {
+  error "[llength $missing] drivers have no parasitics (first: [lindex $missing 0]), see $::env(FLAT_REPORT).parasitics"
 }
