@@ -1,7 +1,9 @@
 # Poppy command lines of the project's own simulation checks: the four-state
 # reset check (tests/xprop) and the MBIST run through the TAP (tests/mbist),
-# on the RTL and on netlists, and the unit benches of the MBIST controller
-# (tests/unit). Included by the project Makefile, run from the checkout's root.
+# on the RTL and on netlists, the unit benches of the MBIST controller
+# (tests/unit), and the top bench in four states, whose forced deadline miss
+# also runs in Verilator. Included by the project Makefile, run from the
+# checkout's root.
 
 PYTHON ?= python3
 SIM_BUILD ?= build/simchecks
@@ -244,6 +246,81 @@ mbist-unit:
 	  IFS=:; set -- $$fault; IFS=" "; \
 	  $(call sim_run,$(MBIST_UNIT_BUILD)/files.f,oce_mbist_tb,+fail_macro=$$1 +fail_addr=$$3 +oce_fault=$$2.u_macro:$$3:$$4:$$5,$(MBIST_UNIT_BUILD)/fault_$$1.log); \
 	done; \
+	$(sim_verdict)
+
+# Top bench of designs/oce_top.json on the RTL, run by run as the sign-off
+# runs it: from the checkout's root, with the first clock's period last
+BENCH_DESIGN = designs/oce_top.json
+BENCH_FOUR_STATE = build/bench_four_state
+BENCH_DEMO = build/bench_demo
+bench_field = $(shell $(PYTHON) -c 'import json; design = json.load(open("$(BENCH_DESIGN)")); print($(1))')
+BENCH_TOP = $(call bench_field,design["bench"]["top"])
+BENCH_TIMESCALE = $(call bench_field,design["bench"]["timescale"])
+BENCH_PERIOD_NS = $(call bench_field,design["clocks"][0]["period_ns"])
+BENCH_SOURCES = $(call bench_field," ".join(design["bench"]["files"] + ["-I" + folder for folder in design["bench"]["inc"]]))
+BENCH_FILES = $(BENCH_SOURCES) $(SIM_RTL_FILES) $(SIM_MACRO_MODELS) $(SIM_RTL_CELLS)
+
+# Bench settings must all be read
+define bench_settings
+	@test -n "$(BENCH_TOP)" && test -n "$(BENCH_TIMESCALE)" && test -n "$(BENCH_PERIOD_NS)" && test -n "$(BENCH_SOURCES)" \
+	  || { echo "FAIL: cannot read the bench's top, timescale, files or clock period from $(BENCH_DESIGN)"; exit 1; }
+endef
+
+.PHONY: bench-four-state bench-deadline-demo
+bench-four-state:
+	$(bench_settings)
+	$(call sim_file_list,$(BENCH_FOUR_STATE)/files.f,$(BENCH_FILES))
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))' > $(BENCH_FOUR_STATE)/plusargs.txt
+	@test -s $(BENCH_FOUR_STATE)/plusargs.txt || { echo "FAIL: no bench runs in $(BENCH_DESIGN)"; exit 1; }
+	@misses=""; runs=0; \
+	while read -r plusargs <&3; do \
+	  runs=$$((runs + 1)); \
+	  name=$$(echo "$$plusargs" | sed -e 's/^+//' -e 's/ +/,/g'); \
+	  $(call sim_run,$(BENCH_FOUR_STATE)/files.f,$(BENCH_TOP),$$plusargs +period_ns=$(BENCH_PERIOD_NS),$(BENCH_FOUR_STATE)/$$name.log); \
+	done 3< $(BENCH_FOUR_STATE)/plusargs.txt; \
+	echo "$$runs runs of $(BENCH_DESIGN)"; \
+	$(sim_verdict)
+
+# The bench on a bad input: tests/bench/oce_deadline_tb.sv wraps it and holds the fit sequence
+# past one deadline, and the run must fail on the deadline assertion alone, in Poppy and in
+# Verilator. Verilator stops at the first $error unless its error limit is raised, so it runs
+# twice: once as the sign-off runs it, where the $error ends the run, and once with the limit
+# raised, where the bench reaches its verdict.
+BENCH_DEMO_TOP = oce_deadline_tb
+BENCH_DEMO_FILES = tests/bench/oce_deadline_tb.sv $(BENCH_FILES)
+BENCH_DEMO_RUN = +test=workload
+BENCH_DEMO_MESSAGE = fit deadline missed: the fit sequence of epoch [0-9]+ is still running
+BENCH_DEMO_BINARY = $(BENCH_DEMO)/verilator/$(BENCH_DEMO_TOP)
+
+# The forced miss must have happened, and be the run's one error, counted from the design's
+# assertions
+bench_demo_count = if grep -q "^NOTE fit sequence held away from idle" $(1) && grep -q "^ERROR 1 failed assertions" $(1) \
+    && grep -qE "^NOTE [0-9]+ checks, 1 errors" $(1); then \
+    echo "  its one error is the failed assertion"; \
+  else echo "FAIL  $(1): no forced miss, or the failed assertion is not the run's one error"; misses="$$misses $(1)"; fi
+
+bench-deadline-demo:
+	$(bench_settings)
+	$(call sim_file_list,$(BENCH_DEMO)/files.f,$(BENCH_DEMO_FILES))
+	@echo "bad input: $(BENCH_DEMO_RUN) with the fit sequence held away from idle over one deadline"
+	@mkdir -p $(BENCH_DEMO)/verilator
+	@verilator --binary --timing -Wno-fatal -j $(SIM_THREADS) --timescale $(BENCH_TIMESCALE) --top-module $(BENCH_DEMO_TOP) \
+	  -Mdir $(BENCH_DEMO)/verilator -o $(BENCH_DEMO_TOP) -f $(BENCH_DEMO)/files.f > $(BENCH_DEMO)/verilator_build.log 2>&1 \
+	  || { tail -n 20 $(BENCH_DEMO)/verilator_build.log; echo "FAIL: Verilator did not build the bench"; exit 1; }
+	@misses=""; \
+	$(call sim_run_bad,$(BENCH_DEMO)/files.f,$(BENCH_DEMO_TOP),$(BENCH_DEMO_RUN) +period_ns=$(BENCH_PERIOD_NS),$(BENCH_DEMO)/poppy.log,$(BENCH_DEMO_MESSAGE)); \
+	$(call bench_demo_count,$(BENCH_DEMO)/poppy.log); \
+	log=$(BENCH_DEMO)/verilator_signoff.log; \
+	$(BENCH_DEMO_BINARY) $(BENCH_DEMO_RUN) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -qE "$(BENCH_DEMO_MESSAGE)" $$log && ! grep -q "BENCH PASS" $$log; then \
+	  echo "failed as it must  $$log (exit $$status)"; grep -E "$(BENCH_DEMO_MESSAGE)" $$log | head -n 4; \
+	else echo "FAIL  $$log: the forced miss was not caught (exit $$status)"; misses="$$misses $$log"; fi; \
+	log=$(BENCH_DEMO)/verilator_verdict.log; \
+	$(BENCH_DEMO_BINARY) $(BENCH_DEMO_RUN) +verilator+error+limit+100 +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	if grep -q "^BENCH FAIL" $$log && grep -qE "$(BENCH_DEMO_MESSAGE)" $$log && ! grep -q "BENCH PASS" $$log; then \
+	  echo "failed as it must  $$log (exit $$status)"; grep -E "$(BENCH_DEMO_MESSAGE)" $$log | head -n 4; \
+	else echo "FAIL  $$log: the forced miss was not caught (exit $$status)"; misses="$$misses $$log"; fi; \
+	$(call bench_demo_count,$$log); \
 	$(sim_verdict)
 
 # Every RTL check and demonstration, then the netlist checks
