@@ -421,10 +421,8 @@ module oce_fit_control
 
   // Every verdict reaches its partition before the epoch ends
 `ifndef SYNTHESIS
-  // The epoch counters are unknown until the first reset, so the check waits for one. Each failure
-  // is also counted here, where the testbench adds it to its errors.
+  // The epoch counters are unknown until the first reset, so the check waits for one.
   logic reset_applied = 1'b0;
-  int   assertion_failures = 0;
 
   always @(posedge clk) begin
     if (rst_n === 1'b0) begin
@@ -435,9 +433,9 @@ module oce_fit_control
   deadline: assert property (@(posedge clk) disable iff (!reset_applied || !rst_n)
     epoch_cycle != DEADLINE_CYCLE || sequence_state == SEQUENCE_IDLE)
     else begin
-      assertion_failures++;
+      oce_pkg::assertion_failures++;
       $error("fit deadline missed: the fit sequence of epoch %0d is still running at epoch cycle %0d",
-             epoch_index, epoch_cycle);
+             $sampled(epoch_index), $sampled(epoch_cycle));
     end
 `endif
 

@@ -1,6 +1,10 @@
 // Ontario-CE shared parameters and helpers
 package oce_pkg;
 
+  // Failures of the design's assertions, which the testbench counts among its errors. Only
+  // assertions write it, so synthesis keeps nothing of it.
+  int assertion_failures = 0;
+
   // Sizing
   localparam int TAPS = 7;
   localparam int LANES = 4;
