@@ -187,16 +187,27 @@ func        TEST_CTRL and BIST_CTRL at 0 (their  ``clk``, ``reg_clk``, and   ``s
                                                  used                        TAP is used
 shift       TEST_CTRL at 1, ``scan_en`` at 1     ``clk`` at 5 ns, ``tck``    ``trst_n`` at 1, ``reg_req`` at 0,
                                                  parked                      the other register-port inputs,
-                                                                             ``rst_n`` and ``reg_rst_n`` static
-capture     TEST_CTRL at 1, ``scan_en`` at 0     ``clk`` pulses at least     as in shift, ``scan_in`` static,
-                                                 943 ps apart, ``tck``       the detector inputs static or
-                                                 parked                      driven on ``clk``
+                                                                             ``rst_n`` and ``reg_rst_n`` static,
+                                                                             ``scan_en`` and ``scan_in`` within
+                                                                             their 2.5 ns budget
+capture     TEST_CTRL at 1, ``scan_en`` at 0     ``clk`` pulses at least     as in shift, ``scan_en`` at 0,
+                                                 943 ps apart, ``tck``       ``scan_in`` static, the detector
+                                                 parked                      inputs static or driven on ``clk``
 mbist       BIST_CTRL ``bist_mode`` at 1         ``clk`` at 943 ps, ``tck``  ``rst_n`` at 1, ``scan_en`` at 0,
                                                  at 20 ns                    TEST_CTRL at 0
 tap         TAP scans while the block runs       ``clk``, ``reg_clk``,       ``scan_en`` at 0, the register
                                                  ``tck``                     port idle whenever ``test_mode``
                                                                              changes
 ==========  ===================================  ==========================  ====================================
+
+In shift the block's timing takes ``scan_en`` as an input on ``clk`` with the
+budget of the scan pins (see Port timing), and every other mode takes it as
+held at 0. Its changes around a capture are therefore covered only when the
+patterns leave it time to settle. The capture timing also holds the registers
+that carry ``bist_mode`` at 0, which is true only when the patterns load 0
+into them. Both are pattern constraints (Ontario-CE production test, section
+Pattern constraints), and the chip's test controller must apply patterns that
+keep them.
 
 The values of each pin in shift, capture and mbist, and the procedures, are
 in the Ontario-CE production test document.
@@ -413,10 +424,17 @@ example::
 The files also set every clock propagated, and hold the clocks, generated
 clocks, clock groups, exceptions, case settings, derates, loads, drivers and
 disabled clock gating checks of the project's SDCs, with every name as the
-views' netlist has it. The derates on the memories name the memories' Liberty
-by its library name (``fakeregfile_64x64`` in the partition,
-``fakeram_256x64`` at the top), so the chip must read the kit's files for
-them.
+views' netlist has it. The case settings follow the modes (Ontario-CE
+specification, section Modes). In shift ``scan_en`` has no case setting and is
+timed from an input delay on ``clk`` instead, and the other modes set it to 0.
+Only func and capture set the registers that carry ``bist_mode`` to 0 (in the
+files, 1 on the QN pin of each), and capture's setting is true only for
+patterns that keep the pattern constraints (Ontario-CE production test,
+section Pattern constraints). A chip that times the block's capture with these
+files relies on its test controller to apply such patterns. The derates on the
+memories name the memories' Liberty by its library name (``fakeregfile_64x64``
+in the partition, ``fakeram_256x64`` at the top), so the chip must read the
+kit's files for them.
 
 At the slow corner the shipped files time the block as the project's SDCs do.
 On the release 1.0 layouts (run r11), with the sign-off runs' slow

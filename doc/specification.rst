@@ -442,6 +442,38 @@ The TAP controller, the instruction register, TEST_CTRL and BIST_CTRL stay on
 the raw ``tck`` tree and off the scan chains. The spare flops stay off the
 chains too, until a metal change puts one to use (section Spare cells).
 
+The sign-off timing has constraints for each of these modes, and at the top
+also for tap, in which the TAP scans while the core runs. Each mode holds some
+of the test controls constant by case analysis and times others as data:
+
+=======  ==================================  ==================================
+mode     held                                timed as data
+=======  ==================================  ==================================
+func     test_mode, bist_mode and scan_en    none of the three
+         at 0
+shift    test_mode at 1                      scan_en and bist_mode, at 5 ns
+capture  test_mode at 1, scan_en at 0, the   none of the three
+         bist_mode registers at 0
+mbist    test_mode at 0, scan_en at 0        bist_mode, at 943 ps
+tap      scan_en at 0                        bist_mode, at 943 ps
+=======  ==================================  ==================================
+
+test_mode changes only through the TAP during test set-up, from TEST_CTRL on
+the raw ``tck`` tree, so it is never timed as data. Every mode but tap holds
+it, and in tap both clock muxes carry either clock (section Clocking).
+bist_mode is held only where it is constant. In mbist it rises at the start of
+a run, falls at its end, and falls while the collars run when clearing it ends
+a run (section ECO 1: MBIST start), so it is timed into the memories' input
+multiplexers, setup at the slow corner and hold at the fast. In shift the
+registers that carry it pass pattern data along their chains. The hold in
+capture is true only for patterns that load 0 into each of these registers
+(Ontario-CE production test, section Pattern constraints). scan_en is timed in
+shift through its whole tree, from the west pin with a 2.5 ns budget to the
+scan-enable pin of each flop and the test-enable pin of each clock gate. The
+partition takes it with an input delay of 3,100 ps (the pin's 2.5 ns and 600
+ps of the top's tree), which leaves 1,872 ps of the 5 ns period to its own
+tree after the 28 ps uncertainty.
+
 Scan
 ~~~~
 

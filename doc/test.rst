@@ -48,12 +48,15 @@ detector inputs (``*_smp_*``, ``*_dec_*``)   any                     held, or dr
                                                                                              edge of ``tck``
 ===========================================  ======================  ======================  ======================
 
-``test_mode`` is 1 in shift and capture and 0 in mbist, ``bist_mode`` the
-reverse. A ``tck`` that keeps running with ``tms`` low also leaves the TAP in
-Run-Test/Idle, which is all that the capture constraints assume of it. The
-constraints time the register-port pins in shift and capture, and the scan
-pins outside shift, only as asynchronous pins (a 1.8 ns bound and no hold
-check), so they must not move during a capture.
+``test_mode`` is 1 in shift and capture and 0 in mbist, and the ``bist_mode``
+bit of BIST_CTRL the reverse. The registers that carry ``bist_mode`` on to the
+memories are scan flops, and in shift and capture they hold what the patterns
+load into them (see Pattern constraints). A ``tck`` that keeps running with
+``tms`` low also leaves the TAP in Run-Test/Idle, which is all that the
+capture constraints assume of it. The constraints time the register-port pins
+in shift and capture, and the scan pins outside shift, only as asynchronous
+pins (a 1.8 ns bound and no hold check), so they must not move during a
+capture.
 
 Scan
 ----
@@ -239,11 +242,11 @@ Procedure
    section Port timing).
 5. Capture: stop ``clk``, set ``scan_en`` to 0, give one pulse of ``clk`` (or
    a launch and a capture pulse 943 ps apart for transition tests), stop
-   ``clk`` again and set ``scan_en`` back to 1. The sign-off timing holds
-   ``scan_en`` constant in every mode, so its changes are not timed. Leave at
-   least one shift period (5 ns) between a change of ``scan_en`` and the next
-   rising edge of ``clk``. ``scan_en`` also opens every clock gate in shift,
-   and in capture the gates follow their functional enables.
+   ``clk`` again and set ``scan_en`` back to 1. The shift constraints time
+   ``scan_en`` as data on the 5 ns clock, so each change of it must be
+   followed by one whole shift period before the next rising edge of ``clk``
+   (see Pattern constraints). ``scan_en`` also opens every clock gate in
+   shift, and in capture the gates follow their functional enables.
 6. Unload the captured state while the next pattern shifts in.
 7. Leave test mode with the register port idle, by writing 0 to TEST_CTRL, by
    five ``tck`` cycles with ``tms`` high or by ``trst_n``. Scan leaves every
@@ -255,6 +258,65 @@ The memories have no bypass in test mode. They take the clock and whatever
 their control flops hold during shift, so the read data that flops capture
 from a macro is unknown to patterns that do not model the macros, and is
 masked in them. The macros themselves are covered by MBIST.
+
+Pattern constraints
+~~~~~~~~~~~~~~~~~~~
+
+The timing of scan test assumes two things of every pattern. Pattern
+generation must be set up to keep both, and a pattern set that breaks either
+is not covered by the sign-off timing.
+
+The registers that carry ``bist_mode`` to the memories must be loaded with 0
+in every pattern. The capture constraints hold each of them at 0 by case
+analysis, so nothing that they drive is timed in capture. A 1 left in any of
+them would launch a change of the selects of the memories' input multiplexers
+(between the functional inputs and the MBIST collar) at speed, on paths that
+capture does not time. With BIST_CTRL at 0, as the procedure leaves it, a
+carrier loaded with 0 stays at 0 through the launch and capture pulses. During
+the load itself other values pass through the carriers, and the shift
+constraints time them as data on the 5 ns clock.
+
+=========  ==================================  ================================================
+level      instance                            feeds
+=========  ==================================  ================================================
+top        ``u_bist_mode_sync.stage_first``    the second stage of the synchronizer from the
+                                               ``bist_mode`` bit of BIST_CTRL
+top        ``u_bist_mode_sync.stage_second``   the MBIST controller, the four link stages and
+                                               the registers of the reference store and the tap
+                                               history below
+top        ``u_link_xi.bist_mode_out``         the ``bist_mode`` pin of partition XI
+top        ``u_link_xq.bist_mode_out``         the ``bist_mode`` pin of partition XQ
+top        ``u_link_yi.bist_mode_out``         the ``bist_mode`` pin of partition YI
+top        ``u_link_yq.bist_mode_out``         the ``bist_mode`` pin of partition YQ
+top        ``u_ref_store.bist_mode_q``         the input multiplexers of the reference store's
+                                               macro (macro 20) and the clear of the store's
+                                               state
+top        ``u_tap_history.bist_mode_q``       the input multiplexers of the tap history's
+                                               macro (macro 21)
+partition  ``u_part_xi/bist_mode_q``           the input multiplexers of the partition's five
+                                               macros (the history and the four lane banks)
+partition  ``u_part_xq/bist_mode_q``           as in XI
+partition  ``u_part_yi/bist_mode_q``           as in XI
+partition  ``u_part_yq/bist_mode_q``           as in XI
+=========  ==================================  ================================================
+
+In the listing of the flops each name carries the suffix that synthesis gave
+the flop (for example ``u_ref_store.bist_mode_q$_SDFF_PP0_``). The value to
+load is the one that the flop stores, which is the value the pattern generator
+works with. Since each flop passes its inverted ``QN`` down the chain, the bit
+applied at ``scan_in`` for a stored 0 depends on the flop's sense in the
+listing.
+
+After every change of ``scan_en``, one whole shift period (5 ns) must pass
+before the next rising edge of ``clk``. The rule applies to the fall of
+``scan_en`` before the capture's launch edge and to its rise before the first
+shift edge after the capture. The shift constraints time ``scan_en`` as data
+on the 5 ns clock, from the west pin with the scan pins' 2.5 ns budget
+(Ontario-CE integration notes, section Port timing) through its whole tree to
+the scan-enable pin of each scan flop and the test-enable pin of each clock
+gate. Capture holds ``scan_en`` at 0, so its changes around a capture are
+covered only by that shift timing, and only when the patterns leave it this
+period to settle.
 
 Chain balance and order
 ~~~~~~~~~~~~~~~~~~~~~~~
