@@ -62,7 +62,7 @@ final-checks: latency
 	$(MAKE) scan-sim SCAN_STAGE=final
 	$(MAKE) simchecks-netlist SIM_BUILD=build/simchecks_final XPROP_LIST=tests/xprop/control_outputs_stitched.txt \
 	  TOP_NETLIST=build/scansim/final/oce_top.v PART_NETLIST=build/scansim/final/oce_part.v
-	$(MAKE) bist-start-unit mbist-unit
+	$(MAKE) bist-start-unit mbist-unit bench-four-state bench-deadline-demo
 	$(MAKE) part-check-spare-bad CHECK_DEF=$(FLOW_BUILD)/oce_part/final.def
 	$(MAKE) top-check-spare-bad CHECK_DEF=$(FLOW_BUILD)/oce_top/final.def
 	$(MAKE) digest-check digest-check-bad

@@ -45,6 +45,8 @@ step decision_latency python3 scripts/measure_decision_latency.py
 step reset_and_mbist make simchecks
 step bist_start_unit make bist-start-unit
 step mbist_unit make mbist-unit
+step bench_four_state make bench-four-state
+step bench_deadline_demo make bench-deadline-demo
 
 # Partition flow through global placement, with its gate on endpoints,
 # constraints, macros and supplies
