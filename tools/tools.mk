@@ -416,10 +416,12 @@ flat_env = FLAT_LIB_FILES="$(FLAT_LIBS_$(2))" FLAT_CORNER=$(2) TIMING_MODE=$(1) 
   FLAT_PART_NETLIST=$(FLAT_PART_RUN)/layout/final.v FLAT_TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v \
   FLAT_PART_SPEF=$(FLAT_PART_RUN)/parasitics/$(FLAT_SPEF_$(2)) FLAT_TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$(FLAT_SPEF_$(2)) \
   FLAT_OPEN_OUTPUTS=$(abspath flow/flat_open_outputs.txt) PARTITION_MODES="$(PARTITION_MODES)" \
-  PARTITION_CELLS_SDC=$(abspath flow/sdc/oce_part_cells.tcl)
+  PARTITION_CELLS_SDC=$(abspath flow/sdc/oce_part_cells.tcl) CONTROL_REPORT=$(abspath $(3))/controls.txt CONTROL_CORNER=$(2) \
+  CONTROL_BIST_CELLS="$(BIST_MODE_CARRIERS) $(foreach inst,$(PARTITION_INSTANCES),$(inst)/$(PARTITION_BIST_MODE_CARRIERS))"
 alone_env = ALONE_LIB_FILES="$(FLAT_LIBS_$(2))" TIMING_HOOK=$(TIMING_HOOK) DESIGN_NAME=$(PARTITION_MASTER) \
   MODE_SDC=$(abspath flow/sdc/$(PARTITION_MASTER)_$(1).sdc) ALONE_REPORT=$(abspath $(FLAT_DIR))/alone_$(1)_$(2) \
-  ALONE_NETLIST=$(FLAT_PART_RUN)/layout/final.v ALONE_SPEF=$(FLAT_PART_RUN)/parasitics/$(FLAT_SPEF_$(2))
+  ALONE_NETLIST=$(FLAT_PART_RUN)/layout/final.v ALONE_SPEF=$(FLAT_PART_RUN)/parasitics/$(FLAT_SPEF_$(2)) TIMING_MODE=$(1) \
+  CONTROL_REPORT=$(abspath $(FLAT_DIR))/alone_controls.txt CONTROL_CORNER=$(2) CONTROL_BIST_CELLS="$(PARTITION_BIST_MODE_CARRIERS)"
 endpoint_compare = $(PYTHON) scripts/endpoint_compare.py --alone $(FLAT_DIR) --flat $(1) --instances $(PARTITION_INSTANCES) \
   --limit $(ENDPOINT_LIMIT)
 .PHONY: flat-timing flat-compare-bad
@@ -433,6 +435,9 @@ flat-timing:
 	$(foreach mode,$(PARTITION_MODES),$(foreach corner,$(FLAT_CORNERS),\
 	  $(call alone_env,$(mode),$(corner)) $(LAYPNR) flow/endpoint_slacks.tcl > $(FLAT_DIR)/alone_$(mode)_$(corner).log 2>&1 &&)) true
 	$(PYTHON) scripts/flat_summary.py --dir $(FLAT_DIR) --modes $(TIMING_MODES) --corners $(FLAT_CORNERS)
+	@echo "test controls timed as data, in place and in the partition alone (slack in ps):"
+	@sed 's/^/  in place  /' $(FLAT_DIR)/controls.txt
+	@sed 's/^/  alone     /' $(FLAT_DIR)/alone_controls.txt
 	$(PYTHON) scripts/clock_latency.py --dir $(FLAT_DIR) --corners $(FLAT_CORNERS) --bound $(CLOCK_LATENCY_BOUND)
 	$(call endpoint_compare,$(FLAT_DIR)) --modes $(PARTITION_MODES) --corners $(FLAT_CORNERS) \
 	  --listing $(FLAT_DIR)/port_endpoints.txt | tee $(FLAT_DIR)/endpoints.txt; \
