@@ -11,6 +11,7 @@ if {$::env(TIMING_HOOK) ne ""} {
 read_spef $::env(ALONE_SPEF)
 
 set ::clock_tree_built 1
+set timing_mode $::env(TIMING_MODE)
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
 
@@ -21,4 +22,9 @@ report_checks -path_delay min -group_path_count 10000000 -endpoint_path_count 1 
 if {[info exists ::env(TRACE_TO)]} {
   report_checks -path_delay max -from $::env(TRACE_FROM) -to $::env(TRACE_TO) -fields {slew cap input_pins fanout nets} \
     -digits 2 -format full_clock_expanded > $::env(TRACE_REPORT)
+}
+
+# Worst slacks of the test controls that this mode times as data
+if {[info exists ::env(CONTROL_REPORT)]} {
+  source [file join [file dirname [info script]] control_slacks.tcl]
 }

@@ -111,6 +111,11 @@ if {[info exists ::env(FLAT_LATENCY_REPORT)]} {
   source [file join [file dirname [info script]] clock_latency.tcl]
 }
 
+# Worst slacks of the test controls that this mode times as data
+if {[info exists ::env(CONTROL_REPORT)]} {
+  source [file join [file dirname [info script]] control_slacks.tcl]
+}
+
 if {[llength $missing]} {
   error "[llength $missing] drivers have no parasitics (first: [lindex $missing 0]), see $::env(FLAT_REPORT).parasitics"
 }

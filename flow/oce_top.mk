@@ -194,6 +194,10 @@ export PARTITION_PORT_LATENCY = 117.9 75.5
 export PARTITION_CLOCK_BUFFER = BUFx4f_ASAP7_75t_SL
 export PARTITION_CLOCK_BUFFERS = u_part_xi 0 u_part_xq 0 u_part_yi 1 u_part_yq 1
 export CLOCK_GATE_PATTERN = ICG*
+# Registers that carry bist_mode, at the top and in each partition, whose slacks flat timing
+# reports in the modes that time them as data
+BIST_MODE_CARRIERS = u_bist_mode_sync.stage_* u_link_*.bist_mode_out* u_ref_store.bist_mode_q* u_tap_history.bist_mode_q*
+PARTITION_BIST_MODE_CARRIERS = bist_mode_q*
 # Clock latency check on flat timing: the partitions' clock, reset and scan enable pins
 # reach every register and are no port paths. The bound is the specification's.
 LATENCY_SKIP_PORTS = clk rst_n scan_en
