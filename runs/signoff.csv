@@ -12,7 +12,7 @@ oce_part,period_ns,0.943
 oce_part,power_mw,49.8173
 oce_part,setup_slack_ns,0.038879
 oce_part,synth_cells,19244
-oce_part,timed_endpoints,36432
+oce_part,timed_endpoints,40782
 oce_part,wire_length_um,112552
 oce_top,bench_pairs_per_cycle,16
 oce_top,bench_rebuild_cycles,4096
@@ -27,7 +27,7 @@ oce_top,period_ns,0.943
 oce_top,power_mw,215.04
 oce_top,setup_slack_ns,0.05098
 oce_top,synth_cells,16302
-oce_top,timed_endpoints,57204
+oce_top,timed_endpoints,62885
 oce_top,wire_length_um,235220
 oce_top_eco1,bench_pairs_per_cycle,16
 oce_top_eco1,bench_rebuild_cycles,4096
