@@ -19,7 +19,10 @@ design for metal-only changes (specification, section Design for metal
 changes), was given to a reviewer who had no part in it, and gave R18 to R21.
 A fifth point, that folding ECO 1 and the revision field into the RTL would
 break the lock check, did not hold, because the lock holds only the two
-levels' limits. The last column names the bench run (``+test=`` name) or the
+levels' limits. The plan for release 1.2.1, which settles the sign-off
+consistency of the tapeout database (flat timing against the partition's own,
+bist_mode and scan_en timed where they change, the bench's verdict), was given
+to a reviewer who had no part in it, and gave R22 to R26. The last column names the bench run (``+test=`` name) or the
 flow run that covers the case; where that run does not exist yet or does not
 pass, the status column says so.
 
@@ -415,3 +418,82 @@ pass, the status column says so.
      - sign-off routing and drc at both levels
      - fixed: routing and drc pass at both levels with 3,032 and 30,411
        decaps (r16, r17)
+   * - R22
+     - Flat timing read only the top's SDC. Inside each partition it lacked
+       the partition's hold on ``bist_mode_q`` (the select of the write-data
+       multiplexer that the 48 ps path ends on, whose other input is the
+       64-load ``bist_data`` net) and applied 5% late derate to the 64x64
+       macros instead of the partition's 10%. Copying the partition's holds
+       into flat would make the two agree by construction and leave
+       bist_mode's changes timed nowhere.
+     - serious
+     - Flat timing reads each partition's derates and held registers from
+       the partition's own file (``flow/sdc/oce_part_cells.tcl``), with
+       bist_mode held only in func and capture. The remaining differences
+       are listed, the path was traced stage by stage, and every partition
+       endpoint is compared alone and in place in all four partition modes
+       at both corners.
+     - record of the trace; endpoint comparison per instance, mode and
+       corner in ``make signoff``, seen to fail with one instance's
+       parasitics left out
+     - fixed: the gap was the router's simultaneous-switching term, which
+       sign-off's timer does not use, on four stages of the statistics
+       loop. With single-input switching, flat setup is +38.9 ps and no
+       register-to-register endpoint moves more than 0.2 ps (r19, r20)
+   * - R23
+     - Every register that carries bist_mode is a scan flop, so a pattern
+       can load 1 into it and launch a change at speed in capture, which
+       holds it at 0. bist_mode also falls while the collars run when ECO 1's
+       abort ends a run, and no mode timed that change.
+     - serious
+     - In the mbist mode bist_mode is data, and its carriers are timed at
+       943 ps into the memories' multiplexers at both levels. Production
+       test lists the carriers by instance, loaded with 0 in every pattern,
+       and the capture constraints cite it.
+     - sign-off mbist timing at both levels; production test, section
+       Pattern constraints
+     - fixed: bist_mode keeps +145.0 ps setup and +11.2 ps hold in place,
+       +160.8 and +26.6 ps in the partition alone (r19, r20)
+   * - R24
+     - The SDC files, the partition's views and the RTL are build inputs too
+       (the top's routed repair runs under capture's constraints; the top's
+       stages from the clock tree read the partition's views). A correction
+       made there changes the clean rebuild, which then no longer matches
+       the digest, so 1.2.1 could neither sign off the 1.2 layouts nor start
+       a metal change.
+     - serious
+     - Every change is followed by a clean rebuild compared with the digests
+       before sign-off. The partition's sign-off-only constraints live in a
+       file of their own, and the flow, view and capture modes keep their
+       written SDC unchanged. A change that moves the layout is not part of
+       1.2.1.
+     - ``make signoff`` digest check on a clean checkout
+     - fixed: the clean rebuilds match the digests, with DEF and GDS byte
+       for byte as release 1.2's (r18, r20)
+   * - R25
+     - If the gap were real on the statistics loop, the partition's worst
+       path would fall to about -13 ps. A metal change neither resizes a
+       cell nor changes its threshold, and spares lie 20 um apart, so a
+       metal fix might not exist, and the plan had no outcome for that.
+     - serious
+     - The record first works out what metal can recover. If that is not
+       enough, the miss stands in signoff/pending, the README says the
+       design is not signed off, and a rebuild of the base layers is the
+       next release.
+     - record of the trace; pending list if needed
+     - not needed: the corrected analysis shows no violation, so release
+       1.2.1 signs off the release 1.2 layouts unchanged and the revision
+       stays 1 (r19, r20)
+   * - R26
+     - The tap run printed BENCH PASS beside a fired assertion. The solver's
+       deadline is checked only by that assertion, so in a simulator that
+       does not stop on $error a real miss would pass.
+     - serious
+     - The assertion waits for the first reset, and the bench counts every
+       failure of the design's assertions among its errors, shown once with
+       a forced deadline miss.
+     - ``make bench-four-state`` and ``make bench-deadline-demo``, in
+       ``make signoff`` and CI
+     - fixed: the twelve runs pass in the four-state simulator, and the
+       forced miss fails in both simulators with the assertion as its one
+       error (r19, r20)

@@ -1,9 +1,69 @@
 Ontario-CE releases
 ===================
 
-Release 1.2 is the current release: both levels rebuilt from the RTL, ready
-for changes in metal alone. Each release below says what changed and which
-run built it. The listed misses at the end are those that still stand.
+Release 1.2.1 is the current release: the layouts of release 1.2, taped out
+as they were, signed off again under corrected constraints and checks. Each
+release below says what changed and which run built it. The listed misses at
+the end are those that still stand.
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 changes no layout. Its clean rebuild matches the digests of
+release 1.2 in ``tapeout/`` and gives the same DEF and GDS byte for byte
+(runs r18 and r20), so the revision field still reads 1. What changed is how
+the layouts are judged (runs r19 and r20, design review R22 to R26).
+
+* Flat timing reads each partition's own macro derates and held registers for
+  every instance, and times with single-input switching, as the sign-off
+  command's timer does. The 48 ps that release 1.2 left between the partition
+  alone and flat timing was the router's estimate of inputs switching
+  together, which its timer put on different gates alone and in place. Flat
+  setup now reads +38.9 ps, the partition's own worst path.
+* Every partition endpoint is compared alone and in each instance, in func,
+  shift, capture and mbist at both corners. A register-to-register endpoint
+  fails more than 5 ps worse in place, and no one moves more than 0.2 ps.
+  Flat timing stops on a tool error and on a driver without parasitics that
+  is not listed with its reason.
+* bist_mode is timed as data in mbist and shift at both levels, and is held
+  at 0 only in func and capture. Production test requires every pattern to
+  load 0 into each register that carries it (production test, section
+  Pattern constraints).
+* scan_en is timed as data in shift at both levels, and the patterns give it
+  one shift period to settle. test_mode stays held.
+* The solver's deadline assertion waits for the first reset, and the bench
+  counts the design's failed assertions among its errors. All twelve bench
+  runs pass in the four-state simulator, and a forced deadline miss fails in
+  both simulators.
+
+The SDC of each mode in the views changes with the constraints (shift and
+mbist), and nothing else in the views does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - figure (run r19, repeated by r20)
+     - ``oce_part``
+     - ``oce_top``
+   * - setup and hold slack, every mode
+     - +38.9 ps, +8.8 ps
+     - +51.0 ps, +5.3 ps
+   * - flat timing across the hierarchy
+     -
+     - setup +38.9 ps, hold +8.8 ps
+   * - register-to-register endpoints, alone against in place
+     - worst move 0.2 ps in every instance, mode and corner
+     -
+   * - bist_mode in mbist, setup and hold
+     - +160.8 ps, +26.6 ps alone
+     - +145.0 ps, +11.2 ps in place
+   * - scan_en in shift, setup and hold
+     - +1,450.7 ps, +14.2 ps alone
+     - +1,654.0 ps, +54.5 ps in place
+   * - timed endpoints
+     - 40,782
+     - 62,885
 
 Release 1.2
 -----------
@@ -87,6 +147,13 @@ Earlier releases
 
 Each earlier release is rebuilt in a clean checkout of its own commit, since
 main no longer holds the ECO stage that release 1.1 was built with.
+
+Release 1.2 comes from commit c00e66a. Its layouts are those of release
+1.2.1, and its views differ only in the shift and mbist SDC::
+
+    git checkout c00e66a
+    make signoff
+    make views
 
 Releases 1.0.1 and 1.1 come from commit ef9465c, whose layouts are those of
 run r15. There ``make signoff`` builds the partition, the top of release
@@ -219,18 +286,14 @@ Listed misses and known limits
   39.3 mW of macros, and with the specification's macro figures alone it
   would be 20.5 mW (integration notes, section Power). The decaps'
   capacitance is an estimate, and the dynamic drop is not analysed.
-* Flat timing reads +11.1 ps setup on a path inside XI, from a statistics
-  lane's read register into its bank's write data (run r16). The partition
-  timed alone with the same netlist, parasitics and constraints reads that
-  path at +59.5 ps. The gap lies in the data path (861 against 813 ps) and
-  was not traced. Release 1.1 read +28.0 ps flat.
+* Simultaneous switching of a gate's inputs is not analysed: the sign-off
+  model, like the kit's tables, takes one input switching at a time. The
+  router's timer estimates the effect, and with its estimate flat timing
+  read +11.1 ps on the statistics loop of XI in release 1.2 (run r16, traced
+  in run r19), still above 0.
 * The top's spare cells are 4.1% of its placed cells, above the planned 1 to
   2%, because the grid covers area and the top logic region is about 20%
   utilized (specification, section Spare cells).
-* In a plain simulator run outside the sign-off command, the top bench's
-  ``tap`` run prints BENCH PASS and exits 1, because the solver's deadline
-  assertion fires on unknown values before reset. The sign-off command's
-  bench runs pass.
 * The supply figures hold only for the bump pattern of the integration notes
   (section Supply and bumps), which is a requirement on the package.
 * The top's timing model leaves out the constraints' ``-to`` exceptions, so a
@@ -252,9 +315,13 @@ Listed misses and known limits
   landing orders that ECO 1 covers are tested only in the unit bench
   (``tests/unit/oce_bist_start_tb.sv``). A BIST_CTRL write within a few
   ``clk`` cycles of the end of a core reset can fall on either side of it.
-* ``scan_en`` is held by case analysis in every mode, so its own transitions
-  are not timed; the production test description asks for dead cycles around
-  it. The macros have no bypass in test mode.
+* ``scan_en`` is timed in shift alone, so the patterns must give it one shift
+  period to settle, and the bist_mode carriers hold 0 in capture only if the
+  patterns load 0 into them (production test, section Pattern constraints).
+  The macros have no bypass in test mode.
+* In Verilator, as the sign-off command builds the bench, a failed assertion
+  ends the run at its ``$error``, so the bench's own count of it shows only
+  in the four-state simulator or with the error limit raised.
 * The bench checks traffic after MBIST without a reset only for "no playback
   and no MBIST pattern", since the specification leaves those references
   undefined, and does not start MBIST during a playback.

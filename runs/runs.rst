@@ -59,6 +59,14 @@ r16    e53da24   oce_top      routed,   +51.0 / 0        +5.3       1 track    0
 r17    97d2a8e   both         make      as r16           as r16     as r16     0           same DEF and GDS as r16;
                               signoff,                                                     digests match
                               clean
+r18    161cd0c   both         clean     not timed        not timed  as r16     not run     same DEF and GDS as r16;
+                              rebuild                                                      digests match
+r19    898e885   both         signed,   +38.9 / 0 part,  +8.8,      as r16     0           r16's layouts; flat +38.9
+                              main      +51.0 / 0 top    +5.3                              ps; bist_mode, scan_en
+                              checkout                                                     timed as data
+r20    898e885   both         make      as r19           as r19     as r16     0           same DEF and GDS as r16;
+                              signoff,                                                     digests match
+                              clean
 =====  ========  ===========  ========  ===============  =========  =========  ==========  ===========================
 
 Records: r01_first_synthesis.rst, r02_taps_seven.rst, r03_tap_mode.rst,
@@ -72,7 +80,9 @@ r12_release.rst (excerpt r12_release.txt), r13_release_1_0_1_top.rst (excerpt
 r13_signoff_oce_top.txt), r14_eco1_mbist_start.rst (excerpt r14_signoff_oce_top_eco1.txt),
 r15_make_signoff.rst (excerpt r15_make_signoff.txt), r16_release_1_2.rst (excerpts
 r16_signoff_oce_part.txt and r16_signoff_oce_top.txt), r17_make_signoff.rst (excerpt
-r17_make_signoff.txt).
+r17_make_signoff.txt), r19_release_1_2_1.rst (runs r18 and r19, excerpts
+r19_signoff_oce_part.txt, r19_signoff_oce_top.txt and r19_flat_timing.txt),
+r20_make_signoff.rst (excerpt r20_make_signoff.txt).
 The sign-off command's recorded figures are in signoff.csv.
 
 Pictures: r03_oce_top_place.png and r03_oce_part_place.png after global

@@ -11,39 +11,44 @@ macros, full scan and MBIST through an IEEE 1149.1 TAP.
 
 ![oce_top placed, run r16: west pin strip, XI, XQ, the top logic with its two macros, YI, YQ, the north strip and the south channel; logic grey, macros and partitions dark, decaps light blue, spare cell groups red](runs/r16_oce_top_spares.png)
 
-**Status: release 1.2, signed off at both levels.** Release 1.2 rebuilds
-both levels from the RTL as the tapeout database: ECO 1 is part of the RTL,
-the IDCODE version comes from metal-programmable revision cells and reads 1,
-both levels carry spare cells and decaps, and a committed digest of each
-final layout (`tapeout/`) holds every rebuild to the layout that was taped
-out. In run r17, `make signoff` in a clean checkout (commit 97d2a8e) built
-both levels from an empty build folder to the same DEF and GDS as run r16,
-gave SIGNOFF PASS at `oce_part` and `oce_top`, and every one of the
-project's own checks passed, the digests included. The release note is
-doc/release.rst, and it gives the commands that rebuild releases 1.0, 1.0.1
-and 1.1 from their own commits. The sign-off command `signoff` is the
-project's sign-off; the project's own scripts cover only what it does not
-measure.
+**Status: release 1.2.1, signed off at both levels.** Release 1.2.1 keeps
+the layouts of release 1.2, the tapeout database, and signs them off again
+under corrected constraints and checks: flat timing uses each partition's own
+derates and held registers and the sign-off command's delay model, every
+partition endpoint is compared alone and in place, bist_mode is timed in
+MBIST and scan_en in scan shift, and the bench counts the design's failed
+assertions. Its clean rebuild matches the committed digests of both levels
+(`tapeout/`), so the IDCODE version stays 1. In run r20, `make signoff` in a
+clean checkout (commit 898e885) rebuilt the layouts of release 1.2 byte for
+byte, gave SIGNOFF PASS at `oce_part` and `oce_top`, and every one of the
+project's own checks passed. The release note is doc/release.rst, and it
+gives the commands that rebuild the earlier releases from their own commits.
+The sign-off command `signoff` is the project's sign-off; the project's own
+scripts cover only what it does not measure.
 
 ## Targets and results
 
-Figures name the run (records in `runs/`) that produced them: r16 is the
-layout of commit e53da24 and the sign-off of both levels in the main build;
-r17 is `make signoff` of commit 97d2a8e in a clean checkout, which rebuilt the
-same layouts byte for byte. All are the sign-off command's figures on the
-routed layouts with extracted parasitics, except where a row names one of the
-project's scripts. Cell counts leave out spares, decaps, taps and fill.
+Figures name the run (records in `runs/`) that produced them. The layouts
+are those of commit e53da24 (run r16, release 1.2); r19 is the sign-off of
+both levels on them in the main checkout under release 1.2.1's constraints,
+and r20 is `make signoff` of commit 898e885 in a clean checkout, which
+rebuilt the same layouts byte for byte. All are the sign-off command's figures
+on the routed layouts with extracted parasitics, except where a row names one
+of the project's scripts. Cell counts leave out spares, decaps, taps and fill.
 
 | target | limit | partition `oce_part` | top `oce_top` |
 |---|---|---|---|
-| whole sign-off | SIGNOFF PASS | PASS, 28 checks (r16, r17) | PASS, 29 checks (r16, r17) |
+| whole sign-off | SIGNOFF PASS | PASS, 28 checks (r19, r20) | PASS, 29 checks (r19, r20) |
 | release bars (`--release`) | pass | pass, 29 checks (main checkout at 97d2a8e, the files of r16 and r17) | pass, 30 checks (the same) |
 | outline | 8,430 and 63,100 um2 of die | 8,426.1 um2 (r16) | 63,078.9 um2 (r16) |
-| clk setup, every mode but shift, slow corner | 943 ps, slack >= 0 | +38.9 ps (r16) | +51.0 ps (r16) |
-| shift at 5 ns, slow corner | slack >= 0 | +1,307.4 ps (r16) | +1,013.8 ps (r16) |
-| hold, every mode, fast corner | slack >= 0 | +8.8 ps (r16) | +5.3 ps (r16) |
-| flat timing across the hierarchy, every mode, slow and fast | slack >= 0 | | setup +11.1 ps, hold +8.8 ps (r16, `make top-flat-timing`) |
-| clock latency at the partitions' port registers against the top's registers | within 15 ps, slow and fast | | +9.0 ps slow, +11.9 ps fast at worst (r16, `scripts/clock_latency.py`) |
+| clk setup, every mode but shift, slow corner | 943 ps, slack >= 0 | +38.9 ps (r19) | +51.0 ps (r19) |
+| shift at 5 ns, slow corner | slack >= 0 | +1,307.4 ps (r19) | +1,013.8 ps (r19) |
+| hold, every mode, fast corner | slack >= 0 | +8.8 ps (r19) | +5.3 ps (r19) |
+| flat timing across the hierarchy, every mode, slow and fast | slack >= 0 | | setup +38.9 ps, hold +8.8 ps (r19, `make top-flat-timing`) |
+| partition endpoints alone against in place | register-to-register within 5 ps | | worst move 0.2 ps, every instance, mode and corner; fails with one instance's parasitics left out (r19, `scripts/endpoint_compare.py`) |
+| bist_mode timed as data in mbist | slack >= 0 | setup +160.8 ps, hold +26.6 ps alone (r19) | setup +145.0 ps, hold +11.2 ps in place (r19, flat timing) |
+| scan_en timed as data in shift | slack >= 0 | setup +1,450.7 ps, hold +14.2 ps alone (r19) | setup +1,654.0 ps, hold +54.5 ps in place (r19, flat timing) |
+| clock latency at the partitions' port registers against the top's registers | within 15 ps, slow and fast | | +8.9 ps slow, +11.8 ps fast at worst, with the 32 chain ends now among the port registers (r19, `scripts/clock_latency.py`) |
 | port budgets: detector 330 ps, register port 2.2 ns, scan 2.5 ns, TAP 10 ns | met | met (r16) | met (r16) |
 | clock-pin slew at typical | 60 ps | 43.3 ps (r16) | 39.8 ps (r16) |
 | SLVT share | at most 32% of cells | 7.7% (r16, `scripts/vt_share.py`) | 7.1% (r16) |
@@ -60,6 +65,7 @@ project's scripts. Cell counts leave out spares, decaps, taps and fill.
 | channels between partitions | at most 10 um | | 2.16 um (r16, `scripts/check_floorplan.py`) |
 | scan chains | 32, within 2% of the mean, placement order | 8 chains of 537 and 538; floorplan and scan check 577 items passed (r16) | 32 chains of 700 to 702, all shifting on the final netlists (r16, `make scan-sim`); floorplan and scan check 1,802 items passed |
 | spare flops off the chains | only unused ones | 35 unused; the check fails on a copy with one used and unstitched (`make part-check-spare-bad`, r16) | 82 unused, and the same failure (`make top-check-spare-bad`, r16) |
+| top bench in the four-state simulator | every run passes; a failed assertion fails the run | | 12 of 12 pass; a forced deadline miss fails in both simulators (r19, `make bench-four-state bench-deadline-demo`) |
 | MBIST through the TAP, final netlists | 22 macros pass, faults found at their address | | all pass, 22 planted faults at their address, IDCODE read as 1ce01f0f, version 1 (r16, `make simchecks-netlist`) |
 | MBIST start rule | each BIST_CTRL update taken as one word | | unit bench, every case with the bits 0 to 7 cycles apart passes on `rtl/` (r16, `make bist-start-unit`) |
 | four-state reset check, final netlists | no control output unknown | | pass (r16) |
@@ -79,25 +85,25 @@ was added to reach a size. The top's spare share is above the planned 1 to
 
 ## Closed and open
 
-Closed in release 1.2 (runs r16 and r17): ECO 1 folded into the RTL, with its
-unit bench and the controller's older unit bench running on `rtl/` in make and
-CI; the IDCODE version from four revision cells, read as version 1 through
-the TAP in the bench and on the final netlist; spare cells at both levels,
-out of the chains, the utilization and the cell counts, with a floorplan and
-scan check that fails on a used spare flop left off the chains (R18, R20);
-decaps before detailed routing (R21); the tapeout digest of both levels,
-compared by `make signoff` and seen to fail on a moved cell (R19); the power
-figures attributed to standard cells, macros at Liberty and the
-specification's figures (integration notes, section Power).
+Closed in release 1.2.1 (runs r18 to r20): the 48 ps between the partition
+alone and flat timing, traced stage by stage to the router's estimate of
+inputs switching together, which sign-off's timer does not use; flat timing
+now reads each partition's own derates and held registers, stops on a tool
+error or on a driver without listed parasitics, and compares every partition
+endpoint alone and in place (R22); bist_mode timed in MBIST and shift, with
+its carriers a pattern constraint of production test (R23); scan_en timed in
+shift; the bench counting the design's failed assertions, with all twelve
+runs passing in the four-state simulator and a forced deadline miss failing
+in both simulators (R26); a clean rebuild matching the digests, so that the
+layouts of release 1.2 stand unchanged and the revision stays 1 (R24, R25).
+Release 1.2 (runs r16 and r17) closed ECO 1 in the RTL, the revision cells,
+the spares, the decaps and the tapeout digest (R18 to R21).
 
 Open:
 
-- Flat timing reads +11.1 ps setup on a path inside XI (its statistics loop
-  into the bank's write data). The partition timed alone, with the same
-  netlist, parasitics and func constraints, reads that path at +59.5 ps and
-  its worst at +35.2 ps. The 48 ps gap is in the data path (861 against
-  813 ps) and was not traced in this release (run r16). Release 1.1 read
-  +28.0 ps flat.
+- Simultaneous switching of a gate's inputs is not analysed, since the
+  sign-off model takes one input at a time. The router's estimate of it put
+  the statistics loop of XI at +11.1 ps in flat timing (r16, traced in r19).
 - Mutants that survive: one of 30 at the top and eight at the partition,
   each read against the RTL and found out of reach of the ports with legal
   stimulus (release note, section Listed misses and known limits).
@@ -109,16 +115,16 @@ Open:
   capacitance is an estimate, and the dynamic drop is not analysed.
 - The bump pattern (two rows of eleven sites, the rails alternating) is a
   requirement on the package, given in the integration notes.
+- The patterns must load 0 into every bist_mode carrier and give scan_en one
+  shift period to settle (production test, section Pattern constraints). The
+  timing holds only for patterns that do.
 - The top bench's own runs drive both BIST_CTRL bits on one `tck` edge, so
   the bits' landing order is tested only in the unit bench.
 - Hold at the detector inputs stays the thinnest: +5.3 ps at the fast corner
-  on the top (r16), +8.8 ps in flat timing.
-- No ECO stage is on main now: the next metal-only change must start by
+  on the top (r19), +8.8 ps in flat timing.
+- No ECO stage is on main: the next metal-only change must start by
   `make digest-check` and stop on a difference, and that stage is not yet
   written.
-- In a plain simulator run outside the sign-off command, the top bench's
-  `tap` run prints BENCH PASS but exits 1, because the solver's deadline
-  assertion fires on unknown values before reset.
 
 ## Building and testing
 
@@ -129,7 +135,8 @@ The test command is
 which runs the sign-off command's function checks (design, bench, coverage,
 mutants) at both levels, the project's own simulations with the unit benches
 of the MBIST controller, the partition's flow through global placement with
-its equivalence check and floorplan checks, and the early constraint runs of
+its equivalence check and floorplan checks, the top bench in the four-state
+simulator with its forced deadline miss, and the early constraint runs of
 both levels. `.ci/run` calls it.
 
 Other targets: `make part-place` and `make top-place` (flow to global
@@ -138,9 +145,11 @@ placement), `make function`, `make early`, `make check`, `make latency`,
 RTL), `make simchecks-netlist` (the same on the synthesized netlists),
 `make signoff` (both levels to GDS, the whole sign-off of the partition and
 the top, then the project's own checks on the final layouts: latency, SLVT
-and hold-buffer shares, flat timing with the clock latency check, floorplan
+and hold-buffer shares, flat timing with the clock latency check and the
+comparison of every partition endpoint alone and in place, floorplan
 and scan checks with the used-spare copy, scan shift, four-state and MBIST
-simulations on the final netlists, the MBIST controller's unit benches and
+simulations on the final netlists, the MBIST controller's unit benches, the
+top bench in four states with its forced deadline miss, and
 the tapeout digest with its moved-cell copy), `make views` (the hand-off
 views under `build/views/`, with a manifest) and `make digest-write` (the
 digests in `tapeout/`, written only at a tapeout).
