@@ -36,8 +36,14 @@ the layouts are judged (runs r19 and r20, design review R22 to R26).
   runs pass in the four-state simulator, and a forced deadline miss fails in
   both simulators.
 
-The SDC of each mode in the views changes with the constraints (shift and
-mbist), and nothing else in the views does.
+It is built by ``make signoff`` from a clean checkout, in run r20 (commit
+898e885), which rebuilt the layouts of release 1.2 byte for byte, gave
+SIGNOFF PASS at ``oce_part`` and ``oce_top``, and passed every one of the
+project's own checks, the digest comparison and the endpoint comparison
+included. ``make views`` at commit fd9c7d5 wrote 28 views of both levels from
+the layouts and sign-off runs of r19, and every read-back check passed. The
+views' shift and mbist SDC change with the constraints; every other view
+comes from the same layouts and constraints as release 1.2's.
 
 .. list-table::
    :header-rows: 1
