@@ -308,8 +308,8 @@ bench-deadline-demo:
 	  -Mdir $(BENCH_DEMO)/verilator -o $(BENCH_DEMO_TOP) -f $(BENCH_DEMO)/files.f > $(BENCH_DEMO)/verilator_build.log 2>&1 \
 	  || { tail -n 20 $(BENCH_DEMO)/verilator_build.log; echo "FAIL: Verilator did not build the bench"; exit 1; }
 	@misses=""; \
-	$(call sim_run_bad,$(BENCH_DEMO)/files.f,$(BENCH_DEMO_TOP),$(BENCH_DEMO_RUN) +period_ns=$(BENCH_PERIOD_NS),$(BENCH_DEMO)/poppy.log,$(BENCH_DEMO_MESSAGE)); \
-	$(call bench_demo_count,$(BENCH_DEMO)/poppy.log); \
+	$(call sim_run_bad,$(BENCH_DEMO)/files.f,$(BENCH_DEMO_TOP),$(BENCH_DEMO_RUN) +period_ns=$(BENCH_PERIOD_NS),$(BENCH_DEMO)/four_state.log,$(BENCH_DEMO_MESSAGE)); \
+	$(call bench_demo_count,$(BENCH_DEMO)/four_state.log); \
 	log=$(BENCH_DEMO)/verilator_signoff.log; \
 	$(BENCH_DEMO_BINARY) $(BENCH_DEMO_RUN) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
 	if [ $$status -ne 0 ] && grep -qE "$(BENCH_DEMO_MESSAGE)" $$log && ! grep -q "BENCH PASS" $$log; then \
