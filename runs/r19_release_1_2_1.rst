@@ -76,11 +76,10 @@ The router's model is what release 1.2 compared: its partition alone read
 811 ps (the record's 813 ps and +59.5 ps came from a neighbouring bit) and
 flat timing 861 ps. Against it the two part first at the carry chain's first
 full adder, ``_21271_``: same input slew (21.27 ps), same load (1.44 fF), same
-derate, and 11.0 ps more delay in flat. The router's timer reports there an
-extra term for inputs that it finds switching together (``Inputs that switch
-together: delay 11.946, slew 15.549`` on the CI rise arc), a
-simultaneous-switching estimate that it draws from the arrival windows of the
-other inputs. The windows differ between the partition alone, whose clock
+derate, and 11.0 ps more delay in flat. The router's delay calculation shows
+there an extra term for inputs that it finds switching together (11.9 ps of
+delay and 15.5 ps of slew on the CI rise arc), a simultaneous-switching
+estimate that it draws from the arrival windows of the other inputs. The windows differ between the partition alone, whose clock
 starts at its port, and in place, where the top's tree comes first, so the
 term fell on different gates in the two runs: of all XI's arcs, 10,039 had it
 in both, 3,337 only alone and 42 only in place. The four stages that have it
