@@ -89,4 +89,6 @@ Pictures: r03_oce_top_place.png and r03_oce_part_place.png after global
 placement, r04_oce_part_routed.png, r05_oce_top_routed.png and r06_oce_top_routed.png
 after routing, r10_oce_top_routed.png and r13_oce_top_routed.png, and
 r16_oce_part_spares.png and r16_oce_top_spares.png, the placements of release 1.2
-with the spare cell groups in red and the decaps in light blue.
+with the spare cell groups in red and the decaps in light blue. Runs r18 to r20
+rebuilt or signed off these same layouts byte for byte, so the r16 pictures
+show release 1.2.1 too.

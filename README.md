@@ -30,8 +30,8 @@ scripts cover only what it does not measure.
 
 Figures name the run (records in `runs/`) that produced them. The layouts
 are those of commit e53da24 (run r16, release 1.2); r19 is the sign-off of
-both levels on them in the main checkout under release 1.2.1's constraints,
-and r20 is `make signoff` of commit 898e885 in a clean checkout, which
+both levels on them in the main checkout under release 1.2.1's constraints
+(the files of commit 898e885, whose record it wrote), and r20 is `make signoff` of commit 898e885 in a clean checkout, which
 rebuilt the same layouts byte for byte. All are the sign-off command's figures
 on the routed layouts with extracted parasitics, except where a row names one
 of the project's scripts. Cell counts leave out spares, decaps, taps and fill.
