@@ -59,6 +59,9 @@
     "data": [
       "tb/vectors"
     ],
+    "defines": {
+      "OCE_IDCODE_VERSION": "1"
+    },
     "seconds": 40,
     "timescale": "1ns/1ps",
     "instance": "dut.u_part_xi",

@@ -81,6 +81,9 @@
     "data": [
       "tb/vectors"
     ],
+    "defines": {
+      "OCE_IDCODE_VERSION": "1"
+    },
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [

@@ -14,7 +14,7 @@ Top ports
 =====================  =====  ====================================================
 port                   dir    meaning
 =====================  =====  ====================================================
-clk                    in     core clock, 943 ps
+clk                    in     core clock, 943 ps, 833 ps on the 1.2 GHz grade
 rst_n                  in     core reset, active low, at least 16 cycles
 T_smp_valid            in     a sample beat is presented this cycle
 T_smp_tag[5:0]         in     the detector's beat tag
@@ -210,7 +210,7 @@ IDCODE
 
 The IDCODE register holds 32 bits and is the one that the TAP selects after a
 reset. Its bits are shifted out on ``tdo`` from bit 0. In release 1.2 it
-reads 0x1CE01F0F.
+reads 0x1CE01F0F, and on the 1.2 GHz grade 0x8CE01F0F (version 8).
 
 =====  =====================  =======  ==================================================
 bits   field                  value    source

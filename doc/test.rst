@@ -14,7 +14,9 @@ Pins by mode
 ------------
 
 Scan shifts at 200 MHz (5 ns) and captures at the functional period of 943 ps.
-MBIST runs at 943 ps with ``tck`` at 20 ns beside it. The tester, or the
+MBIST runs at 943 ps with ``tck`` at 20 ns beside it. On the 1.2 GHz grade
+the functional period, and with it capture and MBIST, is 833 ps, and times
+below that count ``clk`` cycles shorten in proportion. The tester, or the
 chip's test controller, holds the block's other inputs as below. "Held" means
 static through the whole mode, at any value unless one is given.
 
@@ -353,8 +355,9 @@ bit first.
 ===========  ====  ======  =================  ======================================
 instruction  code  length  captures           fields
 ===========  ====  ======  =================  ======================================
-IDCODE       0001  32      ``0x1CE01F0F``     version in bits 31:28, then part
-                                              number, manufacturer and bit 0
+IDCODE       0001  32      ``0x1CE01F0F``,    version in bits 31:28, then part
+                           ``0x8CE01F0F`` on  number, manufacturer and bit 0
+                           the grade
 TEST_CTRL    0010  1       its own value      bit 0 ``test_mode``
 BIST_CTRL    0011  2       its own value      bit 0 ``bist_mode``, bit 1 start (an
                                               update that raises it with
@@ -373,10 +376,10 @@ first falling edge of ``tck`` after ``trst_n`` is released.
 
 Production test reads IDCODE first, after the TAP reset and with
 ``test_mode`` at 0. Since IDCODE is the reset instruction, a data scan of 32
-bits from Run-Test/Idle shifts it out. Release 1.2 must read ``0x1CE01F0F``,
-that is version 1 from the revision cells (Ontario-CE interface, section
-IDCODE). A part that reads another version belongs to another metal
-revision, and is tested with that revision's patterns.
+bits from Run-Test/Idle shifts it out. Release 1.2 of the 1.06 GHz die reads
+``0x1CE01F0F``, that is version 1 from the revision cells (Ontario-CE
+interface, section IDCODE), and the 1.2 GHz grade reads ``0x8CE01F0F``. The
+value selects the test program (see Dies and their IDCODE).
 
 An instruction scan from Run-Test/Idle takes 10 ``tck`` cycles: ``tms`` 1, 1,
 0, 0 to Shift-IR, four shift cycles with ``tms`` 0, 0, 0, 1 and the code on
@@ -387,6 +390,28 @@ Run-Test/Idle. A data scan of ``n`` bits takes ``n + 5`` cycles: ``tms`` 1, 0,
 IDCODE, BYPASS and BIST_STATUS run on the TCK data tree, which carries
 ``clk`` in test mode, so they are read with ``test_mode`` at 0. TEST_CTRL and
 BIST_CTRL stay on the raw ``tck`` tree and work in either mode.
+
+Dies and their IDCODE
+~~~~~~~~~~~~~~~~~~~~~
+
+Two dies are built from the same RTL: the 1.06 GHz die with ``clk`` at
+943 ps, and the 1.2 GHz grade with ``clk`` at 833 ps. Their revision cells
+start from different versions, and each die keeps its later metal revisions
+within its own range, so that the IDCODE alone tells every part apart:
+
+======================  ==============  ===============  ================
+die                     IDCODE          version          metal revisions
+======================  ==============  ===============  ================
+1.06 GHz (943 ps)       ``0x1CE01F0F``  1                2 to 7
+1.2 GHz grade (833 ps)  ``0x8CE01F0F``  8                9 to 15
+======================  ==============  ===============  ================
+
+The tester selects the test program, with its patterns and its chain
+listing, by the whole 32-bit IDCODE, never by the version field or the part
+number alone. The two dies have layouts of their own, so a chain listing and
+the patterns written from it hold only for the die and metal revision that
+they were written for. A metal revision reads the next version of its die's
+range, and is tested with the program written for that IDCODE.
 
 No boundary scan
 ~~~~~~~~~~~~~~~~

@@ -27,8 +27,14 @@ module oce_tap (
   localparam logic [3:0] BIST_CTRL = 4'b0011;
   localparam logic [3:0] BIST_STATUS = 4'b0100;
 
-  // IDCODE: version from the revision cells, then part number and manufacturer
+  // IDCODE: version from the revision cells, then part number and manufacturer.
+  // The 1.06 GHz die reads version 1 and the 1.2 GHz grade 8. Their metal
+  // revisions count up from there, to 7 and to 15 at most.
+`ifdef OCE_GRADE_1200
+  localparam logic [3:0] REVISION = 4'd8;
+`else
   localparam logic [3:0] REVISION = 4'd1;
+`endif
   localparam logic [27:0] IDCODE_PART = 28'hCE0_1F0F;
 
   logic trst_synced_n;

@@ -1,8 +1,6 @@
 // MBIST of all 22 macros of oce_top, started and read through the TAP and the top ports alone
 module oce_mbist_tb;
 
-  localparam realtime CLK_HIGH = 0.471ns;
-  localparam realtime CLK_LOW = 0.472ns;
   localparam realtime REG_CLK_HALF = 2ns;
   localparam realtime TCK_HALF = 10ns;
 
@@ -19,7 +17,7 @@ module oce_mbist_tb;
   localparam logic [3:0] BIST_CTRL = 4'b0011;
   localparam logic [3:0] BIST_STATUS = 4'b0100;
   localparam logic [11:0] ADDRESS_STATUS = 12'h008;
-  localparam logic [3:0] IDCODE_VERSION = 4'd1;
+  localparam logic [3:0] IDCODE_VERSION = 4'(`OCE_IDCODE_VERSION);
   localparam logic [31:0] IDCODE_VALUE = {IDCODE_VERSION, 28'hCE0_1F0F};
 
   // Ports, named as the design's
@@ -84,15 +82,25 @@ module oce_mbist_tb;
 
   oce_top dut (.*);
 
-  // Clocks
+  // Clocks. The die's clk period comes from +period_ns, which the run must give.
+  real clk_period;
+  realtime clk_high;
+  realtime clk_low;
+
   initial begin
     clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", clk_period)) begin
+      $fatal(1, "BENCH FAIL: no +period_ns for clk");
+    end
+    clk_high = $floor(clk_period * 500.0) / 1000.0 * 1ns;
+    clk_low = clk_period * 1ns - clk_high;
+    $display("clk %0.3f ns", clk_period);
     #0.313ns;
     forever begin
       clk = 1'b1;
-      #CLK_HIGH;
+      #clk_high;
       clk = 1'b0;
-      #CLK_LOW;
+      #clk_low;
     end
   end
 

@@ -3,6 +3,7 @@ module oce_tap_tb;
 
   localparam realtime TCK_HALF = 10ns;
   localparam realtime CLK_PERIOD = 0.943ns;
+  localparam logic [31:0] IDCODE_VALUE = {4'(`OCE_IDCODE_VERSION), 28'hCE0_1F0F};
 
   logic tck;
   logic trst_n;
@@ -113,10 +114,10 @@ module oce_tap_tb;
 
     // IDCODE after reset
     write_data(32, '0, shifted);
-    check(shifted[31:0] == 32'h1CE0_1F0F, $sformatf("IDCODE %h", shifted[31:0]));
+    check(shifted[31:0] == IDCODE_VALUE, $sformatf("IDCODE %h, expected %h", shifted[31:0], IDCODE_VALUE));
     select(4'b0001);
     write_data(33, 256'h1, shifted);
-    check(shifted[31:0] == 32'h1CE0_1F0F && shifted[32] == 1'b1, $sformatf("IDCODE and tdi %h", shifted[32:0]));
+    check(shifted[31:0] == IDCODE_VALUE && shifted[32] == 1'b1, $sformatf("IDCODE and tdi %h", shifted[32:0]));
 
     // BYPASS, by its code and by an unused code
     select(4'b1111);
@@ -143,7 +144,7 @@ module oce_tap_tb;
     check(!test_mode, "test_mode cleared in Test-Logic-Reset");
     step(1'b0);
     write_data(32, '0, shifted);
-    check(shifted[31:0] == 32'h1CE0_1F0F, "IDCODE selected by Test-Logic-Reset");
+    check(shifted[31:0] == IDCODE_VALUE, "IDCODE selected by Test-Logic-Reset");
 
     // trst_n in mid-operation drops test_mode at once
     select(4'b0010);
@@ -157,7 +158,7 @@ module oce_tap_tb;
     repeat (3) step(1'b0);
     check(!test_mode, "test_mode low after trst_n");
     write_data(32, '0, shifted);
-    check(shifted[31:0] == 32'h1CE0_1F0F, "IDCODE selected by trst_n");
+    check(shifted[31:0] == IDCODE_VALUE, "IDCODE selected by trst_n");
 
     // BIST_CTRL
     select(4'b0011);
