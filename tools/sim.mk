@@ -1,9 +1,9 @@
 # Poppy command lines of the project's own simulation checks: the four-state
 # reset check (tests/xprop) and the MBIST run through the TAP (tests/mbist),
-# on the RTL and on netlists, the unit benches of the MBIST controller
-# (tests/unit), and the top bench in four states, whose forced deadline miss
-# also runs in Verilator. Included by the project Makefile, run from the
-# checkout's root.
+# on the RTL and on netlists, the unit benches of the MBIST controller and of
+# the TAP (tests/unit), and the top bench in four states, whose forced
+# deadline miss also runs in Verilator. Included by the project Makefile, run
+# from the checkout's root.
 
 PYTHON ?= python3
 SIM_BUILD ?= build/simchecks
@@ -15,8 +15,16 @@ SIM = poppy sim --timescale 1ns/1ps --seed $(SIM_SEED) --threads $(SIM_THREADS) 
 TOP_NETLIST ?= build/flow/oce_top/synth.v
 PART_NETLIST ?= build/flow/oce_part/synth.v
 
-# Sources
-SIM_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/oce_top.json"))["files"]))')
+# -D options of a design file: the design's defines, which reach the RTL and the bench, then the
+# bench's own. A design file without bench defines gives none, and the benches then do not compile.
+design_defines = $(shell $(PYTHON) -c 'import json; import sys; design = json.load(open(sys.argv[1])); \
+  print(" ".join("-D" + name + "=" + str(defines[name]) for defines in [design.get("defines") or {}] + [design["bench"]["defines"]] for name in defines))' $(1))
+
+# Sources, defines and clk period of the die under test
+SIM_DESIGN ?= designs/oce_top.json
+SIM_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(SIM_DESIGN)"))["files"]))')
+SIM_DEFINES := $(call design_defines,$(SIM_DESIGN))
+SIM_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(SIM_DESIGN)"))["clocks"][0]["period_ns"])')
 SIM_MACRO_MODELS := $(sort $(wildcard rtl/macros/*.sv))
 SIM_RTL_CELLS := $(sort $(wildcard tb/cells/*.sv))
 XPROP_BENCH = tests/xprop/oce_xprop_traffic.sv tests/xprop/oce_xprop_tb.sv
@@ -160,21 +168,23 @@ MBIST_FAULTS = \
   u_ref_store.u_ram.u_macro:230:63:1 \
   u_tap_history.u_ram.u_macro:200:31:0
 
-mbist_runs = $(call sim_run,$(1),oce_mbist_tb,$(2),$(3)/clean.log); \
+MBIST_PERIOD = +period_ns=$(SIM_PERIOD_NS)
+
+mbist_runs = $(call sim_run,$(1),oce_mbist_tb,$(2) $(MBIST_PERIOD),$(3)/clean.log); \
   index=0; for fault in $(MBIST_FAULTS); do \
-    $(call sim_run,$(1),oce_mbist_tb,$(2) "+oce_fault=$$fault",$(3)/fault_$$index.log); \
+    $(call sim_run,$(1),oce_mbist_tb,$(2) $(MBIST_PERIOD) "+oce_fault=$$fault",$(3)/fault_$$index.log); \
     index=$$((index + 1)); \
   done
 
 .PHONY: mbist mbist-netlist mbist-fail-demo
 mbist:
-	$(call sim_file_list,$(MBIST_BUILD)/rtl/files.f,$(MBIST_BENCH) $(SIM_RTL_FILES) $(SIM_MACRO_MODELS) $(SIM_RTL_CELLS))
+	$(call sim_file_list,$(MBIST_BUILD)/rtl/files.f,$(MBIST_BENCH) $(SIM_RTL_FILES) $(SIM_MACRO_MODELS) $(SIM_RTL_CELLS) $(SIM_DEFINES))
 	@misses=""; \
 	$(call mbist_runs,$(MBIST_BUILD)/rtl/files.f,,$(MBIST_BUILD)/rtl); \
 	$(sim_verdict)
 
 mbist-netlist: $(SIM_CELL_DIR)/.copied sim-netlists
-	$(call sim_file_list,$(MBIST_BUILD)/netlist/files.f,$(MBIST_BENCH) $(TOP_NETLIST) $(PART_NETLIST) $(SIM_MACRO_MODELS) $(sim_cell_files))
+	$(call sim_file_list,$(MBIST_BUILD)/netlist/files.f,$(MBIST_BENCH) $(TOP_NETLIST) $(PART_NETLIST) $(SIM_MACRO_MODELS) $(sim_cell_files) $(SIM_DEFINES))
 	@misses=""; \
 	$(call mbist_runs,$(MBIST_BUILD)/netlist/files.f,-nospecify,$(MBIST_BUILD)/netlist); \
 	$(sim_verdict)
@@ -194,18 +204,18 @@ mbist-fail-demo:
 	@sed "s/^  localparam logic \[3:0\] REVISION = 4'd1;$$/  localparam logic [3:0] REVISION = 4'd0;/" $(MBIST_DEMO_TAP) > $(MBIST_DEMO)/$(MBIST_DEMO_TAP)
 	@changed=$$(diff $(MBIST_DEMO_TAP) $(MBIST_DEMO)/$(MBIST_DEMO_TAP) | grep -c '^<'); \
 	  test $$changed -eq 1 || { echo "FAIL: the demonstration edit changed $$changed lines of $(MBIST_DEMO_TAP), not one"; exit 1; }
-	$(call sim_file_list,$(MBIST_BUILD)/rtl/files.f,$(MBIST_BENCH) $(SIM_RTL_FILES) $(SIM_MACRO_MODELS) $(SIM_RTL_CELLS))
-	$(call sim_file_list,$(MBIST_DEMO)/files.f,$(MBIST_BENCH) $(patsubst $(MBIST_DEMO_FILE),$(MBIST_DEMO)/$(MBIST_DEMO_FILE),$(SIM_RTL_FILES)) $(SIM_MACRO_MODELS) $(SIM_RTL_CELLS))
-	$(call sim_file_list,$(MBIST_DEMO)/revision.f,$(MBIST_BENCH) $(patsubst $(MBIST_DEMO_TAP),$(MBIST_DEMO)/$(MBIST_DEMO_TAP),$(SIM_RTL_FILES)) $(SIM_MACRO_MODELS) $(SIM_RTL_CELLS))
+	$(call sim_file_list,$(MBIST_BUILD)/rtl/files.f,$(MBIST_BENCH) $(SIM_RTL_FILES) $(SIM_MACRO_MODELS) $(SIM_RTL_CELLS) $(SIM_DEFINES))
+	$(call sim_file_list,$(MBIST_DEMO)/files.f,$(MBIST_BENCH) $(patsubst $(MBIST_DEMO_FILE),$(MBIST_DEMO)/$(MBIST_DEMO_FILE),$(SIM_RTL_FILES)) $(SIM_MACRO_MODELS) $(SIM_RTL_CELLS) $(SIM_DEFINES))
+	$(call sim_file_list,$(MBIST_DEMO)/revision.f,$(MBIST_BENCH) $(patsubst $(MBIST_DEMO_TAP),$(MBIST_DEMO)/$(MBIST_DEMO_TAP),$(SIM_RTL_FILES)) $(SIM_MACRO_MODELS) $(SIM_RTL_CELLS) $(SIM_DEFINES))
 	@echo "bad input 1: +oce_fault=u_history.u_history_ram.u_macro:3:1:1, a suffix of all four history macros"
 	@echo "bad input 2: +oce_fault=u_part_x*.u_history.u_history_ram.u_macro:3:1:1, a pattern of two history macros"
 	@echo "bad input 3: $(MBIST_DEMO)/$(MBIST_DEMO_FILE), the collar's \"fail <= 1'b1;\" made \"fail <= 1'b0;\""
 	@echo "bad input 4: $(MBIST_DEMO)/$(MBIST_DEMO_TAP), the revision made 0"
 	@misses=""; \
-	$(call sim_run_bad,$(MBIST_BUILD)/rtl/files.f,oce_mbist_tb,"+oce_fault=u_history.u_history_ram.u_macro:3:1:1",$(MBIST_DEMO)/ambiguous.log,names 4 macros); \
-	$(call sim_run_bad,$(MBIST_BUILD)/rtl/files.f,oce_mbist_tb,"+oce_fault=u_part_x*.u_history.u_history_ram.u_macro:3:1:1",$(MBIST_DEMO)/pattern.log,names 2 macros); \
-	$(call sim_run_bad,$(MBIST_DEMO)/files.f,oce_mbist_tb,"+oce_fault=u_ref_store.u_ram.u_macro:230:63:1",$(MBIST_DEMO)/collar.log,macro 20 passed with a fault); \
-	$(call sim_run_bad,$(MBIST_DEMO)/revision.f,oce_mbist_tb,,$(MBIST_DEMO)/revision.log,IDCODE version 0. expected 1); \
+	$(call sim_run_bad,$(MBIST_BUILD)/rtl/files.f,oce_mbist_tb,$(MBIST_PERIOD) "+oce_fault=u_history.u_history_ram.u_macro:3:1:1",$(MBIST_DEMO)/ambiguous.log,names 4 macros); \
+	$(call sim_run_bad,$(MBIST_BUILD)/rtl/files.f,oce_mbist_tb,$(MBIST_PERIOD) "+oce_fault=u_part_x*.u_history.u_history_ram.u_macro:3:1:1",$(MBIST_DEMO)/pattern.log,names 2 macros); \
+	$(call sim_run_bad,$(MBIST_DEMO)/files.f,oce_mbist_tb,$(MBIST_PERIOD) "+oce_fault=u_ref_store.u_ram.u_macro:230:63:1",$(MBIST_DEMO)/collar.log,macro 20 passed with a fault); \
+	$(call sim_run_bad,$(MBIST_DEMO)/revision.f,oce_mbist_tb,$(MBIST_PERIOD),$(MBIST_DEMO)/revision.log,IDCODE version 0. expected 1); \
 	$(sim_verdict)
 
 # Unit benches of the MBIST controller on the RTL: the BIST_CTRL crossing
@@ -248,8 +258,32 @@ mbist-unit:
 	done; \
 	$(sim_verdict)
 
+# Unit bench of the TAP on the RTL of both dies, each built with its design file's defines, so
+# that the grade's revision cells and its expected IDCODE come in together
+TAP_UNIT_BUILD = $(UNIT_BUILD)/tap
+TAP_UNIT_BENCH = tests/unit/oce_tap_tb.sv
+TAP_UNIT_RTL = rtl/oce_sync.sv rtl/oce_clock_mux.sv rtl/oce_revision_cell.sv rtl/oce_tap_controller.sv rtl/oce_tap.sv
+TAP_UNIT_DESIGNS = designs/oce_top.json designs/oce_top_1200.json
+
+define tap_unit_die
+	$(call sim_file_list,$(TAP_UNIT_BUILD)/$(basename $(notdir $(1)))/files.f,$(TAP_UNIT_BENCH) $(TAP_UNIT_RTL) $(SIM_RTL_CELLS) $(call design_defines,$(1)))
+	@verilator --lint-only --timing -Wall --top-module oce_tap_tb -f $(TAP_UNIT_BUILD)/$(basename $(notdir $(1)))/files.f \
+	  > $(TAP_UNIT_BUILD)/$(basename $(notdir $(1)))/lint.log 2>&1 \
+	  || { cat $(TAP_UNIT_BUILD)/$(basename $(notdir $(1)))/lint.log; echo "FAIL: lint of $(TAP_UNIT_BENCH) with the defines of $(1)"; exit 1; }
+
+endef
+
+.PHONY: tap-unit
+tap-unit:
+	$(foreach design,$(TAP_UNIT_DESIGNS),$(call tap_unit_die,$(design)))
+	@misses=""; \
+	$(foreach design,$(TAP_UNIT_DESIGNS),$(call sim_run,$(TAP_UNIT_BUILD)/$(basename $(notdir $(design)))/files.f,oce_tap_tb,,$(TAP_UNIT_BUILD)/$(basename $(notdir $(design)))/bench.log); \
+	  echo "  built with $$(grep -E '^-D' $(TAP_UNIT_BUILD)/$(basename $(notdir $(design)))/files.f | tr '\n' ' ')";) \
+	$(sim_verdict)
+
 # Top bench of designs/oce_top.json on the RTL, run by run as the sign-off
-# runs it: from the checkout's root, with the first clock's period last
+# runs it: from the checkout's root, with the design's and the bench's defines
+# and the first clock's period last
 BENCH_DESIGN = designs/oce_top.json
 BENCH_FOUR_STATE = build/bench_four_state
 BENCH_DEMO = build/bench_demo
@@ -258,12 +292,16 @@ BENCH_TOP = $(call bench_field,design["bench"]["top"])
 BENCH_TIMESCALE = $(call bench_field,design["bench"]["timescale"])
 BENCH_PERIOD_NS = $(call bench_field,design["clocks"][0]["period_ns"])
 BENCH_SOURCES = $(call bench_field," ".join(design["bench"]["files"] + ["-I" + folder for folder in design["bench"]["inc"]]))
-BENCH_FILES = $(BENCH_SOURCES) $(SIM_RTL_FILES) $(SIM_MACRO_MODELS) $(SIM_RTL_CELLS)
+BENCH_RTL_FILES = $(call bench_field," ".join(design["files"]))
+BENCH_DEFINES = $(call design_defines,$(BENCH_DESIGN))
+BENCH_FILES = $(BENCH_SOURCES) $(BENCH_RTL_FILES) $(SIM_MACRO_MODELS) $(SIM_RTL_CELLS) $(BENCH_DEFINES)
 
 # Bench settings must all be read
 define bench_settings
 	@test -n "$(BENCH_TOP)" && test -n "$(BENCH_TIMESCALE)" && test -n "$(BENCH_PERIOD_NS)" && test -n "$(BENCH_SOURCES)" \
-	  || { echo "FAIL: cannot read the bench's top, timescale, files or clock period from $(BENCH_DESIGN)"; exit 1; }
+	  && test -n "$(BENCH_RTL_FILES)" && test -n "$(BENCH_DEFINES)" \
+	  || { echo "FAIL: cannot read the bench's top, timescale, files, defines or clock period from $(BENCH_DESIGN)"; exit 1; }
+	@echo "bench of $(BENCH_DESIGN): clk $(BENCH_PERIOD_NS) ns, $(BENCH_DEFINES)"
 endef
 
 .PHONY: bench-four-state bench-deadline-demo
@@ -321,6 +359,33 @@ bench-deadline-demo:
 	  echo "failed as it must  $$log (exit $$status)"; grep -E "$(BENCH_DEMO_MESSAGE)" $$log | head -n 4; \
 	else echo "FAIL  $$log: the forced miss was not caught (exit $$status)"; misses="$$misses $$log"; fi; \
 	$(call bench_demo_count,$$log); \
+	$(sim_verdict)
+
+# The grade's top bench on a bad input: built with the base die's IDCODE version 1 in place of
+# the 8 of its design file, its TAP run at the grade's period must fail, and on the IDCODE
+# checks alone.
+.PHONY: bench-idcode-wrong
+BENCH_IDCODE = build/bench_idcode
+BENCH_IDCODE_VERSION = 1
+BENCH_IDCODE_RUN = +test=tap
+BENCH_IDCODE_MESSAGE = IDCODE[^,]* 8[0-9a-f]{7}, expected 1[0-9a-f]{7}$$
+
+bench-idcode-wrong: BENCH_DESIGN = designs/oce_top_1200.json
+bench-idcode-wrong:
+	$(bench_settings)
+	$(call sim_file_list,$(BENCH_IDCODE)/files.f,$(filter-out -DOCE_IDCODE_VERSION=%,$(BENCH_FILES)) -DOCE_IDCODE_VERSION=$(BENCH_IDCODE_VERSION))
+	@grep -qx -- "-DOCE_GRADE_1200=1" $(BENCH_IDCODE)/files.f || { echo "FAIL: $(BENCH_DESIGN) does not define OCE_GRADE_1200"; exit 1; }
+	@echo "bad input: $(BENCH_DESIGN) built with OCE_IDCODE_VERSION=$(BENCH_IDCODE_VERSION), run $(BENCH_IDCODE_RUN) at $(BENCH_PERIOD_NS) ns"
+	@misses=""; log=$(BENCH_IDCODE)/tap.log; \
+	$(SIM) -f $(BENCH_IDCODE)/files.f --top $(BENCH_TOP) $(BENCH_IDCODE_RUN) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	if [ "$$(tail -n 1 $$log)" = "BENCH FAIL" ] && grep -qE "$(BENCH_IDCODE_MESSAGE)" $$log; then \
+	  echo "failed as it must  $$log (exit $$status)"; grep -E "$(BENCH_IDCODE_MESSAGE)" $$log | head -n 4; \
+	else echo "FAIL  $$log: the bad input was not caught (exit $$status)"; misses="$$misses $$log"; fi; \
+	errors=$$(sed -n 's/^NOTE [0-9]* checks, \([0-9]*\) errors.*/\1/p' $$log); \
+	printed=$$(grep -c "^ERROR" $$log); others=$$(grep "^ERROR" $$log | grep -vcE "$(BENCH_IDCODE_MESSAGE)"); \
+	if [ -n "$$errors" ] && [ "$$errors" -eq "$$printed" ] && [ "$$others" -eq 0 ]; then \
+	  echo "  its $$errors errors are all IDCODE reads"; \
+	else echo "FAIL  $$log: $${errors:-no} errors counted, $$printed printed, $$others of them not an IDCODE read"; misses="$$misses $$log"; fi; \
 	$(sim_verdict)
 
 # Every RTL check and demonstration, then the netlist checks

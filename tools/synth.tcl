@@ -25,6 +25,9 @@ foreach module $::env(SYNTH_BLACKBOXES) {
 foreach folder $::env(SYNTH_INCLUDE_DIRS) {
   lappend rtl_options -include $folder
 }
+foreach define $::env(SYNTH_DEFINES) {
+  lappend rtl_options -define $define
+}
 read_rtl {*}$rtl_options {*}$::env(SYNTH_FILES)
 link_design $design
 

@@ -8,11 +8,15 @@ PYTHON ?= python3
 
 ifeq ($(LEVEL),)
 
-# Entry points for the project's Makefile
+# Entry points for the project's Makefile: the 1.06 GHz die, and the 1.2 GHz grade
 part-%:
 	$(MAKE) -f tools/tools.mk LEVEL=oce_part $*
 top-%:
 	$(MAKE) -f tools/tools.mk LEVEL=oce_top $*
+part1200-%:
+	$(MAKE) -f tools/tools.mk LEVEL=oce_part_1200 $*
+top1200-%:
+	$(MAKE) -f tools/tools.mk LEVEL=oce_top_1200 $*
 
 else
 
@@ -23,8 +27,8 @@ export FLOW_DIR = $(CURDIR)/flow
 export RESULTS_DIR = $(abspath $(FLOW_BUILD)/$(LEVEL))
 export SDC_HELPER_DIR = /opt/signoff
 # Settings of the router's own repair commands, for the top only
-export REPAIR_HOOK = $(if $(filter oce_top,$(LEVEL)),$(CURDIR)/tools/hooks/repair.tcl)
-export ECO_HOOK = $(if $(filter oce_top,$(LEVEL)),$(CURDIR)/tools/hooks/eco.tcl)
+export REPAIR_HOOK = $(if $(filter oce_top,$(DESIGN_NAME)),$(CURDIR)/tools/hooks/repair.tcl)
+export ECO_HOOK = $(if $(filter oce_top,$(DESIGN_NAME)),$(CURDIR)/tools/hooks/eco.tcl)
 RESULTS = $(FLOW_BUILD)/$(LEVEL)
 SYNTH_MACRO_LIB_FILES ?= $(MACRO_LIB_FILES)
 
@@ -32,6 +36,9 @@ SYNTH_MACRO_LIB_FILES ?= $(MACRO_LIB_FILES)
 # file's list and the level's SDC for one level alone.
 RTL_FILES = $(or $(RTL_FILES_$(LEVEL)),$(shell $(PYTHON) -c \
   'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'))
+# The design file's defines, as NAME=VALUE; only the grade's set any
+RTL_DEFINES := $(shell $(PYTHON) -c \
+  'import json; print(" ".join(f"{k}={v}" for k, v in json.load(open("$(DESIGN_JSON)")).get("defines", {}).items()))')
 export FLOW_SDC := $(abspath $(or $(FLOW_SDC_$(LEVEL)),$(FLOW_SDC)))
 SDC_INPUTS = $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.tcl)
 
@@ -60,7 +67,7 @@ STAGE_INPUTS_oce_top = $(PARTITION_LIB) $(PARTITION_FAST_LIB) tools/hooks/repair
 # The top's timing views come at the slow, typical and fast corners, each with the partition's
 # view of the same corner and the memories' typical view. The kit's typical cells are named as
 # its slow ones with TT for SS.
-ifeq ($(LEVEL),oce_top)
+ifeq ($(DESIGN_NAME),oce_top)
 export VIEW_CORNERS ?= ss tt ff
 export VIEW_SDC ?= $(abspath flow/sdc/oce_top_view.sdc)
 PARTITION_TYPICAL_LIB = $(abspath $(PARTITION_RESULTS)/oce_part_tt.lib)
@@ -79,7 +86,7 @@ GDS_INPUTS_oce_top = $(PARTITION_RESULTS)/final.gds
 define stage_key
 $(RESULTS)/$(1).key: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); $(foreach v,$(3),echo '$(v)=$($(v))';) } > $$@.new
+	@{ sha256sum $(2); $(foreach v,CORE_CLOCK_PERIOD $(3),echo '$(v)=$($(v))';) } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
@@ -87,22 +94,34 @@ endef
 FORCE:
 
 # Synthesis
-SYNTH_VARS = SLVT_MAX_PERCENT LIB_FILES MACRO_LIB_FILES DONT_USE_CELLS SYNTH_EFFORT SYNTH_BLACKBOXES SYNTH_INCLUDE_DIRS SYNTH_DONT_TOUCH THREADS
+SYNTH_VARS = SLVT_MAX_PERCENT LIB_FILES MACRO_LIB_FILES DONT_USE_CELLS SYNTH_EFFORT SYNTH_BLACKBOXES SYNTH_INCLUDE_DIRS SYNTH_DONT_TOUCH THREADS \
+  RTL_DEFINES
 $(eval $(call stage_key,synth,$(RTL_FILES) $(SDC_INPUTS) tools/synth.tcl,$(SYNTH_VARS)))
 $(RESULTS)/synth.v: $(RESULTS)/synth.key
 	SYNTH_DIR=$(RESULTS_DIR) SYNTH_THREADS=$(THREADS) SYNTH_FILES="$(RTL_FILES)" \
-	SYNTH_SDC_FILES="$(FLOW_SDC)" MACRO_LIB_FILES="$(SYNTH_MACRO_LIB_FILES)" \
+	SYNTH_SDC_FILES="$(FLOW_SDC)" MACRO_LIB_FILES="$(SYNTH_MACRO_LIB_FILES)" SYNTH_DEFINES="$(RTL_DEFINES)" \
 	gatesyn tools/synth.tcl $(call RUN_LOG,synth)
 synth: $(RESULTS)/synth.v
 
+# Worst paths of the synthesized top by region, with the partitions timed by the slow view that
+# REGIONS_PARTITION_LIB gives (the level's own partition's by default)
+REGIONS_PARTITION_LIB ?= $(PARTITION_LIB)
+SYNTH_REGIONS = solver u_solver.* links {u_link_* u_fit_*} mbist_tap {u_mbist.* u_tap.* u_tap_history.* u_bist_*} \
+  ref_store u_ref_store.* register_port u_reg_port.*
+.PHONY: synth-regions
+synth-regions: $(RESULTS)/synth.v
+	SYNTH_DIR=$(RESULTS_DIR) SYNTH_SDC_FILES="$(FLOW_SDC)" MACRO_LIB_FILES="$(SYNTH_MACRO_LIB_FILES) $(REGIONS_PARTITION_LIB)" \
+	  SYNTH_REGIONS='$(SYNTH_REGIONS)' gatesyn tools/synth_regions.tcl > $(RESULTS)/synth_regions.rpt 2> $(RESULTS)/synth_regions.log
+	@grep -E "^==|slack" $(RESULTS)/synth_regions.rpt
+
 # Floorplan
 export SYNTH_NETLIST = $(RESULTS_DIR)/synth.v
-FLOORPLAN_VARS = CORE_UTILIZATION CORE_MARGIN_Y HISTORY_MACRO_REGEXP MACRO_STACK_GAP SOUTH_LOGIC_HEIGHT OUTLINE_GRID_X \
+FLOORPLAN_VARS = CORE_UTILIZATION FIXED_DIE_SIZE CORE_MARGIN_Y HISTORY_MACRO_REGEXP MACRO_STACK_GAP SOUTH_LOGIC_HEIGHT OUTLINE_GRID_X \
   OUTLINE_GRID_Y MACRO_HALO_X MACRO_HALO_Y MACRO_PIN_STRIP_WIDTH MACRO_PIN_STRIP_DENSITY EDGE_PIN_LAYER \
   EDGE_PIN_MARGIN SOUTH_PIN_PITCH SCAN_PIN_LAYER TAP_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-  SCAN_CHAINS SCAN_SWAP_PATTERN SCAN_TWIN_AREA_RATIO $(FLOORPLAN_VARS_$(LEVEL))
+  SCAN_CHAINS SCAN_SWAP_PATTERN SCAN_TWIN_AREA_RATIO $(FLOORPLAN_VARS_$(DESIGN_NAME))
 $(eval $(call stage_key,floorplan,$(RESULTS)/synth.v $(SDC_INPUTS) flow/setup.tcl flow/keepouts.tcl \
-  $(LEVEL_DIR)/floorplan.tcl $(FLOORPLAN_INPUTS_$(LEVEL)),$(FLOORPLAN_VARS)))
+  $(LEVEL_DIR)/floorplan.tcl $(FLOORPLAN_INPUTS_$(DESIGN_NAME)),$(FLOORPLAN_VARS)))
 $(RESULTS)/floorplan.def: $(RESULTS)/floorplan.key
 	$(LAYPNR) $(LEVEL_DIR)/floorplan.tcl $(call RUN_LOG,floorplan)
 floorplan: $(RESULTS)/floorplan.def
@@ -110,10 +129,10 @@ floorplan: $(RESULTS)/floorplan.def
 # The top asks the partition for its abstract, timing model and chains, which
 # that level brings up to date first. The call starts from a clean environment,
 # so that none of the top's exported settings reaches the partition.
-ifeq ($(LEVEL),oce_top)
+ifeq ($(DESIGN_NAME),oce_top)
 $(PARTITION_LEF) $(PARTITION_LIB) $(PARTITION_SCAN_LISTING) &: FORCE
 	env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME="$$FLOW_HOME" MAKEFLAGS="$$MAKEFLAGS" \
-	  $(MAKE) -f tools/tools.mk LEVEL=oce_part FLOW_BUILD=$(FLOW_BUILD) abstract
+	  $(MAKE) -f tools/tools.mk LEVEL=$(PARTITION_LEVEL) FLOW_BUILD=$(FLOW_BUILD) abstract
 endif
 
 # Scan swap
@@ -125,7 +144,7 @@ swap: $(RESULTS)/swap.def
 
 # Power grid
 PDN_VARS = PDN_RAIL_WIDTH PDN_M5_WIDTH PDN_M5_SPACING PDN_M5_PITCH PDN_M5_OFFSET \
-  PDN_M6_WIDTH PDN_M6_SPACING PDN_M6_PITCH PDN_M6_OFFSET PDN_MACRO_HALO $(PDN_VARS_$(LEVEL))
+  PDN_M6_WIDTH PDN_M6_SPACING PDN_M6_PITCH PDN_M6_OFFSET PDN_MACRO_HALO $(PDN_VARS_$(DESIGN_NAME))
 $(eval $(call stage_key,pdn,$(RESULTS)/swap.def $(LEVEL_DIR)/pdn.tcl,$(PDN_VARS)))
 $(RESULTS)/pdn.def: $(RESULTS)/pdn.key
 	$(LAYPNR) $(LEVEL_DIR)/pdn.tcl $(call RUN_LOG,pdn)
@@ -140,8 +159,8 @@ $(RESULTS)/place1.def: $(RESULTS)/place1.key
 place1: $(RESULTS)/place1.def
 
 # Scan stitch
-STITCH_VARS = SCAN_CHAINS SCAN_IN_PORT SCAN_OUT_PORT SCAN_COLUMN_WIDTH SCAN_NOT_LAST LOCKUP_CELL $(STITCH_VARS_$(LEVEL))
-$(eval $(call stage_key,stitch,$(RESULTS)/place1.def flow/scan/stitch.tcl $(STITCH_INPUTS_$(LEVEL)),$(STITCH_VARS)))
+STITCH_VARS = SCAN_CHAINS SCAN_IN_PORT SCAN_OUT_PORT SCAN_COLUMN_WIDTH SCAN_NOT_LAST LOCKUP_CELL $(STITCH_VARS_$(DESIGN_NAME))
+$(eval $(call stage_key,stitch,$(RESULTS)/place1.def flow/scan/stitch.tcl $(STITCH_INPUTS_$(DESIGN_NAME)),$(STITCH_VARS)))
 $(RESULTS)/stitch.def: $(RESULTS)/stitch.key
 	$(LAYPNR) flow/scan/stitch.tcl $(call RUN_LOG,stitch)
 stitch: $(RESULTS)/stitch.def
@@ -156,10 +175,10 @@ place: $(RESULTS)/place.def $(RESULTS)/gate.rpt
 CTS_VARS = FAST_LIB_FILES PLACE_DONT_USE CLOCK_WIRE_LAYER CLOCK_PORTS PORT_BUFFER MACRO_CLOCK_PINS MACRO_CLOCK_BUFFER MACRO_HALO_X CTS_MAX_SLEW \
   CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
 STAGE_REPORT = flow/corners.tcl flow/stage_report.tcl
-$(eval $(call stage_key,cts,$(RESULTS)/place.def $(SDC_INPUTS) $(CTS_SCRIPT) $(STAGE_REPORT) $(STAGE_INPUTS_$(LEVEL)),$(CTS_VARS) \
-  $(STAGE_VARS_$(LEVEL))))
+$(eval $(call stage_key,cts,$(RESULTS)/place.def $(SDC_INPUTS) $(CTS_SCRIPT) $(STAGE_REPORT) $(STAGE_INPUTS_$(DESIGN_NAME)),$(CTS_VARS) \
+  $(STAGE_VARS_$(DESIGN_NAME))))
 # The tree builder takes its slew and skew aims as options of its own.
-CTS_ARGS = -max_slew $(CTS_MAX_SLEW) -max_skew $(CTS_MAX_SKEW) $(CTS_ARGS_$(LEVEL))
+CTS_ARGS = -max_slew $(CTS_MAX_SLEW) -max_skew $(CTS_MAX_SKEW) $(CTS_ARGS_$(DESIGN_NAME))
 # The top's tree takes buffers alone, as the partition's tree does, so that both scale
 # alike between the corners.
 CTS_ARGS_oce_top = -apply_ndr $(CTS_NDR) -no_inverters
@@ -170,16 +189,16 @@ cts: $(RESULTS)/cts.def
 # Global route and repair on its wires
 GRT_VARS = FAST_LIB_FILES PLACE_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT SETUP_MARGIN \
   HOLD_MARGIN HOLD_BUFFER_PERCENT DECAP_CELLS DECAP_FILL DECAP_KEEP DECAP_MIN_GAP
-$(eval $(call stage_key,grt,$(RESULTS)/cts.def $(SDC_INPUTS) flow/grt.tcl flow/decaps.tcl $(STAGE_REPORT) $(STAGE_INPUTS_$(LEVEL)),$(GRT_VARS) \
-  $(STAGE_VARS_$(LEVEL))))
+$(eval $(call stage_key,grt,$(RESULTS)/cts.def $(SDC_INPUTS) flow/grt.tcl flow/decaps.tcl $(STAGE_REPORT) $(STAGE_INPUTS_$(DESIGN_NAME)),$(GRT_VARS) \
+  $(STAGE_VARS_$(DESIGN_NAME))))
 $(RESULTS)/grt.def: $(RESULTS)/grt.key
 	$(STAGE_ENV) $(LAYPNR) flow/grt.tcl $(call RUN_LOG,grt)
 grt: $(RESULTS)/grt.def
 
 # Detailed route
 ROUTE_VARS = FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER EXTRACTION_RULES
-$(eval $(call stage_key,route,$(RESULTS)/grt.def $(SDC_INPUTS) flow/route.tcl $(STAGE_REPORT) $(STAGE_INPUTS_$(LEVEL)),$(ROUTE_VARS) \
-  $(STAGE_VARS_$(LEVEL))))
+$(eval $(call stage_key,route,$(RESULTS)/grt.def $(SDC_INPUTS) flow/route.tcl $(STAGE_REPORT) $(STAGE_INPUTS_$(DESIGN_NAME)),$(ROUTE_VARS) \
+  $(STAGE_VARS_$(DESIGN_NAME))))
 $(RESULTS)/route.def: $(RESULTS)/route.key
 	$(STAGE_ENV) $(LAYPNR) flow/route.tcl $(call RUN_LOG,route)
 route: $(RESULTS)/route.def
@@ -190,19 +209,19 @@ route: $(RESULTS)/route.def
 ECO_VARS = FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER EXTRACTION_RULES ECO_HOOK
 ECO_TEST_SDC = $(abspath flow/sdc/$(DESIGN_NAME)_capture.sdc)
 $(eval $(call stage_key,eco,$(RESULTS)/route.def $(SDC_INPUTS) flow/eco.tcl $(ECO_HOOK) $(REPAIR_HOOK) $(STAGE_REPORT) \
-  $(STAGE_INPUTS_$(LEVEL)),$(ECO_VARS) $(STAGE_VARS_$(LEVEL))))
+  $(STAGE_INPUTS_$(DESIGN_NAME)),$(ECO_VARS) $(STAGE_VARS_$(DESIGN_NAME))))
 $(RESULTS)/eco.def: $(RESULTS)/eco.key
 	$(STAGE_ENV) ECO_FROM=route ECO_RESULT=eco ECO_SDC=$(FLOW_SDC) $(LAYPNR) flow/eco.tcl $(call RUN_LOG,eco)
 $(eval $(call stage_key,eco_test,$(RESULTS)/eco.def $(SDC_INPUTS) $(ECO_TEST_SDC) flow/eco.tcl $(ECO_HOOK) $(REPAIR_HOOK) \
-  $(STAGE_REPORT) $(STAGE_INPUTS_$(LEVEL)),$(ECO_VARS) $(STAGE_VARS_$(LEVEL))))
+  $(STAGE_REPORT) $(STAGE_INPUTS_$(DESIGN_NAME)),$(ECO_VARS) $(STAGE_VARS_$(DESIGN_NAME))))
 $(RESULTS)/eco_test.def: $(RESULTS)/eco_test.key
 	$(STAGE_ENV) ECO_FROM=eco ECO_RESULT=eco_test ECO_SDC=$(ECO_TEST_SDC) $(LAYPNR) flow/eco.tcl $(call RUN_LOG,eco_test)
 eco: $(RESULTS)/eco_test.def
 
 # Fillers, checks and the final database, with routed timing of each sign-off mode
 FINAL_VARS = FAST_LIB_FILES FILL_CELLS EXTRACTION_RULES
-$(eval $(call stage_key,final,$(RESULTS)/eco_test.def $(SDC_INPUTS) flow/final.tcl $(STAGE_REPORT) $(STAGE_INPUTS_$(LEVEL)),$(FINAL_VARS) \
-  $(STAGE_VARS_$(LEVEL))))
+$(eval $(call stage_key,final,$(RESULTS)/eco_test.def $(SDC_INPUTS) flow/final.tcl $(STAGE_REPORT) $(STAGE_INPUTS_$(DESIGN_NAME)),$(FINAL_VARS) \
+  $(STAGE_VARS_$(DESIGN_NAME))))
 $(RESULTS)/final.def: $(RESULTS)/final.key
 	$(STAGE_ENV) $(LAYPNR) flow/final.tcl $(call RUN_LOG,final)
 FINAL_MODE_REPORTS = $(foreach mode,$(TIMING_MODES),$(RESULTS)/final_$(mode)_timing.rpt)
@@ -213,7 +232,7 @@ final: $(RESULTS)/final.def $(FINAL_MODE_REPORTS)
 	@for report in $(RESULTS)/final_timing.rpt $(FINAL_MODE_REPORTS); do echo "$$report:"; head -4 $$report; done
 
 # GDS: the routed DEF with the kit's cell layouts
-$(RESULTS)/final.gds: $(RESULTS)/final.def flow/gds.py $(GDS_INPUTS_$(LEVEL))
+$(RESULTS)/final.gds: $(RESULTS)/final.def flow/gds.py $(GDS_INPUTS_$(DESIGN_NAME))
 	klayout -zz -rd def_file=$(abspath $<) -rd out=$(abspath $@) -rd tech="$(KLAYOUT_TECH)" \
 	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd gds="$(GDS_FILES)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
 	  -r flow/gds.py $(call RUN_LOG,gds)
@@ -227,6 +246,16 @@ $(RESULTS)/place_%_timing.rpt: $(RESULTS)/place.def flow/mode_timing.tcl flow/ti
 timing-modes: $(MODE_REPORTS)
 	@for report in $(MODE_REPORTS); do echo "$$report: $$(head -2 $$report | tr '\n' ' ')"; done
 
+# Named paths in the functional mode, on the synthesized netlist and on the placed design
+NAMED_PATHS_oce_part = g_lane[3].u_branch_stats.match_prior_d4$$_SDFF_PP0_/CLK g_lane[3].u_branch_stats.u_bank_ram.u_macro/wdata_in[59] \
+  g_lane[3].u_branch_stats.read_d4[14]$$_DFF_P_/CLK g_lane[3].u_branch_stats.u_bank_ram.u_macro/wdata_in[33]
+.PHONY: named-paths
+named-paths: $(RESULTS)/place.def
+	$(foreach stage,floorplan place,MODE_SDC=$(abspath flow/sdc/$(DESIGN_NAME)_func.sdc) NAMED_PATHS='$(NAMED_PATHS_$(DESIGN_NAME))' \
+	  NAMED_PATHS_STAGE=$(stage) NAMED_PATHS_REPORT=$(abspath $(RESULTS))/named_paths_$(stage).rpt \
+	  $(LAYPNR) flow/named_paths.tcl $(call RUN_LOG,named_paths_$(stage)) &&) true
+	@head -n 2 $(RESULTS)/named_paths_floorplan.rpt $(RESULTS)/named_paths_place.rpt
+
 # Placement gate, which fails the flow on faults that CI must see
 $(RESULTS)/gate.rpt: $(RESULTS)/place.def flow/gate.tcl
 	rm -f $@ $(RESULTS)/gate_faults.rpt
@@ -239,7 +268,7 @@ VIEW_RESULTS = $(FLOW_BUILD)/$(VIEW_LAYOUT)
 VIEW_LOG = 2>&1 | tee $(VIEW_RESULTS)/$(1).log; test $${PIPESTATUS[0]} -eq 0
 VIEW_FILES = $(VIEW_RESULTS)/$(DESIGN_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_RESULTS)/$(DESIGN_NAME)_$(corner).lib)
 VIEW_MACRO_LIB_FILES ?= $(MACRO_LIB_FILES)
-$(VIEW_FILES) &: $(VIEW_RESULTS)/final.def $(LEVEL_DIR)/abstract.tcl $(SDC_INPUTS) $(VIEW_SDC) $(VIEW_INPUTS_$(LEVEL))
+$(VIEW_FILES) &: $(VIEW_RESULTS)/final.def $(LEVEL_DIR)/abstract.tcl $(SDC_INPUTS) $(VIEW_SDC) $(VIEW_INPUTS_$(DESIGN_NAME))
 	$(foreach corner,$(VIEW_CORNERS),RESULTS_DIR=$(abspath $(VIEW_RESULTS)) VIEW_CORNER=$(corner) \
 	  LIB_FILES="$(VIEW_LIB_FILES_$(corner))" MACRO_LIB_FILES="$(VIEW_MACRO_LIB_FILES)" \
 	  $(LAYPNR) $(LEVEL_DIR)/abstract.tcl $(call VIEW_LOG,abstract_$(corner)) &&) true
@@ -254,13 +283,35 @@ SIGNOFF_BUILD ?= build/signoff
 VIEW_SDC_SPEF = $(SIGNOFF_BUILD)/$(VIEW_LAYOUT)/parasitics/SS.spef
 VIEW_SDC_FILES = $(foreach mode,$(TIMING_MODES),$(VIEW_RESULTS)/sdc/$(DESIGN_NAME)_$(mode).sdc)
 $(VIEW_RESULTS)/sdc/$(DESIGN_NAME)_%.sdc: $(VIEW_RESULTS)/final.def $(VIEW_SDC_SPEF) flow/view_sdc.tcl flow/sdc/$(DESIGN_NAME)_%.sdc \
-  $(SDC_INPUTS) $(VIEW_INPUTS_$(LEVEL))
+  $(SDC_INPUTS) $(VIEW_INPUTS_$(DESIGN_NAME))
 	@mkdir -p $(@D)
 	RESULTS_DIR=$(abspath $(VIEW_RESULTS)) MODE_SDC=$(abspath flow/sdc/$(DESIGN_NAME)_$*.sdc) TIMING_MODE=$* \
 	  VIEW_SDC_FILE=$(abspath $@) VIEW_SPEF=$(abspath $(VIEW_SDC_SPEF)) LIB_FILES="$(VIEW_LIB_FILES_$(firstword $(VIEW_CORNERS)))" \
 	  MACRO_LIB_FILES="$(VIEW_MACRO_LIB_FILES)" $(LAYPNR) flow/view_sdc.tcl $(call VIEW_LOG,view_sdc_$*)
 .PHONY: view-sdc
 view-sdc: $(VIEW_SDC_FILES)
+
+# Each mode's constraints, and the flow's and views', written out on the final layout from the
+# SDC of commit SDC_BEFORE and from the working tree, for a change that must leave them as they are
+SDC_BEFORE ?= HEAD
+SDC_COMPARE_DIR = $(RESULTS)/sdc_compare
+sdc_written = RESULTS_DIR=$(abspath $(VIEW_RESULTS)) MODE_SDC=$(1)/$(DESIGN_NAME)_$(2).sdc TIMING_MODE=$(2) \
+  VIEW_SDC_FILE=$(abspath $(SDC_COMPARE_DIR))/$(2)_$(3).sdc VIEW_SPEF=$(abspath $(VIEW_SDC_SPEF)) \
+  $(STAGE_ENV) $(LAYPNR) flow/view_sdc.tcl > $(SDC_COMPARE_DIR)/$(2)_$(3).log 2>&1
+.PHONY: sdc-compare
+sdc-compare: $(VIEW_RESULTS)/final.def $(VIEW_SDC_SPEF)
+	rm -rf $(SDC_COMPARE_DIR)
+	mkdir -p $(SDC_COMPARE_DIR)/before
+	git archive $(SDC_BEFORE) flow/sdc | tar -x -C $(SDC_COMPARE_DIR)/before
+	@$(foreach mode,$(TIMING_MODES) flow view,\
+	  $(call sdc_written,$(abspath $(SDC_COMPARE_DIR))/before/flow/sdc,$(mode),before) && \
+	  $(call sdc_written,$(CURDIR)/flow/sdc,$(mode),after) && \
+	  tail -n +2 $(SDC_COMPARE_DIR)/$(mode)_before.sdc > $(SDC_COMPARE_DIR)/$(mode)_before.body && \
+	  tail -n +2 $(SDC_COMPARE_DIR)/$(mode)_after.sdc > $(SDC_COMPARE_DIR)/$(mode)_after.body && \
+	  if cmp -s $(SDC_COMPARE_DIR)/$(mode)_before.body $(SDC_COMPARE_DIR)/$(mode)_after.body; \
+	    then echo "$(DESIGN_NAME) $(mode): written SDC identical"; \
+	    else echo "$(DESIGN_NAME) $(mode): written SDC differs" >> $(SDC_COMPARE_DIR)/differs.txt; fi &&) true
+	@if [ -e $(SDC_COMPARE_DIR)/differs.txt ]; then cat $(SDC_COMPARE_DIR)/differs.txt; exit 1; fi
 
 # Hand-off views read back on the netlist, one session each: the abstract beside the kit's LEFs,
 # each timing view, and each mode's SDC, which must time the netlist with the slow corner's
@@ -269,7 +320,7 @@ view-sdc: $(VIEW_SDC_FILES)
 VIEWS_BUILD ?= build/views
 VIEW_DIR = $(abspath $(VIEWS_BUILD)/$(DESIGN_NAME))
 VIEW_CHECK_ENV = RESULTS_DIR=$(abspath $(VIEW_RESULTS)) VIEW_NETLIST=$(VIEW_DIR)/$(DESIGN_NAME).v \
-  MACRO_LEFS="$(VIEW_CHECK_LEFS_$(LEVEL))" LIB_FILES="$(VIEW_CHECK_LIBS_$(LEVEL))" MACRO_LIB_FILES=
+  MACRO_LEFS="$(VIEW_CHECK_LEFS_$(DESIGN_NAME))" LIB_FILES="$(VIEW_CHECK_LIBS_$(DESIGN_NAME))" MACRO_LIB_FILES=
 VIEW_CHECK_LEFS_oce_part = $(MACRO_LEFS)
 VIEW_CHECK_LEFS_oce_top = $(filter-out $(PARTITION_LEF),$(MACRO_LEFS)) $(abspath $(VIEWS_BUILD)/oce_part/oce_part.lef)
 VIEW_CHECK_LIBS_oce_part = $(LIB_FILES) $(MACRO_LIB_FILES)
@@ -310,28 +361,35 @@ run-script:
 	$(STAGE_ENV) $(LAYPNR) $(SCRIPT)
 
 # Floorplan and scan check
-CHECK_VARS = CORE_UTILIZATION MAX_ROUTING_LAYER MACRO_MASTERS MACRO_HALO_X MACRO_HALO_Y MACRO_PIN_STRIP_DENSITY \
-  SCAN_CHAINS $(CHECK_VARS_$(LEVEL))
+CHECK_VARS = CORE_UTILIZATION FIXED_DIE_SIZE MAX_ROUTING_LAYER MACRO_MASTERS MACRO_HALO_X MACRO_HALO_Y MACRO_PIN_STRIP_DENSITY \
+  SCAN_CHAINS $(CHECK_VARS_$(DESIGN_NAME))
 CHECK_DEF ?= $(RESULTS)/place.def
 CHECK_SCAN ?= $(RESULTS)/scan_chains.txt
+CHECK_OUTLINE_oce_part = --outline $(RESULTS)/outline.rpt
 # Settings, spoiled copies and logs of the check
 CHECK_DIR ?= $(RESULTS)
 check: $(CHECK_DEF)
 	@mkdir -p $(CHECK_DIR)
 	@{ $(foreach v,$(CHECK_VARS),echo '$(v) = $($(v))';) } > $(CHECK_DIR)/settings.txt
-	$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --def $(CHECK_DEF) \
-	  --settings $(CHECK_DIR)/settings.txt --scan $(CHECK_SCAN) --lef $(SC_LEF) $(MACRO_LEFS)
+	$(PYTHON) scripts/check_floorplan.py --level $(DESIGN_NAME) --def $(CHECK_DEF) \
+	  --settings $(CHECK_DIR)/settings.txt --scan $(CHECK_SCAN) $(CHECK_OUTLINE_$(DESIGN_NAME)) --lef $(SC_LEF) $(MACRO_LEFS)
 
 # The check must fail on a spoiled copy of the placed design: a macro turned to
-# face the die edge, and the top routing layer raised in the settings.
+# face the die edge, the top routing layer raised in the settings, and at the partition a
+# synthesized area 100 um2 over the outline's budget.
 BAD_MACRO = $(firstword $(MACRO_MASTERS))
+CHECK_BAD_OUTLINE_oce_part = --outline $(CHECK_DIR)/outline_bad.rpt
 check-bad: check
 	sed -E '0,/($(BAD_MACRO) \+ FIXED \( -?[0-9]+ -?[0-9]+ \)) N ;/s//\1 FN ;/' $(CHECK_DEF) > $(CHECK_DIR)/check_bad.def
 	sed 's/^MAX_ROUTING_LAYER = .*/MAX_ROUTING_LAYER = M9/' $(CHECK_DIR)/settings.txt > $(CHECK_DIR)/settings_bad.txt
-	! $(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --def $(CHECK_DIR)/check_bad.def \
-	  --settings $(CHECK_DIR)/settings_bad.txt --scan $(CHECK_SCAN) --lef $(SC_LEF) $(MACRO_LEFS) > $(CHECK_DIR)/check_bad.log
+	$(if $(CHECK_OUTLINE_$(DESIGN_NAME)),awk '$$1 == "synthesized_cell_area_um2" {$$2 = $$2 + 100} {print}' \
+	  $(RESULTS)/outline.rpt > $(CHECK_DIR)/outline_bad.rpt)
+	! $(PYTHON) scripts/check_floorplan.py --level $(DESIGN_NAME) --def $(CHECK_DIR)/check_bad.def \
+	  --settings $(CHECK_DIR)/settings_bad.txt --scan $(CHECK_SCAN) $(CHECK_BAD_OUTLINE_$(DESIGN_NAME)) --lef $(SC_LEF) $(MACRO_LEFS) \
+	  > $(CHECK_DIR)/check_bad.log
 	grep -q "is MY, not R0" $(CHECK_DIR)/check_bad.log
 	grep -q "MAX_ROUTING_LAYER is M9" $(CHECK_DIR)/check_bad.log
+	$(if $(CHECK_OUTLINE_$(DESIGN_NAME)),grep -q "over the outline's budget" $(CHECK_DIR)/check_bad.log)
 	@echo "floorplan check failed on the spoiled copy, as it must:"
 	@grep FAIL $(CHECK_DIR)/check_bad.log
 
@@ -342,8 +400,9 @@ SPARE_BAD_FAIL = is in use but on no chain: its clock pin is on .*, not on a tie
 check-spare-bad: check
 	$(PYTHON) scripts/spare_use_copy.py $(CHECK_DEF) $(CHECK_DIR)/check_spare_bad.def > $(CHECK_DIR)/check_spare_bad.txt
 	@cat $(CHECK_DIR)/check_spare_bad.txt
-	! $(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --def $(CHECK_DIR)/check_spare_bad.def \
-	  --settings $(CHECK_DIR)/settings.txt --scan $(CHECK_SCAN) --lef $(SC_LEF) $(MACRO_LEFS) > $(CHECK_DIR)/check_spare_bad.log
+	! $(PYTHON) scripts/check_floorplan.py --level $(DESIGN_NAME) --def $(CHECK_DIR)/check_spare_bad.def \
+	  --settings $(CHECK_DIR)/settings.txt --scan $(CHECK_SCAN) $(CHECK_OUTLINE_$(DESIGN_NAME)) --lef $(SC_LEF) $(MACRO_LEFS) \
+	  > $(CHECK_DIR)/check_spare_bad.log
 	grep -q "^FAIL spare flop $$(cut -d ' ' -f 1 $(CHECK_DIR)/check_spare_bad.txt) $(SPARE_BAD_FAIL) " $(CHECK_DIR)/check_spare_bad.log
 	test $$(grep -c '^FAIL' $(CHECK_DIR)/check_spare_bad.log) -eq 1
 	@echo "floorplan and scan check failed on the copy with a used spare flop, as it must:"
@@ -373,7 +432,8 @@ eqcheck: $(RESULTS)/place.def
 	  -e '/^ output \[[0-9]*:0\] $(EQ_REMOVED_PORT);$$/d' -e '/^ assign $(EQ_REMOVED_PORT)\[[0-9]*\] = /d' \
 	  $(RESULTS)/place.v > $(EQ_DIR)/in/net.v
 	gatesyn ref --top $(DESIGN_NAME) $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
-	  $(foreach module,$(SYNTH_BLACKBOXES),--blackbox $(module)) --remove-port $(EQ_REMOVED_PORT) \
+	  $(foreach module,$(SYNTH_BLACKBOXES),--blackbox $(module)) $(foreach define,$(RTL_DEFINES),-D $(define)) \
+	  --remove-port $(EQ_REMOVED_PORT) \
 	  -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.found $(RTL_FILES)
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -384,12 +444,12 @@ eqcheck: $(RESULTS)/place.def
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
-	  echo "clock: [$(subst $(eval) ,$(comma) ,$(EQ_CLOCKS_$(LEVEL)))]"; \
+	  echo "clock: [$(subst $(eval) ,$(comma) ,$(EQ_CLOCKS_$(DESIGN_NAME)))]"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "constants: {$(SCAN_ENABLE_PORT): 0}"; \
 	  echo "budget_wall_s: $(EQ_BUDGET)"; \
 	  echo "report_json: 'report.json'"; \
-	  $(if $(EQ_CONTROL_RULE_$(LEVEL)),echo "control_rule: $(EQ_CONTROL_RULE_$(LEVEL))";) } > $(EQ_DIR)/job.yaml
+	  $(if $(EQ_CONTROL_RULE_$(DESIGN_NAME)),echo "control_rule: $(EQ_CONTROL_RULE_$(DESIGN_NAME))";) } > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	  grep "Verdict" $(EQ_DIR)/eqcheck.out; exit $$status
 EQ_BUDGET = 900
