@@ -8,7 +8,7 @@ LEVELS = oce_part oce_top
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: all synth place views vectors function early check latency ci signoff final-checks clean
+.PHONY: all synth place views vectors function trial-1200 early check latency ci signoff final-checks clean
 
 all: place
 
@@ -20,10 +20,22 @@ place: part-place top-place
 vectors:
 	$(PYTHON) model/make_vectors.py
 
-# Function checks of the sign-off command
+# Function checks of the sign-off command, and of the 1.2 GHz grade's configurations
 function:
 	$(SIGNOFF) run signoff/oce_part.toml --only lock,design,bench,coverage --out $(SIGNOFF_BUILD)/oce_part.function
 	$(SIGNOFF) run signoff/oce_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_BUILD)/oce_top.function
+	$(SIGNOFF) run signoff/oce_part_1200.toml --only lock,design,bench --out $(SIGNOFF_BUILD)/oce_part_1200.function
+	$(SIGNOFF) run signoff/oce_top_1200.toml --only lock,design,bench --out $(SIGNOFF_BUILD)/oce_top_1200.function
+
+# First look at the 1.2 GHz grade: the partition placed at 833 ps with its timing by mode, its
+# named paths and area budget, and the top's first synthesis by region. The top's partitions are
+# timed by the 1.06 GHz partition's slow view until the grade's partition is routed.
+trial-1200:
+	$(MAKE) part1200-place part1200-timing-modes part1200-named-paths part1200-picture part1200-check
+	$(MAKE) part-place part-named-paths
+	$(MAKE) part-abstract
+	$(MAKE) top1200-synth-regions REGIONS_PARTITION_LIB=$(abspath $(FLOW_BUILD)/oce_part/oce_part_ss.lib)
+	$(MAKE) top-synth-regions
 
 # Constraints on the placed partition and the synthesized top
 early: part-place top-synth
@@ -62,7 +74,7 @@ final-checks: latency
 	$(MAKE) scan-sim SCAN_STAGE=final
 	$(MAKE) simchecks-netlist SIM_BUILD=build/simchecks_final XPROP_LIST=tests/xprop/control_outputs_stitched.txt \
 	  TOP_NETLIST=build/scansim/final/oce_top.v PART_NETLIST=build/scansim/final/oce_part.v
-	$(MAKE) bist-start-unit mbist-unit bench-four-state bench-deadline-demo
+	$(MAKE) bist-start-unit mbist-unit tap-unit bench-four-state bench-deadline-demo bench-idcode-wrong
 	$(MAKE) part-check-spare-bad CHECK_DEF=$(FLOW_BUILD)/oce_part/final.def
 	$(MAKE) top-check-spare-bad CHECK_DEF=$(FLOW_BUILD)/oce_top/final.def
 	$(MAKE) digest-check digest-check-bad

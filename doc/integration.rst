@@ -305,6 +305,36 @@ level.
 
 The figures of the last sign-off run are in the README.
 
+The 1.2 GHz grade
+-----------------
+
+A second die is built from the same RTL and closed with ``clk`` at 833 ps
+(1.2 GHz) in place of 943 ps (1.06 GHz). The chip sees the same block in
+both: the pins and their places, the outline, the bump pattern and the
+register map, the ID register included, do not change. The differences are
+these:
+
+=========================================  ==================  ==================
+item                                       1.06 GHz die        1.2 GHz grade
+=========================================  ==================  ==================
+``clk`` period, also in capture and mbist  943 ps              833 ps
+power figure of each 64x64 macro           2.0 mW              2.27 mW
+power figure of each top macro             3.0 mW              3.40 mW
+static drop limit, partition grid          0.4%                0.5%
+static drop limit, top grid                2.0%                1.9%
+IDCODE version                             1 (0x1CE01F0F)      8 (0x8CE01F0F)
+=========================================  ==================  ==================
+
+The macros' figures are those of the 1.06 GHz die scaled with the clock
+frequency and rounded up. The drop limits still add up to 2.4% at the workload's power,
+split otherwise between the two grids. The port budgets are the same in
+nanoseconds, so on the grade the block drives the detector outputs by 503 ps
+after the edge, where the 1.06 GHz die drives them by 613 ps.
+
+Since the register port's ID register reads the same on both dies, only the
+IDCODE tells them apart. Production test selects its program by it
+(Ontario-CE production test, section Dies and their IDCODE).
+
 Hand-off views
 --------------
 

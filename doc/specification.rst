@@ -507,8 +507,9 @@ IEEE 1149.1 controller with a 4-bit instruction register.
 ===========  =====  ======  =====================================================
 instruction  code   length  register
 ===========  =====  ======  =====================================================
-IDCODE       0001   32      0x1CE0_1F0F (reset instruction), its bits 31:28
-                            from the revision cells
+IDCODE       0001   32      0x1CE0_1F0F, on the 1.2 GHz grade 0x8CE0_1F0F
+                            (reset instruction), its bits 31:28 from the
+                            revision cells
 TEST_CTRL    0010   1       test_mode
 BIST_CTRL    0011   2       bit 0 bist_mode, bit 1 start (an update that raises
                             start with bist_mode at 1 starts a run)
@@ -564,6 +565,10 @@ Changes after the freeze, each with its reason from the design review
   MBIST start).
 * The TAP's IDCODE version comes from four revision cells, so that a metal
   change can set it (release 1.2, section Design for metal changes).
+* The TAP's first version is 8 where ``OCE_GRADE_1200`` is defined, which
+  only the 1.2 GHz grade's design files do, so that the two dies read
+  different IDCODEs (R28, section Revision field). Without the define the
+  RTL reads as before, and the 1.06 GHz die's netlists stay byte for byte.
 
 Floorplan
 ---------
@@ -582,6 +587,19 @@ at the floorplan). The height follows from a column of three macros with
 their keep-outs on the west edge; the width is what remains at 52%. The
 utilization counts the synthesized function alone, so the spare and decap
 cells of release 1.2 (section Design for metal changes) stay out of it.
+
+The 1.2 GHz grade keeps this outline and its place in the strip, since its
+pins must meet the same detector columns. Its netlist therefore has an area
+budget in place of a width. The rule is the one that gave the outline: the
+width is the 2.16 um step nearest to the cells and macros at 52% over the
+core's height. The grade keeps 92.88 um as long as its cells and macros stay
+under 52% of (92.88 + 1.08) x 88.56 um, that is 4,327.1 um2, which leaves
+3,156.6 um2 of synthesized cells beside the macros' 1,170.4 um2. That is
+2.1% over the 1.06 GHz die's 3,091 um2, and at most 52.6% of the fixed core.
+Read without the rounding, 52% of the core would leave 3,106.8 um2. The
+floorplan records the synthesized area, and the floorplan check fails a
+partition whose area is over the budget. A grade netlist over it is a miss
+to be listed, not a reason to widen the outline.
 
 The history and the banks of lanes 0 and 1 stand flush with the west edge in
 orientation MY, and the banks of lanes 2 and 3 flush with the east edge in
@@ -871,8 +889,21 @@ The IDCODE version (bits 31:28) comes from four revision cells in the TAP,
 28 up. Each revision cell holds a TIEHIx1 and a TIELOx1 of the kit
 (``u_high`` and ``u_low``), and the bit's net is joined to one of them. Release
 1.2 reads version 1, so bit 28 is joined to its tie-high and bits 29 to 31 to
-their tie-lows. The rest of the IDCODE does not change (Ontario-CE
-interface, section IDCODE).
+their tie-lows. The 1.2 GHz grade, built from the same RTL with
+``OCE_GRADE_1200`` defined, reads version 8, with bit 31 joined to its
+tie-high and bits 28 to 30 to their tie-lows. The rest of the IDCODE does not
+change (Ontario-CE interface, section IDCODE), and neither does the ID
+register of the register port.
+
+Each die counts its metal revisions in a range of its own, so that the
+version tells the dies apart as well as their revisions:
+
+======================  =============  ===============  ==============
+die                     first version  metal revisions  IDCODE
+======================  =============  ===============  ==============
+1.06 GHz (943 ps)       1              2 to 7           0x1CE0_1F0F
+1.2 GHz grade (833 ps)  8              9 to 15          0x8CE0_1F0F
+======================  =============  ===============  ==============
 
 Synthesis keeps both cells of every pair by name, although one of them
 drives nothing. The top's floorplan places the eight cells as fixed pairs
@@ -883,7 +914,7 @@ connection from one cell of its pair to the other. The cells stay where
 they are, so the base layers do not change. In the routed top each bit's net leaves its cell's M1 pin through a V1 via
 onto M2 (run r16), so a change of version moves that via and a short piece of
 M2 to the other cell's pin, 0.16 um away. Each later metal revision raises
-the version by one.
+the version by one, and stays within its die's range.
 
 Spare cells
 ~~~~~~~~~~~

@@ -4,6 +4,8 @@ export DESIGN_NAME = oce_part
 DESIGN_JSON = designs/oce_part.json
 LEVEL_DIR = flow/part
 FLOW_SDC = flow/sdc/oce_part_flow.sdc
+# clk in ps, in every mode but scan shift
+export CORE_CLOCK_PERIOD = 943
 
 # Kit
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -37,6 +39,8 @@ export SYNTH_DONT_TOUCH =
 
 # Floorplan
 export CORE_UTILIZATION = 52
+# Die width and height in um where the outline is fixed; empty derives the width from the netlist
+export FIXED_DIE_SIZE =
 export HISTORY_MACRO_REGEXP = history
 export MACRO_STACK_GAP = 1.08
 export SOUTH_LOGIC_HEIGHT = 2.16

@@ -4,6 +4,8 @@ export DESIGN_NAME = oce_top
 DESIGN_JSON = designs/oce_top.json
 LEVEL_DIR = flow/top
 FLOW_SDC = flow/sdc/oce_top_flow.sdc
+# clk in ps, in every mode but scan shift
+export CORE_CLOCK_PERIOD = 943
 
 # Kit
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -18,7 +20,8 @@ export LIB_FILES = $(foreach vt,$(VT_TAGS),\
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
 export MACRO_MASTERS = fakeram_256x64
 export PARTITION_MASTER = oce_part
-PARTITION_RESULTS = $(FLOW_BUILD)/oce_part
+PARTITION_LEVEL = oce_part
+PARTITION_RESULTS = $(FLOW_BUILD)/$(PARTITION_LEVEL)
 export PARTITION_LEF = $(abspath $(PARTITION_RESULTS)/oce_part.lef)
 export PARTITION_LIB = $(abspath $(PARTITION_RESULTS)/oce_part_ss.lib)
 export MACRO_LEFS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef) $(PARTITION_LEF)

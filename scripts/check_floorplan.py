@@ -10,6 +10,9 @@ import sys
 PARTITION_UTILIZATION = 52.0
 UTILIZATION_SLACK_BELOW = 1.0
 UTILIZATION_SLACK_ABOVE = 4.0
+# The partition's outline steps by 2.16 um, and its width is the nearest step to the synthesized
+# function's area at 52% (flops at their scan twin's area, macros included).
+PARTITION_WIDTH_STEP = 2.16
 PARTITION_TOP_LAYER = "M6"
 TOP_TOP_LAYER = "M7"
 TOP_SUPPLY_LAYERS = {"M7", "M8", "M9"}
@@ -338,6 +341,42 @@ def check_utilization(result, header, components, sizes, settings, macros):
     return utilization
 
 
+def read_outline(path):
+    """Figures that the floorplan wrote: the synthesized cell area among them."""
+    figures = {}
+    with open(path) as report:
+        for line in report:
+            words = line.split()
+            if not words:
+                continue
+            try:
+                figures[words[0]] = [float(word) for word in words[1:]]
+            except ValueError:
+                raise SystemExit(f"{path}: unparsed line {line.strip()!r}")
+    for key in ("die_um", "core_um", "synthesized_cell_area_um2", "macro_area_um2"):
+        if key not in figures:
+            raise SystemExit(f"{path}: no {key}")
+    return figures
+
+
+def check_area_budget(result, outline, die, settings):
+    """The synthesized area against what the outline allows under the 52% rule."""
+    width, height = die[2] - die[0], die[3] - die[1]
+    result.check(abs(outline["die_um"][0] - width) < 1e-3 and abs(outline["die_um"][1] - height) < 1e-3,
+                 f"floorplan report's die {outline['die_um']} is not the DEF's {width:.2f} x {height:.2f} um")
+    fixed = settings.get("FIXED_DIE_SIZE", "").split()
+    if fixed:
+        result.check(abs(float(fixed[0]) - width) < 1e-3 and abs(float(fixed[1]) - height) < 1e-3,
+                     f"die {width:.2f} x {height:.2f} um is not the fixed outline {fixed[0]} x {fixed[1]} um")
+    core_width, core_height = outline["core_um"]
+    cells = outline["synthesized_cell_area_um2"][0]
+    macros = outline["macro_area_um2"][0]
+    budget = PARTITION_UTILIZATION / 100.0 * (core_width + PARTITION_WIDTH_STEP / 2) * core_height - macros
+    result.check(cells <= budget, f"synthesized cell area {cells:.1f} um2 is over the outline's budget of {budget:.1f} um2")
+    result.notes.append(f"synthesized cell area {cells:.1f} um2 against a budget of {budget:.1f} um2, "
+                        f"{100.0 * (cells + macros) / (core_width * core_height):.1f}% of the core")
+
+
 def read_chains(path):
     chains = []
     with open(path) as handle:
@@ -520,6 +559,9 @@ def check_partition(args, result, settings, header, sections, sizes):
     result.check(settings["SCAN_CHAINS"] == str(PARTITION_CHAINS),
                  f"SCAN_CHAINS is {settings['SCAN_CHAINS']}, expected {PARTITION_CHAINS}")
     utilization = check_utilization(result, header, components, sizes, settings, macros)
+    if not args.outline:
+        raise SystemExit("no floorplan report given for the partition's area budget")
+    check_area_budget(result, read_outline(args.outline), die, settings)
     note_spares_and_decaps(result, components, sizes)
     check_chains(result, read_chains(args.scan), components, parse_nets(sections["NETS"]), pins, PARTITION_CHAINS)
     width, height = die[2] - die[0], die[3] - die[1]
@@ -592,10 +634,11 @@ def check_top(args, result, settings, header, sections, sizes):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--level", required=True, choices=["oce_part", "oce_top"])
+    parser.add_argument("--level", required=True, choices=["oce_part", "oce_top"], help="the design's module")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True, help="the level's resolved flow settings, NAME = value")
     parser.add_argument("--scan", help="chain listing written by the stitch")
+    parser.add_argument("--outline", help="the partition's floorplan report, with its synthesized cell area")
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
 

@@ -40,11 +40,19 @@ step part_function verdict build/ci/part_function \
 step top_function verdict build/ci/top_function \
   signoff run signoff/oce_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff/oce_top.function
 
+# Function checks of the 1.2 GHz grade: its IDCODE and the testbench at 833 ps
+step part_1200_function verdict build/ci/part_1200_function \
+  signoff run signoff/oce_part_1200.toml --only lock,design,bench --out build/ci/signoff/oce_part_1200.function
+step top_1200_function verdict build/ci/top_1200_function \
+  signoff run signoff/oce_top_1200.toml --only lock,design,bench --out build/ci/signoff/oce_top_1200.function
+step bench_idcode_wrong make bench-idcode-wrong
+
 # Own simulations
 step decision_latency python3 scripts/measure_decision_latency.py
 step reset_and_mbist make simchecks
 step bist_start_unit make bist-start-unit
 step mbist_unit make mbist-unit
+step tap_unit make tap-unit
 step bench_four_state make bench-four-state
 step bench_deadline_demo make bench-deadline-demo
 

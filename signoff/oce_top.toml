@@ -14,19 +14,24 @@ gds = "build/flow/oce_top/final.gds"
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/oce_top_func.sdc"]
+vars = { CORE_CLOCK_PERIOD = "943" }
 
 [[mode]]
 name = "shift"
 sdc = ["flow/sdc/oce_top_shift.sdc"]
+vars = { CORE_CLOCK_PERIOD = "943" }
 
 [[mode]]
 name = "capture"
 sdc = ["flow/sdc/oce_top_capture.sdc"]
+vars = { CORE_CLOCK_PERIOD = "943" }
 
 [[mode]]
 name = "mbist"
 sdc = ["flow/sdc/oce_top_mbist.sdc"]
+vars = { CORE_CLOCK_PERIOD = "943" }
 
 [[mode]]
 name = "tap"
 sdc = ["flow/sdc/oce_top_tap.sdc"]
+vars = { CORE_CLOCK_PERIOD = "943" }

@@ -1,4 +1,4 @@
-# Supply, macros, scan, crossings and coverage of the top, shared by the released top and its ECOs
+# Supply, macros, scan, crossings and coverage of the top, shared by both dies
 
 # Supply: bump sites on a 50 um grid, centred on the die, two rows and eleven columns
 # whose 16 um pads lie wholly over it; the rails alternate along and across the rows.

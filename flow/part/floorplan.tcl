@@ -47,8 +47,28 @@ set height [expr {ceil($column_height / $grid_y - 1e-6) * $grid_y}]
 set core_height [expr {$height - 2 * $pin_margin}]
 set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
 set width [expr {round($core_area / $core_height / $grid_x) * $grid_x}]
+
+# The 1.2 GHz grade keeps the 1.06 GHz die's outline in the strip, so its netlist gets an area
+# budget from the outline in place of a width from its area. The budget is the most cell area
+# that the rule above still rounds to this width.
+if {$::env(FIXED_DIE_SIZE) ne ""} {
+  lassign $::env(FIXED_DIE_SIZE) width fixed_height
+  if {abs($fixed_height - $height) > 1e-6} {
+    error "fixed die height $fixed_height um differs from the macro column's $height um"
+  }
+}
+set budget [expr {$::env(CORE_UTILIZATION) / 100.0 * ($width + $grid_x / 2.0) * $core_height - $macro_area}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($width * $core_height)}]
 puts [format "outline: cells %.1f um2, macros %.1f um2, die %.2f x %.2f um, utilization %.1f%%" \
-  $cell_area $macro_area $width $height [expr {100.0 * ($cell_area + $macro_area) / ($width * $core_height)}]]
+  $cell_area $macro_area $width $height $utilization]
+set outline [open $::env(RESULTS_DIR)/outline.rpt w]
+puts $outline [format "die_um %.2f %.2f" $width $height]
+puts $outline [format "core_um %.2f %.2f" $width $core_height]
+puts $outline [format "synthesized_cell_area_um2 %.1f" $cell_area]
+puts $outline [format "macro_area_um2 %.1f" $macro_area]
+puts $outline [format "cell_area_budget_um2 %.1f" $budget]
+puts $outline [format "utilization_pct %.2f" $utilization]
+close $outline
 
 initialize_floorplan -die_area [list 0 0 $width $height] \
   -core_area [list 0 $pin_margin $width [expr {$height - $pin_margin}]] -site $::env(PLACE_SITE)

@@ -1,13 +1,19 @@
 # Partition constraints shared by every mode; the mode file sets timing_mode first
 
+# Core clock period of the die: 943 ps at 1.06 GHz, 833 ps for the 1.2 GHz grade
+if {![info exists ::env(CORE_CLOCK_PERIOD)]} {
+    error "CORE_CLOCK_PERIOD is not set"
+}
+set core_period $::env(CORE_CLOCK_PERIOD)
+
 # Mode settings
 switch -- $timing_mode {
-    func    { set clk_period 943 }
+    func    { set clk_period $core_period }
     shift   { set clk_period 5000 }
-    capture { set clk_period 943 }
-    mbist   { set clk_period 943 }
-    flow    { set clk_period 943 }
-    view    { set clk_period 943 }
+    capture { set clk_period $core_period }
+    mbist   { set clk_period $core_period }
+    flow    { set clk_period $core_period }
+    view    { set clk_period $core_period }
     default { error "unknown partition mode $timing_mode" }
 }
 
@@ -64,17 +70,18 @@ set_output_delay {*}$outside -max 330 $detector_outputs
 set_output_delay {*}$outside -min 0 $detector_outputs
 
 # Top-facing ports
-# Every south port faces a top register one hop away. The top keeps 630 ps, two thirds of the
-# period, for its clock-to-output and the repeated wire along the south channel; the partition
-# keeps the rest for its port buffer and port register.
-set_input_delay {*}$outside -max 630 $south_inputs
+# Every south port faces a top register one hop away. The top keeps two thirds of the core period
+# in 5 ps steps (630 ps at 943, 555 ps at 833) for its clock-to-output and the repeated wire along
+# the south channel. The partition keeps the rest for its port buffer and port register.
+set south_outside [expr {5 * round($core_period * 2.0 / 3.0 / 5.0)}]
+set_input_delay {*}$outside -max $south_outside $south_inputs
 set_input_delay {*}$outside -min 0 $south_inputs
-set_output_delay {*}$outside -max 630 $south_outputs
+set_output_delay {*}$outside -max $south_outside $south_outputs
 set_output_delay {*}$outside -min 0 $south_outputs
 
 # Scan enable
 # scan_en comes from the die's west pin through the top's tree. In shift the top keeps 3,100 ps,
-# the pin's 2,500 ps and 600 ps of tree; at 943 ps the pin keeps nothing and the top's tree 300 ps.
+# the pin's 2,500 ps and 600 ps of tree; at the core period the pin keeps nothing and the top's tree 300 ps.
 # The partition keeps the rest for its own tree.
 if {$timing_mode eq "shift"} {
     set_input_delay {*}$outside -max 3100 [get_ports scan_en]
@@ -96,9 +103,9 @@ switch -- $timing_mode {
     }
     flow - view {
         # The flow times shift paths at the functional clock, so that hold repair sees them.
-        set_input_delay {*}$outside -max 630 $scan_inputs
+        set_input_delay {*}$outside -max $south_outside $scan_inputs
         set_input_delay {*}$outside -min 0 $scan_inputs
-        set_output_delay {*}$outside -max 630 $scan_outputs
+        set_output_delay {*}$outside -max $south_outside $scan_outputs
         set_output_delay {*}$outside -min 0 $scan_outputs
     }
     default {

@@ -1,13 +1,19 @@
 # Top constraints shared by every mode; the mode file sets timing_mode first
 
+# Core clock period of the die: 943 ps at 1.06 GHz, 833 ps for the 1.2 GHz grade
+if {![info exists ::env(CORE_CLOCK_PERIOD)]} {
+    error "CORE_CLOCK_PERIOD is not set"
+}
+set core_period $::env(CORE_CLOCK_PERIOD)
+
 # Mode settings
 switch -- $timing_mode {
-    func    { set clk_period 943;  set test_enable 0 }
-    shift   { set clk_period 5000; set test_enable 1 }
-    capture { set clk_period 943;  set test_enable 1 }
-    mbist   { set clk_period 943;  set test_enable 0 }
-    tap     { set clk_period 943 }
-    flow    { set clk_period 943;  set test_enable 0 }
+    func    { set clk_period $core_period; set test_enable 0 }
+    shift   { set clk_period 5000;         set test_enable 1 }
+    capture { set clk_period $core_period; set test_enable 1 }
+    mbist   { set clk_period $core_period; set test_enable 0 }
+    tap     { set clk_period $core_period }
+    flow    { set clk_period $core_period; set test_enable 0 }
     default { error "unknown top mode $timing_mode" }
 }
 

@@ -1,0 +1,58 @@
+# Slack of named paths in one mode at the slow corner, ideal clocks: on the synthesized netlist
+# without wires, or on the placed design with estimated wires
+source $::env(FLOW_DIR)/setup.tcl
+read_db $::env(RESULTS_DIR)/$::env(NAMED_PATHS_STAGE).odb
+read_sdc $::env(MODE_SDC)
+source $::env(SET_RC_TCL)
+if {$::env(NAMED_PATHS_STAGE) ne "floorplan"} {
+  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+  estimate_parasitics -placement
+}
+
+set report [open $::env(NAMED_PATHS_REPORT) w]
+foreach {from to} $::env(NAMED_PATHS) {
+  set paths [find_timing_paths -from [get_pins $from] -to [get_pins $to] -path_delay max]
+  if {[llength $paths] == 0} {
+    error "no path from $from to $to"
+  }
+  set path [lindex $paths 0]
+  set arrival [get_property $path arrival]
+  puts $report [format "%9.1f ps slack, %7.1f ps arrival  %s -> %s" [get_property $path slack] $arrival $from $to]
+}
+close $report
+foreach {from to} $::env(NAMED_PATHS) {
+  report_checks -from [get_pins $from] -to [get_pins $to] -path_delay max -fields {fanout cap slew} -digits 1 \
+    >> $::env(NAMED_PATHS_REPORT)
+}
+
+# Worst slack by kind of path
+set macro_names {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_names [$inst getName]
+  }
+}
+set macros [get_cells $macro_names]
+set macro_full_names [lmap cell $macros {get_full_name $cell}]
+set flops [lmap cell [all_registers -cells] {
+  if {[get_full_name $cell] in $macro_full_names} continue
+  set cell
+}]
+set macro_inputs [get_pins -of_objects $macros -filter "direction == input"]
+set groups [list \
+  "register to register" [list -from $flops -to $flops] \
+  "register to macro" [list -from $flops -to $macro_inputs] \
+  "macro to register" [list -from $macros -to $flops] \
+  "input to register or macro" [list -from [all_inputs]] \
+  "to output" [list -to [all_outputs]]]
+set out [open $::env(NAMED_PATHS_REPORT).groups w]
+foreach {name options} $groups {
+  set paths [find_timing_paths {*}$options -path_delay max -sort_by_slack]
+  if {[llength $paths] == 0} {
+    error "no path of kind $name"
+  }
+  set path [lindex $paths 0]
+  puts $out [format "%-28s %9.1f ps  %s -> %s" $name [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+close $out
