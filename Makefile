@@ -31,7 +31,7 @@ function:
 # named paths and area budget, and the top's first synthesis by region. The top's partitions are
 # timed by the 1.06 GHz partition's slow view until the grade's partition is routed.
 trial-1200:
-	$(MAKE) part1200-place part1200-timing-modes part1200-named-paths part1200-picture part1200-check
+	$(MAKE) part1200-place part1200-timing-modes part1200-named-paths part1200-picture part1200-check part1200-eqcheck
 	$(MAKE) part-place part-named-paths
 	$(MAKE) part-abstract
 	$(MAKE) top1200-synth-regions REGIONS_PARTITION_LIB=$(abspath $(FLOW_BUILD)/oce_part/oce_part_ss.lib)

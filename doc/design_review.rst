@@ -22,7 +22,11 @@ break the lock check, did not hold, because the lock holds only the two
 levels' limits. The plan for release 1.2.1, which settles the sign-off
 consistency of the tapeout database (flat timing against the partition's own,
 bist_mode and scan_en timed where they change, the bench's verdict), was given
-to a reviewer who had no part in it, and gave R22 to R26. The last column names the bench run (``+test=`` name) or the
+to a reviewer who had no part in it, and gave R22 to R26. The plan for
+release 1.3, a second die closed at 1.2 GHz from the same RTL in the same
+outline (specification, section Floorplan, and production test, section Dies
+and their IDCODE), was given with its proposed limits to a reviewer who had
+no part in it, and gave R27 to R31. The last column names the bench run (``+test=`` name) or the
 flow run that covers the case; where that run does not exist yet or does not
 pass, the status column says so.
 
@@ -497,3 +501,71 @@ pass, the status column says so.
      - fixed: the twelve runs pass in the four-state simulator, and the
        forced miss fails in both simulators with the assertion as its one
        error (r19, r20)
+   * - R27
+     - The partition's width follows from its synthesized area at 52%,
+       rounded to the 2.16 um grid. The 1.06 GHz die's 3,091 um2 keeps
+       92.88 um only up to about 2% more area, and synthesis at 833 ps adds
+       more, so the partition would widen to 95.04 um (8,622 um2, over the
+       8,430 um2 goal) and move the partitions' north pins off the detector
+       array. Pinning the outline instead would let a 5% larger netlist read
+       53.7%, inside the floorplan check's band, and break the 52% rule
+       unseen.
+     - serious
+     - The grade reads the 1.06 GHz die's outline as fixed figures. Its
+       synthesized netlist has the area budget that the same rule gives
+       this outline, 3,156.6 um2 (specification, section Floorplan), which
+       the floorplan records and the floorplan check judges. A grade that
+       needs more is a listed miss.
+     - floorplan check of the grade (``make part1200-check``), with a copy
+       over the budget that must fail (``part1200-check-bad``)
+     - fixed: the first synthesis at 833 ps is 3,125.3 um2, inside the
+       budget, and the check fails on the copy 100 um2 over it (r21)
+   * - R28
+     - Both dies would read IDCODE 0x1CE01F0F. Production test picks the
+       chain listing and patterns by IDCODE, and the grade's chains run in
+       its own placement order, so a grade die under the 1.06 GHz program
+       fails every scan pattern. The first metal revision of either die
+       would read 2, naming two mask sets.
+     - serious
+     - Version ranges: 1 to 7 for the 1.06 GHz die, 8 to 15 for the grade,
+       from ``OCE_GRADE_1200``, which only the grade's design files define.
+       The testbench takes the expected version from its design file's
+       defines. Production test lists both IDCODEs.
+     - the bench's IDCODE checks on both dies; ``make bench-idcode-wrong``;
+       ``make tap-unit``; the 1.06 GHz die's digests; MBIST through the TAP
+       on the grade's final netlist
+     - fixed on RTL: both dies' benches pass, the grade's bench expecting
+       version 1 fails on the IDCODE alone, and the 1.06 GHz die's rebuild
+       matches its digests (r21, r22). The grade's final netlist does not
+       exist yet.
+   * - R29
+     - "The links are repeated on M7" cannot work along the strip. M7 is
+       vertical, carries straps every 2.16 um over the partitions, and is no
+       better than M6 in resistance.
+     - minor
+     - The south channel's east-west links stay on M4 and M6 with repeaters,
+       with their link stages and lockup latches placed along them.
+     - the grade's top timing record
+     - open: the grade's top is synthesized only (r21); its placement and
+       routing come with the closure
+   * - R30
+     - The plan called 110 ps the loop's shortfall, which is the change of
+       period. The traced loop path keeps +68.05 ps at 943 ps, and the
+       partition's worst path (+38.9 ps) is a different one.
+     - minor
+     - Both paths are named and given at 833 ps in the first synthesis and
+       placement record.
+     - ``make part1200-named-paths``
+     - fixed: r19's worst path is lane 3's ``match_prior_d4`` into its
+       bank's ``wdata_in[59]``; at 833 ps it reads +116.1 ps synthesized
+       and +71.0 ps placed, and the traced ``read_d4[14]`` path +130.9 and
+       +84.5 ps (r21)
+   * - R31
+     - The grade's list of own checks left out the floorplan and scan check,
+       which holds the chains' balance and placement order and the
+       used-spare rule.
+     - minor
+     - Added to the grade's checks.
+     - ``make signoff`` on the grade
+     - open: the check passes on the grade's placement (580 items, r21);
+       the grade's ``make signoff`` comes with the closure

@@ -6,6 +6,18 @@ as they were, signed off again under corrected constraints and checks. Each
 release below says what changed and which run built it. The listed misses at
 the end are those that still stand.
 
+Release 1.3, in progress
+------------------------
+
+Release 1.3 will add a second die, the 1.2 GHz grade (``clk`` at 833 ps), to
+release 1.2.1, which stays as released. The first step is done: the grade's
+design files, configurations and constraints (the same files as the 1.06 GHz
+die's, chosen by level), its own IDCODE 0x8CE01F0F, the testbench checking
+each die's IDCODE and passing at 833 ps, and a first synthesis and placement
+of its partition (run r21). Nothing of the grade is routed or signed off. The
+1.06 GHz die's written constraints, netlists and layouts did not change, and
+its rebuild matches the digests (run r22).
+
 Release 1.2.1
 -------------
 

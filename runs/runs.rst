@@ -5,7 +5,9 @@ Each row is a flow run that decided something. Setup slack is at the slow
 corner (SS, 0.63 V, 100 C) and hold slack at the fast corner, in the worst of
 func, capture and mbist. Placed rows have ideal clocks and estimated wire
 parasitics; routed rows are the sign-off command's figures on extracted
-parasitics. Cells count standard cells without taps and fill.
+parasitics. Cells count standard cells without taps and fill. "part 1200"
+and "top 1200" are the 1.2 GHz grade's levels ``oce_part_1200`` and
+``oce_top_1200``.
 
 =====  ========  ===========  ========  ===============  =========  =========  ==========  ===========================
 run    commit    level        stage     WNS / TNS (ps)   hold (ps)  overflow   DRC         cells, area
@@ -67,6 +69,14 @@ r19    898e885   both         signed,   +38.9 / 0 part,  +8.8,      as r16     0
 r20    898e885   both         make      as r19           as r19     as r16     0           same DEF and GDS as r16;
                               signoff,                                                     digests match
                               clean
+r21    2cd3afb   part 1200    placed,   +12.5 / 0 at     not run    0 (est.)   not run     19,920 placed, 3,190 um2,
+                              833 ps    833 ps                                             53.0%; 3,125 um2
+                                                                                           synthesized (budget 3,157)
+r21    2cd3afb   top 1200     synth.    region figures   not run    not run    not run     16,653 synthesized
+                              at 833    in r21
+r22    2cd3afb   both         rebuilt,  as r16           as r16     as r16     as r16      same synthesized netlists,
+                              fresh                                                        DEF and GDS as r20;
+                              folder                                                       digests match
 =====  ========  ===========  ========  ===============  =========  =========  ==========  ===========================
 
 Records: r01_first_synthesis.rst, r02_taps_seven.rst, r03_tap_mode.rst,
@@ -82,7 +92,8 @@ r15_make_signoff.rst (excerpt r15_make_signoff.txt), r16_release_1_2.rst (excerp
 r16_signoff_oce_part.txt and r16_signoff_oce_top.txt), r17_make_signoff.rst (excerpt
 r17_make_signoff.txt), r19_release_1_2_1.rst (runs r18 and r19, excerpts
 r19_signoff_oce_part.txt, r19_signoff_oce_top.txt and r19_flat_timing.txt),
-r20_make_signoff.rst (excerpt r20_make_signoff.txt).
+r20_make_signoff.rst (excerpt r20_make_signoff.txt), r21_grade_1200_trial.rst (runs r21 and
+r22, the 1.2 GHz grade's first synthesis and placement and the 1.06 GHz die's rebuild).
 The sign-off command's recorded figures are in signoff.csv.
 
 Pictures: r03_oce_top_place.png and r03_oce_part_place.png after global
@@ -91,4 +102,5 @@ after routing, r10_oce_top_routed.png and r13_oce_top_routed.png, and
 r16_oce_part_spares.png and r16_oce_top_spares.png, the placements of release 1.2
 with the spare cell groups in red and the decaps in light blue. Runs r18 to r20
 rebuilt or signed off these same layouts byte for byte, so the r16 pictures
-show release 1.2.1 too.
+show release 1.2.1 too. r21_oce_part_1200_placed.png is the 1.2 GHz grade's
+partition after global placement, in the same outline.

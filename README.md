@@ -26,6 +26,26 @@ gives the commands that rebuild the earlier releases from their own commits.
 The sign-off command `signoff` is the project's sign-off; the project's own
 scripts cover only what it does not measure.
 
+**Release 1.3, the 1.2 GHz grade, is started and not signed off.** It is a
+second die from the same RTL with `clk` at 833 ps, in the same outline, pins
+and bump pattern (levels `oce_part_1200` and `oce_top_1200`). Its own IDCODE
+(0x8CE01F0F, version 8) comes from a define that only its design files set,
+the testbench checks each die's IDCODE, and the grade's testbench passes at
+833 ps at both levels. The 1.06 GHz die's netlists, written constraints and
+layouts are unchanged, and its rebuild matches the digests (run r22). The
+grade's partition has been synthesized and placed at 833 ps, and its top
+synthesized, to plan the closure (run r21); nothing of the grade is routed.
+
+| 1.2 GHz grade, first step | limit | result |
+|---|---|---|
+| testbench at 833 ps (`--only lock,design,bench`) | pass | pass at `oce_part_1200` (15 of 15 bench items) and `oce_top_1200` (17 of 17), after a fault of the bench's register-port host was fixed (r21) |
+| IDCODE of each die | 0x1CE01F0F and 0x8CE01F0F | both read as expected; the grade's bench expecting version 1 fails on the IDCODE alone (r21, `make bench-idcode-wrong`) |
+| partition's synthesized area against the outline's budget | at most 3,156.6 um2 | 3,125.3 um2, 52.2% of the fixed core (r21, floorplan check) |
+| partition's placed setup at 833 ps, func, capture, mbist | within 5% of the period | +12.5 ps, ideal clocks (r21) |
+| r19's worst partition path and the traced loop path at 833 ps, placed | | +71.0 ps and +84.5 ps (r21) |
+| SLVT share, placed partition | at most 32% of cells | 13.6% (r21) |
+| the 1.06 GHz die unchanged | digests match | match; the same DEF and GDS as r20 (r22) |
+
 ## Targets and results
 
 Figures name the run (records in `runs/`) that produced them. The layouts
@@ -133,14 +153,18 @@ The test command is
     make ci
 
 which runs the sign-off command's function checks (design, bench, coverage,
-mutants) at both levels, the project's own simulations with the unit benches
-of the MBIST controller, the partition's flow through global placement with
-its equivalence check and floorplan checks, the top bench in the four-state
-simulator with its forced deadline miss, and the early constraint runs of
-both levels. `.ci/run` calls it.
+mutants) at both levels and the lock, design and bench checks of the 1.2 GHz
+grade's levels, the project's own simulations with the unit benches of the
+MBIST controller and the TAP, the partition's flow through global placement
+with its equivalence check and floorplan checks, the top bench in the
+four-state simulator with its forced deadline miss, the grade's bench with
+the wrong IDCODE, and the early constraint runs of both levels. `.ci/run`
+calls it.
 
 Other targets: `make part-place` and `make top-place` (flow to global
-placement), `make function`, `make early`, `make check`, `make latency`,
+placement; `part1200-` and `top1200-` run the same stages for the 1.2 GHz
+grade), `make trial-1200` (the grade's partition placed and its top
+synthesized, with the figures of run r21), `make function`, `make early`, `make check`, `make latency`,
 `make simchecks` (four-state reset check and MBIST through the TAP on the
 RTL), `make simchecks-netlist` (the same on the synthesized netlists),
 `make signoff` (both levels to GDS, the whole sign-off of the partition and
