@@ -38,9 +38,11 @@ trial-1200:
 	$(MAKE) top-synth-regions
 
 # Constraints on the placed partition and the synthesized top
-early: part-place top-synth
+early: part-place top-synth part1200-place top1200-synth
 	$(SIGNOFF) run signoff/oce_part.toml --early $(FLOW_BUILD)/oce_part/place.def --out $(SIGNOFF_BUILD)/oce_part.early
 	$(SIGNOFF) run signoff/oce_top.toml --early $(FLOW_BUILD)/oce_top/synth.v --out $(SIGNOFF_BUILD)/oce_top.early
+	$(SIGNOFF) run signoff/oce_part_1200.toml --early $(FLOW_BUILD)/oce_part_1200/place.def --out $(SIGNOFF_BUILD)/oce_part_1200.early
+	$(SIGNOFF) run signoff/oce_top_1200.toml --early $(FLOW_BUILD)/oce_top_1200/synth.v --out $(SIGNOFF_BUILD)/oce_top_1200.early
 
 # Floorplan and scan targets of the placed partition
 check: part-check

@@ -228,6 +228,12 @@ top-gds FLOW_BUILD=build/flow_r21``, 2 min 55 s) and matched the digests::
 
 The DEF and GDS of both levels are byte for byte those of r20.
 
+The early sign-off runs pass on the grade: ``oce_part_1200`` on its placed
+DEF (lock, placement, exceptions, constrained 33 of 33, sdc 38 of 38, 40,782
+timed endpoints, as many as the 1.06 GHz partition's) and ``oce_top_1200`` on
+its synthesized netlist (sdc 54 of 54; the partitions' paths were not judged,
+since the grade's partition has no Liberty view yet).
+
 Not run
 -------
 

@@ -71,6 +71,16 @@ step top_synth make top-synth
 step top_early verdict build/ci/top_early \
   signoff run signoff/oce_top.toml --early build/flow/oce_top/synth.v --out build/ci/signoff/oce_top.early
 
+# The 1.2 GHz grade: its partition placed in the fixed outline and held to the area budget, and
+# the constraints of both its levels
+step part_1200_place make part1200-place
+step part_1200_floorplan make part1200-check
+step part_1200_early verdict build/ci/part_1200_early \
+  signoff run signoff/oce_part_1200.toml --early build/flow/oce_part_1200/place.def --out build/ci/signoff/oce_part_1200.early
+step top_1200_synth make top1200-synth
+step top_1200_early verdict build/ci/top_1200_early \
+  signoff run signoff/oce_top_1200.toml --early build/flow/oce_top_1200/synth.v --out build/ci/signoff/oce_top_1200.early
+
 echo
 [ $failed -gt 0 ] && echo "failed: ${failed_steps[*]}"
 echo "$passed passed, $failed failed"

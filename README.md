@@ -158,7 +158,8 @@ grade's levels, the project's own simulations with the unit benches of the
 MBIST controller and the TAP, the partition's flow through global placement
 with its equivalence check and floorplan checks, the top bench in the
 four-state simulator with its forced deadline miss, the grade's bench with
-the wrong IDCODE, and the early constraint runs of both levels. `.ci/run`
+the wrong IDCODE, the grade's partition through global placement with its
+floorplan check, and the early constraint runs of all four levels. `.ci/run`
 calls it.
 
 Other targets: `make part-place` and `make top-place` (flow to global
