@@ -15,8 +15,10 @@ design files, configurations and constraints (the same files as the 1.06 GHz
 die's, chosen by level), its own IDCODE 0x8CE01F0F, the testbench checking
 each die's IDCODE and passing at 833 ps, and a first synthesis and placement
 of its partition (run r21). Nothing of the grade is routed or signed off. The
-1.06 GHz die's written constraints, netlists and layouts did not change, and
-its rebuild matches the digests (run r22).
+1.06 GHz die's written constraints, netlists and layouts did not change: its
+rebuild matches the digests (run r22), and ``make signoff`` from a clean
+checkout of commit 574e7a0 gave SIGNOFF PASS at both levels with every own
+check passing (run r23).
 
 Release 1.2.1
 -------------

@@ -77,6 +77,9 @@ r21    2cd3afb   top 1200     synth.    region figures   not run    not run    n
 r22    2cd3afb   both         rebuilt,  as r16           as r16     as r16     as r16      same synthesized netlists,
                               fresh                                                        DEF and GDS as r20;
                               folder                                                       digests match
+r23    574e7a0   both         make      as r19           as r19     as r16     0           same DEF and GDS as r16;
+                              signoff,                                                     digests match
+                              clean
 =====  ========  ===========  ========  ===============  =========  =========  ==========  ===========================
 
 Records: r01_first_synthesis.rst, r02_taps_seven.rst, r03_tap_mode.rst,
@@ -93,7 +96,8 @@ r16_signoff_oce_part.txt and r16_signoff_oce_top.txt), r17_make_signoff.rst (exc
 r17_make_signoff.txt), r19_release_1_2_1.rst (runs r18 and r19, excerpts
 r19_signoff_oce_part.txt, r19_signoff_oce_top.txt and r19_flat_timing.txt),
 r20_make_signoff.rst (excerpt r20_make_signoff.txt), r21_grade_1200_trial.rst (runs r21 and
-r22, the 1.2 GHz grade's first synthesis and placement and the 1.06 GHz die's rebuild).
+r22, the 1.2 GHz grade's first synthesis and placement and the 1.06 GHz die's rebuild),
+r23_make_signoff.rst (excerpt r23_make_signoff.txt).
 The sign-off command's recorded figures are in signoff.csv.
 
 Pictures: r03_oce_top_place.png and r03_oce_part_place.png after global
@@ -102,5 +106,5 @@ after routing, r10_oce_top_routed.png and r13_oce_top_routed.png, and
 r16_oce_part_spares.png and r16_oce_top_spares.png, the placements of release 1.2
 with the spare cell groups in red and the decaps in light blue. Runs r18 to r20
 rebuilt or signed off these same layouts byte for byte, so the r16 pictures
-show release 1.2.1 too. r21_oce_part_1200_placed.png is the 1.2 GHz grade's
+show release 1.2.1 too (runs r22 and r23 as well). r21_oce_part_1200_placed.png is the 1.2 GHz grade's
 partition after global placement, in the same outline.

@@ -21,7 +21,8 @@ assertions. Its clean rebuild matches the committed digests of both levels
 (`tapeout/`), so the IDCODE version stays 1. In run r20, `make signoff` in a
 clean checkout (commit 898e885) rebuilt the layouts of release 1.2 byte for
 byte, gave SIGNOFF PASS at `oce_part` and `oce_top`, and every one of the
-project's own checks passed. The release note is doc/release.rst, and it
+project's own checks passed; run r23 did the same at commit 574e7a0, after
+the changes for the 1.2 GHz grade below. The release note is doc/release.rst, and it
 gives the commands that rebuild the earlier releases from their own commits.
 The sign-off command `signoff` is the project's sign-off; the project's own
 scripts cover only what it does not measure.
@@ -44,7 +45,7 @@ synthesized, to plan the closure (run r21); nothing of the grade is routed.
 | partition's placed setup at 833 ps, func, capture, mbist | within 5% of the period | +12.5 ps, ideal clocks (r21) |
 | r19's worst partition path and the traced loop path at 833 ps, placed | | +71.0 ps and +84.5 ps (r21) |
 | SLVT share, placed partition | at most 32% of cells | 13.6% (r21) |
-| the 1.06 GHz die unchanged | digests match | match; the same DEF and GDS as r20 (r22) |
+| the 1.06 GHz die unchanged | digests match | match; the same DEF and GDS as r20 (r22, and `make signoff` from a clean checkout in r23, SIGNOFF PASS at both levels) |
 
 ## Targets and results
 
