@@ -10,7 +10,8 @@ the design file and the fixed outline changed (``flow/oce_part_1200.mk``).
 The comparison rows are the 1.06 GHz die's own stages, rebuilt from the same
 commit byte for byte as release 1.2's (r22), and its sign-off run r19.
 
-Settings of commit 2cd3afb, ``make trial-1200``.
+The settings are those of commit 2cd3afb. ``make trial-1200``, from commit
+574e7a0 on, repeats the run.
 
 Area against the outline's budget
 ---------------------------------
