@@ -11,7 +11,8 @@ The comparison rows are the 1.06 GHz die's own stages, rebuilt from the same
 commit byte for byte as release 1.2's (r22), and its sign-off run r19.
 
 The settings are those of commit 2cd3afb. ``make trial-1200``, from commit
-574e7a0 on, repeats the run.
+574e7a0 on, repeats the run: in a clean clone of 47ba8b6 it took 2 min 9 s
+and gave the same placed DEF and every figure below.
 
 Area against the outline's budget
 ---------------------------------

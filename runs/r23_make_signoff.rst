@@ -30,3 +30,9 @@ the floorplan report's outline). New in ``make signoff``: the TAP unit bench
 on both dies, and the grade's bench built to expect version 1, which failed
 on its 9 IDCODE reads and nothing else. Each bad input failed as it must.
 The excerpt is r23_make_signoff.txt.
+
+The release bars were run again in the main checkout at commit 47ba8b6,
+which stands beside the locked limits, on the same layouts: ``signoff run
+--release`` gave SIGNOFF PASS at ``oce_part`` (29 checks) and ``oce_top``
+(30 checks), the lock check included, with the figures of r19 (setup +38.9
+and +51.0 ps, hold +8.8 and +5.3 ps, 40,782 and 62,885 timed endpoints).
