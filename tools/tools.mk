@@ -375,13 +375,15 @@ check: $(CHECK_DEF)
 	  --settings $(CHECK_DIR)/settings.txt --scan $(CHECK_SCAN) $(CHECK_OUTLINE_$(DESIGN_NAME)) --lef $(SC_LEF) $(MACRO_LEFS)
 
 # The check must fail on a spoiled copy of the placed design: a macro turned to
-# face the die edge, the top routing layer raised in the settings, and at the partition a
-# synthesized area 100 um2 over the outline's budget.
+# face the die edge, the top routing layer raised in the settings, at the partition a
+# synthesized area 100 um2 over the outline's budget, and where the outline is fixed, another
+# width in the settings.
 BAD_MACRO = $(firstword $(MACRO_MASTERS))
 CHECK_BAD_OUTLINE_oce_part = --outline $(CHECK_DIR)/outline_bad.rpt
 check-bad: check
 	sed -E '0,/($(BAD_MACRO) \+ FIXED \( -?[0-9]+ -?[0-9]+ \)) N ;/s//\1 FN ;/' $(CHECK_DEF) > $(CHECK_DIR)/check_bad.def
-	sed 's/^MAX_ROUTING_LAYER = .*/MAX_ROUTING_LAYER = M9/' $(CHECK_DIR)/settings.txt > $(CHECK_DIR)/settings_bad.txt
+	sed -e 's/^MAX_ROUTING_LAYER = .*/MAX_ROUTING_LAYER = M9/' -e 's/^FIXED_DIE_SIZE = [0-9.]* /FIXED_DIE_SIZE = 95.04 /' \
+	  $(CHECK_DIR)/settings.txt > $(CHECK_DIR)/settings_bad.txt
 	$(if $(CHECK_OUTLINE_$(DESIGN_NAME)),awk '$$1 == "synthesized_cell_area_um2" {$$2 = $$2 + 100} {print}' \
 	  $(RESULTS)/outline.rpt > $(CHECK_DIR)/outline_bad.rpt)
 	! $(PYTHON) scripts/check_floorplan.py --level $(DESIGN_NAME) --def $(CHECK_DIR)/check_bad.def \
@@ -390,6 +392,7 @@ check-bad: check
 	grep -q "is MY, not R0" $(CHECK_DIR)/check_bad.log
 	grep -q "MAX_ROUTING_LAYER is M9" $(CHECK_DIR)/check_bad.log
 	$(if $(CHECK_OUTLINE_$(DESIGN_NAME)),grep -q "over the outline's budget" $(CHECK_DIR)/check_bad.log)
+	$(if $(FIXED_DIE_SIZE),grep -q "is not the fixed outline 95.04" $(CHECK_DIR)/check_bad.log)
 	@echo "floorplan check failed on the spoiled copy, as it must:"
 	@grep FAIL $(CHECK_DIR)/check_bad.log
 
