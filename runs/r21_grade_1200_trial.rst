@@ -29,8 +29,10 @@ floorplan rule of the 1.06 GHz die rounds the width at 52% to the nearest
 
 That leaves 31.3 um2 (1.0%) for sizing on the loop before area has to be
 recovered elsewhere. The check fails on a copy of the floorplan report with
-100 um2 added (``make part1200-check-bad``)::
+100 um2 added, and on settings that give the fixed outline another width
+(``make part1200-check-bad``, from commit bafb5f3 on for the width)::
 
+    FAIL die 92.88 x 90.72 um is not the fixed outline 95.04 x 90.72 um
     FAIL synthesized cell area 3225.3 um2 is over the outline's budget of 3156.6 um2
 
 Partition against the 1.06 GHz die

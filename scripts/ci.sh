@@ -75,6 +75,7 @@ step top_early verdict build/ci/top_early \
 # the constraints of both its levels
 step part_1200_place make part1200-place
 step part_1200_floorplan make part1200-check
+step part_1200_floorplan_bad make part1200-check-bad
 step part_1200_early verdict build/ci/part_1200_early \
   signoff run signoff/oce_part_1200.toml --early build/flow/oce_part_1200/place.def --out build/ci/signoff/oce_part_1200.early
 step top_1200_synth make top1200-synth
