@@ -31,7 +31,7 @@ on both dies, and the grade's bench built to expect version 1, which failed
 on its 9 IDCODE reads and nothing else. Each bad input failed as it must.
 The excerpt is r23_make_signoff.txt.
 
-The release bars were run again in the main checkout at commit 47ba8b6,
+The release bars were run again in the main checkout at commit 45067be,
 which stands beside the locked limits, on the same layouts: ``signoff run
 --release`` gave SIGNOFF PASS at ``oce_part`` (29 checks) and ``oce_top``
 (30 checks), the lock check included, with the figures of r19 (setup +38.9

@@ -60,7 +60,7 @@ of the project's scripts. Cell counts leave out spares, decaps, taps and fill.
 | target | limit | partition `oce_part` | top `oce_top` |
 |---|---|---|---|
 | whole sign-off | SIGNOFF PASS | PASS, 28 checks (r19, r20) | PASS, 29 checks (r19, r20) |
-| release bars (`--release`) | pass | pass, 29 checks (main checkout at fd9c7d5, the files of r19 and r20; again at 47ba8b6, after the grade's first step, r23) | pass, 30 checks (the same) |
+| release bars (`--release`) | pass | pass, 29 checks (main checkout at fd9c7d5, the files of r19 and r20; again at 45067be, after the grade's first step, r23) | pass, 30 checks (the same) |
 | outline | 8,430 and 63,100 um2 of die | 8,426.1 um2 (r16) | 63,078.9 um2 (r16) |
 | clk setup, every mode but shift, slow corner | 943 ps, slack >= 0 | +38.9 ps (r19) | +51.0 ps (r19) |
 | shift at 5 ns, slow corner | slack >= 0 | +1,307.4 ps (r19) | +1,013.8 ps (r19) |
