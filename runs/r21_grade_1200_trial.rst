@@ -247,5 +247,5 @@ synthesis, so no hold, clock, drop or sign-off figure exists for the grade.
 The top's region figures come from synthesis's timer on an unplaced netlist
 and a stand-in partition view.
 
-Picture: ``r21_oce_part_1200_placed.png``, the grade's partition after
+Excerpt of the reports: ``r21_trial.txt``. Picture: ``r21_oce_part_1200_placed.png``, the grade's partition after
 global placement, with the spare groups in red.

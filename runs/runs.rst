@@ -95,7 +95,7 @@ r15_make_signoff.rst (excerpt r15_make_signoff.txt), r16_release_1_2.rst (excerp
 r16_signoff_oce_part.txt and r16_signoff_oce_top.txt), r17_make_signoff.rst (excerpt
 r17_make_signoff.txt), r19_release_1_2_1.rst (runs r18 and r19, excerpts
 r19_signoff_oce_part.txt, r19_signoff_oce_top.txt and r19_flat_timing.txt),
-r20_make_signoff.rst (excerpt r20_make_signoff.txt), r21_grade_1200_trial.rst (runs r21 and
+r20_make_signoff.rst (excerpt r20_make_signoff.txt), r21_grade_1200_trial.rst (excerpt r21_trial.txt; runs r21 and
 r22, the 1.2 GHz grade's first synthesis and placement and the 1.06 GHz die's rebuild),
 r23_make_signoff.rst (excerpt r23_make_signoff.txt).
 The sign-off command's recorded figures are in signoff.csv.

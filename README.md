@@ -37,15 +37,22 @@ layouts are unchanged, and its rebuild matches the digests (run r22). The
 grade's partition has been synthesized and placed at 833 ps, and its top
 synthesized, to plan the closure (run r21); nothing of the grade is routed.
 
+Each figure of the grade names its run and the commit whose files made it
+(records in `runs/`). r21's synthesis and placement ran on the settings of
+commit 2cd3afb, and its bench runs on the files of commit 172e8ce.
+
 | 1.2 GHz grade, first step | limit | result |
 |---|---|---|
-| testbench at 833 ps (`--only lock,design,bench`) | pass | pass at `oce_part_1200` (15 of 15 bench items) and `oce_top_1200` (17 of 17), after a fault of the bench's register-port host was fixed (r21) |
-| IDCODE of each die | 0x1CE01F0F and 0x8CE01F0F | both read as expected; the grade's bench expecting version 1 fails on the IDCODE alone (r21, `make bench-idcode-wrong`) |
-| partition's synthesized area against the outline's budget | at most 3,156.6 um2 | 3,125.3 um2, 52.2% of the fixed core (r21, floorplan check) |
-| partition's placed setup at 833 ps, func, capture, mbist | within 5% of the period | +12.5 ps, ideal clocks (r21) |
-| r19's worst partition path and the traced loop path at 833 ps, placed | | +71.0 ps and +84.5 ps (r21) |
-| SLVT share, placed partition | at most 32% of cells | 13.6% (r21) |
-| the 1.06 GHz die unchanged | digests match | match; the same DEF and GDS as r20 (r22, and `make signoff` from a clean checkout in r23, SIGNOFF PASS at both levels) |
+| testbench at 833 ps (`--only lock,design,bench`) | pass | pass at `oce_part_1200` (15 of 15 bench items) and `oce_top_1200` (17 of 17), after a fault of the bench's register-port host was fixed (r21, 172e8ce; again in CI at 841813c) |
+| IDCODE of each die | 0x1CE01F0F and 0x8CE01F0F | both read as expected; the grade's bench expecting version 1 fails on the IDCODE alone (r21, 172e8ce, `make bench-idcode-wrong`; r23, 574e7a0) |
+| partition's synthesized area against the outline's budget | at most 3,156.6 um2 | 3,125.3 um2, 52.2% of the fixed core (r21, 2cd3afb, floorplan check) |
+| partition's placed setup at 833 ps, func, capture, mbist | within 5% of the period | +12.5 ps, ideal clocks (r21, 2cd3afb) |
+| r19's worst partition path and the traced loop path at 833 ps, placed | | +71.0 ps and +84.5 ps (r21, 2cd3afb) |
+| SLVT share, placed partition | at most 32% of cells | 13.6% (r21, 2cd3afb) |
+| placed netlist against the RTL with the grade's define | equivalent | equivalent (r21, 2cd3afb, `make part1200-eqcheck`) |
+| early sign-off runs of both grade levels | pass | pass (r21, f9dc004; CI at 841813c) |
+| top's first synthesis at 833 ps | | 16,653 cells, 6.0% SLVT; worst paths by region in the r21 record (2cd3afb) |
+| the 1.06 GHz die unchanged | digests match | match, the same DEF and GDS as r20 (r22, 2cd3afb); `make signoff` from a clean checkout gave SIGNOFF PASS at both levels with every own check passing (r23, 574e7a0); release bars pass (45067be) |
 
 ## Targets and results
 
@@ -105,6 +112,24 @@ was added to reach a size. The top's spare share is above the planned 1 to
 20% utilized (specification, section Spare cells).
 
 ## Closed and open
+
+Closed for the 1.2 GHz grade's first step (runs r21 to r23): an IDCODE of
+its own for each die from version ranges, with the 1.06 GHz die's netlists
+and layouts unchanged (R28); the grade's design files, configurations and
+constraints from the same files as the 1.06 GHz die's, chosen by level; the
+testbench checking each die's IDCODE and passing at 833 ps at both grade
+levels, after a fault of its register-port host was fixed; the fixed
+outline's area budget derived in the specification and judged by the
+floorplan check (R27); r19's worst path and the traced loop path named and
+given at 833 ps (R30); the grade's trial through placement with its levers
+for closure planned.
+
+Open for the grade: nothing of it is routed or signed off. Its closure
+(routing, hold, clock tree, drop, power, flat timing, MBIST on its final
+netlist, its `make signoff`), the south channel's links on M4 and M6 (R29)
+and its floorplan and scan check in `make signoff` (R31) come next. The
+testbench should be held fixed from here. The top's region figures come
+from synthesis's timer with the 1.06 GHz partition's view standing in.
 
 Closed in release 1.2.1 (runs r18 to r20): the 48 ps between the partition
 alone and flat timing, traced stage by stage to the router's estimate of
