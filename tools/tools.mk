@@ -29,6 +29,8 @@ export SDC_HELPER_DIR = /opt/signoff
 # Settings of the router's own repair commands, for the top only
 export REPAIR_HOOK = $(if $(filter oce_top,$(DESIGN_NAME)),$(CURDIR)/tools/hooks/repair.tcl)
 export ECO_HOOK = $(if $(filter oce_top,$(DESIGN_NAME)),$(CURDIR)/tools/hooks/eco.tcl)
+# Routing layers of the links across the south channel, where a level's settings give them
+export LINK_HOOK = $(if $(LINK_LAYERS),$(CURDIR)/tools/hooks/links.tcl)
 RESULTS = $(FLOW_BUILD)/$(LEVEL)
 SYNTH_MACRO_LIB_FILES ?= $(MACRO_LIB_FILES)
 
@@ -188,16 +190,16 @@ cts: $(RESULTS)/cts.def
 
 # Global route and repair on its wires
 GRT_VARS = FAST_LIB_FILES PLACE_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT SETUP_MARGIN \
-  HOLD_MARGIN HOLD_BUFFER_PERCENT DECAP_CELLS DECAP_FILL DECAP_KEEP DECAP_MIN_GAP
-$(eval $(call stage_key,grt,$(RESULTS)/cts.def $(SDC_INPUTS) flow/grt.tcl flow/decaps.tcl $(STAGE_REPORT) $(STAGE_INPUTS_$(DESIGN_NAME)),$(GRT_VARS) \
+  HOLD_MARGIN HOLD_BUFFER_PERCENT DECAP_CELLS DECAP_FILL DECAP_KEEP DECAP_MIN_GAP LINK_LAYERS
+$(eval $(call stage_key,grt,$(RESULTS)/cts.def $(SDC_INPUTS) flow/grt.tcl flow/decaps.tcl $(LINK_HOOK) $(STAGE_REPORT) $(STAGE_INPUTS_$(DESIGN_NAME)),$(GRT_VARS) \
   $(STAGE_VARS_$(DESIGN_NAME))))
 $(RESULTS)/grt.def: $(RESULTS)/grt.key
 	$(STAGE_ENV) $(LAYPNR) flow/grt.tcl $(call RUN_LOG,grt)
 grt: $(RESULTS)/grt.def
 
 # Detailed route
-ROUTE_VARS = FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER EXTRACTION_RULES
-$(eval $(call stage_key,route,$(RESULTS)/grt.def $(SDC_INPUTS) flow/route.tcl $(STAGE_REPORT) $(STAGE_INPUTS_$(DESIGN_NAME)),$(ROUTE_VARS) \
+ROUTE_VARS = FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER EXTRACTION_RULES LINK_LAYERS
+$(eval $(call stage_key,route,$(RESULTS)/grt.def $(SDC_INPUTS) flow/route.tcl $(LINK_HOOK) $(STAGE_REPORT) $(STAGE_INPUTS_$(DESIGN_NAME)),$(ROUTE_VARS) \
   $(STAGE_VARS_$(DESIGN_NAME))))
 $(RESULTS)/route.def: $(RESULTS)/route.key
 	$(STAGE_ENV) $(LAYPNR) flow/route.tcl $(call RUN_LOG,route)
@@ -206,13 +208,13 @@ route: $(RESULTS)/route.def
 # Repair on the routed layout, by the router's own rounds where a hook gives them: first
 # under the flow's constraints, then under scan capture's, whose clk paths into the
 # register-port and TCK data trees the flow's constraints do not time
-ECO_VARS = FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER EXTRACTION_RULES ECO_HOOK
+ECO_VARS = FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER EXTRACTION_RULES ECO_HOOK LINK_LAYERS
 ECO_TEST_SDC = $(abspath flow/sdc/$(DESIGN_NAME)_capture.sdc)
-$(eval $(call stage_key,eco,$(RESULTS)/route.def $(SDC_INPUTS) flow/eco.tcl $(ECO_HOOK) $(REPAIR_HOOK) $(STAGE_REPORT) \
+$(eval $(call stage_key,eco,$(RESULTS)/route.def $(SDC_INPUTS) flow/eco.tcl $(ECO_HOOK) $(REPAIR_HOOK) $(LINK_HOOK) $(STAGE_REPORT) \
   $(STAGE_INPUTS_$(DESIGN_NAME)),$(ECO_VARS) $(STAGE_VARS_$(DESIGN_NAME))))
 $(RESULTS)/eco.def: $(RESULTS)/eco.key
 	$(STAGE_ENV) ECO_FROM=route ECO_RESULT=eco ECO_SDC=$(FLOW_SDC) $(LAYPNR) flow/eco.tcl $(call RUN_LOG,eco)
-$(eval $(call stage_key,eco_test,$(RESULTS)/eco.def $(SDC_INPUTS) $(ECO_TEST_SDC) flow/eco.tcl $(ECO_HOOK) $(REPAIR_HOOK) \
+$(eval $(call stage_key,eco_test,$(RESULTS)/eco.def $(SDC_INPUTS) $(ECO_TEST_SDC) flow/eco.tcl $(ECO_HOOK) $(REPAIR_HOOK) $(LINK_HOOK) \
   $(STAGE_REPORT) $(STAGE_INPUTS_$(DESIGN_NAME)),$(ECO_VARS) $(STAGE_VARS_$(DESIGN_NAME))))
 $(RESULTS)/eco_test.def: $(RESULTS)/eco_test.key
 	$(STAGE_ENV) ECO_FROM=eco ECO_RESULT=eco_test ECO_SDC=$(ECO_TEST_SDC) $(LAYPNR) flow/eco.tcl $(call RUN_LOG,eco_test)
@@ -249,12 +251,28 @@ timing-modes: $(MODE_REPORTS)
 # Named paths in the functional mode, on the synthesized netlist and on the placed design
 NAMED_PATHS_oce_part = g_lane[3].u_branch_stats.match_prior_d4$$_SDFF_PP0_/CLK g_lane[3].u_branch_stats.u_bank_ram.u_macro/wdata_in[59] \
   g_lane[3].u_branch_stats.read_d4[14]$$_DFF_P_/CLK g_lane[3].u_branch_stats.u_bank_ram.u_macro/wdata_in[33]
+NAMED_REGIONS_oce_top = solver u_solver.* links {u_link_* u_fit_*} ref_store u_ref_store.* tap_history u_tap_history.* \
+  mbist_tap {u_mbist.* u_tap.* u_bist_*} register_port u_reg_port.*
 .PHONY: named-paths
 named-paths: $(RESULTS)/place.def
 	$(foreach stage,floorplan place,MODE_SDC=$(abspath flow/sdc/$(DESIGN_NAME)_func.sdc) NAMED_PATHS='$(NAMED_PATHS_$(DESIGN_NAME))' \
-	  NAMED_PATHS_STAGE=$(stage) NAMED_PATHS_REPORT=$(abspath $(RESULTS))/named_paths_$(stage).rpt \
+	  NAMED_REGIONS='$(NAMED_REGIONS_$(DESIGN_NAME))' NAMED_PATHS_STAGE=$(stage) NAMED_PATHS_REPORT=$(abspath $(RESULTS))/named_paths_$(stage).rpt \
 	  $(LAYPNR) flow/named_paths.tcl $(call RUN_LOG,named_paths_$(stage)) &&) true
 	@head -n 2 $(RESULTS)/named_paths_floorplan.rpt $(RESULTS)/named_paths_place.rpt
+	@head -n 20 $(wildcard $(RESULTS)/named_paths_*.rpt.regions) /dev/null
+
+# The same paths after the clock tree, once routed and on the final layout, and on the final
+# layout again with the delay model of the project's timing sessions
+NAMED_ROUTED_STAGES = cts route final
+.PHONY: named-paths-routed
+named-paths-routed: $(RESULTS)/final.def
+	$(foreach stage,$(NAMED_ROUTED_STAGES) final_model,MODE_SDC=$(abspath flow/sdc/$(DESIGN_NAME)_func.sdc) \
+	  NAMED_PATHS='$(NAMED_PATHS_$(DESIGN_NAME))' NAMED_REGIONS='$(NAMED_REGIONS_$(DESIGN_NAME))' \
+	  NAMED_PATHS_STAGE=$(patsubst %_model,%,$(stage)) \
+	  $(if $(filter %_model,$(stage)),TIMING_HOOK=$(TIMING_HOOK)) NAMED_PATHS_REPORT=$(abspath $(RESULTS))/named_paths_$(stage).rpt \
+	  $(STAGE_ENV) $(LAYPNR) flow/named_paths.tcl $(call RUN_LOG,named_paths_$(stage)) &&) true
+	@head -n 2 $(foreach stage,$(NAMED_ROUTED_STAGES) final_model,$(RESULTS)/named_paths_$(stage).rpt)
+	@head -n 20 $(wildcard $(RESULTS)/named_paths_*.rpt.regions) /dev/null
 
 # Placement gate, which fails the flow on faults that CI must see
 $(RESULTS)/gate.rpt: $(RESULTS)/place.def flow/gate.tcl
