@@ -8,6 +8,9 @@ set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
 set_dont_use $::env(PLACE_DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+if {$::env(LINK_HOOK) ne ""} {
+  source $::env(LINK_HOOK)
+}
 
 # The repair rounds, each resizing or buffering, routing and extracting again
 if {$::env(ECO_HOOK) ne ""} {

@@ -11,6 +11,9 @@ source $::env(SET_RC_TCL)
 set_dont_use $::env(PLACE_DONT_USE)
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+if {$::env(LINK_HOOK) ne ""} {
+  source $::env(LINK_HOOK)
+}
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
 global_route -verbose -congestion_report_file $::env(RESULTS_DIR)/grt_congestion.rpt
 

@@ -1,12 +1,32 @@
-# Slack of named paths in one mode at the slow corner, ideal clocks: on the synthesized netlist
-# without wires, or on the placed design with estimated wires
-source $::env(FLOW_DIR)/setup.tcl
-read_db $::env(RESULTS_DIR)/$::env(NAMED_PATHS_STAGE).odb
-read_sdc $::env(MODE_SDC)
-source $::env(SET_RC_TCL)
-if {$::env(NAMED_PATHS_STAGE) ne "floorplan"} {
-  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
-  estimate_parasitics -placement
+# Slack of named paths in one mode at the slow corner: on the synthesized netlist without wires,
+# on the placed design with estimated wires and ideal clocks, and from the clock tree on with the
+# tree's clocks, on estimated wires after the tree and on extracted ones once routed
+set stage $::env(NAMED_PATHS_STAGE)
+if {$stage in {floorplan place}} {
+  source $::env(FLOW_DIR)/setup.tcl
+  read_db $::env(RESULTS_DIR)/$stage.odb
+  read_sdc $::env(MODE_SDC)
+  source $::env(SET_RC_TCL)
+  if {$stage eq "place"} {
+    set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+    estimate_parasitics -placement
+  }
+} else {
+  source $::env(FLOW_DIR)/corners.tcl
+  read_db $::env(RESULTS_DIR)/$stage.odb
+  if {$stage eq "cts"} {
+    source $::env(SET_RC_TCL)
+    set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+    estimate_parasitics -placement
+  } else {
+    read_spef $::env(RESULTS_DIR)/$stage.spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(MODE_SDC)
+  set_propagated_clock [all_clocks]
+}
+if {[info exists ::env(TIMING_HOOK)] && $::env(TIMING_HOOK) ne ""} {
+  source $::env(TIMING_HOOK)
 }
 
 set report [open $::env(NAMED_PATHS_REPORT) w]
@@ -20,6 +40,30 @@ foreach {from to} $::env(NAMED_PATHS) {
   puts $report [format "%9.1f ps slack, %7.1f ps arrival  %s -> %s" [get_property $path slack] $arrival $from $to]
 }
 close $report
+
+# Worst paths into and out of each region
+if {[info exists ::env(NAMED_REGIONS)] && $::env(NAMED_REGIONS) ne ""} {
+  set out [open $::env(NAMED_PATHS_REPORT).regions w]
+  foreach {region patterns} $::env(NAMED_REGIONS) {
+    set cells {}
+    foreach pattern $patterns {
+      lappend cells {*}[get_cells $pattern]
+    }
+    if {[llength $cells] == 0} {
+      error "region $region matches no cell"
+    }
+    foreach {side option} {to -to from -from} {
+      set paths [find_timing_paths $option $cells -path_delay max -sort_by_slack]
+      if {[llength $paths] == 0} {
+        error "no path $side region $region"
+      }
+      set path [lindex $paths 0]
+      puts $out [format "%-14s %-4s %9.1f ps  %s -> %s" $region $side [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  close $out
+}
 foreach {from to} $::env(NAMED_PATHS) {
   report_checks -from [get_pins $from] -to [get_pins $to] -path_delay max -fields {fanout cap slew} -digits 1 \
     >> $::env(NAMED_PATHS_REPORT)

@@ -5,3 +5,10 @@ include flow/oce_top.mk
 DESIGN_JSON = designs/oce_top_1200.json
 export CORE_CLOCK_PERIOD = 833
 PARTITION_LEVEL = oce_part_1200
+
+# Global and detailed route
+# The south channel's east-west links keep to M4 to M6 (M5 for the hops between them), so that
+# they run on M4 and M6 along the channel and leave M2 to pin access; M7 is vertical and carries
+# straps. The nets are those of the link stages' ports and of the partitions' south pins,
+# followed through their repeaters.
+export LINK_LAYERS = M4-M6

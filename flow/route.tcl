@@ -8,6 +8,9 @@ source $::env(SET_RC_TCL)
 set_dont_use $::env(PLACE_DONT_USE)
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+if {$::env(LINK_HOOK) ne ""} {
+  source $::env(LINK_HOOK)
+}
 detailed_route -output_drc $::env(RESULTS_DIR)/route_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 
