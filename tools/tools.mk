@@ -175,7 +175,7 @@ place: $(RESULTS)/place.def $(RESULTS)/gate.rpt
 
 # Clock tree, scan enable tree, setup and hold repair
 CTS_VARS = FAST_LIB_FILES PLACE_DONT_USE CLOCK_WIRE_LAYER CLOCK_PORTS PORT_BUFFER MACRO_CLOCK_PINS MACRO_CLOCK_BUFFER MACRO_HALO_X CTS_MAX_SLEW \
-  CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
+  CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT PORT_ISOLATION
 STAGE_REPORT = flow/corners.tcl flow/stage_report.tcl
 $(eval $(call stage_key,cts,$(RESULTS)/place.def $(SDC_INPUTS) $(CTS_SCRIPT) $(STAGE_REPORT) $(STAGE_INPUTS_$(DESIGN_NAME)),$(CTS_VARS) \
   $(STAGE_VARS_$(DESIGN_NAME))))
@@ -368,11 +368,13 @@ view-check-gds:
 	  --tech $(KLAYOUT_TECH) $(call VIEW_LOG,view_check_gds)
 
 # Picture
-$(RESULTS)/place.png: $(RESULTS)/place.def flow/picture.tcl
+$(RESULTS)/%.png: $(RESULTS)/%.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@) \
 	openroad -no_init -exit flow/picture.tcl > $(RESULTS)/picture.log 2>&1
 	@if grep -q "Failed to write image" $(RESULTS)/picture.log; then rm -f $@; echo "no picture written"; exit 1; fi
 picture: $(RESULTS)/place.png
+.PHONY: picture-final
+picture-final: $(RESULTS)/final.png
 
 # Any layout script in this level's environment, for inspection
 run-script:
@@ -530,16 +532,18 @@ TRACE_INSTANCE = u_part_xi
 TRACE_FROM = g_lane[3].u_branch_stats.read_d4[14]$$_DFF_P_/CLK
 TRACE_TO = g_lane[3].u_branch_stats.u_bank_ram.u_macro/wdata_in[33]
 TRACE_HOOK = $(TIMING_HOOK)
+# max for setup, min for hold
+TRACE_DELAY = max
 TRACE_DIR = $(FLAT_DIR)_trace$(if $(TRACE_HOOK),,_router_model)
 .PHONY: trace-path
 trace-path:
 	rm -rf $(TRACE_DIR)
 	mkdir -p $(TRACE_DIR)
 	$(call flat_env,func,slow,$(TRACE_DIR)) TIMING_HOOK=$(TRACE_HOOK) TRACE_FROM='$(TRACE_INSTANCE)/$(TRACE_FROM)' \
-	  TRACE_TO='$(TRACE_INSTANCE)/$(TRACE_TO)' TRACE_REPORT=$(abspath $(TRACE_DIR))/flat.rpt \
+	  TRACE_TO='$(TRACE_INSTANCE)/$(TRACE_TO)' TRACE_DELAY=$(TRACE_DELAY) TRACE_REPORT=$(abspath $(TRACE_DIR))/flat.rpt \
 	  $(LAYPNR) flow/flat_timing.tcl > $(TRACE_DIR)/flat.log 2>&1
 	$(call alone_env,func,slow) ALONE_REPORT=$(abspath $(TRACE_DIR))/alone TIMING_HOOK=$(TRACE_HOOK) \
-	  TRACE_FROM='$(TRACE_FROM)' TRACE_TO='$(TRACE_TO)' TRACE_REPORT=$(abspath $(TRACE_DIR))/alone.rpt \
+	  TRACE_FROM='$(TRACE_FROM)' TRACE_TO='$(TRACE_TO)' TRACE_DELAY=$(TRACE_DELAY) TRACE_REPORT=$(abspath $(TRACE_DIR))/alone.rpt \
 	  $(LAYPNR) flow/endpoint_slacks.tcl > $(TRACE_DIR)/alone.log 2>&1
 	@grep -H "slack" $(TRACE_DIR)/flat.rpt $(TRACE_DIR)/alone.rpt
 
