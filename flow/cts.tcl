@@ -47,6 +47,26 @@ foreach bterm [$block getBTerms] {
 }
 puts "port buffers added: $index"
 
+# Output ports of their own
+# Where PORT_ISOLATION is 1, an output port whose net also feeds the level's own logic gets a
+# buffer that drives the port alone, so that the load outside does not time the paths inside.
+if {[info exists ::env(PORT_ISOLATION)] && $::env(PORT_ISOLATION) eq "1"} {
+  set isolated 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] == 0} {
+      continue
+    }
+    insert_buffer -buffer_cell $::env(PORT_BUFFER) -load_pins [get_ports [$bterm getName]] \
+      -buffer_name port_isolation_$isolated -net_name port_isolation_net_$isolated
+    incr isolated
+  }
+  puts "output ports given a buffer of their own: $isolated"
+}
+
 # Slew, load and fanout, the scan enable's buffer tree among them
 estimate_parasitics -placement
 repair_design

@@ -102,7 +102,8 @@ report_checks -path_delay min -group_path_count 10000000 -endpoint_path_count 1 
 
 # One path stage by stage, where asked for
 if {[info exists ::env(TRACE_TO)]} {
-  report_checks -path_delay max -from $::env(TRACE_FROM) -to $::env(TRACE_TO) -fields {slew cap input_pins fanout nets} \
+  set trace_delay [expr {[info exists ::env(TRACE_DELAY)] ? $::env(TRACE_DELAY) : "max"}]
+  report_checks -path_delay $trace_delay -from $::env(TRACE_FROM) -to $::env(TRACE_TO) -fields {slew cap input_pins fanout nets} \
     -digits 2 -format full_clock_expanded > $::env(TRACE_REPORT)
 }
 

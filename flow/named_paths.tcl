@@ -65,7 +65,7 @@ if {[info exists ::env(NAMED_REGIONS)] && $::env(NAMED_REGIONS) ne ""} {
   close $out
 }
 foreach {from to} $::env(NAMED_PATHS) {
-  report_checks -from [get_pins $from] -to [get_pins $to] -path_delay max -fields {fanout cap slew} -digits 1 \
+  report_checks -from [get_pins $from] -to [get_pins $to] -path_delay max -fields {input_pins fanout cap slew} -digits 1 \
     >> $::env(NAMED_PATHS_REPORT)
 }
 
@@ -100,3 +100,6 @@ foreach {name options} $groups {
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 close $out
+
+# Worst path of the stage, with its wires apart from its gates
+report_checks -path_delay max -fields {input_pins fanout cap slew} -digits 1 > $::env(NAMED_PATHS_REPORT).worst

@@ -9,3 +9,15 @@ export CORE_CLOCK_PERIOD = 833
 # The partition keeps the 1.06 GHz die's outline and place in the strip (92.88 x 90.72 um, core
 # 92.88 x 88.56 um), and the 52% rule gives its netlist an area budget.
 export FIXED_DIE_SIZE = 92.88 90.72
+
+# Spares
+# A tenth of the 833 ps period is 83 ps for a fix through one spare gate, which the kit's slow
+# cells reach at 17.8 um of wire (specification, section Spare cells), so the groups stand on a
+# 17.28 um grid.
+export SPARE_PITCH = 17.28
+
+# Clock tree stage
+# Each output port that shares its net with logic inside gets a buffer of its own. On the
+# grade's first routed layout, scan_out[0] shared the net that times bist_cmd_write_q into the
+# collars, and the top's lighter load made that hold path 9.6 ps shorter in place than alone.
+export PORT_ISOLATION = 1

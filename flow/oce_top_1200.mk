@@ -12,3 +12,9 @@ PARTITION_LEVEL = oce_part_1200
 # straps. The nets are those of the link stages' ports and of the partitions' south pins,
 # followed through their repeaters.
 export LINK_LAYERS = M4-M6
+
+# Spares
+# A tenth of the 833 ps period is 83 ps for a fix through one spare gate, which the kit's slow
+# cells reach at 17.8 um of wire (specification, section Spare cells), so the groups stand on a
+# 17.28 um grid.
+export SPARE_PITCH = 17.28
