@@ -92,13 +92,13 @@ $(XPROP_BUILD)/oce_xprop_checks.svh: $(XPROP_LIST) tests/xprop/control_checks.py
 	$(PYTHON) tests/xprop/control_checks.py $(XPROP_LIST) $@
 
 xprop: $(XPROP_BUILD)/oce_xprop_checks.svh
-	$(call sim_file_list,$(XPROP_BUILD)/rtl/files.f,$(XPROP_BENCH) $(SIM_RTL_FILES) $(SIM_MACRO_MODELS) $(SIM_RTL_CELLS) -I $(XPROP_BUILD))
+	$(call sim_file_list,$(XPROP_BUILD)/rtl/files.f,$(XPROP_BENCH) $(SIM_RTL_FILES) $(SIM_MACRO_MODELS) $(SIM_RTL_CELLS) -I $(XPROP_BUILD) $(SIM_DEFINES))
 	@misses=""; \
 	$(foreach case,$(XPROP_CASES),$(call sim_run,$(XPROP_BUILD)/rtl/files.f,oce_xprop_tb,+case=$(case),$(XPROP_BUILD)/rtl/$(case).log);) \
 	$(sim_verdict)
 
 xprop-netlist: $(XPROP_BUILD)/oce_xprop_checks.svh $(SIM_CELL_DIR)/.copied sim-netlists
-	$(call sim_file_list,$(XPROP_BUILD)/netlist/files.f,$(XPROP_BENCH) $(TOP_NETLIST) $(PART_NETLIST) $(SIM_MACRO_MODELS) $(sim_cell_files) -I $(XPROP_BUILD))
+	$(call sim_file_list,$(XPROP_BUILD)/netlist/files.f,$(XPROP_BENCH) $(TOP_NETLIST) $(PART_NETLIST) $(SIM_MACRO_MODELS) $(sim_cell_files) -I $(XPROP_BUILD) $(SIM_DEFINES))
 	@misses=""; \
 	$(foreach case,$(XPROP_CASES),$(call sim_run,$(XPROP_BUILD)/netlist/files.f,oce_xprop_tb,-nospecify +case=$(case),$(XPROP_BUILD)/netlist/$(case).log);) \
 	$(sim_verdict)
@@ -114,7 +114,7 @@ xprop-fail-demo: $(XPROP_BUILD)/oce_xprop_checks.svh
 	@removed=$$(diff $(XPROP_DEMO_FILE) $(XPROP_DEMO)/$(XPROP_DEMO_FILE) | grep -c '^<'); \
 	  test $$removed -eq 1 || { echo "FAIL: the demonstration edit removed $$removed lines of $(XPROP_DEMO_FILE), not one"; exit 1; }
 	@echo "bad input: $(XPROP_DEMO)/$(XPROP_DEMO_FILE), the line \"ref_pair <= '0;\" removed from the reset branch"
-	$(call sim_file_list,$(XPROP_DEMO)/files.f,$(XPROP_BENCH) $(patsubst $(XPROP_DEMO_FILE),$(XPROP_DEMO)/$(XPROP_DEMO_FILE),$(SIM_RTL_FILES)) $(SIM_MACRO_MODELS) $(SIM_RTL_CELLS) -I $(XPROP_BUILD))
+	$(call sim_file_list,$(XPROP_DEMO)/files.f,$(XPROP_BENCH) $(patsubst $(XPROP_DEMO_FILE),$(XPROP_DEMO)/$(XPROP_DEMO_FILE),$(SIM_RTL_FILES)) $(SIM_MACRO_MODELS) $(SIM_RTL_CELLS) -I $(XPROP_BUILD) $(SIM_DEFINES))
 	@misses=""; \
 	$(call sim_run_bad,$(XPROP_DEMO)/files.f,oce_xprop_tb,+case=together,$(XPROP_DEMO)/together.log,MISS .*ref_pair unknown after rst_n); \
 	$(sim_verdict)
@@ -136,7 +136,7 @@ xprop-netlist-fail-demo: $(XPROP_BUILD)/oce_xprop_checks.svh $(SIM_CELL_DIR)/.co
 	  changed=$$(diff $(TOP_NETLIST) $(XPROP_NETLIST_DEMO)/synth.v | grep -c '^<'); \
 	  test $$changed -eq 1 || { echo "FAIL: the demonstration edit changed $$changed lines of $(TOP_NETLIST), not one"; exit 1; }; \
 	  echo "bad input: $(XPROP_NETLIST_DEMO)/synth.v, the reg_ack flop's D tied to its own output $$net"
-	$(call sim_file_list,$(XPROP_NETLIST_DEMO)/files.f,$(XPROP_BENCH) $(XPROP_NETLIST_DEMO)/synth.v $(PART_NETLIST) $(SIM_MACRO_MODELS) $(sim_cell_files) -I $(XPROP_BUILD))
+	$(call sim_file_list,$(XPROP_NETLIST_DEMO)/files.f,$(XPROP_BENCH) $(XPROP_NETLIST_DEMO)/synth.v $(PART_NETLIST) $(SIM_MACRO_MODELS) $(sim_cell_files) -I $(XPROP_BUILD) $(SIM_DEFINES))
 	@misses=""; \
 	$(call sim_run_bad,$(XPROP_NETLIST_DEMO)/files.f,oce_xprop_tb,-nospecify +case=together,$(XPROP_NETLIST_DEMO)/together.log,MISS .*reg_ack unknown after reg_rst_n); \
 	$(sim_verdict)
