@@ -19,7 +19,7 @@ module oce_xprop_tb;
   localparam int EPOCH_CYCLES = 4096;
   localparam int ACCESS_LIMIT = 400;
   localparam int PARKED_WAIT = 64;
-  localparam logic [31:0] IDCODE_VALUE = {4'd1, 28'hCE0_1F0F};
+  localparam logic [31:0] IDCODE_VALUE = {4'(`OCE_IDCODE_VERSION), 28'hCE0_1F0F};
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_STATUS = 12'h008;
 
