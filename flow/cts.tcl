@@ -71,8 +71,12 @@ if {[info exists ::env(PORT_ISOLATION)] && $::env(PORT_ISOLATION) eq "1"} {
 estimate_parasitics -placement
 repair_design
 
-# Register tree
-clock_tree_synthesis {*}$::env(CTS_ARGS)
+# Register tree, of the level's own clock buffers where it names them
+if {[info exists ::env(CTS_BUFFERS)] && $::env(CTS_BUFFERS) ne ""} {
+  clock_tree_synthesis {*}$::env(CTS_ARGS) -buf_list $::env(CTS_BUFFERS)
+} else {
+  clock_tree_synthesis {*}$::env(CTS_ARGS)
+}
 
 # Macro clock pins onto the nearest leaf of the register tree
 # A leaf is a net from a tree buffer or inverter to register clock pins that runs back to the

@@ -21,3 +21,9 @@ export SPARE_PITCH = 17.28
 # grade's first routed layout, scan_out[0] shared the net that times bist_cmd_write_q into the
 # collars, and the top's lighter load made that hold path 9.6 ps shorter in place than alone.
 export PORT_ISOLATION = 1
+
+# The register tree takes the top's SLVT clock buffers, so that the partition's port registers and
+# the top's registers scale alike between the corners. Left to the tree builder, the grade's tree
+# came out all RVT, and flat timing put the partitions' port registers 23 to 40 ps after the top's
+# at the slow corner and 3 to 11 ps at the fast one.
+export CTS_BUFFERS = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
