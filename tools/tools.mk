@@ -251,6 +251,7 @@ timing-modes: $(MODE_REPORTS)
 # Named paths in the functional mode, on the synthesized netlist and on the placed design
 NAMED_PATHS_oce_part = g_lane[3].u_branch_stats.match_prior_d4$$_SDFF_PP0_/CLK g_lane[3].u_branch_stats.u_bank_ram.u_macro/wdata_in[59] \
   g_lane[3].u_branch_stats.read_d4[14]$$_DFF_P_/CLK g_lane[3].u_branch_stats.u_bank_ram.u_macro/wdata_in[33]
+NAMED_PATHS_oce_top = u_solver.u_datapath.shifted[0]$$_SDFF_PP0_/CLK u_solver.overflow$$_SDFFE_PP0P_/D
 NAMED_REGIONS_oce_top = solver u_solver.* links {u_link_* u_fit_*} ref_store u_ref_store.* tap_history u_tap_history.* \
   mbist_tap {u_mbist.* u_tap.* u_bist_*} register_port u_reg_port.*
 .PHONY: named-paths
