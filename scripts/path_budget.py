@@ -16,12 +16,14 @@ class ReportError(Exception):
 
 
 def paths(text):
-    """Each register-to-register or register-to-macro path of the report as (startpoint, endpoint, lines)."""
+    """Each path of the report between two clocked cells as (startpoint, endpoint, lines); port paths and
+    max-delay paths are left out."""
     found = []
     for block in re.split(r"\n(?=Startpoint: )", text):
         start = re.search(r"^Startpoint: (\S+)", block, re.M)
         end = re.search(r"^Endpoint: (\S+)", block, re.M)
-        if start and end and "data arrival time" in block and "(input port)" not in block:
+        clocked = not re.search(r"\((input|output) port", block) and "Path Group: path delay" not in block
+        if start and end and "data arrival time" in block and clocked:
             found.append((start.group(1), end.group(1), block.splitlines()))
     return found
 
