@@ -548,6 +548,21 @@ trace-path:
 	  $(LAYPNR) flow/endpoint_slacks.tcl > $(TRACE_DIR)/alone.log 2>&1
 	@grep -H "slack" $(TRACE_DIR)/flat.rpt $(TRACE_DIR)/alone.rpt
 
+# The router's own estimate of inputs switching together on the statistics loop, beside the
+# sign-off model's figure, from a flat session of each in func mode at the slow corner
+LOOP_PATTERNS = u_bank_ram\.u_macro/wdata_in u_epoch_merge\.sum_total
+SWITCHING_DIR = $(FLAT_DIR)_switching
+.PHONY: switching-estimate
+switching-estimate:
+	rm -rf $(SWITCHING_DIR)
+	mkdir -p $(SWITCHING_DIR)/signoff_model $(SWITCHING_DIR)/router_model
+	$(call flat_env,func,slow,$(SWITCHING_DIR)/signoff_model) $(LAYPNR) flow/flat_timing.tcl > $(SWITCHING_DIR)/signoff_model/func_slow.log 2>&1
+	$(call flat_env,func,slow,$(SWITCHING_DIR)/router_model) TIMING_HOOK= $(LAYPNR) flow/flat_timing.tcl \
+	  > $(SWITCHING_DIR)/router_model/func_slow.log 2>&1
+	$(PYTHON) scripts/loop_paths.py --signoff-model $(SWITCHING_DIR)/signoff_model/func_slow.rpt.setup_endpoints \
+	  --router-model $(SWITCHING_DIR)/router_model/func_slow.rpt.setup_endpoints $(foreach pattern,$(LOOP_PATTERNS),--pattern '$(pattern)') \
+	  | tee $(SWITCHING_DIR)/loop_paths.txt; test $${PIPESTATUS[0]} -eq 0
+
 # Both checks must fail on a flat run with one instance's parasitics left out: the run itself on
 # the drivers without parasitics, and the comparison on that instance's endpoints.
 FLAT_BAD_DIR = $(FLAT_DIR)_bad
