@@ -55,59 +55,101 @@ latency:
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off of both levels, then the project's own checks on the final layouts, the
-# tapeout digest among them
+# Whole sign-off of both levels of both dies, then the project's own checks on the final
+# layouts, the tapeout digests among them
 # One whole run at a time: two side by side with other jobs ran out of memory (run r15).
-signoff: part-gds part-abstract top-gds
-	$(SIGNOFF) run signoff/oce_part.toml --out $(SIGNOFF_BUILD)/oce_part
-	$(SIGNOFF) run signoff/oce_top.toml --out $(SIGNOFF_BUILD)/oce_top
+GRADE_LEVELS = oce_part_1200 oce_top_1200
+signoff: part-gds part-abstract top-gds part1200-gds part1200-abstract top1200-gds
+	$(foreach level,$(LEVELS) $(GRADE_LEVELS),$(SIGNOFF) run signoff/$(level).toml --out $(SIGNOFF_BUILD)/$(level) &&) true
 	$(MAKE) final-checks
 
-# Own checks of the targets that the sign-off command does not measure
+# Own checks of the targets that the sign-off command does not measure: those of each die on its
+# final layouts and netlists, then the unit benches, the bad inputs of the benches and the digests
 CELL_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-final-checks: latency
-	$(PYTHON) scripts/vt_share.py $(FLOW_BUILD)/oce_part/final.def
-	$(PYTHON) scripts/vt_share.py $(FLOW_BUILD)/oce_top/final.def
-	$(PYTHON) scripts/hold_share.py $(FLOW_BUILD)/oce_part/final.def --lef $(CELL_LEFS)
-	$(PYTHON) scripts/hold_share.py $(FLOW_BUILD)/oce_top/final.def --lef $(CELL_LEFS)
-	$(MAKE) top-flat-timing top-flat-compare-bad FLAT_PART_RUN=$(SIGNOFF_BUILD)/oce_part FLAT_TOP_RUN=$(SIGNOFF_BUILD)/oce_top
-	$(MAKE) part-check CHECK_DEF=$(FLOW_BUILD)/oce_part/final.def
-	$(MAKE) top-check CHECK_DEF=$(FLOW_BUILD)/oce_top/final.def
-	$(MAKE) scan-sim SCAN_STAGE=final
-	$(MAKE) simchecks-netlist SIM_BUILD=build/simchecks_final XPROP_LIST=tests/xprop/control_outputs_stitched.txt \
-	  TOP_NETLIST=build/scansim/final/oce_top.v PART_NETLIST=build/scansim/final/oce_part.v
-	$(MAKE) bist-start-unit mbist-unit tap-unit bench-four-state bench-deadline-demo bench-idcode-wrong
-	$(MAKE) part-check-spare-bad CHECK_DEF=$(FLOW_BUILD)/oce_part/final.def
-	$(MAKE) top-check-spare-bad CHECK_DEF=$(FLOW_BUILD)/oce_top/final.def
+final-checks: latency final-checks-1060 final-checks-1200
+	$(MAKE) bist-start-unit mbist-unit tap-unit bench-deadline-demo bench-idcode-wrong
 	$(MAKE) digest-check digest-check-bad
+
+# One die's checks: its partition and top levels, their make prefixes, the top's design file,
+# and the suffix of the checks' folders
+define die_checks
+	$(PYTHON) scripts/vt_share.py $(FLOW_BUILD)/$(1)/final.def
+	$(PYTHON) scripts/vt_share.py $(FLOW_BUILD)/$(2)/final.def
+	$(PYTHON) scripts/hold_share.py $(FLOW_BUILD)/$(1)/final.def --lef $(CELL_LEFS)
+	$(PYTHON) scripts/hold_share.py $(FLOW_BUILD)/$(2)/final.def --lef $(CELL_LEFS)
+	$(MAKE) $(4)-flat-timing $(4)-flat-compare-bad FLAT_PART_RUN=$(SIGNOFF_BUILD)/$(1) FLAT_TOP_RUN=$(SIGNOFF_BUILD)/$(2)
+	$(MAKE) $(3)-check $(3)-check-spare-bad CHECK_DEF=$(FLOW_BUILD)/$(1)/final.def
+	$(MAKE) $(4)-check $(4)-check-spare-bad CHECK_DEF=$(FLOW_BUILD)/$(2)/final.def
+	$(MAKE) scan-sim SCAN_STAGE=final SCAN_BUILD=build/scansim$(6) SCAN_TOP_NETLIST=build/scansim$(6)/final/$(2).v \
+	  SCAN_PART_NETLIST=build/scansim$(6)/final/$(1).v SCAN_TOP_CHAINS=$(FLOW_BUILD)/$(2)/scan_chains.txt \
+	  SCAN_PART_CHAINS=$(FLOW_BUILD)/$(1)/scan_chains.txt
+	$(MAKE) simchecks-netlist SIM_BUILD=build/simchecks_final$(6) SIM_DESIGN=$(5) XPROP_LIST=tests/xprop/control_outputs_stitched.txt \
+	  TOP_NETLIST=build/scansim$(6)/final/$(2).v PART_NETLIST=build/scansim$(6)/final/$(1).v
+	$(MAKE) bench-four-state BENCH_DESIGN=$(5) BENCH_FOUR_STATE=build/bench_four_state$(6)
+endef
+
+# Layer use of the grade top's links across the south channel: east-west wire over 1 um on M4
+# and M6 alone, and the check failing when M6 is left out of the allowed layers
+LINK_LEVEL = oce_top_1200
+LINK_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_BUILD)/oce_part_1200/oce_part.lef
+LINK_LAYERS_RUN = $(DIGEST_PYTHON) scripts/link_layers.py $(FLOW_BUILD)/$(LINK_LEVEL)/final.def --lef $(LINK_LEFS)
+.PHONY: link-layers
+link-layers:
+	@mkdir -p build/links
+	$(LINK_LAYERS_RUN) --require-layers M4,M6 --png build/links/$(LINK_LEVEL).png > build/links/$(LINK_LEVEL).txt; \
+	  status=$$?; cat build/links/$(LINK_LEVEL).txt; exit $$status
+	! $(LINK_LAYERS_RUN) --require-layers M4 > build/links/$(LINK_LEVEL)_bad.txt
+	grep -q "^layers: FAIL, [0-9]* east-west link wires .* outside M4$$" build/links/$(LINK_LEVEL)_bad.txt
+	@echo "the layer check failed with M6 left out, as it must:"
+	@grep "^layers: FAIL" build/links/$(LINK_LEVEL)_bad.txt
+
+.PHONY: final-checks-1060 final-checks-1200
+final-checks-1060:
+	$(call die_checks,oce_part,oce_top,part,top,designs/oce_top.json,)
+final-checks-1200:
+	$(call die_checks,oce_part_1200,oce_top_1200,part1200,top1200,designs/oce_top_1200.json,_1200)
+	$(MAKE) link-layers
 
 # Hand-off views, from the final layouts and from the netlists and parasitics of their sign-off runs
 VIEWS_BUILD ?= build/views
 VIEWS_RUN ?=
 define copy_views
-mkdir -p $(VIEWS_BUILD)/$(1)/sdc
-cp $(FLOW_BUILD)/$(1)/final.gds $(VIEWS_BUILD)/$(1)/$(1).gds
-cp $(SIGNOFF_BUILD)/$(1)/layout/final.v $(VIEWS_BUILD)/$(1)/$(1).v
-cp $(FLOW_BUILD)/$(1)/$(1).lef $(FLOW_BUILD)/$(1)/$(1)_*.lib $(VIEWS_BUILD)/$(1)/
-for spef in $(SIGNOFF_BUILD)/$(1)/parasitics/*.spef; do cp $$spef $(VIEWS_BUILD)/$(1)/$(1)_$$(basename $$spef .spef | tr A-Z a-z).spef; done
-files=$$($(PYTHON) scripts/views_manifest.py --sdc-files signoff/$(1).toml --level $(1) --flow $(FLOW_BUILD)) && cp $$files $(VIEWS_BUILD)/$(1)/sdc/
+mkdir -p $(3)/$(1)/sdc
+cp $(FLOW_BUILD)/$(2)/final.gds $(3)/$(1)/$(1).gds
+cp $(SIGNOFF_BUILD)/$(2)/layout/final.v $(3)/$(1)/$(1).v
+cp $(FLOW_BUILD)/$(2)/$(1).lef $(FLOW_BUILD)/$(2)/$(1)_*.lib $(3)/$(1)/
+for spef in $(SIGNOFF_BUILD)/$(2)/parasitics/*.spef; do cp $$spef $(3)/$(1)/$(1)_$$(basename $$spef .spef | tr A-Z a-z).spef; done
+files=$$($(PYTHON) scripts/views_manifest.py --sdc-files signoff/$(2).toml --level $(1) --flow $(FLOW_BUILD)) && cp $$files $(3)/$(1)/sdc/
 
 endef
 
+# One die's views: its layouts' suffix, its views folder and its IDCODE, which heads its chain listing
+define die_views
+$(foreach level,$(LEVELS),$(call copy_views,$(level),$(level)$(1),$(2)))
+$(PYTHON) scripts/scan_chains.py --top-def $(FLOW_BUILD)/oce_top$(1)/final.def --partition-def $(FLOW_BUILD)/oce_part$(1)/final.def \
+  --idcode $(3) --out $(2)/oce_top/oce_top_scan_chains.txt
+
+endef
+
+# Views of both dies, the 1.2 GHz grade's in a folder of its own
+VIEWS_BUILD_1200 ?= build/views_1200
 views:
-	$(MAKE) $(foreach level,part top,$(level)-view-gds $(level)-abstract $(level)-view-sdc)
-	rm -rf $(VIEWS_BUILD)
-	$(foreach level,$(LEVELS),$(call copy_views,$(level)))
-	$(PYTHON) scripts/scan_chains.py --top-def $(FLOW_BUILD)/oce_top/final.def \
-	  --partition-def $(FLOW_BUILD)/oce_part/final.def --out $(VIEWS_BUILD)/oce_top/oce_top_scan_chains.txt
+	$(MAKE) $(foreach level,part top part1200 top1200,$(level)-view-gds $(level)-abstract $(level)-view-sdc)
+	rm -rf $(VIEWS_BUILD) $(VIEWS_BUILD_1200)
+	$(call die_views,,$(VIEWS_BUILD),0x1CE01F0F)
+	$(call die_views,_1200,$(VIEWS_BUILD_1200),0x8CE01F0F)
 	$(MAKE) part-view-check top-view-check VIEWS_BUILD=$(VIEWS_BUILD)
+	$(MAKE) part1200-view-check top1200-view-check VIEWS_BUILD=$(VIEWS_BUILD_1200)
 	$(PYTHON) scripts/views_manifest.py --views $(VIEWS_BUILD) --flow $(FLOW_BUILD) --signoff $(SIGNOFF_BUILD) \
 	  $(foreach level,$(LEVELS),--layout $(level)=$(level)) --scan-chains oce_top --run "$(VIEWS_RUN)" $(LEVELS)
+	$(PYTHON) scripts/views_manifest.py --views $(VIEWS_BUILD_1200) --flow $(FLOW_BUILD) --signoff $(SIGNOFF_BUILD) \
+	  $(foreach level,$(LEVELS),--layout $(level)=$(level)_1200) --scan-chains oce_top --run "$(VIEWS_RUN)" $(LEVELS)
 
 # Tapeout digest
 # Each level's cell places and GDS base layers, written at tapeout into tapeout/ and
 # checked against every later build of the same release
-DIGEST_LEVELS ?= $(LEVELS)
+DIGEST_LEVELS ?= $(LEVELS) $(GRADE_LEVELS)
 DIGEST_LAYOUTS ?= $(FLOW_BUILD)
 DIGEST_DIR ?= tapeout
 DIGEST_WORK ?= build/digest

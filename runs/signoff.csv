@@ -14,6 +14,21 @@ oce_part,setup_slack_ns,0.038879
 oce_part,synth_cells,19244
 oce_part,timed_endpoints,40782
 oce_part,wire_length_um,112552
+oce_part_1200,bench_pairs_per_cycle,16
+oce_part_1200,bench_rebuild_cycles,4096
+oce_part_1200,cell_area_um2,3364.06
+oce_part_1200,core_area_um2,8225.45
+oce_part_1200,die_area_um2,8426.07
+oce_part_1200,excepted_endpoints,96
+oce_part_1200,exceptions,7
+oce_part_1200,hold_slack_ns,0.009327
+oce_part_1200,max_delays_ns,1.8
+oce_part_1200,period_ns,0.833
+oce_part_1200,power_mw,56.9023
+oce_part_1200,setup_slack_ns,0.035003
+oce_part_1200,synth_cells,19281
+oce_part_1200,timed_endpoints,40782
+oce_part_1200,wire_length_um,114791
 oce_top,bench_pairs_per_cycle,16
 oce_top,bench_rebuild_cycles,4096
 oce_top,cell_area_um2,4076.17
@@ -29,6 +44,21 @@ oce_top,setup_slack_ns,0.05098
 oce_top,synth_cells,16302
 oce_top,timed_endpoints,62885
 oce_top,wire_length_um,235220
+oce_top_1200,bench_pairs_per_cycle,16
+oce_top_1200,bench_rebuild_cycles,4096
+oce_top_1200,cell_area_um2,4184.2
+oce_top_1200,core_area_um2,62049.6
+oce_top_1200,die_area_um2,63078.9
+oce_top_1200,excepted_endpoints,3510
+oce_top_1200,exceptions,22
+oce_top_1200,hold_slack_ns,0.001772
+oce_top_1200,max_delays_ns,1.8
+oce_top_1200,period_ns,0.833
+oce_top_1200,power_mw,245.587
+oce_top_1200,setup_slack_ns,0.049063
+oce_top_1200,synth_cells,16649
+oce_top_1200,timed_endpoints,62885
+oce_top_1200,wire_length_um,243828
 oce_top_eco1,bench_pairs_per_cycle,16
 oce_top_eco1,bench_rebuild_cycles,4096
 oce_top_eco1,cell_area_um2,4078.89

@@ -240,7 +240,7 @@ def describe(key, ours, theirs):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--level", required=True, choices=["oce_part", "oce_top"])
+    parser.add_argument("--level", required=True, choices=["oce_part", "oce_top", "oce_part_1200", "oce_top_1200"])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--gds", required=True)
     action = parser.add_mutually_exclusive_group(required=True)
