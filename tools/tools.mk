@@ -155,7 +155,9 @@ pdn: $(RESULTS)/pdn.def
 # First global placement, for the scan order
 PLACE_VARS = PLACE_DONT_USE PLACE_DENSITY PLACE_SEED CLOCK_WIRE_LAYER ROUTING_LAYER_ADJUSTMENT REPORT_PATH_COUNT SPARE_CELLS SPARE_FLOP \
   SPARE_TIE_CELL SPARE_PITCH SPARE_MIN_RUN SPARE_DENSE_PATTERNS MACRO_HALO_X MACRO_HALO_Y
-$(eval $(call stage_key,place1,$(RESULTS)/pdn.def $(SDC_INPUTS) flow/place.tcl,$(PLACE_VARS)))
+# Placement is timing-driven, so at the top it reads the partition's views as well.
+PLACE_INPUTS_oce_top = $(PARTITION_LEF) $(PARTITION_LIB)
+$(eval $(call stage_key,place1,$(RESULTS)/pdn.def $(SDC_INPUTS) flow/place.tcl $(PLACE_INPUTS_$(DESIGN_NAME)),$(PLACE_VARS)))
 $(RESULTS)/place1.def: $(RESULTS)/place1.key
 	PLACE_STEP=first PLACE_RESULT=place1 $(LAYPNR) flow/place.tcl $(call RUN_LOG,place1)
 place1: $(RESULTS)/place1.def
@@ -168,7 +170,8 @@ $(RESULTS)/stitch.def: $(RESULTS)/stitch.key
 stitch: $(RESULTS)/stitch.def
 
 # Global placement with the chains
-$(eval $(call stage_key,place,$(RESULTS)/stitch.def $(SDC_INPUTS) flow/place.tcl flow/spares.tcl flow/timing_report.tcl,$(PLACE_VARS)))
+$(eval $(call stage_key,place,$(RESULTS)/stitch.def $(SDC_INPUTS) flow/place.tcl flow/spares.tcl flow/timing_report.tcl \
+  $(PLACE_INPUTS_$(DESIGN_NAME)),$(PLACE_VARS)))
 $(RESULTS)/place.def: $(RESULTS)/place.key
 	PLACE_STEP=final PLACE_RESULT=place $(LAYPNR) flow/place.tcl $(call RUN_LOG,place)
 place: $(RESULTS)/place.def $(RESULTS)/gate.rpt
