@@ -46,19 +46,19 @@ oce_top,timed_endpoints,62885
 oce_top,wire_length_um,235220
 oce_top_1200,bench_pairs_per_cycle,16
 oce_top_1200,bench_rebuild_cycles,4096
-oce_top_1200,cell_area_um2,4184.2
+oce_top_1200,cell_area_um2,4354.16
 oce_top_1200,core_area_um2,62049.6
 oce_top_1200,die_area_um2,63078.9
-oce_top_1200,excepted_endpoints,3510
+oce_top_1200,excepted_endpoints,3508
 oce_top_1200,exceptions,22
-oce_top_1200,hold_slack_ns,0.001772
+oce_top_1200,hold_slack_ns,0.005184
 oce_top_1200,max_delays_ns,1.8
 oce_top_1200,period_ns,0.833
-oce_top_1200,power_mw,245.587
-oce_top_1200,setup_slack_ns,0.049063
+oce_top_1200,power_mw,246.054
+oce_top_1200,setup_slack_ns,0.024667
 oce_top_1200,synth_cells,16649
 oce_top_1200,timed_endpoints,62885
-oce_top_1200,wire_length_um,243828
+oce_top_1200,wire_length_um,242174
 oce_top_eco1,bench_pairs_per_cycle,16
 oce_top_eco1,bench_rebuild_cycles,4096
 oce_top_eco1,cell_area_um2,4078.89
