@@ -534,10 +534,10 @@ pass, the status column says so.
      - the bench's IDCODE checks on both dies; ``make bench-idcode-wrong``;
        ``make tap-unit``; the 1.06 GHz die's digests; MBIST through the TAP
        on the grade's final netlist
-     - fixed on RTL: both dies' benches pass, the grade's bench expecting
+     - fixed: both dies' benches pass, the grade's bench expecting
        version 1 fails on the IDCODE alone, and the 1.06 GHz die's rebuild
-       matches its digests (r21, r22). The grade's final netlist does not
-       exist yet.
+       matches its digests (r21, r22). MBIST through the TAP on the grade's
+       final netlist reads 8ce01f0f, version 8 (r24, r26).
    * - R29
      - "The links are repeated on M7" cannot work along the strip. M7 is
        vertical, carries straps every 2.16 um over the partitions, and is no
@@ -545,9 +545,12 @@ pass, the status column says so.
      - minor
      - The south channel's east-west links stay on M4 and M6 with repeaters,
        with their link stages and lockup latches placed along them.
-     - the grade's top timing record
-     - open: the grade's top is synthesized only (r21); its placement and
-       routing come with the closure
+     - the grade's top timing record; ``make link-layers``
+     - fixed: the grade's top gives the links' nets M4 to M6 by the router's
+       own net setting; routed, their east-west wire in the south channel is
+       61.4% on M4, 38.5% on M6 and 0.1% on M2 (pin access), where r21's
+       settings left 36.4% on M2. The check fails on an east-west link wire
+       over 1 um off M4 and M6 (r24)
    * - R30
      - The plan called 110 ps the loop's shortfall, which is the change of
        period. The traced loop path keeps +68.05 ps at 943 ps, and the
@@ -567,5 +570,7 @@ pass, the status column says so.
      - minor
      - Added to the grade's checks.
      - ``make signoff`` on the grade
-     - open: the check passes on the grade's placement (580 items, r21);
-       the grade's ``make signoff`` comes with the closure
+     - fixed: ``make signoff`` runs the check on both grade levels' final
+       layouts, 580 and 1,802 items passing, 32 chains of 700 to 702 flops
+       in the grade's placement order, and each used-spare copy failing
+       (r24, r26)

@@ -323,6 +323,10 @@ power figure of each top macro             3.0 mW              3.40 mW
 static drop limit, partition grid          0.4%                0.5%
 static drop limit, top grid                2.0%                1.9%
 IDCODE version                             1 (0x1CE01F0F)      8 (0x8CE01F0F)
+spare-group pitch                          19.44 um            17.28 um
+partition outputs that also feed logic     36                  none, each buffered
+south channel links, east-west layers      M2, M4 and M6       M4 and M6
+hand-off views                             ``build/views/``    ``build/views_1200/``
 =========================================  ==================  ==================
 
 The macros' figures are those of the 1.06 GHz die scaled with the clock
@@ -335,14 +339,23 @@ Since the register port's ID register reads the same on both dies, only the
 IDCODE tells them apart. Production test selects its program by it
 (Ontario-CE production test, section Dies and their IDCODE).
 
+The grade's layouts are its own, from synthesis on. Its netlists, timing
+views, parasitics and chain listing hold for the grade alone, and its
+partition's timing views must not be mixed with the 1.06 GHz die's at a
+chip's top. The two partitions' abstracts have the same outline, pins and
+supply pins, so either fits the same slot. On the grade each partition
+output that also feeds logic inside has a buffer of its own, so the
+partition's views time those paths the same under any load outside.
+
 Hand-off views
 --------------
 
-``make views`` writes the views of both levels under ``build/views/``, one
-folder for each level, from the final layouts in ``build/flow/`` and from the
-sign-off runs in ``build/signoff/`` that judged them. On the current tree
-these are the views of release 1.2. The views of earlier releases are built
-at their own commits (Ontario-CE releases, section Earlier releases).
+``make views`` writes the views of both levels of each die, the 1.06 GHz
+die's under ``build/views/`` and the 1.2 GHz grade's under
+``build/views_1200/``, one folder for each level, from the final layouts in
+``build/flow/`` and from the sign-off runs in ``build/signoff/`` that judged
+them. On the current tree these are the views of release 1.3. The views of
+earlier releases are built at their own commits (Ontario-CE releases, section Earlier releases).
 
 ``VIEWS_BUILD``, ``FLOW_BUILD`` and ``SIGNOFF_BUILD`` on the command line point
 ``make views`` at other folders, and ``VIEWS_RUN`` names the run (for example
@@ -365,11 +378,12 @@ file                            content                                         
 ``<level>_<corner>.spef``       the parasitics of one corner                       the sign-off run's ``parasitics/``
 ``sdc/<level>_<mode>.sdc``      each sign-off mode's constraints as plain SDC      the ``view-sdc`` stage
 ``oce_top_scan_chains.txt``     every chain of the top in shift order, through     ``scripts/scan_chains.py`` on the
-                                the partitions                                     top's and the partition's final DEFs
+                                the partitions, headed by the IDCODE of the die    top's and the partition's final DEFs
+                                that it holds for
 ==============================  =================================================  ========================================
 
-``build/views/MANIFEST.csv`` lists every file with its level, the layout it
-came from, its kind, corner or mode, size, SHA-256, the file it was taken
+Each die's folder has its own ``MANIFEST.csv``, which lists every file with
+its level, the layout it came from, its kind, corner or mode, size, SHA-256, the file it was taken
 from, the sign-off run, the commit of the tree that ran ``make views`` (marked ``-dirty`` where tracked files have
 uncommitted changes) and the run's name from ``VIEWS_RUN``, which reads ``not
 given`` where none was named. Its last column, ``rtl_as_signed_off``, is

@@ -1,24 +1,56 @@
 Ontario-CE releases
 ===================
 
-Release 1.2.1 is the current release: the layouts of release 1.2, taped out
-as they were, signed off again under corrected constraints and checks. Each
-release below says what changed and which run built it. The listed misses at
-the end are those that still stand.
+Release 1.3 is the current release. It holds two dies from the same RTL:
+the 1.06 GHz die of release 1.2.1, whose layouts are those of release 1.2,
+and the 1.2 GHz grade. Each release below says what changed and which run
+built it. The listed misses at the end are those that still stand.
 
-Release 1.3, in progress
-------------------------
+Release 1.3
+-----------
 
-Release 1.3 will add a second die, the 1.2 GHz grade (``clk`` at 833 ps), to
-release 1.2.1, which stays as released. The first step is done: the grade's
-design files, configurations and constraints (the same files as the 1.06 GHz
-die's, chosen by level), its own IDCODE 0x8CE01F0F, the testbench checking
-each die's IDCODE and passing at 833 ps, and a first synthesis and placement
-of its partition (run r21). Nothing of the grade is routed or signed off. The
-1.06 GHz die's written constraints, netlists and layouts did not change: its
-rebuild matches the digests (run r22), and ``make signoff`` from a clean
-checkout of commit 574e7a0 gave SIGNOFF PASS at both levels with every own
-check passing (run r23).
+Release 1.3 adds the 1.2 GHz grade (``clk`` at 833 ps, levels
+``oce_part_1200`` and ``oce_top_1200``) to release 1.2.1, which stays as
+released. The grade has the 1.06 GHz die's outline, pins, supply pins and
+bump pattern, its own IDCODE 0x8CE01F0F, and layouts of its own from
+synthesis on. Both dies are built from the same RTL and the same locked
+testbench.
+
+* The grade's partition met 833 ps from its first route, with synthesis at
+  833 ps inside the outline's area budget (3,125.3 of 3,156.6 um2) and SLVT
+  at 14% of its cells. None of the planned levers for the statistics loop
+  was needed (runs r21 and r24).
+* Spares stand on a 17.28 um grid on the grade, derived from a tenth of its
+  period as the 1.06 GHz die's 19.44 um was. The decaps follow the same
+  rule, and the specification gives their share of the switched charge at
+  the grade's power.
+* The links across the south channel are held to M4 to M6 on the grade, so
+  their east-west wire runs on M4 and M6 (design review R29).
+* Each partition output that also feeds logic inside has a buffer of its own
+  on the grade, so the partition's views time its paths alike under any load
+  outside. The partition's clock tree takes the top's SLVT buffers, which
+  keeps its port registers within 13 ps of the top's registers at both
+  corners. The top's placement stages read the partition's views, so that a
+  new view places the top again.
+* ``make signoff`` builds and judges both dies: four sign-off runs, each
+  die's own checks on its final layouts, and both dies' digests, the grade's
+  new in ``tapeout/``. ``make views`` writes each die's hand-off views, the
+  grade's under ``build/views_1200/``, with each chain listing headed by its
+  die's IDCODE.
+
+The grade's layouts come from commit c18e6b7 and were signed off at both
+levels in run r24 (SIGNOFF PASS, 28 and 29 checks). Run r25, ``make
+signoff`` from a clean checkout of commit 42c1905, placed the grade's top
+otherwise than the main checkout had, which showed the placement's missing
+keys; run r26 is ``make signoff`` from a clean checkout of commit d30bc6c,
+after the fix. The 1.06 GHz die's rebuild matches its digests at every step.
+
+Each die is rebuilt by its own targets; ``make signoff`` runs both::
+
+    make part-gds part-abstract top-gds              # 1.06 GHz die
+    make part1200-gds part1200-abstract top1200-gds  # 1.2 GHz grade
+    make signoff
+    make views
 
 Release 1.2.1
 -------------
@@ -310,9 +342,14 @@ Listed misses and known limits
   model, like the kit's tables, takes one input switching at a time. The
   router's timer estimates the effect, and with its estimate flat timing
   read +11.1 ps on the statistics loop of XI in release 1.2 (run r16, traced
-  in run r19), still above 0.
-* The top's spare cells are 4.1% of its placed cells, above the planned 1 to
-  2%, because the grid covers area and the top logic region is about 20%
+  in run r19), still above 0. On the grade the same estimate reads +34.3 ps
+  at the loop's worst endpoint, against +37.2 ps in the sign-off model (run
+  r24).
+* The grade's thinnest hold is at a detector input of the top, +1.8 ps at
+  YQ's ``smp_data[30]`` at the fast corner (run r24), with the 8 ps of hold
+  uncertainty in; flat timing reads +6.7 ps there.
+* The top's spare cells are 4.1% of its placed cells (4.8% on the grade),
+  above the planned 1 to 2%, because the grid covers area and the top logic region is about 20%
   utilized (specification, section Spare cells).
 * The supply figures hold only for the bump pattern of the integration notes
   (section Supply and bumps), which is a requirement on the package.

@@ -628,8 +628,14 @@ timing shows short of hold (the flow's list ``DETECTOR_DELAY_PORTS``).
 
 The south channel under the partitions is 17.28 um high, sized from the 305
 nets that cross the XQ/top cut on M4 and M6 at half of their track capacity,
-which leaves the rest for the clock trunk, repeaters and straps. The
-partitions' width leaves the top logic region 177.12 um wide, at about 20% of
+which leaves the rest for the clock trunk, repeaters and straps. On the
+1.2 GHz grade the links are held to those layers: the nets of the link
+stages' ports and of the partitions' south pins, with their repeaters, may
+route on M4 to M6 only (``LINK_LAYERS``), so their east-west wires run on M4
+and M6 and M2 is left to pin access. M7 is no way along the strip, since it
+is vertical and carries straps. The 1.06 GHz die was routed without that
+rule, and a third of its links' east-west wire in the channel lies on M2.
+The partitions' width leaves the top logic region 177.12 um wide, at about 20% of
 its area with its two macros; the strip's 5:1 ratio, and not the top's logic,
 sets it. The reference store and tap history macros face the solver in the
 middle of the region, with ``clk`` and ``rst_n`` entering between them at the
@@ -981,6 +987,26 @@ On a square grid of pitch ``p`` the farthest point from a group is
 Rounded down to the partition's outline grid of 2.16 um, the pitch is
 19.44 um.
 
+The 1.2 GHz grade gets the same fix budget of a tenth of its period, 83 ps.
+The kit's slow cells reach it at a shorter wire, so its groups stand closer:
+
+====================================================  ========  ========
+part of the fix at 833 ps, at ``L`` = 17.28 um        AOI22x1   NAND2x1
+====================================================  ========  ========
+driver, added delay for the wire and the spare input  20.8 ps   19.6 ps
+wire to the spare gate (Elmore)                       1.5 ps    1.4 ps
+spare gate, into the wire back and one x1 input       57.7 ps   58.3 ps
+wire back (Elmore)                                    1.4 ps    1.4 ps
+total                                                 81.3 ps   80.6 ps
+``L`` at which the total reaches 83 ps                17.8 um   18.0 um
+====================================================  ========  ========
+
+The grade's pitch is therefore 17.28 um at both levels. Both tables come
+from ``scripts/spare_pitch.py``, which reads the kit's slow RVT Liberty and
+wire RC. The driver is a NAND2x1 in both columns, its input slew is 20 ps,
+the spare gate's input slew is the driver's output transition at its new
+load, and the old load is one NAND2x1 input.
+
 **Grid.** Groups stand in columns one pitch apart, from half a pitch inside
 the core. Along a column, each run of rows that a whole group fits into
 clear of the macros, their halos and the hard blockages gets groups at most
@@ -1023,6 +1049,10 @@ level      groups (base and second grid) and cells    share of the placed cells
 oce_part   35 (17 and 18), 455 cells                   2.1% of 21,258
 oce_top    82 (70 and 12), 1,066 cells                 4.1% of 26,160
 =========  =========================================  ===============================
+
+On the grade's 17.28 um grid, run r24 gives 45 groups in the partition (24
+and 21, 585 cells, 2.8% of 21,104) and 96 at the top (78 and 18, 1,248
+cells, 4.5% of 27,919).
 
 **Using a spare flop.** A metal change that puts a spare flop to use moves
 its clock pin to a clock leaf and its D and QN into the logic. The same
@@ -1088,8 +1118,31 @@ cycle's charge on their own, and the grid and the cells that do not switch
 in that cycle carry the rest. At the top, whose logic region is mostly
 empty and so mostly decap, they are about 20 times its own cells' switched
 capacitance (151.8 against 7.4 pF). The decap figures are estimates from run
-r16's layouts. The dynamic drop is not analysed on this machine, and
-sign-off measures only the static drop.
+r16's layouts.
+
+The 1.2 GHz grade switches a little more charge each cycle, and at a higher
+rate. Its sign-off power (run r24, typical corner, 0.7 V, 1.2 GHz) gives these figures:
+
+=============================  ========================================  =======================================
+figure                         oce_part of the grade                     oce_top of the grade, own cells
+=============================  ========================================  =======================================
+standard cells, dynamic power  12.47 mW                                  4.83 mW
+charge per cycle               14.8 pC                                   5.8 pC
+switched capacitance           21.2 pF                                   8.2 pF
+decaps, count and area         2,701 cells, 613.4 um2                    29,912 cells, 8,512.1 um2
+decap capacitance              10.5 pF                                   149.9 pF
+=============================  ========================================  =======================================
+
+The grade's partition has fewer decaps than the 1.06 GHz die's, because its
+closer spare groups and larger netlist leave less of each row free, so they
+come to about half of the capacitance that its cells switch each cycle (10.5
+against 21.2 pF). The rule that places them is unchanged, and as on the
+1.06 GHz die the grid and the idle cells carry the rest. At the top they stay
+about 18 times its own cells' switched capacitance. These figures are
+estimates as well.
+
+The dynamic drop is not analysed on this machine, and sign-off measures only
+the static drop.
 
 Tapeout digest
 ~~~~~~~~~~~~~~

@@ -413,6 +413,15 @@ the patterns written from it hold only for the die and metal revision that
 they were written for. A metal revision reads the next version of its die's
 range, and is tested with the program written for that IDCODE.
 
+Each die's chain listing is part of its hand-off views, and its first lines
+name the IDCODE that it holds for. Both dies have 32 chains of 700 to 702
+flops through the same 22,453 elements, with 36 lockup latches, but only 178
+elements stand at the same chain and position on both (run r24), so a
+pattern set written for one die does not hold on the other.
+MBIST, the TAP's instructions, the shift period and the pattern constraints
+are the same on both dies, and at-speed capture runs at the die's own
+``clk`` period.
+
 No boundary scan
 ~~~~~~~~~~~~~~~~
 

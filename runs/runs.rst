@@ -80,6 +80,19 @@ r22    2cd3afb   both         rebuilt,  as r16           as r16     as r16     a
 r23    574e7a0   both         make      as r19           as r19     as r16     0           same DEF and GDS as r16;
                               signoff,                                                     digests match
                               clean
+r24    c18e6b7   part 1200    signed,   +35.0 / 0        +9.3       1 track,   0           21,104 placed, 54.3%,
+                              833 ps                                free                   14.0% SLVT; spares 585
+                                                                    tracks                 on 17.28 um
+r24    c18e6b7   top 1200     signed,   +24.7 / 0        +5.2       2 tracks,  0           27,919 placed, 14.9%
+                              833 ps                                free                   SLVT; flat +24.6 / +5.2
+                                                                    tracks                 ps; links on M4, M6
+r25    42c1905   both dies    make      both 1.06 GHz    as r24     as r24     0           grade top placed anew:
+                              signoff,  levels and the                                     record failed on
+                              clean     grade partition                                    +24.7 ps against +49.1
+                                        pass
+r26    d30bc6c   both dies    make      see the record
+                              signoff,
+                              clean
 =====  ========  ===========  ========  ===============  =========  =========  ==========  ===========================
 
 Records: r01_first_synthesis.rst, r02_taps_seven.rst, r03_tap_mode.rst,
@@ -97,7 +110,10 @@ r17_make_signoff.txt), r19_release_1_2_1.rst (runs r18 and r19, excerpts
 r19_signoff_oce_part.txt, r19_signoff_oce_top.txt and r19_flat_timing.txt),
 r20_make_signoff.rst (excerpt r20_make_signoff.txt), r21_grade_1200_trial.rst (excerpt r21_trial.txt; runs r21 and
 r22, the 1.2 GHz grade's first synthesis and placement and the 1.06 GHz die's rebuild),
-r23_make_signoff.rst (excerpt r23_make_signoff.txt).
+r23_make_signoff.rst (excerpt r23_make_signoff.txt), r24_grade_closure.rst (excerpts
+r24_signoff_oce_part_1200.txt, r24_signoff_oce_top_1200.txt and r24_flat_timing.txt; the
+1.2 GHz grade routed and signed off, with the superseded layouts a to c that led to it),
+r25_26_make_signoff.rst (runs r25 and r26, excerpt r26_make_signoff.txt).
 The sign-off command's recorded figures are in signoff.csv.
 
 Pictures: r03_oce_top_place.png and r03_oce_part_place.png after global
@@ -107,4 +123,6 @@ r16_oce_part_spares.png and r16_oce_top_spares.png, the placements of release 1.
 with the spare cell groups in red and the decaps in light blue. Runs r18 to r20
 rebuilt or signed off these same layouts byte for byte, so the r16 pictures
 show release 1.2.1 too (runs r22 and r23 as well). r21_oce_part_1200_placed.png is the 1.2 GHz grade's
-partition after global placement, in the same outline.
+partition after global placement, in the same outline. r24_oce_part_1200_routed.png and
+r24_oce_top_1200_routed.png are the grade's routed levels, and r24_oce_top_1200_links.png
+the links across its south channel with their wires by layer (M4 blue, M6 red, M5 orange).

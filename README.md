@@ -1,60 +1,38 @@
 # Ontario-CE
 
 Ontario-CE is the blind channel estimator of an 800G coherent DSP's MLSE
-detectors, in ASAP7 at 1.06 GHz (943 ps). It pairs the received samples of
-each DP-16QAM tributary (XI, XQ, YI, YQ) with the detector's delayed
-decisions, keeps per-branch statistics and a least-squares fit of a 7-tap ISI
-model, and sends every detector a fresh set of 64 branch references each
-4,096-cycle epoch. The block is four copies of the hardened partition
-`oce_part` and a shared top `oce_top` with a time-shared solver, 22 SRAM
-macros, full scan and MBIST through an IEEE 1149.1 TAP.
+detectors, in ASAP7 at 1.06 GHz (943 ps) and as a 1.2 GHz grade (833 ps).
+It pairs the received samples of each DP-16QAM tributary (XI, XQ, YI, YQ)
+with the detector's delayed decisions, keeps per-branch statistics and a
+least-squares fit of a 7-tap ISI model, and sends every detector a fresh set
+of 64 branch references each 4,096-cycle epoch. The block is four copies of
+the hardened partition `oce_part` and a shared top `oce_top` with a
+time-shared solver, 22 SRAM macros, full scan and MBIST through an IEEE
+1149.1 TAP.
 
 ![oce_top placed, run r16: west pin strip, XI, XQ, the top logic with its two macros, YI, YQ, the north strip and the south channel; logic grey, macros and partitions dark, decaps light blue, spare cell groups red](runs/r16_oce_top_spares.png)
 
-**Status: release 1.2.1, signed off at both levels.** Release 1.2.1 keeps
-the layouts of release 1.2, the tapeout database, and signs them off again
-under corrected constraints and checks: flat timing uses each partition's own
-derates and held registers and the sign-off command's delay model, every
-partition endpoint is compared alone and in place, bist_mode is timed in
-MBIST and scan_en in scan shift, and the bench counts the design's failed
-assertions. Its clean rebuild matches the committed digests of both levels
-(`tapeout/`), so the IDCODE version stays 1. In run r20, `make signoff` in a
-clean checkout (commit 898e885) rebuilt the layouts of release 1.2 byte for
-byte, gave SIGNOFF PASS at `oce_part` and `oce_top`, and every one of the
-project's own checks passed; run r23 did the same at commit 574e7a0, after
-the changes for the 1.2 GHz grade below. The release note is doc/release.rst, and it
-gives the commands that rebuild the earlier releases from their own commits.
-The sign-off command `signoff` is the project's sign-off; the project's own
-scripts cover only what it does not measure.
+**Status: release 1.3, both dies signed off at both levels.** Release 1.3
+holds two dies built from the same RTL and the same locked testbench. The
+1.06 GHz die is release 1.2.1 unchanged: its layouts are those of release
+1.2, its clean rebuild matches the committed digests (`tapeout/`), and its
+IDCODE is 0x1CE01F0F. The 1.2 GHz grade runs `clk` at 833 ps in the same
+outline, pins, supply pins and bump pattern (levels `oce_part_1200` and
+`oce_top_1200`), reads IDCODE 0x8CE01F0F, and has layouts of its own, which
+gave SIGNOFF PASS at both levels in run r24 (layouts of commit c18e6b7) with
+every one of the project's own checks passing on them. `make signoff` builds
+and judges both dies from a clean checkout (run r26, commit d30bc6c; its
+record gives the outcome). The
+release note is doc/release.rst, and it gives the commands that rebuild each
+die and the earlier releases. The sign-off command `signoff` is the
+project's sign-off; the project's own scripts cover only what it does not
+measure. The tools and which step each runs are in tools/README.rst.
 
-**Release 1.3, the 1.2 GHz grade, is started and not signed off.** It is a
-second die from the same RTL with `clk` at 833 ps, in the same outline, pins
-and bump pattern (levels `oce_part_1200` and `oce_top_1200`). Its own IDCODE
-(0x8CE01F0F, version 8) comes from a define that only its design files set,
-the testbench checks each die's IDCODE, and the grade's testbench passes at
-833 ps at both levels. The 1.06 GHz die's netlists, written constraints and
-layouts are unchanged, and its rebuild matches the digests (run r22). The
-grade's partition has been synthesized and placed at 833 ps, and its top
-synthesized, to plan the closure (run r21); nothing of the grade is routed.
-
-Each figure of the grade names its run and the commit whose files made it
-(records in `runs/`). r21's synthesis and placement ran on the settings of
-commit 2cd3afb, and its bench runs on the files of commit 172e8ce.
-
-| 1.2 GHz grade, first step | limit | result |
-|---|---|---|
-| testbench at 833 ps (`--only lock,design,bench`) | pass | pass at `oce_part_1200` (15 of 15 bench items) and `oce_top_1200` (17 of 17), after a fault of the bench's register-port host was fixed (r21, 172e8ce; again in CI at 841813c) |
-| IDCODE of each die | 0x1CE01F0F and 0x8CE01F0F | both read as expected; the grade's bench expecting version 1 fails on the IDCODE alone (r21, 172e8ce, `make bench-idcode-wrong`; r23, 574e7a0) |
-| partition's synthesized area against the outline's budget | at most 3,156.6 um2 | 3,125.3 um2, 52.2% of the fixed core (r21, 2cd3afb, floorplan check) |
-| partition's placed setup at 833 ps, func, capture, mbist | within 5% of the period | +12.5 ps, ideal clocks (r21, 2cd3afb) |
-| r19's worst partition path and the traced loop path at 833 ps, placed | | +71.0 ps and +84.5 ps (r21, 2cd3afb) |
-| SLVT share, placed partition | at most 32% of cells | 13.6% (r21, 2cd3afb) |
-| placed netlist against the RTL with the grade's define | equivalent | equivalent (r21, 2cd3afb, `make part1200-eqcheck`) |
-| early sign-off runs of both grade levels | pass | pass (r21, f9dc004; CI at 841813c) |
-| top's first synthesis at 833 ps | | 16,653 cells, 6.0% SLVT; worst paths by region in the r21 record (2cd3afb) |
-| the 1.06 GHz die unchanged | digests match | match, the same DEF and GDS as r20 (r22, 2cd3afb); `make signoff` from a clean checkout gave SIGNOFF PASS at both levels with every own check passing (r23, 574e7a0); release bars pass (45067be) |
+![oce_part_1200 routed, run r24: the grade's partition in the 1.06 GHz die's outline, macros on the east and west edges](runs/r24_oce_part_1200_routed.png)
 
 ## Targets and results
+
+### The 1.06 GHz die
 
 Figures name the run (records in `runs/`) that produced them. The layouts
 are those of commit e53da24 (run r16, release 1.2); r19 is the sign-off of
@@ -111,25 +89,65 @@ was added to reach a size. The top's spare share is above the planned 1 to
 2% because the spare grid covers area, and the top's logic region is about
 20% utilized (specification, section Spare cells).
 
+### The 1.2 GHz grade
+
+The grade's figures come from the layouts of commit c18e6b7 and their
+sign-off runs in the main checkout (run r24, records in
+`runs/r24_grade_closure.rst`), under the grade's own locked limits
+(`signoff/oce_part_1200.limits.toml`, `signoff/oce_top_1200.limits.toml`).
+Run r26 repeats every sign-off run and own check of both dies from a clean
+checkout of commit d30bc6c (record `runs/r25_26_make_signoff.rst`). Run
+r25, at commit 42c1905, showed that the main checkout's top had kept a stale
+placement, which is fixed.
+
+| target | limit | partition `oce_part_1200` | top `oce_top_1200` |
+|---|---|---|---|
+| whole sign-off | SIGNOFF PASS | PASS, 28 checks (r24) | PASS, 29 checks (r24) |
+| release bars (`--release`) | pass | pass, 29 checks (main checkout at 42c1905, the layouts of r24) | pass, 30 checks (main checkout at d30bc6c, the layouts of r24) |
+| outline | the 1.06 GHz die's, fixed | 92.88 x 90.72 um, 8,426.1 um2 (r24) | 561.6 x 112.32 um, 63,078.9 um2 (r24) |
+| synthesized area against the outline's budget | at most 3,156.6 um2 | 3,125.3 um2, 52.2% (r21, floorplan check in r24) | |
+| clk setup, every mode but shift, slow corner | 833 ps, slack >= 0 | +35.0 ps (r24) | +24.7 ps (r24) |
+| shift at 5 ns, slow corner | slack >= 0 | +1,320.6 ps (r24) | +1,335.3 ps (r24) |
+| hold, every mode, fast corner | slack >= 0 | +9.3 ps (r24) | +5.2 ps (r24) |
+| flat timing across the hierarchy, every mode, slow and fast | slack >= 0 | | setup +24.6 ps, hold +5.2 ps (r24, `make top1200-flat-timing`) |
+| partition endpoints alone against in place | register-to-register within 5 ps | | worst move 0.1 ps; fails with YQ's parasitics left out (r24) |
+| clock latency at the partitions' port registers against the top's registers | within 15 ps, slow and fast | | -12.9 to -5.7 ps slow, -5.8 to 0.0 ps fast (r24) |
+| bist_mode in mbist, scan_en in shift | slack >= 0 | | in place: +121.5 / +16.7 ps and +1,760.0 / +41.4 ps, setup / hold (r24) |
+| r19's two paths, routed, sign-off delay model | | `match_prior_d4` to `wdata_in[59]` +60.8 ps, `read_d4[14]` to `wdata_in[33]` +99.2 ps (r24, `make part1200-named-paths-routed`) | |
+| the loop under the router's switching estimate | not a sign-off check | | +34.3 ps at the worst loop endpoint, +37.2 ps in the sign-off model (r24, `make top1200-switching-estimate`) |
+| links across the south channel (R29) | east-west on M4 and M6 | | M4 61.4%, M6 38.5%, M2 0.1% (pin access, 0.18 um at most) (r24, `make link-layers`) |
+| SLVT share | at most 32% of cells | 14.0% (r24) | 14.9% (r24) |
+| hold buffers | under 10% of cell area | 1.02% (r24) | 3.61% (r24) |
+| static IR drop | 0.5% partition, 1.9% top | 0.363% VDD, 0.358% VSS (r24) | 1.52% VDD, 1.50% VSS (r24) |
+| power of the workload, as signed off | | 56.9 mW a partition (r24) | 246.1 mW, the whole estimator (r24) |
+| DRC, LVS, routing | clean | clean (r24) | clean (r24) |
+| utilization | 52% at the floorplan | 52.2% synthesized, 54.3% routed (r24) | |
+| scan chains | 32, within 2% of the mean, placement order | 8 chains a partition; floorplan and scan check 580 items (r24) | 32 chains of 700 to 702 in the grade's order, all shifting on the final netlists; 1,802 items (r24) |
+| spare flops off the chains | only unused ones | 45 unused; the used-spare copy fails (r24) | 96 unused; the same (r24) |
+| MBIST through the TAP, final netlists, 833 ps | 22 macros, faults at their address | | all pass, 22 planted faults found, IDCODE 8ce01f0f, version 8 (r24) |
+| four-state reset check and bench, final netlists | pass | | pass; bench 12 of 12 in four states (r24) |
+| decision in to statistics written, throughput | 8 cycles, 16 pairs a cycle | 5 cycles (`make latency`), 16.00 (r24) | |
+| spare cells | on a 17.28 um grid | 45 groups, 585 cells, 2.8% (r24) | 96 groups, 1,248 cells, 4.5% (r24) |
+| decaps | | 2,701 cells, 613.4 um2, about 10.5 pF (r24) | 29,912 cells, 8,512.1 um2, about 149.9 pF (r24) |
+| tapeout digest | every rebuild matches | written from r24's layouts; fails on a moved cell | the same |
+| the 1.06 GHz die | unchanged | rebuilds match its digests after every change of this release (r24 to r26) | the same |
+
 ## Closed and open
 
-Closed for the 1.2 GHz grade's first step (runs r21 to r23): an IDCODE of
-its own for each die from version ranges, with the 1.06 GHz die's netlists
-and layouts unchanged (R28); the grade's design files, configurations and
-constraints from the same files as the 1.06 GHz die's, chosen by level; the
-testbench checking each die's IDCODE and passing at 833 ps at both grade
-levels, after a fault of its register-port host was fixed; the fixed
-outline's area budget derived in the specification and judged by the
-floorplan check (R27); r19's worst path and the traced loop path named and
-given at 833 ps (R30); the grade's trial through placement with its levers
-for closure planned.
-
-Open for the grade: nothing of it is routed or signed off. Its closure
-(routing, hold, clock tree, drop, power, flat timing, MBIST on its final
-netlist, its `make signoff`), the south channel's links on M4 and M6 (R29)
-and its floorplan and scan check in `make signoff` (R31) come next. The
-testbench should be held fixed from here. The top's region figures come
-from synthesis's timer with the 1.06 GHz partition's view standing in.
+Closed in release 1.3 (runs r21 to r25): the 1.2 GHz grade, routed at 833
+ps in the fixed outline at both levels and signed off under its own locked
+limits, with every one of the project's own checks on its final layouts and
+netlists (R31); its own IDCODE for each die from version ranges, with the
+1.06 GHz die's netlists and layouts unchanged (R28); the outline's area
+budget (R27); r19's worst path and the traced loop path named at every stage
+(R30); the south channel's links on M4 and M6 (R29); spares re-derived for
+833 ps; each partition output that feeds logic inside buffered alone on the
+grade, which the endpoint comparison had shown; the grade partition's clock
+tree of SLVT buffers, which brought its port registers within the 15 ps
+clock latency bound; the top's placement stages keyed on the partition's
+views, after a clean checkout placed the grade's top otherwise than the main
+checkout (r25); both dies in `make signoff`, their digests and their views.
+The testbench stayed as locked.
 
 Closed in release 1.2.1 (runs r18 to r20): the 48 ps between the partition
 alone and flat timing, traced stage by stage to the router's estimate of
@@ -149,7 +167,8 @@ Open:
 
 - Simultaneous switching of a gate's inputs is not analysed, since the
   sign-off model takes one input at a time. The router's estimate of it put
-  the statistics loop of XI at +11.1 ps in flat timing (r16, traced in r19).
+  the statistics loop of XI at +11.1 ps in flat timing (r16, traced in r19),
+  and the grade's loop at +34.3 ps (r24).
 - Mutants that survive: one of 30 at the top and eight at the partition,
   each read against the RTL and found out of reach of the ports with legal
   stimulus (release note, section Listed misses and known limits).
@@ -166,8 +185,13 @@ Open:
   timing holds only for patterns that do.
 - The top bench's own runs drive both BIST_CTRL bits on one `tck` edge, so
   the bits' landing order is tested only in the unit bench.
-- Hold at the detector inputs stays the thinnest: +5.3 ps at the fast corner
-  on the top (r19), +8.8 ps in flat timing.
+- Hold at the detector inputs stays the thinnest on the 1.06 GHz die: +5.3
+  ps at the fast corner on the top (r19), +8.8 ps in flat timing. The grade's
+  top holds by +5.2 ps at sign-off and in flat timing (r24).
+- The grade's link stages for YQ stand between the top logic and YI, none
+  under YQ itself; every link path has slack (r24).
+- The 1.06 GHz die keeps 36 partition outputs that also feed logic inside.
+  Its endpoint comparison passes, and it stays as released.
 - No ECO stage is on main: the next metal-only change must start by
   `make digest-check` and stop on a difference, and that stage is not yet
   written.
@@ -194,15 +218,20 @@ grade), `make trial-1200` (the grade's partition placed and its top
 synthesized, with the figures of run r21), `make function`, `make early`, `make check`, `make latency`,
 `make simchecks` (four-state reset check and MBIST through the TAP on the
 RTL), `make simchecks-netlist` (the same on the synthesized netlists),
-`make signoff` (both levels to GDS, the whole sign-off of the partition and
-the top, then the project's own checks on the final layouts: latency, SLVT
-and hold-buffer shares, flat timing with the clock latency check and the
-comparison of every partition endpoint alone and in place, floorplan
-and scan checks with the used-spare copy, scan shift, four-state and MBIST
-simulations on the final netlists, the MBIST controller's unit benches, the
-top bench in four states with its forced deadline miss, and
-the tapeout digest with its moved-cell copy), `make views` (the hand-off
-views under `build/views/`, with a manifest) and `make digest-write` (the
+`make signoff` (both levels of both dies to GDS, the whole sign-off of the
+four levels, then each die's own checks on its final layouts: SLVT and
+hold-buffer shares, flat timing with the clock latency check and the
+comparison of every partition endpoint alone and in place, floorplan and
+scan checks with the used-spare copy, scan shift, four-state and MBIST
+simulations on the final netlists at the die's clk, the bench in four states,
+and on the grade the links' layer check; then latency, the MBIST
+controller's and the TAP's unit benches, the forced deadline miss, the
+grade's bench with the wrong IDCODE, and the four digests with their
+moved-cell copies), `make views` (each die's hand-off views, the 1.06 GHz
+die's under `build/views/` and the grade's under `build/views_1200/`, each
+with a manifest), `make top1200-switching-estimate` (the loop under the
+router's estimate of inputs switching together), `make link-layers` and
+`make digest-write` (the
 digests in `tapeout/`, written only at a tapeout).
 
 The project needs the installed sign-off command `signoff`, the ASAP7 kit in
