@@ -43,7 +43,8 @@ levels in run r24 (SIGNOFF PASS, 28 and 29 checks). Run r25, ``make
 signoff`` from a clean checkout of commit 42c1905, placed the grade's top
 otherwise than the main checkout had, which showed the placement's missing
 keys; run r26 is ``make signoff`` from a clean checkout of commit d30bc6c,
-after the fix. The 1.06 GHz die's rebuild matches its digests at every step.
+after the fix. It gave SIGNOFF PASS at all four levels, matched all four
+digests and passed every own check of both dies in 1 h 21 min. The 1.06 GHz die's rebuild matches its digests at every step.
 
 Each die is rebuilt by its own targets; ``make signoff`` runs both::
 

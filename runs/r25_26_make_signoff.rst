@@ -42,5 +42,55 @@ Run r26: both dies signed off from a clean checkout
 ---------------------------------------------------
 
 Run r26 cloned commit d30bc6c, which holds the fix and the grade top's new
-digest and recorded figures. It was running when this record was written;
-its outcome follows below once it ends.
+digest and recorded figures. It ended with every step passing after 1 h 20
+min 37 s::
+
+    SIGNOFF PASS oce_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS oce_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS oce_part_1200: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS oce_top_1200: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    layout digest: oce_part matches tapeout/oce_part.digest (109743 cells, 15 base layers)
+    layout digest: oce_top matches tapeout/oce_top.digest (483084 cells, 15 base layers)
+    layout digest: oce_part_1200 matches tapeout/oce_part_1200.digest (110816 cells, 15 base layers)
+    layout digest: oce_top_1200 matches tapeout/oce_top_1200.digest (478822 cells, 15 base layers)
+
+The record check passed at all four levels against ``runs/signoff.csv``, so
+every sign-off figure of both dies is that of the main checkout's runs (r19
+for the 1.06 GHz die, r24 for the grade). Each die's own checks passed on its
+final layouts with the figures of those runs:
+
+=====================================  ===========================  ===========================
+check                                  1.06 GHz die                 1.2 GHz grade
+=====================================  ===========================  ===========================
+SLVT share, partition and top          7.7%, 7.1%                   14.0%, 14.9%
+hold buffers, partition and top        1.77%, 1.64%                 1.02%, 3.61%
+flat timing, setup and hold            +38.9, +8.8 ps               +24.6, +5.2 ps
+clock latency, endpoint comparison     pass, pass                   pass, pass
+floorplan and scan check               579 and 1,802 items          580 and 1,802 items
+chains shifting, final netlists        32 of 32                     32 of 32
+MBIST through the TAP, final netlist   IDCODE 1ce01f0f, 22 faults   IDCODE 8ce01f0f, 22 faults
+                                       found                        found, at 833 ps
+four-state reset, final netlists       pass                         pass
+bench in four states                   12 of 12                     12 of 12
+links' layers                                                       pass
+=====================================  ===========================  ===========================
+
+Every bad input failed as it must: the flat run without YQ's parasitics (both
+dies), the used-spare copies (four levels), a cell moved by one site (four
+digests), the four-state check's spoiled netlist (both dies), the links'
+check with M6 left out, the forced deadline miss and the grade's bench
+expecting version 1. The decision bound read 5 cycles, and the unit benches
+passed. The excerpt is r26_make_signoff.txt.
+
+Beside r26 the release bars ran in the main checkout on the same layouts:
+``signoff run --release`` gave SIGNOFF PASS at ``oce_part_1200`` (29 checks,
+at commit 42c1905, whose partition layout is the final one) and
+``oce_top_1200`` (30 checks, at commit d30bc6c), the lock included.
+``make views`` in the r26 clone wrote the views of both dies, 28 each, with
+every read-back passing, in 2 min 32 s; each manifest names commit d30bc6c
+and run r26, with the RTL as signed off.
+
+CI (``.ci/run`` on a clean clone of 42c1905 with an empty HOME) passed 26 of
+26 steps in 1,218 s, while r25 and a sign-off run shared the machine; alone
+it had taken 11 to 14 minutes. The commits after 42c1905 change the top's
+placement keys, a digest, recorded figures and documents.

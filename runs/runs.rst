@@ -90,9 +90,9 @@ r25    42c1905   both dies    make      both 1.06 GHz    as r24     as r24     0
                               signoff,  levels and the                                     record failed on
                               clean     grade partition                                    +24.7 ps against +49.1
                                         pass
-r26    d30bc6c   both dies    make      see the record
-                              signoff,
-                              clean
+r26    d30bc6c   both dies    make      as r19 and r24   as r19,    as r24     0           four levels pass, four
+                              signoff,                   r24                               digests match, every own
+                              clean                                                        check passes; 1 h 21 min
 =====  ========  ===========  ========  ===============  =========  =========  ==========  ===========================
 
 Records: r01_first_synthesis.rst, r02_taps_seven.rst, r03_tap_mode.rst,

@@ -21,8 +21,9 @@ outline, pins, supply pins and bump pattern (levels `oce_part_1200` and
 `oce_top_1200`), reads IDCODE 0x8CE01F0F, and has layouts of its own, which
 gave SIGNOFF PASS at both levels in run r24 (layouts of commit c18e6b7) with
 every one of the project's own checks passing on them. `make signoff` builds
-and judges both dies from a clean checkout (run r26, commit d30bc6c; its
-record gives the outcome). The
+and judges both dies from a clean checkout: in run r26 (commit d30bc6c) it
+gave SIGNOFF PASS at all four levels, matched all four digests and passed
+every own check, in 1 h 21 min. The
 release note is doc/release.rst, and it gives the commands that rebuild each
 die and the earlier releases. The sign-off command `signoff` is the
 project's sign-off; the project's own scripts cover only what it does not
