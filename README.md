@@ -123,14 +123,14 @@ placement, which is fixed.
 | power of the workload, as signed off | | 56.9 mW a partition (r24) | 246.1 mW, the whole estimator (r24) |
 | DRC, LVS, routing | clean | clean (r24) | clean (r24) |
 | utilization | 52% at the floorplan | 52.2% synthesized, 54.3% routed (r24) | |
-| scan chains | 32, within 2% of the mean, placement order | 8 chains a partition; floorplan and scan check 580 items (r24) | 32 chains of 700 to 702 in the grade's order, all shifting on the final netlists; 1,802 items (r24) |
+| scan chains | 32, within 2% of the mean, placement order | 8 chains a partition; floorplan and scan check 580 items (r24) | 32 chains of 700 to 702 in the grade's order, all shifting on the final netlists; 1,802 items (r24, r26) |
 | spare flops off the chains | only unused ones | 45 unused; the used-spare copy fails (r24) | 96 unused; the same (r24) |
-| MBIST through the TAP, final netlists, 833 ps | 22 macros, faults at their address | | all pass, 22 planted faults found, IDCODE 8ce01f0f, version 8 (r24) |
-| four-state reset check and bench, final netlists | pass | | pass; bench 12 of 12 in four states (r24) |
+| MBIST through the TAP, final netlists, 833 ps | 22 macros, faults at their address | | all pass, 22 planted faults found, IDCODE 8ce01f0f, version 8 (r24, r26) |
+| four-state reset check and bench, final netlists | pass | | pass; bench 12 of 12 in four states (r24, r26) |
 | decision in to statistics written, throughput | 8 cycles, 16 pairs a cycle | 5 cycles (`make latency`), 16.00 (r24) | |
 | spare cells | on a 17.28 um grid | 45 groups, 585 cells, 2.8% (r24) | 96 groups, 1,248 cells, 4.5% (r24) |
 | decaps | | 2,701 cells, 613.4 um2, about 10.5 pF (r24) | 29,912 cells, 8,512.1 um2, about 149.9 pF (r24) |
-| tapeout digest | every rebuild matches | written from r24's layouts; fails on a moved cell | the same |
+| tapeout digest | every rebuild matches | written from r24's layouts, matched by r26; fails on a moved cell | the same |
 | the 1.06 GHz die | unchanged | rebuilds match its digests after every change of this release (r24 to r26) | the same |
 
 ## Closed and open
