@@ -17,6 +17,8 @@ part1200-%:
 	$(MAKE) -f tools/tools.mk LEVEL=oce_part_1200 $*
 top1200-%:
 	$(MAKE) -f tools/tools.mk LEVEL=oce_top_1200 $*
+topeco2-%:
+	$(MAKE) -f tools/tools.mk LEVEL=oce_top_eco2 $*
 
 else
 
@@ -224,11 +226,14 @@ $(RESULTS)/eco_test.def: $(RESULTS)/eco_test.key
 eco: $(RESULTS)/eco_test.def
 
 # Fillers, checks and the final database, with routed timing of each sign-off mode
+# An ECO's level takes its final database from its own stage instead.
 FINAL_VARS = FAST_LIB_FILES FILL_CELLS EXTRACTION_RULES
+ifeq ($(ECO_FROM_LEVEL),)
 $(eval $(call stage_key,final,$(RESULTS)/eco_test.def $(SDC_INPUTS) flow/final.tcl $(STAGE_REPORT) $(STAGE_INPUTS_$(DESIGN_NAME)),$(FINAL_VARS) \
   $(STAGE_VARS_$(DESIGN_NAME))))
 $(RESULTS)/final.def: $(RESULTS)/final.key
 	$(STAGE_ENV) $(LAYPNR) flow/final.tcl $(call RUN_LOG,final)
+endif
 FINAL_MODE_REPORTS = $(foreach mode,$(TIMING_MODES),$(RESULTS)/final_$(mode)_timing.rpt)
 $(RESULTS)/final_%_timing.rpt: $(RESULTS)/final.def flow/final_mode.tcl $(STAGE_REPORT) $(SDC_INPUTS)
 	$(STAGE_ENV) MODE_SDC=$(abspath flow/sdc/$(DESIGN_NAME)_$*.sdc) TIMING_MODE=$* $(LAYPNR) flow/final_mode.tcl \
@@ -481,6 +486,101 @@ eqcheck: $(RESULTS)/place.def
 	  grep "Verdict" $(EQ_DIR)/eqcheck.out; exit $$status
 EQ_BUDGET = 900
 
+
+# Metal-only ECO (ECO_NAME) on the released routed database of ECO_FROM_LEVEL: the patches applied
+# to a copy of the RTL and bench, the copy synthesized for equivalence, and the gate-level patch put
+# on the released spares by the layout's own stage, after the released layouts match their digests
+ifneq ($(ECO_FROM_LEVEL),)
+ECO_FROM = $(FLOW_BUILD)/$(ECO_FROM_LEVEL)
+ECO_BUILD = build/$(ECO_NAME)
+ECO_SOURCE = $(ECO_BUILD)/src
+ECO_PATCHES = $(sort $(wildcard $(ECO_PATCH_DIR)/*.patch))
+ECO_DESIGN = $(ECO_BUILD)/$(DESIGN_NAME)_$(ECO_NAME).json
+ECO_SYNTH = $(ECO_BUILD)/flow/$(ECO_FROM_LEVEL)/synth.v
+ECO_WORK = $(RESULTS)/patch
+ECO_LEFS = $(SC_LEF) $(MACRO_LEFS)
+.PHONY: eco-source eco-synth eco-start
+
+$(eval $(call stage_key,source,$(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/vectors/*/*) $(DESIGN_JSON) \
+  scripts/eco_design.py,ECO_PATCH_DIR ECO_BENCH_DEFINES ECO_BENCH_RUNS))
+$(ECO_DESIGN): $(RESULTS)/source.key
+	test -n "$(ECO_PATCHES)"
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do echo "applying $$patch"; patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; done
+	$(PYTHON) scripts/eco_design.py --design $(DESIGN_JSON) --source $(ECO_SOURCE) \
+	  $(foreach define,$(ECO_BENCH_DEFINES),--bench-define $(define)) $(foreach run,$(ECO_BENCH_RUNS),--plusargs '$(run)') --out $@
+eco-source: $(ECO_DESIGN)
+
+eco-synth: eco-source
+	$(MAKE) -f tools/tools.mk LEVEL=$(ECO_FROM_LEVEL) FLOW_BUILD=$(ECO_BUILD)/flow \
+	  RTL_FILES_$(ECO_FROM_LEVEL)="$(addprefix $(ECO_SOURCE)/,$(RTL_FILES))" synth
+
+# Reach of each spare kind at the die's period
+$(RESULTS)/reach.txt: scripts/spare_pitch.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/spare_pitch.py --period-ps $(CORE_CLOCK_PERIOD) --reach > $@.new && mv $@.new $@
+
+# The released layouts, rebuilt by their own level, must match the tapeout digest before the change.
+ECO_START_CHECK = $(or $(PYTHON_EXE),$(PYTHON)) scripts/layout_digest.py --level $(ECO_FROM_LEVEL) --def $(ECO_FROM)/final.def \
+  --gds $(ECO_FROM)/final.gds --check tapeout/$(ECO_FROM_LEVEL).digest
+eco-start:
+	$(ECO_START_CHECK)
+
+# The stage: patch, pin moves, the changed nets routed with every other net held, splice, checks
+ECO_VARS = ECO_PATCH MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT EXTRACTION_RULES FAST_LIB_FILES CORE_CLOCK_PORT
+ECO_STEP_ENV = RESULTS_DIR=$(abspath $(RESULTS)) ECO_START_DEF=$(abspath $(ECO_WORK))/start.def ECO_EDITS=$(abspath $(ECO_WORK))/edits.tcl \
+  ECO_ROUTE_NETS=$(abspath $(ECO_WORK))/route_nets.txt
+$(eval $(call stage_key,metal,$(ECO_FROM)/final.def $(ECO_FROM)/final.gds $(ECO_FROM)/scan_chains.txt $(ECO_PATCH) $(RESULTS)/reach.txt \
+  scripts/eco_patch.py scripts/eco_splice.py flow/eco_metal.tcl $(SDC_INPUTS) $(STAGE_REPORT) $(STAGE_INPUTS_$(DESIGN_NAME)),$(ECO_VARS)))
+$(RESULTS)/final.def: $(RESULTS)/metal.key
+	$(ECO_START_CHECK)
+	rm -rf $(ECO_WORK) $(RESULTS)/final.*
+	$(PYTHON) scripts/eco_patch.py --def $(ECO_FROM)/final.def --chains $(ECO_FROM)/scan_chains.txt --patch $(ECO_PATCH) \
+	  --reach $(RESULTS)/reach.txt --lef $(ECO_LEFS) --clock-port $(CORE_CLOCK_PORT) --out $(ECO_WORK) $(call RUN_LOG,eco_patch)
+	$(STAGE_ENV) $(ECO_STEP_ENV) ECO_STEP=edit $(LAYPNR) flow/eco_metal.tcl $(call RUN_LOG,eco_edit)
+	$(STAGE_ENV) $(ECO_STEP_ENV) ECO_STEP=route $(LAYPNR) flow/eco_metal.tcl $(call RUN_LOG,eco_route)
+	test ! -s $(RESULTS)/eco_route_drc.rpt
+	$(PYTHON) scripts/eco_splice.py $(RESULTS)/eco_open.def $(RESULTS)/eco_routed_scratch.def $(ECO_WORK)/route_nets.txt \
+	  $(RESULTS)/final_spliced.def $(call RUN_LOG,eco_splice)
+	cp $(ECO_WORK)/scan_chains.txt $(RESULTS)/scan_chains.txt
+	mv $(RESULTS)/final_spliced.def $(RESULTS)/final.def
+	$(STAGE_ENV) $(ECO_STEP_ENV) ECO_STEP=final $(LAYPNR) flow/eco_metal.tcl $(call RUN_LOG,eco_final)
+	grep -q "^antenna violations: 0$$" $(RESULTS)/eco_final.log
+	$(STAGE_ENV) $(ECO_STEP_ENV) ECO_STEP=links ECO_LINKS=$(abspath $(ECO_WORK))/scan_links.txt \
+	  MODE_SDC=$(abspath flow/sdc/$(DESIGN_NAME)_shift.sdc) $(LAYPNR) flow/eco_metal.tcl $(call RUN_LOG,eco_links)
+
+# Each used spare's delay on sign-off's parasitics (ECO_DELAY_SPEF) and under its delay model, beside
+# the model for its kind, load and routed length
+.PHONY: eco-delays
+eco-delays: $(RESULTS)/final.def
+	test -s "$(ECO_DELAY_SPEF)"
+	$(STAGE_ENV) $(ECO_STEP_ENV) ECO_STEP=delays ECO_SPARES=$(abspath $(ECO_WORK))/spares.txt ECO_DELAY_SPEF=$(ECO_DELAY_SPEF) \
+	  TIMING_HOOK=$(TIMING_HOOK) MODE_SDC=$(abspath flow/sdc/$(DESIGN_NAME)_func.sdc) $(LAYPNR) flow/eco_metal.tcl \
+	  $(call RUN_LOG,eco_delays)
+	$(PYTHON) scripts/eco_gate_delays.py --report $(RESULTS)/eco_gate_delays.rpt --def $(RESULTS)/final.def \
+	  | tee $(RESULTS)/eco_gate_delays.txt; test $${PIPESTATUS[0]} -eq 0
+endif
+
+# The metal-only ECO stage's refusals, on this level's placement: patches that add, remove, move
+# or resize a placed cell, name a cell that is no spare, need a kind that no group within reach
+# holds, or find no leaf and chain place for their flop. Each case names its refusal.
+ECO_REFUSALS = $(sort $(wildcard tests/cases/eco/*.toml))
+ECO_REFUSAL_DIR = $(RESULTS)/eco_refusals
+.PHONY: eco-refusals
+eco-refusals: $(RESULTS)/place.def
+	rm -rf $(ECO_REFUSAL_DIR) && mkdir -p $(ECO_REFUSAL_DIR)
+	$(PYTHON) scripts/spare_pitch.py --period-ps $(CORE_CLOCK_PERIOD) --reach > $(ECO_REFUSAL_DIR)/reach.txt
+	test -n "$(ECO_REFUSALS)"
+	@for case in $(ECO_REFUSALS); do \
+	  name=$$(basename $$case .toml); expected=$$(sed -n 's/^# refused: //p' $$case); \
+	  test -n "$$expected" || { echo "$$case names no refusal"; exit 1; }; \
+	  if $(PYTHON) scripts/eco_patch.py --def $(RESULTS)/place.def --chains $(RESULTS)/scan_chains.txt --patch $$case \
+	    --reach $(ECO_REFUSAL_DIR)/reach.txt --lef $(SC_LEF) $(MACRO_LEFS) --out $(ECO_REFUSAL_DIR)/$$name \
+	    > $(ECO_REFUSAL_DIR)/$$name.log 2>&1; then echo "FAIL $$name: the stage took the patch"; exit 1; fi; \
+	  grep -qF "eco_patch: REFUSED $$expected" $(ECO_REFUSAL_DIR)/$$name.log || \
+	    { echo "FAIL $$name: refused for another reason"; cat $(ECO_REFUSAL_DIR)/$$name.log; exit 1; }; \
+	  echo "$$name: $$(grep REFUSED $(ECO_REFUSAL_DIR)/$$name.log)"; done
 
 # Flat timing across the hierarchy, from the netlists and parasitics of both sign-off runs, each
 # mode and corner in a session of its own, with each partition's own derates and held registers.
