@@ -55,19 +55,22 @@ latency:
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off of both levels of both dies, then the project's own checks on the final
-# layouts, the tapeout digests among them
+# Whole sign-off of both levels of both dies and of ECO 2, then the project's own checks on the
+# final layouts, the tapeout digests among them. ECO 2 starts from the rebuilt top once that
+# matches its digest, and its patched RTL is synthesized for equivalence.
 # One whole run at a time: two side by side with other jobs ran out of memory (run r15).
 GRADE_LEVELS = oce_part_1200 oce_top_1200
+ECO_LEVELS = oce_top_eco2
 signoff: part-gds part-abstract top-gds part1200-gds part1200-abstract top1200-gds
-	$(foreach level,$(LEVELS) $(GRADE_LEVELS),$(SIGNOFF) run signoff/$(level).toml --out $(SIGNOFF_BUILD)/$(level) &&) true
+	$(MAKE) topeco2-eco-start topeco2-gds topeco2-eco-synth
+	$(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS),$(SIGNOFF) run signoff/$(level).toml --out $(SIGNOFF_BUILD)/$(level) &&) true
 	$(MAKE) final-checks
 
 # Own checks of the targets that the sign-off command does not measure: those of each die on its
 # final layouts and netlists, then the unit benches, the bad inputs of the benches and the digests
 CELL_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-final-checks: latency final-checks-1060 final-checks-1200
-	$(MAKE) bist-start-unit mbist-unit tap-unit bench-deadline-demo bench-idcode-wrong
+final-checks: latency final-checks-1060 final-checks-eco2 final-checks-1200
+	$(MAKE) bist-start-unit mbist-unit tap-unit bench-deadline-demo bench-idcode-wrong abort-unit abort-unit-bad bench-abort
 	$(MAKE) digest-check digest-check-bad
 
 # One die's checks: its partition and top levels, their make prefixes, the top's design file,
@@ -104,9 +107,36 @@ link-layers:
 	@echo "the layer check failed with M6 left out, as it must:"
 	@grep "^layers: FAIL" build/links/$(LINK_LEVEL)_bad.txt
 
-.PHONY: final-checks-1060 final-checks-1200
+.PHONY: final-checks-1060 final-checks-eco2 final-checks-1200
 final-checks-1060:
 	$(call die_checks,oce_part,oce_top,part,top,designs/oce_top.json,)
+
+# ECO 2: the die's checks on the changed top with the released partition, then the change's own:
+# the [frozen] exceptions against the stage's changed nets, the layout against the released
+# top's digest (cells, places, base layers) and its bad copy, and each used spare's delay on
+# sign-off's parasitics beside its model
+ECO_DESIGN_FILE = build/eco2/oce_top_eco2.json
+ECO_FLOW = $(FLOW_BUILD)/oce_top_eco2
+ECO_PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_BUILD)/oce_part/oce_part.lef
+final-checks-eco2:
+	$(call die_checks,oce_part,oce_top_eco2,part,topeco2,$(ECO_DESIGN_FILE),_eco2)
+	$(PYTHON) scripts/eco_frozen.py $(FLOW_BUILD)/oce_top_eco2/patch/changed_nets.txt --check signoff/oce_top_eco2.toml
+	$(MAKE) digest-check-oce_top DIGEST_LAYOUT_oce_top=oce_top_eco2
+	$(MAKE) digest-bad-oce_top DIGEST_LAYOUT_oce_top=oce_top_eco2 DIGEST_WORK=build/digest_eco2
+	$(MAKE) topeco2-eco-delays ECO_DELAY_SPEF=$(abspath $(SIGNOFF_BUILD)/oce_top_eco2/parasitics/SS.spef)
+	$(MAKE) eco2-record
+
+# ECO 2's record figures: the changed nets' wire by layer against the released layout, and a
+# picture of the changed region with the used groups and cells marked
+.PHONY: eco2-record
+eco2-record:
+	$(PYTHON) scripts/eco_wire.py --start $(FLOW_BUILD)/oce_top/final.def --final $(ECO_FLOW)/final.def \
+	  --nets $(ECO_FLOW)/patch/changed_nets.txt > $(ECO_FLOW)/eco_wire.txt; status=$$?; cat $(ECO_FLOW)/eco_wire.txt; exit $$status
+	rm -f $(ECO_FLOW)/eco_region.png
+	klayout -zz -r scripts/eco_picture.py -rd def_file=$(ECO_FLOW)/final.def -rd lefs="$(ECO_PICTURE_LEFS)" \
+	  -rd spares=$(ECO_FLOW)/patch/spares.txt -rd nets=$(ECO_FLOW)/patch/changed_nets.txt -rd out=$(ECO_FLOW)/eco_region.png
+	test -s $(ECO_FLOW)/eco_region.png
 final-checks-1200:
 	$(call die_checks,oce_part_1200,oce_top_1200,part1200,top1200,designs/oce_top_1200.json,_1200)
 	$(MAKE) link-layers
@@ -124,38 +154,49 @@ files=$$($(PYTHON) scripts/views_manifest.py --sdc-files signoff/$(2).toml --lev
 
 endef
 
-# One die's views: its layouts' suffix, its views folder and its IDCODE, which heads its chain listing
+# One die's views: its partition's and its top's layouts, its views folder and its IDCODE, which
+# heads its chain listing
 define die_views
-$(foreach level,$(LEVELS),$(call copy_views,$(level),$(level)$(1),$(2)))
-$(PYTHON) scripts/scan_chains.py --top-def $(FLOW_BUILD)/oce_top$(1)/final.def --partition-def $(FLOW_BUILD)/oce_part$(1)/final.def \
-  --idcode $(3) --out $(2)/oce_top/oce_top_scan_chains.txt
+$(call copy_views,oce_part,$(1),$(3))
+$(call copy_views,oce_top,$(2),$(3))
+$(PYTHON) scripts/scan_chains.py --top-def $(FLOW_BUILD)/$(2)/final.def --partition-def $(FLOW_BUILD)/$(1)/final.def \
+  --idcode $(4) --out $(3)/oce_top/oce_top_scan_chains.txt
 
 endef
 
-# Views of both dies, the 1.2 GHz grade's in a folder of its own
+# Views of release 1.4: the 1.06 GHz die at revision 2 (the released partition and the ECO'd top),
+# revision 1 (its start) and the 1.2 GHz grade, each in a folder of its own
+VIEWS_BUILD_REV1 ?= build/views_rev1
 VIEWS_BUILD_1200 ?= build/views_1200
+views_manifest = $(PYTHON) scripts/views_manifest.py --views $(1) --flow $(FLOW_BUILD) --signoff $(SIGNOFF_BUILD) \
+  --layout oce_part=$(2) --layout oce_top=$(3) --scan-chains oce_top --run "$(VIEWS_RUN)" $(LEVELS)
 views:
-	$(MAKE) $(foreach level,part top part1200 top1200,$(level)-view-gds $(level)-abstract $(level)-view-sdc)
-	rm -rf $(VIEWS_BUILD) $(VIEWS_BUILD_1200)
-	$(call die_views,,$(VIEWS_BUILD),0x1CE01F0F)
-	$(call die_views,_1200,$(VIEWS_BUILD_1200),0x8CE01F0F)
-	$(MAKE) part-view-check top-view-check VIEWS_BUILD=$(VIEWS_BUILD)
+	$(MAKE) $(foreach level,part top topeco2 part1200 top1200,$(level)-view-gds $(level)-abstract $(level)-view-sdc)
+	rm -rf $(VIEWS_BUILD) $(VIEWS_BUILD_REV1) $(VIEWS_BUILD_1200)
+	$(call die_views,oce_part,oce_top_eco2,$(VIEWS_BUILD),0x2CE01F0F)
+	$(call die_views,oce_part,oce_top,$(VIEWS_BUILD_REV1),0x1CE01F0F)
+	$(call die_views,oce_part_1200,oce_top_1200,$(VIEWS_BUILD_1200),0x8CE01F0F)
+	$(MAKE) part-view-check topeco2-view-check VIEWS_BUILD=$(VIEWS_BUILD)
+	$(MAKE) part-view-check top-view-check VIEWS_BUILD=$(VIEWS_BUILD_REV1)
 	$(MAKE) part1200-view-check top1200-view-check VIEWS_BUILD=$(VIEWS_BUILD_1200)
-	$(PYTHON) scripts/views_manifest.py --views $(VIEWS_BUILD) --flow $(FLOW_BUILD) --signoff $(SIGNOFF_BUILD) \
-	  $(foreach level,$(LEVELS),--layout $(level)=$(level)) --scan-chains oce_top --run "$(VIEWS_RUN)" $(LEVELS)
-	$(PYTHON) scripts/views_manifest.py --views $(VIEWS_BUILD_1200) --flow $(FLOW_BUILD) --signoff $(SIGNOFF_BUILD) \
-	  $(foreach level,$(LEVELS),--layout $(level)=$(level)_1200) --scan-chains oce_top --run "$(VIEWS_RUN)" $(LEVELS)
+	$(call views_manifest,$(VIEWS_BUILD),oce_part,oce_top_eco2)
+	$(call views_manifest,$(VIEWS_BUILD_REV1),oce_part,oce_top)
+	$(call views_manifest,$(VIEWS_BUILD_1200),oce_part_1200,oce_top_1200)
 
 # Tapeout digest
 # Each level's cell places and GDS base layers, written at tapeout into tapeout/ and
 # checked against every later build of the same release
-DIGEST_LEVELS ?= $(LEVELS) $(GRADE_LEVELS)
+# The ECO'd top's digest covers every layer, metal included, since the next metal change starts
+# from it.
+DIGEST_LEVELS ?= $(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS)
 DIGEST_LAYOUTS ?= $(FLOW_BUILD)
 DIGEST_DIR ?= tapeout
 DIGEST_WORK ?= build/digest
 DIGEST_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
-DIGEST = $(DIGEST_PYTHON) scripts/layout_digest.py --level $* --def $(DIGEST_LAYOUTS)/$*/final.def \
-  --gds $(DIGEST_LAYOUTS)/$*/final.gds
+DIGEST_ALL_LAYERS = $(ECO_LEVELS)
+digest_layout = $(DIGEST_LAYOUTS)/$(or $(DIGEST_LAYOUT_$(1)),$(1))
+DIGEST = $(DIGEST_PYTHON) scripts/layout_digest.py --level $* --def $(call digest_layout,$*)/final.def \
+  --gds $(call digest_layout,$*)/final.gds $(if $(filter $*,$(DIGEST_ALL_LAYERS)),--all-layers)
 .PHONY: digest-write digest-check digest-check-bad
 digest-write: $(addprefix digest-write-,$(DIGEST_LEVELS))
 digest-check: $(addprefix digest-check-,$(DIGEST_LEVELS))
@@ -173,9 +214,9 @@ digest-bad-%:
 	awk '/^ROW / && !step {step = $$12} /^COMPONENTS / {inside = 1} /^END COMPONENTS/ {inside = 0} \
 	  inside && !moved && $$3 !~ /^(FILLER|TAPCELL|DECAP)/ && / \+ PLACED \( / { \
 	    for (i = 4; i < NF; i++) if ($$i == "PLACED") {$$(i + 2) += step; moved = $$2; break}} \
-	  {print} END {print moved > "$(DIGEST_WORK)/$*/moved.txt"}' $(DIGEST_LAYOUTS)/$*/final.def > $(DIGEST_WORK)/$*/moved.def
+	  {print} END {print moved > "$(DIGEST_WORK)/$*/moved.txt"}' $(call digest_layout,$*)/final.def > $(DIGEST_WORK)/$*/moved.def
 	test -s $(DIGEST_WORK)/$*/moved.txt
-	! $(DIGEST_PYTHON) scripts/layout_digest.py --level $* --def $(DIGEST_WORK)/$*/moved.def --gds $(DIGEST_LAYOUTS)/$*/final.gds \
+	! $(DIGEST_PYTHON) scripts/layout_digest.py --level $* --def $(DIGEST_WORK)/$*/moved.def --gds $(call digest_layout,$*)/final.gds \
 	  --check $(DIGEST_WORK)/$*/good.digest > $(DIGEST_WORK)/$*/moved.log
 	grep -q "^DIFFERS cell records differ in x band" $(DIGEST_WORK)/$*/moved.log
 	grep -q "^DIFFERS cell records differ in y band" $(DIGEST_WORK)/$*/moved.log

@@ -23,10 +23,20 @@ LIBRARY_FILES = (
 CELL_SUFFIX = "_ASAP7_75t_R"
 DELAY_TABLES = ("cell_rise", "cell_fall")
 TRANSITION_TABLES = ("rise_transition", "fall_transition")
+EDGE_TYPES = ("rising_edge", "falling_edge")
+DATA_PIN = "D"
 SLEW_VARIABLE = "input_net_transition"
 LOAD_VARIABLE = "total_output_net_capacitance"
 
-TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[{}();:,]|\\|[^\s{}();:,"\\]+')
+TOKEN = re.compile(r"""
+    (?P<string>"(?:[^"\\]|\\.)*")
+  | (?P<continued>\\[ \t\r]*\n)
+  | (?P<newline>\n)
+  | (?P<space>[ \t\r\f\v]+)
+  | (?P<mark>[{}();:,])
+  | (?P<word>[^\s{}();:,"\\]+)
+""", re.X | re.S)
+GROUP_KINDS = ("INVx2", "NAND2x1", "NOR2x1", "AOI22x1", "OAI22x1", "AO22x1", "BUFx2", "XOR2x1", "SDFHx1")
 
 
 class KitError(Exception):
@@ -84,45 +94,88 @@ def cell_block(text, name):
     return text[match.end():index - 1]
 
 
+def tokenize(text, where):
+    tokens = []
+    position = 0
+    while position < len(text):
+        match = TOKEN.match(text, position)
+        if not match:
+            line = text.count("\n", 0, position) + 1
+            raise KitError(f"{where}: cannot read {text[position]!r} on line {line} of the group")
+        if match.lastgroup == "newline":
+            tokens.append("\n")
+        elif match.lastgroup not in ("space", "continued"):
+            tokens.append(match.group())
+        position = match.end()
+    return tokens
+
+
 def parse_group(text, where):
-    """Nested (name, value) items, where a group's value is (args, items)."""
-    tokens = [token for token in TOKEN.findall(text) if token != "\\"]
+    """Nested (name, value) items, where a group's value is (args, items).
+
+    A simple attribute ends at its ';' or, as the INVBUF file writes some
+    areas, at the end of its line. A backslash at the end of a line carries
+    the statement on to the next one.
+    """
+    tokens = tokenize(text, where)
     position = 0
 
     def fail(message):
-        context = " ".join(tokens[max(0, position - 6):position + 6])
-        raise KitError(f"{where}: {message} near '{context}'")
+        shown = [token for token in tokens[max(0, position - 8):position + 8] if token != "\n"]
+        raise KitError(f"{where}: {message} near '{' '.join(shown)}'")
+
+    def skip_lines(start):
+        while start < len(tokens) and tokens[start] == "\n":
+            start += 1
+        return start
 
     def items():
         nonlocal position
         result = []
-        while position < len(tokens) and tokens[position] != "}":
+        while True:
+            position = skip_lines(position)
+            if position >= len(tokens) or tokens[position] == "}":
+                return result
             name = tokens[position]
+            if name in "{}();:," or name.startswith('"'):
+                fail(f"cannot read statement {name}")
             position += 1
-            if position >= len(tokens):
+            if position >= len(tokens) or tokens[position] == "\n":
                 fail(f"statement {name} cut off")
+
             if tokens[position] == ":":
                 position += 1
                 value = []
-                while position < len(tokens) and tokens[position] != ";":
-                    if tokens[position] in "{}":
-                        fail(f"attribute {name} has no ';'")
+                while position < len(tokens) and tokens[position] not in (";", "\n"):
+                    if tokens[position] in ("{", "}"):
+                        fail(f"attribute {name} has no ';' and no line end")
                     value.append(tokens[position].strip('"'))
                     position += 1
+                if position >= len(tokens):
+                    fail(f"attribute {name} has no ';' and no line end")
+                if not value:
+                    fail(f"attribute {name} has no value")
                 position += 1
                 result.append((name, " ".join(value)))
                 continue
+
             if tokens[position] != "(":
                 fail(f"cannot read statement {name}")
             position += 1
             args = []
             while position < len(tokens) and tokens[position] != ")":
-                if tokens[position] != ",":
+                if tokens[position] in ("(", "{", "}", ";", ":"):
+                    fail(f"statement {name} has no ')'")
+                if tokens[position] not in (",", "\n"):
                     args.append(tokens[position].strip('"'))
                 position += 1
+            if position >= len(tokens):
+                fail(f"statement {name} has no ')'")
             position += 1
-            if position < len(tokens) and tokens[position] == "{":
-                position += 1
+
+            opening = skip_lines(position)
+            if opening < len(tokens) and tokens[opening] == "{":
+                position = opening + 1
                 body = items()
                 if position >= len(tokens):
                     fail(f"group {name} is not closed")
@@ -132,7 +185,6 @@ def parse_group(text, where):
                 if position < len(tokens) and tokens[position] == ";":
                     position += 1
                 result.append((name, args))
-        return result
 
     parsed = items()
     if position != len(tokens):
@@ -201,8 +253,9 @@ class Cell:
         items = parse_group(block, f"{path}: cell {name}")
         self.name = name
         self.input_caps = {}
-        self.arcs = []
         self.max_load = math.inf
+        combinational = []
+        clocked = []
         for args, pin_items in subgroups(items, "pin"):
             pin = args[0] if args else "?"
             direction = attribute(pin_items, "direction")
@@ -219,27 +272,41 @@ class Cell:
                     self.max_load = min(self.max_load, float(limit))
                 for _, timing in subgroups(pin_items, "timing"):
                     kind = attribute(timing, "timing_type") or "combinational"
-                    if kind != "combinational":
+                    if kind == "combinational":
+                        found = combinational
+                    elif kind in EDGE_TYPES:
+                        found = clocked
+                    else:
                         continue
                     source = attribute(timing, "related_pin")
                     where = f"{path}: cell {name} arc {source} -> {pin}"
                     arc = {"from": source}
                     for table in DELAY_TABLES + TRANSITION_TABLES:
-                        found = subgroups(timing, table)
-                        if not found:
+                        tables = subgroups(timing, table)
+                        if not tables:
                             raise KitError(f"{where}: no {table} table")
-                        arc[table] = Table(*found[0], templates, f"{where} {table}")
-                        self.max_load = min(self.max_load, arc[table].loads[-1])
-                    self.arcs.append(arc)
+                        arc[table] = Table(*tables[0], templates, f"{where} {table}")
+                    found.append(arc)
         if not self.input_caps:
             raise KitError(f"{path}: cell {name} has no input pins")
+
+        # A flop's "gate" is its clock-to-output arc, and the net goes to its D
+        self.sequential = not combinational and bool(clocked) and bool(subgroups(items, "ff"))
+        self.arcs = clocked if self.sequential else combinational
         if not self.arcs:
             raise KitError(f"{path}: cell {name} has no combinational timing arcs")
+        for arc in self.arcs:
+            for table in DELAY_TABLES + TRANSITION_TABLES:
+                self.max_load = min(self.max_load, arc[table].loads[-1])
         sources = {arc["from"] for arc in self.arcs}
         strangers = sorted(sources - set(self.input_caps), key=str)
         if strangers:
             raise KitError(f"{path}: cell {name} has arcs from {', '.join(map(str, strangers))}, "
                            f"which are no input pins")
+        if self.sequential:
+            if DATA_PIN not in self.input_caps:
+                raise KitError(f"{path}: flop {name} has no {DATA_PIN} pin")
+            return
         untimed = sorted(set(self.input_caps) - sources)
         if untimed:
             raise KitError(f"{path}: cell {name} has no timing arc from input pin {', '.join(untimed)}")
@@ -247,6 +314,10 @@ class Cell:
     @property
     def largest_input(self):
         return max(self.input_caps.values())
+
+    @property
+    def spare_input(self):
+        return self.input_caps[DATA_PIN] if self.sequential else self.largest_input
 
     def delay(self, slew, load):
         return max(arc[table](slew, load) for arc in self.arcs for table in DELAY_TABLES)
@@ -301,7 +372,7 @@ def fix_parts(driver, spare, old_load, length, rc, input_slew):
     """Delays in ps of the four parts of a fix with wires of the given length."""
     resistance = rc[0] * length
     capacitance = rc[1] * length
-    spare_pin = spare.largest_input
+    spare_pin = spare.spare_input
 
     # The spare's input slew is the driver's worst output transition at its new
     # load. We leave out the wire's own slew degradation, which adds only about
@@ -309,6 +380,10 @@ def fix_parts(driver, spare, old_load, length, rc, input_slew):
     driver_added = driver.delay(input_slew, capacitance + spare_pin) - driver.delay(input_slew, old_load)
     spare_slew = driver.transition(input_slew, capacitance + spare_pin)
     wire_out = resistance * (capacitance / 2 + spare_pin)
+
+    # A spare flop takes the net on D, and its clock-to-QN arc stands in for the
+    # gate at the same slew and load. That sum is no path delay, because the
+    # flop ends the old path at D and starts a new one at its clock.
     spare_delay = spare.delay(spare_slew, capacitance + old_load)
     wire_back = resistance * (capacitance / 2 + old_load)
     return [driver_added, wire_out, spare_delay, wire_back]
@@ -319,7 +394,7 @@ def solve_length(driver, spare, old_load, rc, input_slew, budget):
         return sum(fix_parts(driver, spare, old_load, length, rc, input_slew))
 
     # Stay within both cells' max_capacitance and their tables' last load
-    longest = (min(driver.max_load, spare.max_load) - max(spare.largest_input, old_load)) / rc[1]
+    longest = (min(driver.max_load, spare.max_load) - max(spare.spare_input, old_load)) / rc[1]
     low, high = 0.0, longest
     if total(low) >= budget:
         raise KitError(f"{spare.name}: the fix takes {total(low):.1f} ps with no wire, "
@@ -347,7 +422,11 @@ def main():
     parser.add_argument("--input-slew-ps", type=float, default=20.0, help="slew at the driver's input")
     parser.add_argument("--driver", default="NAND2x1", help="x1 gate that drives the net")
     parser.add_argument("--load", default="NAND2x1", help="x1 gate whose input is the old load")
-    parser.add_argument("--spares", nargs="+", default=["AOI22x1", "NAND2x1"], help="spare gates, one column each")
+    parser.add_argument("--spares", nargs="+",
+                        help="spare gates, one column each (default: AOI22x1 NAND2x1, "
+                             "or with --reach every kind of a group)")
+    parser.add_argument("--reach", action="store_true",
+                        help="print only 'reach KIND UM' for each spare, UM the L at which it reaches the budget")
     parser.add_argument("--platform-dir", help="ASAP7 platform (default: $FLOW_HOME/platforms/asap7)")
     parser.add_argument("--digits", type=int, default=1)
     args = parser.parse_args()
@@ -364,13 +443,23 @@ def main():
     kit = Kit(platform_dir)
     rc = kit.wire_rc()
     driver = kit.cell(args.driver)
+    if driver.sequential:
+        raise KitError(f"driver {driver.name} is a flop, not a gate")
     load_cell = kit.cell(args.load)
-    spares = [kit.cell(name) for name in args.spares]
+    names = args.spares or (list(GROUP_KINDS) if args.reach else ["AOI22x1", "NAND2x1"])
+    spares = [kit.cell(name) for name in names]
     old_load = load_cell.largest_input
 
     # The budget is rounded down to a whole ps (94 ps at 943 ps)
     budget = math.floor(args.fraction * args.period_ps + 1e-9)
     lengths = [solve_length(driver, spare, old_load, rc, args.input_slew_ps, budget) for spare in spares]
+
+    # A layout script reads these lines, so nothing else goes to stdout
+    if args.reach:
+        for spare, solved in zip(spares, lengths):
+            print(f"reach {spare.name[:-len(CELL_SUFFIX)]} {solved:.2f}")
+        return 0
+
     shortest = min(lengths)
     pitch = math.floor(shortest / args.grid_um + 1e-9) * args.grid_um
     if pitch <= 0:
