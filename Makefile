@@ -124,8 +124,20 @@ final-checks-eco2:
 	$(PYTHON) scripts/eco_frozen.py $(FLOW_BUILD)/oce_top_eco2/patch/changed_nets.txt --check signoff/oce_top_eco2.toml
 	$(MAKE) digest-check-oce_top DIGEST_LAYOUT_oce_top=oce_top_eco2
 	$(MAKE) digest-bad-oce_top DIGEST_LAYOUT_oce_top=oce_top_eco2 DIGEST_WORK=build/digest_eco2
+	$(MAKE) digest-metal-bad
 	$(MAKE) topeco2-eco-delays ECO_DELAY_SPEF=$(abspath $(SIGNOFF_BUILD)/oce_top_eco2/parasitics/SS.spef)
 	$(MAKE) eco2-record
+
+# The ECO'd top's digest of every layer must fail on the released top, whose metal differs.
+.PHONY: digest-metal-bad
+digest-metal-bad:
+	@mkdir -p build/digest_eco2
+	! $(DIGEST_PYTHON) scripts/layout_digest.py --level oce_top_eco2 --def $(FLOW_BUILD)/oce_top/final.def \
+	  --gds $(FLOW_BUILD)/oce_top/final.gds --check $(DIGEST_DIR)/oce_top_eco2.digest > build/digest_eco2/released.log
+	grep -q "^DIFFERS layer M2.drawing" build/digest_eco2/released.log
+	! grep -q "^DIFFERS \(cells\|band\|master\|layer Gate\|layer Active\)" build/digest_eco2/released.log
+	@echo "the digest of every layer failed on the released top on its metal alone, as it must:"
+	@grep "^DIFFERS" build/digest_eco2/released.log
 
 # ECO 2's record figures: the changed nets' wire by layer against the released layout, and a
 # picture of the changed region with the used groups and cells marked

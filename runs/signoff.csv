@@ -74,3 +74,18 @@ oce_top_eco1,setup_slack_ns,0.050857
 oce_top_eco1,synth_cells,16452
 oce_top_eco1,timed_endpoints,57204
 oce_top_eco1,wire_length_um,236429
+oce_top_eco2,bench_pairs_per_cycle,16
+oce_top_eco2,bench_rebuild_cycles,4096
+oce_top_eco2,cell_area_um2,4076.17
+oce_top_eco2,core_area_um2,62049.6
+oce_top_eco2,die_area_um2,63078.9
+oce_top_eco2,excepted_endpoints,3510
+oce_top_eco2,exceptions,22
+oce_top_eco2,hold_slack_ns,0.006242
+oce_top_eco2,max_delays_ns,1.8
+oce_top_eco2,period_ns,0.943
+oce_top_eco2,power_mw,215.042
+oce_top_eco2,setup_slack_ns,0.05098
+oce_top_eco2,synth_cells,16426
+oce_top_eco2,timed_endpoints,62896
+oce_top_eco2,wire_length_um,235372

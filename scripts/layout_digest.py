@@ -222,7 +222,7 @@ def keyed(lines, source):
     return entries
 
 
-def describe(key, ours, theirs):
+def describe(key, ours, theirs, kind="base layer"):
     words = key.split()
     if ours is not None and theirs is not None and words[0] == "cells":
         return f"sorted cell records differ ({ours.split()[0]} cells, the digest has {theirs.split()[0]})"
@@ -233,8 +233,8 @@ def describe(key, ours, theirs):
         return f"cell records differ in {words[1]} band {words[2]} ({values[0]} to {values[1]} um)"
     if words[0] == "layer":
         if ours is None or theirs is None:
-            return f"base layer {words[1]} {words[2]} is {'missing' if ours is None else 'new'} against the digest"
-        return f"base layer {words[1]} {words[2]} differs ({ours.split()[0]} shapes, the digest has {theirs.split()[0]})"
+            return f"{kind} {words[1]} {words[2]} is {'missing' if ours is None else 'new'} against the digest"
+        return f"{kind} {words[1]} {words[2]} differs ({ours.split()[0]} shapes, the digest has {theirs.split()[0]})"
     return f"{key} is '{ours}', the digest has '{theirs}'"
 
 
@@ -276,7 +276,7 @@ def main():
     with open(args.check) as handle:
         theirs = keyed(handle.read().splitlines(), args.check)
     ours = keyed(lines, "this layout")
-    differences = [describe(key, ours.get(key), theirs.get(key))
+    differences = [describe(key, ours.get(key), theirs.get(key), "layer" if every else "base layer")
                    for key in sorted(set(ours) | set(theirs), key=lambda key: (key.split()[0], key))
                    if ours.get(key) != theirs.get(key)]
     if differences:
@@ -285,7 +285,8 @@ def main():
         print(f"layout digest: {args.level} differs from {args.check} in {len(differences)} entries")
         return 1
     layer_count = sum(1 for key in ours if key.startswith("layer "))
-    print(f"layout digest: {args.level} matches {args.check} ({len(records)} cells, {layer_count} base layers)")
+    print(f"layout digest: {args.level} matches {args.check} ({len(records)} cells, {layer_count} "
+          f"{'layers' if every else 'base layers'})")
     return 0
 
 
