@@ -498,6 +498,8 @@ ECO_PATCHES = $(sort $(wildcard $(ECO_PATCH_DIR)/*.patch))
 ECO_DESIGN = $(ECO_BUILD)/$(DESIGN_NAME)_$(ECO_NAME).json
 ECO_SYNTH = $(ECO_BUILD)/flow/$(ECO_FROM_LEVEL)/synth.v
 ECO_WORK = $(RESULTS)/patch
+# The used spare flops, whose clock arrival flat timing gives among the top's registers
+LATENCY_REGISTERS = $(shell sed -n 's/^[^ ]* {\(spare_[0-9]*_sdfh_[0-9]*\)}$$/\1/p' $(ECO_WORK)/spares.txt 2>/dev/null)
 ECO_LEFS = $(SC_LEF) $(MACRO_LEFS)
 .PHONY: eco-source eco-synth eco-start
 
@@ -617,7 +619,8 @@ flat-timing:
 	mkdir -p $(FLAT_DIR)
 	$(foreach mode,$(TIMING_MODES),$(foreach corner,$(FLAT_CORNERS),\
 	  $(call flat_env,$(mode),$(corner),$(FLAT_DIR)) \
-	  $(if $(filter func,$(mode)),FLAT_LATENCY_REPORT=$(abspath $(FLAT_DIR))/latency_$(corner).rpt LATENCY_SKIP_PORTS="$(LATENCY_SKIP_PORTS)") \
+	  $(if $(filter func,$(mode)),FLAT_LATENCY_REPORT=$(abspath $(FLAT_DIR))/latency_$(corner).rpt LATENCY_SKIP_PORTS="$(LATENCY_SKIP_PORTS)" \
+	    $(if $(LATENCY_REGISTERS),LATENCY_REGISTERS="$(LATENCY_REGISTERS)")) \
 	  $(LAYPNR) flow/flat_timing.tcl > $(FLAT_DIR)/$(mode)_$(corner).log 2>&1 &&)) true
 	$(foreach mode,$(PARTITION_MODES),$(foreach corner,$(FLAT_CORNERS),\
 	  $(call alone_env,$(mode),$(corner)) $(LAYPNR) flow/endpoint_slacks.tcl > $(FLAT_DIR)/alone_$(mode)_$(corner).log 2>&1 &&)) true
