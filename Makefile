@@ -120,6 +120,7 @@ ECO_FLOW = $(FLOW_BUILD)/oce_top_eco2
 ECO_PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_BUILD)/oce_part/oce_part.lef
 final-checks-eco2:
+	$(MAKE) topeco2-gds
 	$(call die_checks,oce_part,oce_top_eco2,part,topeco2,$(ECO_DESIGN_FILE),_eco2)
 	$(PYTHON) scripts/eco_frozen.py $(FLOW_BUILD)/oce_top_eco2/patch/changed_nets.txt --check signoff/oce_top_eco2.toml
 	$(MAKE) digest-check-oce_top DIGEST_LAYOUT_oce_top=oce_top_eco2

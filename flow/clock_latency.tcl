@@ -82,4 +82,11 @@ foreach pin [all_registers -rise_clock [get_clocks $::env(CORE_CLOCK_PORT)] -edg
   }
 }
 puts $latency_report [latency_line top $top_pins]
+
+# Registers that a metal change added to the top, each on its own line
+if {[info exists ::env(LATENCY_REGISTERS)]} {
+  foreach name $::env(LATENCY_REGISTERS) {
+    puts $latency_report [latency_line register:$name [get_pins $name/CLK]]
+  }
+}
 close $latency_report

@@ -48,11 +48,17 @@ def main():
         for name, (low, mean, high) in groups.items():
             offset = mean - top_mean
             verdict = ""
-            if name != "top":
+            if name.startswith("register:"):
+                # A register that a metal change added must lie among the top's own
+                inside = groups["top"][0] <= mean <= groups["top"][2]
+                verdict = "among the top's registers" if inside else "FAIL, outside the top's registers"
+                failed += not inside
+            elif name != "top":
                 means.append(mean)
                 verdict = "pass" if abs(offset) <= args.bound else "FAIL"
                 failed += verdict == "FAIL"
             print(f"{corner:6s} {name:10s} {low:7.1f} {mean:7.1f} {high:7.1f} {offset:+7.1f}  {verdict}")
+        means = means or [top_mean]
         print(f"{corner:6s} skew between the partitions' means {max(means) - min(means):.1f} ps, "
               f"largest offset from the top {max(abs(m - top_mean) for m in means):.1f} ps")
     print(f"clock latency at the partitions: {'FAIL' if failed else 'pass'} (bound {args.bound:g} ps)")
