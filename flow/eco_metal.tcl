@@ -198,6 +198,6 @@ if {$step eq "delays"} {
     puts $out "spare $name $inst $output"
     close $out
     report_checks -through [get_pins $inst/$output] -path_delay max -scenes slow -format full \
-      -fields {cap slew} -digits 2 -no_line_splits >> $report
+      -fields {input_pins cap slew} -digits 2 -no_line_splits >> $report
   }
 }
