@@ -26,7 +26,11 @@ to a reviewer who had no part in it, and gave R22 to R26. The plan for
 release 1.3, a second die closed at 1.2 GHz from the same RTL in the same
 outline (specification, section Floorplan, and production test, section Dies
 and their IDCODE), was given with its proposed limits to a reviewer who had
-no part in it, and gave R27 to R31. The last column names the bench run (``+test=`` name) or the
+no part in it, and gave R27 to R31. The plan for a metal-only ECO stage,
+first drawn as a trial change on the 1.06 GHz die's released layouts, was
+given with the requirements to a reviewer who had no part in it, and gave R32
+to R36; in fixing them the trial became ECO 2 itself, a fix with its own
+reason (specification, section ECO 2: MBIST abort flag). The last column names the bench run (``+test=`` name) or the
 flow run that covers the case; where that run does not exist yet or does not
 pass, the status column says so.
 
@@ -574,3 +578,77 @@ pass, the status column says so.
        layouts, 580 and 1,802 items passing, 32 chains of 700 to 702 flops
        in the grade's placement order, and each used-spare copy failing
        (r24, r26)
+   * - R32
+     - The pitch test would insert a kind that the spare table does not
+       cover. The table's 88 ps at 19.44 um is NAND2x1's, and XOR2x1 and
+       AO22x1 add about 97 ps there, over the 94 ps budget; both reach it at
+       about 18.5 um, and on the grade at about 14.6 um against its 17.28 um
+       pitch. A BUFx2 passes at any distance and proves nothing of an x1 fix.
+     - serious
+     - The specification gives the reach of every kind in a group at both
+       periods; the released pitches stay, and a fix through XOR2x1, AO22x1
+       or SDFHx1 at the far end of a cell's reach is a listed limit of both
+       dies. Each gate that ECO 2 inserts is compared with the model for its
+       own kind, load and routed length.
+     - ``scripts/spare_pitch.py --reach``; ``make topeco2-eco-delays``
+     - fixed: reach 18.46 um (AO22x1) to 29.00 um (INVx2) at 943 ps, SDFHx1
+       4.45 um; ECO 2's gates stand 0.6 to 3.4 um from their loads, and
+       each one's delay on sign-off's parasitics is beside its model in r27
+   * - R33
+     - Mapping the changed cones of the resynthesized RTL onto spares cannot
+       build STATUS bit 10: the changed register's cone is the whole bit-10
+       read multiplexer (about 60 sources), which resynthesis rebuilds in
+       cells that no group holds, so the change would be dropped for the
+       wrong reason.
+     - serious
+     - A gate-level patch against the released netlist: the join points
+       found by query (each net's function checked by enumeration), the new
+       gates given by kind and put on the nearest spare of that kind; the
+       patched RTL is synthesized for equivalence alone. Gates and groups
+       are counted before the run.
+     - ``oce_top_eco2`` equiv; ``eco/abort_flag/patch.toml``
+     - fixed: five gates and one flop in two groups, counted from the patch
+       before the first run; equivalence with the patched RTL's netlist
+       passes (r27)
+   * - R34
+     - "Only the changed nets are rerouted" was neither enforced nor proven.
+       The router moves neighbouring nets and clock trunks, and the [frozen]
+       table kept no metal layer, so a moved trunk could shift the
+       partitions' clock latency and the top's hold while the record still
+       called the change metal-only.
+     - serious
+     - Every other net is held as special wiring while the changed nets are
+       routed, and only the changed nets' wiring is spliced into the
+       released DEF. The [frozen] table lists every routing and cut layer
+       with only the changed nets excepted.
+     - ``oce_top_eco2`` frozen; clock latency and flat timing on the ECO'd
+       die
+     - fixed: sign-off's frozen check passes with 25 nets excepted, each of
+       which it shows changed; cells, places, fill and base layers match the
+       released digest; flat timing +38.9 / +8.8 ps and clock latency within
+       +11.8 ps, as released (r27)
+   * - R35
+     - In the MBIST and register-port region the chains mix clock trees, the
+       groups hold no lockup latch, so a core-tree spare flop stitched among
+       another tree's flops fails the scan check, and a flop on a gated leaf
+       misses its set and reset.
+     - serious
+     - The spare flop takes an ungated leaf of the core tree that also
+       clocks both chain neighbours, within its reach of them, and the
+       stage refuses where none is found; shift hold on both new links is
+       checked at the fast corner.
+     - floorplan and scan check; scan shift on the ECO'd netlist; the
+       stage's link report; ``make part-eco-refusals``
+     - fixed: ``spare_046_sdfh_0`` on ``clknet_leaf_47_clk`` in chain 23
+       between ``u_ref_store.commit_run[1]`` and ``[2]``, hops within 4.3 um;
+       shift hold +21.6 and +45.4 ps on the two links at the fast corner;
+       32 chains of 700 to 702 shift (r27)
+   * - R36
+     - The trial stood outside ``make signoff``, so its proof rested on one
+       run that no clean checkout repeats.
+     - serious
+     - ``make signoff`` builds ECO 2 after the released top's digest check,
+       signs it off and runs the die's own checks on it.
+     - ``make signoff`` from a clean checkout
+     - see run r28
+

@@ -322,7 +322,8 @@ power figure of each 64x64 macro           2.0 mW              2.27 mW
 power figure of each top macro             3.0 mW              3.40 mW
 static drop limit, partition grid          0.4%                0.5%
 static drop limit, top grid                2.0%                1.9%
-IDCODE version                             1 (0x1CE01F0F)      8 (0x8CE01F0F)
+IDCODE version                             1 (0x1CE01F0F),     8 (0x8CE01F0F)
+                                           2 on revision 2
 spare-group pitch                          19.44 um            17.28 um
 partition outputs that also feed logic     36                  none, each buffered
 south channel links, east-west layers      M2, M4 and M6       M4 and M6
@@ -346,6 +347,34 @@ chip's top. The two partitions' abstracts have the same outline, pins and
 supply pins, so either fits the same slot. On the grade each partition
 output that also feeds logic inside has a buffer of its own, so the
 partition's views time those paths the same under any load outside.
+
+Revision 2
+----------
+
+Revision 2 of the 1.06 GHz die (release 1.4) is a metal-only change of the
+released top that adds an MBIST abort flag (Ontario-CE specification, section
+ECO 2: MBIST abort flag). The base layers, the cells and their places, the
+pins, the outline and the partition stay as in revision 1, so the chip places
+and wires it as before. The grade does not change.
+
+=====================  ==========================  ==========================  ==========================
+item                   revision 1                  revision 2                  1.2 GHz grade
+=====================  ==========================  ==========================  ==========================
+first release          1.2                         1.4                         1.3
+IDCODE                 0x1CE01F0F                  0x2CE01F0F                  0x8CE01F0F
+STATUS bit 10          reads 0                     MBIST abort                 reads 0
+chain listing          its own                     chain 23 holds              its own
+                                                   ``spare_046_sdfh_0`` (702
+                                                   flops), the other chains
+                                                   as on revision 1
+partition and views    released                    revision 1's                the grade's own
+top netlist and views  revision 1's                revision 2's own            the grade's own
+=====================  ==========================  ==========================  ==========================
+
+The partition's timing views do not change, so a chip that has timed
+revision 1 keeps them. The top's netlist, parasitics and timing views are
+written from revision 2's layout and hold for it alone, as its chain listing
+and patterns do (Ontario-CE production test, section Dies and their IDCODE).
 
 Hand-off views
 --------------

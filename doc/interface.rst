@@ -115,7 +115,9 @@ addr     name              rw    reset       contents
                                              clear acquired (0 acts as 1)
 0x008    STATUS            ro    0           bits 3:0 acquired, bits 7:4 committed
                                              valid, bit 8 MBIST done, bit 9 MBIST
-                                             fail (any macro)
+                                             fail (any macro), bit 10 MBIST abort
+                                             (revision 2 only, 0 on revision 1 and
+                                             on the 1.2 GHz grade)
 0x009    EPOCH             ro    0           bits 31:0, epochs since reset
 0x010+t  DROPPED_t         ro    0           bits 15:0, dropped beats of the last
                                              finished epoch of tributary t
@@ -195,7 +197,13 @@ The TAP meets the core in these places:
   reset (``trst_n``, or Test-Logic-Reset through ``tms``, which both clear
   BIST_CTRL), ends the run at once with done at 0. The macros go back to the
   core with whatever the run left in them, so the core is reset before
-  traffic as after a complete run.
+  traffic as after a complete run. Revision 2 also sets STATUS bit 10 (MBIST
+  abort), so that a run cut short reads apart from one still going. The bit
+  is set as well when the clear lands in the cycle in which a start is
+  taken, which loses the start and leaves the collars' results of the run
+  before. The next start that is taken and a core reset clear it. A fail bit
+  at 0 after an abort is no pass. The cycles are given in the specification,
+  section ECO 2: MBIST abort flag.
 * done rises only when a run has completed with ``bist_mode`` at 1. It then
   stays 1, through updates that start nothing and with ``bist_mode`` cleared,
   until the next start or core reset. A read of BIST_STATUS before done is 1
@@ -210,7 +218,8 @@ IDCODE
 
 The IDCODE register holds 32 bits and is the one that the TAP selects after a
 reset. Its bits are shifted out on ``tdo`` from bit 0. In release 1.2 it
-reads 0x1CE01F0F, and on the 1.2 GHz grade 0x8CE01F0F (version 8).
+reads 0x1CE01F0F, and on the 1.2 GHz grade 0x8CE01F0F (version 8). Revision 2
+of the 1.06 GHz die (release 1.4) reads 0x2CE01F0F (version 2).
 
 =====  =====================  =======  ==================================================
 bits   field                  value    source

@@ -1,10 +1,59 @@
 Ontario-CE releases
 ===================
 
-Release 1.3 is the current release. It holds two dies from the same RTL:
-the 1.06 GHz die of release 1.2.1, whose layouts are those of release 1.2,
-and the 1.2 GHz grade. Each release below says what changed and which run
-built it. The listed misses at the end are those that still stand.
+Release 1.4 is the current release. It holds the 1.06 GHz die at revision
+2, made from release 1.3's 1.06 GHz die by a change in metal alone (ECO 2),
+and the 1.2 GHz grade of release 1.3, unchanged. Each release below says what
+changed and which run built it. The listed misses at the end are those that
+still stand.
+
+Release 1.4
+-----------
+
+Release 1.4 adds an abort flag to the MBIST controller of the 1.06 GHz die,
+read as STATUS bit 10, and raises its IDCODE version to 2 (0x2CE01F0F). A
+run that ``bist_mode`` ends early used to leave done at 0, which reads the
+same as a run still going; the flag tells the two apart (specification,
+section ECO 2: MBIST abort flag). The change is made in metal and vias on the
+released top of the 1.06 GHz die, which stays byte for byte release 1.3's
+below M1, and the released partition is used as it is. The grade keeps
+release 1.3 and reads bit 10 as 0.
+
+* ``rtl/`` and ``tb/`` stay as released. The RTL and bench changes are
+  patches in ``eco/abort_flag/``, which make applies to a copy, and the
+  copy is synthesized for the equivalence check.
+* A scripted stage makes the change on the released routed top once that
+  matches its tapeout digest. It finds the join points in the released
+  netlist by query, puts each new gate on the nearest free spare of its kind
+  within that kind's reach (section Spare cells), puts the flag's flop on a
+  spare flop between two chain neighbours of one ungated core-tree leaf,
+  re-straps the revision bits, and routes only the changed nets with every
+  other net held. It refuses a patch that adds, removes, moves or resizes a
+  placed cell, names a cell that is no spare, needs a kind that no group
+  within reach holds, or finds no place for its flop.
+* Six spares in two groups take the change (five gates and a flop); 25 nets
+  change their wiring, and sign-off holds every other net's wiring, the
+  cells, their places, the fill and the base layers to the released layout.
+* ``tapeout/oce_top_eco2.digest`` covers every layer of the ECO'd top, metal
+  included, because the next metal change starts from it; the stage checks
+  its start against that digest when it starts from revision 2.
+* ``make signoff`` builds ECO 2 after the released top's digest check, signs
+  it off as the level ``oce_top_eco2`` and runs the die's own checks on it;
+  ``make views`` writes revision 2's views (``build/views/``), revision 1's
+  (``build/views_rev1/``) and the grade's (``build/views_1200/``).
+
+ECO 2 was signed off in run r27 (SIGNOFF PASS, 30 checks, with the release
+bars) with every own check of the die passing on it; run r28 is ``make
+signoff`` from a clean checkout.
+
+Each die and revision is rebuilt by its own targets; ``make signoff`` runs
+them all::
+
+    make part-gds part-abstract top-gds              # 1.06 GHz die, revision 1
+    make topeco2-gds topeco2-eco-synth               # revision 2, from revision 1
+    make part1200-gds part1200-abstract top1200-gds  # 1.2 GHz grade
+    make signoff
+    make views
 
 Release 1.3
 -----------
@@ -346,9 +395,18 @@ Listed misses and known limits
   in run r19), still above 0. On the grade the same estimate reads +34.3 ps
   at the loop's worst endpoint, against +37.2 ps in the sign-off model (run
   r24).
-* The grade's thinnest hold is at a detector input of the top, +1.8 ps at
-  YQ's ``smp_data[30]`` at the fast corner (run r24), with the 8 ps of hold
-  uncertainty in; flat timing reads +6.7 ps there.
+* The grade's top holds by +5.2 ps at the fast corner on a fit-control scan
+  path (run r24), with the 8 ps of hold uncertainty in, and flat timing reads
+  the same. An earlier layout of the grade read +1.8 ps at YQ's
+  ``smp_data[30]``, which release 1.3's layout superseded.
+* ECO 2 used the spare flop, AOI22x1, AO22x1 and OAI22x1 of group 046 and
+  the OAI22x1 and one NAND2x1 of group 041, so a later fix near the MBIST
+  controller or the register port takes those kinds from groups farther
+  away. A fix through XOR2x1, AO22x1 or SDFHx1 at the far end of a cell's
+  reach stays a limit of both dies' databases (specification, section Spare
+  cells). Bit 28 of the revision field cannot move from its tie-high to its
+  tie-low by its via and a piece of M2 alone, so that change of version needs
+  the router (specification, section Revision field).
 * The top's spare cells are 4.1% of its placed cells (4.8% on the grade),
   above the planned 1 to 2%, because the grid covers area and the top logic region is about 20%
   utilized (specification, section Spare cells).

@@ -911,16 +911,28 @@ die                     first version  metal revisions  IDCODE
 1.2 GHz grade (833 ps)  8              9 to 15          0x8CE0_1F0F
 ======================  =============  ===============  ==============
 
+Revision 2 of the 1.06 GHz die (ECO 2, release 1.4) reads version 2, that is
+IDCODE 0x2CE0_1F0F, with bit 28 joined to its tie-low and bit 29 to its
+tie-high.
+
 Synthesis keeps both cells of every pair by name, although one of them
 drives nothing. The top's floorplan places the eight cells as fixed pairs
 in one row of the TAP region, with a free site between pairs, and marks the
 cells and their nets dont_touch, so that placement and repair leave them as
 they are. A metal change sets another version by moving each changed bit's
 connection from one cell of its pair to the other. The cells stay where
-they are, so the base layers do not change. In the routed top each bit's net leaves its cell's M1 pin through a V1 via
-onto M2 (run r16), so a change of version moves that via and a short piece of
-M2 to the other cell's pin, 0.16 um away. Each later metal revision raises
-the version by one, and stays within its die's range.
+they are, so the base layers do not change. In the routed top each bit's net
+leaves its cell's M1 pin through a V1 via onto M2 (run r16). Where the other
+cell's pin spans the M2 track of that via, a change of version moves the via
+and a short piece of M2 to the other cell's pin, 0.16 um away. Revision 2
+moves bit 29 from its tie-low to its tie-high in this way. Bit 28 from its
+tie-high to its tie-low cannot be strapped by hand. The tie-low's pin of
+revision cell 0 ends at y = 13.160 um, below the M2 track of the released via
+(13.185 um), and the kit's M2 is right-way on its tracks only, so a piece of
+M2 that steps between tracks fails the router's check. The router therefore
+joins bit 28 to its tie-low with every other net held (section ECO 2: MBIST
+abort flag). Each later metal revision raises the version by one, and stays
+within its die's range.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1006,6 +1018,35 @@ from ``scripts/spare_pitch.py``, which reads the kit's slow RVT Liberty and
 wire RC. The driver is a NAND2x1 in both columns, its input slew is 20 ps,
 the spare gate's input slew is the driver's output transition at its new
 load, and the old load is one NAND2x1 input.
+
+**Reach of each kind.** The reach of a kind is the ``L`` at which a fix
+through it reaches the budget, with the driver, old load and wires of the
+tables above:
+
+=========  ===============  ===============
+kind       reach at 943 ps  reach at 833 ps
+=========  ===============  ===============
+INVx2      29.00 um         25.11 um
+NAND2x1    21.18 um         17.99 um
+NOR2x1     23.35 um         20.09 um
+AOI22x1    21.08 um         17.78 um
+OAI22x1    21.02 um         17.70 um
+AO22x1     18.46 um         14.70 um
+BUFx2      25.49 um         21.29 um
+XOR2x1     18.45 um         14.65 um
+SDFHx1     4.45 um          1.56 um
+=========  ===============  ===============
+
+The released pitches stay at 19.44 um and 17.28 um, because a new pitch
+moves the groups and so changes the base layers. A fix through XOR2x1,
+AO22x1 or SDFHx1 to a cell farther from its group than that kind's reach is
+therefore a listed limit of both dies' databases. For SDFHx1 the net goes to
+D and the flop's clock-to-QN delay stands in for the gate's. A used spare
+flop ends the old path at D and starts a new one at its clock, so its figure
+is no added delay of one path, and such a fix needs its two new paths timed.
+The table comes from
+``python3 scripts/spare_pitch.py --reach --period-ps 943`` and the same with
+``--period-ps 833``, which print one line ``reach KIND UM`` for each kind.
 
 **Grid.** Groups stand in columns one pitch apart, from half a pitch inside
 the core. Along a column, each run of rows that a whole group fits into
@@ -1164,3 +1205,172 @@ digest and fails on any difference. The next metal-only change therefore
 starts from a database that matches the masks of release 1.2, and it may
 change only metal and vias, raise the revision field and build its fix
 from spares.
+
+ECO 2: MBIST abort flag
+-----------------------
+
+A run that ``bist_mode`` ends early (a write of BIST_CTRL, ``trst_n``, or
+five ``tck`` cycles with ``tms`` high) leaves done at 0, so it reads the same
+as a run still going. ECO 2 adds an abort flag to the MBIST controller that
+tells the two apart, and the register port reads it as STATUS bit 10. The
+change is made in metal on the released top of the 1.06 GHz die, which
+becomes revision 2 in release 1.4 (IDCODE 0x2CE0_1F0F). The 1.2 GHz grade,
+the partition and ``rtl/`` do not change. As for release 1.1, the new RTL is
+held as a patch (``eco/abort_flag/rtl.patch``), which adds the flag to
+``oce_mbist`` and carries it through ``oce_top`` and the register port to
+STATUS.
+
+Flag
+~~~~
+
+The flag is a register of the controller on ``clk``, cleared by the core
+reset like the controller's other registers. It is set when the controller's
+``bist_mode`` is 0 in a cycle of a run or of its drain, and also in the cycle
+in which a start is taken (``start_edge`` at 1). In that cycle the set wins
+over the clear, and the start is lost. The flag is cleared by the next start
+that is taken and by a core reset. Any other update of BIST_CTRL leaves it
+as it is, and so does a fall of ``bist_mode`` outside a run, a drain or a
+start's cycle, for example after done has risen.
+
+Below, ``bist_mode`` is the controller's input after its synchronizer, and
+cycle ``t`` is the cycle in which the event holds at the controller. The
+registers take the event at the edge that ends cycle ``t``, so the values in
+the table hold from cycle ``t + 1``.
+
+=====================================  ===========================  =============  ==========================================
+event in cycle ``t``                   abort                        done           run
+=====================================  ===========================  =============  ==========================================
+``bist_mode`` 0 in a run               1                            stays 0        ends, and no operation goes out from
+                                                                                   cycle ``t + 1``
+``bist_mode`` 0 in the drain           1                            stays 0        the drain ends, and done never rises
+``bist_mode`` 0 in the start's cycle   1, also where it was 1       0              none, and no clear cycle goes out, so
+                                       before                                      the collars keep their results
+``bist_mode`` 0 outside these          unchanged                    unchanged      none
+a start taken, ``bist_mode`` 1         0                            0              clear cycle in ``t + 1``, first operation
+                                                                                   in ``t + 2``
+core reset at the controller           0                            0              a run or drain stops, and a fall of
+                                                                                   ``bist_mode`` in the reset sets nothing
+=====================================  ===========================  =============  ==========================================
+
+From the TAP the fall of ``bist_mode`` crosses its two-flop synchronizer in
+two ``clk`` edges, or three when the first stage resolves late. Where the
+fall ends a run, the flag is therefore 1 from the third or fourth ``clk``
+edge after ``bist_mode`` falls at the TAP.
+
+Reading the flag
+~~~~~~~~~~~~~~~~
+
+STATUS (address 0x008) reads the flag in bit 10, beside done in bit 8 and
+fail in bit 9, through the same read path and crossing. The register file on
+``clk`` copies STATUS into its held read word, and the front end takes the
+word by the existing request/acknowledge handshake. The held word is loaded
+at the end of the access's decode cycle, the cycle after the synchronized
+request starts the access. A read whose decode cycle is cycle ``t + 1`` or
+later therefore returns a flag that changed at the end of cycle ``t``, and
+the held word shows a change of the flag one cycle after the flag itself at
+the earliest. Done, fail and abort of one read come from the same copy.
+Revision 1 and the 1.2 GHz grade read bit 10 as 0.
+
+What fail reads after an abort
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Fail (STATUS bit 9) is the OR of the collars' fail flags, and BIST_STATUS
+shows each collar's flag and first failing address. Only the clear cycle of
+a start and a core reset clear them. After an abort in a run they hold what
+the run found before it stopped, and after an abort in the drain the
+complete run's results. After an abort in the start's cycle done clears but
+no clear cycle goes out, so BIST_STATUS and STATUS bit 9 still show the
+previous run's results, read with done 0 and abort 1. Fail at 0 after an
+abort is therefore no pass, and a program that reads abort 1 starts a new
+run, which clears the flag and the results.
+
+Why metal
+~~~~~~~~~
+
+The released masks stay for every base layer. A spin of the base layers
+costs a full mask set, and the die already carries spare cells for such a
+fix (section Spare cells). ECO 2 therefore joins six spares in two groups on
+the released routed top and changes only metal and vias. No cell is added,
+removed, moved or resized, and the released partition is used as it is.
+
+Gate-level patch
+~~~~~~~~~~~~~~~~
+
+The flag is a spare SDFHx1 that holds the flag's complement, so that its QN
+reads the flag. Its D takes the complement of the next state::
+
+    next = core reset released AND
+           (bist_mode low AND (running OR draining)
+            OR (start_edge ? bist_mode low : abort))
+
+The inputs are nets that the released netlist already has: ``running``,
+``draining`` and ``start_edge`` of the controller, the second stage of the
+``bist_mode`` synchronizer, the core reset, and in the register file the
+address and state decodes and the input of the last inverter in front of
+bit 10 of the held word. The gates come from group 046 beside the MBIST
+controller and group 041 beside the register port:
+
+=====  =====================  ========  ==========================================================
+group  cell                   kind      computes
+=====  =====================  ========  ==========================================================
+046    ``spare_046_aoi22_0``  AOI22x1   ``bist_mode`` low during a run or a drain
+046    ``spare_046_ao22_0``   AO22x1    the start's term, ``bist_mode`` low where ``start_edge``
+                                        is 1 and the flag itself elsewhere
+046    ``spare_046_oai22_0``  OAI22x1   the flop's D, the complement of either term with the core
+                                        reset released
+046    ``spare_046_sdfh_0``   SDFHx1    the flag, stored as its complement and read at QN
+041    ``spare_041_nand2_1``  NAND2x1   low when the flag is 1 in a read of address 0x000 to 0x03f
+                                        with no write and no window data
+041    ``spare_041_oai22_0``  OAI22x1   D of bit 10 of the held word, in place of its last
+                                        inverter: the released bit-10 term, or the flag where the
+                                        NAND's output and the STATUS low-address decode are both
+                                        low
+=====  =====================  ========  ==========================================================
+
+Clock and scan chain
+~~~~~~~~~~~~~~~~~~~~
+
+The flop's clock pin moves from its group's tie net to
+``clknet_leaf_47_clk``, an ungated leaf of the core clock tree. The flag
+must be clocked in every cycle, since its hold is built into its D. The same
+leaf clocks the flop's two chain neighbours, so the flop goes into top chain
+23 between ``u_ref_store.commit_run[1]`` and ``u_ref_store.commit_run[2]``
+with no lockup latch. Its SI takes the QN of the first, its QN drives the SI
+of the second, and its SE goes to ``scan_en``. Chain 23 grows from 701 to
+702 flops, and all 32 chains stay within 700 to 702 (section Spare
+cells).
+
+Revision bits
+~~~~~~~~~~~~~
+
+Version 2 joins bit 28 to its tie-low and bit 29 to its tie-high, and bits
+30 and 31 stay on their tie-lows. Bit 29 is strapped by hand: its V1 via
+moves 0.162 um to the tie-high's pin, and its M2 piece grows by the same.
+Bit 28 cannot be strapped so (section Revision field), and the router joins
+it to the tie-low.
+
+In all, 27 nets change: the patch's 6 new nets and 21 released nets whose
+pins change, among them the clock leaf, the scan link, the tie nets of the
+two groups and the revision nets. The router routes 26 of them with every
+other net held as special wiring, and bit 29 is the one strapped by hand.
+The change is signed off as a level of its own (``oce_top_eco2``), which
+holds every other part of the released top as it was: the cells and their
+places, the fill, every layer under M1, the pins and the outline, and the
+wiring of every other net on every routing and cut layer. Its netlist is
+compared by equivalence checking with a synthesis of the patched RTL.
+
+Limits
+~~~~~~
+
+Each gate of the patch stands within its kind's reach of its farthest load
+(section Spare cells). The spare flop's reach at 943 ps, 4.45 um, bounds its
+chain hops. A spare flop is taken only where both hops, from the chain flop
+before it and to the one after it, stay within that distance and both
+neighbours sit on one ungated leaf of the core tree. Its paths into D and
+out of QN are new paths, which the level's sign-off times.
+
+Group 046 has no AOI22x1, AO22x1, OAI22x1 or spare flop left, and group 041
+no OAI22x1 and one NAND2x1. A later fix near the controller or the register
+port takes those kinds from other groups, within their reach. The 1.06 GHz
+die has versions 3 to 7 left for later metal revisions. The grade gets no
+flag, and its STATUS bit 10 reads 0.

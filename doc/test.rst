@@ -182,6 +182,13 @@ chain  scan-in pin  scan-out pin  length  partition chain  top flops  clock tree
 31     scan_in[31]  scan_out[31]  702     YQ 7, 538        164        partition, core                      1               true
 =====  ===========  ============  ======  ===============  =========  ===================================  ==============  ========
 
+Revision 2 of the 1.06 GHz die (Ontario-CE specification, section ECO 2:
+MBIST abort flag) puts the spare flop ``spare_046_sdfh_0`` into chain 23,
+between ``u_ref_store.commit_run[1]`` and ``u_ref_store.commit_run[2]``.
+Chain 23 then has 702 flops, 164 of them in the top, and since its length is
+even ``scan_out[23]`` returns the bits true. Every other chain is as in the
+table, and all 32 stay within 700 to 702 flops.
+
 A pattern load takes one shift clock for each flop of the longest chain, and
 the shorter chains are padded at their ``scan_in`` end.
 
@@ -200,10 +207,11 @@ views:
 
    python3 scripts/scan_chains.py --top-def build/flow/oce_top/final.def \
        --partition-def build/flow/oce_part/final.def \
-       --out build/views/oce_top/oce_top_scan_listing.txt
+       --idcode 0x1CE01F0F --out build/views/oce_top/oce_top_scan_chains.txt
 
-Its first line names the script and the two DEFs, and the second names the
-columns:
+Its first line names the script and the two DEFs. With ``--idcode``, as in
+the hand-off views, the second names the IDCODE of the die that the listing
+holds for. The last line of the head names the columns:
 
 ============  ================================================================
 column        contents
@@ -356,7 +364,9 @@ bit first.
 instruction  code  length  captures           fields
 ===========  ====  ======  =================  ======================================
 IDCODE       0001  32      ``0x1CE01F0F``,    version in bits 31:28, then part
-                           ``0x8CE01F0F`` on  number, manufacturer and bit 0
+                           ``0x2CE01F0F`` on  number, manufacturer and bit 0
+                           revision 2,
+                           ``0x8CE01F0F`` on
                            the grade
 TEST_CTRL    0010  1       its own value      bit 0 ``test_mode``
 BIST_CTRL    0011  2       its own value      bit 0 ``bist_mode``, bit 1 start (an
@@ -378,8 +388,9 @@ Production test reads IDCODE first, after the TAP reset and with
 ``test_mode`` at 0. Since IDCODE is the reset instruction, a data scan of 32
 bits from Run-Test/Idle shifts it out. Release 1.2 of the 1.06 GHz die reads
 ``0x1CE01F0F``, that is version 1 from the revision cells (Ontario-CE
-interface, section IDCODE), and the 1.2 GHz grade reads ``0x8CE01F0F``. The
-value selects the test program (see Dies and their IDCODE).
+interface, section IDCODE), revision 2 of that die (release 1.4) reads
+``0x2CE01F0F``, and the 1.2 GHz grade reads ``0x8CE01F0F``. The value
+selects the test program (see Dies and their IDCODE).
 
 An instruction scan from Run-Test/Idle takes 10 ``tck`` cycles: ``tms`` 1, 1,
 0, 0 to Shift-IR, four shift cycles with ``tms`` 0, 0, 0, 1 and the code on
@@ -403,6 +414,7 @@ within its own range, so that the IDCODE alone tells every part apart:
 die                     IDCODE          version          metal revisions
 ======================  ==============  ===============  ================
 1.06 GHz (943 ps)       ``0x1CE01F0F``  1                2 to 7
+1.06 GHz, revision 2    ``0x2CE01F0F``  2                the first (ECO 2)
 1.2 GHz grade (833 ps)  ``0x8CE01F0F``  8                9 to 15
 ======================  ==============  ===============  ================
 
@@ -421,6 +433,21 @@ pattern set written for one die does not hold on the other.
 MBIST, the TAP's instructions, the shift period and the pattern constraints
 are the same on both dies, and at-speed capture runs at the die's own
 ``clk`` period.
+
+Revision 2 has a listing of its own, keyed by IDCODE ``0x2CE01F0F`` and
+written from its top layout with the released partition:
+
+.. code-block:: sh
+
+   python3 scripts/scan_chains.py --top-def build/flow/oce_top_eco2/final.def \
+       --partition-def build/flow/oce_part/final.def \
+       --idcode 0x2CE01F0F --out <listing>
+
+Chain 23 holds ``spare_046_sdfh_0`` between ``u_ref_store.commit_run[1]``
+and ``u_ref_store.commit_run[2]`` (see Summary). From that flop on, the
+elements of chain 23 stand one position later than on revision 1 and change
+sense, and the other 31 chains are as on revision 1. A pattern set written
+for revision 1 therefore does not hold on revision 2.
 
 No boundary scan
 ~~~~~~~~~~~~~~~~
@@ -526,6 +553,17 @@ run needs start back at 0 (a write of 01 or 00) before the next 11. The
 netlists of releases 1.0 and 1.0.1 predate this change (Ontario-CE specification,
 section ECO 1: MBIST start) and need 01 before 11, and 00 before the core
 reset that follows.
+
+A TAP reset in a run (``trst_n``, or five ``tck`` cycles with ``tms``
+high) clears ``bist_mode`` and ends the run with done at 0, which BIST_STATUS
+cannot tell apart from a run still going. On revision 2 the test program then
+reads STATUS (address 0x008) on the register port, with ``reg_clk`` running
+and the TAP back in Run-Test/Idle for at least one ``tck`` cycle. Bit 10 at
+1 means that the run was cut short. Bit 9 and BIST_STATUS then hold what the
+collars found before the abort, or the previous run's results where the
+reset fell in the cycle of the start, so neither is a pass. The program
+starts a new run (01 or 00, then 11), which clears bit 10 and the results. On
+revision 1 and on the grade bit 10 reads 0.
 
 MBIST overwrites every memory and clears the state of the reference store.
 After the run, write 00 to BIST_CTRL and then reset the core (``rst_n`` low

@@ -93,6 +93,9 @@ r25    42c1905   both dies    make      both 1.06 GHz    as r24     as r24     0
 r26    d30bc6c   both dies    make      as r19 and r24   as r19,    as r24     0           four levels pass, four
                               signoff,                   r24                               digests match, every own
                               clean                                                        check passes; 1 h 21 min
+r27    756c58f   top ECO 2    metal     +51.0 / 0        +6.2       not run    0           6 spares in 2 groups, 25
+                              ECO,                                  (held)                 nets rerouted, frozen
+                              signed                                                       passes; flat +38.9 / +8.8
 =====  ========  ===========  ========  ===============  =========  =========  ==========  ===========================
 
 Records: r01_first_synthesis.rst, r02_taps_seven.rst, r03_tap_mode.rst,
@@ -113,7 +116,8 @@ r22, the 1.2 GHz grade's first synthesis and placement and the 1.06 GHz die's re
 r23_make_signoff.rst (excerpt r23_make_signoff.txt), r24_grade_closure.rst (excerpts
 r24_signoff_oce_part_1200.txt, r24_signoff_oce_top_1200.txt and r24_flat_timing.txt; the
 1.2 GHz grade routed and signed off, with the superseded layouts a to c that led to it),
-r25_26_make_signoff.rst (runs r25 and r26, excerpt r26_make_signoff.txt).
+r25_26_make_signoff.rst (runs r25 and r26, excerpt r26_make_signoff.txt),
+r27_eco2.rst (ECO 2, with the excerpt r27_signoff_oce_top_eco2.txt).
 The sign-off command's recorded figures are in signoff.csv.
 
 Pictures: r03_oce_top_place.png and r03_oce_part_place.png after global
@@ -126,3 +130,5 @@ show release 1.2.1 too (runs r22 and r23 as well). r21_oce_part_1200_placed.png 
 partition after global placement, in the same outline. r24_oce_part_1200_routed.png and
 r24_oce_top_1200_routed.png are the grade's routed levels, and r24_oce_top_1200_links.png
 the links across its south channel with their wires by layer (M4 blue, M6 red, M5 orange).
+r27_oce_top_eco2_region.png is ECO 2's changed region, from the register port's
+spare group 041 to the MBIST controller's group 046, with the changed nets' wires.

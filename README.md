@@ -12,20 +12,22 @@ time-shared solver, 22 SRAM macros, full scan and MBIST through an IEEE
 
 ![oce_top placed, run r16: west pin strip, XI, XQ, the top logic with its two macros, YI, YQ, the north strip and the south channel; logic grey, macros and partitions dark, decaps light blue, spare cell groups red](runs/r16_oce_top_spares.png)
 
-**Status: release 1.3, both dies signed off at both levels.** Release 1.3
-holds two dies built from the same RTL and the same locked testbench. The
-1.06 GHz die is release 1.2.1 unchanged: its layouts are those of release
-1.2, its clean rebuild matches the committed digests (`tapeout/`), and its
-IDCODE is 0x1CE01F0F. The 1.2 GHz grade runs `clk` at 833 ps in the same
-outline, pins, supply pins and bump pattern (levels `oce_part_1200` and
-`oce_top_1200`), reads IDCODE 0x8CE01F0F, and has layouts of its own, which
-gave SIGNOFF PASS at both levels in run r24 (layouts of commit c18e6b7) with
-every one of the project's own checks passing on them. `make signoff` builds
-and judges both dies from a clean checkout: in run r26 (commit d30bc6c) it
-gave SIGNOFF PASS at all four levels, matched all four digests and passed
-every own check, in 1 h 21 min. The
+**Status: release 1.4, signed off.** Release 1.4 holds the 1.06 GHz die at
+revision 2 and the 1.2 GHz grade of release 1.3. Revision 2 is ECO 2, a change
+in metal and vias alone on the released top of the 1.06 GHz die: the MBIST
+controller gets an abort flag, read as STATUS bit 10, and the IDCODE reads
+0x2CE01F0F. A scripted stage made it on spare cells of the released routed
+top, which matched its tapeout digest first, and routed only the changed nets
+with every other net held. The ECO'd top (level `oce_top_eco2`, with the
+released partition) gave SIGNOFF PASS with the release bars in run r27, with
+its base layers, cells, pins and every other net's wiring held to the
+released layout by sign-off, and every one of the die's own checks passing on
+it. `rtl/` and `tb/` are as released; the RTL and bench changes are patches in
+`eco/abort_flag/`. The grade (levels `oce_part_1200` and `oce_top_1200`,
+IDCODE 0x8CE01F0F) is release 1.3's, signed off in run r24. `make signoff`
+builds and judges all five levels from a clean checkout (run r28). The
 release note is doc/release.rst, and it gives the commands that rebuild each
-die and the earlier releases. The sign-off command `signoff` is the
+die, revision and earlier release. The sign-off command `signoff` is the
 project's sign-off; the project's own scripts cover only what it does not
 measure. The tools and which step each runs are in tools/README.rst.
 
@@ -33,9 +35,10 @@ measure. The tools and which step each runs are in tools/README.rst.
 
 ## Targets and results
 
-### The 1.06 GHz die
+### The 1.06 GHz die at revision 1
 
-Figures name the run (records in `runs/`) that produced them. The layouts
+Revision 2 keeps this partition and changes the top in metal alone (next
+section). Figures name the run (records in `runs/`) that produced them. The layouts
 are those of commit e53da24 (run r16, release 1.2); r19 is the sign-off of
 both levels on them in the main checkout under release 1.2.1's constraints
 (the files of commit 898e885, whose record it wrote), and r20 is `make signoff` of commit 898e885 in a clean checkout, which
@@ -90,6 +93,43 @@ was added to reach a size. The top's spare share is above the planned 1 to
 2% because the spare grid covers area, and the top's logic region is about
 20% utilized (specification, section Spare cells).
 
+### ECO 2: revision 2 of the 1.06 GHz die
+
+Revision 2 is the released top of the 1.06 GHz die changed in metal alone
+(specification, section ECO 2: MBIST abort flag), with the released
+partition. Its figures come from run r27 (record `runs/r27_eco2.rst`): the
+layout of commit 756c58f, which later commits rebuild byte for byte, signed
+off with `--record` and with the release bars in the main checkout, and the
+die's own checks on it (`make final-checks-eco2`). The limits are the top's
+locked ones (`signoff/oce_top.limits.toml`), which `signoff/oce_top_eco2.toml`
+includes, with the change's own goals.
+
+| target | limit | ECO'd top `oce_top_eco2` |
+|---|---|---|
+| whole sign-off | SIGNOFF PASS | PASS, 30 checks (r27) |
+| release bars (`--release`) | pass | pass, 31 checks, the record among them (r27, main checkout at c307eb4) |
+| metal-only change | cells, places, fill, base layers, pins and every other net's wiring as released | sign-off's frozen check: 0 changes on M1 to M9 and every cut layer outside the 25 changed nets, each of which changed; goals 0 cells added, removed, moved or resized (r27) |
+| tapeout digest of the released top | matches | matches (cells, places, base layers); fails on a copy with one cell moved (r27) |
+| the ECO'd top's digest of every layer | written for the next metal change | `tapeout/oce_top_eco2.digest`; fails on the released top on 13 metal and via layers alone (r27) |
+| spares | within each kind's reach of its loads | 6 in 2 groups: AOI22x1, AO22x1, OAI22x1 and SDFHx1 of group 046, OAI22x1 and NAND2x1 of group 041; gates 0.6 to 3.4 um from their loads, the flop's chain hops within 4.3 um of its 4.45 um reach (r27) |
+| nets rerouted | at most 30 (goal) | 25, 151.7 um of wire added (M2 to M7) (r27, `scripts/eco_wire.py`) |
+| each spare's delay against its model | compared | within -11.0 to +0.5 ps of the model for its kind, load and routed length (r27, `make topeco2-eco-delays`) |
+| equivalence | with the patched RTL's synthesized netlist | pass (r27) |
+| clk setup, every mode but shift, slow corner | slack >= 0 | +51.0 ps (r27), as released |
+| hold, every mode, fast corner | slack >= 0 | +6.2 ps (r27), the released detector input |
+| shift hold on the flop's two new chain links, fast corner | slack >= 0 | +21.6 and +45.4 ps (r27) |
+| flat timing across the hierarchy | slack >= 0 | setup +38.9 ps, hold +8.8 ps; every partition endpoint within 0.2 ps of the partition alone (r27) |
+| clock latency at the partitions' port registers | within 15 ps | -6.7 to +8.8 ps slow, +6.0 to +11.8 ps fast; the new flop at 282.2 ps slow against the top registers' mean of 282.3 ps (r27) |
+| SLVT share, hold buffers | 32% of cells, 10% of cell area | 7.1%, 1.64% (r27) |
+| static IR drop, power | 2.0% top | 1.33% VDD, 1.31% VSS; 215.0 mW (r27) |
+| scan chains | 32 within 2% of the mean, the used spare flop stitched | 32 chains of 700 to 702, the flop in chain 23, all shifting on the ECO'd netlist; floorplan and scan check 1,802 items; the used-spare copy fails (r27) |
+| MBIST through the TAP on the final netlist, 943 ps | 22 faults at their address, IDCODE 0x2CE01F0F | all pass, IDCODE 2ce01f0f, version 2 (r27) |
+| four-state reset check, bench in four states | pass | pass; the patched bench 12 of 12, its `tap` run with aborts in a run, in the drain and in the start's cycle, a complete run and a core reset after an abort (r27) |
+| abort flag's unit bench | every case | 58 of 58; fails on a copy that misses the start's cycle (`make abort-unit abort-unit-bad`) |
+| the stage's refusals | each refused with its reason | 7 of 7 on the partition's placement (`make part-eco-refusals`, in CI) |
+
+![ECO 2, run r27: the changed region of the 1.06 GHz top from the register port's spare group 041 (upper left) to the MBIST controller's group 046 (lower right), used spares orange, the changed nets' wires by layer](runs/r27_oce_top_eco2_region.png)
+
 ### The 1.2 GHz grade
 
 The grade's figures come from the layouts of commit c18e6b7 and their
@@ -134,6 +174,19 @@ placement, which is fixed.
 | the 1.06 GHz die | unchanged | rebuilds match its digests after every change of this release (r24 to r26) | the same |
 
 ## Closed and open
+
+Closed in release 1.4 (runs r27 and r28): ECO 2, the MBIST abort flag as
+STATUS bit 10 and revision 2, made in metal on the released top of the
+1.06 GHz die by a scripted stage (R32 to R36). The stage starts from the
+released top once it matches its digest, finds its join points by query,
+puts each gate on the nearest spare of its kind within that kind's reach and
+the flop on an ungated core leaf between two chain neighbours, routes only
+the changed nets with every other net held, and refuses what metal cannot do.
+Sign-off holds every other net's wiring and the base layers to the released
+layout, and the die's own checks pass on the ECO'd top. The specification
+gives the reach of every spare kind at both periods. `make signoff` builds and
+judges ECO 2 after the released layouts' digest check, and `make views` writes
+revision 2's views with the chain listing keyed by IDCODE 0x2CE01F0F.
 
 Closed in release 1.3 (runs r21 to r25): the 1.2 GHz grade, routed at 833
 ps in the fixed outline at both levels and signed off under its own locked
@@ -187,15 +240,27 @@ Open:
 - The top bench's own runs drive both BIST_CTRL bits on one `tck` edge, so
   the bits' landing order is tested only in the unit bench.
 - Hold at the detector inputs stays the thinnest on the 1.06 GHz die: +5.3
-  ps at the fast corner on the top (r19), +8.8 ps in flat timing. The grade's
+  ps at the fast corner on the top (r19), +6.2 ps on revision 2 (r27), +8.8
+  ps in flat timing. The grade's
   top holds by +5.2 ps at sign-off and in flat timing (r24).
 - The grade's link stages for YQ stand between the top logic and YI, none
   under YQ itself; every link path has slack (r24).
 - The 1.06 GHz die keeps 36 partition outputs that also feed logic inside.
   Its endpoint comparison passes, and it stays as released.
-- No ECO stage is on main: the next metal-only change must start by
-  `make digest-check` and stop on a difference, and that stage is not yet
-  written.
+- Spares after ECO 2: group 046 has no AOI22x1, AO22x1, OAI22x1 or flop
+  left and group 041 no OAI22x1, so a later fix near the MBIST controller or
+  the register port takes those kinds from groups farther away. A fix through
+  XOR2x1, AO22x1 or SDFHx1 at the far end of a cell's reach is a limit of
+  both dies' databases (specification, section Spare cells).
+- Revision bit 28 cannot move from its tie-high to its tie-low by its via and
+  a piece of M2 alone, since the tie-low's pin lies below the via's M2 track;
+  the router straps it with every other net held (r27).
+- ECO 2's top holds by +6.2 ps at `yq_dec_context[2]`, 1.0 ps more than the
+  released top on the same path; the difference has not been traced.
+- The sign-off command's DRC runs on a sample of the die's windows (137 of
+  684), so it need not cover a change's region; the router's own check covers
+  every net that ECO 2 routed.
+- The grade gets no abort flag; its STATUS bit 10 reads 0.
 
 ## Building and testing
 
@@ -210,8 +275,10 @@ MBIST controller and the TAP, the partition's flow through global placement
 with its equivalence check and floorplan checks, the top bench in the
 four-state simulator with its forced deadline miss, the grade's bench with
 the wrong IDCODE, the grade's partition through global placement with its
-floorplan check, and the early constraint runs of all four levels. `.ci/run`
-calls it.
+floorplan check, the early constraint runs of all four levels, and for ECO 2
+the lock, design and bench checks on the patched copy, the abort flag's unit
+bench with its failing copy, the patched top bench, and the metal-only
+stage's seven refusals on the partition's placement. `.ci/run` calls it.
 
 Other targets: `make part-place` and `make top-place` (flow to global
 placement; `part1200-` and `top1200-` run the same stages for the 1.2 GHz
@@ -219,18 +286,23 @@ grade), `make trial-1200` (the grade's partition placed and its top
 synthesized, with the figures of run r21), `make function`, `make early`, `make check`, `make latency`,
 `make simchecks` (four-state reset check and MBIST through the TAP on the
 RTL), `make simchecks-netlist` (the same on the synthesized netlists),
-`make signoff` (both levels of both dies to GDS, the whole sign-off of the
-four levels, then each die's own checks on its final layouts: SLVT and
+`make topeco2-gds` (ECO 2: the released top's digest check, then the
+metal-only stage on it and its GDS), `make signoff` (both levels of both dies
+to GDS and ECO 2 on the rebuilt top, the whole sign-off of the five levels,
+then each die's own checks on its final layouts, revision 2 among them: SLVT and
 hold-buffer shares, flat timing with the clock latency check and the
 comparison of every partition endpoint alone and in place, floorplan and
 scan checks with the used-spare copy, scan shift, four-state and MBIST
 simulations on the final netlists at the die's clk, the bench in four states,
 and on the grade the links' layer check; then latency, the MBIST
 controller's and the TAP's unit benches, the forced deadline miss, the
-grade's bench with the wrong IDCODE, and the four digests with their
-moved-cell copies), `make views` (each die's hand-off views, the 1.06 GHz
-die's under `build/views/` and the grade's under `build/views_1200/`, each
-with a manifest), `make top1200-switching-estimate` (the loop under the
+grade's bench with the wrong IDCODE, the abort flag's benches, and the five
+digests with their moved-cell copies; on ECO 2 also its frozen exceptions
+against the stage's changed nets, the released top's digest, each spare's
+delay against its model, the wire by layer and the picture of the changed
+region), `make views` (hand-off views: revision 2 of the 1.06 GHz die under
+`build/views/`, revision 1 under `build/views_rev1/` and the grade under
+`build/views_1200/`, each with a manifest), `make top1200-switching-estimate` (the loop under the
 router's estimate of inputs switching together), `make link-layers` and
 `make digest-write` (the
 digests in `tapeout/`, written only at a tapeout).
@@ -248,7 +320,8 @@ go under `build/`.
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` holds the project's models of the three SRAM macros |
 | `tb/` | the self-checking top-level bench and its expected values (`tb/vectors/`, generated by `model/make_vectors.py`) |
 | `model/` | the bit-exact reference model and the solver's arithmetic |
-| `tests/` | unit benches, the four-state reset check, the MBIST bench, the top bench with a forced deadline miss |
+| `tests/` | unit benches, the four-state reset check, the MBIST bench, the top bench with a forced deadline miss, the metal-only stage's refusal cases (`tests/cases/eco/`) |
+| `eco/` | ECO 2's RTL and bench patches and its gate-level patch |
 | `tapeout/` | the digests of the taped-out layouts, written by `scripts/layout_digest.py` |
 | `flow/` | constraints by mode (`flow/sdc/`), floorplan, power grid, scan and placement scripts, settings by stage |
 | `tools/` | the tool command lines, the synthesis script and notes on the tools |
