@@ -650,5 +650,7 @@ pass, the status column says so.
      - ``make signoff`` builds ECO 2 after the released top's digest check,
        signs it off and runs the die's own checks on it.
      - ``make signoff`` from a clean checkout
-     - see run r28
+     - fixed: ``make signoff`` from a clean checkout of c307eb4 rebuilt ECO
+       2 byte for byte, gave SIGNOFF PASS at all five levels and passed every
+       own check of the three layouts in 1 h 29 min (r28)
 

@@ -43,8 +43,10 @@ release 1.3 and reads bit 10 as 0.
   (``build/views_rev1/``) and the grade's (``build/views_1200/``).
 
 ECO 2 was signed off in run r27 (SIGNOFF PASS, 30 checks, with the release
-bars) with every own check of the die passing on it; run r28 is ``make
-signoff`` from a clean checkout.
+bars) with every own check of the die passing on it. Run r28, ``make
+signoff`` from a clean checkout of commit c307eb4, rebuilt ECO 2 byte for
+byte, gave SIGNOFF PASS at all five levels, matched all five digests and
+passed every own check in 1 h 29 min.
 
 Each die and revision is rebuilt by its own targets; ``make signoff`` runs
 them all::

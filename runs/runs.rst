@@ -96,6 +96,9 @@ r26    d30bc6c   both dies    make      as r19 and r24   as r19,    as r24     0
 r27    756c58f   top ECO 2    metal     +51.0 / 0        +6.2       not run    0           6 spares in 2 groups, 25
                               ECO,                                  (held)                 nets rerouted, frozen
                               signed                                                       passes; flat +38.9 / +8.8
+r28    c307eb4   five levels  make      as r19, r27      as r19,    as r27,    0           five levels pass, five
+                              signoff,  and r24          r27, r24   r24                    digests match, every own
+                              clean                                                        check passes; 1 h 29 min
 =====  ========  ===========  ========  ===============  =========  =========  ==========  ===========================
 
 Records: r01_first_synthesis.rst, r02_taps_seven.rst, r03_tap_mode.rst,
@@ -117,7 +120,8 @@ r23_make_signoff.rst (excerpt r23_make_signoff.txt), r24_grade_closure.rst (exce
 r24_signoff_oce_part_1200.txt, r24_signoff_oce_top_1200.txt and r24_flat_timing.txt; the
 1.2 GHz grade routed and signed off, with the superseded layouts a to c that led to it),
 r25_26_make_signoff.rst (runs r25 and r26, excerpt r26_make_signoff.txt),
-r27_eco2.rst (ECO 2, with the excerpt r27_signoff_oce_top_eco2.txt).
+r27_eco2.rst (ECO 2, with the excerpts r27_signoff_oce_top_eco2.txt and
+r27_release_oce_top_eco2.txt), r28_make_signoff.rst (excerpt r28_make_signoff.txt).
 The sign-off command's recorded figures are in signoff.csv.
 
 Pictures: r03_oce_top_place.png and r03_oce_part_place.png after global

@@ -25,7 +25,9 @@ released layout by sign-off, and every one of the die's own checks passing on
 it. `rtl/` and `tb/` are as released; the RTL and bench changes are patches in
 `eco/abort_flag/`. The grade (levels `oce_part_1200` and `oce_top_1200`,
 IDCODE 0x8CE01F0F) is release 1.3's, signed off in run r24. `make signoff`
-builds and judges all five levels from a clean checkout (run r28). The
+builds and judges all five levels: in run r28, from a clean checkout of
+commit c307eb4, it rebuilt ECO 2 byte for byte, gave SIGNOFF PASS at all five
+levels, matched all five digests and passed every own check, in 1 h 29 min. The
 release note is doc/release.rst, and it gives the commands that rebuild each
 die, revision and earlier release. The sign-off command `signoff` is the
 project's sign-off; the project's own scripts cover only what it does not
@@ -106,7 +108,7 @@ includes, with the change's own goals.
 
 | target | limit | ECO'd top `oce_top_eco2` |
 |---|---|---|
-| whole sign-off | SIGNOFF PASS | PASS, 30 checks (r27) |
+| whole sign-off | SIGNOFF PASS | PASS, 30 checks (r27; again from a clean checkout of c307eb4, r28) |
 | release bars (`--release`) | pass | pass, 31 checks, the record among them (r27, main checkout at c307eb4) |
 | metal-only change | cells, places, fill, base layers, pins and every other net's wiring as released | sign-off's frozen check: 0 changes on M1 to M9 and every cut layer outside the 25 changed nets, each of which changed; goals 0 cells added, removed, moved or resized (r27) |
 | tapeout digest of the released top | matches | matches (cells, places, base layers); fails on a copy with one cell moved (r27) |
