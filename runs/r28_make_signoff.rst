@@ -1,5 +1,5 @@
 r28: make signoff of release 1.4 from a clean checkout
-=====================================================
+======================================================
 
 ``make signoff`` ran in a fresh clone of commit c307eb4 with an empty build
 folder. It rebuilt both levels of both dies, checked the rebuilt 1.06 GHz top
