@@ -127,8 +127,8 @@ includes, with the change's own goals.
 | scan chains | 32 within 2% of the mean, the used spare flop stitched | 32 chains of 700 to 702, the flop in chain 23, all shifting on the ECO'd netlist; floorplan and scan check 1,802 items; the used-spare copy fails (r27) |
 | MBIST through the TAP on the final netlist, 943 ps | 22 faults at their address, IDCODE 0x2CE01F0F | all pass, IDCODE 2ce01f0f, version 2 (r27) |
 | four-state reset check, bench in four states | pass | pass; the patched bench 12 of 12, its `tap` run with aborts in a run, in the drain and in the start's cycle, a complete run and a core reset after an abort (r27) |
-| abort flag's unit bench | every case | 58 of 58; fails on a copy that misses the start's cycle (`make abort-unit abort-unit-bad`) |
-| the stage's refusals | each refused with its reason | 7 of 7 on the partition's placement (`make part-eco-refusals`, in CI) |
+| abort flag's unit bench | every case | 58 of 58; fails on a copy that misses the start's cycle (`make abort-unit abort-unit-bad`, r27 at c307eb4; again in r28) |
+| the stage's refusals | each refused with its reason | 7 of 7 on the partition's placement (`make part-eco-refusals`, r27 at 842daeb; in CI at eef2cc8, 32 of 32 steps in 12 min 9 s) |
 
 ![ECO 2, run r27: the changed region of the 1.06 GHz top from the register port's spare group 041 (upper left) to the MBIST controller's group 046 (lower right), used spares orange, the changed nets' wires by layer](runs/r27_oce_top_eco2_region.png)
 
