@@ -7,6 +7,9 @@ LEVELS = oce_part oce_top
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/patterns_serial.mk
+include tools/patterns.mk
+include flow/test/program.mk
 
 .PHONY: all synth place views vectors function trial-1200 early check latency ci signoff final-checks clean
 
@@ -65,6 +68,16 @@ signoff: part-gds part-abstract top-gds part1200-gds part1200-abstract top1200-g
 	$(MAKE) topeco2-eco-start topeco2-gds topeco2-eco-synth
 	$(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS),$(SIGNOFF) run signoff/$(level).toml --out $(SIGNOFF_BUILD)/$(level) &&) true
 	$(MAKE) final-checks
+	$(MAKE) test-program
+
+# Test programs of both released dies from their final netlists, their digests and their proof,
+# then the generator's own tests
+.PHONY: test-program
+test-program:
+	$(MAKE) program-rev2 program-grade
+	$(MAKE) program-digest-check program-digest-bad
+	$(MAKE) program-proof-rev2 program-proof-grade
+	$(MAKE) atpg-tests
 
 # Own checks of the targets that the sign-off command does not measure: those of each die on its
 # final layouts and netlists, then the unit benches, the bad inputs of the benches and the digests
@@ -177,8 +190,19 @@ $(PYTHON) scripts/scan_chains.py --top-def $(FLOW_BUILD)/$(2)/final.def --partit
 
 endef
 
-# Views of release 1.4: the 1.06 GHz die at revision 2 (the released partition and the ECO'd top),
-# revision 1 (its start) and the 1.2 GHz grade, each in a folder of its own
+# A released die's test program in its views (make program-rev2 and program-grade build them)
+define program_views
+@for file in $(foreach model,$(ATPG_MODELS),$(ATPG_BUILD)/$(1)/$(model)/program.stil.gz) $(ATPG_BUILD)/$(1)/coverage.rpt; do \
+  test -s $$file || { echo "FAIL: no $$file (make program-$(1))"; exit 1; }; done
+mkdir -p $(2)/test_program
+$(foreach model,$(ATPG_MODELS),cp $(ATPG_BUILD)/$(1)/$(model)/program.stil.gz $(2)/test_program/oce_top_$(model).stil.gz;)
+cp $(ATPG_BUILD)/$(1)/coverage.rpt $(2)/test_program/oce_top_test_coverage.rpt
+
+endef
+
+# Views of release 1.5: the 1.06 GHz die at revision 2 (the released partition and the ECO'd top)
+# and the 1.2 GHz grade, each with its test program, and revision 1 (ECO 2's start), each in a
+# folder of its own
 VIEWS_BUILD_REV1 ?= build/views_rev1
 VIEWS_BUILD_1200 ?= build/views_1200
 views_manifest = $(PYTHON) scripts/views_manifest.py --views $(1) --flow $(FLOW_BUILD) --signoff $(SIGNOFF_BUILD) \
@@ -192,9 +216,11 @@ views:
 	$(MAKE) part-view-check topeco2-view-check VIEWS_BUILD=$(VIEWS_BUILD)
 	$(MAKE) part-view-check top-view-check VIEWS_BUILD=$(VIEWS_BUILD_REV1)
 	$(MAKE) part1200-view-check top1200-view-check VIEWS_BUILD=$(VIEWS_BUILD_1200)
-	$(call views_manifest,$(VIEWS_BUILD),oce_part,oce_top_eco2)
+	$(call program_views,rev2,$(VIEWS_BUILD))
+	$(call program_views,grade,$(VIEWS_BUILD_1200))
+	$(call views_manifest,$(VIEWS_BUILD),oce_part,oce_top_eco2) --test-program $(ATPG_BUILD)/rev2
 	$(call views_manifest,$(VIEWS_BUILD_REV1),oce_part,oce_top)
-	$(call views_manifest,$(VIEWS_BUILD_1200),oce_part_1200,oce_top_1200)
+	$(call views_manifest,$(VIEWS_BUILD_1200),oce_part_1200,oce_top_1200) --test-program $(ATPG_BUILD)/grade
 
 # Tapeout digest
 # Each level's cell places and GDS base layers, written at tapeout into tapeout/ and

@@ -74,6 +74,12 @@ step part_floorplan_bad make part-check-bad
 step part_floorplan_spare_bad make part-check-spare-bad
 step part_eco_refusals make part-eco-refusals
 
+# The test-pattern generator: its own tests with their spoiled copies, then the stuck-at
+# generator with a pattern cap on this placement at one thread and at four, and its first
+# patterns shifted through the partition's chains
+step atpg_tests make atpg-tests ATPG_CORE_TEST_OPTIONS="--graphs 12 --large 1"
+step program_ci make program-ci
+
 # Constraints at both levels
 step part_early verdict build/ci/part_early \
   signoff run signoff/oce_part.toml --early build/flow/oce_part/place.def --out build/ci/signoff/oce_part.early

@@ -121,6 +121,9 @@ def main():
                         help="layout of a level in --flow, and its sign-off run and configuration, if not the level's own")
     parser.add_argument("--scan-chains", metavar="LEVEL", help="level whose folder holds the scan chain listing")
     parser.add_argument("--run", default="", help="name of the run that made the views")
+    parser.add_argument("--test-program", type=Path, metavar="DIR",
+                        help="the die's test program (the generator's folder), whose STIL and coverage report "
+                             "the views carry under test_program/")
     parser.add_argument("levels", nargs="*")
     args = parser.parse_args()
 
@@ -171,6 +174,17 @@ def main():
     except (ViewError, OSError, KeyError) as error:
         print(f"views_manifest.py: {error}", file=sys.stderr)
         return 1
+
+    # The test program: its STIL of each fault model and its coverage report
+    if args.test_program:
+        top = args.levels[-1]
+        for name, kind, source in ((f"{top}_stuck.stil.gz", "stil", "stuck/program.stil.gz"),
+                                   (f"{top}_transition.stil.gz", "stil", "transition/program.stil.gz"),
+                                   (f"{top}_test_coverage.rpt", "coverage", "coverage.rpt")):
+            rows[f"test_program/{name}"] = {"level": top, "layout": layouts[top], "kind": kind, "corner": "",
+                                            "mode": "", "source": str(args.test_program / source),
+                                            "signoff_run": "", "recorded_as": str(args.test_program / source),
+                                            "rtl_as_signed_off": "-"}
 
     # Every expected view is present and not empty, and nothing else lies in the folder.
     for name, row in rows.items():
