@@ -42,10 +42,12 @@ PATTERN_SETUP = flow/test/oce_top_setup.txt
 pattern_design = $(if $(PATTERN_TOP_NETLIST),--top-netlist $(PATTERN_TOP_NETLIST)) --partition-netlist $(PATTERN_PART_NETLIST)
 pattern_netlists = $(PATTERN_TOP_NETLIST) $(PATTERN_PART_NETLIST)
 
-# Runs: one thread each and the simulator's steady mode, in which a long run keeps its pace and its
-# memory (without it the time a pattern grew from 0.4 s to over 10 s within 20 patterns of the top).
+# Runs: one thread each, in the simulator's steady mode, and rows of at most 40 patterns. Without
+# the steady mode the time a pattern of the top grew from 0.4 s to over 10 s within 20 patterns.
+# With it the pace holds for about 50 patterns of the top in one run and then collapses in the
+# same way, whatever the patterns, so a longer range is cut into rows that start afresh.
 PATTERN_JOBS ?= 4
-PATTERN_CHUNK ?= 250
+PATTERN_CHUNK ?= 40
 PATTERN_SEED ?= 1
 PATTERN_ROW_TIMEOUT ?= 7200
 PATTERN_OPTIONS = --timescale 1ns/1ps --seed $(SIM_SEED) --threads 1 --build-threads $(SIM_THREADS) --repeat -nospecify
@@ -93,6 +95,7 @@ patterns-data:
 	$(PATTERN_SCRIPT) bench --patterns $(PATTERN_SET) $(pattern_design) --constraints $(PATTERN_CONSTRAINTS) \
 	  $(if $(PATTERN_TOP_NETLIST),--setup $(PATTERN_SETUP)) --chains $(PATTERN_CHAINS) --out $(PATTERN_DATA)
 	$(call pattern_file_list,$(PATTERN_DATA)/files.f,$(pattern_netlists),$(PATTERN_DATA))
+	@sha256sum $(PATTERN_SET) | tee $(PATTERN_DATA)/set.sha256
 
 # The whole set in rows of PATTERN_CHUNK patterns
 patterns-sim: patterns-data $(PATTERN_CELL_DIR)/.copied
@@ -136,7 +139,8 @@ patterns-fail-demo: patterns-data $(PATTERN_CELL_DIR)/.copied
 	$(sim_verdict)
 
 # Scratch sets before the generator's exist: random loads, expects recorded on the netlists with
-# the functional inputs and the macros' read data unknown
+# the functional inputs and the macros' read data unknown. A batch row writes its files into a
+# root of its own under the batch folder, so the captures are gathered from there.
 SCRATCH_COUNT ?= 40
 SCRATCH_RUN = $(PATTERN_BUILD)/scratch/$(PATTERN_DIE)_$(PATTERN_MODEL)
 
@@ -154,7 +158,6 @@ patterns-scratch: $(PATTERN_CELL_DIR)/.copied
 	  --record $(abspath $(SCRATCH_RUN))/captured --out $(SCRATCH_RUN)/record/rows.txt
 	$(call pattern_batch,$(SCRATCH_RUN)/record/files.f,$(PATTERN_TOP),$(SCRATCH_RUN)/record/rows.txt,$(SCRATCH_RUN)/record,)
 	$(PATTERN_SCRIPT) verdict --rows $(SCRATCH_RUN)/record/rows.txt --results $(SCRATCH_RUN)/record --count $(SCRATCH_COUNT)
-	@# Rows write their files into a root of their own under the batch folder
 	find $(SCRATCH_RUN)/record/batch/rows -path '*/root/*' -name 'captured_*.txt' -exec cat {} + > $(SCRATCH_RUN)/captured.txt
 	$(PATTERN_SCRIPT) record --patterns $(SCRATCH_RUN)/unknown.txt.gz --record $(SCRATCH_RUN)/captured.txt \
 	  --out $(SCRATCH_RUN)/patterns.txt.gz
@@ -167,6 +170,7 @@ DEFECT_SEED ?= 1
 DEFECT_OTHER_EACH ?= 4
 DEFECT_CHAIN_SHARE ?= 0.2
 DEFECT_WINDOW ?= 0
+DEFECT_SPAN ?= 0
 DEFECT_CHUNK ?= $(PATTERN_CHUNK)
 DEFECT_CHAIN_BENCH ?= serial
 DEFECT_MODELS = $(SIM_MACRO_MODELS) $(pattern_cell_files)
@@ -177,7 +181,7 @@ defects-plant: patterns-data $(PATTERN_CELL_DIR)/.copied
 	$(call pattern_check_inputs,$(PATTERN_FAULTS))
 	$(DEFECT_SCRIPT) plant --faults $(PATTERN_FAULTS) --patterns $$(cat $(PATTERN_DATA)/count.txt) $(pattern_design) \
 	  --cells $(DEFECT_MODELS) --count $(DEFECT_COUNT) --chain-share $(DEFECT_CHAIN_SHARE) \
-	  --other-each $(DEFECT_OTHER_EACH) --window $(DEFECT_WINDOW) --chunk $(DEFECT_CHUNK) --seed $(DEFECT_SEED) \
+	  --other-each $(DEFECT_OTHER_EACH) --window $(DEFECT_WINDOW) --span $(DEFECT_SPAN) --chunk $(DEFECT_CHUNK) --seed $(DEFECT_SEED) \
 	  --out $(DEFECT_RUN)/plant
 	$(call pattern_file_list,$(DEFECT_RUN)/plant/parallel.f,$(defect_netlists),$(PATTERN_DATA))
 
@@ -196,11 +200,11 @@ defect_chain_plusargs = +vectors=$(DEFECT_SERIAL)/vectors.txt $(if $(PATTERN_TOP
 defect-chain-program: defects-plant
 	$(MAKE) --no-print-directory -f tools/patterns.mk defect-chain-vectors PATTERN_DIE=$(PATTERN_DIE) \
 	  PATTERN_MODEL=$(PATTERN_MODEL) PATTERN_SET=$(PATTERN_SET) PATTERN_RUN=$(PATTERN_RUN) DEFECT_RUN=$(DEFECT_RUN) \
-	  SERIAL_BUILD=$(PATTERN_BUILD) SERIAL_COUNT=1 SERIAL_PART_COUNT=1 \
+	  SERIAL_BUILD=$(PATTERN_BUILD)/serial SERIAL_COUNT=1 SERIAL_PART_COUNT=1 \
 	  SERIAL_TOP_NETLIST=$(PATTERN_TOP_NETLIST) SERIAL_CHAINS=$(PATTERN_CHAINS) \
 	  SERIAL_PART_ALONE=$(PATTERN_PART_NETLIST) SERIAL_PART_CHAINS=$(PATTERN_CHAINS) \
 	  SERIAL_FILES="$(PATTERN_DEFECT) $(defect_netlists)" SERIAL_PART_FILES="$(PATTERN_DEFECT) $(defect_netlists)"
-defect-chain-vectors:
+defect-chain-vectors: $(SERIAL_CELL_DIR)/.copied
 	$(call serial_stil,$(defect_serial_level),$(PATTERN_SET),$(DEFECT_SERIAL),--first 1)
 	$(call serial_vectors,$(defect_serial_level),$(DEFECT_SERIAL))
 else
@@ -212,14 +216,28 @@ endif
 .PHONY: defect-chain-program defect-chain-vectors
 
 defects-run: defects-plant defect-chain-program
-	$(call pattern_batch,$(DEFECT_RUN)/plant/parallel.f,$(PATTERN_TOP),$(DEFECT_RUN)/plant/parallel_lanes.txt,$(DEFECT_RUN)/parallel,)
 	$(call pattern_batch,$(defect_chain_files),$(defect_chain_top),$(DEFECT_RUN)/plant/chain_lanes.txt,$(DEFECT_RUN)/chain,$(defect_chain_plusargs))
+	$(call pattern_batch,$(DEFECT_RUN)/plant/parallel.f,$(PATTERN_TOP),$(DEFECT_RUN)/plant/parallel_lanes.txt,$(DEFECT_RUN)/parallel,)
 	$(MAKE) --no-print-directory -f tools/patterns.mk defects-summary PATTERN_DIE=$(PATTERN_DIE) PATTERN_MODEL=$(PATTERN_MODEL) \
 	  PATTERN_SET=$(PATTERN_SET) PATTERN_RUN=$(PATTERN_RUN) DEFECT_RUN=$(DEFECT_RUN) DEFECT_CHAIN_BENCH=$(DEFECT_CHAIN_BENCH)
 
+# A batch row's log sometimes lacks lines that the row printed (seen on a few rows in 300, whose
+# exit status was right). Such rows run again alone, and their logs replace the batch's.
+defect_summary = $(DEFECT_SCRIPT) summarize --plant $(DEFECT_RUN)/plant --parallel $(DEFECT_RUN)/parallel \
+  --chain $(DEFECT_RUN)/chain --chain-bench $(DEFECT_CHAIN_BENCH)
 defects-summary:
-	@$(DEFECT_SCRIPT) summarize --plant $(DEFECT_RUN)/plant --parallel $(DEFECT_RUN)/parallel --chain $(DEFECT_RUN)/chain \
-	  --chain-bench $(DEFECT_CHAIN_BENCH) > $(DEFECT_RUN)/summary.txt; status=$$?; cat $(DEFECT_RUN)/summary.txt; exit $$status
+	@$(defect_summary) --unjudged $(DEFECT_RUN)/unjudged.txt > $(DEFECT_RUN)/summary_batch.txt; \
+	if [ -s $(DEFECT_RUN)/unjudged.txt ]; then \
+	  echo "$$(grep -c . $(DEFECT_RUN)/unjudged.txt) rows without the defect's confirmation in the batch's log, run again alone:"; \
+	  while read -r bench row plusargs; do \
+	    if [ $$bench = parallel ]; then files=$(DEFECT_RUN)/plant/parallel.f; top=$(PATTERN_TOP); more=""; \
+	    else files=$(defect_chain_files); top=$(defect_chain_top); more="$(defect_chain_plusargs)"; fi; \
+	    $(PATTERN_SIM) -f $$files --top $$top $$more $$plusargs > $(DEFECT_RUN)/$$bench/logs/$$row.log 2>&1; \
+	    rc=$$?; echo "  $$bench row $$row: exit $$rc"; \
+	    sed -i "s/^$$row [0-9]*$$/$$row $$rc/" $(DEFECT_RUN)/$$bench/status.txt; \
+	  done < $(DEFECT_RUN)/unjudged.txt; \
+	fi; \
+	$(defect_summary) > $(DEFECT_RUN)/summary.txt; status=$$?; cat $(DEFECT_RUN)/summary.txt; exit $$status
 
 # The check on a bad input: a copy of the fault list in which a few faults that no pattern can
 # detect (untestable, redundant, tied or unused) are called detected by pattern 0. Each of them
@@ -230,7 +248,7 @@ defects-fail-demo: patterns-data $(PATTERN_CELL_DIR)/.copied
 	$(DEFECT_SCRIPT) spoil --faults $(PATTERN_FAULTS) --count 3 --seed $(DEFECT_SEED) --out $(DEFECT_DEMO)/faults.tsv.gz
 	@rc=0; $(MAKE) --no-print-directory -f tools/patterns.mk defects-run PATTERN_DIE=$(PATTERN_DIE) PATTERN_MODEL=$(PATTERN_MODEL) \
 	  PATTERN_SET=$(PATTERN_SET) PATTERN_RUN=$(PATTERN_RUN) PATTERN_FAULTS=$(DEFECT_DEMO)/faults.tsv.gz DEFECT_RUN=$(DEFECT_DEMO) \
-	  DEFECT_COUNT=3 DEFECT_OTHER_EACH=0 DEFECT_CHAIN_SHARE=0 DEFECT_CHAIN_BENCH=flush > $(DEFECT_DEMO)/run.log 2>&1 || rc=$$?; \
+	  DEFECT_COUNT=3 DEFECT_OTHER_EACH=0 DEFECT_CHAIN_SHARE=0 DEFECT_SPAN=$(PATTERN_CHUNK) > $(DEFECT_DEMO)/run.log 2>&1 || rc=$$?; \
 	  missed=$$(grep -c "^MISSED detected" $(DEFECT_DEMO)/summary.txt 2>/dev/null); \
 	  if [ $$rc -ne 0 ] && [ "$$missed" = 3 ] && grep -q "^DEFECTS FAIL" $(DEFECT_DEMO)/summary.txt; then \
 	    echo "failed as it must  $(DEFECT_DEMO)/summary.txt"; grep -E "^(MISSED|DEFECTS)" $(DEFECT_DEMO)/summary.txt; \
