@@ -77,7 +77,7 @@ step part_eco_refusals make part-eco-refusals
 # The test-pattern generator: its own tests with their spoiled copies, then the stuck-at
 # generator with a pattern cap on this placement at one thread and at four, and its first
 # patterns shifted through the partition's chains
-step atpg_tests make atpg-tests ATPG_CORE_TEST_OPTIONS="--graphs 12 --large 1"
+step atpg_tests make atpg-tests ATPG_CORE_TEST_OPTIONS="--graphs 12 --large 1" ATPG_MODEL_TEST_OPTIONS=--placed-only
 step program_ci make program-ci
 
 # Constraints at both levels

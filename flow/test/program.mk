@@ -43,15 +43,17 @@ $(ATPG_LIB): scripts/atpg/core.c
 atpg-lib: $(ATPG_LIB)
 
 # The generator's own tests, each seen to fail on a spoiled copy of the generator. CI runs the
-# core's test on fewer random graphs.
+# core's test on fewer random graphs, and the model's on the partition's placement, since it has no
+# final netlists.
 ATPG_CORE_TEST_OPTIONS ?=
+ATPG_MODEL_TEST_OPTIONS ?=
 ATPG_SPOILS = xor:gen_logic capture:gen_logic hold:gen_gate launch:gen_logic
 atpg-tests: $(ATPG_LIB)
 	$(PYTHON) tests/atpg/test_core.py --lib $(ATPG_LIB) $(ATPG_CORE_TEST_OPTIONS)
 	$(PYTHON) tests/atpg/test_core.py --lib $(ATPG_LIB) $(ATPG_CORE_TEST_OPTIONS) --spoil \
 	  > $(ATPG_BUILD)/test_core_spoiled.log 2>&1; test $$? -eq 1 || { tail -n 5 $(ATPG_BUILD)/test_core_spoiled.log; exit 1; }
 	@echo "the core's test failed on the spoiled core, as it must"
-	$(PYTHON) tests/atpg/test_model.py
+	$(PYTHON) tests/atpg/test_model.py $(ATPG_MODEL_TEST_OPTIONS)
 	$(PYTHON) tests/atpg/run_tests.py
 	@for spoil in $(ATPG_SPOILS); do \
 	  $(PYTHON) tests/atpg/run_tests.py --spoil $${spoil%%:*} --cases $${spoil#*:} > $(ATPG_BUILD)/spoil_$${spoil%%:*}.log 2>&1; \
@@ -158,6 +160,11 @@ program-ci: $(ATPG_LIB)
 # against the program's, the bad copies (a carrier's load bit inverted, an expected bit flipped),
 # planted defects, and a sample of the undetectable classes proven outside the generator
 PROOF_DEFECTS ?= 300
+# A detected defect runs its first detecting pattern alone. The control rows, which plant nothing,
+# and the defects of the other classes run the first PROOF_SPAN patterns: the parallel load costs
+# seconds a pattern on the die, so whole sets stay with the serial runs.
+PROOF_SPAN ?= 20
+PROOF_JOBS ?= 8
 PROOF_UNDETECTABLE ?= 200
 program_patterns = $$(zcat $(call program_dir,$(1))/$(2)/patterns.txt.gz | awk '$$1 == "patterns" {print $$2; exit}')
 program_serial = $(MAKE) --no-print-directory -f tools/patterns_serial.mk PYTHON=$(PYTHON) \
@@ -166,7 +173,8 @@ program_serial = $(MAKE) --no-print-directory -f tools/patterns_serial.mk PYTHON
   SERIAL_CHAINS=$(call program_dir,$(1))/scan_chains.txt SERIAL_IDCODE=$(patsubst 0x%,%,$(call program_idcode,$(1)))
 program_defects = $(MAKE) --no-print-directory -f tools/patterns.mk PYTHON=$(PYTHON) PATTERN_DIE=$(1) PATTERN_MODEL=$(2) \
   PATTERN_SET=$(call program_dir,$(1))/$(2)/patterns.txt.gz PATTERN_CHAINS=$(call program_dir,$(1))/scan_chains.txt \
-  PATTERN_RUN=$(call program_dir,$(1))/proof_$(2) DEFECT_COUNT=$(PROOF_DEFECTS)
+  PATTERN_RUN=$(call program_dir,$(1))/proof_$(2) DEFECT_COUNT=$(PROOF_DEFECTS) DEFECT_WINDOW=1 \
+  DEFECT_SPAN=$(PROOF_SPAN) DEFECT_CHUNK=$(PROOF_SPAN) PATTERN_JOBS=$(PROOF_JOBS)
 .PHONY: program-proof-rev2 program-proof-grade program-proof-rev1
 program-proof-rev2 program-proof-grade program-proof-rev1: program-proof-%:
 	$(foreach model,$(ATPG_MODELS),\
@@ -178,9 +186,14 @@ program-proof-rev2 program-proof-grade program-proof-rev1: program-proof-%:
 	  rm -f $(call program_dir,$*)/proof_$(model)/die/vectors.txt;)
 	$(call program_serial,$*) patterns-serial-bad SERIAL_PATTERNS=$(call program_dir,$*)/stuck/patterns.txt.gz \
 	  SERIAL_BUILD=$(call program_dir,$*)/proof_bad SERIAL_COUNT=4
-	$(foreach model,$(ATPG_MODELS),$(call program_defects,$*,$(model)) defects-run || exit 1;)
+	$(MAKE) --no-print-directory program-defects-$*
 	$(foreach model,$(ATPG_MODELS),\
 	  $(PYTHON) tests/atpg/prove_undetectable.py --top $(FLOW_BUILD)/$(call program_top,$*)/final.v \
 	    --partition $(FLOW_BUILD)/$(call program_part,$*)/final.v --faults $(call program_dir,$*)/$(model)/faults.tsv.gz \
 	    --sample $(PROOF_UNDETECTABLE) --seed 1 --out $(call program_dir,$*)/proof_$(model)/undetectable \
 	    || exit 1;)
+
+# Planted defects of both sets of one die
+.PHONY: program-defects-rev2 program-defects-grade program-defects-rev1
+program-defects-rev2 program-defects-grade program-defects-rev1: program-defects-%:
+	$(foreach model,$(ATPG_MODELS),$(call program_defects,$*,$(model)) defects-run || exit 1;)

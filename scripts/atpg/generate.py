@@ -555,6 +555,9 @@ class Generator:
         pattern[targeted] = self.first_pattern[site[targeted]]
         fault_class[self.setup_held] = "untestable"
         cause[self.setup_held] = "setup"
+        slow_clock = self.structural == "clock"
+        fault_class[slow_clock] = "untestable"
+        cause[slow_clock] = "clock"
         node = np.full(len(site), -1, dtype=np.int64)
         node[targeted] = self.sites.node[site[targeted]]
         return fault_class, cause, pattern.tolist(), node.tolist()

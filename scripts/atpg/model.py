@@ -34,8 +34,8 @@ SETUP_PORTS = {"clk": 0, "rst_n": 1, "reg_rst_n": 1, "scan_en": 0, "reg_req": 0,
 SETUP_COLUMNS = ("trst_n", "tms", "tdi")
 
 POLARITIES = ("sa0", "sa1", "str", "stf")
-CLASS_NAMES = (None, "chain", "tied", "unused")
-CHAIN, TIED, UNUSED = 1, 2, 3
+CLASS_NAMES = (None, "chain", "tied", "unused", "clock")
+CHAIN, TIED, UNUSED, CLOCK = 1, 2, 3, 4
 
 Pin = namedtuple("Pin", "instance name direction cell unit index")
 Flop = namedtuple("Flop", "name cell instance")
@@ -1017,7 +1017,9 @@ class Design:
                 break
         error, parity, gates, path = result
         for net, inverted, gate, terms, sides in reversed(steps):
+            self.clock_term_parity[terms[1]] = parity
             parity ^= inverted
+            self.clock_term_parity[terms[0]] = parity
             if gate is not None:
                 gates = (gate,) + gates
             path = terms + path
@@ -1032,6 +1034,7 @@ class Design:
         self.clock_sides = set()
         self.flop_gates = {}
         self.clock_path = set()
+        self.clock_term_parity = {}
         problems = []
         gated = 0
         nested = 0
@@ -1743,9 +1746,18 @@ class Design:
         for term in self.chain_path:
             mark(term, POLARITIES)
 
-        # The clock network up to the scan flops: a stuck clock stops the shift
+        # The clock network up to the scan flops: a stuck clock stops the shift, and so does a slow
+        # edge in the direction that clocks the flops (rising at a pin an even number of inversions
+        # from clk). A slow edge the other way holds a clock high or low for one cycle after the
+        # edge that does not clock, which neither the chain test nor a capture can see, so it is
+        # untestable (class clock) and stays in the count.
         for term in self.clock_path:
-            mark(term, POLARITIES)
+            active = "stf" if self.clock_term_parity.get(term, 0) else "str"
+            mark(term, ("sa0", "sa1", active))
+            index = term_pin.get(int(term))
+            other = "str" if active == "stf" else "stf"
+            if index is not None and classes[other][index] == 0:
+                classes[other][index] = CLOCK
 
         # A clock cell's side input that blocks the clock when stuck (the mux select, held
         # by the set-up, stuck at the other value)

@@ -7,7 +7,7 @@ import sys
 
 CLASSES = ("detected", "chain", "possible", "untestable", "aborted", "not targeted", "tied", "unused", "redundant")
 UNDETECTABLE = ("tied", "unused", "redundant")
-CAUSES = ("macro", "constraint", "setup", "io", "combined", "launch", "other")
+CAUSES = ("macro", "constraint", "setup", "io", "combined", "launch", "clock", "other")
 PARTITIONS = ("u_part_xi", "u_part_xq", "u_part_yi", "u_part_yq")
 
 

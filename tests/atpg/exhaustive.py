@@ -630,6 +630,8 @@ class TestModel:
         """Nets and pins of the clock network, and the clock gates of each scan flop."""
         nets = {self.design.inputs[port] for port in CLOCK_PORTS if port in self.design.inputs}
         gates_of_net = {net: [] for net in nets}
+        # Inversions from the clock port, for the edge that clocks the flops at each net
+        self.clock_parity = {net: 0 for net in nets}
         pins = set()
         work = list(nets)
         while work:
@@ -640,9 +642,13 @@ class TestModel:
                 if kind == "icg" and pin == "CLK":
                     out = instance.pins["GCLK"]
                     gates_of_net[out] = gates_of_net[net] + [instance]
+                    self.clock_parity[out] = self.clock_parity[net]
                 elif kind == "logic" and len(instance.cell.inputs) == 1:
                     out = instance.pins[instance.cell.outputs[0]]
                     gates_of_net[out] = gates_of_net[net]
+                    tree = instance.cell.functions[instance.cell.outputs[0]]
+                    inverting = compile_function(tree, instance.cell.inputs)(1, 0) == 1
+                    self.clock_parity[out] = self.clock_parity[net] ^ int(inverting)
                 else:
                     continue
                 pins.update((instance.name, other) for other in instance.cell.outputs)

@@ -239,8 +239,13 @@ def chain_claims(model, fault_model):
         if instance.cell.kind == "latch" and pin == "CLK":
             # DLL latches are open while CLK is low, so only CLK held high stops the shift
             claims.add((name, pin, "sa1" if fault_model == "stuck" else "stf"))
-        else:
+        elif fault_model == "stuck":
             both(name, pin)
+        else:
+            # A slow edge stops the shift only in the direction that clocks the flops: rising
+            # where the net is an even number of inversions from clk
+            inverted = model.clock_parity.get(instance.pins[pin], 0)
+            claims.add((name, pin, "stf" if inverted else "str"))
     enable = design.inputs.get("scan_en")
     for instance, pin in model.readers.get(enable, []):
         if instance.cell.kind == "scan" and pin == "SE" and fault_model == "stuck":

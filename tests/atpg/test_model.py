@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Checks of the scan test model, on small cases and on the die's netlists."""
 
+import argparse
 import itertools
 import os
 import re
@@ -21,6 +22,7 @@ DIE_TOP = os.path.join(ROOT, "build", "flow", "oce_top_eco2", "final.v")
 DIE_PART = os.path.join(ROOT, "build", "flow", "oce_part", "final.v")
 DIE_CONSTRAINTS = os.path.join(ROOT, "flow", "test", "oce_top_capture.txt")
 DIE_SETUP = os.path.join(ROOT, "flow", "test", "oce_top_setup.txt")
+PLACED_PART = os.path.join(ROOT, "build", "flow", "oce_part", "place.v")
 PART_CONSTRAINTS = os.path.join(ROOT, "flow", "test", "oce_part_capture.txt")
 SMALL_PARTITIONS = ("u_part_xi", "u_part_xq")
 X = model.X
@@ -294,16 +296,16 @@ def check_classes():
     wanted = [
         ("u_part_xq/u_unit.r1_q$_DFF_P_", "SI", "chain chain chain chain"),
         ("u_part_xq/u_unit.r1_q$_DFF_P_", "SE", "chain None None None"),
-        ("u_part_xq/u_unit.r1_q$_DFF_P_", "CLK", "chain chain chain chain"),
+        ("u_part_xq/u_unit.r1_q$_DFF_P_", "CLK", "chain chain chain clock"),
         ("u_part_xq/u_unit.r1_q$_DFF_P_", "D", "None None None None"),
         ("u_part_xi/link_buffer", "A", "chain chain chain chain"),
         ("scan_lockup_0", "D", "chain chain chain chain"),
         ("scan_lockup_0", "Q", "chain chain chain chain"),
         ("scan_lockup_0", "CLK", "unused chain unused chain"),
-        ("clkbuf_0", "Y", "chain chain chain chain"),
-        ("u_part_xi/u_unit.u_gate.u_cell", "GCLK", "chain chain chain chain"),
+        ("clkbuf_0", "Y", "chain chain clock chain"),
+        ("u_part_xi/u_unit.u_gate.u_cell", "GCLK", "chain chain chain clock"),
         ("u_part_xi/u_unit.u_gate.u_cell", "ENA", "None None None None"),
-        ("u_mux.u_cell", "A1", "chain chain chain chain"),
+        ("u_mux.u_cell", "A1", "chain chain chain clock"),
         ("u_mux.u_cell", "A2", "chain unused unused unused"),
         ("u_mux.u_cell", "B2", "unused unused unused unused"),
         ("out_buffer", "Y", "chain chain chain chain"),
@@ -391,6 +393,26 @@ def check_partition():
     return f"{len(design.pins)} pins"
 
 
+@check("placed partition: rule check, and a copy with one scan flop clocked from a data net")
+def check_placed():
+    require(PLACED_PART, PART_CONSTRAINTS)
+    design = model.Design.read(PLACED_PART, constraints_file=PART_CONSTRAINTS)
+    design.build_pins()
+    os.makedirs(BUILD, exist_ok=True)
+    text = open(PLACED_PART).read()
+    flop = re.search(r"(?m)^ SDFHx\d_ASAP7_75t_\w+ (\\u_ls_accum\.\S+ ) \(\.CLK\(([^()]+)\),\n    \.QN\([^()]+\),\n"
+                     r"    \.D\(([^()]+)\)", text)
+    expect(flop, "no scan flop of u_ls_accum found to break")
+    broken = text[:flop.start(2)] + flop.group(3) + text[flop.end(2):]
+    path = os.path.join(BUILD, "oce_part_place_data_clock.v")
+    with open(path, "w") as handle:
+        handle.write(broken)
+    name = re.escape(flop.group(1)[1:].strip())
+    error = expect_rule_error(lambda: model.Design.read(path, constraints_file=PART_CONSTRAINTS),
+                              name + r": CLK traced to .* not to the clk port")
+    return f"{len(design.pins)} pins; the copy stops: {error[:120]}"
+
+
 @check("die copy with one scan flop clocked from a data net stops the rule check")
 def check_die_broken():
     require(DIE_TOP, DIE_PART, DIE_CONSTRAINTS, DIE_SETUP)
@@ -409,9 +431,23 @@ def check_die_broken():
         name + r": CLK traced to .* not to the clk port")[:160]
 
 
+DIE_CHECKS = ("die, revision 2: rule check, carriers, set-up, pins", "partition alone: pin count",
+              "die copy with one scan flop clocked from a data net stops the rule check")
+
+
 def main():
+    parser = argparse.ArgumentParser(description="Checks of the test model on small designs and on the die.")
+    parser.add_argument("--placed-only", action="store_true",
+                        help="leave out the checks on the die's final netlists, for a build that has only the "
+                             "partition's placement (CI); the placed partition's checks run instead")
+    args = parser.parse_args()
     checks = [value for value in globals().values() if callable(value) and hasattr(value, "name")]
     for run in checks:
+        if args.placed_only and run.name in DIE_CHECKS:
+            print(f"not run  {run.name}: --placed-only (no final netlists in this build)")
+            continue
+        if not args.placed_only and run.name.startswith("placed partition"):
+            continue
         run()
     failed = [name for name, ok, _ in results if not ok]
     print(f"{len(results) - len(failed)} of {len(results)} checks passed")

@@ -82,7 +82,13 @@ module oce_defect #(
         endcase
         // Until the first update the old value lets every change through
         prev = kind == SLOW_FALL ? 1'b0 : 1'b1;
-        if (kind != NONE) $display("DEFECT PLANTED site %0d %s at %s", SITE, fields[1], instance_path);
+        held = prev;
+        // The confirmation waits 1 ns: in the simulator's batch rows a line printed at time 0 was
+        // sometimes lost, which left a defect that failed its pattern without a verdict.
+        if (kind != NONE) begin
+          #1;
+          $display("DEFECT PLANTED site %0d %s at %s", SITE, fields[1], instance_path);
+        end
       end
     end
   end

@@ -1,8 +1,4 @@
-// Parallel pattern bench. We take the die into test mode through the TAP (or start the partition
-// alone with no TAP), then load each pattern into every scan flop at once by forcing SI for one
-// shift clock, run the capture pulse or pulses at the die's period and compare every QN with the
-// pattern's expect. The design-specific part (ports, flop paths, carriers, set-up) comes from the
-// include that pattern_bench.py writes.
+// Parallel pattern bench: all scan flops loaded at once through SI, then capture and compare
 module oce_pattern_tb;
 
   `include "oce_pattern_bench.svh"
@@ -28,7 +24,8 @@ module oce_pattern_tb;
   logic [FLOPS-1:0] care_word;
   logic [FLOPS-1:0] difference;
 
-  // Results
+  // Results. A run that cannot go on says ERROR, never MISMATCH, so that it is not taken for a
+  // detected defect.
   task automatic finish_fail(input string line);
     $display("%s", line);
     $error("PATTERNS FAIL");
@@ -126,7 +123,7 @@ module oce_pattern_tb;
     localparam int MARGIN = 32;
     int cycles = LONGEST + MARGIN;
     logic expected;
-    if (LONGEST == 0) finish_fail("MISMATCH flush: no chain lengths in the bench data");
+    if (LONGEST == 0) finish_fail("ERROR flush: no chain lengths in the bench data");
     scan_en = 1'b1;
     #SHIFT_PERIOD;
     for (int cycle = 0; cycle < cycles; cycle++) begin
@@ -150,7 +147,7 @@ module oce_pattern_tb;
   task automatic run_pattern(input int pattern);
     int index;
     if ($fscanf(data_handle, "%h\n%h\n%h\n", load_word, expect_word, care_word) != 3) begin
-      finish_fail($sformatf("MISMATCH pattern %0d: no data in %s", pattern, data_file));
+      finish_fail($sformatf("ERROR pattern %0d: no data in %s", pattern, data_file));
     end
 
     // Inputs held from load to capture
@@ -229,15 +226,15 @@ module oce_pattern_tb;
     end
 
     if (first_pattern < 0 || last_pattern >= PATTERNS || first_pattern > last_pattern) begin
-      finish_fail($sformatf("MISMATCH range %0d to %0d is not within the %0d patterns", first_pattern,
+      finish_fail($sformatf("ERROR range %0d to %0d is not within the %0d patterns", first_pattern,
                             last_pattern, PATTERNS));
     end
     data_handle = $fopen(data_file, "r");
-    if (data_handle == 0) finish_fail($sformatf("MISMATCH no pattern data at %s", data_file));
+    if (data_handle == 0) finish_fail($sformatf("ERROR no pattern data at %s", data_file));
     void'($fseek(data_handle, first_pattern * 3 * (WORD_CHARS + 1), 0));
     if (record_mode) begin
       record_handle = $fopen(record_file, "w");
-      if (record_handle == 0) finish_fail($sformatf("MISMATCH cannot write %s", record_file));
+      if (record_handle == 0) finish_fail($sformatf("ERROR cannot write %s", record_file));
     end
 
     $display("die %s, %s patterns %0d to %0d of %0d, %0d flops, capture period %0d ps", DIE,

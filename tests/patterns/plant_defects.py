@@ -243,9 +243,10 @@ def command_plant(arguments):
         top.write(out / "oce_top.v")
 
     # Rows: the parallel bench for all but chain faults, the chain test for those. The control rows
-    # plant nothing and must pass on the copies.
-    chunks = [(start, min(start + arguments.chunk, arguments.patterns) - 1)
-              for start in range(0, arguments.patterns, arguments.chunk)]
+    # plant nothing and must pass on the copies. They and the defects of the classes other than
+    # detected run the first --span patterns.
+    span = min(arguments.span, arguments.patterns) if arguments.span else arguments.patterns
+    chunks = [(start, min(start + arguments.chunk, span) - 1) for start in range(0, span, arguments.chunk)]
     parallel = []
     chain = []
     table = []
@@ -266,7 +267,7 @@ def command_plant(arguments):
             if last >= arguments.patterns:
                 fail(f"fault {fault['id']}: first detecting pattern {last}, the set has {arguments.patterns}")
             first = 0 if arguments.window == 0 else max(0, last - arguments.window + 1)
-            ranges = [(first, last)]
+            ranges = [(start, min(start + arguments.chunk - 1, last)) for start in range(first, last + 1, arguments.chunk)]
         else:
             ranges = chunks
         for first, last in ranges:
@@ -335,6 +336,10 @@ def command_summarize(arguments):
     parallel = read_results(arguments.parallel)
     chain = read_results(arguments.chain)
     problems = []
+    # Rows whose log lacks the defect's confirmation, for a run of their own
+    unjudged = []
+    lanes = {bench: (Path(arguments.plant) / f"{bench}_lanes.txt").read_text().splitlines()
+             for bench in ("parallel", "chain")}
 
     defects = {}
     for row in rows:
@@ -354,10 +359,15 @@ def command_summarize(arguments):
         mine = len(re.findall(rf"^DEFECT PLANTED site {row['site']} ", text or "", re.M))
         if text is not None and (planted != 1 or mine != 1):
             result = f"{planted} defects planted, {mine} at site {row['site']}"
+            unjudged.append(f"{row['bench']} {number} {lanes[row['bench']][number]}")
         failed_at = re.search(r"^MISMATCH pattern (-?\d+)", text or "", re.M)
-        entry = defects.setdefault((row["id"], row["plusarg"]), {"row": row, "results": []})
+        entry = defects.setdefault((row["id"], row["plusarg"]), {"row": row, "results": [], "ranges": []})
         entry["results"].append((result, int(failed_at.group(1)) if failed_at else None))
+        entry["ranges"].append((row["first"], row["last"]))
 
+    spans = [int(row["last"]) for row in rows if row["class"] == "control" and row["bench"] == "parallel"]
+    if spans:
+        print(f"control rows and the classes other than detected ran patterns 0 to {max(spans)}")
     table = {}
     must_fail = []
     contradictions = []
@@ -383,7 +393,7 @@ def command_summarize(arguments):
         else:
             counts[2] += 1
             if row["class"] in ("detected", "chain"):
-                must_fail.append(row)
+                must_fail.append((row, entry["ranges"]))
 
     print(f"{'class':<14} {'planted':>8} {'failed':>8} {'passed':>8} {'no verdict':>11}")
     for name in sorted(table):
@@ -392,8 +402,8 @@ def command_summarize(arguments):
     total = [sum(column) for column in zip(*table.values())] if table else [0, 0, 0, 0]
     print(f"{'all':<14} {total[0]:>8} {total[1]:>8} {total[2]:>8} {total[3]:>11}")
 
-    for row in must_fail:
-        where = f"patterns {row['first']} to {row['last']}" if row["bench"] == "parallel" else "the chain test"
+    for row, ranges in must_fail:
+        where = f"patterns {ranges[0][0]} to {ranges[-1][1]}" if row["bench"] == "parallel" else "the chain test"
         print(f"MISSED {row['class']} defect {row['id']}: {row['instance']} {row['pin']} {row['polarity']} "
               f"passed {where}")
     for row in contradictions:
@@ -404,6 +414,8 @@ def command_summarize(arguments):
               f"detecting pattern {row['pattern']}")
     for problem in problems:
         print(f"NO VERDICT {problem}")
+    if arguments.unjudged:
+        Path(arguments.unjudged).write_text("".join(line + "\n" for line in unjudged))
     if must_fail or problems:
         print(f"DEFECTS FAIL: {len(must_fail)} detected or chain defects passed, {len(problems)} rows without a verdict")
         return 1
@@ -446,7 +458,10 @@ def main():
     plant.add_argument("--other-each", type=int, default=4, help="defects of each class but detected and chain")
     plant.add_argument("--window", type=int, default=0,
                        help="patterns a detected defect runs, ending at its first detecting one (0: from pattern 0)")
-    plant.add_argument("--chunk", type=int, default=1000, help="patterns a row when a defect runs the whole set")
+    plant.add_argument("--chunk", type=int, default=40, help="patterns a row at most")
+    plant.add_argument("--span", type=int, default=0,
+                       help="patterns from the first that the control rows and the undetected classes' defects "
+                            "run (0: the whole set)")
     plant.add_argument("--seed", type=int, default=1)
     plant.add_argument("--out", required=True)
     plant.set_defaults(run=command_plant)
@@ -456,6 +471,8 @@ def main():
     summarize.add_argument("--parallel", required=True)
     summarize.add_argument("--chain", required=True)
     summarize.add_argument("--chain-bench", choices=("serial", "flush"), default="serial")
+    summarize.add_argument("--unjudged", help="file for the rows whose log does not confirm their defect: "
+                           "bench, row and plusargs")
     summarize.set_defaults(run=command_summarize)
 
     spoil = commands.add_parser("spoil", help="a fault list with undetectable faults called detected by pattern 0")
