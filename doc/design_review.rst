@@ -30,7 +30,10 @@ no part in it, and gave R27 to R31. The plan for a metal-only ECO stage,
 first drawn as a trial change on the 1.06 GHz die's released layouts, was
 given with the requirements to a reviewer who had no part in it, and gave R32
 to R36; in fixing them the trial became ECO 2 itself, a fix with its own
-reason (specification, section ECO 2: MBIST abort flag). The last column names the bench run (``+test=`` name) or the
+reason (specification, section ECO 2: MBIST abort flag). The plan for the
+test program of release 1.5 (production test, section Test program) was given
+with the requirements and the released design to a reviewer who had no part
+in it, and gave R37 to R41. The last column names the bench run (``+test=`` name) or the
 flow run that covers the case; where that run does not exist yet or does not
 pass, the status column says so.
 
@@ -653,4 +656,82 @@ pass, the status column says so.
      - fixed: ``make signoff`` from a clean checkout of c307eb4 rebuilt ECO
        2 byte for byte, gave SIGNOFF PASS at all five levels and passed every
        own check of the three layouts in 1 h 29 min (r28)
-
+   * - R37
+     - No class credited the scan path. On the released netlists a
+       partition has 174,770 pin faults, of which the SI pins, ``scan_en``
+       stuck at 0, the SI-only buffers and the flops' clock pins are 13.3%,
+       the die about 124,000 of 898,000. With ``scan_en`` held at 0 in
+       capture all of them would fall into ATPG-untestable, and coverage
+       would top out near 83 to 89%, with the miss blamed on the macros.
+     - serious
+     - Each set starts with a chain test (0011 through every chain), and the
+       scan-path faults are listed from the netlist's structure as detected
+       by it; a sample of them is planted and must fail the chain test.
+       Undetectable means tied, unused or proven redundant, and faults
+       blocked by the set-up stay in the count.
+     - coverage report by class; planted chain defects
+     - fixed: the chain class holds 176,866 stuck-at faults of revision 2
+       (19.7%: ``SI`` and ``QN`` pins, link buffers and latches, the clock
+       network, ``SE`` stuck at 0); 60 chain defects of each of the four sets planted, every one failing the
+       chain test; the slow clock edges that clock nothing are untestable, not
+       chain (r29)
+   * - R38
+     - "Every ``bist_mode`` carrier loaded with 0" had no polarity. Every
+       carrier is a QN-only scan flop whose Liberty stores IQN, so a
+       generator that loads the state 0 gets QN at 0, which is
+       ``bist_mode_q`` at 1 in all 12: the collars own the macros and
+       capture launches on paths that it does not time. Generator, parallel
+       load and check would share the convention, so every check would pass.
+     - serious
+     - Each constraint is a cell pin and value from the capture mode's list
+       of held registers (QN at 1 for the carriers), checked at that pin in
+       simulation, and a set with one carrier inverted must fail.
+     - pattern simulation on the final netlists; the inverted copy
+     - fixed: the carriers' constraint is ``QN`` at 1, checked at those pins
+       after every load and capture of all four sets in simulation; the
+       copies with one carrier inverted and one expected bit flipped fail
+       (r29)
+   * - R39
+     - The proof could not back the figures. A tied net checks only the
+       final value, so a wrong launch state passes on transition faults; 32
+       passing samples bound the false-detection rate only to 8.9% at 95%
+       confidence; nothing sampled the undetectable and redundant classes,
+       which leave the denominator.
+     - serious
+     - About 300 planted defects a set across the classes, a transition
+       defect holding its pin's old value for one cycle after an edge in its
+       slow direction, and a sample of the undetectable classes proven by a
+       method outside the generator.
+     - planted-defect runs of each set; ``tests/atpg/prove_undetectable.py``
+     - fixed: 300 planted defects a set, all 216 detected defects failing their first
+       detecting pattern and all 60 chain defects the chain test in the four
+       sets; 200 sampled tied, unused and redundant faults
+       of each set proven undetectable by exhaustive cone simulation or ABC
+       (r29)
+   * - R40
+     - A pinned thread count does not make the generator repeat: threads
+       that share fault dropping credit a fault to whichever pattern
+       finishes first, so compaction keeps other patterns and the digest
+       differs between rebuilds.
+     - serious
+     - The work is split the same way at every thread count, detections are
+       merged in pattern order, the abort limit counts backtracks, and CI
+       compares the partition's set at one thread and at four.
+     - CI's comparison; ``make program-digest-check``
+     - fixed: each set the same file at 5, 6 and 10 threads; CI compares
+       the partition's capped set at 1 and 4 threads; ``make
+       program-digest-check`` matches the digests in ``tapeout/`` (r29)
+   * - R41
+     - Run time: CI left under 8 minutes for the generator's tests, about
+       175,000 partition faults in two models and serial patterns of 538
+       shifts; planting by netlist copies would take 128 compiles of about
+       27 MB.
+     - minor
+     - One compile a set with the defect chosen at run time, each run
+       stopping at its first mismatch; CI runs stuck-at alone with a
+       pattern cap, each step timed.
+     - CI time alone; ``make test-program`` time in the record
+     - open: a detected defect runs its first detecting pattern alone and
+       the other classes the first 20 patterns, on one compile a set; CI
+       @@R41CI@@; ``make signoff`` with the programs has not been run from
+       a clean checkout (r29 gives each step's time)

@@ -212,6 +212,41 @@ keep them.
 The values of each pin in shift, capture and mbist, and the procedures, are
 in the Ontario-CE production test document.
 
+Scan test program
+~~~~~~~~~~~~~~~~~
+
+From release 1.5 each released die comes with its scan test program, a STIL
+file of stuck-at patterns and one of transition patterns in the views'
+``test_program/`` folder (Ontario-CE production test, section Test program).
+The program drives the block's own pins, so the chip's test must give the
+block, from the set-up to the last unload:
+
+==================================  ============================================================
+pins                                in the program
+==================================  ============================================================
+``tck``, ``tms``, ``tdi``,          the TAP set-up at 20 ns, with ``tdo`` strobed during the
+``trst_n``, ``tdo``                 IDCODE read, then ``tck`` parked low and ``trst_n`` at 1
+``clk``                             5 ns in shift, high in the second half of each period; one
+                                    capture pulse (stuck-at) or two one die period apart
+                                    (transition), each side of them a whole shift period with no
+                                    edge
+``scan_en``                         1 in shift, 0 from one shift period before the first capture
+                                    pulse to one shift period after the last
+``scan_in[31:0]``, ``scan_out``     changed at the start of each shift period, strobed 1.5 ns into
+                                    it
+``rst_n``, ``reg_rst_n``            1
+``reg_req``                         0, and ``reg_clk`` held
+functional inputs                   held from each load to its capture; the program holds them
+                                    at 0, and any value gives the same unloads
+other outputs                       not strobed
+==================================  ============================================================
+
+A chip that reaches the scan pins through its own chains or compression must
+keep each chain's order and sense as the listing gives them, the 5 ns shift,
+the capture at the die's own period and the settling time of ``scan_en``.
+The program is written for one die and metal revision and starts by checking
+its IDCODE, so it fails at once on any other.
+
 Routing layers
 --------------
 

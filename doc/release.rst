@@ -1,11 +1,66 @@
 Ontario-CE releases
 ===================
 
-Release 1.4 is the current release. It holds the 1.06 GHz die at revision
-2, made from release 1.3's 1.06 GHz die by a change in metal alone (ECO 2),
-and the 1.2 GHz grade of release 1.3, unchanged. Each release below says what
-changed and which run built it. The listed misses at the end are those that
-still stand.
+Release 1.5 is the current release. It holds the layouts of release 1.4
+unchanged, the 1.06 GHz die at revision 2 and the 1.2 GHz grade, and adds the
+test program of each. Each release below says what changed and which run
+built it. The listed misses at the end are those that still stand.
+
+Release 1.5
+-----------
+
+Release 1.5 adds the production test program of both released dies: scan
+patterns for stuck-at and transition faults, generated from each die's final
+netlists, with their coverage and their proof by simulation (production test,
+section Test program). Nothing of the design changes: ``rtl/``, ``tb/``,
+``eco/``, the layouts and their digests stay as in release 1.4, and no
+sign-off level is added.
+
+* The project writes its own pattern generator (``scripts/atpg/``), since the
+  open one that the machine can install does not handle a design of this
+  size. Its compiled core builds with the project's own flags. A set repeats
+  byte for byte at any thread count, and its digest stands in ``tapeout/``
+  (``oce_top_eco2_patterns.digest``, ``oce_top_1200_patterns.digest``).
+* The generator's model is the test rule check: it traces every scan flop's
+  clock to ``clk``, takes the test set-up's register values from a simulation
+  of the set-up, and keeps the pattern constraints as pin values (the 12
+  ``bist_mode`` carriers at ``QN`` 1).
+* Each die's views carry its program under ``test_program/``: the STIL of
+  each set, keyed by IDCODE through the set-up's IDCODE read, and the coverage
+  report.
+* ``make signoff`` ends with ``make test-program``, which rebuilds both
+  programs from the final netlists, matches their digests and runs the proof.
+
+Run r29 built both programs in the main checkout from the final netlists of
+runs r27 and r24, at commit c32e497 (the transition classes at 52dec7f):
+
+=========================  ====================  ====================
+figure                     1.06 GHz, revision 2  1.2 GHz grade
+=========================  ====================  ====================
+stuck-at patterns          2,153                 2,225
+stuck-at test coverage     92.14% (plan 95%)     92.32%
+transition patterns        3,470                 3,605
+transition test coverage   70.03% (plan 85%)     70.79%
+test time                  7.59 + 12.23 ms       7.84 + 12.70 ms
+=========================  ====================  ====================
+
+Every figure is below plan and listed below, with its causes.
+
+Every pattern of the four sets passed through its STIL on the final
+netlists, from the TAP set-up through the serial shift of the 32 chains, with
+the carriers checked at their ``QN`` pins after every load and capture. Of 300 planted defects a set, every one of the
+216 detected defects failed its first detecting pattern and every one of the
+60 chain defects the chain test, in all four sets, and 200 sampled tied,
+unused and redundant faults a set were proven undetectable outside the
+generator.
+
+Each die's program is rebuilt by its own target, and revision 1's by the same
+command, though it is not part of the release::
+
+    make program-rev2 program-grade      # both released dies
+    make program-proof-rev2 program-proof-grade
+    make program-rev1                    # revision 1, not released
+    make test-program                    # the above for both dies, digests and the generator's tests
 
 Release 1.4
 -----------
@@ -382,6 +437,18 @@ and detailed routing clean, DRC and LVS clean at both levels.
 
 Listed misses and known limits
 ------------------------------
+
+* The test programs of release 1.5 miss their coverage plan on both dies
+  (run r29). Stuck-at test coverage is 92.14% on revision 2 of the 1.06 GHz
+  die and 92.32% on the grade, against 95%; the macros' shadow costs 5.0% of
+  the faults and the unknown functional ports 1.1%. Transition test coverage
+  is 70.03% and 70.79%, against 85%; launch on capture finds no test for a
+  further 12.4% even with every port, macro and register free (random
+  patterns, not a proof), the macros cost 7.0%, PODEM gives up on 3.6 to
+  4.1%, and 2.7% are slow edges of the clock network that clock nothing. A macro bypass in test mode would give 97.6% and 79.6 to 79.8% in
+  the model, and the chip's level with controllable and observed functional
+  ports 93.3% and 70.8 to 71.6%. The changes that would lift the figures
+  change base layers and are not made in this release.
 
 * Power and drop are estimates, because the SRAMs have typical views alone.
   Sign-off counts each macro at its Liberty power plus the specification's

@@ -486,6 +486,13 @@ scan ports, with the outputs tied low until stitching. Once stitched,
 ``scan_out[k]`` shows the state of chain ``k``'s last flop, and is defined in
 shift mode only.
 
+From release 1.5 each released die has scan patterns generated from its final
+netlists, stuck-at and transition (launch on capture), with the pattern
+constraints of capture kept by the generator (Ontario-CE production test,
+section Test program). The macros have no bypass in test mode, so scan
+reaches neither the logic that only feeds a macro nor the logic that only
+takes its read data, and the test program counts those faults as untestable.
+
 MBIST
 ~~~~~
 

@@ -572,6 +572,202 @@ specification, section Reference store) and the interface (Ontario-CE
 interface, section TAP) require. A core reset starts no run, whatever
 BIST_CTRL holds.
 
+Test program
+------------
+
+From release 1.5 each released die has a test program of scan patterns
+generated from its final netlists: stuck-at patterns and transition patterns,
+each set in a STIL file (IEEE 1450) that starts with the TAP set-up and a
+chain test. The project writes its own pattern generator
+(``scripts/atpg/``, Python with a compiled core), since the open generator
+that the build machine can install did not finish a design of 2,700 cells in
+four minutes.
+
+Test model
+~~~~~~~~~~
+
+The generator reads the top's final netlist with its four partition
+instances, flat, and the kit's Liberty cell functions in place. Every scan
+flop is an input of a pattern (its value at ``QN`` after the load) and an
+output (its value at ``QN`` after the last capture pulse). The patterns and
+the files speak of values at ``QN``: a register that holds 0 reads 1 there.
+The model is that of the procedure above:
+
+* One capture clock. In test mode the register-port and TCK data trees carry
+  ``clk``, so every scan flop captures on the same edge. A flop behind a
+  clock gate holds its value when the gate's latched enable (``ENA`` or
+  ``SE``) is 0 in that frame.
+* A scan flop captures ``D`` with ``SE`` at 0 and ``SI`` with ``SE`` at 1, so
+  a stuck ``SE`` pin is seen. Lockup latches only feed ``SI`` and are open in
+  capture.
+* The macros are black boxes: their outputs are unknown and their inputs
+  unobserved, since they have no bypass in test mode.
+* The registers on the raw ``tck`` tree hold what the set-up leaves in them.
+  The generator finds those values by simulating the set-up
+  (``flow/test/oce_top_setup.txt``) on its own model: the TAP in
+  Run-Test/Idle with its decodes low, the instruction TEST_CTRL, ``test_mode``
+  at 1 and BIST_CTRL at 0. The two ``bist_ctrl_shift`` bits stay unknown.
+  Unused spare flops never clock and are unknown.
+* The functional inputs (detector links and register port) are unknown and
+  the functional outputs unobserved, as for the block on its own. A planning
+  figure with them controllable and observed, as at the chip's level, is in
+  the record.
+
+The pattern constraints are constraints of the generator, each a cell pin and
+a value (``flow/test/oce_top_capture.txt``). The 12 ``bist_mode`` carriers of
+the table above hold ``QN`` at 1 in every pattern, ``scan_en`` is 0 in
+capture, ``rst_n``, ``reg_rst_n`` and ``trst_n`` are 1, and ``reg_req``,
+``tck`` and ``tms`` are 0. The file also lists the values that capture takes
+from the set-up (``test_mode`` at both clock mux selects, the TAP state and
+decode registers), and building the model stops when the set-up does not give
+them. The first stage of the ``bist_mode`` synchronizer is a carrier as well,
+though the capture mode's timing does not hold it, because a transition
+pattern's launch pulse would copy it into the second stage.
+
+Building the model is the test rule check. It traces every scan flop's clock
+to ``clk`` through buffers, clock gates and the two clock muxes at their
+set-up value, and stops on a flop that it cannot trace, a combinational loop,
+a latch that feeds anything but ``SI`` pins, a constraint that matches no
+cell or port, and a set-up value that does not hold. It lists every source of
+unknown values.
+
+Faults and classes
+~~~~~~~~~~~~~~~~~~
+
+Each set holds two faults for every connected pin of every logic cell, flop,
+latch, clock gate and tie cell of the die, each partition instance on its
+own, spares included, decaps, fill and tap cells excluded. Stuck-at faults are
+stuck at 0 and 1. Transition faults are slow to rise and slow to fall,
+launched on capture: two ``clk`` pulses at the die's period after the load,
+with the inputs held from load to capture and no output strobed. A
+slow-to-rise fault is a stuck-at-0 fault in the capture frame of a pattern
+that sets the pin to 0 in the launch frame.
+
+=====================  ============================================================================
+class                  faults
+=====================  ============================================================================
+detected               a capture pattern shows the fault at a flop
+chain                  on the scan path, so the chain test detects it: ``SI`` and ``QN`` pins, the
+                       buffers and lockup latches of the links, the clock network from ``clk`` to
+                       the flops (stuck, or slow in the direction of the edge that clocks the
+                       flops), and ``SE`` and the ``scan_en`` tree stuck at the value that stops
+                       the shift
+possible               shown only as an unknown value at a flop, no credit
+untestable             no test under the pattern constraints, the set-up, the macros' unknown
+                       outputs or the unknown functional inputs, kept in the count
+aborted                the search stopped at its backtrack limit, kept in the count
+tied                   the pin's net is held by a tie cell at the faulty value
+unused                 no path from the pin to any flop, port or macro
+redundant              no test even with every port, macro, carrier and set-up register free
+=====================  ============================================================================
+
+Test coverage is detected and chain over all faults less tied, unused and
+redundant ones. Fault coverage, detected and chain over all faults, stands
+beside it. The untestable faults carry their cause: the first of macro,
+constraint, set-up and ports whose relaxation alone gives a test (found by
+random patterns, and for stuck-at faults also by PODEM at 1,000 backtracks).
+A transition fault counts as redundant only when the stuck-at fault of its
+pin is redundant, and one for which random patterns find no test even with
+everything free carries the cause "launch", which is not a proof. A slow edge of the clock network in the direction that does
+not clock the flops (a falling edge at a pin an even number of inversions
+from ``clk``) changes nothing that a test can see, and carries the cause
+"clock".
+
+Generation
+~~~~~~~~~~
+
+The generator simulates random patterns first (64 at a time, at most 64
+groups, until two groups in a row each detect under 0.05% of the sites), and
+keeps those that detect a fault first. It then runs PODEM on the
+faults left, 1,024 at a time in a hashed order, with a limit of 100
+backtracks, and merges the test cubes into patterns. Stuck-at faults that it
+gives up on get a second pass at 1,000 backtracks. The set is then compacted
+by reverse-order fault simulation. Every bit that no test cube sets is filled
+from a hash of the seed, the pattern's index and the bit's index, so each
+pattern depends only on its own index. The work is split the same way at
+every thread count and detections are merged in pattern order, so a rebuild
+at any thread count gives the same file, byte for byte.
+
+Sets of each die
+~~~~~~~~~~~~~~~~
+
+The sets of release 1.5 (run r29), each preceded by the set-up and the chain
+test. The test time counts the set-up, the chain test, a 702-cycle load at
+5 ns with its capture for each pattern and the last unload.
+
+=====================  ==============  ==============  ==============  ==============
+figure                 1.06 GHz,       1.06 GHz,       1.2 GHz grade,  1.2 GHz grade,
+                       rev. 2,         rev. 2,         stuck-at        transition
+                       stuck-at        transition
+=====================  ==============  ==============  ==============  ==============
+patterns               2,153           3,470           2,225           3,605
+faults                 896,366         896,366         898,074         898,074
+test coverage          92.14%          70.03%          92.32%          70.79%
+fault coverage         87.82%          67.22%          88.13%          68.05%
+plan (test coverage)   95%             85%             95%             85%
+test time              7.59 ms         12.23 ms        7.84 ms         12.70 ms
+=====================  ==============  ==============  ==============  ==============
+
+Every set is below plan, which the release note lists. On the stuck-at sets
+the macros' shadow costs 5.0% of the faults (testable only with a bypass
+around the macros) and the unknown functional ports 1.1%. The transition sets
+lose a further 12.4% to launch on capture itself (no test found even with
+every port, macro, carrier and set-up register free), 4.1% to faults that
+PODEM gave up on and 2.7% to slow edges of the clock network in the direction
+that clocks nothing. The coverage report in the views gives every class, cause
+and unit.
+
+With random fill, a pattern load toggles half the flops each shift cycle and
+a capture changes 28% (stuck-at) to 32% (transition) of them, against 12%
+of the flops toggling a cycle in the sustained workload (from the sign-off's
+activity). An estimate with 2.5 times the workload's activity in the
+standard cells puts the capture power at about 1.3 times the workload's,
+since the macros dominate, and the static drop near 2.2%, within the 3% limit.
+Neither the capture power nor its drop was analysed.
+
+Program files
+~~~~~~~~~~~~~
+
+Each die's program is in its views under ``test_program/``: the STIL of each
+set and the coverage report. A STIL file holds, in order:
+
+1. The set-up of the Procedure above through the TAP at 20 ns: the TAP reset,
+   the IDCODE read with ``tdo`` strobed bit by bit against the die's IDCODE,
+   TEST_CTRL and ``test_mode``. A program run on the wrong die fails here.
+2. The chain test: 0011 shifted through every chain twice, in shift alone.
+3. Each pattern: a load with the previous pattern's unload (shift at 5 ns,
+   ``clk`` high in the second half of each period, ``scan_in`` changed at the
+   start and ``scan_out`` strobed 1.5 ns into it), then the capture:
+   ``scan_en`` falls, a whole shift period with no clock edge, one ``clk``
+   pulse (two for transition patterns, one die period apart), another whole
+   shift period, and ``scan_en`` rises before the next shift edge. Unknown
+   captures are masked (``X``) in the unload. The functional inputs are held
+   at 0 from load to capture.
+4. The last unload.
+
+The pattern file that the generator writes (``patterns.txt.gz``) is the
+source of the STIL. Its digest stands in ``tapeout/`` beside the layouts'
+(``oce_top_eco2_patterns.digest``, ``oce_top_1200_patterns.digest``), and
+``make signoff`` rebuilds both programs and matches them.
+
+Proof
+~~~~~
+
+Every pattern of every set is simulated through its STIL on the die's final
+netlist, from the TAP set-up through the serial shift of all 32 chains, with
+no mismatch. After every load and every capture the simulation checks each
+carrier at its own ``QN`` pin. A copy of a set with one carrier's load bit
+inverted fails there, and a copy with one expected bit flipped fails on that
+bit. About 300 defects a set, drawn by seed across the classes, are planted in
+one compiled copy of the netlists and chosen at run time. A stuck-at defect
+ties its pin, and a transition defect holds its pin's old value for one
+``clk`` cycle after an edge in its slow direction. Every defect of a fault
+that the generator calls detected must fail its first detecting pattern, and
+every chain defect the chain test. A sample of the faults called tied, unused
+or redundant is proven undetectable outside the generator, by exhaustive
+simulation of the fault's cone or by a SAT proof of a miter of the cone with
+the fault tied (``tests/atpg/prove_undetectable.py``).
+
 Exit criteria
 -------------
 

@@ -99,6 +99,10 @@ r27    756c58f   top ECO 2    metal     +51.0 / 0        +6.2       not run    0
 r28    c307eb4   five levels  make      as r19, r27      as r19,    as r27,    0           five levels pass, five
                               signoff,  and r24          r27, r24   r24                    digests match, every own
                               clean                                                        check passes; 1 h 29 min
+r29    c32e497   both dies    test      as r27, r24      as r27,    as r27,    as r27,     stuck-at 92.14% / 92.32%,
+                              program                    r24        r24        r24         transition 70.03% /
+                                                                                           70.79% test coverage;
+                                                                                           every pattern passes
 =====  ========  ===========  ========  ===============  =========  =========  ==========  ===========================
 
 Records: r01_first_synthesis.rst, r02_taps_seven.rst, r03_tap_mode.rst,
@@ -121,7 +125,9 @@ r24_signoff_oce_part_1200.txt, r24_signoff_oce_top_1200.txt and r24_flat_timing.
 1.2 GHz grade routed and signed off, with the superseded layouts a to c that led to it),
 r25_26_make_signoff.rst (runs r25 and r26, excerpt r26_make_signoff.txt),
 r27_eco2.rst (ECO 2, with the excerpts r27_signoff_oce_top_eco2.txt and
-r27_release_oce_top_eco2.txt), r28_make_signoff.rst (excerpt r28_make_signoff.txt).
+r27_release_oce_top_eco2.txt), r28_make_signoff.rst (excerpt r28_make_signoff.txt),
+r29_test_program.rst (the test programs of both dies, with the excerpts
+r29_coverage_oce_top_eco2.txt and r29_pattern.txt).
 The sign-off command's recorded figures are in signoff.csv.
 
 Pictures: r03_oce_top_place.png and r03_oce_part_place.png after global

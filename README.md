@@ -12,7 +12,15 @@ time-shared solver, 22 SRAM macros, full scan and MBIST through an IEEE
 
 ![oce_top placed, run r16: west pin strip, XI, XQ, the top logic with its two macros, YI, YQ, the north strip and the south channel; logic grey, macros and partitions dark, decaps light blue, spare cell groups red](runs/r16_oce_top_spares.png)
 
-**Status: release 1.4, signed off.** Release 1.4 holds the 1.06 GHz die at
+**Status: release 1.5, signed off, with the test program's coverage below
+plan.** Release 1.5 keeps release 1.4's layouts and adds the scan test program
+of both released dies: stuck-at and transition patterns generated from the
+final netlists by the project's own generator, in STIL keyed by IDCODE, each
+pattern simulated on the final netlists with no mismatch (run r29). The
+stuck-at sets reach 92.1% and 92.3% test coverage against the planned 95%, and
+the transition sets 70.0% and 70.8% against 85%, mainly for want of a bypass
+around the macros and, for transitions, of launch on capture itself; the
+misses are listed below. Release 1.4 holds the 1.06 GHz die at
 revision 2 and the 1.2 GHz grade of release 1.3. Revision 2 is ECO 2, a change
 in metal and vias alone on the released top of the 1.06 GHz die: the MBIST
 controller gets an abort flag, read as STATUS bit 10, and the IDCODE reads
@@ -175,7 +183,49 @@ placement, which is fixed.
 | tapeout digest | every rebuild matches | written from r24's layouts, matched by r26; fails on a moved cell | the same |
 | the 1.06 GHz die | unchanged | rebuilds match its digests after every change of this release (r24 to r26) | the same |
 
+### Test program (release 1.5)
+
+Each released die has a scan test program generated from its final netlists
+by the project's own pattern generator (`scripts/atpg/`): a stuck-at set and a
+transition set (launch on capture), each in STIL with the TAP set-up, the
+IDCODE read and a chain test. The figures come from run r29, in the main
+checkout at commit c32e497 with the layouts of runs r27 and r24, the
+transition sets' classes at commit 52dec7f, which added the slow-clock class
+and left the patterns byte for byte the same (record
+`runs/r29_test_program.rst`). The coverage rests on the conservative model of
+the production test section: macros unknown, functional inputs unknown and
+outputs unobserved. The sign-off command makes no test-coverage check, so
+every figure here is the project's own.
+
+| target | limit | 1.06 GHz die, revision 2 | 1.2 GHz grade |
+|---|---|---|---|
+| stuck-at test coverage | 95% (plan) | **92.14%, missed** (2,153 patterns, fault coverage 87.82%) | **92.32%, missed** (2,225 patterns, 88.13%) |
+| transition test coverage | 85% (plan) | **70.03%, missed** (3,470 patterns, 67.22%) | **70.79%, missed** (3,605 patterns, 68.05%) |
+| cause of the stuck-at miss | listed by class | macro shadow 5.0%, unknown functional ports 1.1%, several at once 0.5%, set-up 0.4%, possibly detected 0.2%, aborted 0.1%, carriers 0.1% of the faults | 4.9%, 1.0%, 0.5%, 0.4%, 0.2%, 0.2%, 0.1% |
+| cause of the transition miss | listed by class | no launch-on-capture test found with everything free 12.4%, macro shadow 7.0%, aborted 4.1%, slow clock edges that clock nothing 2.7%, several at once 1.2% | 12.5%, 6.7%, 3.6%, 2.7%, 1.2% |
+| planning figure: functional ports controllable and observed | | 93.30% stuck-at, 70.83% transition | 93.36%, 71.56% |
+| planning figure: a macro bypass in test mode | | 97.59% stuck-at, 79.56% transition | 97.63%, 79.76% |
+| test time at the 200 MHz shift | | 7.59 ms stuck-at, 12.23 ms transition | 7.84 ms, 12.70 ms |
+| every pattern simulated on the final netlists | no mismatch | both sets through their STIL, TAP set-up and serial shift of the 32 chains: 0 mismatches in 46.0 and 70.6 million strobes | 0 in 47.5 and 73.4 million |
+| pattern constraints at the carriers' `QN` pins | every pattern | held after every load and capture; a set with one carrier inverted and one with an expected bit flipped each fail (`make program-proof-rev2`) | the same |
+| planted defects | every detected and chain defect fails | 300 a set: 216 of 216 detected defects fail their first detecting pattern and 60 of 60 chain defects the chain test, in both sets | the same in both sets |
+| undetectable classes proven outside the generator | every sampled fault proven | 200 of 200 a set (exhaustive cone simulation or ABC on a miter) | 200 of 200 a set |
+| repeatability | the same set at any thread count | the same file at 5, 6, 7 and 10 threads; CI compares 1 and 4 | the same at 5, 6 and 7 threads |
+| pattern digests in `tapeout/` | every rebuild matches | `oce_top_eco2_patterns.digest` matched; fails on a changed digest | `oce_top_1200_patterns.digest` matched |
+| generator, 6 or 7 threads | | 1.2 min stuck-at, 6.4 to 6.6 min transition, 1.3 GB peak | 1.4 min, 6.4 to 6.6 min |
+
 ## Closed and open
+
+Closed in release 1.5 (run r29): the production test program of both
+released dies (R37 to R41). The generator's model is the test rule check;
+the pattern constraints are pin values of the generator, the 12 carriers at
+`QN` 1, and the simulation checks them at those pins; the scan path is
+credited to a chain test; each set repeats byte for byte at any thread count
+and its digest stands in `tapeout/`; every pattern of the four sets passes
+through its STIL on the final netlists; planted defects and an independent
+proof of the undetectable classes back the classes. `make signoff` ends with
+`make test-program`, and `make views` carries each program. The open item
+on pattern constraints closes with it.
 
 Closed in release 1.4 (runs r27 and r28): ECO 2, the MBIST abort flag as
 STATUS bit 10 and revision 2, made in metal on the released top of the
@@ -236,9 +286,35 @@ Open:
   capacitance is an estimate, and the dynamic drop is not analysed.
 - The bump pattern (two rows of eleven sites, the rails alternating) is a
   requirement on the package, given in the integration notes.
-- The patterns must load 0 into every bist_mode carrier and give scan_en one
-  shift period to settle (production test, section Pattern constraints). The
-  timing holds only for patterns that do.
+- Test coverage below plan on both dies: stuck-at 92.14% (revision 2) and
+  92.32% (grade) against 95%, transition 70.03% and 70.79% against 85% (r29).
+  The causes by class are in the table above. The design changes that would
+  lift them (a macro bypass in test mode, test points, an at-speed
+  `scan_en`) change base layers and are not made; with a macro bypass the
+  model gives 97.6% and 79.6 to 79.8%. The figures rest on the conservative
+  model (macros and functional inputs unknown).
+- `make signoff` with the test program has not been run from a clean
+  checkout: r29 ran `make test-program`'s steps in the main checkout on the
+  final netlists of runs r27 and r24, and from their times a whole `make
+  signoff` would take about 1 h 15 min more than run r28's 1 h 29 min.
+- PODEM gives up on 4.1% (revision 2) and 3.6% (grade) of the transition
+  faults at 100 backtracks, and the cause "no launch-on-capture test found
+  with everything free" (12.4%) rests on random patterns, not on a proof.
+- The planted defects of the classes that are not detected, and the control
+  rows, run the first 20 patterns of a set, and a detected defect runs only
+  its first detecting pattern; every pattern of every set runs without a
+  defect in the serial simulation.
+- Three of the eight planted untestable transition defects failed the set,
+  all `SE` slow to rise: the unload's first shift edge then takes `D`, which
+  launch on capture does not model, so that class is counted conservatively.
+- The simulator's batch logs of the planted-defect rows lose a line now and
+  then (one to three rows in 300); `make` runs such rows again alone.
+- The 88 faults of the buffers that clock the macros are classed redundant,
+  since the model's clock carries no data; they are untestable by scan
+  rather than redundant (0.01% of the faults).
+- A lockup latch's clock stuck in the open state is classed unused; it would
+  show only as a hold race in shift, which the zero-delay simulation cannot
+  see (36 latches).
 - The top bench's own runs drive both BIST_CTRL bits on one `tck` edge, so
   the bits' landing order is tested only in the unit bench.
 - Hold at the detector inputs stays the thinnest on the 1.06 GHz die: +5.3
@@ -280,7 +356,11 @@ the wrong IDCODE, the grade's partition through global placement with its
 floorplan check, the early constraint runs of all four levels, and for ECO 2
 the lock, design and bench checks on the patched copy, the abort flag's unit
 bench with its failing copy, the patched top bench, and the metal-only
-stage's seven refusals on the partition's placement. `.ci/run` calls it.
+stage's seven refusals on the partition's placement, and for the test
+program the pattern generator's own tests with their spoiled copies and the
+stuck-at generator on the partition's placement with a pattern cap, at one
+thread and at four (the same file) and with its first patterns shifted
+through the partition's chains. `.ci/run` calls it.
 
 Other targets: `make part-place` and `make top-place` (flow to global
 placement; `part1200-` and `top1200-` run the same stages for the 1.2 GHz
@@ -307,7 +387,16 @@ region), `make views` (hand-off views: revision 2 of the 1.06 GHz die under
 `build/views_1200/`, each with a manifest), `make top1200-switching-estimate` (the loop under the
 router's estimate of inputs switching together), `make link-layers` and
 `make digest-write` (the
-digests in `tapeout/`, written only at a tapeout).
+digests in `tapeout/`, written only at a tapeout), `make program-rev2` and
+`make program-grade` (each die's test program: both sets, their STIL and the
+coverage report under `build/atpg/`; `make program-rev1` builds revision 1's,
+which is not released), `make program-proof-rev2` and `make
+program-proof-grade` (every pattern through its STIL on the final netlists,
+the bad copies, the planted defects and the undetectable sample),
+`make program-figures-rev2` and `make program-figures-grade` (the planning
+figures), `make program-digest-check` and `make test-program` (both dies'
+programs, their digests and proofs, and the generator's own tests, which `make
+signoff` runs last).
 
 The project needs the installed sign-off command `signoff`, the ASAP7 kit in
 the OpenROAD flow scripts' platform folder (`$FLOW_HOME`), Verilator, Yosys,
