@@ -733,5 +733,7 @@ pass, the status column says so.
      - CI time alone; ``make test-program`` time in the record
      - open: a detected defect runs its first detecting pattern alone and
        the other classes the first 20 patterns, on one compile a set; CI
-       @@R41CI@@; ``make signoff`` with the programs has not been run from
+       ran 34 of 34 steps in 16 min 12 s on a clean clone of 52dec7f, the
+       generator's tests in 160 s and the capped partition set at two thread
+       counts with its serial patterns in 16 s; ``make signoff`` with the programs has not been run from
        a clean checkout (r29 gives each step's time)

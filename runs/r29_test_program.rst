@@ -228,6 +228,17 @@ fault's cone (82 to 108 a set), because no observed pin lies in the fault's
 cone (64 to 99), by a miter that is constant, or by exhaustive simulation of
 a support of at most 20 inputs.
 
+CI
+--
+
+``.ci/run`` on a clean clone of commit 52dec7f with an empty HOME passed 34
+of 34 steps in 16 min 12 s, with three simulations of other work running on
+the machine. The new steps: ``atpg_tests`` (the core's test on 12 random
+graphs and its spoiled copy, the model's test on the placed partition, the
+generator's tests and their four spoiled copies) 160 s, and ``program_ci``
+(the capped stuck-at set of the placed partition at one thread and at four,
+the same file, and its first 8 patterns through the partition's chains) 16 s.
+
 Generator time and memory
 -------------------------
 
