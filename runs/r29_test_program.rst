@@ -208,6 +208,9 @@ logs lacked the defect's confirmation line, which the summary requires, and
 one log was empty. A row run alone printed the line (site 214: pattern 6
 passes without the defect and fails with it). ``make`` now runs such rows
 again alone before the summary, and the summaries above are after that.
+``make program-defects-rev2`` at commit 56f61bc, the target as ``make
+test-program`` calls it, planted both of revision 2's sets again and passed
+both in 7 min 38 s at ten rows at once, with the same counts.
 
 The first transition run classed slow-to-fall faults of the flops' clock
 pins as chain faults, and 9 of its 60 chain defects passed the chain test: a
