@@ -180,6 +180,16 @@ grade stuck-at    2,225       1,573,023  47,505,857    0           all held
 grade trans.      3,605       2,550,908  73,367,095    0           all held
 ================  ==========  =========  ============  ==========  ===============
 
+Every pattern of the four sets also passed on the parallel bench
+(``tests/patterns/oce_pattern_tb.sv``, ``make -f tools/patterns.mk
+patterns-sim``), which loads each flop through its forced ``SI`` and checks
+every flop's ``QN`` after the load and the capture, with the functional
+inputs at random values held from load to capture: 2,153, 3,470, 2,225 and
+3,605 patterns in rows of at most 40 (``PATTERNS PASS`` on each), 5 to 44
+minutes a set with three or four rows at once on a shared machine. The
+simulator's pace collapses after about 50 patterns in one run, hence the
+rows.
+
 The bad copies fail as they must, on each die: a set with the reference
 store's carrier loaded at ``QN`` 0 stops at the carrier check after the first
 load, a set with one expected bit flipped gives exactly one mismatch, and the
