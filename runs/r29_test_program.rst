@@ -278,6 +278,14 @@ steps one after another, about 1 h 15 min in all on this machine.
 Not run or not checked
 ----------------------
 
+* No layout changed, so this run has no layout picture of its own: the
+  layouts are those of runs r27 (picture ``r27_oce_top_eco2_region.png``)
+  and r24 (``r24_oce_top_1200_routed.png``, ``r24_oce_part_1200_routed.png``),
+  and the README's picture is r16's placement, which every later rebuild
+  matched below the metal.
+* ``make views`` was not run as a whole. Its new steps, the copy of each
+  program into ``test_program/`` and the manifest with the program's three
+  files, ran on the views of run r28 and listed 31 views a die.
 * ``make signoff`` with the programs has not been run from a clean
   checkout. This run took ``make test-program``'s steps one by one in the main
   checkout, on the final netlists of runs r27 and r24: the programs (``make

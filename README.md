@@ -199,20 +199,22 @@ every figure here is the project's own.
 
 | target | limit | 1.06 GHz die, revision 2 | 1.2 GHz grade |
 |---|---|---|---|
-| stuck-at test coverage | 95% (plan) | **92.14%, missed** (2,153 patterns, fault coverage 87.82%) | **92.32%, missed** (2,225 patterns, 88.13%) |
-| transition test coverage | 85% (plan) | **70.03%, missed** (3,470 patterns, 67.22%) | **70.79%, missed** (3,605 patterns, 68.05%) |
-| cause of the stuck-at miss | listed by class | macro shadow 5.0%, unknown functional ports 1.1%, several at once 0.5%, set-up 0.4%, possibly detected 0.2%, aborted 0.1%, carriers 0.1% of the faults | 4.9%, 1.0%, 0.5%, 0.4%, 0.2%, 0.2%, 0.1% |
-| cause of the transition miss | listed by class | no launch-on-capture test found with everything free 12.4%, macro shadow 7.0%, aborted 4.1%, slow clock edges that clock nothing 2.7%, several at once 1.2% | 12.5%, 6.7%, 3.6%, 2.7%, 1.2% |
-| planning figure: functional ports controllable and observed | | 93.30% stuck-at, 70.83% transition | 93.36%, 71.56% |
-| planning figure: a macro bypass in test mode | | 97.59% stuck-at, 79.56% transition | 97.63%, 79.76% |
-| test time at the 200 MHz shift | | 7.59 ms stuck-at, 12.23 ms transition | 7.84 ms, 12.70 ms |
-| every pattern simulated on the final netlists | no mismatch | both sets through their STIL, TAP set-up and serial shift of the 32 chains: 0 mismatches in 46.0 and 70.6 million strobes | 0 in 47.5 and 73.4 million |
-| pattern constraints at the carriers' `QN` pins | every pattern | held after every load and capture; a set with one carrier inverted and one with an expected bit flipped each fail (`make program-proof-rev2`) | the same |
-| planted defects | every detected and chain defect fails | 300 a set: 216 of 216 detected defects fail their first detecting pattern and 60 of 60 chain defects the chain test, in both sets | the same in both sets |
-| undetectable classes proven outside the generator | every sampled fault proven | 200 of 200 a set (exhaustive cone simulation or ABC on a miter) | 200 of 200 a set |
-| repeatability | the same set at any thread count | the same file at 5, 6, 7 and 10 threads; CI compares 1 and 4 | the same at 5, 6 and 7 threads |
-| pattern digests in `tapeout/` | every rebuild matches | `oce_top_eco2_patterns.digest` matched; fails on a changed digest | `oce_top_1200_patterns.digest` matched |
-| generator, 6 or 7 threads | | 1.2 min stuck-at, 6.4 to 6.6 min transition, 1.3 GB peak | 1.4 min, 6.4 to 6.6 min |
+| stuck-at test coverage | 95% (plan) | **92.14%, missed** (2,153 patterns, fault coverage 87.82%; r29 at c32e497) | **92.32%, missed** (2,225 patterns, 88.13%; r29 at c32e497) |
+| transition test coverage | 85% (plan) | **70.03%, missed** (3,470 patterns, 67.22%; r29, classes at 52dec7f) | **70.79%, missed** (3,605 patterns, 68.05%; r29, classes at 52dec7f) |
+| cause of the stuck-at miss | listed by class | macro shadow 5.0%, unknown functional ports 1.1%, several at once 0.5%, set-up 0.4%, possibly detected 0.2%, aborted 0.1%, carriers 0.1% of the faults (r29) | 4.9%, 1.0%, 0.5%, 0.4%, 0.2%, 0.2%, 0.1% (r29) |
+| cause of the transition miss | listed by class | no launch-on-capture test found with everything free 12.4%, macro shadow 7.0%, aborted 4.1%, slow clock edges that clock nothing 2.7%, several at once 1.2% (r29 at 52dec7f) | 12.5%, 6.7%, 3.6%, 2.7%, 1.2% (r29 at 52dec7f) |
+| planning figure: functional ports controllable and observed | | 93.30% stuck-at, 70.83% transition (r29, `make program-figures-rev2` at c32e497; transition moved to the slow-clock class) | 93.36%, 71.56% (r29, the same) |
+| planning figure: a macro bypass in test mode | | 97.59% stuck-at, 79.56% transition (r29, the same) | 97.63%, 79.76% (r29, the same) |
+| test time at the 200 MHz shift | | 7.59 ms stuck-at, 12.23 ms transition (r29) | 7.84 ms, 12.70 ms (r29) |
+| every pattern simulated on the final netlists | no mismatch | both sets through their STIL, TAP set-up and serial shift of the 32 chains: 0 mismatches in 46.0 and 70.6 million strobes; both sets also pass on the parallel bench with random functional inputs (r29 at c32e497) | 0 in 47.5 and 73.4 million; the same on the parallel bench (r29 at c32e497) |
+| pattern constraints at the carriers' `QN` pins | every pattern | held after every load and capture; a set with one carrier inverted and one with an expected bit flipped each fail (`make program-proof-rev2`, r29 at c32e497) | the same (r29) |
+| planted defects | every detected and chain defect fails | 300 a set: 216 of 216 detected defects fail their first detecting pattern and 60 of 60 chain defects the chain test, in both sets (r29 at 52dec7f; `make program-defects-rev2` again at 56f61bc) | the same in both sets (r29 at 52dec7f) |
+| undetectable classes proven outside the generator | every sampled fault proven | 200 of 200 a set (exhaustive cone simulation or ABC on a miter; r29 at c32e497) | 200 of 200 a set (r29) |
+| repeatability | the same set at any thread count | the same file at 5, 6, 7 and 10 threads (r29); CI compares 1 and 4 | the same at 5, 6 and 7 threads (r29) |
+| pattern digests in `tapeout/` | every rebuild matches | `oce_top_eco2_patterns.digest` matched; fails on a changed digest (r29) | `oce_top_1200_patterns.digest` matched (r29) |
+| generator, 6 or 7 threads | | 1.2 min stuck-at, 6.4 to 6.6 min transition, 1.3 GB peak (r29) | 1.4 min, 6.4 to 6.6 min (r29) |
+| CI with the test program's steps | within 20 minutes | 34 of 34 steps in 16 min 12 s on a clean clone of 52dec7f with an empty HOME, the generator's tests 160 s and the capped partition set 16 s (r29) | |
+| the five sign-off levels | unchanged | no flow input, RTL, bench or sign-off file changed, so the layouts and their SIGNOFF PASS stand as in r28 at c307eb4; not rebuilt in r29 | the same |
 
 ## Closed and open
 
@@ -224,8 +226,10 @@ credited to a chain test; each set repeats byte for byte at any thread count
 and its digest stands in `tapeout/`; every pattern of the four sets passes
 through its STIL on the final netlists; planted defects and an independent
 proof of the undetectable classes back the classes. `make signoff` ends with
-`make test-program`, and `make views` carries each program. The open item
-on pattern constraints closes with it.
+`make test-program`, and `make views` carries each program (its copy step
+and the manifest, 31 views a die, ran on the existing views in r29; `make
+views` as a whole was not run again). The open item on pattern constraints
+closes with it.
 
 Closed in release 1.4 (runs r27 and r28): ECO 2, the MBIST abort flag as
 STATUS bit 10 and revision 2, made in metal on the released top of the
