@@ -97,7 +97,8 @@ Register map
 ~~~~~~~~~~~~
 
 Word addresses. Configuration registers reset to the value shown with
-``rst_n``, and reach the partitions at the next epoch start.
+``rst_n``, and reach the partitions at the next epoch start. Bits outside a
+register's fields read 0, and writes to them are ignored.
 
 =======  ================  ====  ==========  ==========================================
 addr     name              rw    reset       contents
@@ -119,13 +120,18 @@ addr     name              rw    reset       contents
                                              (revision 2 only, 0 on revision 1 and
                                              on the 1.2 GHz grade)
 0x009    EPOCH             ro    0           bits 31:0, epochs since reset
-0x010+t  DROPPED_t         ro    0           bits 15:0, dropped beats of the last
-                                             finished epoch of tributary t
-0x014+t  SKIPPED_t         ro    0           bits 15:0, skipped beats of that epoch
+0x010+t  DROPPED_t         ro    0           bits 15:0, dropped beats of tributary t
+                                             in the epoch whose snapshot the top
+                                             fetched last, updated at that fetch
+                                             during the next epoch
+0x014+t  SKIPPED_t         ro    0           bits 15:0, skipped beats of the same
+                                             epoch, updated at the same fetch
 0x018+t  DIVERGED_t        ro    0           bits 15:0, diverged fits since reset
                                              (saturating)
-0x020+   TAPS_t_i          ro    0           address 0x020 + 8t + i: last accepted
-                                             tap i of tributary t, sign-extended
+0x020+   TAPS_t_i          ro    0           address 0x020 + 8t + i (i < TAPS):
+                                             last accepted tap i of tributary t,
+                                             sign-extended. The other addresses
+                                             of 0x020 to 0x03F read 0.
 0x040+t  STORE_t           ro    0x00000900  reference store state of tributary t:
                                              bit 0 committed valid, bit 1
                                              committed slot, bit 2 filling, bit 3

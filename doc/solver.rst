@@ -125,9 +125,9 @@ cause    name          reported taps
 An accepted fit sets the tributary's acquired flag, stores its taps as the
 last accepted taps and clears its run of diverged fits. A diverged fit adds
 one to the run, also when the tributary is not acquired. When the run reaches
-``DIVERGE_LIMIT`` (0 counts as 1) the acquired flag is cleared and the run
-restarts from zero. Reset clears the flags, runs and last accepted taps of all
-four tributaries.
+or passes ``DIVERGE_LIMIT`` (0 counts as 1) the acquired flag is cleared and
+the run restarts from zero. Reset clears the flags, runs and last accepted
+taps of all four tributaries.
 
 The overflow limits follow from the formats. A tap must lie in the Q7.8
 range, and the format of ``H`` holds every value ``H_k`` before back

@@ -216,7 +216,9 @@ A SNAPSHOT packet of ``L`` words (header included, ``L = 2*(R_TERMS + TAPS
 that every REFPAIR leaves within 8 cycles and no packet straddles the copy at
 the epoch's end. A FETCH
 that arrives late in an epoch is answered after the copy, with the newer
-snapshot. Before the first epoch end the snapshot reads as zero.
+snapshot. Before the first epoch end the snapshot reads as zero. The top
+fetches no snapshot in epoch 0, so the first fit is that of epoch 0, solved
+during epoch 1.
 
 CONFIG words take effect field by field from the cycle after they are
 registered in the partition: ``F`` is used in d4 and ``MIN_COUNT`` and
@@ -250,7 +252,7 @@ in the document Solver arithmetic. ``PIVOT_MIN`` is in the units of ``R``. A fit
 
 Each tributary has an acquired flag, cleared by reset. An accepted fit sets
 it, stores its taps as the last accepted taps, and clears the run of diverged
-fits. A diverged fit adds one to the run; when the run reaches
+fits. A diverged fit adds one to the run; when the run reaches or passes
 ``DIVERGE_LIMIT``, the flag is cleared and the run restarts from zero.
 
 Tap history
@@ -338,7 +340,8 @@ When pair 31 of a filling set has been written, ``filling`` clears and
 out of order drops it. The last pair of the set of epoch ``n`` reaches the top
 by cycle 90 of ``n+1``, before any verdict of that epoch.
 
-**Verdict.** When the verdict of a tributary's fit of epoch ``m`` arrives
+**Verdict.** Every verdict reaches the store after the stream start of its
+epoch. When the verdict of a tributary's fit of epoch ``m`` arrives
 (during ``m+1``), the run is updated first. Then, if a set is pending with
 ``pending epoch = m``, it commits if the fit was accepted and the run is at
 least ``COMMIT_RUN``: the committed slot flips to the pending set's slot,
@@ -348,10 +351,10 @@ With every fit accepted a set commits every second epoch, since the set that
 streams while another is pending is not stored.
 
 **Acquired flag.** In the cycle after the solver clears a tributary's acquired
-flag (a diverged fit that completes a run of ``DIVERGE_LIMIT``), the store
-clears ``committed valid`` and drops a filling or pending set, because they
-belong to the old channel. Until a set of the new channel commits, a diverged
-fit leaves ``ref_valid`` low for its epoch.
+flag (a diverged fit that brings the run to ``DIVERGE_LIMIT`` or past it), the
+store clears ``committed valid`` and drops a filling or pending set, because
+they belong to the old channel. Until a set of the new channel commits, a
+diverged fit leaves ``ref_valid`` low for its epoch.
 
 **Playback.** At each epoch start the top latches each tributary's
 ``committed valid`` and ``committed slot``. If fit ``n-2`` diverged, epoch
@@ -418,6 +421,10 @@ are ignored, so the first four cycles of epoch 0 carry no lane update. The
 same holds after a reset in mid-traffic: the detector's tags run on, and the
 history's written flags make sure that no decision pairs with a sample from
 before the reset.
+
+Counting the first rising ``clk`` edge that samples ``rst_n`` low as edge 0, a
+reference pair can still go out up to edge 4, and ``ref_valid`` is low from
+edge 5 until the first set after the reset.
 
 Test
 ----
@@ -526,7 +533,10 @@ BIST_STATUS  0100   199     bit 0 done, then for macro ``m`` (0 to 21) bit
 BYPASS       1111   1
 ===========  =====  ======  =====================================================
 
-Other codes select BYPASS. ``tdo`` changes on the falling edge of ``tck``,
+Other codes select BYPASS. TEST_CTRL and BIST_CTRL take the shifted value at
+the rising edge of ``tck`` that leaves Update-DR, and the instruction register
+at the one that leaves Update-IR, half a period after the falling edge that
+IEEE 1149.1 uses. ``tdo`` changes on the falling edge of ``tck``,
 and is defined from the first falling edge of ``tck`` after ``trst_n`` has
 been released (a parked ``tck`` leaves it unknown).
 

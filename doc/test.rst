@@ -378,7 +378,8 @@ BYPASS       1111  1       0
 ===========  ====  ======  =================  ======================================
 
 Every other code selects BYPASS. TEST_CTRL and BIST_CTRL take the shifted
-value at Update-DR and are cleared by Test-Logic-Reset and by ``trst_n``.
+value at the rising edge of ``tck`` that leaves Update-DR, and are cleared by
+Test-Logic-Reset and by ``trst_n``.
 BIST_STATUS is read only, and the bits shifted into it are lost. ``tdo``
 changes on the falling edge of ``tck`` and is driven low outside Shift-IR and
 Shift-DR, so the tester samples it on the rising edge. It is defined from the
@@ -495,8 +496,8 @@ Run time
 
 March C- makes 10 operations at each address (1 + 2 + 2 + 2 + 2 + 1), and the
 controller always runs all 256 addresses, whatever the depth of a macro. Done
-rises 2,603 ``clk`` cycles after the rising edge of ``tck`` that updates
-BIST_CTRL, which is 2.45 us at 943 ps:
+rises 2,603 ``clk`` cycles after the rising edge of ``tck`` that leaves
+Update-DR and so updates BIST_CTRL, which is 2.45 us at 943 ps:
 
 ============================================  ======
 step                                          cycles
