@@ -60,7 +60,7 @@
       "tb/vectors"
     ],
     "defines": {
-      "OCE_IDCODE_VERSION": "1"
+      "OCE_IDCODE_VERSION": "3"
     },
     "seconds": 40,
     "timescale": "1ns/1ps",

@@ -85,7 +85,7 @@
       "tb/vectors"
     ],
     "defines": {
-      "OCE_IDCODE_VERSION": "8"
+      "OCE_IDCODE_VERSION": "9"
     },
     "seconds": 40,
     "timescale": "1ns/1ps",

@@ -2,13 +2,15 @@
 // address lies within the macro's depth, checks every read against the data
 // background and keeps the fail flag with the first failing address. Each
 // operation is registered once on entry and drives the macro from that
-// register, and its read data is compared in the following cycle.
+// register, and its read data is compared in the following cycle. A read is
+// compared only if bist_mode gave the macro to the collar in its cycle.
 module oce_bist_collar #(
   parameter int DEPTH = 64,
   parameter int ADDR_WIDTH = 6
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  bist_mode,
   input  logic                  cmd_valid,
   input  logic                  cmd_write,
   input  logic [7:0]            cmd_addr,
@@ -52,12 +54,14 @@ module oce_bist_collar #(
     macro_data <= cmd_data;
   end
 
-  // Read check in the following cycle
+  // Read check in the following cycle. bist_mode falls at the port select
+  // while operations sent before the fall are still in the operation
+  // register, so a read that never reached the macro is not compared.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       check <= 1'b0;
     end else begin
-      check <= macro_read;
+      check <= macro_read && bist_mode;
     end
   end
 

@@ -173,8 +173,10 @@ module oce_fit_control
             fit_epoch <= epoch_index - 32'd1;
           end
         end
+        // load_ready still reads 1 in the cycle of load_done, before the
+        // solver takes the buffer, so a fetch waits for the next slot then
         SEQUENCE_SLOT: begin
-          if (epoch_cycle[6:0] == FETCH_SLOT && load_ready) begin
+          if (epoch_cycle[6:0] == FETCH_SLOT && load_ready && !load_done) begin
             sequence_state <= SEQUENCE_SNAPSHOT;
           end
         end
@@ -207,7 +209,7 @@ module oce_fit_control
 
   always_comb begin
     fetch_request = '0;
-    if (sequence_state == SEQUENCE_SLOT && epoch_cycle[6:0] == FETCH_SLOT && load_ready) begin
+    if (sequence_state == SEQUENCE_SLOT && epoch_cycle[6:0] == FETCH_SLOT && load_ready && !load_done) begin
       fetch_request[fetch_trib] = 1'b1;
     end
   end

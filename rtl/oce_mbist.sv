@@ -5,7 +5,8 @@
 // A run sends one clear cycle and then the six march elements over addresses
 // 0 to 255, one registered operation per cycle, to the collars, and done
 // rises 32 cycles after the last operation, once every collar has checked
-// its last read.
+// its last read. Abort rises when bist_mode falls during a run, its drain or
+// the cycle of a start, so that a run cut short reads apart from one still going.
 module oce_mbist (
   input  logic       clk,
   input  logic       rst_n,
@@ -15,7 +16,8 @@ module oce_mbist (
   output logic       cmd_write,
   output logic [7:0] cmd_addr,
   output logic       cmd_data,
-  output logic       done
+  output logic       done,
+  output logic       abort
 );
 
   // March elements: up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
@@ -150,6 +152,18 @@ module oce_mbist (
         draining <= 1'b0;
         done <= 1'b1;
       end
+    end
+  end
+
+  // Abort flag. A fall of bist_mode in the cycle of a start sets it, since
+  // the start is then lost.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      abort <= 1'b0;
+    end else if (!bist_mode && (running || draining || start_edge)) begin
+      abort <= 1'b1;
+    end else if (start_edge) begin
+      abort <= 1'b0;
     end
   end
 

@@ -31,6 +31,7 @@ module oce_ram_256x64_1p (
   ) u_collar (
     .clk(clk),
     .rst_n(rst_n),
+    .bist_mode(bist_mode),
     .cmd_valid(bist_cmd_valid),
     .cmd_write(bist_cmd_write),
     .cmd_addr(bist_cmd_addr),

@@ -33,6 +33,7 @@ module oce_ram_64x64_1r1w (
   ) u_collar (
     .clk(clk),
     .rst_n(rst_n),
+    .bist_mode(bist_mode),
     .cmd_valid(bist_cmd_valid),
     .cmd_write(bist_cmd_write),
     .cmd_addr(bist_cmd_addr),

@@ -32,6 +32,7 @@ module oce_registers
   input  logic [3:0]             committed_valid,
   input  logic                   mbist_done,
   input  logic                   mbist_fail,
+  input  logic                   mbist_abort,
   input  logic [31:0]            epoch_index,
   input  logic [63:0]            dropped,
   input  logic [63:0]            skipped,
@@ -225,7 +226,7 @@ module oce_registers
         end
         4'h2: begin
           case (access_address[1:0])
-            2'd0: register_value = {22'd0, mbist_fail, mbist_done, committed_valid, acquired};
+            2'd0: register_value = {21'd0, mbist_abort, mbist_fail, mbist_done, committed_valid, acquired};
             2'd1: register_value = epoch_index;
             default: register_value = '0;
           endcase

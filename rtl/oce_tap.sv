@@ -6,7 +6,7 @@
 // a power-up with tck parked cannot enter a test mode.
 module oce_tap (
   input  logic         tck,
-  // trst_n feeds its synchronizer and the asynchronous set of reset_hold by design
+  // trst_n feeds its synchronizer and the asynchronous sets of the reset registers by design
   /* verilator lint_off SYNCASYNCNET */
   input  logic         trst_n,
   /* verilator lint_on SYNCASYNCNET */
@@ -28,16 +28,17 @@ module oce_tap (
   localparam logic [3:0] BIST_STATUS = 4'b0100;
 
   // IDCODE: version from the revision cells, then part number and manufacturer.
-  // The 1.06 GHz die reads version 1 and the 1.2 GHz grade 8. Their metal
-  // revisions count up from there, to 7 and to 15 at most.
+  // The 1.06 GHz die reads version 3 and the 1.2 GHz grade 9. Their metal
+  // revisions count up to 7 and to 15 at most.
 `ifdef OCE_GRADE_1200
-  localparam logic [3:0] REVISION = 4'd8;
+  localparam logic [3:0] REVISION = 4'd9;
 `else
-  localparam logic [3:0] REVISION = 4'd1;
+  localparam logic [3:0] REVISION = 4'd3;
 `endif
   localparam logic [27:0] IDCODE_PART = 28'hCE0_1F0F;
 
   logic trst_synced_n;
+  logic reset_first;
   logic reset_hold;
   logic reset;
   logic test_logic_reset;
@@ -70,19 +71,23 @@ module oce_tap (
     .q(trst_synced_n)
   );
 
-  // The one register with an asynchronous input. It is set while trst_n is
-  // low and clears at the first tck edge after trst_n rises. It also resets
-  // the TAP at that edge, because the synchronizer holds no defined value if
-  // tck was parked during the reset.
+  // The two registers with an asynchronous input, both set while trst_n is
+  // low. reset_first clears at the first tck edge after trst_n rises and
+  // resets the TAP at that edge, because the synchronizer holds no defined
+  // value if tck was parked during the reset. reset_hold, which gates the
+  // mode outputs, clears one edge later, once TEST_CTRL and BIST_CTRL are
+  // already 0, so that no edge changes both inputs of a mode gate.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
+      reset_first <= 1'b1;
       reset_hold <= 1'b1;
     end else begin
-      reset_hold <= 1'b0;
+      reset_first <= 1'b0;
+      reset_hold <= reset_first;
     end
   end
 
-  assign reset = !trst_synced_n || reset_hold;
+  assign reset = !trst_synced_n || reset_first;
 
   oce_tap_controller u_controller (
     .tck(tck),

@@ -168,6 +168,7 @@ module oce_top
   logic                 mbist_cmd_data;
   logic                 mbist_done;
   logic                 mbist_fail;
+  logic                 mbist_abort;
   logic                 store_bist_fail;
   logic [7:0]           store_bist_fail_addr;
   logic                 history_bist_fail;
@@ -624,6 +625,7 @@ module oce_top
     .committed_valid(committed_valid),
     .mbist_done(mbist_done),
     .mbist_fail(mbist_fail),
+    .mbist_abort(mbist_abort),
     .epoch_index(epoch_index),
     .dropped(dropped),
     .skipped(skipped),
@@ -677,7 +679,8 @@ module oce_top
     .cmd_write(mbist_cmd_write),
     .cmd_addr(mbist_cmd_addr),
     .cmd_data(mbist_cmd_data),
-    .done(mbist_done)
+    .done(mbist_done),
+    .abort(mbist_abort)
   );
 
   // MBIST results, macro m = 5t + j in the partitions, then the two top macros
