@@ -11,27 +11,27 @@ PATTERN_TOP = oce_pattern_tb
 PATTERN_SCRIPT = PYTHONDONTWRITEBYTECODE=1 $(PYTHON) tests/patterns/pattern_bench.py
 DEFECT_SCRIPT = PYTHONDONTWRITEBYTECODE=1 $(PYTHON) tests/patterns/plant_defects.py
 
-# Die and pattern set: rev2 (the 1.06 GHz die, revision 2), grade (1.2 GHz) or oce_part (alone)
-PATTERN_DIE ?= rev2
+# Die and pattern set: rev3 (the 1.06 GHz die, revision 3), grade (1.2 GHz) or oce_part (alone)
+PATTERN_DIE ?= rev3
 PATTERN_MODEL ?= stuck
 PATTERN_SET ?= build/atpg/$(PATTERN_DIE)/$(PATTERN_MODEL)/patterns.txt.gz
 PATTERN_FAULTS ?= $(dir $(PATTERN_SET))faults.tsv.gz
 PATTERN_RUN ?= $(PATTERN_BUILD)/$(PATTERN_DIE)_$(PATTERN_MODEL)
 
-pattern_rev2_top = build/flow/oce_top_eco2/final.v
-pattern_rev2_part = build/flow/oce_part/final.v
-pattern_rev2_chains = build/views/oce_top/oce_top_scan_chains.txt
-pattern_rev2_idcode = 0x2CE01F0F
-pattern_rev2_period = 943
+pattern_rev3_top = build/flow/oce_top/final.v
+pattern_rev3_part = build/flow/oce_part/final.v
+pattern_rev3_chains = build/views/oce_top/oce_top_scan_chains.txt
+pattern_rev3_idcode = 0x3CE01F0F
+pattern_rev3_period = 943
 pattern_grade_top = build/flow/oce_top_1200/final.v
 pattern_grade_part = build/flow/oce_part_1200/final.v
 pattern_grade_chains = build/views_1200/oce_top/oce_top_scan_chains.txt
-pattern_grade_idcode = 0x8CE01F0F
+pattern_grade_idcode = 0x9CE01F0F
 pattern_grade_period = 833
 pattern_oce_part_top =
 pattern_oce_part_part = build/flow/oce_part/final.v
 pattern_oce_part_chains = build/flow/oce_part/scan_chains.txt
-pattern_oce_part_idcode = 0x2CE01F0F
+pattern_oce_part_idcode = 0x3CE01F0F
 pattern_oce_part_period = 943
 
 PATTERN_TOP_NETLIST ?= $(pattern_$(PATTERN_DIE)_top)

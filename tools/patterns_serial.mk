@@ -16,14 +16,14 @@ $(SERIAL_CELL_DIR)/.copied:
 	@$(MAKE) --no-print-directory -f tools/sim.mk SIM_BUILD=$(SERIAL_BUILD) $@
 endif
 
-# The 1.06 GHz die, revision 2. SERIAL_FILES is the design under test and may name instrumented
+# The 1.06 GHz die, revision 3. SERIAL_FILES is the design under test and may name instrumented
 # copies of the netlists with their extra modules, whose plusargs go in SERIAL_PLUSARGS.
-SERIAL_PATTERNS ?= build/atpg/rev2/stuck/patterns.txt.gz
-SERIAL_TOP_NETLIST ?= build/flow/oce_top_eco2/final.v
+SERIAL_PATTERNS ?= build/atpg/rev3/stuck/patterns.txt.gz
+SERIAL_TOP_NETLIST ?= build/flow/oce_top/final.v
 SERIAL_PART_NETLIST ?= build/flow/oce_part/final.v
 SERIAL_FILES ?= $(SERIAL_TOP_NETLIST) $(SERIAL_PART_NETLIST)
 SERIAL_CHAINS ?= build/views/oce_top/oce_top_scan_chains.txt
-SERIAL_IDCODE ?= 2CE01F0F
+SERIAL_IDCODE ?= 3CE01F0F
 SERIAL_COUNT ?= 64
 SERIAL_PLUSARGS ?=
 SERIAL_SETUP = flow/test/oce_top_setup.txt
@@ -107,8 +107,8 @@ patterns-serial-part: patterns-serial-part-stil $(SERIAL_CELL_DIR)/.copied
 # Bad copies of a pattern file, each of which must fail: pattern 0 with the load bit of one
 # carrier inverted, which the constraint check must catch after the load, and pattern 0 with its
 # first expected bit that is not X flipped, which must give exactly one scan_out mismatch (the
-# run counts all). On the die the good program also runs against the IDCODE of revision 1.
-SERIAL_WRONG_IDCODE = 1CE01F0F
+# run counts all). On the die the good program also runs against the IDCODE of revision 2.
+SERIAL_WRONG_IDCODE = 2CE01F0F
 SERIAL_CARRIER_MESSAGE = CONSTRAINT after the load of pattern_0: $(subst .,\.,$(serial_$(1)_carrier))
 SERIAL_EXPECT_MESSAGE = MISMATCH cycle [0-9]+ \((pattern_1|unload), load_unload\) scan_out\[[0-9]+\]: expected [01], got [01]
 SERIAL_IDCODE_MESSAGE = IDCODE 0x[0-9a-f]{8} read on tdo, expected 0x$(shell echo $(SERIAL_WRONG_IDCODE) | tr A-F a-f)

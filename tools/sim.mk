@@ -361,14 +361,14 @@ bench-deadline-demo:
 	$(call bench_demo_count,$$log); \
 	$(sim_verdict)
 
-# The grade's top bench on a bad input: built with the base die's IDCODE version 1 in place of
-# the 8 of its design file, its TAP run at the grade's period must fail, and on the IDCODE
+# The grade's top bench on a bad input: built with the base die's IDCODE version 3 in place of
+# the 9 of its design file, its TAP run at the grade's period must fail, and on the IDCODE
 # checks alone.
 .PHONY: bench-idcode-wrong
 BENCH_IDCODE = build/bench_idcode
-BENCH_IDCODE_VERSION = 1
+BENCH_IDCODE_VERSION = 3
 BENCH_IDCODE_RUN = +test=tap
-BENCH_IDCODE_MESSAGE = IDCODE[^,]* 8[0-9a-f]{7}, expected 1[0-9a-f]{7}$$
+BENCH_IDCODE_MESSAGE = IDCODE[^,]* 9[0-9a-f]{7}, expected 3[0-9a-f]{7}$$
 
 bench-idcode-wrong: BENCH_DESIGN = designs/oce_top_1200.json
 bench-idcode-wrong:
@@ -388,79 +388,44 @@ bench-idcode-wrong:
 	else echo "FAIL  $$log: $${errors:-no} errors counted, $$printed printed, $$others of them not an IDCODE read"; misses="$$misses $$log"; fi; \
 	$(sim_verdict)
 
-# ECO 2, the MBIST abort flag, on a copy of rtl/ with eco/abort_flag/rtl.patch applied: the
-# controller's unit bench, the same bench on a copy whose flag misses a fall of bist_mode in the
-# start's cycle, which must fail on that case, and the top bench with eco/abort_flag/bench.patch
-# applied to a copy of tb/, built with IDCODE version 2, in every run of the design file (the tap
-# run ends with the aborts)
+# The MBIST abort flag: the controller's unit bench, and the same bench on a copy whose flag misses
+# a fall of bist_mode in the start's cycle, which must fail on that case
 ABORT_BUILD ?= build/abort
-ABORT_RTL_PATCH = eco/abort_flag/rtl.patch
-ABORT_BENCH_PATCH = eco/abort_flag/bench.patch
 ABORT_UNIT_BENCH = tests/unit/oce_mbist_abort_tb.sv
 ABORT_UNIT = $(ABORT_BUILD)/unit
 ABORT_BAD = $(ABORT_BUILD)/unit_bad
 ABORT_BAD_MESSAGE = MISS start_cycle \(edge 8\), bist_mode cleared at the start's edge: abort 0 and never rose
 ABORT_BAD_CASES = cases missed: start_cycle set_wins
-ABORT_TOP = $(ABORT_BUILD)/bench
-ABORT_IDCODE_VERSION = 2
-ABORT_TOP_FILES = $(patsubst tb/%.sv,$(ABORT_TOP)/tb/%.sv,$(BENCH_SOURCES)) \
-  $(addprefix $(ABORT_TOP)/,$(BENCH_RTL_FILES) $(SIM_MACRO_MODELS)) $(SIM_RTL_CELLS) \
-  $(filter-out -DOCE_IDCODE_VERSION=%,$(BENCH_DEFINES)) -DOCE_IDCODE_VERSION=$(ABORT_IDCODE_VERSION)
 
-# $(1) folder that gets the patched rtl/
-define abort_rtl_copy
-	@rm -rf $(1)/rtl
-	@mkdir -p $(1)
-	@cp -r rtl $(1)/rtl
-	@patch -p1 --batch --quiet -d $(1) < $(ABORT_RTL_PATCH) || { echo "FAIL: $(ABORT_RTL_PATCH) does not apply to rtl/"; exit 1; }
-endef
-
-# $(1) folder with the patched rtl/
+# $(1) build folder, $(2) the controller's source
 define abort_unit_build
-	$(call sim_file_list,$(1)/files.f,$(ABORT_UNIT_BENCH) $(1)/rtl/oce_mbist.sv)
+	@mkdir -p $(1)
+	$(call sim_file_list,$(1)/files.f,$(ABORT_UNIT_BENCH) $(2))
 	@verilator --lint-only --timing -Wall --top-module oce_mbist_abort_tb -f $(1)/files.f > $(1)/lint.log 2>&1 \
-	  || { cat $(1)/lint.log; echo "FAIL: lint of $(ABORT_UNIT_BENCH) on $(1)/rtl"; exit 1; }
+	  || { cat $(1)/lint.log; echo "FAIL: lint of $(ABORT_UNIT_BENCH) on $(2)"; exit 1; }
 endef
 
-.PHONY: abort-unit abort-unit-bad bench-abort
+.PHONY: abort-unit abort-unit-bad
 abort-unit:
-	$(call abort_rtl_copy,$(ABORT_UNIT))
-	$(call abort_unit_build,$(ABORT_UNIT))
+	$(call abort_unit_build,$(ABORT_UNIT),rtl/oce_mbist.sv)
 	@misses=""; \
 	$(call sim_run,$(ABORT_UNIT)/files.f,oce_mbist_abort_tb,,$(ABORT_UNIT)/bench.log); \
 	grep -E "^SUMMARY" $(ABORT_UNIT)/bench.log; \
 	$(sim_verdict)
 
 abort-unit-bad:
-	$(call abort_rtl_copy,$(ABORT_BAD))
-	@mv $(ABORT_BAD)/rtl/oce_mbist.sv $(ABORT_BAD)/oce_mbist_patched.sv
-	@sed 's/ || start_edge)) begin$$/)) begin/' $(ABORT_BAD)/oce_mbist_patched.sv > $(ABORT_BAD)/rtl/oce_mbist.sv
-	@changed=$$(diff $(ABORT_BAD)/oce_mbist_patched.sv $(ABORT_BAD)/rtl/oce_mbist.sv | grep -c '^<'); \
-	  test $$changed -eq 1 || { echo "FAIL: the demonstration edit changed $$changed lines of the patched oce_mbist.sv, not one"; exit 1; }
-	@echo "bad input: $(ABORT_BAD)/rtl/oce_mbist.sv, start_edge taken out of the abort flag's set condition"
-	$(call abort_unit_build,$(ABORT_BAD))
+	@rm -rf $(ABORT_BAD)
+	@mkdir -p $(ABORT_BAD)
+	@sed 's/ || start_edge)) begin$$/)) begin/' rtl/oce_mbist.sv > $(ABORT_BAD)/oce_mbist.sv
+	@changed=$$(diff rtl/oce_mbist.sv $(ABORT_BAD)/oce_mbist.sv | grep -c '^<'); \
+	  test $$changed -eq 1 || { echo "FAIL: the demonstration edit changed $$changed lines of oce_mbist.sv, not one"; exit 1; }
+	@echo "bad input: $(ABORT_BAD)/oce_mbist.sv, start_edge taken out of the abort flag's set condition"
+	$(call abort_unit_build,$(ABORT_BAD),$(ABORT_BAD)/oce_mbist.sv)
 	@misses=""; \
 	$(call sim_run_bad,$(ABORT_BAD)/files.f,oce_mbist_abort_tb,,$(ABORT_BAD)/bench.log,$(ABORT_BAD_MESSAGE)); \
 	if grep -qx "$(ABORT_BAD_CASES)" $(ABORT_BAD)/bench.log; then echo "  $(ABORT_BAD_CASES)"; \
 	else echo "FAIL  $(ABORT_BAD)/bench.log: other cases than the start's cycle missed"; grep "^cases missed" $(ABORT_BAD)/bench.log; \
 	  misses="$$misses $(ABORT_BAD)/bench.log"; fi; \
-	$(sim_verdict)
-
-bench-abort:
-	$(bench_settings)
-	$(call abort_rtl_copy,$(ABORT_TOP))
-	@mkdir -p $(ABORT_TOP)/tb
-	@cp tb/oce_tb.sv $(ABORT_TOP)/tb/oce_tb.sv
-	@patch -p1 --batch --quiet -d $(ABORT_TOP) < $(ABORT_BENCH_PATCH) || { echo "FAIL: $(ABORT_BENCH_PATCH) does not apply to tb/"; exit 1; }
-	$(call sim_file_list,$(ABORT_TOP)/files.f,$(ABORT_TOP_FILES))
-	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))' > $(ABORT_TOP)/plusargs.txt
-	@misses=""; runs=0; \
-	while read -r plusargs <&3; do \
-	  runs=$$((runs + 1)); \
-	  name=$$(echo "$$plusargs" | sed -e 's/^+//' -e 's/ +/,/g'); \
-	  $(call sim_run,$(ABORT_TOP)/files.f,$(BENCH_TOP),$$plusargs +period_ns=$(BENCH_PERIOD_NS),$(ABORT_TOP)/$$name.log); \
-	done 3< $(ABORT_TOP)/plusargs.txt; \
-	echo "$$runs runs on the patched RTL and bench, built with $$(grep -E '^-D' $(ABORT_TOP)/files.f | tr '\n' ' ')"; \
 	$(sim_verdict)
 
 # Every RTL check and demonstration, then the netlist checks

@@ -625,6 +625,10 @@ flat-timing:
 	$(foreach mode,$(PARTITION_MODES),$(foreach corner,$(FLAT_CORNERS),\
 	  $(call alone_env,$(mode),$(corner)) $(LAYPNR) flow/endpoint_slacks.tcl > $(FLAT_DIR)/alone_$(mode)_$(corner).log 2>&1 &&)) true
 	$(PYTHON) scripts/flat_summary.py --dir $(FLAT_DIR) --modes $(TIMING_MODES) --corners $(FLAT_CORNERS)
+	! $(PYTHON) scripts/flat_summary.py --dir $(FLAT_DIR) --modes $(TIMING_MODES) --corners $(FLAT_CORNERS) \
+	  --pending /dev/null > $(FLAT_DIR)/summary_unlisted.txt
+	grep -q "^tdo: worst setup .*, FAIL: not listed" $(FLAT_DIR)/summary_unlisted.txt
+	@echo "the summary failed with tdo's row taken out of the pending list, as it must"
 	@echo "test controls timed as data, in place and in the partition alone (slack in ps):"
 	@sed 's/^/  in place  /' $(FLAT_DIR)/controls.txt
 	@sed 's/^/  alone     /' $(FLAT_DIR)/alone_controls.txt
