@@ -58,15 +58,12 @@ latency:
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off of both levels of both dies and of ECO 2, then the project's own checks on the
-# final layouts, the tapeout digests among them. ECO 2 starts from the rebuilt top once that
-# matches its digest, and its patched RTL is synthesized for equivalence.
+# Whole sign-off of both levels of both dies, then the project's own checks on the final layouts,
+# the tapeout digests among them.
 # One whole run at a time: two side by side with other jobs ran out of memory (run r15).
 GRADE_LEVELS = oce_part_1200 oce_top_1200
-ECO_LEVELS = oce_top_eco2
 signoff: part-gds part-abstract top-gds part1200-gds part1200-abstract top1200-gds
-	$(MAKE) topeco2-eco-start topeco2-gds topeco2-eco-synth
-	$(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS),$(SIGNOFF) run signoff/$(level).toml --out $(SIGNOFF_BUILD)/$(level) &&) true
+	$(foreach level,$(LEVELS) $(GRADE_LEVELS),$(SIGNOFF) run signoff/$(level).toml --out $(SIGNOFF_BUILD)/$(level) &&) true
 	$(MAKE) final-checks
 	$(MAKE) test-program
 
@@ -74,16 +71,16 @@ signoff: part-gds part-abstract top-gds part1200-gds part1200-abstract top1200-g
 # then the generator's own tests
 .PHONY: test-program
 test-program:
-	$(MAKE) program-rev2 program-grade
+	$(MAKE) program-rev3 program-grade
 	$(MAKE) program-digest-check program-digest-bad
-	$(MAKE) program-proof-rev2 program-proof-grade
+	$(MAKE) program-proof-rev3 program-proof-grade
 	$(MAKE) atpg-tests
 
 # Own checks of the targets that the sign-off command does not measure: those of each die on its
 # final layouts and netlists, then the unit benches, the bad inputs of the benches and the digests
 CELL_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-final-checks: latency final-checks-1060 final-checks-eco2 final-checks-1200
-	$(MAKE) bist-start-unit mbist-unit tap-unit bench-deadline-demo bench-idcode-wrong abort-unit abort-unit-bad bench-abort
+final-checks: latency final-checks-1060 final-checks-1200
+	$(MAKE) bist-start-unit mbist-unit tap-unit bench-deadline-demo bench-idcode-wrong abort-unit abort-unit-bad
 	$(MAKE) digest-check digest-check-bad
 
 # One die's checks: its partition and top levels, their make prefixes, the top's design file,
@@ -120,49 +117,10 @@ link-layers:
 	@echo "the layer check failed with M6 left out, as it must:"
 	@grep "^layers: FAIL" build/links/$(LINK_LEVEL)_bad.txt
 
-.PHONY: final-checks-1060 final-checks-eco2 final-checks-1200
+.PHONY: final-checks-1060 final-checks-1200
 final-checks-1060:
 	$(call die_checks,oce_part,oce_top,part,top,designs/oce_top.json,)
 
-# ECO 2: the die's checks on the changed top with the released partition, then the change's own:
-# the [frozen] exceptions against the stage's changed nets, the layout against the released
-# top's digest (cells, places, base layers) and its bad copy, and each used spare's delay on
-# sign-off's parasitics beside its model
-ECO_DESIGN_FILE = build/eco2/oce_top_eco2.json
-ECO_FLOW = $(FLOW_BUILD)/oce_top_eco2
-ECO_PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) \
-  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_BUILD)/oce_part/oce_part.lef
-final-checks-eco2:
-	$(MAKE) topeco2-gds
-	$(call die_checks,oce_part,oce_top_eco2,part,topeco2,$(ECO_DESIGN_FILE),_eco2)
-	$(PYTHON) scripts/eco_frozen.py $(FLOW_BUILD)/oce_top_eco2/patch/changed_nets.txt --check signoff/oce_top_eco2.toml
-	$(MAKE) digest-check-oce_top DIGEST_LAYOUT_oce_top=oce_top_eco2
-	$(MAKE) digest-bad-oce_top DIGEST_LAYOUT_oce_top=oce_top_eco2 DIGEST_WORK=build/digest_eco2
-	$(MAKE) digest-metal-bad
-	$(MAKE) topeco2-eco-delays ECO_DELAY_SPEF=$(abspath $(SIGNOFF_BUILD)/oce_top_eco2/parasitics/SS.spef)
-	$(MAKE) eco2-record
-
-# The ECO'd top's digest of every layer must fail on the released top, whose metal differs.
-.PHONY: digest-metal-bad
-digest-metal-bad:
-	@mkdir -p build/digest_eco2
-	! $(DIGEST_PYTHON) scripts/layout_digest.py --level oce_top_eco2 --def $(FLOW_BUILD)/oce_top/final.def \
-	  --gds $(FLOW_BUILD)/oce_top/final.gds --check $(DIGEST_DIR)/oce_top_eco2.digest > build/digest_eco2/released.log
-	grep -q "^DIFFERS layer M2.drawing" build/digest_eco2/released.log
-	! grep -q "^DIFFERS \(cells\|band\|master\|layer Gate\|layer Active\)" build/digest_eco2/released.log
-	@echo "the digest of every layer failed on the released top on its metal alone, as it must:"
-	@grep "^DIFFERS" build/digest_eco2/released.log
-
-# ECO 2's record figures: the changed nets' wire by layer against the released layout, and a
-# picture of the changed region with the used groups and cells marked
-.PHONY: eco2-record
-eco2-record:
-	$(PYTHON) scripts/eco_wire.py --start $(FLOW_BUILD)/oce_top/final.def --final $(ECO_FLOW)/final.def \
-	  --nets $(ECO_FLOW)/patch/changed_nets.txt > $(ECO_FLOW)/eco_wire.txt; status=$$?; cat $(ECO_FLOW)/eco_wire.txt; exit $$status
-	rm -f $(ECO_FLOW)/eco_region.png
-	klayout -zz -r scripts/eco_picture.py -rd def_file=$(ECO_FLOW)/final.def -rd lefs="$(ECO_PICTURE_LEFS)" \
-	  -rd spares=$(ECO_FLOW)/patch/spares.txt -rd nets=$(ECO_FLOW)/patch/changed_nets.txt -rd out=$(ECO_FLOW)/eco_region.png
-	test -s $(ECO_FLOW)/eco_region.png
 final-checks-1200:
 	$(call die_checks,oce_part_1200,oce_top_1200,part1200,top1200,designs/oce_top_1200.json,_1200)
 	$(MAKE) link-layers
@@ -190,7 +148,7 @@ $(PYTHON) scripts/scan_chains.py --top-def $(FLOW_BUILD)/$(2)/final.def --partit
 
 endef
 
-# A released die's test program in its views (make program-rev2 and program-grade build them)
+# A released die's test program in its views (make program-rev3 and program-grade build them)
 define program_views
 @for file in $(foreach model,$(ATPG_MODELS),$(ATPG_BUILD)/$(1)/$(model)/program.stil.gz) $(ATPG_BUILD)/$(1)/coverage.rpt; do \
   test -s $$file || { echo "FAIL: no $$file (make program-$(1))"; exit 1; }; done
@@ -200,39 +158,32 @@ cp $(ATPG_BUILD)/$(1)/coverage.rpt $(2)/test_program/oce_top_test_coverage.rpt
 
 endef
 
-# Views of release 1.5: the 1.06 GHz die at revision 2 (the released partition and the ECO'd top)
-# and the 1.2 GHz grade, each with its test program, and revision 1 (ECO 2's start), each in a
-# folder of its own
-VIEWS_BUILD_REV1 ?= build/views_rev1
+# Views of both dies, the 1.06 GHz die at revision 3 and the 1.2 GHz grade at version 9, each with
+# its test program, in a folder of its own
 VIEWS_BUILD_1200 ?= build/views_1200
 views_manifest = $(PYTHON) scripts/views_manifest.py --views $(1) --flow $(FLOW_BUILD) --signoff $(SIGNOFF_BUILD) \
   --layout oce_part=$(2) --layout oce_top=$(3) --scan-chains oce_top --run "$(VIEWS_RUN)" $(LEVELS)
 views:
-	$(MAKE) $(foreach level,part top topeco2 part1200 top1200,$(level)-view-gds $(level)-abstract $(level)-view-sdc)
-	rm -rf $(VIEWS_BUILD) $(VIEWS_BUILD_REV1) $(VIEWS_BUILD_1200)
-	$(call die_views,oce_part,oce_top_eco2,$(VIEWS_BUILD),0x2CE01F0F)
-	$(call die_views,oce_part,oce_top,$(VIEWS_BUILD_REV1),0x1CE01F0F)
-	$(call die_views,oce_part_1200,oce_top_1200,$(VIEWS_BUILD_1200),0x8CE01F0F)
-	$(MAKE) part-view-check topeco2-view-check VIEWS_BUILD=$(VIEWS_BUILD)
-	$(MAKE) part-view-check top-view-check VIEWS_BUILD=$(VIEWS_BUILD_REV1)
+	$(MAKE) $(foreach level,part top part1200 top1200,$(level)-view-gds $(level)-abstract $(level)-view-sdc)
+	rm -rf $(VIEWS_BUILD) $(VIEWS_BUILD_1200)
+	$(call die_views,oce_part,oce_top,$(VIEWS_BUILD),0x3CE01F0F)
+	$(call die_views,oce_part_1200,oce_top_1200,$(VIEWS_BUILD_1200),0x9CE01F0F)
+	$(MAKE) part-view-check top-view-check VIEWS_BUILD=$(VIEWS_BUILD)
 	$(MAKE) part1200-view-check top1200-view-check VIEWS_BUILD=$(VIEWS_BUILD_1200)
-	$(call program_views,rev2,$(VIEWS_BUILD))
+	$(call program_views,rev3,$(VIEWS_BUILD))
 	$(call program_views,grade,$(VIEWS_BUILD_1200))
-	$(call views_manifest,$(VIEWS_BUILD),oce_part,oce_top_eco2) --test-program $(ATPG_BUILD)/rev2
-	$(call views_manifest,$(VIEWS_BUILD_REV1),oce_part,oce_top)
+	$(call views_manifest,$(VIEWS_BUILD),oce_part,oce_top) --test-program $(ATPG_BUILD)/rev3
 	$(call views_manifest,$(VIEWS_BUILD_1200),oce_part_1200,oce_top_1200) --test-program $(ATPG_BUILD)/grade
 
 # Tapeout digest
 # Each level's cell places and GDS base layers, written at tapeout into tapeout/ and
 # checked against every later build of the same release
-# The ECO'd top's digest covers every layer, metal included, since the next metal change starts
-# from it.
-DIGEST_LEVELS ?= $(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS)
+DIGEST_LEVELS ?= $(LEVELS) $(GRADE_LEVELS)
 DIGEST_LAYOUTS ?= $(FLOW_BUILD)
 DIGEST_DIR ?= tapeout
 DIGEST_WORK ?= build/digest
 DIGEST_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
-DIGEST_ALL_LAYERS = $(ECO_LEVELS)
+DIGEST_ALL_LAYERS =
 digest_layout = $(DIGEST_LAYOUTS)/$(or $(DIGEST_LAYOUT_$(1)),$(1))
 DIGEST = $(DIGEST_PYTHON) scripts/layout_digest.py --level $* --def $(call digest_layout,$*)/final.def \
   --gds $(call digest_layout,$*)/final.gds $(if $(filter $*,$(DIGEST_ALL_LAYERS)),--all-layers)

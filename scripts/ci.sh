@@ -47,20 +47,13 @@ step top_1200_function verdict build/ci/top_1200_function \
   signoff run signoff/oce_top_1200.toml --only lock,design,bench --out build/ci/signoff/oce_top_1200.function
 step bench_idcode_wrong make bench-idcode-wrong
 
-# Function checks of ECO 2 on the patched copy of the RTL and bench: IDCODE version 2 and the
-# MBIST abort flag
-step eco2_source make topeco2-eco-source
-step eco2_function verdict build/ci/eco2_function \
-  signoff run signoff/oce_top_eco2.toml --only lock,design,bench --out build/ci/signoff/oce_top_eco2.function
-step abort_unit make abort-unit
-step abort_unit_bad make abort-unit-bad
-step bench_abort make bench-abort
-
 # Own simulations
 step decision_latency python3 scripts/measure_decision_latency.py
 step reset_and_mbist make simchecks
 step bist_start_unit make bist-start-unit
 step mbist_unit make mbist-unit
+step abort_unit make abort-unit
+step abort_unit_bad make abort-unit-bad
 step tap_unit make tap-unit
 step bench_four_state make bench-four-state
 step bench_deadline_demo make bench-deadline-demo
@@ -72,7 +65,6 @@ step part_equivalence make part-equivalence
 step part_floorplan make part-check
 step part_floorplan_bad make part-check-bad
 step part_floorplan_spare_bad make part-check-spare-bad
-step part_eco_refusals make part-eco-refusals
 
 # The test-pattern generator: its own tests with their spoiled copies, then the stuck-at
 # generator with a pattern cap on this placement at one thread and at four, and its first

@@ -15,12 +15,10 @@ ATPG_MODELS = stuck transition
 ATPG_OPTIONS_stuck = --retry-backtracks 1000
 ATPG_OPTIONS_transition = --retry-backtracks 0 --proof-words 32 --stuck-faults $(call program_dir,$(1))/stuck/faults.tsv.gz
 
-# Dies: top level, partition level, period in ps, IDCODE, views folder. Revision 1 builds by the
-# same command and is not part of the release.
-PROGRAM_DIES = rev2 grade
-PROGRAM_rev2 = oce_top_eco2 oce_part 943 0x2CE01F0F build/views
-PROGRAM_grade = oce_top_1200 oce_part_1200 833 0x8CE01F0F build/views_1200
-PROGRAM_rev1 = oce_top oce_part 943 0x1CE01F0F build/views_rev1
+# Dies: top level, partition level, period in ps, IDCODE, views folder
+PROGRAM_DIES = rev3 grade
+PROGRAM_rev3 = oce_top oce_part 943 0x3CE01F0F build/views
+PROGRAM_grade = oce_top_1200 oce_part_1200 833 0x9CE01F0F build/views_1200
 program_top = $(word 1,$(PROGRAM_$(1)))
 program_part = $(word 2,$(PROGRAM_$(1)))
 program_period = $(word 3,$(PROGRAM_$(1)))
@@ -69,8 +67,8 @@ $(ATPG_BUILD)/%/scan_chains.txt:
 	  --partition-def $(FLOW_BUILD)/$(call program_part,$*)/final.def --idcode $(call program_idcode,$*) --out $@
 
 # Both sets of one die and its report
-.PHONY: program-rev1 program-rev2 program-grade
-program-rev1 program-rev2 program-grade: program-%: $(ATPG_LIB)
+.PHONY: program-rev3 program-grade
+program-rev3 program-grade: program-%: $(ATPG_LIB)
 	@rm -f $(call program_dir,$*)/scan_chains.txt
 	$(MAKE) --no-print-directory $(call program_dir,$*)/scan_chains.txt
 	$(foreach model,$(ATPG_MODELS),\
@@ -92,8 +90,8 @@ program-rev1 program-rev2 program-grade: program-%: $(ATPG_LIB)
 # Planning figures beside the program: the functional ports controllable and observed, as at the
 # chip's level, and a macro bypass in test mode, which would change base layers. Each is a whole
 # generator run whose patterns are not part of the program.
-.PHONY: program-figures-rev2 program-figures-grade
-program-figures-rev2 program-figures-grade: program-figures-%: $(ATPG_LIB)
+.PHONY: program-figures-rev3 program-figures-grade
+program-figures-rev3 program-figures-grade: program-figures-%: $(ATPG_LIB)
 	@mkdir -p $(call program_dir,$*)/figures
 	$(foreach model,$(ATPG_MODELS),$(foreach figure,chip bypass,\
 	  $(ATPG_GENERATE) $(call program_die_options,$*) --model $(model) $(call ATPG_OPTIONS_$(model),$*) --figure \
@@ -126,11 +124,11 @@ program-digest-check:
 program-digest-bad:
 	@mkdir -p $(ATPG_BUILD)/digest_bad
 	awk 'NR == 1 {first = substr($$2, 1, 1); $$2 = (first == "0" ? "1" : "0") substr($$2, 2)} {print}' \
-	  $(call program_digest,rev2) > $(ATPG_BUILD)/digest_bad/bad.digest
-	! cmp -s $(ATPG_BUILD)/digest_bad/bad.digest $(call program_digest,rev2)
-	! $(MAKE) --no-print-directory program-digest-check PROGRAM_DIES=rev2 DIGEST_DIR=$(ATPG_BUILD)/digest_bad \
+	  $(call program_digest,rev3) > $(ATPG_BUILD)/digest_bad/bad.digest
+	! cmp -s $(ATPG_BUILD)/digest_bad/bad.digest $(call program_digest,rev3)
+	! $(MAKE) --no-print-directory program-digest-check PROGRAM_DIES=rev3 DIGEST_DIR=$(ATPG_BUILD)/digest_bad \
 	  program_digest='$$(DIGEST_DIR)/bad.digest' > $(ATPG_BUILD)/digest_bad/check.log 2>&1
-	grep -q "^FAIL: pattern digests of rev2 differ" $(ATPG_BUILD)/digest_bad/check.log
+	grep -q "^FAIL: pattern digests of rev3 differ" $(ATPG_BUILD)/digest_bad/check.log
 	@echo "the pattern digest check failed on a changed digest, as it must"
 
 # CI: the stuck-at generator with a pattern cap on the partition placement that CI builds, at one
@@ -175,8 +173,8 @@ program_defects = $(MAKE) --no-print-directory -f tools/patterns.mk PYTHON=$(PYT
   PATTERN_SET=$(call program_dir,$(1))/$(2)/patterns.txt.gz PATTERN_CHAINS=$(call program_dir,$(1))/scan_chains.txt \
   PATTERN_RUN=$(call program_dir,$(1))/proof_$(2) DEFECT_COUNT=$(PROOF_DEFECTS) DEFECT_WINDOW=1 \
   DEFECT_SPAN=$(PROOF_SPAN) DEFECT_CHUNK=$(PROOF_SPAN) PATTERN_JOBS=$(PROOF_JOBS)
-.PHONY: program-proof-rev2 program-proof-grade program-proof-rev1
-program-proof-rev2 program-proof-grade program-proof-rev1: program-proof-%:
+.PHONY: program-proof-rev3 program-proof-grade
+program-proof-rev3 program-proof-grade: program-proof-%:
 	$(foreach model,$(ATPG_MODELS),\
 	  $(call program_serial,$*) patterns-serial SERIAL_PATTERNS=$(call program_dir,$*)/$(model)/patterns.txt.gz \
 	    SERIAL_BUILD=$(call program_dir,$*)/proof_$(model) SERIAL_COUNT=$(call program_patterns,$*,$(model)) || exit 1; \
@@ -194,6 +192,6 @@ program-proof-rev2 program-proof-grade program-proof-rev1: program-proof-%:
 	    || exit 1;)
 
 # Planted defects of both sets of one die
-.PHONY: program-defects-rev2 program-defects-grade program-defects-rev1
-program-defects-rev2 program-defects-grade program-defects-rev1: program-defects-%:
+.PHONY: program-defects-rev3 program-defects-grade
+program-defects-rev3 program-defects-grade: program-defects-%:
 	$(foreach model,$(ATPG_MODELS),$(call program_defects,$*,$(model)) defects-run || exit 1;)
