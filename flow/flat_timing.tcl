@@ -87,11 +87,27 @@ if {$timing_mode in $::env(PARTITION_MODES)} {
 }
 set_propagated_clock [all_clocks]
 
-set setup [sta::worst_slack_cmd max]
+# tdo changes on the falling edge of tck and keeps its budget before the rising one, so no tdo
+# path can meet it. Its slack goes on a line of its own, and the worst setup is that of the rest.
+set setup ""
+set tdo_setup ""
+foreach path_end [find_timing_paths -path_delay max -group_path_count 2 -endpoint_path_count 1 -sort_by_slack] {
+  set slack [$path_end slack]
+  if {[get_full_name [$path_end pin]] eq "tdo"} {
+    if {$tdo_setup eq ""} {
+      set tdo_setup $slack
+    }
+  } elseif {$setup eq "" || $slack < $setup} {
+    set setup $slack
+  }
+}
 set hold [sta::worst_slack_cmd min]
 set report [open $::env(FLAT_REPORT) w]
 puts $report [format "%s %s setup %.1f ps hold %.1f ps" $::env(TIMING_MODE) $::env(FLAT_CORNER) \
   [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
+if {$tdo_setup ne ""} {
+  puts $report [format "%s %s tdo setup %.1f ps" $::env(TIMING_MODE) $::env(FLAT_CORNER) [expr {$tdo_setup * 1e12}]]
+}
 close $report
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(FLAT_REPORT).setup
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $::env(FLAT_REPORT).hold

@@ -105,20 +105,20 @@ reason = "trst_n enters the TAP through oce_sync, and it gates bist_mode low ahe
 [[crossing]]
 scheme = "reset"
 from = ["u_tap.reset_hold"]
-reason = "the TAP's reset flag holds bist_mode low ahead of the core's bist_mode synchronizer, as trst_n does"
+reason = "the TAP's reset flag holds bist_mode low ahead of the core's bist_mode synchronizer, as trst_n does; it clears one tck edge after BIST_CTRL, so its fall never raises bist_mode"
 
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-to = ["u_tap.reset_hold"]
-reason = "the TAP's one asynchronous register: set while trst_n is low, so that a power-up with tck parked cannot come up in test mode; cleared by the next tck edge"
+to = ["u_tap.reset_first", "u_tap.reset_hold"]
+reason = "the TAP's two asynchronous registers: set while trst_n is low, so that a power-up with tck parked cannot come up in test mode; reset_first is cleared by the next tck edge and reset_hold by the one after"
 
 [[crossing]]
 scheme = "other"
 from = ["trst_n", "u_tap.reset_hold", "u_tap.test_ctrl"]
 to = ["u_reg_port.u_reg_clock_mux.u_cell", "u_tap.u_data_clock_mux.u_cell"]
 modes = ["tap"]
-reason = "test_mode selects the clock muxes; it changes only during test set-up, while the register port and the TAP data registers are idle"
+reason = "test_mode selects the clock muxes; it changes only at an update of TEST_CTRL during test set-up and at an assertion of trst_n, with the register port and the TAP data registers idle; reset_hold clears one tck edge after TEST_CTRL, so its fall never changes test_mode"
 
 # Register port handshake
 [[crossing]]

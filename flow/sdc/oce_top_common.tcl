@@ -50,9 +50,10 @@ if {$timing_mode eq "tap"} {
     set_clock_groups -physically_exclusive -group reg_tree_func -group reg_tree_test
     # Only one source of each mux reaches its tree at a time.
     set_clock_groups -physically_exclusive -group tck_tree_func -group tck_tree_test
-    # test_mode switches the muxes only during test set-up, while the register port and the
-    # TAP data registers are idle, so a glitch on their trees is harmless and the selects
-    # get no gating check against either clock.
+    # test_mode switches the muxes only at an update of TEST_CTRL during test set-up and at an
+    # assertion of trst_n, with the register port and the TAP data registers idle, so a glitch
+    # on their trees is harmless and the selects get no gating check against either clock.
+    # reset_hold clears one tck edge after TEST_CTRL, so its fall never switches them.
     set_disable_inferred_clock_gating [get_cells {u_reg_port.u_reg_clock_mux.u_cell u_tap.u_data_clock_mux.u_cell}]
 }
 
@@ -175,8 +176,10 @@ set_input_delay {*}$tck_outside -max 10000 [get_ports tms]
 set_input_delay {*}$tck_outside -min 0 [get_ports tms]
 set_input_delay {*}$tdi_outside -max 10000 [get_ports tdi]
 set_input_delay {*}$tdi_outside -min 0 [get_ports tdi]
-set_output_delay {*}$tck_outside -clock_fall -max 10000 [get_ports tdo]
-set_output_delay {*}$tck_outside -clock_fall -min 0 [get_ports tdo]
+# tdo changes on the falling edge of tck and the chip samples it on the rising edge, so its
+# budget is kept before that rising edge.
+set_output_delay {*}$tck_outside -max 10000 [get_ports tdo]
+set_output_delay {*}$tck_outside -min 0 [get_ports tdo]
 
 # Resets
 # rst_n, reg_rst_n and trst_n are asynchronous to every clock and enter through synchronizers,
