@@ -388,9 +388,15 @@ bench-idcode-wrong:
 	else echo "FAIL  $$log: $${errors:-no} errors counted, $$printed printed, $$others of them not an IDCODE read"; misses="$$misses $$log"; fi; \
 	$(sim_verdict)
 
-# The MBIST abort flag: the controller's unit bench, and the same bench on a copy whose flag misses
-# a fall of bist_mode in the start's cycle, which must fail on that case
+# The MBIST abort flag: the controller's unit bench, the same bench on a copy whose flag misses a
+# fall of bist_mode in the start's cycle, which must fail on that case, and the top bench with
+# eco/abort_flag/bench.patch applied to a copy of tb/, which stays as locked, in every run of the
+# design file on rtl/ (the tap run ends with the aborts)
 ABORT_BUILD ?= build/abort
+ABORT_BENCH_PATCH = eco/abort_flag/bench.patch
+ABORT_TOP = $(ABORT_BUILD)/bench
+ABORT_TOP_FILES = $(patsubst tb/%.sv,$(ABORT_TOP)/tb/%.sv,$(BENCH_SOURCES)) \
+  $(BENCH_RTL_FILES) $(SIM_MACRO_MODELS) $(SIM_RTL_CELLS) $(BENCH_DEFINES)
 ABORT_UNIT_BENCH = tests/unit/oce_mbist_abort_tb.sv
 ABORT_UNIT = $(ABORT_BUILD)/unit
 ABORT_BAD = $(ABORT_BUILD)/unit_bad
@@ -405,7 +411,7 @@ define abort_unit_build
 	  || { cat $(1)/lint.log; echo "FAIL: lint of $(ABORT_UNIT_BENCH) on $(2)"; exit 1; }
 endef
 
-.PHONY: abort-unit abort-unit-bad
+.PHONY: abort-unit abort-unit-bad bench-abort
 abort-unit:
 	$(call abort_unit_build,$(ABORT_UNIT),rtl/oce_mbist.sv)
 	@misses=""; \
@@ -426,6 +432,23 @@ abort-unit-bad:
 	if grep -qx "$(ABORT_BAD_CASES)" $(ABORT_BAD)/bench.log; then echo "  $(ABORT_BAD_CASES)"; \
 	else echo "FAIL  $(ABORT_BAD)/bench.log: other cases than the start's cycle missed"; grep "^cases missed" $(ABORT_BAD)/bench.log; \
 	  misses="$$misses $(ABORT_BAD)/bench.log"; fi; \
+	$(sim_verdict)
+
+bench-abort:
+	$(bench_settings)
+	@rm -rf $(ABORT_TOP)
+	@mkdir -p $(ABORT_TOP)/tb
+	@cp tb/oce_tb.sv $(ABORT_TOP)/tb/oce_tb.sv
+	@patch -p1 --batch --quiet -d $(ABORT_TOP) < $(ABORT_BENCH_PATCH) || { echo "FAIL: $(ABORT_BENCH_PATCH) does not apply to tb/"; exit 1; }
+	$(call sim_file_list,$(ABORT_TOP)/files.f,$(ABORT_TOP_FILES))
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))' > $(ABORT_TOP)/plusargs.txt
+	@misses=""; runs=0; \
+	while read -r plusargs <&3; do \
+	  runs=$$((runs + 1)); \
+	  name=$$(echo "$$plusargs" | sed -e 's/^+//' -e 's/ +/,/g'); \
+	  $(call sim_run,$(ABORT_TOP)/files.f,$(BENCH_TOP),$$plusargs +period_ns=$(BENCH_PERIOD_NS),$(ABORT_TOP)/$$name.log); \
+	done 3< $(ABORT_TOP)/plusargs.txt; \
+	echo "$$runs runs on rtl/ with the patched bench, built with $$(grep -E '^-D' $(ABORT_TOP)/files.f | tr '\n' ' ')"; \
 	$(sim_verdict)
 
 # Every RTL check and demonstration, then the netlist checks
