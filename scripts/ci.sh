@@ -54,6 +54,7 @@ step bist_start_unit make bist-start-unit
 step mbist_unit make mbist-unit
 step abort_unit make abort-unit
 step abort_unit_bad make abort-unit-bad
+step bench_abort make bench-abort
 step tap_unit make tap-unit
 step bench_four_state make bench-four-state
 step bench_deadline_demo make bench-deadline-demo
