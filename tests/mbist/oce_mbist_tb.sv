@@ -113,13 +113,36 @@ module oce_mbist_tb;
     end
   end
 
+  // tck can be parked low (tck_run at 0), and the rising edge that ends a low
+  // phase can be held back to a set time (tck_rise_at)
+  logic tck_run = 1'b1;
+  realtime tck_rise_at = 0ns;
+
   initial begin
     tck = 1'b0;
     #3.777ns;
     forever begin
       #TCK_HALF;
-      tck = !tck;
+      if (tck) begin
+        tck = 1'b0;
+      end else begin
+        wait (tck_run);
+        if (tck_rise_at > $realtime) begin
+          #(tck_rise_at - $realtime);
+        end
+        tck = 1'b1;
+      end
     end
+  end
+
+  // clk edge count and the time of the last rising edge
+  int clk_edges = 0;
+  realtime clk_edge_time = 0ns;
+
+  initial forever begin
+    @(posedge clk);
+    clk_edges++;
+    clk_edge_time = $realtime;
   end
 
   // Macro m of BIST_STATUS: 5t + j in partition t (history, then the banks
@@ -288,6 +311,169 @@ module oce_mbist_tb;
     completed = completed && reg_ack === 1'b0;
   endtask
 
+  // Aborts (+abort=trst_running, trst_parked, tms or write). Each run is
+  // started from 00 by a write of 11 in one update, and bist_mode is cleared
+  // at the TAP a quarter clk cycle after the clk edge that comes a set number
+  // of edges after the tck edge that leaves Update-DR. STATUS and BIST_STATUS
+  // are then read on fault-free macros: done 0, fail 0 with no failing
+  // address, abort 1.
+  localparam logic [11:0] STATUS_ABORT_ONLY = 12'h400;
+
+  // Operations after which a read crosses a turn of the March sequence: the
+  // ends of up(r0,w1) and up(r1,w0), the entries of down(r0,w1) and
+  // down(r1,w0) into the 64-word macros, and the turn into up(r0). The first
+  // operation leaves the controller about ten edges after the update edge,
+  // and the sweep covers ABORT_SWEEP edges either side of that.
+  localparam int TURNS = 5;
+  localparam int TURN_OPERATIONS [TURNS] = '{768, 1280, 1664, 2176, 2304};
+  localparam int FIRST_OPERATION_EDGES = 10;
+  localparam int ABORT_SWEEP = 3;
+
+  string abort_means = "";
+  int aborts_run = 0;
+  int aborts_failed = 0;
+
+  // A quarter period after clk edge edge_number, which must lie ahead
+  function automatic realtime abort_time(input int edge_number);
+    return clk_edge_time + (edge_number - clk_edges) * clk_period * 1ns + clk_period * 0.25ns;
+  endfunction
+
+  // One tck cycle whose rising edge comes at time when
+  task automatic tap_step_at(input logic tms_value, input logic tdi_value, input realtime when);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    check(when >= $realtime + TCK_HALF, $sformatf("tck edge aimed at %0.3f ns leaves a low phase too short", when));
+    tck_rise_at = when;
+    @(posedge tck);
+    tck_rise_at = 0ns;
+  endtask
+
+  task automatic wait_until(input realtime when);
+    if (when > $realtime) begin
+      #(when - $realtime);
+    end
+  endtask
+
+  // trst_n at its minimum length with tck running, then Test-Logic-Reset
+  // until the synchronizer has passed trst_n high
+  task automatic tap_trst_running(input realtime when);
+    logic unused;
+    wait_until(when);
+    trst_n = 1'b0;
+    repeat (TRST_CYCLES) @(negedge tck);
+    trst_n = 1'b1;
+    repeat (3) tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // trst_n with tck parked low from before its fall until after its release
+  task automatic tap_trst_parked(input realtime when);
+    logic unused;
+    @(negedge tck);
+    tck_run = 1'b0;
+    tms = 1'b1;
+    wait_until(when);
+    trst_n = 1'b0;
+    #100ns;
+    trst_n = 1'b1;
+    #100ns;
+    tck_run = 1'b1;
+    repeat (3) tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // Five tck cycles with tms high from Run-Test/Idle. BIST_CTRL clears at the
+  // fourth edge, the first one taken in Test-Logic-Reset.
+  task automatic tap_reset_tms(input realtime when);
+    logic unused;
+    wait_until(when - 7 * 2 * TCK_HALF);
+    repeat (3) tap_step(1'b1, 1'b0, unused);
+    tap_step_at(1'b1, 1'b0, when);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // A write of 00 to BIST_CTRL, which is selected, updated at the aimed edge
+  task automatic tap_write_zero(input realtime when);
+    logic unused;
+    wait_until(when - 10 * 2 * TCK_HALF);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step_at(1'b0, 1'b0, when);
+  endtask
+
+  task automatic abort_once(input int turn, input int delay);
+    logic [255:0] data;
+    logic [31:0] register_value;
+    bit read_done;
+    int update_edges;
+    realtime when;
+    logic unused;
+    string what;
+
+    what = $sformatf("abort by %s %0d edges after the update (turn %0d)", abort_means, delay, turn);
+    tap_instruction(BIST_CTRL);
+    tap_data(2, 256'b11, data);
+    check(data[1:0] === 2'b00, $sformatf("%s: BIST_CTRL read back %b before the start", what, data[1:0]));
+    update_edges = clk_edges;
+    when = abort_time(update_edges + delay);
+
+    case (abort_means)
+      "trst_running": tap_trst_running(when);
+      "trst_parked": tap_trst_parked(when);
+      "tms": tap_reset_tms(when);
+      "write": tap_write_zero(when);
+      default: check(1'b0, $sformatf("abort means %s is not trst_running, trst_parked, tms or write", abort_means));
+    endcase
+    repeat (20) @(posedge clk);
+
+    reg_read(ADDRESS_STATUS, register_value, read_done);
+    check(read_done, $sformatf("%s: STATUS read did not complete", what));
+    tap_instruction(BIST_STATUS);
+    tap_data(STATUS_LENGTH, '0, data);
+    tap_step(1'b0, 1'b0, unused);
+
+    aborts_run++;
+    if (register_value[11:0] !== STATUS_ABORT_ONLY || data[STATUS_LENGTH-1:0] !== '0) begin
+      aborts_failed++;
+      check(1'b0, $sformatf("%s: STATUS %08h, expected done 0, fail 0, abort 1 (%03h)", what, register_value,
+                            STATUS_ABORT_ONLY));
+      for (int m = 0; m < MACROS; m++) begin
+        if (data[1 + 9 * m] !== 1'b0 || data[2 + 9 * m +: 8] !== 8'd0) begin
+          check(1'b0, $sformatf("%s: BIST_STATUS macro %0d fail %b at address %0d", what, m, data[1 + 9 * m],
+                                data[2 + 9 * m +: 8]));
+        end
+      end
+    end else begin
+      $display("%s: STATUS %08h, BIST_STATUS clean", what, register_value);
+    end
+  endtask
+
+  task automatic run_aborts();
+    for (int turn = 0; turn < TURNS; turn++) begin
+      for (int offset = -ABORT_SWEEP; offset <= ABORT_SWEEP; offset++) begin
+        abort_once(turn, TURN_OPERATIONS[turn] + FIRST_OPERATION_EDGES + offset);
+      end
+    end
+    $display("aborts by %s: %0d run, %0d read a fail, a failing address or a wrong STATUS", abort_means, aborts_run,
+             aborts_failed);
+    check(aborts_run == TURNS * (2 * ABORT_SWEEP + 1), $sformatf("%0d aborts run", aborts_run));
+  endtask
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $error("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  endtask
+
   logic [255:0] shifted;
   logic [31:0] idcode;
   logic [STATUS_LENGTH-1:0] status;
@@ -350,6 +536,20 @@ module oce_mbist_tb;
     check(idcode[31:28] === IDCODE_VERSION, $sformatf("IDCODE version %0d, expected %0d", idcode[31:28], IDCODE_VERSION));
     check(idcode === IDCODE_VALUE, $sformatf("IDCODE %08h, expected %08h", idcode, IDCODE_VALUE));
 
+    // At 833 ps the core leaves its reset before the cleared BIST_CTRL has
+    // crossed to clk, and the four-state run then keeps the controller's
+    // settled start unknown and loses the first start of 11 in one update.
+    // The abort runs therefore reset the core again once the TAP is reset.
+    if ($value$plusargs("abort=%s", abort_means)) begin
+      @(negedge clk);
+      rst_n = 1'b0;
+      repeat (RST_CYCLES) @(negedge clk);
+      rst_n = 1'b1;
+      repeat (RST_CYCLES) @(posedge clk);
+      run_aborts();
+      finish_run();
+    end
+
     // bist_mode on, then start
     tap_instruction(BIST_CTRL);
     tap_data(2, 256'b01, shifted);
@@ -396,16 +596,15 @@ module oce_mbist_tb;
     tap_instruction(BIST_CTRL);
     tap_data(2, 256'b00, shifted);
 
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $error("BENCH FAIL: %0d errors", errors);
-    end
-    $finish;
+    finish_run();
   end
 
   initial begin
-    #100us;
+    if ($test$plusargs("abort=")) begin
+      #2ms;
+    end else begin
+      #100us;
+    end
     $error("BENCH FAIL: watchdog");
     $finish;
   end

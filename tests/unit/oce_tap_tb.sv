@@ -89,6 +89,64 @@ module oce_tap_tb;
     scan(1'b0, length, data_in, data_out);
   endtask
 
+  // TEST_CTRL and BIST_CTRL bit 0 are already 0 just before every tck edge at
+  // which reset_hold clears. The registers hold their values before the edge
+  // here, since the TAP updates them with nonblocking assignments, and are
+  // judged after it. releases_set counts the trst_n releases that found a
+  // mode register at 1, and hold_clears_set the clears that followed them.
+  int hold_clears;
+  int releases_set;
+  int hold_clears_set;
+  logic mode_set_at_release;
+
+  initial begin
+    releases_set = 0;
+    mode_set_at_release = 1'b0;
+    forever begin
+      @(posedge trst_n);
+      mode_set_at_release = dut.test_ctrl === 1'b1 || dut.bist_ctrl[0] === 1'b1;
+      releases_set += int'(mode_set_at_release);
+    end
+  end
+
+  initial begin
+    logic hold_before;
+    logic test_before;
+    logic bist_before;
+    hold_clears = 0;
+    hold_clears_set = 0;
+    forever begin
+      @(posedge tck);
+      hold_before = dut.reset_hold;
+      test_before = dut.test_ctrl;
+      bist_before = dut.bist_ctrl[0];
+      #1ns;
+      if (hold_before === 1'b1 && dut.reset_hold === 1'b0) begin
+        hold_clears++;
+        hold_clears_set += int'(mode_set_at_release);
+        mode_set_at_release = 1'b0;
+        check(test_before === 1'b0 && bist_before === 1'b0,
+              $sformatf("reset_hold cleared at a tck edge with TEST_CTRL %b and BIST_CTRL bit 0 %b before it",
+                        test_before, bist_before));
+      end
+    end
+  end
+
+  // trst_n pulsed and released with tck parked, while a mode register is 1
+  task automatic parked_reset(input string what);
+    trst_n = 1'b0;
+    #1ns;
+    check(!test_mode && !bist_mode, $sformatf("modes low while trst_n is low with tck parked, %s", what));
+    #200ns;
+    trst_n = 1'b1;
+    #200ns;
+    check(!test_mode && !bist_mode, $sformatf("modes low after trst_n rises with tck parked, %s", what));
+    repeat (3) step(1'b1);
+    check(!test_mode && !bist_mode && dut.test_ctrl === 1'b0 && dut.bist_ctrl === 2'b00,
+          $sformatf("modes and their registers low once tck has clocked the reset, %s", what));
+    step(1'b0);
+  endtask
+
   logic [255:0] shifted;
   logic [197:0] pattern;
 
@@ -100,16 +158,24 @@ module oce_tap_tb;
     bist_done = 1'b0;
     bist_result = '0;
 
-    // Power-up with tck parked and trst_n low, then released with tck still parked
+    // Power-up with tck parked and trst_n low, then released with tck still parked.
+    // TEST_CTRL and BIST_CTRL have no reset until tck runs, so we write both to 1
+    // while trst_n is low as the worst power-up state. The simulator warns of a
+    // second writer for them, which is this write. A force would do the same,
+    // but Verilator's lint then takes them for asynchronous nets.
     #1ns;
     trst_n = 1'b0;
+    dut.test_ctrl = 1'b1;
+    dut.bist_ctrl = 2'b01;
     #200ns;
+    check(dut.test_ctrl === 1'b1 && dut.bist_ctrl === 2'b01, "TEST_CTRL and BIST_CTRL power up at 1");
     check(!test_mode && !bist_mode, "modes low while trst_n is low with tck parked");
     trst_n = 1'b1;
     #200ns;
     check(!test_mode && !bist_mode, "modes low after trst_n rises with tck parked");
     repeat (3) step(1'b1);
     check(!test_mode && !bist_mode && !bist_start, "modes low once tck has clocked the reset");
+    check(dut.test_ctrl === 1'b0 && dut.bist_ctrl === 2'b00, "TEST_CTRL and BIST_CTRL cleared by the reset");
     step(1'b0);
 
     // IDCODE after reset
@@ -160,6 +226,18 @@ module oce_tap_tb;
     write_data(32, '0, shifted);
     check(shifted[31:0] == IDCODE_VALUE, "IDCODE selected by trst_n");
 
+    // trst_n pulsed with tck parked while TEST_CTRL is 1
+    select(4'b0010);
+    write_data(1, 256'h1, shifted);
+    check(test_mode, "test_mode set before the parked trst_n");
+    parked_reset("TEST_CTRL at 1");
+
+    // The same while BIST_CTRL bit 0 is 1
+    select(4'b0011);
+    write_data(2, 256'h1, shifted);
+    check(bist_mode, "bist_mode set before the parked trst_n");
+    parked_reset("BIST_CTRL at 01");
+
     // BIST_CTRL
     select(4'b0011);
     write_data(2, 256'h1, shifted);
@@ -185,6 +263,13 @@ module oce_tap_tb;
     select(4'b0011);
     write_data(2, 256'h0, shifted);
     check(!bist_mode && !bist_start, "BIST_CTRL cleared");
+
+    // Power-up and the two parked resets each found a mode register at 1
+    $display("reset_hold cleared %0d times, %0d of them after a release with a mode register at 1 (%0d releases)",
+             hold_clears, hold_clears_set, releases_set);
+    check(releases_set == 3 && hold_clears_set == 3,
+          $sformatf("%0d releases with a mode register at 1 and %0d clears after them, expected 3 and 3",
+                    releases_set, hold_clears_set));
 
     if (errors == 0) begin
       $display("BENCH PASS");
