@@ -201,7 +201,7 @@ mbist-fail-demo:
 	@sed "s/^      fail <= 1'b1;$$/      fail <= 1'b0;/" $(MBIST_DEMO_FILE) > $(MBIST_DEMO)/$(MBIST_DEMO_FILE)
 	@changed=$$(diff $(MBIST_DEMO_FILE) $(MBIST_DEMO)/$(MBIST_DEMO_FILE) | grep -c '^<'); \
 	  test $$changed -eq 1 || { echo "FAIL: the demonstration edit changed $$changed lines of $(MBIST_DEMO_FILE), not one"; exit 1; }
-	@sed "s/^  localparam logic \[3:0\] REVISION = 4'd1;$$/  localparam logic [3:0] REVISION = 4'd0;/" $(MBIST_DEMO_TAP) > $(MBIST_DEMO)/$(MBIST_DEMO_TAP)
+	@sed "s/^  localparam logic \[3:0\] REVISION = 4'd3;$$/  localparam logic [3:0] REVISION = 4'd0;/" $(MBIST_DEMO_TAP) > $(MBIST_DEMO)/$(MBIST_DEMO_TAP)
 	@changed=$$(diff $(MBIST_DEMO_TAP) $(MBIST_DEMO)/$(MBIST_DEMO_TAP) | grep -c '^<'); \
 	  test $$changed -eq 1 || { echo "FAIL: the demonstration edit changed $$changed lines of $(MBIST_DEMO_TAP), not one"; exit 1; }
 	$(call sim_file_list,$(MBIST_BUILD)/rtl/files.f,$(MBIST_BENCH) $(SIM_RTL_FILES) $(SIM_MACRO_MODELS) $(SIM_RTL_CELLS) $(SIM_DEFINES))
@@ -215,7 +215,56 @@ mbist-fail-demo:
 	$(call sim_run_bad,$(MBIST_BUILD)/rtl/files.f,oce_mbist_tb,$(MBIST_PERIOD) "+oce_fault=u_history.u_history_ram.u_macro:3:1:1",$(MBIST_DEMO)/ambiguous.log,names 4 macros); \
 	$(call sim_run_bad,$(MBIST_BUILD)/rtl/files.f,oce_mbist_tb,$(MBIST_PERIOD) "+oce_fault=u_part_x*.u_history.u_history_ram.u_macro:3:1:1",$(MBIST_DEMO)/pattern.log,names 2 macros); \
 	$(call sim_run_bad,$(MBIST_DEMO)/files.f,oce_mbist_tb,$(MBIST_PERIOD) "+oce_fault=u_ref_store.u_ram.u_macro:230:63:1",$(MBIST_DEMO)/collar.log,macro 20 passed with a fault); \
-	$(call sim_run_bad,$(MBIST_DEMO)/revision.f,oce_mbist_tb,$(MBIST_PERIOD),$(MBIST_DEMO)/revision.log,IDCODE version 0. expected 1); \
+	$(call sim_run_bad,$(MBIST_DEMO)/revision.f,oce_mbist_tb,$(MBIST_PERIOD),$(MBIST_DEMO)/revision.log,IDCODE version 0. expected 3); \
+	$(sim_verdict)
+
+# MBIST aborts through the TAP on the RTL of both dies, each built with its design file's
+# defines and run at its clk period. Each means of clearing bist_mode (trst_n with tck running,
+# trst_n with tck parked, five tck cycles with tms high, a write of 00) cuts a run short a few
+# cycles either side of each turn of the March sequence, and every abort must read fail 0 with no
+# failing address and abort 1 on the fault-free macros.
+MBIST_ABORT_BUILD ?= build/mbist_abort
+MBIST_ABORT_MEANS = trst_running trst_parked tms write
+CHECK_DESIGNS = designs/oce_top.json designs/oce_top_1200.json
+
+design_name = $(basename $(notdir $(1)))
+design_field = $(shell $(PYTHON) -c 'import json; design = json.load(open("$(1)")); print($(2))')
+design_files = $(call design_field,$(1)," ".join(design["files"]))
+design_period = $(call design_field,$(1),design["clocks"][0]["period_ns"])
+
+# $(1) bench, $(2) design file, $(3) build folder
+define check_file_list
+	$(call sim_file_list,$(3)/$(call design_name,$(2))/files.f,$(1) $(call design_files,$(2)) $(SIM_MACRO_MODELS) $(SIM_RTL_CELLS) $(call design_defines,$(2)))
+
+endef
+
+.PHONY: mbist-abort
+mbist-abort:
+	$(foreach design,$(CHECK_DESIGNS),$(call check_file_list,$(MBIST_BENCH),$(design),$(MBIST_ABORT_BUILD)))
+	@misses=""; \
+	$(foreach design,$(CHECK_DESIGNS),$(foreach means,$(MBIST_ABORT_MEANS),\
+	  $(call sim_run,$(MBIST_ABORT_BUILD)/$(call design_name,$(design))/files.f,oce_mbist_tb,+period_ns=$(call design_period,$(design)) +abort=$(means),$(MBIST_ABORT_BUILD)/$(call design_name,$(design))/$(means).log); \
+	  grep -h "^aborts by" $(MBIST_ABORT_BUILD)/$(call design_name,$(design))/$(means).log;)) \
+	$(sim_verdict)
+
+# The abort check on a bad input: a copy of the RTL whose collars compare a read that bist_mode
+# no longer gave them, run with the write of 00 on the 1.06 GHz die. Aborts at the turns must
+# then read fail 1.
+MBIST_ABORT_DEMO = $(MBIST_ABORT_BUILD)/demo
+MBIST_ABORT_DEMO_FILE = rtl/oce_bist_collar.sv
+MBIST_ABORT_DEMO_DESIGN = designs/oce_top.json
+
+.PHONY: mbist-abort-fail-demo
+mbist-abort-fail-demo:
+	@mkdir -p $(MBIST_ABORT_DEMO)/rtl
+	@sed "s/^      check <= macro_read && bist_mode;$$/      check <= macro_read;/" $(MBIST_ABORT_DEMO_FILE) > $(MBIST_ABORT_DEMO)/$(MBIST_ABORT_DEMO_FILE)
+	@changed=$$(diff $(MBIST_ABORT_DEMO_FILE) $(MBIST_ABORT_DEMO)/$(MBIST_ABORT_DEMO_FILE) | grep -c '^<'); \
+	  test $$changed -eq 1 || { echo "FAIL: the demonstration edit changed $$changed lines of $(MBIST_ABORT_DEMO_FILE), not one"; exit 1; }
+	@echo "bad input: $(MBIST_ABORT_DEMO)/$(MBIST_ABORT_DEMO_FILE), the collar's read check without bist_mode"
+	$(call sim_file_list,$(MBIST_ABORT_DEMO)/files.f,$(MBIST_BENCH) $(patsubst $(MBIST_ABORT_DEMO_FILE),$(MBIST_ABORT_DEMO)/$(MBIST_ABORT_DEMO_FILE),$(call design_files,$(MBIST_ABORT_DEMO_DESIGN))) $(SIM_MACRO_MODELS) $(SIM_RTL_CELLS) $(call design_defines,$(MBIST_ABORT_DEMO_DESIGN)))
+	@misses=""; \
+	$(call sim_run_bad,$(MBIST_ABORT_DEMO)/files.f,oce_mbist_tb,+period_ns=$(call design_period,$(MBIST_ABORT_DEMO_DESIGN)) +abort=write,$(MBIST_ABORT_DEMO)/write.log,abort by write [0-9]+ edges after the update .*STATUS 00000600); \
+	grep -h "^aborts by" $(MBIST_ABORT_DEMO)/write.log; \
 	$(sim_verdict)
 
 # Unit benches of the MBIST controller on the RTL: the BIST_CTRL crossing
@@ -279,6 +328,26 @@ tap-unit:
 	@misses=""; \
 	$(foreach design,$(TAP_UNIT_DESIGNS),$(call sim_run,$(TAP_UNIT_BUILD)/$(basename $(notdir $(design)))/files.f,oce_tap_tb,,$(TAP_UNIT_BUILD)/$(basename $(notdir $(design)))/bench.log); \
 	  echo "  built with $$(grep -E '^-D' $(TAP_UNIT_BUILD)/$(basename $(notdir $(design)))/files.f | tr '\n' ' ')";) \
+	$(sim_verdict)
+
+# The TAP unit bench on a bad input: a copy of the TAP whose reset_hold clears at the first tck
+# edge after trst_n, together with TEST_CTRL and BIST_CTRL, on the defines of the 1.06 GHz die
+TAP_UNIT_DEMO = $(TAP_UNIT_BUILD)/demo
+TAP_UNIT_DEMO_FILE = rtl/oce_tap.sv
+TAP_UNIT_DEMO_MESSAGE = reset_hold cleared at a tck edge with TEST_CTRL 1
+
+.PHONY: tap-unit-fail-demo
+tap-unit-fail-demo:
+	@mkdir -p $(TAP_UNIT_DEMO)/rtl
+	@sed -e "s/^      reset_hold <= reset_first;$$/      reset_hold <= 1'b0;/" \
+	  -e "s/^  assign reset = !trst_synced_n || reset_first;$$/  assign reset = !trst_synced_n || reset_hold;/" \
+	  $(TAP_UNIT_DEMO_FILE) > $(TAP_UNIT_DEMO)/$(TAP_UNIT_DEMO_FILE)
+	@changed=$$(diff $(TAP_UNIT_DEMO_FILE) $(TAP_UNIT_DEMO)/$(TAP_UNIT_DEMO_FILE) | grep -c '^<'); \
+	  test $$changed -eq 2 || { echo "FAIL: the demonstration edit changed $$changed lines of $(TAP_UNIT_DEMO_FILE), not two"; exit 1; }
+	@echo "bad input: $(TAP_UNIT_DEMO)/$(TAP_UNIT_DEMO_FILE), reset_hold cleared at the first tck edge and the TAP reset by it"
+	$(call sim_file_list,$(TAP_UNIT_DEMO)/files.f,$(TAP_UNIT_BENCH) $(patsubst $(TAP_UNIT_DEMO_FILE),$(TAP_UNIT_DEMO)/$(TAP_UNIT_DEMO_FILE),$(TAP_UNIT_RTL)) $(SIM_RTL_CELLS) $(call design_defines,designs/oce_top.json))
+	@misses=""; \
+	$(call sim_run_bad,$(TAP_UNIT_DEMO)/files.f,oce_tap_tb,,$(TAP_UNIT_DEMO)/bench.log,$(TAP_UNIT_DEMO_MESSAGE)); \
 	$(sim_verdict)
 
 # Top bench of designs/oce_top.json on the RTL, run by run as the sign-off
@@ -386,6 +455,42 @@ bench-idcode-wrong:
 	if [ -n "$$errors" ] && [ "$$errors" -eq "$$printed" ] && [ "$$others" -eq 0 ]; then \
 	  echo "  its $$errors errors are all IDCODE reads"; \
 	else echo "FAIL  $$log: $${errors:-no} errors counted, $$printed printed, $$others of them not an IDCODE read"; misses="$$misses $$log"; fi; \
+	$(sim_verdict)
+
+# Fit fetch against load_done on the RTL of both dies: two estimators side by side, one with
+# traffic on XI, XQ and YQ whose load_done of YI falls on a fetch slot with YQ's fetch pending, the
+# other with YQ's traffic alone. YQ's fits and references must be the same in both, and the run
+# fails if the fetch slot was not reached.
+BENCH_FETCH ?= build/bench_fetch
+BENCH_FETCH_BENCH = tests/bench/oce_fetch_tb.sv
+
+.PHONY: bench-fetch
+bench-fetch:
+	$(foreach design,$(CHECK_DESIGNS),$(call check_file_list,$(BENCH_FETCH_BENCH),$(design),$(BENCH_FETCH)))
+	@misses=""; \
+	$(foreach design,$(CHECK_DESIGNS),\
+	  $(call sim_run,$(BENCH_FETCH)/$(call design_name,$(design))/files.f,oce_fetch_tb,+period_ns=$(call design_period,$(design)),$(BENCH_FETCH)/$(call design_name,$(design))/bench.log); \
+	  grep -hE "^(YQ references|load_done in a fetch slot)" $(BENCH_FETCH)/$(call design_name,$(design))/bench.log;) \
+	$(sim_verdict)
+
+# The fetch check on a bad input: a copy of the RTL whose fit control starts a FETCH in the cycle
+# of a load_done, run on the 1.06 GHz die. YQ's fits and references must then differ.
+BENCH_FETCH_DEMO = $(BENCH_FETCH)/demo
+BENCH_FETCH_DEMO_FILE = rtl/oce_fit_control.sv
+BENCH_FETCH_DEMO_DESIGN = designs/oce_top.json
+BENCH_FETCH_DEMO_MESSAGE = FETCH of tributary 3 sent in the cycle of the load_done of tributary 2
+
+.PHONY: bench-fetch-fail-demo
+bench-fetch-fail-demo:
+	@mkdir -p $(BENCH_FETCH_DEMO)/rtl
+	@sed "s/ && load_ready && !load_done) begin$$/ \&\& load_ready) begin/" $(BENCH_FETCH_DEMO_FILE) > $(BENCH_FETCH_DEMO)/$(BENCH_FETCH_DEMO_FILE)
+	@changed=$$(diff $(BENCH_FETCH_DEMO_FILE) $(BENCH_FETCH_DEMO)/$(BENCH_FETCH_DEMO_FILE) | grep -c '^<'); \
+	  test $$changed -eq 2 || { echo "FAIL: the demonstration edit changed $$changed lines of $(BENCH_FETCH_DEMO_FILE), not two"; exit 1; }
+	@echo "bad input: $(BENCH_FETCH_DEMO)/$(BENCH_FETCH_DEMO_FILE), the fetch slot taken in the cycle of a load_done"
+	$(call sim_file_list,$(BENCH_FETCH_DEMO)/files.f,$(BENCH_FETCH_BENCH) $(patsubst $(BENCH_FETCH_DEMO_FILE),$(BENCH_FETCH_DEMO)/$(BENCH_FETCH_DEMO_FILE),$(call design_files,$(BENCH_FETCH_DEMO_DESIGN))) $(SIM_MACRO_MODELS) $(SIM_RTL_CELLS) $(call design_defines,$(BENCH_FETCH_DEMO_DESIGN)))
+	@misses=""; \
+	$(call sim_run_bad,$(BENCH_FETCH_DEMO)/files.f,oce_fetch_tb,+period_ns=$(call design_period,$(BENCH_FETCH_DEMO_DESIGN)),$(BENCH_FETCH_DEMO)/bench.log,$(BENCH_FETCH_DEMO_MESSAGE)); \
+	grep -hE "^YQ (fit of epoch 2|references)" $(BENCH_FETCH_DEMO)/bench.log; \
 	$(sim_verdict)
 
 # The MBIST abort flag: the controller's unit bench, the same bench on a copy whose flag misses a
