@@ -56,6 +56,11 @@ step abort_unit make abort-unit
 step abort_unit_bad make abort-unit-bad
 step bench_abort make bench-abort
 step tap_unit make tap-unit
+step tap_unit_fail_demo make tap-unit-fail-demo
+step mbist_abort make mbist-abort
+step mbist_abort_fail_demo make mbist-abort-fail-demo
+step bench_fetch make bench-fetch
+step bench_fetch_fail_demo make bench-fetch-fail-demo
 step bench_four_state make bench-four-state
 step bench_deadline_demo make bench-deadline-demo
 
