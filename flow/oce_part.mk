@@ -126,6 +126,11 @@ export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
 export CTS_MAX_SLEW = 60
 # Port registers must stay within 30 ps of the mean arrival.
 export CTS_MAX_SKEW = 30
+# Each output port that shares its net with logic inside gets a buffer of its own, so that the
+# top's load does not time the paths inside. Without it the scan_out[6] net also fed a collar's
+# expected register, and the top's lighter load made that mbist hold path 50 ps shorter in place
+# than alone; on the grade's first layout scan_out[0] did the same to bist_cmd_write_q by 9.6 ps.
+export PORT_ISOLATION = 1
 export SETUP_MARGIN = 10
 # The top reads hold inside the partition a few ps worse than the partition alone.
 export HOLD_MARGIN = 8

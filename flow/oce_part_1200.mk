@@ -17,11 +17,6 @@ export FIXED_DIE_SIZE = 92.88 90.72
 export SPARE_PITCH = 17.28
 
 # Clock tree stage
-# Each output port that shares its net with logic inside gets a buffer of its own. On the
-# grade's first routed layout, scan_out[0] shared the net that times bist_cmd_write_q into the
-# collars, and the top's lighter load made that hold path 9.6 ps shorter in place than alone.
-export PORT_ISOLATION = 1
-
 # The register tree takes the top's SLVT clock buffers, so that the partition's port registers and
 # the top's registers scale alike between the corners. Left to the tree builder, the grade's tree
 # came out all RVT, and flat timing put the partitions' port registers 23 to 40 ps after the top's
