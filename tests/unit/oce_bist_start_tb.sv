@@ -71,7 +71,11 @@ module oce_bist_start_tb;
     .cmd_write(cmd_write),
     .cmd_addr(cmd_addr),
     .cmd_data(cmd_data),
-    .done(done)
+    .done(done),
+    // The abort flag has a bench of its own
+    /* verilator lint_off PINCONNECTEMPTY */
+    .abort()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   // Broadcast, registered once as a link stage does

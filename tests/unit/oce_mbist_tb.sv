@@ -65,7 +65,11 @@ module oce_mbist_tb;
     .cmd_write(cmd_write),
     .cmd_addr(cmd_addr),
     .cmd_data(cmd_data),
-    .done(done)
+    .done(done),
+    // The abort flag has a bench of its own
+    /* verilator lint_off PINCONNECTEMPTY */
+    .abort()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   always_ff @(posedge clk) begin
