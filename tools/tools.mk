@@ -213,7 +213,7 @@ route: $(RESULTS)/route.def
 # Repair on the routed layout, by the router's own rounds where a hook gives them: first
 # under the flow's constraints, then under scan capture's, whose clk paths into the
 # register-port and TCK data trees the flow's constraints do not time
-ECO_VARS = FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER EXTRACTION_RULES ECO_HOOK LINK_LAYERS
+ECO_VARS = FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER EXTRACTION_RULES ECO_HOOK LINK_LAYERS ROUTED_HOLD_MARGIN
 ECO_TEST_SDC = $(abspath flow/sdc/$(DESIGN_NAME)_capture.sdc)
 $(eval $(call stage_key,eco,$(RESULTS)/route.def $(SDC_INPUTS) flow/eco.tcl $(ECO_HOOK) $(REPAIR_HOOK) $(LINK_HOOK) $(STAGE_REPORT) \
   $(STAGE_INPUTS_$(DESIGN_NAME)),$(ECO_VARS) $(STAGE_VARS_$(DESIGN_NAME))))
