@@ -211,6 +211,8 @@ CLOCK_LATENCY_BOUND = 15
 CTS_NDR = half
 export SETUP_MARGIN = 10
 export HOLD_MARGIN = 8
+# Hold margin of the routed repair, in ps
+export ROUTED_HOLD_MARGIN = 2
 # Hold buffers must stay under 10% of the cell area.
 export HOLD_BUFFER_PERCENT = 10
 export HOLD_BUFFER_PATTERN = hold*

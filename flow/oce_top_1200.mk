@@ -18,3 +18,8 @@ export LINK_LAYERS = M4-M6
 # cells reach at 17.8 um of wire (specification, section Spare cells), so the groups stand on a
 # 17.28 um grid.
 export SPARE_PITCH = 17.28
+
+# Routed repair
+# With a margin of 2 ps, sign-off's fast corner missed hold by 0.025 ps at
+# yq_dec_context[4], which the router's own timing had above that margin.
+export ROUTED_HOLD_MARGIN = 6
