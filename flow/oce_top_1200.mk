@@ -19,7 +19,9 @@ export LINK_LAYERS = M4-M6
 # 17.28 um grid.
 export SPARE_PITCH = 17.28
 
-# Routed repair
-# With a margin of 2 ps, sign-off's fast corner missed hold by 0.025 ps at
-# yq_dec_context[4], which the router's own timing had above that margin.
-export ROUTED_HOLD_MARGIN = 6
+# Clock tree stage
+# YI's and YQ's detector inputs take a delay cell for hold at the fast corner. On the grade's
+# layout of release 1.6 sign-off read yq_dec_context[4] at -0.025 ps and a one-corner session
+# the inputs of both partitions at 1.0 to 2.7 ps, against about 12 ps at XI and XQ, while the
+# router's own timing, and with it the routed repair at any margin, kept them above 8 ps.
+export DETECTOR_DELAY_PORTS = yi_smp_* yi_dec_* yq_smp_* yq_dec_*
