@@ -191,11 +191,12 @@ export CTS_BUFFERS = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_
 # by flat timing of the frozen partition (run r06), for the clock stage's report
 export PARTITION_PORT_LATENCY = 117.9 75.5
 # Buffers at each partition's clock pin: with none, XI and YQ came 14 and 19 ps early at
-# the slow corner (run r09), and one brought XQ and YI within 4 ps at both corners. The
-# partition with spares and decaps has a longer tree, and with one buffer each XI and XQ
-# came 16.4 and 15.2 ps late at the fast corner (run r16), so theirs are left out.
+# the slow corner (run r09), and one brought XQ and YI within 4 ps at both corners. On the
+# layout of run r30, with none at XI and XQ and one at YI and YQ, every partition's port
+# registers came 27 ps before the top's mean at the slow corner and 7 ps at the fast one
+# by flat timing, so each partition takes one more.
 export PARTITION_CLOCK_BUFFER = BUFx4f_ASAP7_75t_SL
-export PARTITION_CLOCK_BUFFERS = u_part_xi 0 u_part_xq 0 u_part_yi 1 u_part_yq 1
+export PARTITION_CLOCK_BUFFERS = u_part_xi 1 u_part_xq 1 u_part_yi 2 u_part_yq 2
 export CLOCK_GATE_PATTERN = ICG*
 # Registers that carry bist_mode, at the top and in each partition, whose slacks flat timing
 # reports in the modes that time them as data

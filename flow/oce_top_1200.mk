@@ -20,6 +20,7 @@ export LINK_LAYERS = M4-M6
 export SPARE_PITCH = 17.28
 
 # Clock tree stage
+export PARTITION_CLOCK_BUFFERS = u_part_xi 0 u_part_xq 0 u_part_yi 1 u_part_yq 1
 # YI's and YQ's detector inputs take a delay cell for hold at the fast corner. On the grade's
 # layout of release 1.6 sign-off read yq_dec_context[4] at -0.025 ps and a one-corner session
 # the inputs of both partitions at 1.0 to 2.7 ps, against about 12 ps at XI and XQ, while the
