@@ -30,7 +30,7 @@ no part in it, and gave R27 to R31. The plan for a metal-only ECO stage,
 first drawn as a trial change on the 1.06 GHz die's released layouts, was
 given with the requirements to a reviewer who had no part in it, and gave R32
 to R36; in fixing them the trial became ECO 2 itself, a fix with its own
-reason (specification, section ECO 2: MBIST abort flag). The plan for the
+reason (specification, section MBIST abort flag). The plan for the
 test program of release 1.5 (production test, section Test program) was given
 with the requirements and the released design to a reviewer who had no part
 in it, and gave R37 to R41. The last column names the bench run (``+test=`` name) or the
@@ -74,12 +74,14 @@ pass, the status column says so.
        the rising edge of tck.
      - blocks
      - Chains enter the partition first and end on a top flop, with no latch
-       before a pin; tdo is timed against the falling edge that launches it.
+       before a pin. tdo keeps its budget before the rising edge at which the
+       chip samples it, which leaves the block nothing, since it changes on
+       the falling edge.
      - sign-off slack in shift and tap at both corners; scan shift simulation
        on the final netlist
-     - passes: sign-off slack in shift and tap at both levels (r04, r06; top
-       shift +1,023 ps, tap +59.4 ps); scan shift simulation on the final
-       netlists, 32 chains (r06)
+     - scan pins pass: sign-off slack in shift at both levels, scan shift
+       simulation on the final netlists, 32 chains (r06, again r30); tdo
+       misses in every mode, a listed miss (r30)
    * - 4
      - With the merge's write two cycles after its read, lane writes to a hot
        branch were lost or forwarded unscaled, so the entry never forgot and

@@ -93,13 +93,22 @@ register-port outputs       ``reg_clk``   2.2 ns for the chip
 ``tms``, ``tdi``            ``tck``       arrive at most 10 ns after the rising
                                           edge
 ``tdo``                     ``tck``       changes on the falling edge, 10 ns for
-                                          the chip before the rising edge
+                                          the chip before the rising edge. The
+                                          block drives it 0.38 ns after the
+                                          falling edge at the slow corner, on
+                                          both dies, which leaves the chip
+                                          9.62 ns, a miss against the 10 ns
 resets                      none          asynchronous, synchronized inside
 ==========================  ============  =======================================
 
 Outside shift the scan pins, and in shift and capture the register-port pins,
 are only bounded inside the block like asynchronous pins, and must be held
 static (Ontario-CE production test, section Pins by mode).
+
+The block's constraints time ``tdo`` against the rising edge of ``tck``, at
+which the chip samples it. That edge comes only half a period (10 ns) after
+the falling edge that launches ``tdo``, so no ``tdo`` path can meet the
+10 ns, and ``tdo`` is a listed miss of both dies.
 
 Clocks
 ------
@@ -357,10 +366,8 @@ power figure of each 64x64 macro           2.0 mW              2.27 mW
 power figure of each top macro             3.0 mW              3.40 mW
 static drop limit, partition grid          0.4%                0.5%
 static drop limit, top grid                2.0%                1.9%
-IDCODE version                             1 (0x1CE01F0F),     8 (0x8CE01F0F)
-                                           2 on revision 2
+IDCODE version                             3                   9
 spare-group pitch                          19.44 um            17.28 um
-partition outputs that also feed logic     36                  none, each buffered
 south channel links, east-west layers      M2, M4 and M6       M4 and M6
 hand-off views                             ``build/views/``    ``build/views_1200/``
 =========================================  ==================  ==================
@@ -379,37 +386,30 @@ The grade's layouts are its own, from synthesis on. Its netlists, timing
 views, parasitics and chain listing hold for the grade alone, and its
 partition's timing views must not be mixed with the 1.06 GHz die's at a
 chip's top. The two partitions' abstracts have the same outline, pins and
-supply pins, so either fits the same slot. On the grade each partition
+supply pins, so either fits the same slot. On both dies each partition
 output that also feeds logic inside has a buffer of its own, so the
 partition's views time those paths the same under any load outside.
 
-Revision 2
-----------
+Revisions
+---------
 
-Revision 2 of the 1.06 GHz die (release 1.4) is a metal-only change of the
-released top that adds an MBIST abort flag (Ontario-CE specification, section
-ECO 2: MBIST abort flag). The base layers, the cells and their places, the
-pins, the outline and the partition stay as in revision 1, so the chip places
-and wires it as before. The grade does not change.
+Both dies are new layouts of every layer, built from the RTL by the flow,
+and no metal change has been made on either. Both read the MBIST abort flag
+in STATUS bit 10 (Ontario-CE specification, section MBIST abort flag). The
+pins and their places, the outline and the bump pattern are those given
+above.
 
-=====================  ==========================  ==========================  ==========================
-item                   revision 1                  revision 2                  1.2 GHz grade
-=====================  ==========================  ==========================  ==========================
-first release          1.2                         1.4                         1.3
-IDCODE                 0x1CE01F0F                  0x2CE01F0F                  0x8CE01F0F
-STATUS bit 10          reads 0                     MBIST abort                 reads 0
-chain listing          its own                     chain 23 holds              its own
-                                                   ``spare_046_sdfh_0`` (702
-                                                   flops), the other chains
-                                                   as on revision 1
-partition and views    released                    revision 1's                the grade's own
-top netlist and views  revision 1's                revision 2's own            the grade's own
-=====================  ==========================  ==========================  ==========================
+=====================  ==========================  ==========================
+item                   1.06 GHz die                1.2 GHz grade
+=====================  ==========================  ==========================
+IDCODE                 0x3CE01F0F                  0x9CE01F0F
+STATUS bit 10          MBIST abort                 MBIST abort
+netlists and views     its own                     its own
+=====================  ==========================  ==========================
 
-The partition's timing views do not change, so a chip that has timed
-revision 1 keeps them. The top's netlist, parasitics and timing views are
-written from revision 2's layout and hold for it alone, as its chain listing
-and patterns do (Ontario-CE production test, section Dies and their IDCODE).
+Each die's netlists, parasitics, timing views, chain listing and patterns
+hold for that die alone (Ontario-CE production test, section Dies and their
+IDCODE), and the views of an earlier revision hold for neither.
 
 Hand-off views
 --------------
@@ -418,8 +418,9 @@ Hand-off views
 die's under ``build/views/`` and the 1.2 GHz grade's under
 ``build/views_1200/``, one folder for each level, from the final layouts in
 ``build/flow/`` and from the sign-off runs in ``build/signoff/`` that judged
-them. On the current tree these are the views of release 1.3. The views of
-earlier releases are built at their own commits (Ontario-CE releases, section Earlier releases).
+them. On the current tree these are the views of the 1.06 GHz die at
+revision 3 and of the grade at version 9. The views of earlier releases are
+built at their own commits (Ontario-CE releases, section Earlier releases).
 
 ``VIEWS_BUILD``, ``FLOW_BUILD`` and ``SIGNOFF_BUILD`` on the command line point
 ``make views`` at other folders, and ``VIEWS_RUN`` names the run (for example

@@ -117,8 +117,6 @@ addr     name              rw    reset       contents
 0x008    STATUS            ro    0           bits 3:0 acquired, bits 7:4 committed
                                              valid, bit 8 MBIST done, bit 9 MBIST
                                              fail (any macro), bit 10 MBIST abort
-                                             (revision 2 only, 0 on revision 1 and
-                                             on the 1.2 GHz grade)
 0x009    EPOCH             ro    0           bits 31:0, epochs since reset
 0x010+t  DROPPED_t         ro    0           bits 15:0, dropped beats of tributary t
                                              in the epoch whose snapshot the top
@@ -203,13 +201,13 @@ The TAP meets the core in these places:
   reset (``trst_n``, or Test-Logic-Reset through ``tms``, which both clear
   BIST_CTRL), ends the run at once with done at 0. The macros go back to the
   core with whatever the run left in them, so the core is reset before
-  traffic as after a complete run. Revision 2 also sets STATUS bit 10 (MBIST
+  traffic as after a complete run. Such a clear also sets STATUS bit 10 (MBIST
   abort), so that a run cut short reads apart from one still going. The bit
   is set as well when the clear lands in the cycle in which a start is
   taken, which loses the start and leaves the collars' results of the run
   before. The next start that is taken and a core reset clear it. A fail bit
   at 0 after an abort is no pass. The cycles are given in the specification,
-  section ECO 2: MBIST abort flag.
+  section MBIST abort flag.
 * done rises only when a run has completed with ``bist_mode`` at 1. It then
   stays 1, through updates that start nothing and with ``bist_mode`` cleared,
   until the next start or core reset. A read of BIST_STATUS before done is 1
@@ -223,23 +221,22 @@ IDCODE
 ~~~~~~
 
 The IDCODE register holds 32 bits and is the one that the TAP selects after a
-reset. Its bits are shifted out on ``tdo`` from bit 0. In release 1.2 it
-reads 0x1CE01F0F, and on the 1.2 GHz grade 0x8CE01F0F (version 8). Revision 2
-of the 1.06 GHz die (release 1.4) reads 0x2CE01F0F (version 2).
+reset. Its bits are shifted out on ``tdo`` from bit 0. The 1.06 GHz die
+reads 0x3CE01F0F (version 3), and the 1.2 GHz grade 0x9CE01F0F (version 9).
 
 =====  =====================  =======  ==================================================
 bits   field                  value    source
 =====  =====================  =======  ==================================================
-31:28  version                1        the four revision cells of the TAP, set in metal
+31:28  version                3, 9     the four revision cells of the TAP, set in metal
 27:12  part number            0xCE01   the RTL
 11:1   manufacturer identity  0x787    the RTL
 0      marker                 1        the RTL, as IEEE 1149.1 requires of an IDCODE
 =====  =====================  =======  ==================================================
 
-The version counts metal revisions. It reads 1 in release 1.2, and every
-later metal-only change raises it by one. Releases 1.0, 1.0.1 and 1.1 read
-0x0CE01F0F. The part number and the manufacturer identity do not change with
-the version. The register reads correctly only with ``test_mode`` at 0 (see
+The version counts metal revisions. Every later metal-only change of a die
+raises it by one, within 1 to 7 on the 1.06 GHz die and 8 to 15 on the
+grade. The part number and the manufacturer identity do not change with the
+version. The register reads correctly only with ``test_mode`` at 0 (see
 above).
 
 Partition ports
@@ -341,7 +338,10 @@ cycle after it has been registered at the partition's port, in the order given.
 ``bist_fail`` and ``bist_fail_addr`` are static once the controller has
 finished and are cleared by a new start. At each start the controller sends
 one cycle with ``bist_cmd_write`` high and ``bist_cmd_valid`` low, which clears
-every collar. The collars act on the operation pins whatever ``bist_mode`` is,
-but only with ``bist_mode`` at 1 do their operations reach the macros, so
-results of operations sent with ``bist_mode`` at 0 mean nothing. The top sends
-none.
+every collar. ``bist_mode`` is registered at the port like the operation
+pins. An operation reaches the macro, and a read is compared, only if
+``bist_mode`` is 1 in the cycle in which the collar would apply it, so an
+operation on the pins in cycle ``t`` counts only with ``bist_mode`` at 1 in
+cycle ``t + 1``. An operation still on its way when ``bist_mode`` falls is
+dropped, and the results keep what the run found before. The top sends no operation with
+``bist_mode`` at 0.

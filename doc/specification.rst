@@ -241,7 +241,12 @@ Solver
 
 The solver solves ``R h = p`` for each tributary in turn, time-shared, with a
 double-buffered input so that the fetch of the next snapshot overlaps the
-solve of the current one. Each solve takes at most 950 cycles. The algorithm
+solve of the current one. The top starts a FETCH only at a fetch slot
+(``c mod 128 = 80``) while the solver's load buffer is free. ``load_ready``
+still reads 1 in the cycle of a ``load_done`` from the fit sequence, so no
+FETCH starts in that cycle, and a fetch whose slot falls there waits for the
+next slot, 128 cycles later, which keeps each tributary's fit to its own
+snapshot. Each solve takes at most 950 cycles. The algorithm
 is exact integer arithmetic, the same in the model and the RTL, and is given
 in the document Solver arithmetic. ``PIVOT_MIN`` is in the units of ``R``. A fit diverges when
 
@@ -388,8 +393,8 @@ Resets and clocks
 
 Three asynchronous clocks: ``clk`` (943 ps), ``reg_clk`` (4 ns) and ``tck``
 (20 ns). Every register has a synchronous reset, taken from a two-flop reset
-synchronizer in its own domain, except the one trst_n flag described under
-TAP.
+synchronizer in its own domain, except the two ``trst_n`` registers described
+under TAP.
 
 =============  ========  ==================  ==================================
 reset          domain    minimum length      what it clears alone
@@ -465,9 +470,10 @@ mbist    test_mode at 0, scan_en at 0        bist_mode, at 943 ps
 tap      scan_en at 0                        bist_mode, at 943 ps
 =======  ==================================  ==================================
 
-test_mode changes only through the TAP during test set-up, from TEST_CTRL on
-the raw ``tck`` tree, so it is never timed as data. Every mode but tap holds
-it, and in tap both clock muxes carry either clock (section Clocking).
+test_mode changes only at an update of TEST_CTRL during test set-up and at
+an assertion of ``trst_n`` (section TAP), so it is never timed as data. Every
+mode but tap holds it, and in tap both clock muxes carry either clock
+(section Clocking).
 bist_mode is held only where it is constant. In mbist it rises at the start of
 a run, falls at its end, and falls while the collars run when clearing it ends
 a run (section ECO 1: MBIST start), so it is timed into the memories' input
@@ -508,10 +514,19 @@ One March C- controller at the top runs
 addresses 0 to 255, one operation per cycle. Each operation is broadcast over
 registered pipelines to a collar in each memory wrapper (20 in the partitions,
 2 at the top). A collar applies only operations whose address is below its
-macro's depth, compares every read with the expected background (all zeros or
-all ones), and keeps a fail flag and the first failing address. The test runs
+macro's depth, compares reads with the expected background (all zeros or all
+ones), and keeps a fail flag and the first failing address. The test runs
 only while bist_mode is 1 and is started from BIST_CTRL; while bist_mode is 1
 the collars own the macros. The results are read from BIST_STATUS.
+
+Each collar registers an operation once and compares a read's data in the
+following cycle. The wrapper's port select takes bist_mode directly, and the
+collar compares a read only if bist_mode gave it the macro in the cycle of
+the read. Operations sent before bist_mode fell that reach the collar after
+the fall are therefore neither applied to the macro nor compared. An abort
+(section MBIST abort flag) at any cycle leaves fail and the failing
+addresses as the run found them before it stopped, and on fault-free macros
+it leaves fail at 0.
 
 TAP
 ~~~
@@ -521,7 +536,7 @@ IEEE 1149.1 controller with a 4-bit instruction register.
 ===========  =====  ======  =====================================================
 instruction  code   length  register
 ===========  =====  ======  =====================================================
-IDCODE       0001   32      0x1CE0_1F0F, on the 1.2 GHz grade 0x8CE0_1F0F
+IDCODE       0001   32      0x3CE0_1F0F, on the 1.2 GHz grade 0x9CE0_1F0F
                             (reset instruction), its bits 31:28 from the
                             revision cells
 TEST_CTRL    0010   1       test_mode
@@ -544,31 +559,34 @@ Macro numbering for BIST_STATUS: ``m = 5*t + j`` for partition ``t`` (XI 0,
 XQ 1, YI 2, YQ 3) and ``j`` = 0 for the history and 1 to 4 for banks of lanes
 0 to 3; ``m = 20`` is the reference store and ``m = 21`` the tap history.
 
-test_mode and bist_mode are the registers' outputs gated low by the raw
-``trst_n``, and also held low from an assertion of ``trst_n`` until ``tck``
-has clocked the TAP's synchronous reset into the registers. A flag set
-asynchronously by ``trst_n`` low and cleared by the first ``tck`` edge after
-``trst_n`` rises does this; it is the one register with an asynchronous input,
-because a power-up with ``tck`` parked must not come up in test mode. The flag
-also resets the TAP synchronously at the edge where it clears, since the
-``trst_n`` synchronizer never samples a reset while ``tck`` is parked.
-Test-Logic-Reset reached through ``tms`` clears TEST_CTRL and BIST_CTRL too.
+A power-up with ``tck`` parked must not come up in test mode, so two TAP
+registers have an asynchronous input, both set while ``trst_n`` is low.
+``reset_first`` clears at the first rising edge of ``tck`` after ``trst_n``
+rises and resets the TAP (controller, instruction, TEST_CTRL and BIST_CTRL)
+at that edge, because the ``trst_n`` synchronizer holds no defined value if
+``tck`` was parked. ``reset_hold`` clears one edge later, when TEST_CTRL and
+BIST_CTRL are already 0. test_mode and bist_mode are each their register
+ANDed with ``trst_n`` and with ``reset_hold`` inverted. They stay low from an
+assertion of ``trst_n`` until ``tck`` has clocked the synchronous reset into
+TEST_CTRL and BIST_CTRL, and no edge changes both inputs of a mode gate,
+whatever the power-up state with ``tck`` parked. Test-Logic-Reset reached
+through ``tms`` clears TEST_CTRL and BIST_CTRL too.
 ``tdo`` is driven low outside the shift states (the block has no pads, so
 there is no tri-state).
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 831f7b3, the last change to ``rtl/``. The first
-whole sign-off of both levels after it called for no change to the RTL: every
-miss was closed in the floorplan, the grid, the constraints and the flow. From
-the freeze on, the partition's outline below (52% utilization at the
-floorplan) is fixed, and a change to the RTL needs a reason from a report, a
-review or a failing test, named in its commit. Coverage of 90% of lines and
-branches at both levels is checked in CI from the freeze on.
+The RTL is frozen at commit 831f7b3. The first whole sign-off of both levels
+after it called for no change to the RTL: every miss was closed in the
+floorplan, the grid, the constraints and the flow. From the freeze on, the
+partition's outline below (52% utilization at the floorplan) is fixed, and a
+change to the RTL needs a reason from a report, a review or a failing test,
+named in its commit. Coverage of 90% of lines and branches at both levels is
+checked in CI from the freeze on.
 
 Changes after the freeze, each with its reason from the design review
-(Ontario-CE design review):
+(Ontario-CE design review) or from its commit:
 
 * The reference store holds a committed and a pending set per tributary and
   commits a set only after a run of ``COMMIT_RUN`` accepted fits, derived
@@ -582,10 +600,14 @@ Changes after the freeze, each with its reason from the design review
   MBIST start).
 * The TAP's IDCODE version comes from four revision cells, so that a metal
   change can set it (release 1.2, section Design for metal changes).
-* The TAP's first version is 8 where ``OCE_GRADE_1200`` is defined, which
-  only the 1.2 GHz grade's design files do, so that the two dies read
-  different IDCODEs (R28, section Revision field). Without the define the
-  RTL reads as before, and the 1.06 GHz die's netlists stay byte for byte.
+* The TAP's version is 9 where ``OCE_GRADE_1200`` is defined, which only
+  the 1.2 GHz grade's design files do, and 3 otherwise, so that the two dies
+  read different IDCODEs (R28, section Revision field).
+* The MBIST controller has an abort flag, read as STATUS bit 10 (section
+  MBIST abort flag). The collars compare only reads that reached their macro
+  (section MBIST), the fit control starts no FETCH in the cycle of a
+  ``load_done`` (section Solver), and the TAP's reset uses two registers
+  (section TAP).
 
 Floorplan
 ---------
@@ -893,16 +915,86 @@ the run starts three cycles later again. The run time from the ``tck`` edge
 to done is given in the production test description (Ontario-CE production
 test, section Run time).
 
+MBIST abort flag
+----------------
+
+A run that ``bist_mode`` ends early (a write of BIST_CTRL, ``trst_n``, or
+five ``tck`` cycles with ``tms`` high) leaves done at 0, so it reads the same
+as a run still going. The MBIST controller (``oce_mbist``) therefore keeps an
+abort flag that tells the two apart, and the register port reads it as
+STATUS bit 10 on both dies.
+
+Flag
+~~~~
+
+The flag is a register of the controller on ``clk``, cleared by the core
+reset like the controller's other registers. It is set when the controller's
+``bist_mode`` is 0 in a cycle of a run or of its drain, and also in the cycle
+in which a start is taken (``start_edge`` at 1). In that cycle the set wins
+over the clear, and the start is lost. The flag is cleared by the next start
+that is taken and by a core reset. Any other update of BIST_CTRL leaves it
+as it is, and so does a fall of ``bist_mode`` outside a run, a drain or a
+start's cycle, for example after done has risen.
+
+Below, ``bist_mode`` is the controller's input after its synchronizer, and
+cycle ``t`` is the cycle in which the event holds at the controller. The
+registers take the event at the edge that ends cycle ``t``, so the values in
+the table hold from cycle ``t + 1``.
+
+=====================================  ===========================  =============  ==========================================
+event in cycle ``t``                   abort                        done           run
+=====================================  ===========================  =============  ==========================================
+``bist_mode`` 0 in a run               1                            stays 0        ends, and no operation goes out from
+                                                                                   cycle ``t + 1``
+``bist_mode`` 0 in the drain           1                            stays 0        the drain ends, and done never rises
+``bist_mode`` 0 in the start's cycle   1, also where it was 1       0              none, and no clear cycle goes out, so
+                                       before                                      the collars keep their results
+``bist_mode`` 0 outside these          unchanged                    unchanged      none
+a start taken, ``bist_mode`` 1         0                            0              clear cycle in ``t + 1``, first operation
+                                                                                   in ``t + 2``
+core reset at the controller           0                            0              a run or drain stops, and a fall of
+                                                                                   ``bist_mode`` in the reset sets nothing
+=====================================  ===========================  =============  ==========================================
+
+From the TAP the fall of ``bist_mode`` crosses its two-flop synchronizer in
+two ``clk`` edges, or three when the first stage resolves late. Where the
+fall ends a run, the flag is therefore 1 from the third or fourth ``clk``
+edge after ``bist_mode`` falls at the TAP.
+
+Reading the flag
+~~~~~~~~~~~~~~~~
+
+STATUS (address 0x008) reads the flag in bit 10, beside done in bit 8 and
+fail in bit 9, through the same read path and crossing. The register file on
+``clk`` copies STATUS into its held read word, and the front end takes the
+word by its request/acknowledge handshake. The held word is loaded at the
+end of the access's decode cycle, the cycle after the synchronized
+request starts the access. A read whose decode cycle is cycle ``t + 1`` or
+later therefore returns a flag that changed at the end of cycle ``t``, and
+the held word shows a change of the flag one cycle after the flag itself at
+the earliest. Done, fail and abort of one read come from the same copy.
+
+What fail reads after an abort
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Fail (STATUS bit 9) is the OR of the collars' fail flags, and BIST_STATUS
+shows each collar's flag and first failing address. Only the clear cycle of
+a start and a core reset clear them. After an abort in a run they hold what
+the run found before it stopped (section MBIST), and after an abort in the
+drain the complete run's results. After an abort in the start's cycle done
+clears but no clear cycle goes out, so BIST_STATUS and STATUS bit 9 still
+show the previous run's results, read with done 0 and abort 1. Fail at 0 after an
+abort is therefore no pass, and a program that reads abort 1 starts a new
+run, which clears the flag and the results.
+
 Design for metal changes
 ------------------------
 
-Release 1.1 can only be changed with a full set of new masks. It has no
-spare cells, its IDCODE version is fixed in logic, and the only charge that
-its cells find close by is their own capacitance. Release 1.2 rebuilds both
-levels from the RTL with four additions, so that a later fix can be made in
-metal and vias alone: a revision field that a metal change can set, spare
-cells, decoupling cells, and a committed digest of each level's layout. The
-targets and the specification's limits stay as they are.
+Both dies are built so that a later fix can be made in metal and vias
+alone. Each level carries four additions for it: a revision field that a
+metal change can set, spare cells, decoupling cells, and a committed digest
+of its layout. They change none of the targets or the specification's
+limits.
 
 Revision field
 ~~~~~~~~~~~~~~
@@ -910,27 +1002,26 @@ Revision field
 The IDCODE version (bits 31:28) comes from four revision cells in the TAP,
 ``u_tap.u_revision_0`` to ``u_tap.u_revision_3``, one for each bit from bit
 28 up. Each revision cell holds a TIEHIx1 and a TIELOx1 of the kit
-(``u_high`` and ``u_low``), and the bit's net is joined to one of them. Release
-1.2 reads version 1, so bit 28 is joined to its tie-high and bits 29 to 31 to
-their tie-lows. The 1.2 GHz grade, built from the same RTL with
-``OCE_GRADE_1200`` defined, reads version 8, with bit 31 joined to its
-tie-high and bits 28 to 30 to their tie-lows. The rest of the IDCODE does not
-change (Ontario-CE interface, section IDCODE), and neither does the ID
-register of the register port.
+(``u_high`` and ``u_low``), and the bit's net is joined to one of them. The
+1.06 GHz die reads version 3, so bits 28 and 29 are joined to their tie-highs
+and bits 30 and 31 to their tie-lows. The 1.2 GHz grade, built from the same
+RTL with ``OCE_GRADE_1200`` defined, reads version 9, with bits 28 and 31
+joined to their tie-highs and bits 29 and 30 to their tie-lows. Both are new
+layouts of every layer, built from the RTL by the flow, and no metal change
+has been made on either. The rest of the IDCODE does not change (Ontario-CE
+interface, section IDCODE), and neither does the ID register of the register
+port.
 
-Each die counts its metal revisions in a range of its own, so that the
-version tells the dies apart as well as their revisions:
+Each die keeps its versions in a range of its own, so that the version tells
+the dies apart as well as their revisions. Later metal revisions of the
+current layouts count up from their versions:
 
-======================  =============  ===============  ==============
-die                     first version  metal revisions  IDCODE
-======================  =============  ===============  ==============
-1.06 GHz (943 ps)       1              2 to 7           0x1CE0_1F0F
-1.2 GHz grade (833 ps)  8              9 to 15          0x8CE0_1F0F
-======================  =============  ===============  ==============
-
-Revision 2 of the 1.06 GHz die (ECO 2, release 1.4) reads version 2, that is
-IDCODE 0x2CE0_1F0F, with bit 28 joined to its tie-low and bit 29 to its
-tie-high.
+======================  =======  =======  ===============  ==============
+die                     range    version  metal revisions  IDCODE
+======================  =======  =======  ===============  ==============
+1.06 GHz (943 ps)       1 to 7   3        4 to 7           0x3CE0_1F0F
+1.2 GHz grade (833 ps)  8 to 15  9        10 to 15         0x9CE0_1F0F
+======================  =======  =======  ===============  ==============
 
 Synthesis keeps both cells of every pair by name, although one of them
 drives nothing. The top's floorplan places the eight cells as fixed pairs
@@ -941,15 +1032,13 @@ connection from one cell of its pair to the other. The cells stay where
 they are, so the base layers do not change. In the routed top each bit's net
 leaves its cell's M1 pin through a V1 via onto M2 (run r16). Where the other
 cell's pin spans the M2 track of that via, a change of version moves the via
-and a short piece of M2 to the other cell's pin, 0.16 um away. Revision 2
-moves bit 29 from its tie-low to its tie-high in this way. Bit 28 from its
-tie-high to its tie-low cannot be strapped by hand. The tie-low's pin of
-revision cell 0 ends at y = 13.160 um, below the M2 track of the released via
+and a short piece of M2 to the other cell's pin, 0.16 um away. Bit 28 cannot
+be moved from its tie-high to its tie-low in this way. The tie-low's pin of
+revision cell 0 ends at y = 13.160 um, below the M2 track of the bit's via
 (13.185 um), and the kit's M2 is right-way on its tracks only, so a piece of
-M2 that steps between tracks fails the router's check. The router therefore
-joins bit 28 to its tie-low with every other net held (section ECO 2: MBIST
-abort flag). Each later metal revision raises the version by one, and stays
-within its die's range.
+M2 that steps between tracks fails the router's check. In such a change the
+router therefore joins bit 28 to its tie-low, with every other net held. Each
+metal revision raises the version by one, and stays within its die's range.
 
 Spare cells
 ~~~~~~~~~~~
@@ -987,7 +1076,8 @@ The groups go in after the global placement that follows the scan stitch,
 and before the detailed placement, which then moves the logic around them.
 They are not part of the function. They stay off the scan chains and out
 of the utilization, the size targets and the design's cell counts, and are
-counted on their own.
+counted on their own. Every spare cell of both dies' current layouts is
+unused.
 
 **Pitch.** Every logic cell must have a group within the wire that a metal
 fix can afford. We budget one tenth of the period, 94 ps at the slow corner,
@@ -1054,8 +1144,8 @@ XOR2x1     18.45 um         14.65 um
 SDFHx1     4.45 um          1.56 um
 =========  ===============  ===============
 
-The released pitches stay at 19.44 um and 17.28 um, because a new pitch
-moves the groups and so changes the base layers. A fix through XOR2x1,
+The pitches are 19.44 um and 17.28 um, and a metal change cannot move the
+groups, since that changes the base layers. A fix through XOR2x1,
 AO22x1 or SDFHx1 to a cell farther from its group than that kind's reach is
 therefore a listed limit of both dies' databases. For SDFHx1 the net goes to
 D and the flop's clock-to-QN delay stands in for the gate's. A used spare
@@ -1209,185 +1299,16 @@ A metal change's masks must fit the base layers that are already on the
 wafers, but ``make`` rebuilds the change's start database from the RTL. A
 different placer, router or thread count can move cells by a few sites, and
 a check against the rebuilt start alone would not see it (design review,
-R19). Release 1.2 therefore commits a digest of each level's final layout,
-with the script that writes it. The digest records every cell's name,
-master, place and orientation (spares, revision cells, decaps, taps and
-fill included) and a checksum of the GDS's base layers
+R19). A digest of each level's final layout is therefore committed in
+``tapeout/``, with the script that writes it. The digest records every
+cell's name, master, place and orientation (spares, revision cells, decaps,
+taps and fill included) and a checksum of the GDS's base layers
 (well, fin, gate, gate cut, active, the N and P selects, SDT, LIG,
 LISD, V0 and the threshold-voltage layers, with every purpose of each). The tool
 versions and thread counts of the build are recorded with the tools' notes.
 
 ``make signoff`` compares every rebuilt final layout with the committed
 digest and fails on any difference. The next metal-only change therefore
-starts from a database that matches the masks of release 1.2, and it may
-change only metal and vias, raise the revision field and build its fix
+starts from a database that matches the masks of the current layouts, and it
+may change only metal and vias, raise the revision field and build its fix
 from spares.
-
-ECO 2: MBIST abort flag
------------------------
-
-A run that ``bist_mode`` ends early (a write of BIST_CTRL, ``trst_n``, or
-five ``tck`` cycles with ``tms`` high) leaves done at 0, so it reads the same
-as a run still going. ECO 2 adds an abort flag to the MBIST controller that
-tells the two apart, and the register port reads it as STATUS bit 10. The
-change is made in metal on the released top of the 1.06 GHz die, which
-becomes revision 2 in release 1.4 (IDCODE 0x2CE0_1F0F). The 1.2 GHz grade,
-the partition and ``rtl/`` do not change. As for release 1.1, the new RTL is
-held as a patch (``eco/abort_flag/rtl.patch``), which adds the flag to
-``oce_mbist`` and carries it through ``oce_top`` and the register port to
-STATUS.
-
-Flag
-~~~~
-
-The flag is a register of the controller on ``clk``, cleared by the core
-reset like the controller's other registers. It is set when the controller's
-``bist_mode`` is 0 in a cycle of a run or of its drain, and also in the cycle
-in which a start is taken (``start_edge`` at 1). In that cycle the set wins
-over the clear, and the start is lost. The flag is cleared by the next start
-that is taken and by a core reset. Any other update of BIST_CTRL leaves it
-as it is, and so does a fall of ``bist_mode`` outside a run, a drain or a
-start's cycle, for example after done has risen.
-
-Below, ``bist_mode`` is the controller's input after its synchronizer, and
-cycle ``t`` is the cycle in which the event holds at the controller. The
-registers take the event at the edge that ends cycle ``t``, so the values in
-the table hold from cycle ``t + 1``.
-
-=====================================  ===========================  =============  ==========================================
-event in cycle ``t``                   abort                        done           run
-=====================================  ===========================  =============  ==========================================
-``bist_mode`` 0 in a run               1                            stays 0        ends, and no operation goes out from
-                                                                                   cycle ``t + 1``
-``bist_mode`` 0 in the drain           1                            stays 0        the drain ends, and done never rises
-``bist_mode`` 0 in the start's cycle   1, also where it was 1       0              none, and no clear cycle goes out, so
-                                       before                                      the collars keep their results
-``bist_mode`` 0 outside these          unchanged                    unchanged      none
-a start taken, ``bist_mode`` 1         0                            0              clear cycle in ``t + 1``, first operation
-                                                                                   in ``t + 2``
-core reset at the controller           0                            0              a run or drain stops, and a fall of
-                                                                                   ``bist_mode`` in the reset sets nothing
-=====================================  ===========================  =============  ==========================================
-
-From the TAP the fall of ``bist_mode`` crosses its two-flop synchronizer in
-two ``clk`` edges, or three when the first stage resolves late. Where the
-fall ends a run, the flag is therefore 1 from the third or fourth ``clk``
-edge after ``bist_mode`` falls at the TAP.
-
-Reading the flag
-~~~~~~~~~~~~~~~~
-
-STATUS (address 0x008) reads the flag in bit 10, beside done in bit 8 and
-fail in bit 9, through the same read path and crossing. The register file on
-``clk`` copies STATUS into its held read word, and the front end takes the
-word by the existing request/acknowledge handshake. The held word is loaded
-at the end of the access's decode cycle, the cycle after the synchronized
-request starts the access. A read whose decode cycle is cycle ``t + 1`` or
-later therefore returns a flag that changed at the end of cycle ``t``, and
-the held word shows a change of the flag one cycle after the flag itself at
-the earliest. Done, fail and abort of one read come from the same copy.
-Revision 1 and the 1.2 GHz grade read bit 10 as 0.
-
-What fail reads after an abort
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Fail (STATUS bit 9) is the OR of the collars' fail flags, and BIST_STATUS
-shows each collar's flag and first failing address. Only the clear cycle of
-a start and a core reset clear them. After an abort in a run they hold what
-the run found before it stopped, and after an abort in the drain the
-complete run's results. After an abort in the start's cycle done clears but
-no clear cycle goes out, so BIST_STATUS and STATUS bit 9 still show the
-previous run's results, read with done 0 and abort 1. Fail at 0 after an
-abort is therefore no pass, and a program that reads abort 1 starts a new
-run, which clears the flag and the results.
-
-Why metal
-~~~~~~~~~
-
-The released masks stay for every base layer. A spin of the base layers
-costs a full mask set, and the die already carries spare cells for such a
-fix (section Spare cells). ECO 2 therefore joins six spares in two groups on
-the released routed top and changes only metal and vias. No cell is added,
-removed, moved or resized, and the released partition is used as it is.
-
-Gate-level patch
-~~~~~~~~~~~~~~~~
-
-The flag is a spare SDFHx1 that holds the flag's complement, so that its QN
-reads the flag. Its D takes the complement of the next state::
-
-    next = core reset released AND
-           (bist_mode low AND (running OR draining)
-            OR (start_edge ? bist_mode low : abort))
-
-The inputs are nets that the released netlist already has: ``running``,
-``draining`` and ``start_edge`` of the controller, the second stage of the
-``bist_mode`` synchronizer, the core reset, and in the register file the
-address and state decodes and the input of the last inverter in front of
-bit 10 of the held word. The gates come from group 046 beside the MBIST
-controller and group 041 beside the register port:
-
-=====  =====================  ========  ==========================================================
-group  cell                   kind      computes
-=====  =====================  ========  ==========================================================
-046    ``spare_046_aoi22_0``  AOI22x1   ``bist_mode`` low during a run or a drain
-046    ``spare_046_ao22_0``   AO22x1    the start's term, ``bist_mode`` low where ``start_edge``
-                                        is 1 and the flag itself elsewhere
-046    ``spare_046_oai22_0``  OAI22x1   the flop's D, the complement of either term with the core
-                                        reset released
-046    ``spare_046_sdfh_0``   SDFHx1    the flag, stored as its complement and read at QN
-041    ``spare_041_nand2_1``  NAND2x1   low when the flag is 1 in a read of address 0x000 to 0x03f
-                                        with no write and no window data
-041    ``spare_041_oai22_0``  OAI22x1   D of bit 10 of the held word, in place of its last
-                                        inverter: the released bit-10 term, or the flag where the
-                                        NAND's output and the STATUS low-address decode are both
-                                        low
-=====  =====================  ========  ==========================================================
-
-Clock and scan chain
-~~~~~~~~~~~~~~~~~~~~
-
-The flop's clock pin moves from its group's tie net to
-``clknet_leaf_47_clk``, an ungated leaf of the core clock tree. The flag
-must be clocked in every cycle, since its hold is built into its D. The same
-leaf clocks the flop's two chain neighbours, so the flop goes into top chain
-23 between ``u_ref_store.commit_run[1]`` and ``u_ref_store.commit_run[2]``
-with no lockup latch. Its SI takes the QN of the first, its QN drives the SI
-of the second, and its SE goes to ``scan_en``. Chain 23 grows from 701 to
-702 flops, and all 32 chains stay within 700 to 702 (section Spare
-cells).
-
-Revision bits
-~~~~~~~~~~~~~
-
-Version 2 joins bit 28 to its tie-low and bit 29 to its tie-high, and bits
-30 and 31 stay on their tie-lows. Bit 29 is strapped by hand: its V1 via
-moves 0.162 um to the tie-high's pin, and its M2 piece grows by the same.
-Bit 28 cannot be strapped so (section Revision field), and the router joins
-it to the tie-low.
-
-In all, 27 nets change: the patch's 6 new nets and 21 released nets whose
-pins change, among them the clock leaf, the scan link, the tie nets of the
-two groups and the revision nets. The router routes 26 of them with every
-other net held as special wiring, and bit 29 is the one strapped by hand.
-The change is signed off as a level of its own (``oce_top_eco2``), which
-holds every other part of the released top as it was: the cells and their
-places, the fill, every layer under M1, the pins and the outline, and the
-wiring of every other net on every routing and cut layer. Its netlist is
-compared by equivalence checking with a synthesis of the patched RTL.
-
-Limits
-~~~~~~
-
-Each gate of the patch stands within its kind's reach of its farthest load
-(section Spare cells). The spare flop's reach at 943 ps, 4.45 um, bounds its
-chain hops. A spare flop is taken only where both hops, from the chain flop
-before it and to the one after it, stay within that distance and both
-neighbours sit on one ungated leaf of the core tree. Its paths into D and
-out of QN are new paths, which the level's sign-off times.
-
-Group 046 has no AOI22x1, AO22x1, OAI22x1 or spare flop left, and group 041
-no OAI22x1 and one NAND2x1. A later fix near the controller or the register
-port takes those kinds from other groups, within their reach. The 1.06 GHz
-die has versions 3 to 7 left for later metal revisions. The grade gets no
-flag, and its STATUS bit 10 reads 0.
