@@ -18,7 +18,7 @@ from atpg import model  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases", "atpg", "model")
 BUILD = os.path.join(ROOT, "build", "atpg_model", "test")
-DIE_TOP = os.path.join(ROOT, "build", "flow", "oce_top_eco2", "final.v")
+DIE_TOP = os.path.join(ROOT, "build", "flow", "oce_top", "final.v")
 DIE_PART = os.path.join(ROOT, "build", "flow", "oce_part", "final.v")
 DIE_CONSTRAINTS = os.path.join(ROOT, "flow", "test", "oce_top_capture.txt")
 DIE_SETUP = os.path.join(ROOT, "flow", "test", "oce_top_setup.txt")
@@ -371,7 +371,7 @@ def require(*paths):
             raise FileNotFoundError(f"{path} is missing, so this check cannot run")
 
 
-@check("die, revision 2: rule check, carriers, set-up, pins")
+@check("die, revision 3: rule check, carriers, set-up, pins")
 def check_die():
     require(DIE_TOP, DIE_PART, DIE_CONSTRAINTS, DIE_SETUP)
     design = model.Design.read(DIE_TOP, DIE_PART, constraints_file=DIE_CONSTRAINTS, setup_file=DIE_SETUP)
@@ -389,7 +389,7 @@ def check_partition():
     require(DIE_PART, PART_CONSTRAINTS)
     design = model.Design.read(DIE_PART, constraints_file=PART_CONSTRAINTS)
     design.build_pins()
-    expect(2 * len(design.pins) == 174770, f"{2 * len(design.pins)} faults")
+    expect(2 * len(design.pins) == 175678, f"{2 * len(design.pins)} faults")
     return f"{len(design.pins)} pins"
 
 
@@ -422,7 +422,7 @@ def check_die_broken():
                      r"    \.D\(([^()]+)\)", text)
     expect(flop, "no top scan flop of u_solver found to break")
     broken = text[:flop.start(2)] + flop.group(3) + text[flop.end(2):]
-    path = os.path.join(BUILD, "oce_top_eco2_data_clock.v")
+    path = os.path.join(BUILD, "oce_top_data_clock.v")
     with open(path, "w") as handle:
         handle.write(broken)
     name = re.escape(flop.group(1)[1:].strip())
@@ -431,7 +431,7 @@ def check_die_broken():
         name + r": CLK traced to .* not to the clk port")[:160]
 
 
-DIE_CHECKS = ("die, revision 2: rule check, carriers, set-up, pins", "partition alone: pin count",
+DIE_CHECKS = ("die, revision 3: rule check, carriers, set-up, pins", "partition alone: pin count",
               "die copy with one scan flop clocked from a data net stops the rule check")
 
 
