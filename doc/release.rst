@@ -1,10 +1,82 @@
 Ontario-CE releases
 ===================
 
-Release 1.5 is the current release. It holds the layouts of release 1.4
-unchanged, the 1.06 GHz die at revision 2 and the 1.2 GHz grade, and adds the
-test program of each. Each release below says what changed and which run
-built it. The listed misses at the end are those that still stand.
+Release 1.6 is the current release. It holds new layouts of both dies, laid
+out from RTL that mends three faults: the 1.06 GHz die at revision 3 and the
+1.2 GHz grade at version 9, each with its test program. Each release below
+says what changed and which run built it. The listed misses at the end are
+those that still stand.
+
+Release 1.6
+-----------
+
+Release 1.6 mends three faults of the RTL that both dies of release 1.5
+carried, times ``tdo`` against the edge at which the chip samples it, and
+lays both dies out again from the RTL, every layer. The 1.06 GHz die becomes
+revision 3 (IDCODE 0x3CE01F0F) and the grade version 9 (0x9CE01F0F).
+
+* Fit fetch (specification, section Solver). The fit sequence could send the
+  next tributary's FETCH in the cycle of a ``load_done``, while
+  ``load_ready`` still read 1. The solver then ignored the first terms of
+  that snapshot and solved the tributary partly on the previous one's sums,
+  so its verdict and taps depended on another detector's traffic. A fetch now
+  waits for the next fetch slot in that case.
+* MBIST after an abort (specification, section MBIST). The collars compared
+  the reads of the last two operations sent before ``bist_mode`` fell, which
+  never reached their macros, so an abort at a turn of the March sequence
+  read as a fail with a failing address on fault-free macros. Each collar now
+  compares a read only if ``bist_mode`` gave it the macro in the read's cycle.
+* TAP reset (specification, section TAP). ``reset_hold``, which gates
+  ``test_mode`` and ``bist_mode``, cleared at the same ``tck`` edge as
+  TEST_CTRL and BIST_CTRL after a reset with ``tck`` parked, so either mode
+  could pulse. It now clears one edge later, and a second register,
+  ``reset_first``, resets the TAP at the first edge.
+* The MBIST abort flag of revision 2 is part of the RTL, so both dies read it
+  as STATUS bit 10.
+* ``tdo`` changes on the falling edge of ``tck`` and keeps its 10 ns budget
+  before the rising edge at which the chip samples it. That edge comes 10 ns
+  after the launch, so no ``tdo`` path meets the budget, and both tops stay
+  open on it: a listed miss, below.
+* Each partition output that also feeds logic inside has a buffer of its own
+  on the 1.06 GHz die too, as on the grade.
+* ``tb/`` stays as locked. The tests of the three faults stand in the
+  project's own benches (``make bench-fetch``, ``make mbist-abort``, ``make
+  tap-unit``), each with a copy of the RTL without its mend that must fail,
+  and the abort flag's top bench still applies ``eco/abort_flag/bench.patch``
+  to a copy of ``tb/`` (``make bench-abort``).
+* ECO 2's level, stage, patches, refusal cases and sign-off configuration
+  stay in the tree but leave the build and CI. They run at commit 0f567cd,
+  which rebuilds release 1.5 (section Earlier releases).
+
+Run r30 built and signed off both dies in the main checkout: SIGNOFF PASS at
+both partitions (28 checks each), and SIGNOFF OPEN at both tops, whose slack
+check is open on the ``tdo`` items alone, with every own check of both dies
+passing. Run r31, ``make signoff`` from a clean checkout of commit 04d7afd,
+rebuilt all four layouts and both test programs to their digests, gave the
+same four verdicts and passed every own check and every proof, and stopped
+at its last step on the generator's model test, which still read ECO 2's
+top; at commit 3ff768e that test passes in the same clone.
+
+=========================  ====================  ====================
+figure                     1.06 GHz, revision 3  1.2 GHz grade
+=========================  ====================  ====================
+setup, top, slow corner    +31.3 ps              +22.2 ps
+hold, top, fast corner     +3.4 ps               +2.5 ps
+``tdo`` after the falling  0.38 ns (9.62 ns      0.38 ns (9.62 ns
+edge, slow corner          left to the chip)     left to the chip)
+stuck-at patterns          2,155                 2,337
+stuck-at test coverage     92.37% (plan 95%)     92.18%
+transition patterns        3,521                 3,515
+transition test coverage   70.17% (plan 85%)     70.86%
+=========================  ====================  ====================
+
+Each die is rebuilt by its own targets, and ``make signoff`` runs them all::
+
+    make part-gds part-abstract top-gds              # 1.06 GHz die, revision 3
+    make part1200-gds part1200-abstract top1200-gds  # 1.2 GHz grade, version 9
+    make program-rev3 program-grade                  # both test programs
+    make signoff
+    make views
 
 Release 1.5
 -----------
@@ -54,8 +126,8 @@ the carriers checked at their ``QN`` pins after every load and capture. Of 300 p
 unused and redundant faults a set were proven undetectable outside the
 generator.
 
-Each die's program is rebuilt by its own target, and revision 1's by the same
-command, though it is not part of the release::
+At commit 0f567cd each die's program is rebuilt by its own target, and
+revision 1's by the same command, though it is not part of the release::
 
     make program-rev2 program-grade      # both released dies
     make program-proof-rev2 program-proof-grade
@@ -69,7 +141,7 @@ Release 1.4 adds an abort flag to the MBIST controller of the 1.06 GHz die,
 read as STATUS bit 10, and raises its IDCODE version to 2 (0x2CE01F0F). A
 run that ``bist_mode`` ends early used to leave done at 0, which reads the
 same as a run still going; the flag tells the two apart (specification,
-section ECO 2: MBIST abort flag). The change is made in metal and vias on the
+section MBIST abort flag). The change is made in metal and vias on the
 released top of the 1.06 GHz die, which stays byte for byte release 1.3's
 below M1, and the released partition is used as it is. The grade keeps
 release 1.3 and reads bit 10 as 0.
@@ -103,8 +175,8 @@ signoff`` from a clean checkout of commit c307eb4, rebuilt ECO 2 byte for
 byte, gave SIGNOFF PASS at all five levels, matched all five digests and
 passed every own check in 1 h 29 min.
 
-Each die and revision is rebuilt by its own targets; ``make signoff`` runs
-them all::
+At commit 0f567cd each die and revision is rebuilt by its own targets, and
+``make signoff`` runs them all::
 
     make part-gds part-abstract top-gds              # 1.06 GHz die, revision 1
     make topeco2-gds topeco2-eco-synth               # revision 2, from revision 1
@@ -305,7 +377,16 @@ Earlier releases
 ~~~~~~~~~~~~~~~~
 
 Each earlier release is rebuilt in a clean checkout of its own commit, since
-main no longer holds the ECO stage that release 1.1 was built with.
+main no longer builds the layouts that they hold.
+
+Releases 1.4 and 1.5 come from commit 0f567cd. There ``make signoff`` builds
+revision 1 of the 1.06 GHz die, ECO 2 on its top (revision 2), the grade of
+release 1.3 and both test programs, with the commands given in their own
+sections::
+
+    git checkout 0f567cd
+    make signoff
+    make views
 
 Release 1.2 comes from commit c00e66a. Its layouts are those of release
 1.2.1, and its views differ only in the shift and mbist SDC::
@@ -438,17 +519,27 @@ and detailed routing clean, DRC and LVS clean at both levels.
 Listed misses and known limits
 ------------------------------
 
-* The test programs of release 1.5 miss their coverage plan on both dies
-  (run r29). Stuck-at test coverage is 92.14% on revision 2 of the 1.06 GHz
-  die and 92.32% on the grade, against 95%; the macros' shadow costs 5.0% of
-  the faults and the unknown functional ports 1.1%. Transition test coverage
-  is 70.03% and 70.79%, against 85%; launch on capture finds no test for a
-  further 12.4% even with every port, macro and register free (random
-  patterns, not a proof), the macros cost 7.0%, PODEM gives up on 3.6 to
-  4.1%, and 2.7% are slow edges of the clock network that clock nothing. A macro bypass in test mode would give 97.6% and 79.6 to 79.8% in
-  the model, and the chip's level with controllable and observed functional
-  ports 93.3% and 70.8 to 71.6%. The changes that would lift the figures
-  change base layers and are not made in this release.
+* ``tdo`` misses its output budget on both dies (release 1.6, run r30). It
+  changes on the falling edge of ``tck`` and keeps its 10 ns before the
+  rising edge, which comes 10 ns after the launch, so the block has no time
+  for it: the pin changes 0.38 ns after the falling edge at the slow corner,
+  which leaves the chip 9.62 ns. Both tops stay SIGNOFF OPEN on it
+  (``signoff/pending``). The rows cover every output item of the slack check,
+  which is per mode and corner, so another output that failed there would
+  read as open too; ``tdo`` is the one failing output of 346.
+
+* The test programs miss their coverage plan on both dies (run r30).
+  Stuck-at test coverage is 92.37% on revision 3 of the 1.06 GHz die and
+  92.18% on the grade, against 95%; the macros' shadow costs 4.9 to 5.0% of
+  the faults and the unknown functional ports 1.0%. Transition test coverage
+  is 70.17% and 70.86%, against 85%; launch on capture finds no test for a
+  further 12.2 to 12.4% even with every port, macro and register free (random
+  patterns, not a proof), the macros cost 6.7 to 6.8%, PODEM gives up on 3.5
+  to 4.2%, and 2.7% are slow edges of the clock network that clock nothing.
+  The changes that would lift the figures change base layers and are not
+  made. The planning figures with a macro bypass or with the functional
+  ports free were run on release 1.5's dies (97.6% and 79.6 to 79.8%, 93.3%
+  and 70.8 to 71.6%) and not again.
 
 * Power and drop are estimates, because the SRAMs have typical views alone.
   Sign-off counts each macro at its Liberty power plus the specification's
@@ -464,18 +555,17 @@ Listed misses and known limits
   in run r19), still above 0. On the grade the same estimate reads +34.3 ps
   at the loop's worst endpoint, against +37.2 ps in the sign-off model (run
   r24).
-* The grade's top holds by +5.2 ps at the fast corner on a fit-control scan
-  path (run r24), with the 8 ps of hold uncertainty in, and flat timing reads
-  the same. An earlier layout of the grade read +1.8 ps at YQ's
-  ``smp_data[30]``, which release 1.3's layout superseded.
-* ECO 2 used the spare flop, AOI22x1, AO22x1 and OAI22x1 of group 046 and
-  the OAI22x1 and one NAND2x1 of group 041, so a later fix near the MBIST
-  controller or the register port takes those kinds from groups farther
-  away. A fix through XOR2x1, AO22x1 or SDFHx1 at the far end of a cell's
-  reach stays a limit of both dies' databases (specification, section Spare
-  cells). Bit 28 of the revision field cannot move from its tie-high to its
-  tie-low by its via and a piece of M2 alone, so that change of version needs
-  the router (specification, section Revision field).
+* Hold is thin on both tops at the fast corner, with the 8 ps of hold
+  uncertainty in: +3.4 ps on the 1.06 GHz top at the register port's request
+  word, +2.5 ps on the grade's at ``xi_dec_context[4]`` (run r30). The
+  grade's YI and YQ detector inputs carry delay cells, because sign-off there
+  read below the router's own timing by more than the routed repair's margin.
+* Every spare cell of both dies is unused. A fix through XOR2x1, AO22x1 or
+  SDFHx1 at the far end of a cell's reach stays a limit of both dies'
+  databases (specification, section Spare cells). Bit 28 of the revision
+  field cannot move from its tie-high to its tie-low by its via and a piece of
+  M2 alone, so that change of version needs the router (specification,
+  section Revision field).
 * The top's spare cells are 4.1% of its placed cells (4.8% on the grade),
   above the planned 1 to 2%, because the grid covers area and the top logic region is about 20%
   utilized (specification, section Spare cells).
@@ -484,9 +574,16 @@ Listed misses and known limits
 * The top's timing model leaves out the constraints' ``-to`` exceptions, so a
   bound on ``scan_out`` set on the model is pessimistic by the clock latency
   (integration notes, section Hand-off views).
-* Mutants that survive the benches: at the top one of 30 (a bank collar's
-  clock gate with its clock inverted, which stores the same registered value
-  half a cycle early and is read a cycle after its slot); in the partition
+* Mutants that survive the benches: at the top two of 30 in run r30 (a bank
+  collar's clock gate with its clock inverted, which stores the same
+  registered value half a cycle early and is read a cycle after its slot, and
+  YI's ``bist_mode_q`` stuck at 0). Since the collars compare only reads that
+  reach their macro, a partition held out of MBIST now passes its run without
+  a fail, and the top bench plants a fault only in the reference store. The
+  project's MBIST bench plants one in every macro: run on a copy of the RTL
+  whose partitions hold ``bist_mode_q`` at 0 (every instance, not YI's
+  alone), its run with YI's history fault failed ("macro 10 passed with a
+  fault at address 44"). The top bench stays as locked. In the partition
   three of all and five of control. Read against the RTL, none of them can be
   seen at the ports with legal stimulus: the saturation of a branch sum (the
   coverage exclusions bound the sum), a word gap inside a fit packet and

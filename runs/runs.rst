@@ -103,6 +103,18 @@ r29    c32e497   both dies    test      as r27, r24      as r27,    as r27,    a
                               program                    r24        r24        r24         transition 70.03% /
                                                                                            70.79% test coverage;
                                                                                            every pattern passes
+r30    b5f4cd0   oce_part     routed,   +36.1 / 0        +7.8       not read   0           19,354 synthesized,
+                              signed                                                           21,858 placed, 3,334 um2
+r30    ef54674   oce_top      routed,   +31.3 / 0;       +3.4       not read   0           16,859 synthesized,
+                              open      tdo -205                                               27,739 placed, 4,151 um2
+r30    4ec6a28   part 1200    routed,   +48.2 / 0        +7.7       not read   0           19,265 synthesized,
+                              signed                                                           21,812 placed, 3,365 um2
+r30    6853e92   top 1200     routed,   +22.2 / 0;       +2.5       not read   0           16,767 synthesized,
+                              open      tdo -206                                               27,605 placed, 4,190 um2
+r31    04d7afd   four levels  make      as r30           as r30     not read   0           four digests and both
+                              signoff,                                                         program digests match;
+                              clean                                                            exit 2 at the model test,
+                                                                                               passed at 3ff768e
 =====  ========  ===========  ========  ===============  =========  =========  ==========  ===========================
 
 Records: r01_first_synthesis.rst, r02_taps_seven.rst, r03_tap_mode.rst,
@@ -127,7 +139,9 @@ r25_26_make_signoff.rst (runs r25 and r26, excerpt r26_make_signoff.txt),
 r27_eco2.rst (ECO 2, with the excerpts r27_signoff_oce_top_eco2.txt and
 r27_release_oce_top_eco2.txt), r28_make_signoff.rst (excerpt r28_make_signoff.txt),
 r29_test_program.rst (the test programs of both dies, with the excerpts
-r29_coverage_oce_top_eco2.txt and r29_pattern.txt).
+r29_coverage_oce_top_eco2.txt and r29_pattern.txt), r30_release_1_6.rst
+(both dies laid out from the mended RTL, excerpt r30_signoff.txt),
+r31_make_signoff.rst (excerpt r31_make_signoff.txt).
 The sign-off command's recorded figures are in signoff.csv.
 
 Pictures: r03_oce_top_place.png and r03_oce_part_place.png after global
@@ -142,3 +156,5 @@ r24_oce_top_1200_routed.png are the grade's routed levels, and r24_oce_top_1200_
 the links across its south channel with their wires by layer (M4 blue, M6 red, M5 orange).
 r27_oce_top_eco2_region.png is ECO 2's changed region, from the register port's
 spare group 041 to the MBIST controller's group 046, with the changed nets' wires.
+r30_oce_top.png is the 1.06 GHz top of release 1.6, routed, with its spare groups
+in red and decaps in light blue.
