@@ -226,7 +226,11 @@ placement with its floorplan check, the early constraint runs of all four
 levels, and for the test program the pattern generator's own tests with their
 spoiled copies and the stuck-at generator on the partition's placement with a
 pattern cap, at one thread and at four (the same file), with its first
-patterns shifted through the partition's chains. `.ci/run` calls it.
+patterns shifted through the partition's chains. `.ci/run` calls it. On a
+clean clone of ede7332 with an empty HOME, alone on the machine, it passed 36
+of 36 steps in 13 min 58 s (the generator's tests 155 s, the capped
+partition set 15 s, the fault benches of release 1.6 and their failing copies
+13 s together).
 
 Other targets: `make part-place` and `make top-place` (flow to global
 placement; `part1200-` and `top1200-` run the same stages for the 1.2 GHz
