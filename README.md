@@ -88,7 +88,7 @@ Layouts of commit ef54674 (run r30); the partition's is that of b5f4cd0.
 | spare flops off the chains | only unused ones | 35 unused; the check fails on a copy with one used and unstitched (r30) | 83 unused, and the same failure (r30) |
 | MBIST through the TAP, final netlists | 22 macros pass, faults found at their address | | all pass, 22 planted faults at their address, IDCODE 3ce01f0f (r30, `make simchecks-netlist`) |
 | four-state reset check and top bench in four states | pass | | pass; 12 of 12 runs (r30) |
-| tapeout digest | every rebuild matches | written at ef54674 from r30's layouts; fails on a copy with one cell moved | the same |
+| tapeout digest | every rebuild matches | written from r30's layouts (committed at 303408f), matched again by r31; fails on a copy with one cell moved | the same |
 | cells | about 25,000 a partition, 15,000 top | 19,354 synthesized, 21,858 placed (r30) | 16,859 synthesized, 27,739 placed (r30) |
 | mutants | 85% of 30, 70% of 20 in control | 90%, 75% (r30) | 93.3%, 100% (r30) |
 | coverage | 90% of lines and branches | 100%, 100% (r30) | 99.8%, 99.7% (r30) |
@@ -122,7 +122,7 @@ Limits are the grade's own (`signoff/oce_part_1200.limits.toml`,
 | four-state reset check and bench, final netlists | pass | | pass; bench 12 of 12 in four states (r30) |
 | spare cells, decaps | on a 17.28 um grid | 45 groups, 585 cells; 2,700 decaps, 610.7 um2 (r30) | 1,261 spare cells; 30,124 decaps (r30) |
 | mutants, coverage | 85% / 70%; 90% | 90%, 75%; 100%, 100% (r30) | 93.3%, 100%; 99.8%, 99.7% (r30) |
-| tapeout digest | every rebuild matches | written from r30's layouts | the same |
+| tapeout digest | every rebuild matches | written from r30's layouts (303408f), matched again by r31 | the same |
 
 ### Test programs
 
@@ -131,7 +131,8 @@ project's own pattern generator (`scripts/atpg/`): a stuck-at set and a
 transition set (launch on capture), each in STIL with the TAP set-up, the
 IDCODE read and a chain test (production test, section Test program). The
 figures come from run r30 in the main checkout on the final netlists of the
-layouts above. The coverage rests on the conservative model of the
+layouts above (pattern digests committed at 303408f); run r31 rebuilt both
+programs byte for byte from a clean checkout of 04d7afd and ran their proof. The coverage rests on the conservative model of the
 production test section: macros unknown, functional inputs unknown and
 outputs unobserved. The sign-off command makes no test-coverage check, so
 every figure here is the project's own.
