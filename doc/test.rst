@@ -373,7 +373,8 @@ BYPASS       1111  1       0
 
 Every other code selects BYPASS. TEST_CTRL and BIST_CTRL take the shifted
 value at the rising edge of ``tck`` that leaves Update-DR, and are cleared by
-Test-Logic-Reset and by ``trst_n``.
+Test-Logic-Reset, at the first rising edge of ``tck`` in that state, and by
+``trst_n``.
 BIST_STATUS is read only, and the bits shifted into it are lost. ``tdo``
 changes on the falling edge of ``tck`` and is driven low outside Shift-IR and
 Shift-DR, so the tester samples it on the rising edge. It is defined from the
