@@ -295,8 +295,20 @@ VIEW_RESULTS = $(FLOW_BUILD)/$(VIEW_LAYOUT)
 VIEW_LOG = 2>&1 | tee $(VIEW_RESULTS)/$(1).log; test $${PIPESTATUS[0]} -eq 0
 VIEW_FILES = $(VIEW_RESULTS)/$(DESIGN_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_RESULTS)/$(DESIGN_NAME)_$(corner).lib)
 VIEW_MACRO_LIB_FILES ?= $(MACRO_LIB_FILES)
-$(VIEW_FILES) &: $(VIEW_RESULTS)/final.def $(LEVEL_DIR)/abstract.tcl $(SDC_INPUTS) $(VIEW_SDC) $(VIEW_INPUTS_$(DESIGN_NAME))
+# The top's timing views go to the chip with the sign-off run's parasitics, so each is written from
+# that run's extraction of its corner, which counts the kit's via resistance. The partition's stay
+# on the router's extraction, against which the top was laid out and signed off.
+SIGNOFF_BUILD ?= build/signoff
+VIEW_SPEF_NAME_ss = SS
+VIEW_SPEF_NAME_tt = TT
+VIEW_SPEF_NAME_ff = FF
+VIEW_SPEF_oce_part = $(abspath $(VIEW_RESULTS)/final.spef)
+VIEW_SPEF_oce_top = $(abspath $(SIGNOFF_BUILD)/$(VIEW_LAYOUT)/parasitics/$(VIEW_SPEF_NAME_$(1)).spef)
+VIEW_SPEF_FILES = $(foreach corner,$(VIEW_CORNERS),$(call VIEW_SPEF_$(DESIGN_NAME),$(corner)))
+$(VIEW_FILES) &: $(VIEW_RESULTS)/final.def $(LEVEL_DIR)/abstract.tcl $(SDC_INPUTS) $(VIEW_SDC) $(VIEW_INPUTS_$(DESIGN_NAME)) \
+  $(VIEW_SPEF_FILES)
 	$(foreach corner,$(VIEW_CORNERS),RESULTS_DIR=$(abspath $(VIEW_RESULTS)) VIEW_CORNER=$(corner) \
+	  VIEW_SPEF=$(call VIEW_SPEF_$(DESIGN_NAME),$(corner)) \
 	  LIB_FILES="$(VIEW_LIB_FILES_$(corner))" MACRO_LIB_FILES="$(VIEW_MACRO_LIB_FILES)" \
 	  $(LAYPNR) $(LEVEL_DIR)/abstract.tcl $(call VIEW_LOG,abstract_$(corner)) &&) true
 abstract: $(VIEW_FILES)
