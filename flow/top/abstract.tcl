@@ -2,7 +2,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 read_db $::env(RESULTS_DIR)/final.odb
 source $::env(SET_RC_TCL)
-read_spef $::env(RESULTS_DIR)/final.spef
+read_spef $::env(VIEW_SPEF)
 
 # The view carries the routed tree's latency, and the port budgets follow it.
 set ::clock_tree_built 1
