@@ -438,8 +438,8 @@ file                            content                                         
 ``<level>.lef``                 the abstract: signal and supply pins, and an       the ``abstract`` stage
                                 obstruction over the outline on every layer up
                                 to the highest pin
-``<level>_<corner>.lib``        the timing view of one corner (``ss``, ``tt``,     the ``abstract`` stage
-                                ``ff``)
+``<level>_<corner>.lib``        the timing view of one corner (``ss``, ``tt``,     the ``abstract`` stage, on the sign-off
+                                ``ff``)                                            run's parasitics for the top
 ``<level>_<corner>.spef``       the parasitics of one corner                       the sign-off run's ``parasitics/``
 ``sdc/<level>_<mode>.sdc``      each sign-off mode's constraints as plain SDC      the ``view-sdc`` stage
 ``oce_top_scan_chains.txt``     every chain of the top in shift order, through     ``scripts/scan_chains.py`` on the
@@ -463,11 +463,22 @@ Both levels have views at the slow, typical and fast corners (``ss``, ``tt``,
 partition's view of the same corner. The memories have a typical view only,
 which serves all three. Each view is written in a session of its own, since a
 session with several corners gives every view the slow clock-to-output. The
-views come from the final layout's own extraction, with the routed clock trees
-propagated, so every arc carries the block's clock latency. The arcs carry no
-on-chip derate, so the chip applies its own. On the release 1.0 layout (run
-r11), the slow view's arcs at the top's scan outputs, raised by the 5% late
-derate, came within 2.1 ps of the layout's own late arrival.
+views are timed with the routed clock trees propagated, so every arc carries
+the block's clock latency. The arcs carry no on-chip derate, so the chip
+applies its own. On the release 1.0 layout (run r11), the slow view's arcs at
+the top's scan outputs, raised by the 5% late derate, came within 2.1 ps of
+the layout's own late arrival.
+
+The top's view of each corner is written from the sign-off run's extraction
+of that corner, the SPEF that ships beside it. The partition's views are the
+ones the top was laid out and signed off against, and they come from the
+router's own extraction of the partition. That extraction counts about 11%
+more capacitance and 2% less resistance than sign-off's on the same layout.
+Against views written from sign-off's extraction, the partition's
+clock-to-output arcs are up to 10.8 ps late at ``ss`` and 4.2 ps late at
+``ff``, and its setup and hold arcs differ by at most 4.9 ps and 2.3 ps (run
+r33). Flat timing of each die, which reads both levels' sign-off parasitics,
+covers that difference at the partitions' ports.
 
 The views are written from constraints without port drivers, because the
 timing model would count the clock port's driver into every arc. The

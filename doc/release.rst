@@ -44,6 +44,9 @@ revision 3 (IDCODE 0x3CE01F0F) and the grade version 9 (0x9CE01F0F).
   tap-unit``), each with a copy of the RTL without its mend that must fail,
   and the abort flag's top bench still applies ``eco/abort_flag/bench.patch``
   to a copy of ``tb/`` (``make bench-abort``).
+* The top's timing views are written from the sign-off run's parasitics of
+  each corner, which ship beside them, in place of the router's extraction
+  (integration notes, section Timing views). No layout changes with it.
 * ECO 2's level, stage, patches, refusal cases and sign-off configuration
   stay in the tree but leave the build and CI. They run at commit 0f567cd,
   which rebuilds release 1.5 (section Earlier releases).
@@ -560,6 +563,13 @@ Listed misses and known limits
   word, +2.5 ps on the grade's at ``xi_dec_context[4]`` (run r30). The
   grade's YI and YQ detector inputs carry delay cells, because sign-off there
   read below the router's own timing by more than the routed repair's margin.
+  The router's extraction counts about 11% more capacitance and 2% less
+  resistance than sign-off's on the same layout. At ``xi_dec_context[4]`` on
+  the grade the router's timing reads +7.5 ps, and the same session with
+  sign-off's parasitics reads +2.5 ps, as sign-off does (run r33). The
+  routed repair's margin therefore stands against the router's extraction,
+  and the partition's timing views, which the tops were laid out against,
+  rest on it too (integration notes, section Timing views).
 * Every spare cell of both dies is unused. A fix through XOR2x1, AO22x1 or
   SDFHx1 at the far end of a cell's reach stays a limit of both dies'
   databases (specification, section Spare cells). Bit 28 of the revision
