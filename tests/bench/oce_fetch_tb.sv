@@ -23,6 +23,7 @@ module oce_fetch_tb;
   localparam logic [11:0] ADDRESS_TAPS = 12'h020 + 12'(8 * YQ);
   localparam logic [11:0] ADDRESS_STORE = 12'h040 + 12'(YQ);
   localparam logic [11:0] ADDRESS_TAP_HISTORY = 12'h400;
+  localparam string ESTIMATOR_NAMES [2] = '{"busy", "quiet"};
 
   // YQ sends random 4-PAM symbols through this channel (Q7.8) at one beat per
   // cycle, with noise of -3 to 3 and each decision DECISION_DELAY cycles
@@ -238,6 +239,60 @@ module oce_fetch_tb;
     end
   end
 
+  // The model check's record, written to the path that +model_file gives. It
+  // holds YQ's beats as each edge samples them, both estimators' epoch starts
+  // and YQ references, and the registers that check_fit reads. Edges count
+  // from 0 at the first rising edge of clk, and the release line names the
+  // first edge that samples rst_n high.
+  int model_file;
+  int edge_index = -1;
+  int release_edge = -1;
+
+  initial begin
+    string path;
+    if (!$value$plusargs("model_file=%s", path)) begin
+      $fatal(1, "BENCH FAIL: no +model_file for the model check");
+    end
+    model_file = $fopen(path, "w");
+    if (model_file == 0) begin
+      $fatal(1, "BENCH FAIL: cannot write %s", path);
+    end
+  end
+
+  always @(posedge clk) begin
+    edge_index++;
+    if (rst_n === 1'b1 && release_edge < 0) begin
+      release_edge = edge_index;
+      $fdisplay(model_file, "release %0d", edge_index);
+    end
+    if (smp_valid[YQ] !== 1'b0 || dec_valid[YQ] !== 1'b0) begin
+      $fdisplay(model_file, "beat %0d %b %h %h %b %h %h %h", edge_index, smp_valid[YQ], smp_tag[YQ], smp_data[YQ],
+                dec_valid[YQ], dec_tag[YQ], dec_symbols[YQ], dec_context[YQ]);
+    end
+  end
+
+  always @(negedge clk) begin
+    if (release_edge >= 0) begin
+      if (busy.epoch_cycle === 12'd0 || quiet.epoch_cycle === 12'd0) begin
+        $fdisplay(model_file, "epoch %0d %h %h %h %h", edge_index, busy.epoch_index, busy.epoch_cycle,
+                  quiet.epoch_index, quiet.epoch_cycle);
+      end
+      for (int estimator = 0; estimator < 2; estimator++) begin
+        if (ref_valid[estimator][YQ] !== 1'b0) begin
+          $fdisplay(model_file, "ref %0d %s %b %h %h", edge_index, ESTIMATOR_NAMES[estimator], ref_valid[estimator][YQ],
+                    ref_pair[estimator][YQ], ref_data[estimator][YQ]);
+        end
+      end
+    end
+  end
+
+  task automatic record_read(input int fit_epoch, input string name, input logic [31:0] mask, input logic [31:0] value [2]);
+    for (int estimator = 0; estimator < 2; estimator++) begin
+      $fdisplay(model_file, "read %0d %s %0d %s %h %h", edge_index, ESTIMATOR_NAMES[estimator], fit_epoch, name, mask,
+                value[estimator]);
+    end
+  endtask
+
   int errors = 0;
 
   task automatic check(input bit condition, input string message);
@@ -413,16 +468,22 @@ module oce_fetch_tb;
     address = 8'(4 * (fit_epoch % 64) + YQ);
     what = $sformatf("YQ fit of epoch %0d, tap history word %0d", fit_epoch, address);
     compare_register(ADDRESS_TAP_HISTORY + 12'(2 * address), '1, {what, " low"}, low);
+    record_read(fit_epoch, "history_low", '1, low);
     compare_register(ADDRESS_TAP_HISTORY + 12'(2 * address) + 12'd1, '1, {what, " high"}, high);
+    record_read(fit_epoch, "history_high", '1, high);
     check(high[QUIET][31] === 1'b1, $sformatf("%s: not accepted with YQ alone (%08h%08h)", what, high[QUIET], low[QUIET]));
     what = $sformatf("YQ after its fit of epoch %0d", fit_epoch);
     compare_register(ADDRESS_DIVERGED, '1, {what, ", DIVERGED_3"}, diverged);
+    record_read(fit_epoch, "diverged", '1, diverged);
     check(diverged[QUIET] === '0, $sformatf("%s: DIVERGED_3 %0d with YQ alone", what, diverged[QUIET]));
     for (int i = 0; i < TAPS; i++) begin
       compare_register(ADDRESS_TAPS + 12'(i), '1, $sformatf("%s, TAPS_3_%0d", what, i), value);
+      record_read(fit_epoch, $sformatf("taps_%0d", i), '1, value);
     end
     compare_register(ADDRESS_STATUS, 32'h0000_0088, {what, ", STATUS acquired and committed valid"}, value);
+    record_read(fit_epoch, "status", 32'h0000_0088, value);
     compare_register(ADDRESS_STORE, '1, {what, ", STORE_3"}, value);
+    record_read(fit_epoch, "store", '1, value);
     $display("YQ fit of epoch %0d: tap history word %0d %08h%08h and DIVERGED_3 %0d with XI, XQ and YI busy, %08h%08h and %0d with YQ alone",
              fit_epoch, address, high[BUSY], low[BUSY], diverged[BUSY], high[QUIET], low[QUIET], diverged[QUIET]);
   endtask
@@ -532,6 +593,9 @@ module oce_fetch_tb;
     if (oce_pkg::assertion_failures != 0) begin
       check(1'b0, $sformatf("%0d failed assertions in the design", oce_pkg::assertion_failures));
     end
+
+    $fdisplay(model_file, "end %0d", edge_index);
+    $fclose(model_file);
 
     if (errors == 0) begin
       $display("BENCH PASS");
