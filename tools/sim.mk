@@ -221,10 +221,12 @@ mbist-fail-demo:
 # MBIST aborts through the TAP on the RTL of both dies, each built with its design file's
 # defines and run at its clk period. Each means of clearing bist_mode (trst_n with tck running,
 # trst_n with tck parked, five tck cycles with tms high, a write of 00) cuts a run short a few
-# cycles either side of each turn of the March sequence, and every abort must read fail 0 with no
-# failing address and abort 1 on the fault-free macros.
+# cycles either side of each turn of the March sequence, and then so that the last read in flight
+# at the banks meets a read of the epoch merge (a merge-read window). Every abort must read fail 0
+# with no failing address and abort 1 on the fault-free macros.
 MBIST_ABORT_BUILD ?= build/mbist_abort
 MBIST_ABORT_MEANS = trst_running trst_parked tms write
+MBIST_ABORT_OPTIONS = -DOCE_MBIST_WATCH
 CHECK_DESIGNS = designs/oce_top.json designs/oce_top_1200.json
 
 design_name = $(basename $(notdir $(1)))
@@ -243,13 +245,14 @@ mbist-abort:
 	$(foreach design,$(CHECK_DESIGNS),$(call check_file_list,$(MBIST_BENCH),$(design),$(MBIST_ABORT_BUILD)))
 	@misses=""; \
 	$(foreach design,$(CHECK_DESIGNS),$(foreach means,$(MBIST_ABORT_MEANS),\
-	  $(call sim_run,$(MBIST_ABORT_BUILD)/$(call design_name,$(design))/files.f,oce_mbist_tb,+period_ns=$(call design_period,$(design)) +abort=$(means),$(MBIST_ABORT_BUILD)/$(call design_name,$(design))/$(means).log); \
-	  grep -h "^aborts by" $(MBIST_ABORT_BUILD)/$(call design_name,$(design))/$(means).log;)) \
+	  $(call sim_run,$(MBIST_ABORT_BUILD)/$(call design_name,$(design))/files.f,oce_mbist_tb,$(MBIST_ABORT_OPTIONS) +period_ns=$(call design_period,$(design)) +abort=$(means),$(MBIST_ABORT_BUILD)/$(call design_name,$(design))/$(means).log); \
+	  grep -hE "^(merge-read )?aborts by" $(MBIST_ABORT_BUILD)/$(call design_name,$(design))/$(means).log;)) \
 	$(sim_verdict)
 
 # The abort check on a bad input: a copy of the RTL whose collars compare a read that bist_mode
 # no longer gave them, run with the write of 00 on the 1.06 GHz die. Aborts at the turns must
-# then read fail 1.
+# then read fail 1, and so must all 16 banks at a merge-read window whose functional word differs
+# from the background.
 MBIST_ABORT_DEMO = $(MBIST_ABORT_BUILD)/demo
 MBIST_ABORT_DEMO_FILE = rtl/oce_bist_collar.sv
 MBIST_ABORT_DEMO_DESIGN = designs/oce_top.json
@@ -263,8 +266,11 @@ mbist-abort-fail-demo:
 	@echo "bad input: $(MBIST_ABORT_DEMO)/$(MBIST_ABORT_DEMO_FILE), the collar's read check without bist_mode"
 	$(call sim_file_list,$(MBIST_ABORT_DEMO)/files.f,$(MBIST_BENCH) $(patsubst $(MBIST_ABORT_DEMO_FILE),$(MBIST_ABORT_DEMO)/$(MBIST_ABORT_DEMO_FILE),$(call design_files,$(MBIST_ABORT_DEMO_DESIGN))) $(SIM_MACRO_MODELS) $(SIM_RTL_CELLS) $(call design_defines,$(MBIST_ABORT_DEMO_DESIGN)))
 	@misses=""; \
-	$(call sim_run_bad,$(MBIST_ABORT_DEMO)/files.f,oce_mbist_tb,+period_ns=$(call design_period,$(MBIST_ABORT_DEMO_DESIGN)) +abort=write,$(MBIST_ABORT_DEMO)/write.log,abort by write [0-9]+ edges after the update .*STATUS 00000600); \
-	grep -h "^aborts by" $(MBIST_ABORT_DEMO)/write.log; \
+	$(call sim_run_bad,$(MBIST_ABORT_DEMO)/files.f,oce_mbist_tb,$(MBIST_ABORT_OPTIONS) +period_ns=$(call design_period,$(MBIST_ABORT_DEMO_DESIGN)) +abort=write,$(MBIST_ABORT_DEMO)/write.log,merge-read window [0-9]+: 16 of 16 banks fail at address); \
+	grep -qE "abort by write [0-9]+ edges after the update .*STATUS 00000600" $(MBIST_ABORT_DEMO)/write.log \
+	  || { echo "FAIL  $(MBIST_ABORT_DEMO)/write.log: no abort at a turn read a fail"; misses="$$misses $(MBIST_ABORT_DEMO)/write.log"; }; \
+	grep -hE "merge-read window [0-9]+: edge .* on 16 of 16 banks" $(MBIST_ABORT_DEMO)/write.log | head -n 2; \
+	grep -hE "^(merge-read )?aborts by" $(MBIST_ABORT_DEMO)/write.log; \
 	$(sim_verdict)
 
 # Unit benches of the MBIST controller on the RTL: the BIST_CTRL crossing
@@ -460,25 +466,46 @@ bench-idcode-wrong:
 # Fit fetch against load_done on the RTL of both dies: two estimators side by side, one with
 # traffic on XI, XQ and YQ whose load_done of YI falls on a fetch slot with YQ's fetch pending, the
 # other with YQ's traffic alone. YQ's fits and references must be the same in both, and the run
-# fails if the fetch slot was not reached.
+# fails if the fetch slot was not reached. The bench also records YQ's beats, references and
+# register reads, and the reference model, run on those beats, must give the same fits of epochs
+# 0 to 5 and the same reference pairs for both estimators.
 BENCH_FETCH ?= build/bench_fetch
 BENCH_FETCH_BENCH = tests/bench/oce_fetch_tb.sv
+BENCH_FETCH_MODEL = tests/bench/fetch_model_check.py
+BENCH_FETCH_MODEL_OPTIONS = --fits 6 --pairs 128
+
+# A run, $(1) run folder, $(2) clk period. The record is removed first, so that a run that
+# writes none cannot be judged on an old one.
+bench_fetch_run = rm -f $(1)/model.txt; \
+  $(call sim_run,$(1)/files.f,oce_fetch_tb,+period_ns=$(2) +model_file=$(1)/model.txt,$(1)/bench.log)
+
+# The model check of a run's record, $(1) run folder, $(2) design name
+bench_fetch_model = $(PYTHON) $(BENCH_FETCH_MODEL) $(1)/model.txt --design $(2) $(BENCH_FETCH_MODEL_OPTIONS) > $(1)/model.log 2>&1
 
 .PHONY: bench-fetch
 bench-fetch:
 	$(foreach design,$(CHECK_DESIGNS),$(call check_file_list,$(BENCH_FETCH_BENCH),$(design),$(BENCH_FETCH)))
 	@misses=""; \
 	$(foreach design,$(CHECK_DESIGNS),\
-	  $(call sim_run,$(BENCH_FETCH)/$(call design_name,$(design))/files.f,oce_fetch_tb,+period_ns=$(call design_period,$(design)),$(BENCH_FETCH)/$(call design_name,$(design))/bench.log); \
-	  grep -hE "^(YQ references|load_done in a fetch slot)" $(BENCH_FETCH)/$(call design_name,$(design))/bench.log;) \
+	  $(call bench_fetch_run,$(BENCH_FETCH)/$(call design_name,$(design)),$(call design_period,$(design))); \
+	  grep -hE "^(YQ references|load_done in a fetch slot)" $(BENCH_FETCH)/$(call design_name,$(design))/bench.log; \
+	  log=$(BENCH_FETCH)/$(call design_name,$(design))/model.log; \
+	  $(call bench_fetch_model,$(BENCH_FETCH)/$(call design_name,$(design)),$(call design_name,$(design))); status=$$?; \
+	  if [ $$status -eq 0 ] && tail -n 1 $$log | grep -q "^MODEL PASS"; then echo "pass  $$log"; \
+	    grep -hE "^(model YQ fit of epoch 2|MODEL)" $$log; \
+	  else echo "FAIL  $$log (exit $$status)"; grep -E "^(MISS|MODEL|Traceback)" $$log | head -n 20; misses="$$misses $$log"; fi;) \
 	$(sim_verdict)
 
 # The fetch check on a bad input: a copy of the RTL whose fit control starts a FETCH in the cycle
-# of a load_done, run on the 1.06 GHz die. YQ's fits and references must then differ.
+# of a load_done, run on the 1.06 GHz die. YQ's fits and references must then differ, and the
+# model check must fail on the busy estimator's YQ fit of epoch 2 while the quiet one agrees with
+# the model.
 BENCH_FETCH_DEMO = $(BENCH_FETCH)/demo
 BENCH_FETCH_DEMO_FILE = rtl/oce_fit_control.sv
 BENCH_FETCH_DEMO_DESIGN = designs/oce_top.json
 BENCH_FETCH_DEMO_MESSAGE = FETCH of tributary 3 sent in the cycle of the load_done of tributary 2
+BENCH_FETCH_DEMO_MODEL_MESSAGE = ^MODEL FAIL .* [1-9][0-9]* mismatches with XI, XQ and YI busy, 0 mismatches with YQ alone$$
+BENCH_FETCH_DEMO_MODEL_MISS = ^MISS busy: fits( [0-9]+)* 2( [0-9]+)* differ from the model
 
 .PHONY: bench-fetch-fail-demo
 bench-fetch-fail-demo:
@@ -488,9 +515,16 @@ bench-fetch-fail-demo:
 	  test $$changed -eq 2 || { echo "FAIL: the demonstration edit changed $$changed lines of $(BENCH_FETCH_DEMO_FILE), not two"; exit 1; }
 	@echo "bad input: $(BENCH_FETCH_DEMO)/$(BENCH_FETCH_DEMO_FILE), the fetch slot taken in the cycle of a load_done"
 	$(call sim_file_list,$(BENCH_FETCH_DEMO)/files.f,$(BENCH_FETCH_BENCH) $(patsubst $(BENCH_FETCH_DEMO_FILE),$(BENCH_FETCH_DEMO)/$(BENCH_FETCH_DEMO_FILE),$(call design_files,$(BENCH_FETCH_DEMO_DESIGN))) $(SIM_MACRO_MODELS) $(SIM_RTL_CELLS) $(call design_defines,$(BENCH_FETCH_DEMO_DESIGN)))
-	@misses=""; \
-	$(call sim_run_bad,$(BENCH_FETCH_DEMO)/files.f,oce_fetch_tb,+period_ns=$(call design_period,$(BENCH_FETCH_DEMO_DESIGN)),$(BENCH_FETCH_DEMO)/bench.log,$(BENCH_FETCH_DEMO_MESSAGE)); \
+	@misses=""; rm -f $(BENCH_FETCH_DEMO)/model.txt; \
+	$(call sim_run_bad,$(BENCH_FETCH_DEMO)/files.f,oce_fetch_tb,+period_ns=$(call design_period,$(BENCH_FETCH_DEMO_DESIGN)) +model_file=$(BENCH_FETCH_DEMO)/model.txt,$(BENCH_FETCH_DEMO)/bench.log,$(BENCH_FETCH_DEMO_MESSAGE)); \
 	grep -hE "^YQ (fit of epoch 2|references)" $(BENCH_FETCH_DEMO)/bench.log; \
+	log=$(BENCH_FETCH_DEMO)/model.log; \
+	$(call bench_fetch_model,$(BENCH_FETCH_DEMO),$(call design_name,$(BENCH_FETCH_DEMO_DESIGN))); status=$$?; \
+	if [ $$status -ne 0 ] && tail -n 1 $$log | grep -qE "$(BENCH_FETCH_DEMO_MODEL_MESSAGE)" && grep -qE "$(BENCH_FETCH_DEMO_MODEL_MISS)" $$log; then \
+	  echo "failed as it must  $$log (exit $$status)"; \
+	  grep -E "$(BENCH_FETCH_DEMO_MODEL_MISS)|^MISS busy: YQ (fit of epoch 2,|reference at epoch 4 c = 191:)|^MODEL" $$log; \
+	else echo "FAIL  $$log: the model check did not fail on the busy estimator alone (exit $$status)"; \
+	  grep -E "^(MISS|MODEL|Traceback)" $$log | head -n 12; misses="$$misses $$log"; fi; \
 	$(sim_verdict)
 
 # The MBIST abort flag: the controller's unit bench, the same bench on a copy whose flag misses a
