@@ -43,7 +43,10 @@ revision 3 (IDCODE 0x3CE01F0F) and the grade version 9 (0x9CE01F0F).
   project's own benches (``make bench-fetch``, ``make mbist-abort``, ``make
   tap-unit``), each with a copy of the RTL without its mend that must fail,
   and the abort flag's top bench still applies ``eco/abort_flag/bench.patch``
-  to a copy of ``tb/`` (``make bench-abort``).
+  to a copy of ``tb/`` (``make bench-abort``). The fetch bench checks YQ's
+  fits and references against the reference model as well as between its
+  two estimators, and the MBIST abort bench aims aborts both at the turns of
+  the March sequence and at the epoch merge's reads of the statistics banks.
 * The top's timing views are written from the sign-off run's parasitics of
   each corner, which ship beside them, in place of the router's extraction
   (integration notes, section Timing views). No layout changes with it.
