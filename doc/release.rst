@@ -566,8 +566,8 @@ Listed misses and known limits
   word, +2.5 ps on the grade's at ``xi_dec_context[4]`` (run r30). The
   grade's YI and YQ detector inputs carry delay cells, because sign-off there
   read below the router's own timing by more than the routed repair's margin.
-  The router's extraction counts about 11% more capacitance and 2% less
-  resistance than sign-off's on the same layout. At ``xi_dec_context[4]`` on
+  The router's extraction counts 9 to 11% more capacitance and 1.5 to 2%
+  less resistance than sign-off's on the same layout. At ``xi_dec_context[4]`` on
   the grade the router's timing reads +7.5 ps, and the same session with
   sign-off's parasitics reads +2.5 ps, as sign-off does (run r33). The
   routed repair's margin therefore stands against the router's extraction,

@@ -115,6 +115,10 @@ r31    04d7afd   four levels  make      as r30           as r30     not read   0
                               signoff,                                                         program digests match;
                               clean                                                            exit 2 at the model test,
                                                                                                passed at 3ff768e
+r32    3c21945   four levels  make      as r30           as r30     not read   0           four digests and both
+                              signoff,                                                     program digests match;
+                              clean                                                        exit 0 in 2 h 3 min; views
+                                                                                           at 3cdf04b, 52 checks pass
 r33    3c21945   four levels  r30's     as r30           +7.5 /     not read   not read    router's extraction +9 to
                               layouts,                   +2.5                              +11% capacitance, -2%
                               timed                                                        resistance against
@@ -148,7 +152,8 @@ r27_release_oce_top_eco2.txt), r28_make_signoff.rst (excerpt r28_make_signoff.tx
 r29_test_program.rst (the test programs of both dies, with the excerpts
 r29_coverage_oce_top_eco2.txt and r29_pattern.txt), r30_release_1_6.rst
 (both dies laid out from the mended RTL, excerpt r30_signoff.txt),
-r31_make_signoff.rst (excerpt r31_make_signoff.txt), r33_extraction.rst (the
+r31_make_signoff.rst (excerpt r31_make_signoff.txt), r32_make_signoff.rst
+(excerpt r32_make_signoff.txt), r33_extraction.rst (the
 router's extraction against sign-off's, and the top's timing views).
 The sign-off command's recorded figures are in signoff.csv.
 

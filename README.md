@@ -34,14 +34,13 @@ with the miss listed in `signoff/pending`: on both dies the block drives
 `tdo` 0.38 ns after the falling edge at the slow corner, which leaves the
 chip 9.62 ns of its 10 ns. Every other check of the sign-off command passes
 at all four levels, and each die's own checks pass. `make signoff` from a clean
-checkout of commit 04d7afd (run r31, 2 h 16 min) rebuilt all four layouts and
-both test programs to their committed digests, gave the same verdicts and
-passed every own check and every proof, then stopped at its last step, the
-generator's model test, which still read ECO 2's top; commit 3ff768e points
-it at revision 3's die, and `make atpg-tests` then passed in the same clone.
-A whole `make signoff` at 3ff768e has not been run. The
-design is not signed off
-while the tdo row stands. The release note is doc/release.rst. The sign-off
+checkout of commit 3c21945 (run r32, 2 h 4 min) rebuilt all four layouts and
+both test programs to their committed digests, gave the same verdicts, passed
+every own check and every proof, and exited 0; `make views` in the same clone
+at commit 3cdf04b wrote both dies' hand-off views and passed its 52 view
+checks. The commits after 3c21945 change benches, the top's timing views and
+documents, and no layout, netlist or test program. The design is not signed
+off while the tdo row stands. The release note is doc/release.rst. The sign-off
 command `signoff` is the project's sign-off; the project's own scripts cover
 only what it does not measure. The tools and which step each runs are in
 tools/README.rst.
@@ -50,9 +49,9 @@ tools/README.rst.
 
 Figures name the run that produced them (records in `runs/`). Run r30 built
 and signed off both dies in the main checkout, at the commits that each row
-names; run r31 is `make signoff` from a clean checkout of commit 04d7afd,
-which rebuilt the same layouts and programs (their digests match) and gave
-the same verdicts. All are the sign-off command's figures on the routed layouts with extracted
+names; runs r31 and r32 are `make signoff` from clean checkouts of commits
+04d7afd and 3c21945, which rebuilt the same layouts and programs (their
+digests match) and gave the same verdicts, r32 with exit 0. All are the sign-off command's figures on the routed layouts with extracted
 parasitics, except where a row names one of the project's scripts. Cell
 counts leave out spares, decaps, taps and fill. The figures of earlier
 releases (revision 1 and ECO 2's revision 2 of the 1.06 GHz die, release
@@ -88,7 +87,7 @@ Layouts of commit ef54674 (run r30); the partition's is that of b5f4cd0.
 | spare flops off the chains | only unused ones | 35 unused; the check fails on a copy with one used and unstitched (r30) | 83 unused, and the same failure (r30) |
 | MBIST through the TAP, final netlists | 22 macros pass, faults found at their address | | all pass, 22 planted faults at their address, IDCODE 3ce01f0f (r30, `make simchecks-netlist`) |
 | four-state reset check and top bench in four states | pass | | pass; 12 of 12 runs (r30) |
-| tapeout digest | every rebuild matches | written from r30's layouts (committed at 303408f), matched again by r31; fails on a copy with one cell moved | the same |
+| tapeout digest | every rebuild matches | written from r30's layouts (committed at 303408f), matched again by r31 and r32; fails on a copy with one cell moved | the same |
 | cells | about 25,000 a partition, 15,000 top | 19,354 synthesized, 21,858 placed (r30) | 16,859 synthesized, 27,739 placed (r30) |
 | mutants | 85% of 30, 70% of 20 in control | 90%, 75% (r30) | 93.3%, 100% (r30) |
 | coverage | 90% of lines and branches | 100%, 100% (r30) | 99.8%, 99.7% (r30) |
@@ -122,7 +121,7 @@ Limits are the grade's own (`signoff/oce_part_1200.limits.toml`,
 | four-state reset check and bench, final netlists | pass | | pass; bench 12 of 12 in four states (r30) |
 | spare cells, decaps | on a 17.28 um grid | 45 groups, 585 cells; 2,700 decaps, 610.7 um2 (r30) | 1,261 spare cells; 30,124 decaps (r30) |
 | mutants, coverage | 85% / 70%; 90% | 90%, 75%; 100%, 100% (r30) | 93.3%, 100%; 99.8%, 99.7% (r30) |
-| tapeout digest | every rebuild matches | written from r30's layouts (303408f), matched again by r31 | the same |
+| tapeout digest | every rebuild matches | written from r30's layouts (303408f), matched again by r31 and r32 | the same |
 
 ### Test programs
 
@@ -131,8 +130,9 @@ project's own pattern generator (`scripts/atpg/`): a stuck-at set and a
 transition set (launch on capture), each in STIL with the TAP set-up, the
 IDCODE read and a chain test (production test, section Test program). The
 figures come from run r30 in the main checkout on the final netlists of the
-layouts above (pattern digests committed at 303408f); run r31 rebuilt both
-programs byte for byte from a clean checkout of 04d7afd and ran their proof. The coverage rests on the conservative model of the
+layouts above (pattern digests committed at 303408f); runs r31 and r32 rebuilt
+both programs byte for byte from clean checkouts of 04d7afd and 3c21945 and
+ran their proof. The coverage rests on the conservative model of the
 production test section: macros unknown, functional inputs unknown and
 outputs unobserved. The sign-off command makes no test-coverage check, so
 every figure here is the project's own.
@@ -144,7 +144,7 @@ every figure here is the project's own.
 | cause of the stuck-at miss | listed by class | macro shadow 4.9%, unknown functional ports 1.0%, aborted 0.1% of the faults (r30) | 5.0%, 1.0%, 0.2% (r30) |
 | cause of the transition miss | listed by class | no launch-on-capture test found with everything free 12.2%, macro shadow 6.8%, aborted 4.2%, slow clock edges that clock nothing 2.7% (r30) | 12.4%, 6.7%, 3.5%, 2.7% (r30) |
 | test time at the 200 MHz shift | | 7.60 ms stuck-at, 12.41 ms transition (r30) | 8.24 ms, 12.39 ms (r30) |
-| every pattern simulated on the final netlists, planted defects, undetectable sample | no mismatch; every detected and chain defect fails | every pattern of both sets through its STIL, the TAP set-up and the serial shift of the 32 chains: 0 mismatches in 46.0 and 71.7 million strobes; the carrier-inverted, expect-flipped and wrong-IDCODE copies fail; 216 of 216 detected and 60 of 60 chain defects fail in both sets; 200 of 200 sampled faults a set proven undetectable (r31) | 0 in 49.9 and 71.5 million; the bad copies fail; 216 of 216 and 60 of 60 in both sets; 200 of 200 a set (r30, again in r31) |
+| every pattern simulated on the final netlists, planted defects, undetectable sample | no mismatch; every detected and chain defect fails | every pattern of both sets through its STIL, the TAP set-up and the serial shift of the 32 chains: 0 mismatches in 46.0 and 71.7 million strobes; the carrier-inverted, expect-flipped and wrong-IDCODE copies fail; 216 of 216 detected and 60 of 60 chain defects fail in both sets; 200 of 200 sampled faults a set proven undetectable (r31, again in r32) | 0 in 49.9 and 71.5 million; the bad copies fail; 216 of 216 and 60 of 60 in both sets; 200 of 200 a set (r30, again in r31 and r32) |
 | pattern digests in `tapeout/` | every rebuild matches | `oce_top_patterns.digest` (r30) | `oce_top_1200_patterns.digest` (r30) |
 
 ## Closed and open
@@ -161,7 +161,14 @@ own (the endpoint comparison had read a 50 ps move in place), each partition
 of the 1.06 GHz top one more clock buffer (its port registers were 27 ps early
 at the slow corner), and the grade's YI and YQ detector inputs delay cells
 (sign-off read hold -0.025 ps at `yq_dec_context[4]`, which the router's
-timing did not see). Earlier releases' closed items are in the release note.
+timing did not see). Since then: the fetch bench checks YQ's fits and
+references against the reference model as well as between its two
+estimators, the MBIST abort bench also aims its aborts at the epoch merge's
+reads of the statistics banks (each with its failing copy), the router's
+hold gap at the grade's detector inputs is traced to its extraction (run
+r33), the top's timing views are written from the sign-off parasitics, and
+`make signoff` passed whole from a clean checkout (run r32). Earlier
+releases' closed items are in the release note.
 
 Open:
 
@@ -171,9 +178,6 @@ Open:
   `oce_top_1200:slack:output_setup/*` and `flat_timing_tdo`). The rows cover
   every output item of the slack check, which is per mode and corner, not per
   port; tdo is the one failing output of 346.
-- `make signoff` has not passed whole in one run at the final commit: run r31
-  at 04d7afd stopped at its last step, the generator's model test, which
-  3ff768e mended and which then passed alone in the same clone.
 - Test coverage below plan on both dies (table above). The design changes
   that would lift it (a macro bypass in test mode, test points, an at-speed
   `scan_en`) change base layers and are not made.
@@ -195,14 +199,23 @@ Open:
   the RTL in earlier releases and found out of reach of the ports with legal
   stimulus (release note, section Listed misses and known limits).
 - Hold is thin at a few places: the 1.06 GHz top +3.4 ps at the fast
-  corner, the grade's top +2.5 ps at `xi_dec_context[4]`.
+  corner, the grade's top +2.5 ps at `xi_dec_context[4]`. The router's
+  extraction counts 9 to 11% more capacitance and 1.5 to 2% less resistance than
+  sign-off's (run r33), so the routed repair's 2 ps hold margin is not a
+  sign-off margin (the router read +7.5 ps at that input), and the
+  partition's timing views, against which the tops were laid out, rest on
+  that extraction too (clock-to-output up to 4.2 ps late at the fast corner).
+  Flat timing on the sign-off parasitics covers both; a layout run that
+  repairs against sign-off's extraction would change every layout and was not
+  made.
 - The top bench's own runs drive both BIST_CTRL bits on one `tck` edge, so
   the bits' landing order is tested only in the unit bench. tb/ is locked,
   so the tests of release 1.6's faults and the abort flag's top-level cases
   stand in benches under tests/ and in `eco/abort_flag/bench.patch`.
-- The MBIST abort test aims at the five turns of the March sequence, not at
-  the cycles where a functional merge reads the same bank entry.
-- `make views` ran in the main checkout on run r30's layouts (at 87450aa, with documents being edited): 31 views a die, the 52 view checks without a fault; not from a clean checkout.
+- The MBIST abort bench reaches no functional read of the history macros or
+  the top's two macros, since the idle core reads none of them; a
+  pre-mend collar fails at the BIST address of the read in flight, not at the
+  merge's entry.
 - Revision bit 28 cannot move from its tie-high to its tie-low by its via and
   a piece of M2 alone; a metal change of version needs the router for it.
 - The sign-off command's DRC runs on a sample of the die's windows (137 of
@@ -228,10 +241,10 @@ levels, and for the test program the pattern generator's own tests with their
 spoiled copies and the stuck-at generator on the partition's placement with a
 pattern cap, at one thread and at four (the same file), with its first
 patterns shifted through the partition's chains. `.ci/run` calls it. On a
-clean clone of ede7332 with an empty HOME, alone on the machine, it passed 36
-of 36 steps in 13 min 58 s (the generator's tests 155 s, the capped
-partition set 15 s, the fault benches of release 1.6 and their failing copies
-13 s together).
+clean clone of 3cdf04b with an empty HOME, with a `make views` beside it for
+its first minutes, it passed 36 of 36 steps in 13 min 58 s (the generator's
+tests 156 s, the capped partition set 15 s, the fault benches of release 1.6
+and their failing copies 19 s together).
 
 Other targets: `make part-place` and `make top-place` (flow to global
 placement; `part1200-` and `top1200-` run the same stages for the 1.2 GHz
