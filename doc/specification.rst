@@ -551,11 +551,12 @@ BYPASS       1111   1
 Other codes select BYPASS. TEST_CTRL and BIST_CTRL take the shifted value at
 the rising edge of ``tck`` that leaves Update-DR, and the instruction register
 at the one that leaves Update-IR, half a period after the falling edge that
-IEEE 1149.1 uses. Test-Logic-Reset clears TEST_CTRL, BIST_CTRL and the
-instruction register at the first rising edge of ``tck`` in that state, one
-period after the edge that enters it. ``tdo`` changes on the falling edge of
-``tck``, and is defined from the first falling edge of ``tck`` after
-``trst_n`` has been released (a parked ``tck`` leaves it unknown).
+IEEE 1149.1 uses. Test-Logic-Reset clears TEST_CTRL and BIST_CTRL, and
+loads IDCODE into the instruction register, at the first rising edge of
+``tck`` in that state, one period after the edge that enters it. ``tdo``
+changes on the falling edge of ``tck``, and is defined from the first falling
+edge of ``tck`` after ``trst_n`` has been released (a parked ``tck`` leaves it
+unknown).
 
 Macro numbering for BIST_STATUS: ``m = 5*t + j`` for partition ``t`` (XI 0,
 XQ 1, YI 2, YQ 3) and ``j`` = 0 for the history and 1 to 4 for banks of lanes
