@@ -126,6 +126,9 @@ r33    3c21945   four levels  r30's     as r30           +7.5 /     not read   n
                                                                                            grade top's worst input on
                                                                                            the router's and sign-off's
                                                                                            SPEF
+r34    652e710   four levels  make      as r30           as r30     not read   0           as r32, with the new
+                              signoff,                                                     benches passing; exit 0
+                              clean                                                        in 2 h 1 min
 =====  ========  ===========  ========  ===============  =========  =========  ==========  ===========================
 
 Records: r01_first_synthesis.rst, r02_taps_seven.rst, r03_tap_mode.rst,
@@ -154,7 +157,8 @@ r29_coverage_oce_top_eco2.txt and r29_pattern.txt), r30_release_1_6.rst
 (both dies laid out from the mended RTL, excerpt r30_signoff.txt),
 r31_make_signoff.rst (excerpt r31_make_signoff.txt), r32_make_signoff.rst
 (excerpt r32_make_signoff.txt), r33_extraction.rst (the
-router's extraction against sign-off's, and the top's timing views).
+router's extraction against sign-off's, and the top's timing views),
+r34_make_signoff.rst (excerpt r34_make_signoff.txt).
 The sign-off command's recorded figures are in signoff.csv.
 
 Pictures: r03_oce_top_place.png and r03_oce_part_place.png after global

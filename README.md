@@ -38,9 +38,10 @@ checkout of commit 3c21945 (run r32, 2 h 4 min) rebuilt all four layouts and
 both test programs to their committed digests, gave the same verdicts, passed
 every own check and every proof, and exited 0; `make views` in the same clone
 at commit 3cdf04b wrote both dies' hand-off views and passed its 52 view
-checks. The commits after 3c21945 change benches, the top's timing views and
-documents, and no layout, netlist or test program. The design is not signed
-off while the tdo row stands. The release note is doc/release.rst. The sign-off
+checks. `make signoff` from a clean checkout of 652e710 (run r34, 2 h 1 min),
+which adds the new fetch and MBIST abort bench checks, gave the same results
+and exited 0; the commits after it change documents and run records only.
+The design is not signed off while the tdo row stands. The release note is doc/release.rst. The sign-off
 command `signoff` is the project's sign-off; the project's own scripts cover
 only what it does not measure. The tools and which step each runs are in
 tools/README.rst.
@@ -49,9 +50,10 @@ tools/README.rst.
 
 Figures name the run that produced them (records in `runs/`). Run r30 built
 and signed off both dies in the main checkout, at the commits that each row
-names; runs r31 and r32 are `make signoff` from clean checkouts of commits
-04d7afd and 3c21945, which rebuilt the same layouts and programs (their
-digests match) and gave the same verdicts, r32 with exit 0. All are the sign-off command's figures on the routed layouts with extracted
+names; runs r31, r32 and r34 are `make signoff` from clean checkouts of
+commits 04d7afd, 3c21945 and 652e710, which rebuilt the same layouts and
+programs (their digests match) and gave the same verdicts, r32 and r34 with
+exit 0. All are the sign-off command's figures on the routed layouts with extracted
 parasitics, except where a row names one of the project's scripts. Cell
 counts leave out spares, decaps, taps and fill. The figures of earlier
 releases (revision 1 and ECO 2's revision 2 of the 1.06 GHz die, release
@@ -87,7 +89,7 @@ Layouts of commit ef54674 (run r30); the partition's is that of b5f4cd0.
 | spare flops off the chains | only unused ones | 35 unused; the check fails on a copy with one used and unstitched (r30) | 83 unused, and the same failure (r30) |
 | MBIST through the TAP, final netlists | 22 macros pass, faults found at their address | | all pass, 22 planted faults at their address, IDCODE 3ce01f0f (r30, `make simchecks-netlist`) |
 | four-state reset check and top bench in four states | pass | | pass; 12 of 12 runs (r30) |
-| tapeout digest | every rebuild matches | written from r30's layouts (committed at 303408f), matched again by r31 and r32; fails on a copy with one cell moved | the same |
+| tapeout digest | every rebuild matches | written from r30's layouts (committed at 303408f), matched again by r31, r32 and r34; fails on a copy with one cell moved | the same |
 | cells | about 25,000 a partition, 15,000 top | 19,354 synthesized, 21,858 placed (r30) | 16,859 synthesized, 27,739 placed (r30) |
 | mutants | 85% of 30, 70% of 20 in control | 90%, 75% (r30) | 93.3%, 100% (r30) |
 | coverage | 90% of lines and branches | 100%, 100% (r30) | 99.8%, 99.7% (r30) |
@@ -121,7 +123,7 @@ Limits are the grade's own (`signoff/oce_part_1200.limits.toml`,
 | four-state reset check and bench, final netlists | pass | | pass; bench 12 of 12 in four states (r30) |
 | spare cells, decaps | on a 17.28 um grid | 45 groups, 585 cells; 2,700 decaps, 610.7 um2 (r30) | 1,261 spare cells; 30,124 decaps (r30) |
 | mutants, coverage | 85% / 70%; 90% | 90%, 75%; 100%, 100% (r30) | 93.3%, 100%; 99.8%, 99.7% (r30) |
-| tapeout digest | every rebuild matches | written from r30's layouts (303408f), matched again by r31 and r32 | the same |
+| tapeout digest | every rebuild matches | written from r30's layouts (303408f), matched again by r31, r32 and r34 | the same |
 
 ### Test programs
 
@@ -167,7 +169,7 @@ estimators, the MBIST abort bench also aims its aborts at the epoch merge's
 reads of the statistics banks (each with its failing copy), the router's
 hold gap at the grade's detector inputs is traced to its extraction (run
 r33), the top's timing views are written from the sign-off parasitics, and
-`make signoff` passed whole from a clean checkout (run r32). Earlier
+`make signoff` passed whole from clean checkouts (runs r32 and r34). Earlier
 releases' closed items are in the release note.
 
 Open:
