@@ -243,8 +243,8 @@ levels, and for the test program the pattern generator's own tests with their
 spoiled copies and the stuck-at generator on the partition's placement with a
 pattern cap, at one thread and at four (the same file), with its first
 patterns shifted through the partition's chains. `.ci/run` calls it. On a
-clean clone of 3cdf04b with an empty HOME, with a `make views` beside it for
-its first minutes, it passed 36 of 36 steps in 13 min 58 s (the generator's
+clean clone of c1cb800 with an empty HOME, alone on the machine, it passed
+36 of 36 steps in 13 min 59 s, as on 3cdf04b (the generator's
 tests 156 s, the capped partition set 15 s, the fault benches of release 1.6
 and their failing copies 19 s together).
 
