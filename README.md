@@ -244,9 +244,9 @@ spoiled copies and the stuck-at generator on the partition's placement with a
 pattern cap, at one thread and at four (the same file), with its first
 patterns shifted through the partition's chains. `.ci/run` calls it. On a
 clean clone of c1cb800 with an empty HOME, alone on the machine, it passed
-36 of 36 steps in 13 min 59 s, as on 3cdf04b (the generator's
-tests 156 s, the capped partition set 15 s, the fault benches of release 1.6
-and their failing copies 19 s together).
+36 of 36 steps in 13 min 59 s (the generator's tests 157 s, the capped
+partition set 14 s, the fault benches of release 1.6 and their failing copies
+18 s together).
 
 Other targets: `make part-place` and `make top-place` (flow to global
 placement; `part1200-` and `top1200-` run the same stages for the 1.2 GHz
