@@ -6,7 +6,8 @@ r30, because sign-off read hold there at -0.025 ps while the router's own
 two-corner timing put the same inputs above 8 ps, and a larger routed hold
 margin changed nothing. This run traced that gap on run r30's layouts in the
 main checkout, at commit 3c21945, and looked at what it means for the timing
-views. Nothing was laid out again.
+views. Nothing was laid out again. Excerpt ``runs/r33_hold_paths.txt`` (the
+path on both extractions, and sign-off's own report).
 
 What was run
 ------------

@@ -157,7 +157,8 @@ r29_coverage_oce_top_eco2.txt and r29_pattern.txt), r30_release_1_6.rst
 (both dies laid out from the mended RTL, excerpt r30_signoff.txt),
 r31_make_signoff.rst (excerpt r31_make_signoff.txt), r32_make_signoff.rst
 (excerpt r32_make_signoff.txt), r33_extraction.rst (the
-router's extraction against sign-off's, and the top's timing views),
+router's extraction against sign-off's, and the top's timing views, excerpt
+r33_hold_paths.txt),
 r34_make_signoff.rst (excerpt r34_make_signoff.txt).
 The sign-off command's recorded figures are in signoff.csv.
 
@@ -174,4 +175,5 @@ the links across its south channel with their wires by layer (M4 blue, M6 red, M
 r27_oce_top_eco2_region.png is ECO 2's changed region, from the register port's
 spare group 041 to the MBIST controller's group 046, with the changed nets' wires.
 r30_oce_top.png is the 1.06 GHz top of release 1.6, routed, with its spare groups
-in red and decaps in light blue.
+in red and decaps in light blue. Runs r32 and r34 rebuilt the same layouts to
+their digests, so it shows them too.

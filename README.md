@@ -10,7 +10,7 @@ the hardened partition `oce_part` and a shared top `oce_top` with a
 time-shared solver, 22 SRAM macros, full scan and MBIST through an IEEE
 1149.1 TAP.
 
-![oce_top routed, run r30: XI, XQ, the top logic with its two macros, YI, YQ, the north strip and the south channel; logic grey, macros and partitions dark, decaps light blue, spare cell groups red](runs/r30_oce_top.png)
+![oce_top routed, run r30 (the layout that runs r32 and r34 rebuilt to its digest): XI, XQ, the top logic with its two macros, YI, YQ, the north strip and the south channel; logic grey, macros and partitions dark, decaps light blue, spare cell groups red](runs/r30_oce_top.png)
 
 **Status: release 1.6, partitions signed off, both tops open on the tdo
 budget alone.** Release 1.6 lays out both dies again from RTL that mends
@@ -169,7 +169,10 @@ estimators, the MBIST abort bench also aims its aborts at the epoch merge's
 reads of the statistics banks (each with its failing copy), the router's
 hold gap at the grade's detector inputs is traced to its extraction (run
 r33), the top's timing views are written from the sign-off parasitics, and
-`make signoff` passed whole from clean checkouts (runs r32 and r34). Earlier
+`make signoff` passed whole from clean checkouts (runs r32 and r34). The
+specification and the production test description now give the `tck` edge
+at which Test-Logic-Reset clears TEST_CTRL and BIST_CTRL and loads IDCODE
+(the first rising edge in that state). Earlier
 releases' closed items are in the release note.
 
 Open:
