@@ -527,6 +527,86 @@ bench-fetch-fail-demo:
 	  grep -E "^(MISS|MODEL|Traceback)" $$log | head -n 12; misses="$$misses $$log"; fi; \
 	$(sim_verdict)
 
+# Counter registers at the snapshot fetch, on the RTL of both dies: the top bench, tb/oce_tb.sv as
+# it stands, run on vectors of its own that tests/bench/make_count_vectors.py writes from the
+# reference model into the run's folder, where the bench reads them as tb/vectors/counts. Its
+# early reads of SKIPPED_1 to _3, DROPPED_2 and _3 fall between the fetch of the tributary before
+# and their own, where each must still read the count of the fetch before; then all eight
+# counters after the fetches. The bench runs from that folder, its files named by full path.
+BENCH_COUNTS ?= build/bench_counts
+BENCH_COUNTS_GENERATOR = tests/bench/make_count_vectors.py
+BENCH_COUNTS_RUN = +test=counts
+BENCH_COUNTS_SOURCES = $(abspath $(call bench_field," ".join(design["bench"]["files"]))) \
+  $(addprefix -I,$(abspath $(call bench_field," ".join(design["bench"]["inc"]))))
+
+# The vectors: the generator exits 1 if a SKIPPED register has no early read that meets an odd count
+.PHONY: bench-counts-vectors
+bench-counts-vectors:
+	@rm -rf $(BENCH_COUNTS)/tb
+	@mkdir -p $(BENCH_COUNTS)
+	@$(PYTHON) $(BENCH_COUNTS_GENERATOR) --out $(BENCH_COUNTS)/tb/vectors > $(BENCH_COUNTS)/vectors.log 2>&1 \
+	  || { cat $(BENCH_COUNTS)/vectors.log; echo "FAIL: $(BENCH_COUNTS_GENERATOR) wrote no vectors"; exit 1; }
+	@grep -E "^counts: (early reads|[0-9]+ register reads)" $(BENCH_COUNTS)/vectors.log
+
+# $(1) design file: the run's file list, with full paths
+define bench_counts_files
+	$(call sim_file_list,$(BENCH_COUNTS)/$(call design_name,$(1))/files.f,$(BENCH_COUNTS_SOURCES) \
+	  $(abspath $(call design_files,$(1)) $(SIM_MACRO_MODELS) $(SIM_RTL_CELLS)) $(call design_defines,$(1)))
+
+endef
+
+# $(1) run folder, $(2) clk period: the simulator from the folder of the vectors; the log is judged as sim_run judges
+bench_counts_run = (cd $(BENCH_COUNTS) && $(SIM) -f $(abspath $(1))/files.f --top $(BENCH_TOP) $(BENCH_COUNTS_RUN) \
+  +period_ns=$(2)) > $(1)/bench.log 2>&1; status=$$?; \
+  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(1)/bench.log)" = "BENCH PASS" ]; then echo "pass  $(1)/bench.log"; \
+    grep -E "^NOTE [0-9]+ checks" $(1)/bench.log; \
+  else echo "FAIL  $(1)/bench.log (exit $$status)"; grep -E "MISS|ERROR|FAIL" $(1)/bench.log | head -n 10; misses="$$misses $(1)/bench.log"; fi
+
+.PHONY: bench-counts
+bench-counts: bench-counts-vectors
+	$(bench_settings)
+	$(foreach design,$(CHECK_DESIGNS),$(call bench_counts_files,$(design)))
+	@misses=""; \
+	$(foreach design,$(CHECK_DESIGNS),$(call bench_counts_run,$(BENCH_COUNTS)/$(call design_name,$(design)),$(call design_period,$(design)));) \
+	$(sim_verdict)
+
+# The counters' check on a bad input: a copy of the RTL whose fit control writes 17 bits from the
+# 16-bit skipped count of tributary t, so that its fetch also clears bit 0 of SKIPPED of tributary
+# t+1, run on the 1.06 GHz die. The run must fail, with an error at each early read of SKIPPED_1
+# to _3 that the generator lists with an odd count before, and no other.
+BENCH_COUNTS_DEMO = $(BENCH_COUNTS)/demo
+BENCH_COUNTS_DEMO_FILE = rtl/oce_fit_control.sv
+BENCH_COUNTS_DEMO_DESIGN = designs/oce_top.json
+BENCH_COUNTS_DEMO_MESSAGE = ^ERROR .* read 01[567] at edge
+
+.PHONY: bench-counts-fail-demo
+bench-counts-fail-demo: bench-counts-vectors
+	$(bench_settings)
+	@mkdir -p $(BENCH_COUNTS_DEMO)/rtl
+	@sed 's/^\( *skipped\[16\*t +: \)16\(\] <= load_data\[15:0\];\)$$/\117\2/' $(BENCH_COUNTS_DEMO_FILE) > $(BENCH_COUNTS_DEMO)/$(BENCH_COUNTS_DEMO_FILE)
+	@changed=$$(diff $(BENCH_COUNTS_DEMO_FILE) $(BENCH_COUNTS_DEMO)/$(BENCH_COUNTS_DEMO_FILE) | grep -c '^<'); \
+	  test $$changed -eq 1 || { echo "FAIL: the demonstration edit changed $$changed lines of $(BENCH_COUNTS_DEMO_FILE), not one"; exit 1; }
+	@echo "bad input: $(BENCH_COUNTS_DEMO)/$(BENCH_COUNTS_DEMO_FILE), skipped[16*t +: 17] <= load_data[15:0]"
+	$(call sim_file_list,$(BENCH_COUNTS_DEMO)/files.f,$(BENCH_COUNTS_SOURCES) \
+	  $(abspath $(patsubst $(BENCH_COUNTS_DEMO_FILE),$(BENCH_COUNTS_DEMO)/$(BENCH_COUNTS_DEMO_FILE),$(call design_files,$(BENCH_COUNTS_DEMO_DESIGN))) \
+	  $(SIM_MACRO_MODELS) $(SIM_RTL_CELLS)) $(call design_defines,$(BENCH_COUNTS_DEMO_DESIGN)))
+	@misses=""; log=$(BENCH_COUNTS_DEMO)/bench.log; \
+	(cd $(BENCH_COUNTS) && $(SIM) -f $(abspath $(BENCH_COUNTS_DEMO))/files.f --top $(BENCH_TOP) $(BENCH_COUNTS_RUN) \
+	  +period_ns=$(call design_period,$(BENCH_COUNTS_DEMO_DESIGN))) > $$log 2>&1; status=$$?; \
+	if [ "$$(tail -n 1 $$log)" = "BENCH FAIL" ] && grep -qE "$(BENCH_COUNTS_DEMO_MESSAGE)" $$log; then \
+	  echo "failed as it must  $$log (exit $$status)"; grep -E "$(BENCH_COUNTS_DEMO_MESSAGE)" $$log | head -n 4; \
+	else echo "FAIL  $$log: the bad input was not caught (exit $$status)"; misses="$$misses $$log"; fi; \
+	errors=$$(sed -n 's/^NOTE [0-9]* checks, \([0-9]*\) errors.*/\1/p' $$log); \
+	printed=$$(grep -c "^ERROR" $$log); others=$$(grep "^ERROR" $$log | grep -vcE "$(BENCH_COUNTS_DEMO_MESSAGE)"); \
+	listed=$$(sed -n 's/^counts: early reads of SKIPPED_[123]: [0-9]*, \([0-9]*\) with an odd count before$$/\1/p' $(BENCH_COUNTS)/vectors.log \
+	  | awk '{ sum += $$1; rows++ } END { if (rows == 3) print sum }'); \
+	for register in 015 016 017; do echo "  errors at reads of $$register: $$(grep -c "^ERROR .* read $$register at edge" $$log)"; done; \
+	if [ -n "$$errors" ] && [ -n "$$listed" ] && [ "$$errors" -eq "$$printed" ] && [ "$$others" -eq 0 ] && [ "$$errors" -eq "$$listed" ]; then \
+	  echo "  its $$errors errors are the $$listed early reads of SKIPPED_1 to _3 with an odd count before"; \
+	else echo "FAIL  $$log: $${errors:-no} errors counted, $$printed printed, $$others of them not a SKIPPED_1 to _3 read, $${listed:-no} reads listed"; \
+	  misses="$$misses $$log"; fi; \
+	$(sim_verdict)
+
 # The MBIST abort flag: the controller's unit bench, the same bench on a copy whose flag misses a
 # fall of bist_mode in the start's cycle, which must fail on that case, and the top bench with
 # eco/abort_flag/bench.patch applied to a copy of tb/, which stays as locked, in every run of the
