@@ -81,7 +81,7 @@ test-program:
 CELL_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 final-checks: latency final-checks-1060 final-checks-1200
 	$(MAKE) bist-start-unit mbist-unit tap-unit tap-unit-fail-demo bench-deadline-demo bench-idcode-wrong abort-unit abort-unit-bad bench-abort
-	$(MAKE) mbist-abort mbist-abort-fail-demo bench-fetch bench-fetch-fail-demo
+	$(MAKE) mbist-abort mbist-abort-fail-demo bench-fetch bench-fetch-fail-demo bench-counts bench-counts-fail-demo
 	$(MAKE) digest-check digest-check-bad
 
 # One die's checks: its partition and top levels, their make prefixes, the top's design file,

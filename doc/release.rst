@@ -47,6 +47,15 @@ revision 3 (IDCODE 0x3CE01F0F) and the grade version 9 (0x9CE01F0F).
   fits and references against the reference model as well as between its
   two estimators, and the MBIST abort bench aims aborts both at the turns of
   the March sequence and at the epoch merge's reads of the statistics banks.
+  The top bench also runs on vectors of the project's own, written from the
+  reference model by ``tests/bench/make_count_vectors.py`` (``make
+  bench-counts``, both dies): a beat on about half the clock edges makes a
+  tributary's skipped count odd in some epochs, and the run reads
+  SKIPPED_1 to _3, DROPPED_2 and DROPPED_3 between the fetch of the
+  tributary before and their own, where each must still hold the count of
+  its last fetch, then all eight counters after the fetches. A copy of the
+  fit control whose update of one tributary's count also clears bit 0 of the
+  next must fail it (``make bench-counts-fail-demo``).
 * The top's timing views are written from the sign-off run's parasitics of
   each corner, which ship beside them, in place of the router's extraction
   (integration notes, section Timing views). No layout changes with it.

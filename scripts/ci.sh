@@ -61,6 +61,8 @@ step mbist_abort make mbist-abort
 step mbist_abort_fail_demo make mbist-abort-fail-demo
 step bench_fetch make bench-fetch
 step bench_fetch_fail_demo make bench-fetch-fail-demo
+step bench_counts make bench-counts
+step bench_counts_fail_demo make bench-counts-fail-demo
 step bench_four_state make bench-four-state
 step bench_deadline_demo make bench-deadline-demo
 
