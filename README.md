@@ -179,7 +179,8 @@ skipped counts come odd and even, it reads DROPPED_t and SKIPPED_t between
 the fetch of the tributary before and their own, where each must still hold
 the count of its last fetch; a copy of the fit control that writes 17 bits of
 a 16-bit count fails it at each of the 23 reads of SKIPPED_1 to _3 that meet
-an odd count (`make bench-counts-fail-demo`). Earlier
+an odd count (`make bench-counts-fail-demo`, in CI on a clean clone of
+20504e3). Earlier
 releases' closed items are in the release note.
 
 Open:
@@ -254,10 +255,10 @@ levels, and for the test program the pattern generator's own tests with their
 spoiled copies and the stuck-at generator on the partition's placement with a
 pattern cap, at one thread and at four (the same file), with its first
 patterns shifted through the partition's chains. `.ci/run` calls it. On a
-clean clone of c1cb800 with an empty HOME, alone on the machine, it passed
-36 of 36 steps in 13 min 59 s (the generator's tests 157 s, the capped
-partition set 14 s, the fault benches of release 1.6 and their failing copies
-18 s together).
+clean clone of 20504e3 with an empty HOME, alone on the machine, it passed
+38 of 38 steps in 19 min 20 s (the generator's tests 181 s, the counters run
+and its failing copy 19 s together); on the machine before, a clean clone of
+c1cb800 passed its 36 steps in 13 min 59 s.
 
 Other targets: `make part-place` and `make top-place` (flow to global
 placement; `part1200-` and `top1200-` run the same stages for the 1.2 GHz
