@@ -129,6 +129,10 @@ r33    3c21945   four levels  r30's     as r30           +7.5 /     not read   n
 r34    652e710   four levels  make      as r30           as r30     not read   0           as r32, with the new
                               signoff,                                                     benches passing; exit 0
                               clean                                                        in 2 h 1 min
+r35    20504e3   RTL, both    CI,       not read         not read   not read   not read    counters run: both dies
+                 dies         clean                                                        pass; the copy with the
+                                                                                           fault fails at 23 reads;
+                                                                                           38 of 38 steps in 19 min
 =====  ========  ===========  ========  ===============  =========  =========  ==========  ===========================
 
 Records: r01_first_synthesis.rst, r02_taps_seven.rst, r03_tap_mode.rst,
@@ -159,7 +163,8 @@ r31_make_signoff.rst (excerpt r31_make_signoff.txt), r32_make_signoff.rst
 (excerpt r32_make_signoff.txt), r33_extraction.rst (the
 router's extraction against sign-off's, and the top's timing views, excerpt
 r33_hold_paths.txt),
-r34_make_signoff.rst (excerpt r34_make_signoff.txt).
+r34_make_signoff.rst (excerpt r34_make_signoff.txt), r35_counts.rst (the top
+bench's counters run in CI, excerpt r35_counts.txt).
 The sign-off command's recorded figures are in signoff.csv.
 
 Pictures: r03_oce_top_place.png and r03_oce_part_place.png after global

@@ -40,7 +40,10 @@ every own check and every proof, and exited 0; `make views` in the same clone
 at commit 3cdf04b wrote both dies' hand-off views and passed its 52 view
 checks. `make signoff` from a clean checkout of 652e710 (run r34, 2 h 1 min),
 which adds the new fetch and MBIST abort bench checks, gave the same results
-and exited 0; the commits after it change documents and run records only.
+and exited 0. The commits after it change documents and run records, and
+add the top bench's counters run with its failing copy (run r35, CI on a
+clean clone of 20504e3), which changes no design file, constraint or layout;
+`make signoff` was not run whole after them.
 The design is not signed off while the tdo row stands. The release note is doc/release.rst. The sign-off
 command `signoff` is the project's sign-off; the project's own scripts cover
 only what it does not measure. The tools and which step each runs are in
@@ -53,7 +56,8 @@ and signed off both dies in the main checkout, at the commits that each row
 names; runs r31, r32 and r34 are `make signoff` from clean checkouts of
 commits 04d7afd, 3c21945 and 652e710, which rebuilt the same layouts and
 programs (their digests match) and gave the same verdicts, r32 and r34 with
-exit 0. All are the sign-off command's figures on the routed layouts with extracted
+exit 0. Run r35 is CI on a clean clone of 20504e3, which ran the counters run
+on the RTL. All are the sign-off command's figures on the routed layouts with extracted
 parasitics, except where a row names one of the project's scripts. Cell
 counts leave out spares, decaps, taps and fill. The figures of earlier
 releases (revision 1 and ECO 2's revision 2 of the 1.06 GHz die, release
@@ -88,6 +92,7 @@ Layouts of commit ef54674 (run r30); the partition's is that of b5f4cd0.
 | scan chains | 32, within 2% of the mean, placement order | 8 chains a partition; floorplan and scan check 579 items passed (r30) | 32 chains of 700 to 702, all shifting on the final netlists (`make scan-sim`); 1,802 items passed (r30) |
 | spare flops off the chains | only unused ones | 35 unused; the check fails on a copy with one used and unstitched (r30) | 83 unused, and the same failure (r30) |
 | MBIST through the TAP, final netlists | 22 macros pass, faults found at their address | | all pass, 22 planted faults at their address, IDCODE 3ce01f0f (r30, `make simchecks-netlist`) |
+| DROPPED_t and SKIPPED_t between the fetches (interface, register map) | each holds its last fetch's count | | pass on the RTL, 330,185 checks, 0 errors; the copy whose fetch clears bit 0 of the next count fails at its 23 reads (r35, `make bench-counts`, `make bench-counts-fail-demo`) |
 | four-state reset check and top bench in four states | pass | | pass; 12 of 12 runs (r30) |
 | tapeout digest | every rebuild matches | written from r30's layouts (committed at 303408f), matched again by r31, r32 and r34; fails on a copy with one cell moved | the same |
 | cells | about 25,000 a partition, 15,000 top | 19,354 synthesized, 21,858 placed (r30) | 16,859 synthesized, 27,739 placed (r30) |
@@ -120,6 +125,7 @@ Limits are the grade's own (`signoff/oce_part_1200.limits.toml`,
 | DRC, LVS, routing | clean | clean (r30) | clean (r30) |
 | scan chains | 32, within 2% of the mean, placement order | floorplan and scan check 580 items (r30) | 32 chains of 700 to 702 in the grade's order, all shifting on the final netlists; 1,802 items (r30) |
 | MBIST through the TAP, final netlists, 833 ps | 22 macros, faults at their address | | all pass, 22 planted faults found, IDCODE 9ce01f0f (r30) |
+| DROPPED_t and SKIPPED_t between the fetches | each holds its last fetch's count | | pass on the RTL at 833 ps, 330,185 checks, 0 errors (r35) |
 | four-state reset check and bench, final netlists | pass | | pass; bench 12 of 12 in four states (r30) |
 | spare cells, decaps | on a 17.28 um grid | 45 groups, 585 cells; 2,700 decaps, 610.7 um2 (r30) | 1,261 spare cells; 30,124 decaps (r30) |
 | mutants, coverage | 85% / 70%; 90% | 90%, 75%; 100%, 100% (r30) | 93.3%, 100%; 99.8%, 99.7% (r30) |
@@ -179,8 +185,8 @@ skipped counts come odd and even, it reads DROPPED_t and SKIPPED_t between
 the fetch of the tributary before and their own, where each must still hold
 the count of its last fetch; a copy of the fit control that writes 17 bits of
 a 16-bit count fails it at each of the 23 reads of SKIPPED_1 to _3 that meet
-an odd count (`make bench-counts-fail-demo`, in CI on a clean clone of
-20504e3). Earlier
+an odd count (`make bench-counts-fail-demo`, run r35: CI on a clean clone
+of 20504e3). Earlier
 releases' closed items are in the release note.
 
 Open:
